@@ -5,11 +5,13 @@
 FLOW_DIR     := $(BUILD)/flow
 FLOW_NETLIST := $(BUILD)/synth/jb2_chip.v
 FLOW_SDC     ?= constraints/func.sdc
-FLOW_COMMON  := flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc)
+FLOW_COMMON  := flow/settings.tcl flow/common.tcl tools/router_hooks.tcl $(wildcard constraints/*.sdc)
 
 LAYPNR       := laypnr -exit -no_splash -threads $(THREADS)
 OPENROAD     := openroad -exit -no_splash -threads $(THREADS)
-FLOW_ENV     := FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC="$(FLOW_SDC)" THREADS=$(THREADS)
+FLOW_HOOKS   := tools/router_hooks.tcl
+FLOW_ENV     := FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC="$(FLOW_SDC)" THREADS=$(THREADS) \
+                FLOW_HOOKS=$(FLOW_HOOKS)
 
 # One stage: script, log, and the tail of the log on failure
 define run_stage
@@ -19,7 +21,7 @@ define run_stage
 	  || { tail -25 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: floorplan place ci-flow check-floorplan layout-picture cts route gds
+.PHONY: floorplan place ci-flow check-floorplan check-outline layout-picture cts route gds
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -29,7 +31,7 @@ floorplan: $(FLOW_DIR)/3_power_grid.odb
 
 place: $(FLOW_DIR)/jb2_chip.place.odb $(FLOW_DIR)/reports/timing.txt
 
-ci-flow: place check-floorplan
+ci-flow: place check-floorplan check-outline
 
 STAMP_FILES_floorplan := flow/floorplan.tcl $(FLOW_COMMON)
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_NETLIST) $(STAMP_DIR)/floorplan.md5
@@ -143,6 +145,27 @@ check-floorplan: $(FLOW_DIR)/jb2_chip.place.odb flow/check_floorplan.tcl $(FLOOR
 	    echo "layout: $$name fails the check as it must"; grep "FAIL" $(FLOW_DIR)/logs/$$name.log | head -3; \
 	  fi; \
 	done
+
+# The floorplan keeps the frozen outline and must stop on a netlist that
+# would give another one
+OUTLINE_CASES := $(wildcard tests/cases/outline_*.sed)
+
+check-outline: $(FLOW_DIR)/1_floorplan.odb $(OUTLINE_CASES)
+	@for case in $(OUTLINE_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  mkdir -p $(FLOW_DIR)/cases/$$name; \
+	  sed -f $$case $(FLOW_NETLIST) > $(FLOW_DIR)/cases/$$name/jb2_chip.v || exit 1; \
+	  cmp -s $(FLOW_NETLIST) $(FLOW_DIR)/cases/$$name/jb2_chip.v && { echo "layout: $$name changed nothing"; exit 1; }; \
+	  if $(FLOW_ENV) FLOW_BUILD=$(FLOW_DIR)/cases/$$name FLOW_NETLIST=$(FLOW_DIR)/cases/$$name/jb2_chip.v \
+	       $(LAYPNR) flow/floorplan.tcl > $(FLOW_DIR)/logs/$$name.log 2>&1; then \
+	    echo "layout: $$name passed the floorplan, which must stop on it"; exit 1; \
+	  elif grep -q "not the frozen" $(FLOW_DIR)/logs/$$name.log; then \
+	    echo "layout: $$name stops the floorplan as it must"; grep -h "netlist gives" $(FLOW_DIR)/logs/$$name.log | head -2; \
+	  else \
+	    echo "layout: $$name stopped the floorplan for another reason"; tail -5 $(FLOW_DIR)/logs/$$name.log; exit 1; \
+	  fi; \
+	done
+	@grep -h "netlist gives" $(FLOW_DIR)/logs/floorplan.log
 
 # The picture is cut to eight grey levels so that doc/layout.png stays small
 layout-picture: $(FLOW_DIR)/jb2_chip.place.odb flow/picture.tcl
