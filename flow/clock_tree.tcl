@@ -8,7 +8,7 @@ load_stage_corners $design.place
 read_constraints
 set_wire_values
 set_dont_use $dont_use_cells
-set_signoff_parts -noise_cures 0
+stage_settings
 
 set block [ord::get_db_block]
 
@@ -79,7 +79,7 @@ set trunk_nets {}
 foreach cell $trunk_cells {
   set net [[$cell findITerm A] getNet]
   lappend trunk_nets [$net getName]
-  set_net_routing -layers $trunk_layers [$net getName]
+  hold_net_layers [$net getName] $trunk_layers
 }
 set_dont_touch $trunk_cells
 set_dont_touch $trunk_nets
@@ -170,16 +170,16 @@ clock_tree_synthesis \
   -buf_list             $tree_buffers \
   -sink_clustering_size $tree_cluster_size \
   -sink_clustering_max_diameter $tree_cluster_span \
-  -max_skew             $tree_max_skew \
-  -distance_between_buffers $tree_buffer_distance
+  -distance_between_buffers $tree_buffer_distance \
+  {*}[tree_options]
 
 clock_tree_synthesis \
   -clk_nets             $tap_nets \
   -buf_list             $tree_buffers \
   -sink_clustering_size $tree_cluster_size \
   -sink_clustering_max_diameter $tree_cluster_span \
-  -max_skew             $tree_max_skew \
-  -distance_between_buffers $tree_buffer_distance
+  -distance_between_buffers $tree_buffer_distance \
+  {*}[tree_options]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -57,6 +57,55 @@ proc set_wire_values {} {
 }
 
 # ----------------------------------------------------------------------------
+# Router hooks
+# ----------------------------------------------------------------------------
+
+# What OpenROAD's own commands don't set is left to the layout tool's hook
+# file (FLOW_HOOKS), which replaces these procs. Without it, estimates keep
+# the platform's wire values and a stage that needs the rest stops.
+proc stage_settings {} {}
+
+proc estimate_settings {} {
+  set_wire_values
+}
+
+proc hold_net_layers {net layers} {
+  fail "layout: holding $net to $layers needs the router's hook file"
+}
+
+proc wiring_faults {} {
+  fail "layout: counting wiring faults needs the router's hook file"
+}
+
+proc write_route_markers {file} {
+  fail "layout: checking the routes alone needs the router's hook file"
+}
+
+proc tree_options {} {
+  return {}
+}
+
+proc route_options {} {
+  return {}
+}
+
+proc report_corner_checks {corner args} {
+  fail "layout: timing one corner of several needs the router's hook file"
+}
+
+proc report_corner_latency {clock corner} {
+  fail "layout: clock latency at one corner of several needs the router's hook file"
+}
+
+proc write_mode_sdc {mode file} {
+  fail "layout: writing the constraints of one mode needs the router's hook file"
+}
+
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+
+# ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 

@@ -91,7 +91,7 @@ proc report_clock_figures {file} {
       foreach corner [corner_names] {
         sta::redirect_string_begin
         report_arrival -scene $corner -digits 3 $pad_pin
-        report_clock_latency -clock $clock -corner $corner -digits 3
+        report_corner_latency $clock $corner
         set latency [sta::redirect_string_end]
         append text "$clock $corner derates $derate\n$latency"
         if {[regexp {\^\) r ([-\d.]+):([-\d.]+)} $latency -> pad_early pad_late]
@@ -159,8 +159,8 @@ proc report_timing_summary {file} {
   sta::redirect_string_begin
   foreach corner [corner_names] {
     puts "corner $corner"
-    report_checks -path_delay max -corner $corner -to $functional -group_path_count 20 -format end
-    report_checks -path_delay min -corner $corner -group_path_count 20 -format end
+    report_corner_checks $corner -path_delay max -to $functional -group_path_count 20 -format end
+    report_corner_checks $corner -path_delay min -group_path_count 20 -format end
   }
   report_checks -path_delay max -to $functional -group_path_count 5 -fields {slew cap fanout} -digits 3
   report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -211,13 +211,13 @@ proc set_layers_by_net {} {
       continue
     }
     if {[$net getSigType] eq "CLOCK"} {
-      set_net_routing -layers $clock_layers [$net getName]
+      hold_net_layers [$net getName] $clock_layers
     } else {
-      set_net_routing -layers $signal_layers [$net getName]
+      hold_net_layers [$net getName] $signal_layers
     }
   }
   foreach net $trunk {
-    set_net_routing -layers $trunk_layers $net
+    hold_net_layers $net $trunk_layers
   }
   return $trunk_top
 }
@@ -273,8 +273,8 @@ proc route_signals {} {
     -bottom_routing_layer $signal_bottom \
     -top_routing_layer    $trunk_top \
     -output_drc           $report_dir/detail_route.drc.rpt \
-    -skip_antennas \
-    -verbose 1
+    -verbose 1 \
+    {*}[route_options]
 
   # The trunk nets are kept from repair, but their long TopMetal1 runs need
   # diodes at the repeater inputs like any other net
@@ -297,8 +297,8 @@ proc route_signals {} {
       -bottom_routing_layer $signal_bottom \
       -top_routing_layer    $trunk_top \
       -output_drc           $report_dir/detail_route.drc.rpt \
-      -skip_antennas \
-      -verbose 1
+      -verbose 1 \
+      {*}[route_options]
   }
 
   set_dont_touch $trunk
@@ -325,11 +325,11 @@ proc report_routing {stage saved seconds} {
   lassign [split $trunk_layers -] trunk_bottom trunk_top
   set trunk [trunk_nets]
 
-  detailed_route -check_only -output_drc $report_dir/$stage.check.rpt
+  write_route_markers $report_dir/$stage.check.rpt
   set markers [count_in_file $report_dir/$stage.check.rpt {^violation type}]
   check_antennas -report_file $report_dir/$stage.antenna.rpt
   set antennas [ant::antenna_violation_count]
-  set faults [check_wiring]
+  set faults [wiring_faults]
 
   # Only the core clock trunk may have wire on its top layer
   set stream [open $build_dir/$saved.def]
@@ -350,8 +350,7 @@ proc report_routing {stage saved seconds} {
   close $stream
   set strays [lsort -unique $strays]
 
-  set_extraction_rules_file $platform_dir/rcx_patterns.rules
-  extract_parasitics -for_timing
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   report_timing_summary $report_dir/$stage.txt
   report_clock_figures  $report_dir/$stage.clocks.txt
 

@@ -8,7 +8,7 @@ load_stage_corners 8_global_route
 read_constraints_after_tree
 set_wire_values
 set_dont_use $dont_use_cells
-set_signoff_parts -noise_cures 0
+stage_settings
 
 # ----------------------------------------------------------------------------
 # Route

@@ -7,7 +7,7 @@ source flow/corners.tcl
 load_stage_corners 9_detail_route
 read_constraints_after_tree
 set_dont_use $dont_use_cells
-set_signoff_parts -noise_cures 0
+stage_settings
 
 set block [ord::get_db_block]
 set trunk [trunk_nets]
@@ -19,9 +19,11 @@ set trunk [trunk_nets]
 # Repair before detailed routing works on estimates, and a few long routes
 # still load their drivers past the limits once sign-off extracts them. The
 # routed wires are extracted here, and repair keeps the margin that covers
-# sign-off's slow corner over these nominal rules.
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+# sign-off's slow corner over these nominal rules. The extraction is the
+# full one that sign-off makes: the router's quicker extraction for timing
+# put 1.62 pF on every port net, which has no wire (runs/route.rst).
+estimate_settings
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_check_types -max_slew -max_capacitance -violators > $report_dir/eco.before.txt
 
 # Master and place of every cell, and the pin count of every net, so that

@@ -57,12 +57,27 @@ set site_width [microns [$site getWidth]]
 
 set core_side  [expr {sqrt(($cell_area + $scan_area + $macro_area) / $core_utilization)}]
 set core_rows  [expr {int(ceil($core_side / $row_height))}]
-set core_h     [expr {$core_rows * $row_height}]
-set core_sites [expr {int(ceil($core_h / $site_width))}]
-set core_w     [expr {$core_sites * $site_width}]
-
+set core_sites [expr {int(ceil($core_rows * $row_height / $site_width))}]
 set ring_depth [expr {$core_margin + $io_cell_depth + $bond_pad_depth + $seal_ring_width}]
-set die_side   [expr {ceil($core_w + 2.0 * $ring_depth)}]
+set die_side   [expr {ceil($core_sites * $site_width + 2.0 * $ring_depth)}]
+
+puts [format "floorplan: netlist gives %d rows by %d sites, die %.0f um; frozen %d rows by %d sites, die %.0f um" \
+  $core_rows $core_sites $die_side $frozen_core_rows $frozen_core_sites $frozen_die_side]
+if {abs($core_rows - $frozen_core_rows) > 1 || abs($core_sites - $frozen_core_sites) > 1} {
+  fail [format "floorplan: the netlist gives a core of %d rows by %d sites, not the frozen %d by %d" \
+    $core_rows $core_sites $frozen_core_rows $frozen_core_sites]
+}
+
+# The frozen outline, whatever the netlist gave within the allowance
+set core_rows  $frozen_core_rows
+set core_sites $frozen_core_sites
+set core_h     [expr {$core_rows * $row_height}]
+set core_w     [expr {$core_sites * $site_width}]
+set die_side   $frozen_die_side
+if {abs($core_w - $frozen_core_width) > 0.005 || abs($core_h - $frozen_core_height) > 0.005} {
+  fail [format "floorplan: %d rows by %d sites make %.2f x %.2f um, not the frozen %.2f x %.2f um" \
+    $core_rows $core_sites $core_w $core_h $frozen_core_width $frozen_core_height]
+}
 set core_x0    [expr {round(($die_side - $core_w) / 2.0 / $site_width) * $site_width}]
 set core_y0    [expr {round(($die_side - $core_h) / 2.0 / $row_height) * $row_height}]
 set core_x1    [expr {$core_x0 + $core_w}]

@@ -11,9 +11,9 @@ set_wire_values
 # Estimates then take the wire values of the extraction that sign-off makes,
 # which load the long routes round the strips more than the platform's
 # plain values do
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+estimate_settings
 set_dont_use $dont_use_cells
-set_signoff_parts -noise_cures 0
+stage_settings
 
 estimate_parasitics -placement
 report_timing_summary $report_dir/post_cts.before.txt

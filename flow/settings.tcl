@@ -37,6 +37,15 @@ set bond_pad_depth     70.0
 set seal_ring_width    70.0
 set site_name          CoreSite
 
+# Outline frozen with the RTL at 99a834b (specification, section 12). The
+# floorplan still derives the core from the netlist it reads, and stops when
+# that differs from these by more than one row or site.
+set frozen_core_rows   532
+set frozen_core_sites  4190
+set frozen_core_width  2011.20
+set frozen_core_height 2010.96
+set frozen_die_side    2682.0
+
 # Routing grid of Metal1 to Metal5, in step with the cell pins
 set track_x_pitch      0.48
 set track_y_pitch      0.42

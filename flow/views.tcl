@@ -80,7 +80,7 @@ if {$view eq "sdc"} {
   set written {}
   foreach {mode files} $timing_modes {
     set file $view_dir/$design.$mode.sdc
-    write_sdc -mode $mode $file
+    write_mode_sdc $mode $file
 
     # The board's driving cell is written with the library of the first
     # corner. That name is taken out, so that the cell is found at whichever
