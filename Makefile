@@ -8,7 +8,7 @@ THREADS  ?= 8
 TOP      := jb2_chip
 SIGNOFF  := signoff run signoff/$(TOP).toml
 
-.PHONY: all model cases bench early signoff ci ci-model ci-bench ci-place ci-eq ci-early ci-report clean
+.PHONY: all model cases bench early signoff ci ci-model ci-bench ci-names ci-place ci-eq ci-early ci-report clean
 
 all: place
 
@@ -50,6 +50,7 @@ include tools/equivalence.mk
 include tools/layout.mk
 include tools/views.mk
 include tools/simulation.mk
+include tools/names.mk
 include signoff/checks.mk
 include signoff/power.mk
 
@@ -80,6 +81,9 @@ CI_BENCH := $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/
 ci-bench:
 	@$(call CI_STEP,$(CI_BENCH))
 
+ci-names:
+	@$(call CI_STEP,$(MAKE) --no-print-directory check-names)
+
 ci-place:
 	@$(call CI_STEP,$(MAKE) --no-print-directory ci-flow)
 
@@ -97,7 +101,7 @@ ci-report:
 
 ci:
 	@rm -rf $(CI_DIR)
-	@$(MAKE) --no-print-directory ci-model ci-bench ci-place ci-eq ci-early
+	@$(MAKE) --no-print-directory ci-model ci-bench ci-names ci-place ci-eq ci-early
 	@$(MAKE) --no-print-directory ci-report
 
 # ----------------------------------------------------------------------------

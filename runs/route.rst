@@ -118,11 +118,10 @@ placement parasitics, and the spread counts from the core_clk port.
 Strip 2 reaches the east end of the core, and u_inq stood 40 um above its
 pins, so every wire between channel A and the lower channels passed
 through the 27 um left under u_inq. Global routing overflowed there beyond
-the free tracks::
-
-   [WARNING GRT-9016] 929 gcell edges exceed the adjusted capacity by 2434
-   tracks, and 168 have more wires than free tracks; the tightest area is
-   near (1886.4, 1728.0) um.
+the free tracks: 929 gcell edges exceeded the adjusted capacity by 2,434
+tracks, and 168 had more wires than free tracks, the tightest area near
+(1886.4, 1728.0) um (the router's warning stands in tools/README.rst,
+section 5).
 
 This was a fault of the floorplan, which was mended there: u_inq now stands
 120 um above strip 2. The layer adjustments were also lowered from 0.65,

@@ -53,12 +53,10 @@ the value for ``rtl/jb2_pkg.sv``.
 4 Timing estimate
 =================
 
-Synthesis estimates every build to miss the clock by about 0.2 ns:
-
-.. code-block:: text
-
-   [FLOW-040] 35072 cells, 8308 of them registers, area 3012851.1; the clock
-   of 8.47 ns is missed by 0.22 ns, by an estimate of the layout
+Synthesis estimates every build to miss the clock by about 0.2 ns. Its
+estimate for the five-lane build gave 35,072 cells, 8,308 of them
+registers, and 3,012,851 um2, and missed the clock of 8.47 ns by 0.22 ns
+(the log line stands in tools/README.rst, section 5).
 
 The latest path runs from the spi_cs_n and rst_n gate into the clear of the
 falling-edge spi_miso flip-flop. spi_cs_n has 20 ns of input delay against a
