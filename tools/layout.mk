@@ -133,7 +133,13 @@ $(FLOW_DIR)/jb2_chip.gds: $(FLOW_DIR)/jb2_chip.final.odb $(FLOW_DIR)/sealring.gd
 # The placed design must pass, and every bad case in tests/cases must fail
 FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*.sed)
 
-check-floorplan: $(FLOW_DIR)/jb2_chip.place.odb flow/check_floorplan.tcl $(FLOORPLAN_CASES)
+STAMP_FILES_check_floorplan := flow/check_floorplan.tcl $(FLOW_COMMON) $(FLOORPLAN_CASES)
+
+check-floorplan: $(FLOW_DIR)/check_floorplan.done
+	@grep -h "^CHECK PASS\|^CHECK FAIL" $(FLOW_DIR)/logs/check_floorplan.log
+
+$(FLOW_DIR)/check_floorplan.done: $(FLOW_DIR)/jb2_chip.place.odb $(STAMP_DIR)/check_floorplan.md5
+	@rm -f $@
 	$(call run_stage,check_floorplan,$(OPENROAD))
 	@for case in $(FLOORPLAN_CASES); do \
 	  name=$$(basename $$case .sed); \
@@ -145,12 +151,19 @@ check-floorplan: $(FLOW_DIR)/jb2_chip.place.odb flow/check_floorplan.tcl $(FLOOR
 	    echo "layout: $$name fails the check as it must"; grep "FAIL" $(FLOW_DIR)/logs/$$name.log | head -3; \
 	  fi; \
 	done
+	@date -u > $@
 
 # The floorplan keeps the frozen outline and must stop on a netlist that
 # would give another one
 OUTLINE_CASES := $(wildcard tests/cases/outline_*.sed)
 
-check-outline: $(FLOW_DIR)/1_floorplan.odb $(OUTLINE_CASES)
+STAMP_FILES_check_outline := flow/floorplan.tcl $(FLOW_COMMON) $(OUTLINE_CASES)
+
+check-outline: $(FLOW_DIR)/check_outline.done
+	@grep -h "netlist gives" $(FLOW_DIR)/logs/floorplan.log
+
+$(FLOW_DIR)/check_outline.done: $(FLOW_DIR)/1_floorplan.odb $(STAMP_DIR)/check_outline.md5
+	@rm -f $@
 	@for case in $(OUTLINE_CASES); do \
 	  name=$$(basename $$case .sed); \
 	  mkdir -p $(FLOW_DIR)/cases/$$name; \
@@ -165,7 +178,7 @@ check-outline: $(FLOW_DIR)/1_floorplan.odb $(OUTLINE_CASES)
 	    echo "layout: $$name stopped the floorplan for another reason"; tail -5 $(FLOW_DIR)/logs/$$name.log; exit 1; \
 	  fi; \
 	done
-	@grep -h "netlist gives" $(FLOW_DIR)/logs/floorplan.log
+	@date -u > $@
 
 # The picture is cut to eight grey levels so that doc/layout.png stays small
 layout-picture: $(FLOW_DIR)/jb2_chip.place.odb flow/picture.tcl
