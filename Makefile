@@ -8,7 +8,7 @@ THREADS  ?= 8
 TOP      := jb2_chip
 SIGNOFF  := signoff run signoff/$(TOP).toml
 
-.PHONY: all model cases bench early signoff ci ci-model ci-bench ci-names ci-place ci-eq ci-early ci-report clean
+.PHONY: all model cases bench early signoff signoff-record ci ci-model ci-bench ci-names ci-place ci-eq ci-early ci-report clean
 
 all: place
 
@@ -114,7 +114,7 @@ SIGNOFF_STEP  = mkdir -p $(SIGNOFF_LOGS) && if $(1) > $(SIGNOFF_LOGS)/$(2).log 2
                   then echo "PASS $(2)" | tee $(SIGNOFF_LOGS)/$(2).result; \
                   else echo "FAIL $(2)" | tee $(SIGNOFF_LOGS)/$(2).result; tail -30 $(SIGNOFF_LOGS)/$(2).log; fi
 
-FULL_SIGNOFF := $(SIGNOFF) --record --out $(SIGNOFF_DIR)
+FULL_SIGNOFF := $(SIGNOFF) --out $(SIGNOFF_DIR)
 OWN_SIMS     := $(MAKE) --no-print-directory netlist-sims SIM_NETLIST=$(FLOW_DIR)/jb2_chip.route.v
 OWN_CHECKS   := $(MAKE) --no-print-directory -k checks CHECK_IR=$(SIGNOFF_DIR)/ir
 POWER_RUNS   := $(MAKE) --no-print-directory -j 2 power-runs
@@ -130,6 +130,12 @@ signoff: gds views
 	 failed=$$(cat $(SIGNOFF_LOGS)/*.result | grep -c '^FAIL'); \
 	 echo "$$passed passed, $$failed failed"; \
 	 test "$$failed" -eq 0
+
+# Renews runs/signoff.csv after a change that moves the figures; the whole
+# command runs, since a run with --only renews only its own checks' figures
+signoff-record: gds views
+	$(SIGNOFF) --record --out $(BUILD)/signoff-record/$(TOP)
+	@git diff --stat runs/signoff.csv
 
 clean:
 	rm -rf $(BUILD)/*

@@ -13,6 +13,11 @@ CHECK_ENV      := FLOW_BUILD=$(CHECK_FLOW) THREADS=4
 
 .PHONY: checks check-utilization check-clock check-em check-trunk check-sources
 
+# A check that passed leaves NAME.done, which stands until its input files
+# or the content stamp of its scripts and cases change
+CHECK_SCRIPTS := flow/common.tcl flow/settings.tcl
+CHECK_VERDICT  = @grep -h "^PASS\|^FAIL" $(1)
+
 checks: check-utilization check-clock check-em check-trunk check-sources
 
 # One check on one input: its log, and its PASS or FAIL line
@@ -56,7 +61,13 @@ check-utilization: $(CHECK_DEF) signoff/checks/utilization.tcl $(UTILIZATION_CAS
 # Clock insertion delay and skew
 # ----------------------------------------------------------------------------
 
-check-clock: $(CHECK_DEF) $(CHECK_PLACED) signoff/checks/clock.tcl
+STAMP_FILES_check_clock := signoff/checks/clock.tcl $(CHECK_SCRIPTS)
+
+check-clock: $(CHECK_DIR)/clock.done
+	$(call CHECK_VERDICT,$(foreach corner,$(CHECK_CORNERS),$(CHECK_DIR)/clock_$(corner).log))
+
+$(CHECK_DIR)/clock.done: $(CHECK_DEF) $(CHECK_PLACED) $(STAMP_DIR)/check_clock.md5
+	@rm -f $@
 	$(call refuse_check,clock,CHECK_DEF=$(CHECK_PLACED) CHECK_CORNER=slow_1p08V_125C,clock_placed_without_tree)
 	@mkdir -p $(CHECK_DIR); failed=0; \
 	for corner in $(CHECK_CORNERS); do \
@@ -64,6 +75,7 @@ check-clock: $(CHECK_DEF) $(CHECK_PLACED) signoff/checks/clock.tcl
 	    > $(CHECK_DIR)/clock_$$corner.log 2>&1 || failed=1; \
 	  grep -h "^PASS\|^FAIL" $(CHECK_DIR)/clock_$$corner.log || tail -3 $(CHECK_DIR)/clock_$$corner.log; \
 	done; exit $$failed
+	@date -u > $@
 
 # ----------------------------------------------------------------------------
 # Supply electromigration
@@ -72,7 +84,13 @@ check-clock: $(CHECK_DEF) $(CHECK_PLACED) signoff/checks/clock.tcl
 # The segment currents come from the sign-off IR run of the same layout
 EM_CASES := $(wildcard tests/cases/em_*.sed)
 
-check-em: $(CHECK_DEF) $(CHECK_IR)/VDD.current.csv $(CHECK_IR)/VSS.current.csv signoff/checks/em.py $(EM_CASES)
+STAMP_FILES_check_em := signoff/checks/em.py $(EM_CASES)
+
+check-em: $(CHECK_DIR)/em.done
+	$(call CHECK_VERDICT,$(CHECK_DIR)/em.log)
+
+$(CHECK_DIR)/em.done: $(CHECK_DEF) $(CHECK_IR)/VDD.current.csv $(CHECK_IR)/VSS.current.csv $(STAMP_DIR)/check_em.md5
+	@rm -f $@
 	@mkdir -p $(CHECK_DIR); for case in $(EM_CASES); do \
 	  name=$$(basename $$case .sed); \
 	  mkdir -p $(CHECK_DIR)/$$name; \
@@ -87,14 +105,22 @@ check-em: $(CHECK_DEF) $(CHECK_IR)/VDD.current.csv $(CHECK_IR)/VSS.current.csv s
 	@mkdir -p $(CHECK_DIR)
 	@$(CHECK_OPENROAD) -python signoff/checks/em.py $(CHECK_DEF) $(CHECK_IR) > $(CHECK_DIR)/em.log 2>&1; \
 	  status=$$?; grep -h "^  \|^PASS\|^FAIL" $(CHECK_DIR)/em.log || tail -5 $(CHECK_DIR)/em.log; exit $$status
+	@date -u > $@
 
 # ----------------------------------------------------------------------------
 # Clock trunk current
 # ----------------------------------------------------------------------------
 
-check-trunk: $(CHECK_DEF) $(CHECK_PLACED) signoff/checks/trunk.tcl
+STAMP_FILES_check_trunk := signoff/checks/trunk.tcl $(CHECK_SCRIPTS)
+
+check-trunk: $(CHECK_DIR)/trunk.done
+	$(call CHECK_VERDICT,$(CHECK_DIR)/trunk.log)
+
+$(CHECK_DIR)/trunk.done: $(CHECK_DEF) $(CHECK_PLACED) $(STAMP_DIR)/check_trunk.md5
+	@rm -f $@
 	$(call refuse_check,trunk,CHECK_DEF=$(CHECK_PLACED),trunk_placed_without_tree)
 	$(call run_check,trunk,CHECK_DEF=$(CHECK_DEF),trunk)
+	@date -u > $@
 
 # ----------------------------------------------------------------------------
 # Supply feed points
@@ -103,7 +129,13 @@ check-trunk: $(CHECK_DEF) $(CHECK_PLACED) signoff/checks/trunk.tcl
 SOURCES_REPORT := $(CHECK_FLOW)/reports/power_sources.toml
 SOURCES_CASES  := $(wildcard tests/cases/sources_*.sed)
 
-check-sources: $(SOURCES_REPORT) signoff/$(TOP).toml signoff/checks/sources.sh $(SOURCES_CASES)
+STAMP_FILES_check_sources := signoff/checks/sources.sh signoff/$(TOP).toml $(SOURCES_CASES)
+
+check-sources: $(CHECK_DIR)/sources.done
+	$(call CHECK_VERDICT,$(CHECK_DIR)/sources.log)
+
+$(CHECK_DIR)/sources.done: $(SOURCES_REPORT) $(STAMP_DIR)/check_sources.md5
+	@rm -f $@
 	@mkdir -p $(CHECK_DIR); for case in $(SOURCES_CASES); do \
 	  name=$$(basename $$case .sed); \
 	  sed -f $$case $(SOURCES_REPORT) > $(CHECK_DIR)/$$name.toml || exit 1; \
@@ -113,4 +145,6 @@ check-sources: $(SOURCES_REPORT) signoff/$(TOP).toml signoff/checks/sources.sh $
 	    echo "$$name fails sources as it must"; grep -h "^FAIL" $(CHECK_DIR)/$$name.log; \
 	  fi; \
 	done
-	@signoff/checks/sources.sh signoff/$(TOP).toml $(SOURCES_REPORT)
+	@signoff/checks/sources.sh signoff/$(TOP).toml $(SOURCES_REPORT) > $(CHECK_DIR)/sources.log 2>&1; \
+	  status=$$?; cat $(CHECK_DIR)/sources.log; exit $$status
+	@date -u > $@
