@@ -53,6 +53,7 @@ include tools/simulation.mk
 include tools/names.mk
 include signoff/checks.mk
 include signoff/power.mk
+include signoff/paths.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off runs

@@ -10,7 +10,20 @@ PATHS_READ    := python3 signoff/worst_paths.py
 PATHS_ROUTE   := $(PATHS_FLOW)/reports/global_route.congestion.rpt $(PATHS_DIR)/route_overflow.txt
 PATHS_CASES   := $(wildcard tests/cases/paths_*.sed)
 
-.PHONY: worst-paths
+.PHONY: worst-paths port-load
+
+# Bond pad capacitance and port slack on sign-off's parasitics, at the slow
+# and fast corners
+PORT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+port-load: flow/port_load.tcl $(BUILD)/flow/$(TOP).final.def
+	@mkdir -p $(PATHS_DIR)
+	@for corner in $(PORT_CORNERS); do \
+	  FLOW_BUILD=$(BUILD)/flow PORT_CORNER=$$corner PORT_SPEF=$(PATHS_SIGNOFF)/parasitics/$$corner.spef \
+	    openroad -exit -no_splash -threads 4 flow/port_load.tcl > $(PATHS_DIR)/port_load.$$corner.log 2>&1 \
+	    || { tail -5 $(PATHS_DIR)/port_load.$$corner.log; exit 1; }; \
+	  echo "corner $$corner"; grep -h "^port load" $(PATHS_DIR)/port_load.$$corner.log; \
+	done
 
 # Each bad case is applied to every timing report of the sign-off folder,
 # and the script must refuse the copy before it reads the real reports
