@@ -2,10 +2,10 @@
 # simulation.mk    netlist simulations with Poppy
 # ----------------------------------------------------------------------------
 
-# The routed netlist unless told otherwise, such as the placed one with
+# The hand-off netlist unless told otherwise, such as the placed one with
 # SIM_NETLIST=$(BUILD)/flow/jb2_chip.place.v
 SIM_DIR     := $(BUILD)/netlist_sims
-SIM_NETLIST ?= $(BUILD)/flow/jb2_chip.route.v
+SIM_NETLIST ?= $(BUILD)/views/jb2_chip.v
 SIM_CHAINS  ?= $(BUILD)/flow/reports/scan_chains.txt
 SIM_SEED    ?= 1
 SIM_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -29,11 +29,17 @@ POPPY       := poppy sim --threads 4 +define+FUNCTIONAL -nospecify --seed $(SIM_
 
 netlist-sims: scan-sim bist-sim reset-x
 
-# One run that must pass: name, then the sources, top and plusargs. A run
-# passes only with exit status 0 and its own PASS line.
+# A run on a netlist writes the netlist's SHA-256 as the first line of its
+# log, so that the hand-off compares the simulated netlist by content and
+# not by name
+sim_start = $(if $(2),sum=$$(sha256sum $(2)) || exit 1; echo "netlist sha256 $${sum%% *} $(2)",:) > $(SIM_DIR)/$(1).log
+
+# One run that must pass: name, the sources, top and plusargs, then the
+# netlist that it runs on, if any. A run passes only with exit status 0 and
+# its own PASS line.
 define sim_pass
 	@mkdir -p $(SIM_DIR)
-	@$(POPPY) $(2) > $(SIM_DIR)/$(1).log 2>&1; status=$$?; \
+	@$(call sim_start,$(1),$(3)); $(POPPY) $(2) >> $(SIM_DIR)/$(1).log 2>&1; status=$$?; \
 	  grep -h "^PASS\|^FAIL" $(SIM_DIR)/$(1).log || echo "FAIL $(1): no result, see $(SIM_DIR)/$(1).log"; \
 	  test $$status -eq 0 && grep -q "^PASS" $(SIM_DIR)/$(1).log
 endef
@@ -41,7 +47,7 @@ endef
 # One run on a bad input, which must end in the bench's own FAIL line
 define sim_fail
 	@mkdir -p $(SIM_DIR)
-	@$(POPPY) $(2) > $(SIM_DIR)/$(1).log 2>&1; status=$$?; \
+	@$(call sim_start,$(1),$(3)); $(POPPY) $(2) >> $(SIM_DIR)/$(1).log 2>&1; status=$$?; \
 	  if [ $$status -ne 0 ] && grep -q "^FAIL" $(SIM_DIR)/$(1).log; then \
 	    echo "bad input $(1) fails as it must: $$(grep -m1 '^FAIL' $(SIM_DIR)/$(1).log)"; \
 	  else \
@@ -58,10 +64,10 @@ SCAN_CUT := tests/cases/scan_cut_chain.sed
 scan-sim: $(SIM_NETLIST) $(SIM_CHAINS) tests/netlist/jb2_scan_tb.sv $(SCAN_CUT)
 	@mkdir -p $(SIM_DIR)
 	@awk '/^chain/ {printf "+chain%d=%d ", $$2, $$4}' $(SIM_CHAINS) > $(SIM_DIR)/scan_lengths.txt
-	$(call sim_pass,scan,$(SIM_MODELS) $(SIM_NETLIST) tests/netlist/jb2_scan_tb.sv --top jb2_scan_tb $$(cat $(SIM_DIR)/scan_lengths.txt))
+	$(call sim_pass,scan,$(SIM_MODELS) $(SIM_NETLIST) tests/netlist/jb2_scan_tb.sv --top jb2_scan_tb $$(cat $(SIM_DIR)/scan_lengths.txt),$(SIM_NETLIST))
 	@sed -f $(SCAN_CUT) $(SIM_NETLIST) > $(SIM_DIR)/scan_cut_chain.v
 	@cmp -s $(SIM_NETLIST) $(SIM_DIR)/scan_cut_chain.v && { echo "FAIL scan_cut_chain: the case changed nothing"; exit 1; } || true
-	$(call sim_fail,scan_cut_chain,$(SIM_MODELS) $(SIM_DIR)/scan_cut_chain.v tests/netlist/jb2_scan_tb.sv --top jb2_scan_tb $$(cat $(SIM_DIR)/scan_lengths.txt))
+	$(call sim_fail,scan_cut_chain,$(SIM_MODELS) $(SIM_DIR)/scan_cut_chain.v tests/netlist/jb2_scan_tb.sv --top jb2_scan_tb $$(cat $(SIM_DIR)/scan_lengths.txt),$(SIM_DIR)/scan_cut_chain.v)
 
 # ----------------------------------------------------------------------------
 # Memory BIST, clean and with a fault in each port
@@ -71,10 +77,10 @@ BIST_BLIND := tests/cases/bist_blind_collar.sed
 BIST_BENCH := rtl/jb2_pkg.sv $(SIM_HOST) tests/netlist/jb2_bist_tb.sv --top jb2_bist_tb
 
 bist-sim: $(SIM_NETLIST) tests/netlist/jb2_bist_tb.sv rtl/jb2_pkg.sv $(SIM_HOST) $(BIST_BLIND)
-	$(call sim_pass,bist,$(SIM_MODELS) $(SIM_NETLIST) $(BIST_BENCH))
+	$(call sim_pass,bist,$(SIM_MODELS) $(SIM_NETLIST) $(BIST_BENCH),$(SIM_NETLIST))
 	@sed -f $(BIST_BLIND) $(SIM_NETLIST) > $(SIM_DIR)/bist_blind_collar.v
 	@cmp -s $(SIM_NETLIST) $(SIM_DIR)/bist_blind_collar.v && { echo "FAIL bist_blind_collar: the case changed nothing"; exit 1; } || true
-	$(call sim_fail,bist_blind_collar,$(SIM_MODELS) $(SIM_DIR)/bist_blind_collar.v $(BIST_BENCH) +port=0)
+	$(call sim_fail,bist_blind_collar,$(SIM_MODELS) $(SIM_DIR)/bist_blind_collar.v $(BIST_BENCH) +port=0,$(SIM_DIR)/bist_blind_collar.v)
 
 # ----------------------------------------------------------------------------
 # Control outputs after reset, on the RTL and the netlist
@@ -85,7 +91,7 @@ RESET_BENCH   := $(SIM_HOST) tests/netlist/jb2_reset_x_tb.sv --top jb2_reset_x_t
 
 reset-x: $(SIM_NETLIST) $(SIM_RTL) tests/netlist/jb2_reset_x_tb.sv $(SIM_HOST) $(RESET_UNRESET)
 	$(call sim_pass,reset_x_rtl,$(SIM_MODELS) $(SIM_RTL) $(RESET_BENCH) +view=RTL)
-	$(call sim_pass,reset_x_netlist,$(SIM_MODELS) $(SIM_NETLIST) $(RESET_BENCH) +view=$(notdir $(SIM_NETLIST)))
+	$(call sim_pass,reset_x_netlist,$(SIM_MODELS) $(SIM_NETLIST) $(RESET_BENCH) +view=$(notdir $(SIM_NETLIST)),$(SIM_NETLIST))
 	@sed -f $(RESET_UNRESET) $(SIM_NETLIST) > $(SIM_DIR)/reset_x_irq_unreset.v
 	@cmp -s $(SIM_NETLIST) $(SIM_DIR)/reset_x_irq_unreset.v && { echo "FAIL reset_x_irq_unreset: the case changed nothing"; exit 1; } || true
-	$(call sim_fail,reset_x_irq_unreset,$(SIM_MODELS) $(SIM_DIR)/reset_x_irq_unreset.v $(RESET_BENCH) +view=reset_x_irq_unreset.v)
+	$(call sim_fail,reset_x_irq_unreset,$(SIM_MODELS) $(SIM_DIR)/reset_x_irq_unreset.v $(RESET_BENCH) +view=reset_x_irq_unreset.v,$(SIM_DIR)/reset_x_irq_unreset.v)
