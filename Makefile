@@ -54,6 +54,7 @@ include tools/names.mk
 include signoff/checks.mk
 include signoff/power.mk
 include signoff/paths.mk
+include handoff/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off runs
@@ -116,7 +117,7 @@ SIGNOFF_STEP  = mkdir -p $(SIGNOFF_LOGS) && if $(1) > $(SIGNOFF_LOGS)/$(2).log 2
                   else echo "FAIL $(2)" | tee $(SIGNOFF_LOGS)/$(2).result; tail -30 $(SIGNOFF_LOGS)/$(2).log; fi
 
 FULL_SIGNOFF := $(SIGNOFF) --out $(SIGNOFF_DIR)
-OWN_SIMS     := $(MAKE) --no-print-directory netlist-sims SIM_NETLIST=$(FLOW_DIR)/jb2_chip.route.v
+OWN_SIMS     := $(MAKE) --no-print-directory netlist-sims SIM_NETLIST=$(VIEW_DIR)/jb2_chip.v
 OWN_CHECKS   := $(MAKE) --no-print-directory -k checks CHECK_IR=$(SIGNOFF_DIR)/ir
 POWER_RUNS   := $(MAKE) --no-print-directory -j 2 power-runs
 
