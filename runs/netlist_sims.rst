@@ -131,8 +131,9 @@ The two wall times were taken at six and at five lanes.
 6 Not run
 =========
 
-The flow has no routed netlist yet, so none of the three ran on the final
-netlist. A trial routing of the six-lane placement from a scratch build,
+The flow had no routed netlist yet, so none of the three ran on the final
+netlist in this run. They ran on it later, on the hand-off netlist
+build/views/jb2_chip.v of the release build (runs/handoff.rst). A trial routing of the six-lane placement from a scratch build,
 written out as Verilog, passed all three with the earlier benches, which
 shows that the clock tree buffers do not disturb them. It is not the flow's
 routed netlist. The simulations are zero-delay and take no SDF, so shift
