@@ -29,6 +29,14 @@ POPPY       := poppy sim --threads 4 +define+FUNCTIONAL -nospecify --seed $(SIM_
 
 netlist-sims: scan-sim bist-sim reset-x
 
+# A run that passed leaves NAME.done, which stands until the netlist, its
+# name and seed, or the content stamp of the bench and its bad input change
+$(SIM_DIR)/netlist.path: FORCE
+	@mkdir -p $(@D)
+	@echo "$(SIM_NETLIST) seed $(SIM_SEED)" > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+SIM_VERDICT = @grep -h "^PASS\|^FAIL\|^bad input" $(addprefix $(SIM_DIR)/,$(addsuffix .log,$(1)))
+
 # A run on a netlist writes the netlist's SHA-256 as the first line of its
 # log, so that the hand-off compares the simulated netlist by content and
 # not by name
@@ -61,13 +69,20 @@ endef
 
 SCAN_CUT := tests/cases/scan_cut_chain.sed
 
-scan-sim: $(SIM_NETLIST) $(SIM_CHAINS) tests/netlist/jb2_scan_tb.sv $(SCAN_CUT)
+STAMP_FILES_sim_scan := tests/netlist/jb2_scan_tb.sv $(SCAN_CUT)
+
+scan-sim: $(SIM_DIR)/scan.done
+	$(call SIM_VERDICT,scan)
+
+$(SIM_DIR)/scan.done: $(SIM_NETLIST) $(SIM_CHAINS) $(SIM_DIR)/netlist.path $(STAMP_DIR)/sim_scan.md5
+	@rm -f $@
 	@mkdir -p $(SIM_DIR)
 	@awk '/^chain/ {printf "+chain%d=%d ", $$2, $$4}' $(SIM_CHAINS) > $(SIM_DIR)/scan_lengths.txt
 	$(call sim_pass,scan,$(SIM_MODELS) $(SIM_NETLIST) tests/netlist/jb2_scan_tb.sv --top jb2_scan_tb $$(cat $(SIM_DIR)/scan_lengths.txt),$(SIM_NETLIST))
 	@sed -f $(SCAN_CUT) $(SIM_NETLIST) > $(SIM_DIR)/scan_cut_chain.v
 	@cmp -s $(SIM_NETLIST) $(SIM_DIR)/scan_cut_chain.v && { echo "FAIL scan_cut_chain: the case changed nothing"; exit 1; } || true
 	$(call sim_fail,scan_cut_chain,$(SIM_MODELS) $(SIM_DIR)/scan_cut_chain.v tests/netlist/jb2_scan_tb.sv --top jb2_scan_tb $$(cat $(SIM_DIR)/scan_lengths.txt),$(SIM_DIR)/scan_cut_chain.v)
+	@date -u > $@
 
 # ----------------------------------------------------------------------------
 # Memory BIST, clean and with a fault in each port
@@ -76,11 +91,18 @@ scan-sim: $(SIM_NETLIST) $(SIM_CHAINS) tests/netlist/jb2_scan_tb.sv $(SCAN_CUT)
 BIST_BLIND := tests/cases/bist_blind_collar.sed
 BIST_BENCH := rtl/jb2_pkg.sv $(SIM_HOST) tests/netlist/jb2_bist_tb.sv --top jb2_bist_tb
 
-bist-sim: $(SIM_NETLIST) tests/netlist/jb2_bist_tb.sv rtl/jb2_pkg.sv $(SIM_HOST) $(BIST_BLIND)
+STAMP_FILES_sim_bist := tests/netlist/jb2_bist_tb.sv rtl/jb2_pkg.sv $(SIM_HOST) $(BIST_BLIND)
+
+bist-sim: $(SIM_DIR)/bist.done
+	$(call SIM_VERDICT,bist)
+
+$(SIM_DIR)/bist.done: $(SIM_NETLIST) $(SIM_DIR)/netlist.path $(STAMP_DIR)/sim_bist.md5
+	@rm -f $@
 	$(call sim_pass,bist,$(SIM_MODELS) $(SIM_NETLIST) $(BIST_BENCH),$(SIM_NETLIST))
 	@sed -f $(BIST_BLIND) $(SIM_NETLIST) > $(SIM_DIR)/bist_blind_collar.v
 	@cmp -s $(SIM_NETLIST) $(SIM_DIR)/bist_blind_collar.v && { echo "FAIL bist_blind_collar: the case changed nothing"; exit 1; } || true
 	$(call sim_fail,bist_blind_collar,$(SIM_MODELS) $(SIM_DIR)/bist_blind_collar.v $(BIST_BENCH) +port=0,$(SIM_DIR)/bist_blind_collar.v)
+	@date -u > $@
 
 # ----------------------------------------------------------------------------
 # Control outputs after reset, on the RTL and the netlist
@@ -89,9 +111,16 @@ bist-sim: $(SIM_NETLIST) tests/netlist/jb2_bist_tb.sv rtl/jb2_pkg.sv $(SIM_HOST)
 RESET_UNRESET := tests/cases/reset_x_irq_unreset.sed
 RESET_BENCH   := $(SIM_HOST) tests/netlist/jb2_reset_x_tb.sv --top jb2_reset_x_tb
 
-reset-x: $(SIM_NETLIST) $(SIM_RTL) tests/netlist/jb2_reset_x_tb.sv $(SIM_HOST) $(RESET_UNRESET)
+STAMP_FILES_sim_reset := $(SIM_RTL) tests/netlist/jb2_reset_x_tb.sv $(SIM_HOST) $(RESET_UNRESET)
+
+reset-x: $(SIM_DIR)/reset.done
+	$(call SIM_VERDICT,reset_x_rtl reset_x_netlist)
+
+$(SIM_DIR)/reset.done: $(SIM_NETLIST) $(SIM_DIR)/netlist.path $(STAMP_DIR)/sim_reset.md5
+	@rm -f $@
 	$(call sim_pass,reset_x_rtl,$(SIM_MODELS) $(SIM_RTL) $(RESET_BENCH) +view=RTL)
 	$(call sim_pass,reset_x_netlist,$(SIM_MODELS) $(SIM_NETLIST) $(RESET_BENCH) +view=$(notdir $(SIM_NETLIST)),$(SIM_NETLIST))
 	@sed -f $(RESET_UNRESET) $(SIM_NETLIST) > $(SIM_DIR)/reset_x_irq_unreset.v
 	@cmp -s $(SIM_NETLIST) $(SIM_DIR)/reset_x_irq_unreset.v && { echo "FAIL reset_x_irq_unreset: the case changed nothing"; exit 1; } || true
 	$(call sim_fail,reset_x_irq_unreset,$(SIM_MODELS) $(SIM_DIR)/reset_x_irq_unreset.v $(RESET_BENCH) +view=reset_x_irq_unreset.v,$(SIM_DIR)/reset_x_irq_unreset.v)
+	@date -u > $@
