@@ -180,7 +180,30 @@ $(FLOW_DIR)/check_outline.done: $(FLOW_DIR)/1_floorplan.odb $(STAMP_DIR)/check_o
 	done
 	@date -u > $@
 
-# The picture is cut to eight grey levels so that doc/layout.png stays small
-layout-picture: $(FLOW_DIR)/jb2_chip.place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) $(OPENROAD) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
-	convert $(FLOW_DIR)/layout.png -colors 8 PNG8:doc/layout.png
+# doc/layout.png and doc/layout_routed.png are generated files, drawn by
+# flow/picture.py with KLayout and ImageMagick from the final DEF: the cells
+# coloured by unit, and the same at twice the size with the signal wires.
+# The script fails when a unit of its legend holds no cell, and every bad
+# case in tests/cases must make it fail so.
+PICTURE_CASES := $(wildcard tests/cases/picture_*.sed)
+
+layout-picture: $(FLOW_DIR)/jb2_chip.final.odb flow/picture.py $(PICTURE_CASES)
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/picture
+	@for case in $(PICTURE_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  sed -f $$case $(FLOW_DIR)/jb2_chip.final.def > $(FLOW_DIR)/picture/$$name.def; \
+	  $(PYTHON_EXE) flow/picture.py --def $(FLOW_DIR)/picture/$$name.def --lef $(GDS_LEFS) \
+	    > $(FLOW_DIR)/logs/$$name.log 2>&1; \
+	  status=$$?; rm -f $(FLOW_DIR)/picture/$$name.def; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "picture: $$name passed the unit count, which must fail it"; exit 1; \
+	  elif ! grep -q "FAIL no cell in" $(FLOW_DIR)/logs/$$name.log; then \
+	    echo "picture: $$name failed for another reason"; tail -5 $(FLOW_DIR)/logs/$$name.log; exit 1; \
+	  else \
+	    echo "picture: $$name fails the unit count as it must"; grep "FAIL" $(FLOW_DIR)/logs/$$name.log; \
+	  fi; \
+	done
+	@$(PYTHON_EXE) flow/picture.py --def $(FLOW_DIR)/jb2_chip.final.def --lef $(GDS_LEFS) \
+	   --cells doc/layout.png --routed doc/layout_routed.png --work $(FLOW_DIR)/picture \
+	   > $(FLOW_DIR)/logs/picture.log 2>&1 || { tail -25 $(FLOW_DIR)/logs/picture.log; exit 1; }
+	@cat $(FLOW_DIR)/logs/picture.log
