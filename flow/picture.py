@@ -475,7 +475,9 @@ def annotate(raw, srams, die, scale, entries, colours, file):
         command += ["-fill", INK, "-stroke", "none", "-draw",
                     f"text {left + swatch + 8 * scale:.0f},{y + swatch - 1:.0f} '{text}'"]
 
-    command += ["+dither", "-colors", str(colours), f"PNG8:{file}"]
+    # No time stamps in the file, so that the same layout gives the same bytes
+    command += ["+dither", "-colors", str(colours), "-strip", "-define", "png:exclude-chunks=date,time",
+                f"PNG8:{file}"]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
         fail(f"convert: {result.stderr.strip()}")
