@@ -8,7 +8,7 @@ THREADS  ?= 8
 TOP      := jb2_chip
 SIGNOFF  := signoff run signoff/$(TOP).toml
 
-.PHONY: all model cases bench early signoff signoff-record ci ci-model ci-bench ci-names ci-place ci-eq ci-early ci-report clean
+.PHONY: all model cases bench early signoff signoff-record pinout ci ci-model ci-bench ci-names ci-place ci-eq ci-early ci-report clean
 
 all: place
 
@@ -105,6 +105,32 @@ ci:
 	@rm -rf $(CI_DIR)
 	@$(MAKE) --no-print-directory ci-model ci-bench ci-names ci-place ci-eq ci-early
 	@$(MAKE) --no-print-directory ci-report
+
+# ----------------------------------------------------------------------------
+# Pad tables of the integration notes
+# ----------------------------------------------------------------------------
+
+# The tables are read from a signed-off build, PINOUT_BUILD, and titled with
+# the name of its run, RUN. Nothing here rebuilds the layout. Each bad input
+# must fail the script before the tables are written.
+PINOUT_BUILD ?= $(BUILD)
+PINOUT_DIR   := $(BUILD)/pinout
+PINOUT_CASES := $(wildcard tests/cases/pinout_*.sed)
+
+pinout:
+	@test -n "$(RUN)" || { echo "pinout: give the run's name, such as RUN=signoff-6"; exit 1; }
+	@mkdir -p $(PINOUT_DIR); for case in $(PINOUT_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  sed -f $$case $(PINOUT_BUILD)/flow/$(TOP).final.def > $(PINOUT_DIR)/$$name.def || exit 1; \
+	  cp doc/integration.rst $(PINOUT_DIR)/$$name.rst; \
+	  if python3 doc/pinout.py --build $(PINOUT_BUILD) --def $(PINOUT_DIR)/$$name.def --run $(RUN) \
+	       --doc $(PINOUT_DIR)/$$name.rst > $(PINOUT_DIR)/$$name.log 2>&1; then \
+	    echo "$$name passed pinout, which must fail it"; exit 1; \
+	  else \
+	    echo "$$name fails pinout as it must"; cat $(PINOUT_DIR)/$$name.log; \
+	  fi; \
+	done
+	python3 doc/pinout.py --build $(PINOUT_BUILD) --run $(RUN)
 
 # ----------------------------------------------------------------------------
 # Whole sign-off: the GDS from a clean build, the command and the own checks
