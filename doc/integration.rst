@@ -6,18 +6,34 @@ kingaroy-jb2 integration notes
 ========
 
 The kingaroy-jb2 is a JBIG2 text-region codec delivered as one flat die,
-``jb2_chip``, in IHP SG13G2. The die holds the pad ring, five match lanes
-with a 160-symbol dictionary, ten SRAMs and about 32,000 logic cells, and
-runs its core at 118 MHz. It is square, 2,682 um on a side in the first
-placement at five lanes, with 72 pads and 70 um bond pads outside the I/O
-cells (specification, sections 9 and 12).
+``jb2_chip``, in IHP SG13G2. It holds the pad ring, five match lanes with a
+160-symbol dictionary, ten SRAMs and about 32,000 logic cells, and runs its
+core at 118 MHz. The scanner's image processor sends components on the
+north edge and takes the coded output on the east edge, both on its own
+port clock. The host reaches the registers through SPI and the test logic
+through JTAG, both on the south edge. The records, registers and resets are
+given in the specification, and what is seen at the ports in the interface
+document.
 
-The scanner's image processor sends components on the north edge and takes
-the coded output on the east edge, both on its own port clock. The host
-reaches the registers through SPI and the test logic through JTAG, both on
-the south edge. The ports and their timing at the pins are given in
-doc/interface.rst, and the records, registers and resets in
-doc/specification.rst.
+The die figures below are those of run signoff-6 (commit cf2db5d), which
+gave SIGNOFF PASS. The release build of commit 3d59ffb, whose layout is the
+same, repeated that run with the same figures (runs/README.rst and
+runs/signoff-6.rst). Every figure of these notes that comes from a run names
+it in the title of its table.
+
+.. table:: Die, run signoff-6
+
+   ============================ ==========================================
+   Quantity                     Value
+   ============================ ==========================================
+   die                          2,682 x 2,682 um, square
+   core                         2,011.20 x 2,010.96 um
+   pads                         72, each with a 70 um bond pad outside it
+   logic cells                  32,684
+   standard-cell area           920,686 um2, 55.34% of the core with the
+                                SRAMs
+   SRAMs                        10 (5 banks, 3 context memories, 2 queues)
+   ============================ ==========================================
 
 2 Hand-off views
 ================
@@ -38,7 +54,7 @@ to GDS.
    final netlists            build/views/jb2_chip.v, jb2_chip.pg.v make views
    LEF abstract              build/views/jb2_chip.lef              make views
    Liberty timing models     build/views/jb2_chip_CORNER.lib       make views
-   SPEF                      build/views/jb2_chip.spef             make views
+   SPEF                      build/views/jb2_chip_CORNER.spef      make views
    constraints by mode       build/views/jb2_chip.MODE.sdc         make views
    constraint sources        constraints/func.sdc, shift.sdc,      in the
                              mbist.sdc (they source common.sdc     repository
@@ -51,14 +67,16 @@ to GDS.
 
 make signoff runs the scan shift, memory BIST and reset simulations on the
 routed netlist. The IR drop and electromigration reports carry the activity
-of the testbench's workload run over its peak window (specification,
-section 10.3).
+of the testbench's workload over its peak window (specification, section
+10.3).
 
 2.1 Layout views
 ----------------
 
 make views writes each view of the final layout in a router session of its
-own, into build/views. The files are listed below.
+own, into build/views, and fails when a file is missing or empty. CORNER
+stands for slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and MODE for
+func, shift and mbist. The files are listed below.
 
 .. table:: Files of make views
 
@@ -71,23 +89,21 @@ own, into build/views. The files are listed below.
                                     bond pads, pad corners and fillers
    jb2_chip.pg.v                    netlist for LVS, with every cell and supply
                                     connection
-   jb2_chip.func.sdc,               constraints of each mode after the clock
-   jb2_chip.shift.sdc,              tree
-   jb2_chip.mbist.sdc
-   jb2_chip.spef                    parasitics of the routed nets, with
-                                    coupling capacitance
-   jb2_chip_slow_1p08V_125C.lib,    timing model of the die as one cell,
-   jb2_chip_typ_1p20V_25C.lib,      jb2_chip, in functional mode
-   jb2_chip_fast_1p32V_m40C.lib
+   jb2_chip.MODE.sdc                constraints of each mode after the clock
+                                    tree
+   jb2_chip_CORNER.spef             parasitics of the routed nets at that
+                                    corner, with coupling capacitance
+   jb2_chip_CORNER.lib              timing model of the die as one cell,
+                                    jb2_chip, in functional mode
    ================================ =============================================
 
 The LEF abstract has 56 pins. The 52 signal ports stand on TopMetal1 of
 their bond pads. VDD, VSS, IOVDD and IOVSS stand on TopMetal2, with one
 port for each supply pad (six for VDD and VSS, four for IOVDD and IOVSS).
 
-Each timing model is written from the libraries of its corner alone, since
-a session that holds several corners gives the fast model the slow delays.
-The corners take the library views below.
+Each timing model is written from the libraries and the SPEF of its own
+corner alone, since a session that holds several corners gives the fast
+model the slow delays. The corners take the library views below.
 
 .. table:: Library views of each corner
 
@@ -99,19 +115,14 @@ The corners take the library views below.
    fast_1p32V_m40C  fast_1p32V_3p6V_m40C     fast_1p32V_m55C
    ================ ======================== =====================
 
-The models are timed with propagated clocks, the functional constraints
-(test_mode and scan_en held low) and the SPEF. The timer leaves path
-exceptions with -through or -to out of a model, so irq, which the
-constraints bound only from its register, has a clock-to-output arc from
-core_clk. The models give IOVDD the pad library's voltage of each corner
-and VDD the core voltage.
-
-The platform's extraction rules hold one process model, so the one SPEF
-serves all three corners. Sign-off extracts its own parasitics for each
-corner, with the slow corner's capacitance about 11% above these, and its
-slack can therefore differ slightly from what the models give. The SPEF
-also names the bond pads' pins, which jb2_chip.v leaves out. A timer reports
-those as not found, while every driver is annotated.
+The models are timed with propagated clocks and the functional constraints
+(test_mode and scan_en held low). The timer leaves path exceptions with
+-through or -to out of a model, so irq, which the constraints bound only
+from its register, has a clock-to-output arc from core_clk. The models give
+IOVDD the pad library's voltage of each corner and VDD the core voltage.
+Sign-off extracts its own parasitics, so its slack can differ slightly from
+what the models give (section 11). The SPEF files also name the bond pads'
+pins, which jb2_chip.v leaves out, and a timer reports those as not found.
 
 The SDC files are written by the timer rather than copied from
 constraints/. Each holds one mode, with its clocks propagated and every
@@ -119,16 +130,159 @@ list of cells resolved to names of the final netlist, so it can be read
 without the Tcl of the source files. The board's drive and load stay in
 them, and the source files remain the ones to change.
 
-Every view was read back in a fresh OpenROAD session: both netlists link
-with the kit's cells, the LEF pins equal the ports of jb2_chip.pg.v, the
-SDC files read without a warning, the SPEF annotates every driver, and the
-three models read with the fast clock-to-output below the typical and the
-typical below the slow. No view has been used in a design above the die yet.
+3 Pinout
+========
 
-3 Supplies and pads
-===================
+The die has 72 pads: 52 signal pads, six VDD and six VSS pads for the core,
+and one IOVDD and one IOVSS pad on each edge for the pad ring. The slot is a
+pad's place along its edge, counted from the west corner on the north and
+south edges and from the south corner on the east and west edges. core_clk
+takes slot 1 of the south edge, next to the southwest corner.
 
-The die has two supplies. Their ranges are those of the timing corners.
+The table below is generated by doc/pinout.py from the final DEF of the
+run (pad cells u_pad_* and g_*.u_pad, bond pads IO_BOND_*), checked against
+the pad lists of flow/settings.tcl, with the budgets read from
+constraints/func.sdc and constraints/shift.sdc. It must not be edited by
+hand. Clock is the reference clock in functional mode, and Shift names its
+clock only where it differs. Input and output delays are maximum figures,
+and every minimum is 0 ns. "fall" marks a delay taken from the falling edge,
+and "async" a port that the constraints bound only by a maximum delay from
+or to the pad. Scan gives the chain of each scan input and output.
+
+.. generated pinout begin
+
+.. table:: Pads of the final layout, run signoff-6
+
+   ===== ======== ================= =================== ====== ======== ================== ======================== =========
+   Edge  Slot     Pad               Cell                Dir.   Clock    Functional         Shift                    Scan
+   ===== ======== ================= =================== ====== ======== ================== ======================== =========
+   north 1 of 23  comp_data[0]      sg13g2_IOPadIn      in     comp_clk in 4.5 ns          core_clk, in 20.0 ns     in 0
+   north 2 of 23  comp_data[1]      sg13g2_IOPadIn      in     comp_clk in 4.5 ns          core_clk, in 20.0 ns     in 1
+   north 3 of 23  comp_data[2]      sg13g2_IOPadIn      in     comp_clk in 4.5 ns          core_clk, in 20.0 ns     in 2
+   north 4 of 23  comp_data[3]      sg13g2_IOPadIn      in     comp_clk in 4.5 ns          core_clk, in 20.0 ns     in 3
+   north 5 of 23  comp_data[4]      sg13g2_IOPadIn      in     comp_clk in 4.5 ns          core_clk, in 20.0 ns     in 4
+   north 6 of 23  comp_data[5]      sg13g2_IOPadIn      in     comp_clk in 4.5 ns          core_clk, in 20.0 ns     in 5
+   north 7 of 23  comp_data[6]      sg13g2_IOPadIn      in     comp_clk in 4.5 ns          core_clk, in 20.0 ns     in 6
+   north 8 of 23  comp_data[7]      sg13g2_IOPadIn      in     comp_clk in 4.5 ns          core_clk, in 20.0 ns     in 7
+   north 9 of 23  u_pad_iovss_north sg13g2_IOPadIOVss   supply
+   north 10 of 23 comp_valid        sg13g2_IOPadIn      in     comp_clk in 4.5 ns          in 20.0 ns
+   north 11 of 23 comp_ready        sg13g2_IOPadOut16mA out    comp_clk out 2.0 ns         out 25.0 ns
+   north 12 of 23 u_pad_vdd_north   sg13g2_IOPadVdd     supply
+   north 13 of 23 u_pad_vss_north   sg13g2_IOPadVss     supply
+   north 14 of 23 u_pad_iovdd_north sg13g2_IOPadIOVdd   supply
+   north 15 of 23 comp_data[8]      sg13g2_IOPadIn      in     comp_clk in 4.5 ns          core_clk, in 20.0 ns     in 8
+   north 16 of 23 comp_data[9]      sg13g2_IOPadIn      in     comp_clk in 4.5 ns          core_clk, in 20.0 ns     in 9
+   north 17 of 23 comp_data[10]     sg13g2_IOPadIn      in     comp_clk in 4.5 ns          core_clk, in 20.0 ns     in 10
+   north 18 of 23 comp_data[11]     sg13g2_IOPadIn      in     comp_clk in 4.5 ns          core_clk, in 20.0 ns     in 11
+   north 19 of 23 comp_data[12]     sg13g2_IOPadIn      in     comp_clk in 4.5 ns          in 20.0 ns               in 12
+   north 20 of 23 comp_data[13]     sg13g2_IOPadIn      in     comp_clk in 4.5 ns          spi_sclk, in 20.0 ns     in 13
+   north 21 of 23 comp_data[14]     sg13g2_IOPadIn      in     comp_clk in 4.5 ns          in 20.0 ns
+   north 22 of 23 comp_data[15]     sg13g2_IOPadIn      in     comp_clk in 4.5 ns          in 20.0 ns
+   north 23 of 23 comp_clk          sg13g2_IOPadIn      in     comp_clk period 10 ns       period 40 ns
+   east  1 of 23  code_data[0]      sg13g2_IOPadOut16mA out    code_clk out 5.0 ns         core_clk, out 25.0 ns    out 0
+   east  2 of 23  code_data[1]      sg13g2_IOPadOut16mA out    code_clk out 5.0 ns         core_clk, out 25.0 ns    out 1
+   east  3 of 23  code_data[2]      sg13g2_IOPadOut16mA out    code_clk out 5.0 ns         core_clk, out 25.0 ns    out 2
+   east  4 of 23  code_data[3]      sg13g2_IOPadOut16mA out    code_clk out 5.0 ns         core_clk, out 25.0 ns    out 3
+   east  5 of 23  code_data[4]      sg13g2_IOPadOut16mA out    code_clk out 5.0 ns         core_clk, out 25.0 ns    out 4
+   east  6 of 23  code_data[5]      sg13g2_IOPadOut16mA out    code_clk out 5.0 ns         core_clk, out 25.0 ns    out 5
+   east  7 of 23  code_data[6]      sg13g2_IOPadOut16mA out    code_clk out 5.0 ns         core_clk, out 25.0 ns    out 6
+   east  8 of 23  code_data[7]      sg13g2_IOPadOut16mA out    code_clk out 5.0 ns         core_clk, out 25.0 ns    out 7
+   east  9 of 23  u_pad_iovss_east  sg13g2_IOPadIOVss   supply
+   east  10 of 23 code_valid        sg13g2_IOPadOut16mA out    code_clk out 5.0 ns         out 25.0 ns
+   east  11 of 23 code_ready        sg13g2_IOPadIn      in     code_clk in 4.5 ns          in 20.0 ns
+   east  12 of 23 u_pad_vdd_east    sg13g2_IOPadVdd     supply
+   east  13 of 23 u_pad_vss_east    sg13g2_IOPadVss     supply
+   east  14 of 23 u_pad_iovdd_east  sg13g2_IOPadIOVdd   supply
+   east  15 of 23 code_data[8]      sg13g2_IOPadOut16mA out    code_clk out 5.0 ns         core_clk, out 25.0 ns    out 8
+   east  16 of 23 code_data[9]      sg13g2_IOPadOut16mA out    code_clk out 5.0 ns         core_clk, out 25.0 ns    out 9
+   east  17 of 23 code_data[10]     sg13g2_IOPadOut16mA out    code_clk out 5.0 ns         core_clk, out 25.0 ns    out 10
+   east  18 of 23 code_data[11]     sg13g2_IOPadOut16mA out    code_clk out 5.0 ns         core_clk, out 25.0 ns    out 11
+   east  19 of 23 code_data[12]     sg13g2_IOPadOut16mA out    code_clk out 5.0 ns         comp_clk, out 25.0 ns    out 12
+   east  20 of 23 code_data[13]     sg13g2_IOPadOut16mA out    code_clk out 5.0 ns         spi_sclk, out 25.0 ns    out 13
+   east  21 of 23 code_data[14]     sg13g2_IOPadOut16mA out    code_clk out 5.0 ns         out 25.0 ns
+   east  22 of 23 code_data[15]     sg13g2_IOPadOut16mA out    code_clk out 5.0 ns         out 25.0 ns
+   east  23 of 23 code_clk          sg13g2_IOPadOut16mA out    code_clk comp_clk forwarded comp_clk forwarded
+   south 1 of 20  core_clk          sg13g2_IOPadIn      in     core_clk period 8.474 ns    period 40 ns
+   south 2 of 20  rst_n             sg13g2_IOPadIn      in     none     async, max 8.0 ns  async, max 8.0 ns
+   south 3 of 20  test_mode         sg13g2_IOPadIn      in     none     held at 0          held at 1                test mode
+   south 4 of 20  scan_en           sg13g2_IOPadIn      in     none     held at 0          core_clk, in 20.0 ns     enable
+   south 5 of 20  u_pad_vdd_south0  sg13g2_IOPadVdd     supply
+   south 6 of 20  u_pad_vss_south0  sg13g2_IOPadVss     supply
+   south 7 of 20  u_pad_iovdd_south sg13g2_IOPadIOVdd   supply
+   south 8 of 20  u_pad_iovss_south sg13g2_IOPadIOVss   supply
+   south 9 of 20  spi_sclk          sg13g2_IOPadIn      in     spi_sclk period 50 ns       period 40 ns, high 30 ns
+   south 10 of 20 spi_cs_n          sg13g2_IOPadIn      in     spi_sclk in 20.0 ns         in 20.0 ns
+   south 11 of 20 spi_mosi          sg13g2_IOPadIn      in     spi_sclk in 20.0 ns         in 20.0 ns
+   south 12 of 20 spi_miso          sg13g2_IOPadOut16mA out    spi_sclk out 25.0 ns, fall  out 25.0 ns, fall
+   south 13 of 20 irq               sg13g2_IOPadOut16mA out    none     async, max 8.0 ns  async, max 8.0 ns
+   south 14 of 20 jtag_tck          sg13g2_IOPadIn      in     jtag_tck period 100 ns      period 100 ns
+   south 15 of 20 u_pad_vdd_south1  sg13g2_IOPadVdd     supply
+   south 16 of 20 u_pad_vss_south1  sg13g2_IOPadVss     supply
+   south 17 of 20 jtag_tms          sg13g2_IOPadIn      in     jtag_tck in 20.0 ns         in 20.0 ns
+   south 18 of 20 jtag_tdi          sg13g2_IOPadIn      in     jtag_tck in 20.0 ns         in 20.0 ns
+   south 19 of 20 jtag_trst_n       sg13g2_IOPadIn      in     none     async, max 8.0 ns  async, max 8.0 ns
+   south 20 of 20 jtag_tdo          sg13g2_IOPadOut16mA out    jtag_tck out 25.0 ns        out 25.0 ns
+   west  1 of 6   u_pad_vdd_west0   sg13g2_IOPadVdd     supply
+   west  2 of 6   u_pad_vss_west0   sg13g2_IOPadVss     supply
+   west  3 of 6   u_pad_iovdd_west  sg13g2_IOPadIOVdd   supply
+   west  4 of 6   u_pad_iovss_west  sg13g2_IOPadIOVss   supply
+   west  5 of 6   u_pad_vdd_west1   sg13g2_IOPadVdd     supply
+   west  6 of 6   u_pad_vss_west1   sg13g2_IOPadVss     supply
+   ===== ======== ================= =================== ====== ======== ================== ======================== =========
+
+.. generated pinout end
+
+The table is written again with::
+
+   make pinout PINOUT_BUILD=BUILD RUN=RUN
+
+where BUILD is the build folder of a signed-off run and RUN its name. The
+script also writes the supply table of section 5. It fails when a pad, bond
+pad, constraint or report that it needs is missing, and when the pads of
+the layout are not in the order of the settings, which make pinout shows
+first on a layout with two pads swapped.
+
+4 Board drive and load
+======================
+
+Every input is timed as driven by an sg13g2_buf_4 on the board, and every
+output with a load of 5 pF (constraints/common.sdc). The 5 pF lie above the
+2.1 pF (2,095 fF) to which the kit characterizes the output pad
+sg13g2_IOPadOut16mA, but within its delay tables. Sign-off's max
+capacitance report lists each of the 22 output pads at 5,000 fF against
+that limit, and signoff/jb2_chip.toml excepts them, with this reason, in
+its ``[[timing.macro_pin]]`` entry. The timing of every output therefore
+rests on the pad tables extrapolated to 5 pF.
+
+The pad delays with the board load are read from sign-off's timing reports
+of the functional mode, as listed below. They include the 5% derate of the
+constraints (late paths at 1.05, early at 0.95). The slew is the one at the
+pin.
+
+.. table:: Output pad delay at 5 pF, run signoff-6
+
+   ================ ================ ================ ====== ========= =========
+   Pad              Corner           Report, path     Edge   Delay     Slew
+   ================ ================ ================ ====== ========= =========
+   comp_ready       slow_1p08V_125C  setup, late      rise   3.873 ns  1.563 ns
+   code_data[14]    slow_1p08V_125C  setup, late      rise   3.746 ns  1.563 ns
+   code_clk         slow_1p08V_125C  setup, early     rise   3.263 ns  1.563 ns
+   code_clk         slow_1p08V_125C  hold, late       rise   3.615 ns  1.563 ns
+   code_data[14]    typ_1p20V_25C    setup, late      rise   2.241 ns  1.026 ns
+   code_valid       fast_1p32V_m40C  hold, early      fall   1.081 ns  0.705 ns
+   code_clk         fast_1p32V_m40C  hold, late       rise   1.518 ns  0.734 ns
+   ================ ================ ================ ====== ========= =========
+
+The comp_ready budget of 2.0 ns out leaves the pad's 3.9 ns inside the
+comp_clk period, and the path meets setup by 0.894 ns at the slow corner. A
+board whose load on an output is well below 5 pF sees shorter pad delays
+than these. A board that loads an output above 5 pF is outside what was
+timed.
+
+5 Supplies
+==========
+
+The die has two supplies, whose ranges are those of the timing corners.
 
 .. table:: Supplies
 
@@ -140,132 +294,152 @@ The die has two supplies. Their ranges are those of the timing corners.
    ============ ========= =============== ================ ====================
 
 The core supply pads sit two pairs on the west edge, two on the south, one
-on the north and one on the east. Every edge has one IOVDD and one IOVSS
-pad. The specification (section 10.2) lists each pad's slot.
+on the north and one on the east. Each VDD and VSS pad feeds the core ring
+through straps from its own rails, and the pad ring's rails also join the
+pads of each net along the ring. The sign-off IR run feeds each net at the
+feed points of signoff/jb2_chip.toml ``[power]``, which the power grid
+stage writes at the pads' straps (19 in all).
+
+The currents below are those of the IR run of the peak window, read by
+doc/pinout.py from sign-off's ir/VDD.current.csv and ir/VSS.current.csv.
+Every current that reaches the core crosses the inner edge of the pad rows,
+and each crossing is counted to the nearest pad of its net on that edge.
+Feeds is the number of feed points that lie at the pad. The IR run gives
+the pads no load, so each net's total equals the cells' power less the
+pads' own (111.13 less 8.36 mW) at 1.2 V, which the script checks. A few
+milliamperes run round the corners of the ring in its rails. They are
+listed apart, and a pad next to a corner can carry up to that much more or
+less than its figure. The last column is 1.25 times the peak, at which the
+electromigration target is judged.
+
+.. generated supply begin
+
+.. table:: Core supply pad currents over the peak window, run signoff-6
+
+   ===================== ===== ======== ===== ========= ===========
+   Pad                   Edge  Slot     Feeds Peak (mA) x 1.25 (mA)
+   ===================== ===== ======== ===== ========= ===========
+   u_pad_vdd_north       north 12 of 23 1     17.7      22.1
+   u_pad_vdd_east        east  12 of 23 1     22.8      28.5
+   u_pad_vdd_south0      south 5 of 20  1     9.1       11.4
+   u_pad_vdd_south1      south 15 of 20 1     9.3       11.6
+   u_pad_vdd_west0       west  1 of 6   2     10.2      12.8
+   u_pad_vdd_west1       west  5 of 6   2     16.4      20.6
+   VDD total                            8     85.6      107.0
+   VDD round the corners                      2.0
+   u_pad_vss_north       north 13 of 23 1     14.4      18.1
+   u_pad_vss_east        east  13 of 23 1     21.5      26.9
+   u_pad_vss_south0      south 6 of 20  1     5.9       7.4
+   u_pad_vss_south1      south 16 of 20 2     8.1       10.1
+   u_pad_vss_west0       west  2 of 6   3     16.6      20.7
+   u_pad_vss_west1       west  6 of 6   3     19.1      23.9
+   VSS total                            11    85.6      107.0
+   VSS round the corners                      1.8
+   ===================== ===== ======== ===== ========= ===========
+
+.. generated supply end
 
 The on-die grid takes the whole static drop budget of the specification
-(section 10.3) on each of VDD and VSS, measured from the pads. The slow
+(section 12.4) on each of VDD and VSS, measured from the pads. The slow
 corner's 1.08 V is the voltage at the cells, so the package and board must
-hold at least 1.12 V between the VDD and VSS pads at the peak load. The
-resistor model of the specification (section 12.5) puts between about 7 and
-19 mA into each VDD pad at the peak load. These are estimates until the
-sign-off power and IR runs.
+hold at least 1.12 V between the VDD and VSS pads at the peak load. The IO
+supply currents were not analysed.
 
-Signal pads are the kit's sg13g2_IOPadIn for inputs and sg13g2_IOPadOut16mA
-for outputs. The output timing assumes the board load of the interface
-(section 1) on every output, which is above the pad cells' own 2.1 pF limit
-but within their delay tables.
-
-4 Clocks
+6 Clocks
 ========
 
 The board provides four clocks, and the die returns one. They are
-asynchronous to each other. Their pads and periods are given in the
-interface (section 1), and their sources on the board below.
+asynchronous to each other. Their periods are set by the constraints of
+each mode, and their sources by the specification (section 7).
 
-.. table:: Clock sources
+.. table:: Clocks
 
-   ========= ===============================================
-   Clock     Source
-   ========= ===============================================
-   core_clk  board oscillator
-   comp_clk  image processor, forwarded with comp_data
-   code_clk  comp_clk, returned with code_data
-   spi_sclk  host, during frames only
-   jtag_tck  tester or debug probe
-   ========= ===============================================
+   ========= ============ ============= ======================== ==================================
+   Clock     Functional   Shift         Pad                      Source
+   ========= ============ ============= ======================== ==================================
+   core_clk  8.474 ns     40 ns         south, slot 1            board oscillator
+   comp_clk  10.0 ns      40 ns         north, slot 23           image processor, with comp_data
+   code_clk  as comp_clk  as comp_clk   east, slot 23, output    comp_clk forwarded with code_data
+   spi_sclk  50 ns or     40 ns, high   south, slot 9            host, during frames only
+             slower       for 30 ns
+   jtag_tck  100 ns       100 ns        south, slot 14           tester or debug probe
+   ========= ============ ============= ======================== ==================================
 
 core_clk must run whenever the codec works. core_clk and comp_clk must
 both run while rst_n or a datapath reset is released, since the releases
 pass synchronizers on both clocks and both queues have a side on each.
-comp_clk must also run while data moves on either port. code_clk is
-comp_clk passed from pad to pad with no gating, so it runs whenever
-comp_clk does. spi_sclk may stop between frames.
+comp_clk must also run while data moves on either port. spi_sclk may stop
+between frames.
 
-5 Resets
+code_clk is comp_clk passed from its input pad straight to the code_clk
+output pad, with no gate and no buffer on the way. The code_data outputs
+launch on the comp_clk tree, and code_data and code_clk leave through the
+same kind of pad, so the pad delays largely cancel at the receiver. The
+delay from the comp_clk pin to the code_clk pin is given below. The early
+figure is the capture path of the setup report, the late one that of the
+hold report, both with the 5% derate.
+
+.. table:: Forwarded clock, comp_clk pin to code_clk pin, run signoff-6
+
+   ================ ========== ==========
+   Corner           Early      Late
+   ================ ========== ==========
+   slow_1p08V_125C  3.415 ns   3.790 ns
+   typ_1p20V_25C    2.043 ns   2.269 ns
+   fast_1p32V_m40C  1.431 ns   1.588 ns
+   ================ ========== ==========
+
+The comp_clk input pad takes 0.06 to 0.18 ns of each figure, and the rest
+is the code_clk output pad at 5 pF. The core_clk tree measured as below on
+the same run.
+
+.. table:: core_clk tree, run signoff-6
+
+   ==================================== ============ =============
+   Figure                               Value        Limit
+   ==================================== ============ =============
+   insertion delay from the pad, slow   3.235 ns     3.5 ns
+   skew, slow                           0.407 ns     0.7 ns
+   insertion delay, typical and fast    2.150 and    3.5 ns
+                                        1.531 ns
+   sign-off's latency, slow             3.021 ns
+   ==================================== ============ =============
+
+The insertion and skew figures are those of the project's clock check
+(runs/checks.rst), and the latency that of sign-off's clocks check.
+
+7 Resets
 ========
 
-Every reset asserts asynchronously. The effect and minimum length of each
-reset are given in the specification (section 7).
+Every reset asserts asynchronously. The resets and their minimum lengths
+are those of the specification (section 7), listed below.
+
+.. table:: Resets
+
+   ============== ====================================== =======================================
+   Reset          Clears                                 Minimum length
+   ============== ====================================== =======================================
+   rst_n          every domain but the TAP               100 ns low
+   datapath reset stream path in both domains            set by the chip, 32 core cycles or more
+   jtag_trst_n    the TAP and the core side of its       100 ns low
+                  handshake
+   spi_cs_n high  the SPI frame logic                    100 ns high
+   ============== ====================================== =======================================
 
 rst_n must be held low from power-up until both supplies are within range
-and core_clk and comp_clk run, and for at least its minimum length after
-that. When JTAG is not used, jtag_trst_n should be tied low, which holds
-the TAP in reset. Each reset of the stream path (rst_n and the datapath
-reset) clears CTRL.PORT_EN, so comp_ready stays low until the host sets it
-again.
+and core_clk and comp_clk run, and then for at least its minimum length.
+Each reset but spi_cs_n is released through a synchronizer in the domain
+that it resets. A reset on either side of a queue is forwarded to the other
+side, so both ends of the stream return to a record boundary. comp_ready
+and code_valid stay low while the logic behind them is in reset.
 
-6 Modes
-=======
+Every reset of the stream path (rst_n and the datapath reset) clears
+CTRL.PORT_EN, so comp_ready stays low until the host sets it again. The
+datapath reset is started by writing CTRL.DP_RESET, and the bit reads 1
+until it has finished on both sides of both queues. When JTAG is not used,
+jtag_trst_n should be tied low, which holds the TAP in reset.
 
-The die has three modes, set as below. test_mode and scan_en are tied low on
-a board that does not test the die.
-
-.. table:: Modes
-
-   ============ ===================== ======================================================
-   Mode         Pins                  Entered by
-   ============ ===================== ======================================================
-   functional   test_mode 0,          reset, then the start-up sequence of section 9
-                scan_en 0
-   scan         test_mode 1,          raising test_mode with rst_n high, and scan_en selects
-                rst_n 1               shift (1) or capture (0)
-   memory BIST  test_mode 0,          TAP instruction MBIST_CTRL, then MBIST_STATUS
-                scan_en 0
-   ============ ===================== ======================================================
-
-7 Scan
-======
-
-Every functional flip-flop except the TAP's is on one of 14 scan chains,
-stitched by location in the layout. The chains and their clocks are given
-in the specification (section 8.1), and their pins and the tester's clock
-waveforms in the interface (section 1). Scan data shares the data pads.
-
-With test_mode high every reset net follows rst_n alone (specification,
-section 7). rst_n must therefore stay high through shift and capture, or
-the chains clear. jtag_tck is not used by the chains. The chain lengths are
-written by the scan stitch stage of the layout flow into its report. On the
-placed five-lane netlist they are 656 or 657 flip-flops on core_clk, 321 on
-comp_clk and 51 on spi_sclk (runs/netlist_sims.rst), so a
-shift of all chains takes 657 cycles.
-
-8 Memory BIST
-=============
-
-The SRAMs are tested through the TAP with March C-, each port at its own
-functional clock, so core_clk and comp_clk must both run at their
-functional periods during a test. The instruction codes, the select bits of MBIST_CTRL and the
-status bits of MBIST_STATUS are given in the specification (section 8.2).
-The host or tester follows these steps:
-
-1. Load MBIST_CTRL into the instruction register, shift in the select bits
-   of one group, and end with Update-DR, which starts the test.
-2. Load MBIST_STATUS and read it until done is set, then read the fail bits.
-3. Repeat for the next group.
-4. Write CTRL.DP_RESET, wait until it reads 0, and set CTRL.PORT_EN before
-   the stream is used again.
-
-The SRAMs must be tested in groups that draw less than the peak load. The
-groups below are those of the BIST simulation, which passed on the placed
-five-lane netlist with a fault planted in each port
-(runs/netlist_sims.rst). Their power has not been measured yet.
-
-.. table:: BIST groups at five lanes
-
-   ================= =========== =========== ============
-   Group             MBIST_CTRL  Ports       Time
-   ================= =========== =========== ============
-   u_bank0 to 2      0x007       0 to 2      47.0 us
-   u_bank3 and 4     0x018       3, 4        47.0 us
-   context memories  0x1C0       6 to 11     90.7 us
-   queues            0x600       12 to 15    72.3 us
-   ================= =========== =========== ============
-
-BIST entry sets STATUS.BIST_LOCK, which holds comp_ready and code_valid low
-until the datapath reset of step 4.
-
-9 Start-up sequence
+8 Start-up sequence
 ===================
 
 After power-up the host brings the codec into use as follows. Register
@@ -273,12 +447,12 @@ addresses and fields are those of the specification, section 5.
 
 1. Apply VDD and IOVDD with rst_n low, test_mode and scan_en low and
    jtag_trst_n low.
-2. Start core_clk and comp_clk, keep rst_n low for at least its minimum
-   length, then raise it.
+2. Start core_clk and comp_clk, keep rst_n low for at least 100 ns, then
+   raise it.
 3. Read ID over SPI and check its value. A frame may start at any time
-   after rst_n rises. The register side takes requests
-   within about ten core_clk cycles (85 ns) of the rise, and a frame raises
-   its request no earlier than 375 ns after spi_cs_n falls.
+   after rst_n rises. The register side takes requests within about ten
+   core_clk cycles (85 ns) of the rise, and a frame raises its request no
+   earlier than 375 ns after spi_cs_n falls.
 4. Write THRESHOLD if its reset value does not suit, and IRQ_ENABLE, for
    example with END_DONE alone.
 5. Bring the image processor to a record boundary, then set CTRL.PORT_EN.
@@ -288,17 +462,168 @@ addresses and fields are those of the specification, section 5.
 7. On irq, read IRQ_STATUS, and clear END_DONE by writing 1 to its bit.
    INSTANCES and UNMATCHED give the counts of the region.
 
-10 Known limits
-===============
+9 Test access
+=============
 
-* The die is not signed off, and signoff/pending lists each open miss. The
-  hand-off views are those of the routed design as it stands.
-* The die size rests on the first placement at five lanes. The outline is
-  fixed at RTL freeze, and a later netlist can change it by a few rows.
-* The power, IR drop and electromigration figures of the specification,
-  section 12, are estimates from the plan's power figure and a resistor
-  model of the grid until the sign-off runs replace them. No power run of
-  the peak window, the exact-match stream or a BIST group has been made.
+9.1 Modes
+---------
+
+The die has three modes, set as below. test_mode and scan_en are tied low on
+a board that does not test the die.
+
+.. table:: Modes
+
+   ============ ===================== ======================================================
+   Mode         Pins                  Entered by
+   ============ ===================== ======================================================
+   functional   test_mode 0,          reset, then the start-up sequence of section 8
+                scan_en 0
+   scan         test_mode 1,          raising test_mode with rst_n high, and scan_en selects
+                rst_n 1               shift (1) or capture (0)
+   memory BIST  test_mode 0,          TAP instruction MBIST_CTRL, then MBIST_STATUS
+                scan_en 0
+   ============ ===================== ======================================================
+
+9.2 Scan
+--------
+
+Every functional flip-flop except the TAP's is on one of 14 scan chains,
+stitched by location in the layout. Chain k takes its scan input on
+comp_data[k] and gives its scan output on code_data[k], for k from 0 to 13
+(section 3). Each scan input reaches its chain through an AND gate with
+test_mode beside the pad, so the scan paths are constant in functional
+mode. scan_en selects shift (1) or capture (0) and is timed against
+core_clk.
+
+The tester shifts at 25 MHz. core_clk, comp_clk and spi_sclk run in phase
+with a period of 40 ns, and spi_sclk must be high for the first 30 ns of
+each cycle (constraints/shift.sdc), because chain 13 starts on a
+falling-edge flip-flop. Scan inputs and scan_en have an input delay of
+20 ns and scan outputs an output delay of 25 ns against the clock of their
+chain. jtag_tck is not used by the chains. With test_mode high every reset
+net follows rst_n alone (specification, section 7), so rst_n must stay high
+through shift and capture, or the chains clear.
+
+The chain lengths below are those of the scan stitch stage's report
+(build/flow/reports/scan_chains.txt) of the release build. The scan shift
+simulation on the routed netlist of the same run measured each chain at
+its reported length, with 1,057 bits shifted in each direction around one
+capture.
+
+.. table:: Scan chains, run signoff-6
+
+   ========= ========= ======== =============================
+   Chains    Clock     Length   Pins
+   ========= ========= ======== =============================
+   0 to 4    core_clk  657      comp_data[0:4], code_data[0:4]
+   5 to 11   core_clk  656      comp_data[5:11],
+                                code_data[5:11]
+   12        comp_clk  321      comp_data[12], code_data[12]
+   13        spi_sclk  51       comp_data[13], code_data[13]
+   ========= ========= ======== =============================
+
+A full load of all chains takes 657 shift cycles, 26.3 us at 40 ns.
+
+9.3 Memory BIST
+---------------
+
+The SRAMs are tested through the TAP with March C-, each port at its own
+functional clock, so core_clk and comp_clk must both run at their
+functional periods during a test. The instruction codes, the select bits of
+MBIST_CTRL and the status bits of MBIST_STATUS are given in the
+specification (section 8.2). The host or tester follows these steps:
+
+1. Load MBIST_CTRL into the instruction register, shift in the select bits
+   of one group, and end with Update-DR, which starts the test.
+2. Load MBIST_STATUS and read it until done is set, then read the fail bits.
+3. Repeat for the next group.
+4. Write CTRL.DP_RESET, wait until it reads 0, and set CTRL.PORT_EN before
+   the stream is used again.
+
+BIST entry sets STATUS.BIST_LOCK, which holds comp_ready and code_valid low
+until the datapath reset of step 4. The SRAMs must be tested in groups that
+draw less than the peak load. The groups below are those of the BIST
+simulation, which passed on the routed netlist with a fault planted in each
+of the 15 ports. The time runs from the start to the first status read with
+done set. The power is that of sign-off's power check over each group's
+window, beside the exact-match stream and the peak window.
+
+.. table:: BIST groups and power, run signoff-6
+
+   ================= =========== =========== ========= ==========
+   Group or window   MBIST_CTRL  Ports       Time      Power
+   ================= =========== =========== ========= ==========
+   u_bank0 to 2      0x007       0 to 2      47.0 us   52.39 mW
+   u_bank3 and 4     0x018       3, 4        47.0 us   44.17 mW
+   context memories  0x1C0       6 to 11     90.7 us   31.80 mW
+   queues            0x600       12 to 15    72.3 us   28.16 mW
+   exact stream                                        90.93 mW
+   peak window                                         111.13 mW
+   ================= =========== =========== ========= ==========
+
+10 Power, IR drop and electromigration
+======================================
+
+Sign-off takes power over the testbench's peak window, in which every lane
+searches, refinement pixels are coded and both ports stream. Static IR drop
+is judged at that power, and electromigration at 1.25 times its current
+against 60% of the technology LEF's DC limits. The figures of run signoff-6
+are listed below.
+
+.. table:: Power and supply figures, run signoff-6
+
+   =============================== ============================== ==============
+   Figure                          Value                          Limit
+   =============================== ============================== ==============
+   power over the peak window      111.13 mW                      reference
+   of which clock tree             24.50 mW
+   of which SRAMs                  40.32 mW
+   of which pads                   8.36 mW
+   static IR drop, worst           0.424% (5.08 mV, VDD)          1.6%
+   static IR drop, VSS             0.38% (4.52 mV)                1.6%
+   electromigration, worst         40.1% of the bar, TopMetal1    100% of the
+                                   strap of VSS, 18.06 mA         bar
+                                   over 5 um
+   clock trunk current, worst      19.1% of the bar, 0.0183 mA    100% of the
+                                                                  bar
+   =============================== ============================== ==============
+
+The IR drop figures are sign-off's own, and the electromigration and trunk
+figures those of the project's checks on the same IR run (runs/checks.rst).
+The drop is that of the die alone, from the pads inward. The drop in the
+package and board comes on top of it (section 5).
+
+11 Parasitics and timing models by corner
+=========================================
+
+This section will compare the Liberty models of section 2.1 with sign-off
+at the slow and fast corners, in one table.
+
+12 Hand-off folder
+==================
+
+This section will describe the make target ``handoff`` and the manifest of
+the folder that it writes.
+
+13 Pending items and known limits
+=================================
+
+The sign-off command passes, and one of the project's own checks still
+misses. Its entry in signoff/pending is below.
+
+.. table:: Pending, run signoff-6
+
+   ================= ============= ================= ================================
+   Item              Figure        Limit             Cause
+   ================= ============= ================= ================================
+   check-utilization 55.34% of the 52% to 55% after  tree leaves and repeaters and
+                     core, routed  tree and repair   about 870 hold buffers, added
+                                                     after the outline was fixed
+   ================= ============= ================= ================================
+
+Until that entry is closed, the design does not count as signed off,
+although the sign-off command passes. The other known limits are:
+
 * The dictionary holds 32 symbols a lane, 160 at five lanes. Further SYMBOL
   records are dropped and set STATUS.OVERFLOW.
 * Components and symbols are at most 32 by 32 pixels, and the text region
@@ -309,5 +634,7 @@ addresses and fields are those of the specification, section 5.
 * In decode the coder waits for further CODE records if they run out before
   the region ends. A datapath reset recovers from a truncated region.
 * After memory BIST the stream path stays blocked until a datapath reset.
-* The die's IR budget covers the grid from the pads inward only. The drop
-  in the package and board comes on top of it (section 3).
+* Output timing rests on the pad tables beyond their 2.1 pF (section 4).
+* The power runs use a zero-delay simulation, so glitch power is left out,
+  and the decode streams were not measured (runs/power.rst).
+* No view has been used in a design above the die yet.
