@@ -273,8 +273,8 @@ pin.
    code_clk         fast_1p32V_m40C  hold, late       rise   1.518 ns  0.734 ns
    ================ ================ ================ ====== ========= =========
 
-The comp_ready budget of 2.0 ns out leaves the pad's 3.9 ns inside the
-comp_clk period, and the path meets setup by 0.894 ns at the slow corner. A
+The comp_ready budget of 2.0 ns out leaves room for the pad's delay
+inside the comp_clk period, and the path meets setup at the slow corner. A
 board whose load on an output is well below 5 pF sees shorter pad delays
 than these. A board that loads an output above 5 pF is outside what was
 timed.
@@ -305,8 +305,8 @@ doc/pinout.py from sign-off's ir/VDD.current.csv and ir/VSS.current.csv.
 Every current that reaches the core crosses the inner edge of the pad rows,
 and each crossing is counted to the nearest pad of its net on that edge.
 Feeds is the number of feed points that lie at the pad. The IR run gives
-the pads no load, so each net's total equals the cells' power less the
-pads' own (111.13 less 8.36 mW) at 1.2 V, which the script checks. A few
+the pads no load, so each net's total equals the power of the window less
+the pads' own (section 10) at 1.2 V, which the script checks. A few
 milliamperes run round the corners of the ring in its rails. They are
 listed apart, and a pad next to a corner can carry up to that much more or
 less than its figure. The last column is 1.25 times the peak, at which the
@@ -389,8 +389,8 @@ hold report, both with the 5% derate.
    fast_1p32V_m40C  1.431 ns   1.588 ns
    ================ ========== ==========
 
-The comp_clk input pad takes 0.06 to 0.18 ns of each figure, and the rest
-is the code_clk output pad at 5 pF. The core_clk tree measured as below on
+A small part of each figure is the comp_clk input pad, and the rest is
+the code_clk output pad at 5 pF. The core_clk tree measured as below on
 the same run.
 
 .. table:: core_clk tree, run signoff-6
@@ -522,7 +522,8 @@ capture.
    13        spi_sclk  51       comp_data[13], code_data[13]
    ========= ========= ======== =============================
 
-A full load of all chains takes 657 shift cycles, 26.3 us at 40 ns.
+A full load of all chains takes as many shift cycles as the longest chain
+has flip-flops, 40 ns each.
 
 9.3 Memory BIST
 ---------------
