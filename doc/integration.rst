@@ -603,8 +603,56 @@ at the slow and fast corners, in one table.
 12 Hand-off folder
 ==================
 
-This section will describe the make target ``handoff`` and the manifest of
-the folder that it writes.
+make handoff gathers the delivered files of a build that make signoff has
+made into build/handoff and rebuilds nothing. The views are those that
+tools/views.mk lists, so that a view added or renamed there is delivered
+and checked as well. The folder holds the files below.
+
+.. table:: Contents of build/handoff
+
+   ========== ============================================== ================
+   Folder     Files                                          Made by
+   ========== ============================================== ================
+   (top)      jb2_chip.gds, with seal ring and metal fill    make gds
+   views      LEF, jb2_chip.v, jb2_chip.pg.v, the SPEF and   make views
+              Liberty of each corner, the SDC of each mode
+   signoff    report.json, sign-off's report with its power  make signoff
+              and IR figures and the checksums of its inputs
+   ir         VDD.log and VSS.log with the worst drop, the   make signoff
+              voltage at every supply pin (NET.voltage.csv)
+              and the current in every grid segment
+              (NET.current.csv)
+   power      power.log, instances.tsv with the internal,    make signoff
+              switching and leakage power of every instance
+   activity   activity.tcl with the toggle rate and duty of  make signoff
+              every pin, run.log with the bench figures
+   activity   window.txt, the run and window of the activity make handoff
+   checks     em.log, trunk.log                              make check-em,
+                                                             check-trunk
+   sims       scan, BIST and reset simulation logs, each     make scan-sim,
+              with its bad input                             bist-sim, reset-x
+   ========== ============================================== ================
+
+MANIFEST.tsv has one row a file, with its name in the folder, its size in
+bytes, its SHA-256, the make target that built it, the commit checked out
+when the folder was gathered, whether that tree was clean or dirty, and the
+build path that it was copied from. The commit is that of the checkout
+which gathered the folder. The sources that sign-off read are held by
+their checksums in signoff/report.json.
+
+The activity window is read from the command of sign-off's activity run.
+It must equal the bench figures that the sign-off configuration names for
+its power window (peak_start_ns and peak_end_ns) and the window that the
+power check reports, or make handoff fails.
+
+make handoff fails, and removes build/handoff, when a listed file is
+missing or empty, when the first line of scan.log, bist.log or
+reset_x_netlist.log gives another SHA-256 than that of the delivered
+jb2_chip.v, when the GDS differs from the one that sign-off read, or when
+an IR log has no worst drop, or a check or simulation log no PASS or FAIL
+line. The simulations are matched to the netlist by content, so a run on
+another path with the same content is accepted. Each bad list in
+tests/cases/handoff_*.sed must be refused before the real list is checked.
 
 13 Pending items and known limits
 =================================
