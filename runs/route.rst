@@ -178,10 +178,10 @@ pads drive 6.6 pF. The worst paths are listed below.
    comp_ready output                            -0.760
    ============================================ ==========
 
-Whether sign-off's extraction gives the bond pad the same capacitance has
-not been checked. If it does, the port budgets of the code port and
-comp_ready cannot be met by routing, and need the pad ring or the
-constraints to change.
+Sign-off's extraction gives these nets no wire, and the 1.6 pF came from
+the router's quicker extraction for timing. The drawn bond pad adds 0.10
+to 0.35 pF, and every port budget holds with it (runs/port_paths.rst). The
+ECO stage and the routed reports now take the full extraction.
 
 Two signal nets (net9983 and net9989, behind repair buffers) keep an
 antenna ratio of 215 on Metal3 against 200 after three rounds of diode
