@@ -59,24 +59,28 @@ to GDS.
    constraint sources        constraints/func.sdc, shift.sdc,      in the
                              mbist.sdc (they source common.sdc     repository
                              and crossings.sdc)
-   BIST and scan simulations the routed netlist, or SIM_NETLIST    make
-                                                                   netlist-sims
+   BIST and scan simulations build/netlist_sims, on                make
+                             build/views/jb2_chip.v                netlist-sims
    IR drop report            build/signoff/jb2_chip/ir             make signoff
    electromigration report   build/checks/em.log                   make signoff
+   hand-off folder           build/handoff, with MANIFEST.tsv      make handoff
    ========================= ===================================== ===============
 
 make signoff runs the scan shift, memory BIST and reset simulations on the
-routed netlist. The IR drop and electromigration reports carry the activity
+simulation netlist of the views, build/views/jb2_chip.v, so that the
+simulated netlist is the delivered one. The IR drop and electromigration reports carry the activity
 of the testbench's workload over its peak window (specification, section
 10.3).
 
 2.1 Layout views
 ----------------
 
-make views writes each view of the final layout in a router session of its
-own, into build/views, and fails when a file is missing or empty. CORNER
-stands for slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and MODE for
-func, shift and mbist. The files are listed below.
+make views writes each view of the final layout in a session of its own,
+into build/views, and fails when a file is missing or empty. The
+parasitics are extracted in OpenROAD and the other views are written by the
+router (tools/README.rst). CORNER stands for slow_1p08V_125C, typ_1p20V_25C
+and fast_1p32V_m40C, and MODE for func, shift and mbist. The files are
+listed below.
 
 .. table:: Files of make views
 
@@ -115,14 +119,32 @@ model the slow delays. The corners take the library views below.
    fast_1p32V_m40C  fast_1p32V_3p6V_m40C     fast_1p32V_m55C
    ================ ======================== =====================
 
-The models are timed with propagated clocks and the functional constraints
-(test_mode and scan_en held low). The timer leaves path exceptions with
--through or -to out of a model, so irq, which the constraints bound only
-from its register, has a clock-to-output arc from core_clk. The models give
-IOVDD the pad library's voltage of each corner and VDD the core voltage.
-Sign-off extracts its own parasitics, so its slack can differ slightly from
-what the models give (section 11). The SPEF files also name the bond pads'
-pins, which jb2_chip.v leaves out, and a timer reports those as not found.
+The models are timed with propagated clocks, the functional constraints
+(test_mode and scan_en held low) and the SPEF of their corner. The timer
+leaves path exceptions with -through or -to out of a model, so irq, which
+the constraints bound only from its register, has a clock-to-output arc
+from core_clk. The models give IOVDD the pad library's voltage of each
+corner and VDD the core voltage. Section 11 compares them with sign-off.
+
+Each SPEF is extracted as sign-off extracts its corner. The kit's rules are
+nominal, so the wires are extracted once with the contact and via
+resistances of the technology LEF, and the capacitance is then scaled by
+the factor of the corner below. Resistance is the same at every corner.
+
+.. table:: Capacitance factors
+
+   ================ ======
+   Corner           Factor
+   ================ ======
+   slow_1p08V_125C  1.12
+   typ_1p20V_25C    1.00
+   fast_1p32V_m40C  0.88
+   ================ ======
+
+The SPEF files also name the bond pads' pins, which jb2_chip.v leaves out,
+and a timer reports those as not found. The 52 nets from the I/O cells to
+the ports have no parasitics in them, as in sign-off's own files
+(runs/port_paths.rst).
 
 The SDC files are written by the timer rather than copied from
 constraints/. Each holds one mode, with its clocks propagated and every

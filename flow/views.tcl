@@ -5,16 +5,20 @@
 source flow/corners.tcl
 
 # One view a session: VIEW names it, and VIEW_CORNER the corner of a
-# timing model
+# parasitics file or timing model
 set view        [setting_from_env VIEW        ""]
 set view_corner [setting_from_env VIEW_CORNER [lindex [corner_names] 0]]
 set view_dir    [setting_from_env VIEW_DIR    [file join [file dirname $build_dir] views]]
 set final_db    $build_dir/$design.final.odb
-set spef_file   $view_dir/$design.spef
+set final_def   $build_dir/$design.final.def
+set spef_file   $view_dir/${design}_$view_corner.spef
 set report_dir  $view_dir/reports
 
 if {$view ni {lef netlist sdc spef liberty}} {
   fail "views: VIEW must be lef, netlist, sdc, spef or liberty, not '$view'"
+}
+if {$view_corner ni [corner_names]} {
+  fail "views: no corner $view_corner"
 }
 file mkdir $view_dir $report_dir
 
@@ -92,14 +96,43 @@ if {$view eq "sdc"} {
 }
 
 # ----------------------------------------------------------------------------
-# Parasitics
+# Parasitics of one corner
 # ----------------------------------------------------------------------------
 
-# The platform's extraction rules hold one process model, so one SPEF
-# serves every corner
+# This view runs in OpenROAD on the DEF, since its extraction gives
+# sign-off's figures. The router's own reads 5% more wire capacitance from
+# the same rules, and the median net differs by 8%.
 if {$view eq "spef"} {
-  load_stage $design.final
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  read_views
+  read_def $final_def
+
+  # Contact and via resistances of the technology LEF, in ohms. The layout
+  # stages keep the platform's via estimates from setRC.tcl, a tenth of
+  # these, in their databases, so the values are set before extraction.
+  set cut_resistances {
+    Cont     22.0
+    Via1     20.0
+    Via2     20.0
+    Via3     20.0
+    Via4     20.0
+    TopVia1   4.0
+    TopVia2   2.2
+  }
+  foreach {layer resistance} $cut_resistances {
+    [[ord::get_db_tech] findLayer $layer] setResistance $resistance
+  }
+
+  # The kit's rules are nominal. Each corner scales their capacitance, and
+  # resistance stays the same at every corner.
+  set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  set capacitance_factors {
+    slow_1p08V_125C  1.12
+    typ_1p20V_25C    1.00
+    fast_1p32V_m40C  0.88
+  }
+  extract_parasitics -ext_model_file $extraction_rules
+  set factor [dict get $capacitance_factors $view_corner]
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
   write_spef $spef_file
   check_written $spef_file
 }
@@ -108,8 +141,8 @@ if {$view eq "spef"} {
 # Timing model of one corner
 # ----------------------------------------------------------------------------
 
-# Only this corner's libraries are read, since with several corners in one
-# session the faster models take the slow corner's delays
+# Only this corner's libraries and parasitics are read, since with several
+# corners in one session the faster models take the slow corner's delays
 if {$view eq "liberty"} {
   read_views
   foreach file [corner_libraries $view_corner] {

@@ -29,6 +29,7 @@ without the SRAMs and pads.
    signoff-5         da81f37 signoff    +0.631    0         +0.058    0        1     911,774      signoff-5.rst
    clock-trials      da81f37 ECO        n/a       n/a       n/a       0        n/a   n/a          clock.rst
    signoff-6         cf2db5d signoff    +0.500    0         +0.063    0        0     920,686      signoff-6.rst
+   views-by-corner   3d59ffb views      n/a       n/a       n/a       n/a      n/a   n/a          views.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
@@ -58,3 +59,7 @@ Metal4 density window. clock-trials are six scratch routes from the
 placement of signoff-5, each with one change to the clock tree, judged by
 the project's clock check. signoff-6 fills Metal4 and cuts the tree's nets
 with repeaters, and is the first run with SIGNOFF PASS.
+
+views-by-corner builds the hand-off views of the release layout with one
+SPEF for each corner, extracted as sign-off extracts it, and compares the
+models' port arcs with sign-off's timing.
