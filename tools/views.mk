@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# views.mk    hand-off views of the final layout on laypnr
+# views.mk    hand-off views and their comparison with sign-off
 # ----------------------------------------------------------------------------
 
 STAMP_FILES_views := flow/views.tcl
@@ -12,23 +12,24 @@ VIEW_MODES   := func shift mbist
 VIEW_LEF     := $(VIEW_DIR)/jb2_chip.lef
 VIEW_NETLIST := $(VIEW_DIR)/jb2_chip.v $(VIEW_DIR)/jb2_chip.pg.v
 VIEW_SDC     := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/jb2_chip.$(mode).sdc)
-VIEW_SPEF    := $(VIEW_DIR)/jb2_chip.spef
+VIEW_SPEF    := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/jb2_chip_$(corner).spef)
 VIEW_LIB     := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/jb2_chip_$(corner).lib)
 
-# One view a session: its name, log, outputs and any further settings. A
-# failed session or a missing or empty output removes the outputs, so that
-# the next make runs it again.
+# One view a session: its name, log, outputs, any further settings and the
+# tool, laypnr unless named. A failed session or a missing or empty output
+# removes the outputs, so that the next make runs it again.
 define run_view
 	@mkdir -p $(VIEW_DIR)/logs
-	@echo "views: $(2)"
-	@$(FLOW_ENV) VIEW=$(1) VIEW_DIR=$(VIEW_DIR) $(4) $(LAYPNR) flow/views.tcl > $(VIEW_DIR)/logs/$(2).log 2>&1 \
-	  || { rm -f $(3); tail -25 $(VIEW_DIR)/logs/$(2).log; exit 1; }
+	@start=$$(date +%s); \
+	 $(FLOW_ENV) VIEW=$(1) VIEW_DIR=$(VIEW_DIR) $(4) $(or $(5),$(LAYPNR)) flow/views.tcl > $(VIEW_DIR)/logs/$(2).log 2>&1 \
+	   || { rm -f $(3); tail -25 $(VIEW_DIR)/logs/$(2).log; exit 1; }; \
+	 echo "views: $(2) in $$(( $$(date +%s) - start )) s"
 	@for file in $(3); do \
 	  test -s $$file || { echo "views: $$file is missing or empty"; rm -f $(3); exit 1; }; \
 	done
 endef
 
-.PHONY: views
+.PHONY: views views-compare
 
 views: $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_SDC) $(VIEW_SPEF) $(VIEW_LIB)
 
@@ -41,8 +42,59 @@ $(VIEW_NETLIST) &: $(VIEW_INPUTS)
 $(VIEW_SDC) &: $(VIEW_INPUTS)
 	$(call run_view,sdc,sdc,$(VIEW_SDC))
 
-$(VIEW_SPEF): $(VIEW_INPUTS)
-	$(call run_view,spef,spef,$@)
+# Parasitics come from openroad, whose extraction gives sign-off's figures
+# where laypnr's does not (tools/README.rst)
+$(VIEW_DIR)/jb2_chip_%.spef: $(VIEW_INPUTS)
+	$(call run_view,spef,spef_$*,$@,VIEW_CORNER=$*,$(OPENROAD))
 
-$(VIEW_DIR)/jb2_chip_%.lib: $(VIEW_INPUTS) $(VIEW_SPEF)
+$(VIEW_DIR)/jb2_chip_%.lib: $(VIEW_INPUTS) $(VIEW_DIR)/jb2_chip_%.spef
 	$(call run_view,liberty,liberty_$*,$@,VIEW_CORNER=$*)
+
+# ----------------------------------------------------------------------------
+# Views against sign-off
+# ----------------------------------------------------------------------------
+
+# The models' port arcs and the parasitics against the sign-off run in
+# VIEW_SIGNOFF. Port paths that its reports leave out are timed in openroad
+# with its parasitics of the corner and the views' functional constraints.
+VIEW_SIGNOFF         ?= $(BUILD)/signoff/jb2_chip
+VIEW_COMPARE_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+VIEW_REPORTS         := $(VIEW_DIR)/reports
+VIEW_PORT_REPORTS    := $(foreach corner,$(VIEW_COMPARE_CORNERS),$(VIEW_REPORTS)/ports_$(corner).rpt)
+VIEW_COMPARE_CASES   := $(wildcard tests/cases/views_*.sed)
+VIEW_COMPARE_ARGS     = --signoff $(VIEW_SIGNOFF) --own $(VIEW_REPORTS) --sdc $(VIEW_DIR)/jb2_chip.func.sdc
+
+views-compare: $(VIEW_REPORTS)/compare.rst
+
+$(VIEW_REPORTS)/ports_%.rpt: $(VIEW_SIGNOFF)/parasitics/%.spef $(VIEW_DIR)/jb2_chip.func.sdc $(FLOW_DIR)/jb2_chip.final.odb \
+                            flow/port_timing.tcl
+	@mkdir -p $(VIEW_DIR)/logs
+	@echo "views: port paths at $*"
+	@$(FLOW_ENV) PORT_CORNER=$* PORT_SPEF=$(VIEW_SIGNOFF)/parasitics/$*.spef PORT_SDC=$(VIEW_DIR)/jb2_chip.func.sdc \
+	   PORT_REPORT=$@ $(OPENROAD) flow/port_timing.tcl > $(VIEW_DIR)/logs/ports_$*.log 2>&1 \
+	   || { rm -f $@; tail -25 $(VIEW_DIR)/logs/ports_$*.log; exit 1; }
+
+# Each case in tests/cases edits the slow model, and the comparison must
+# fail on the edited copy with the message that the case names
+$(VIEW_REPORTS)/compare.rst: $(VIEW_SIGNOFF)/report.json $(VIEW_SPEF) $(VIEW_LIB) $(VIEW_PORT_REPORTS) \
+                             flow/compare_views.py $(VIEW_COMPARE_CASES)
+	@echo "views: compare with $(VIEW_SIGNOFF)"
+	@$(if $(VIEW_COMPARE_CASES),,echo "views: no bad cases in tests/cases"; exit 1;)
+	@for case in $(VIEW_COMPARE_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  mkdir -p $(VIEW_REPORTS)/$$name; \
+	  sed -f $$case $(VIEW_DIR)/jb2_chip_slow_1p08V_125C.lib > $(VIEW_REPORTS)/$$name/jb2_chip_slow_1p08V_125C.lib; \
+	  expected=$$(sed -n 's/^# fails with: //p' $$case); \
+	  test -n "$$expected" || { echo "views: $$case names no message"; exit 1; }; \
+	  if python3 flow/compare_views.py $(VIEW_COMPARE_ARGS) --models $(VIEW_REPORTS)/$$name \
+	       --corners slow_1p08V_125C --spef-corners > $(VIEW_REPORTS)/$$name.log 2>&1; then \
+	    echo "views: bad case $$name passed"; exit 1; \
+	  fi; \
+	  grep -qF "$$expected" $(VIEW_REPORTS)/$$name.log \
+	    || { echo "views: bad case $$name failed otherwise:"; tail -3 $(VIEW_REPORTS)/$$name.log; exit 1; }; \
+	  echo "views: bad case $$name fails: $$(tail -1 $(VIEW_REPORTS)/$$name.log)"; \
+	done
+	@python3 flow/compare_views.py $(VIEW_COMPARE_ARGS) --models $(VIEW_DIR) --corners $(VIEW_COMPARE_CORNERS) \
+	   > $@.new || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
