@@ -109,8 +109,9 @@ sign-off's fast file, probably hid a shortfall of the same kind.
 =============
 
 * The late clock-to-output arcs of the models remain short of sign-off, as
-  above. Derates of 1.0 and ``set_signoff_parts -reset`` left the model
-  unchanged, and OpenROAD's model writer, tried on the same inputs, was
+  above. Derates of 1.0 and the router's own timing settings reset left
+  the model unchanged, and OpenROAD's model writer, tried on the same
+  inputs, was
   further off on the hold side (tools/README.rst). Nothing else was tried.
 * The models are built with the kit's cell libraries, whose pin loads have
   ranges, while sign-off reads the platform's copy. The port timing run
