@@ -26,18 +26,26 @@ proc dbu {microns} {
 
 # The layout takes the flow platform's views of the kit, which sign-off
 # reads as well. The platform has no two-port SRAMs, so those come from the kit.
-proc read_views {} {
+proc view_files {} {
   global kit_dir platform_dir sram_masters
-  read_lef $platform_dir/lef/sg13g2_tech.lef
-  read_lef $platform_dir/lef/sg13g2_stdcell.lef
-  read_lef $platform_dir/lef/sg13g2_io.lef
-  read_lef $platform_dir/lef/bondpad_70x70.lef
+  set files [list \
+    $platform_dir/lef/sg13g2_tech.lef \
+    $platform_dir/lef/sg13g2_stdcell.lef \
+    $platform_dir/lef/sg13g2_io.lef \
+    $platform_dir/lef/bondpad_70x70.lef]
   foreach master $sram_masters {
     if {[file exists $platform_dir/lef/$master.lef]} {
-      read_lef $platform_dir/lef/$master.lef
+      lappend files $platform_dir/lef/$master.lef
     } else {
-      read_lef $kit_dir/sg13g2_sram/lef/$master.lef
+      lappend files $kit_dir/sg13g2_sram/lef/$master.lef
     }
+  }
+  return $files
+}
+
+proc read_views {} {
+  foreach file [view_files] {
+    read_lef $file
   }
 }
 
@@ -218,6 +226,83 @@ proc check_macros {stage} {
   if {[llength $boxes] != 5 * $expected} {
     fail "$stage: found [expr {[llength $boxes] / 5}] SRAMs, expected $expected"
   }
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+proc master_area {master} {
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# Standard cells and SRAMs count towards utilization. Pads, bond pads, I/O
+# fillers and the core's fill cells do not.
+proc area_class {master} {
+  set type [$master getType]
+  if {[string match BLOCK* $type]} {
+    return macro
+  }
+  if {[string match CORE* $type] && $type ne "CORE_SPACER"} {
+    return cell
+  }
+  return ""
+}
+
+# The master a cell of the synthesized netlist is counted at: its scan twin
+# for every flip-flop outside the TAP, which the scan swap replaces
+proc outline_master {inst} {
+  global scan_flops scan_exclude
+  set master [$inst getMaster]
+  set name   [$master getName]
+  if {[dict exists $scan_flops $name] && ![regexp $scan_exclude [$inst getName]]} {
+    return [[ord::get_db] findMaster [dict get $scan_flops $name]]
+  }
+  return $master
+}
+
+# Core and die that a linked netlist fills to the utilization target,
+# rounded up to whole rows and then to the sites of a square core. The result
+# is cell area, scan growth, macro area, row height, site width, rows, sites
+# and die side, in um.
+proc netlist_outline {block} {
+  global core_utilization site_name core_margin io_cell_depth bond_pad_depth seal_ring_width
+  set cell_area  0.0
+  set scan_area  0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [master_area $master]
+    switch [area_class $master] {
+      macro {
+        set macro_area [expr {$macro_area + $area}]
+      }
+      cell {
+        set cell_area [expr {$cell_area + $area}]
+        set scan_area [expr {$scan_area + [master_area [outline_master $inst]] - $area}]
+      }
+    }
+  }
+
+  set site NULL
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $site_name]
+    if {$site ne "NULL"} {
+      break
+    }
+  }
+  if {$site eq "NULL"} {
+    fail "no site $site_name in the libraries"
+  }
+  set row_height [microns [$site getHeight]]
+  set site_width [microns [$site getWidth]]
+
+  set core_side  [expr {sqrt(($cell_area + $scan_area + $macro_area) / $core_utilization)}]
+  set core_rows  [expr {int(ceil($core_side / $row_height))}]
+  set core_sites [expr {int(ceil($core_rows * $row_height / $site_width))}]
+  set ring_depth [expr {$core_margin + $io_cell_depth + $bond_pad_depth + $seal_ring_width}]
+  set die_side   [expr {ceil($core_sites * $site_width + 2.0 * $ring_depth)}]
+  return [list $cell_area $scan_area $macro_area $row_height $site_width $core_rows $core_sites $die_side]
 }
 
 # ----------------------------------------------------------------------------

@@ -19,47 +19,7 @@ set db    [ord::get_db]
 
 # The core is sized for the netlist as it will be after the scan swap, so
 # every flop that gets a scan twin counts with the twin's area.
-proc master_area {name} {
-  set master [[ord::get_db] findMaster $name]
-  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
-
-array set scan_twin $scan_flops
-set cell_area  0.0
-set macro_area 0.0
-set scan_area  0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set type   [$master getType]
-  set area   [master_area [$master getName]]
-  if {[string match PAD* $type] || $type eq "COVER"} {
-    continue
-  }
-  if {$type eq "BLOCK"} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  set cell_area [expr {$cell_area + $area}]
-  set name [$master getName]
-  if {[info exists scan_twin($name)] && ![regexp $scan_exclude [$inst getName]]} {
-    set scan_area [expr {$scan_area + [master_area $scan_twin($name)] - $area}]
-  }
-}
-
-foreach lib [$db getLibs] {
-  set site [$lib findSite $site_name]
-  if {$site ne "NULL"} {
-    break
-  }
-}
-set row_height [microns [$site getHeight]]
-set site_width [microns [$site getWidth]]
-
-set core_side  [expr {sqrt(($cell_area + $scan_area + $macro_area) / $core_utilization)}]
-set core_rows  [expr {int(ceil($core_side / $row_height))}]
-set core_sites [expr {int(ceil($core_rows * $row_height / $site_width))}]
-set ring_depth [expr {$core_margin + $io_cell_depth + $bond_pad_depth + $seal_ring_width}]
-set die_side   [expr {ceil($core_sites * $site_width + 2.0 * $ring_depth)}]
+lassign [netlist_outline $block] cell_area scan_area macro_area row_height site_width core_rows core_sites die_side
 
 puts [format "floorplan: netlist gives %d rows by %d sites, die %.0f um; frozen %d rows by %d sites, die %.0f um" \
   $core_rows $core_sites $die_side $frozen_core_rows $frozen_core_sites $frozen_die_side]

@@ -43,19 +43,30 @@ endef
 # ----------------------------------------------------------------------------
 
 UTILIZATION_CASES := $(wildcard tests/cases/utilization_*.sed)
+CHECK_NETLIST     := $(BUILD)/synth/jb2_chip.v
+UTILIZATION_ENV   := $(CHECK_ENV) FLOW_NETLIST=$(CHECK_NETLIST)
 
-check-utilization: $(CHECK_DEF) signoff/checks/utilization.tcl $(UTILIZATION_CASES)
+STAMP_FILES_check_utilization := signoff/checks/utilization.tcl $(CHECK_SCRIPTS) $(UTILIZATION_CASES)
+
+check-utilization: $(CHECK_DIR)/utilization.done
+	@grep -h "^  \|^PASS\|^FAIL" $(CHECK_DIR)/utilization.log
+
+$(CHECK_DIR)/utilization.done: $(CHECK_DEF) $(CHECK_NETLIST) $(STAMP_DIR)/check_utilization.md5
+	@rm -f $@
 	@mkdir -p $(CHECK_DIR); for case in $(UTILIZATION_CASES); do \
 	  name=$$(basename $$case .sed); \
 	  sed -f $$case $(CHECK_DEF) > $(CHECK_DIR)/$$name.def || exit 1; \
-	  if $(CHECK_ENV) CHECK_DEF=$(CHECK_DIR)/$$name.def $(CHECK_OPENROAD) signoff/checks/utilization.tcl \
+	  if $(UTILIZATION_ENV) CHECK_DEF=$(CHECK_DIR)/$$name.def $(CHECK_OPENROAD) signoff/checks/utilization.tcl \
 	       > $(CHECK_DIR)/$$name.log 2>&1; then \
 	    echo "$$name passed utilization, which must fail it"; exit 1; \
 	  else \
 	    echo "$$name fails utilization as it must"; grep -h "^FAIL" $(CHECK_DIR)/$$name.log; \
 	  fi; \
 	done
-	$(call run_check,utilization,CHECK_DEF=$(CHECK_DEF),utilization)
+	@$(UTILIZATION_ENV) CHECK_DEF=$(CHECK_DEF) $(CHECK_OPENROAD) signoff/checks/utilization.tcl \
+	  > $(CHECK_DIR)/utilization.log 2>&1 || \
+	  { grep -h "^  \|^PASS\|^FAIL" $(CHECK_DIR)/utilization.log || tail -5 $(CHECK_DIR)/utilization.log; exit 1; }
+	@date -u > $@
 
 # ----------------------------------------------------------------------------
 # Clock insertion delay and skew
