@@ -36,7 +36,9 @@ inputs are listed below, and each failed its check in this run.
                DEF against 52% of the frozen netlist   (utilization_wide_core.sed), 2,211.68
                with scan twins and against the frozen  um wide; core one row taller
                sizes of the settings; routed cell      (utilization_tall_core.sed), 2,014.74
-               area by cause, which must add up        um high
+               area by cause, which must add up        um high; hold buffers renamed
+                                                       (utilization_unknown_cells.sed), 1,123
+                                                       cells of no known cause
    clock       latest and earliest rising core_clk     placed design without a tree,
                arrival from the pad at every register  78.1 ns and 70.9 ns
                and SRAM clock pin, each corner

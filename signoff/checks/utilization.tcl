@@ -248,7 +248,7 @@ puts [format "  %-32s %8d %8s %14.2f %8.2f" "routed cells" $routed_count "" $sum
 
 verdict [expr {[llength $unknown_names] == 0}] \
   [format "causes: %d cells of no known cause%s" [llength $unknown_names] \
-    [expr {[llength $unknown_names] ? ", such as [lrange $unknown_names 0 4]" : ""}]]
+    [expr {[llength $unknown_names] ? ", such as [join [lrange $unknown_names 0 2] {, }]" : ""}]]
 verdict [expr {abs($sum - $routed_area) < 0.01}] \
   [format "area: the frozen netlist and the causes add up to %.2f um2 against %.2f um2 routed" $sum $routed_area]
 verdict [expr {abs($routed_macro - $macro_area) < 0.01}] \
