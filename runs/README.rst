@@ -63,3 +63,7 @@ with repeaters, and is the first run with SIGNOFF PASS.
 views-by-corner builds the hand-off views of the release layout with one
 SPEF for each corner, extracted as sign-off extracts it, and compares the
 models' port arcs with sign-off's timing.
+
+The hold buffers of signoff-6 are listed by mode and by kind of path in
+hold_buffers.rst, and its cell area added after the outline was fixed is
+split by cause in checks.rst.

@@ -11,7 +11,7 @@ CHECK_CORNERS  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 CHECK_OPENROAD := openroad -exit -no_splash -threads 4
 CHECK_ENV      := FLOW_BUILD=$(CHECK_FLOW) THREADS=4
 
-.PHONY: checks check-utilization check-clock check-em check-trunk check-sources
+.PHONY: checks check-utilization check-clock check-em check-trunk check-sources hold-buffers
 
 # A check that passed leaves NAME.done, which stands until its input files
 # or the content stamp of its scripts and cases change
@@ -159,3 +159,18 @@ $(CHECK_DIR)/sources.done: $(SOURCES_REPORT) $(STAMP_DIR)/check_sources.md5
 	@signoff/checks/sources.sh signoff/$(TOP).toml $(SOURCES_REPORT) > $(CHECK_DIR)/sources.log 2>&1; \
 	  status=$$?; cat $(CHECK_DIR)/sources.log; exit $$status
 	@date -u > $@
+
+# ----------------------------------------------------------------------------
+# Hold buffers
+# ----------------------------------------------------------------------------
+
+# A report, not a check: each hold buffer of the routed design with the
+# modes that need it at the fast corner and the kind of path it delays
+HOLD_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/fast_1p32V_m40C.spef
+
+hold-buffers: $(CHECK_DEF) $(HOLD_SPEF) flow/report_hold_buffers.tcl
+	@mkdir -p $(CHECK_DIR)
+	@$(CHECK_ENV) CHECK_DEF=$(CHECK_DEF) HOLD_SPEF=$(HOLD_SPEF) HOLD_REPORT=$(CHECK_DIR)/hold_buffers.txt \
+	  $(CHECK_OPENROAD) flow/report_hold_buffers.tcl > $(CHECK_DIR)/hold_buffers.log 2>&1 \
+	  || { tail -5 $(CHECK_DIR)/hold_buffers.log; exit 1; }
+	@sed -n '1,/^buffer /p' $(CHECK_DIR)/hold_buffers.txt | sed '$$d'
