@@ -308,6 +308,26 @@ proc route_signals {} {
   return [expr {[clock seconds] - $started}]
 }
 
+# Routed wires are extracted in OpenROAD on the DEF, as sign-off extracts
+# them. The router's own extraction counts the bond pads' plates as 1.62 pF
+# of wire on every port net, where sign-off sees none (runs/port_paths.rst),
+# and reads 5% more capacitance on the other nets.
+proc extract_routes {name} {
+  global report_dir thread_count
+  set def_file  $report_dir/$name.def
+  set spef_file $report_dir/$name.spef
+  write_def $def_file
+  if {[catch {exec env EXTRACT_DEF=$def_file EXTRACT_SPEF=$spef_file \
+                openroad -exit -no_splash -threads $thread_count flow/extract.tcl \
+                > $report_dir/$name.extract.log 2>@1} message]} {
+    fail "extraction of $name failed, see $report_dir/$name.extract.log"
+  }
+  if {![file exists $spef_file] || [file size $spef_file] == 0} {
+    fail "extraction of $name wrote no SPEF"
+  }
+  read_spef $spef_file
+}
+
 proc count_in_file {file pattern} {
   if {![file exists $file]} {
     return 0
@@ -350,7 +370,7 @@ proc report_routing {stage saved seconds} {
   close $stream
   set strays [lsort -unique $strays]
 
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_routes $stage
   report_timing_summary $report_dir/$stage.txt
   report_clock_figures  $report_dir/$stage.clocks.txt
 

@@ -21,9 +21,9 @@ set trunk [trunk_nets]
 # routed wires are extracted here, and repair keeps the margin that covers
 # sign-off's slow corner over these nominal rules. The extraction is the
 # full one that sign-off makes: the router's quicker extraction for timing
-# put 1.62 pF on every port net, which has no wire (runs/route.rst).
+# put 1.62 pF on every port net, which has no wire (runs/port_paths.rst).
 estimate_settings
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routes eco.before
 report_check_types -max_slew -max_capacitance -violators > $report_dir/eco.before.txt
 
 # Master and place of every cell, and the pin count of every net, so that
