@@ -46,13 +46,14 @@ all six plates, 0.35 pF, bounds it from above. Neither comes near 1.6 pF.
 Sign-off's parasitics (parasitics/slow_1p08V_125C.spef of the release run)
 hold no D_NET for code_ready, comp_ready or any other port net, so its
 timing sees the pin loads alone: 232.78 fF on code_ready, the pad cell's
-input, and 5,000 fF on comp_ready, the board load. The router's full
-extraction with the same rules file reads 0.00 pF of wire on the same nets.
-Its quicker extraction for timing, which the ECO stage and the routed
-reports used, reads 1.62 pF on every port net, the same figure whatever
-the net's shapes (the log lines stand in tools/README.rst, section 5). The
-router's figure is therefore a fault of that extraction mode, not of the
-layout.
+input, and 5,000 fF on comp_ready, the board load. OpenROAD's extraction
+with the same rules file, which sign-off runs, gives these nets no wire.
+The router's own extraction, in both of its modes, gives every port net
+1.62 pF, the same figure whatever the net's shapes: its SPEF holds a D_NET
+of 1.61992 pF for code_ready, whose only metal beyond the pad cell's pin is
+the bond pad. The router thus counts the bond pad's pin plates as wire, far
+above what they draw (the log lines stand in tools/README.rst, section 5).
+The router's figure is a fault of its extraction, not of the layout.
 
 4 Slack with the bond pad counted
 =================================
@@ -88,31 +89,39 @@ Every port budget holds with the bond pad counted at its upper bound.
 5 Change
 ========
 
-The ECO stage and the routed reports now extract the routed wires in full,
-with the rules file that sign-off uses, in place of the quicker extraction
-for timing (flow/eco.tcl and report_routing in flow/corners.tcl). Repair
-then works on the loads that sign-off sees.
+The first change took the router's full extraction in place of its
+quicker one (commit 7cafcfa). The router's timer sees that extraction only
+through a SPEF that is written and read again, so the ECO stage of run
+pre-closure (commit 87d4ed7) repaired on pin loads alone. It changed 35
+cells, reported a routed setup WNS of +0.698 ns that counted no wire, and
+left five register outputs over the 300 fF limit at sign-off
+(runs/pre-closure.rst).
 
-The first layout with the change (run pre-closure, commit 87d4ed7, from an
-empty build folder) shows the router's routed timing in line with
-sign-off's. The ECO stage now changed 35 cells and routed 56 nets again,
-against 8 and 15, since the full extraction also counts the coupling to
-neighbouring wires.
+The ECO stage and the routed reports now write the routed DEF, extract it
+in OpenROAD as sign-off does (flow/extract.tcl, with the LEF's contact and
+via resistances) and read the SPEF back (extract_routes in
+flow/corners.tcl). Run again on the detail-routed database of pre-closure,
+the ECO stage changed the same 8 cells and routed the same 15 nets as in
+signoff-6, and the router's routed timing came into line with sign-off's.
 
 .. table:: Router's own timing after the ECO stage, slow corner
 
-   ============================== ================ ================
-   Figure                         signoff-6        pre-closure
-   ============================== ================ ================
-   setup WNS, all endpoints       -2.640 ns        +0.698 ns
-   setup TNS, all endpoints       -8.857 ns        0.000 ns
-   worst path                     code_ready       code_ready
-   hold WNS, all endpoints        +0.076 ns        +0.020 ns
-   ============================== ================ ================
+   ============================== ================ ================ ================
+   Figure                         signoff-6        pre-closure      ECO on OpenROAD
+                                                                    extraction
+   ============================== ================ ================ ================
+   extraction                     router, quick    router, full,    OpenROAD, as
+                                                   unread           sign-off
+   setup WNS, all endpoints       -2.640 ns        +0.698 ns        +0.761 ns
+   setup TNS, all endpoints       -8.857 ns        0.000 ns         0.000 ns
+   hold WNS, all endpoints        +0.076 ns        +0.020 ns        +0.013 ns
+   cells changed by the ECO       8                35               8
+   ============================== ================ ================ ================
 
-Sign-off gave +0.786 ns on the same code_ready path in signoff-6
-(build/reports/worst_paths.rst of the release build), 0.09 ns from the
-router's new figure.
+The router times at the nominal extraction, where sign-off scales the slow
+corner's capacitance by 1.12, so its setup figure stays above sign-off's
++0.500 ns. Sign-off gave +0.786 ns on the code_ready path in signoff-6
+(build/reports/worst_paths.rst of the release build).
 
 6 Not done
 ==========
