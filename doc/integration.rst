@@ -15,13 +15,13 @@ through JTAG, both on the south edge. The records, registers and resets are
 given in the specification, and what is seen at the ports in the interface
 document.
 
-The die figures below are those of run signoff-6 (commit cf2db5d), which
-gave SIGNOFF PASS. The release build of commit 3d59ffb, whose layout is the
-same, repeated that run with the same figures (runs/README.rst and
-runs/signoff-6.rst). Every figure of these notes that comes from a run names
-it in the title of its table.
+The die figures below are those of run signoff-7 (commit e69bda6), release
+1.0, built from an empty build folder in a clean checkout. make signoff and
+the release run of the sign-off command both gave SIGNOFF PASS
+(runs/signoff-7.rst). Every figure of these notes that comes from a run
+names it in the title of its table.
 
-.. table:: Die, run signoff-6
+.. table:: Die, run signoff-7
 
    ============================ ==========================================
    Quantity                     Value
@@ -173,7 +173,7 @@ or to the pad. Scan gives the chain of each scan input and output.
 
 .. generated pinout begin
 
-.. table:: Pads of the final layout, run signoff-6
+.. table:: Pads of the final layout, run signoff-7
 
    ===== ======== ================= =================== ====== ======== ================== ======================== =========
    Edge  Slot     Pad               Cell                Dir.   Clock    Functional         Shift                    Scan
@@ -281,7 +281,7 @@ of the functional mode, as listed below. They include the 5% derate of the
 constraints (late paths at 1.05, early at 0.95). The slew is the one at the
 pin.
 
-.. table:: Output pad delay at 5 pF, run signoff-6
+.. table:: Output pad delay at 5 pF, run signoff-7
 
    ================ ================ ================ ====== ========= =========
    Pad              Corner           Report, path     Edge   Delay     Slew
@@ -336,7 +336,7 @@ electromigration target is judged.
 
 .. generated supply begin
 
-.. table:: Core supply pad currents over the peak window, run signoff-6
+.. table:: Core supply pad currents over the peak window, run signoff-7
 
    ===================== ===== ======== ===== ========= ===========
    Pad                   Edge  Slot     Feeds Peak (mA) x 1.25 (mA)
@@ -401,7 +401,7 @@ delay from the comp_clk pin to the code_clk pin is given below. The early
 figure is the capture path of the setup report, the late one that of the
 hold report, both with the 5% derate.
 
-.. table:: Forwarded clock, comp_clk pin to code_clk pin, run signoff-6
+.. table:: Forwarded clock, comp_clk pin to code_clk pin, run signoff-7
 
    ================ ========== ==========
    Corner           Early      Late
@@ -415,16 +415,16 @@ A small part of each figure is the comp_clk input pad, and the rest is
 the code_clk output pad at 5 pF. The core_clk tree measured as below on
 the same run.
 
-.. table:: core_clk tree, run signoff-6
+.. table:: core_clk tree, run signoff-7
 
    ==================================== ============ =============
    Figure                               Value        Limit
    ==================================== ============ =============
    insertion delay from the pad, slow   3.235 ns     3.5 ns
-   skew, slow                           0.407 ns     0.7 ns
+   skew, slow                           0.414 ns     0.7 ns
    insertion delay, typical and fast    2.150 and    3.5 ns
                                         1.531 ns
-   sign-off's latency, slow             3.021 ns
+   sign-off's latency, slow             3.018 ns
    ==================================== ============ =============
 
 The insertion and skew figures are those of the project's clock check
@@ -527,12 +527,12 @@ net follows rst_n alone (specification, section 7), so rst_n must stay high
 through shift and capture, or the chains clear.
 
 The chain lengths below are those of the scan stitch stage's report
-(build/flow/reports/scan_chains.txt) of the release build. The scan shift
-simulation on the routed netlist of the same run measured each chain at
+(build/flow/reports/scan_chains.txt) of run signoff-7. The scan shift
+simulation on the hand-off netlist of the same run measured each chain at
 its reported length, with 1,057 bits shifted in each direction around one
 capture.
 
-.. table:: Scan chains, run signoff-6
+.. table:: Scan chains, run signoff-7
 
    ========= ========= ======== =============================
    Chains    Clock     Length   Pins
@@ -566,19 +566,19 @@ specification (section 8.2). The host or tester follows these steps:
 BIST entry sets STATUS.BIST_LOCK, which holds comp_ready and code_valid low
 until the datapath reset of step 4. The SRAMs must be tested in groups that
 draw less than the peak load. The groups below are those of the BIST
-simulation, which passed on the routed netlist with a fault planted in each
+simulation, which passed on the hand-off netlist with a fault planted in each
 of the 15 ports. The time runs from the start to the first status read with
 done set. The power is that of sign-off's power check over each group's
 window, beside the exact-match stream and the peak window.
 
-.. table:: BIST groups and power, run signoff-6
+.. table:: BIST groups and power, run signoff-7
 
    ================= =========== =========== ========= ==========
    Group or window   MBIST_CTRL  Ports       Time      Power
    ================= =========== =========== ========= ==========
    u_bank0 to 2      0x007       0 to 2      47.0 us   52.39 mW
    u_bank3 and 4     0x018       3, 4        47.0 us   44.17 mW
-   context memories  0x1C0       6 to 11     90.7 us   31.80 mW
+   context memories  0x1C0       6 to 11     90.7 us   31.79 mW
    queues            0x600       12 to 15    72.3 us   28.16 mW
    exact stream                                        90.93 mW
    peak window                                         111.13 mW
@@ -590,10 +590,10 @@ window, beside the exact-match stream and the peak window.
 Sign-off takes power over the testbench's peak window, in which every lane
 searches, refinement pixels are coded and both ports stream. Static IR drop
 is judged at that power, and electromigration at 1.25 times its current
-against 60% of the technology LEF's DC limits. The figures of run signoff-6
+against 60% of the technology LEF's DC limits. The figures of run signoff-7
 are listed below.
 
-.. table:: Power and supply figures, run signoff-6
+.. table:: Power and supply figures, run signoff-7
 
    =============================== ============================== ==============
    Figure                          Value                          Limit
@@ -619,8 +619,50 @@ package and board comes on top of it (section 5).
 11 Parasitics and timing models by corner
 =========================================
 
-This section will compare the Liberty models of section 2.1 with sign-off
-at the slow and fast corners, in one table.
+make views-compare reads the SPEF of each corner against sign-off's own
+and the models' port arcs against sign-off's timing of the same paths, and
+writes both comparisons to build/views/reports/compare.rst. On run
+signoff-7 the three SPEF files equal sign-off's: 628.502, 561.162 and
+493.823 pF of wire capacitance at the slow, typical and fast corners, and
+9,302.60 kohm at each, with no net off by more than 0.001%.
+
+The models are read at the board's driving cell with no input transition
+and at the 5 pF board load. Setup and hold are taken against comp_clk
+without uncertainty, and delays run from the comp_clk edge. Where
+sign-off's reports hold no path of a port, the path is timed in OpenROAD
+with sign-off's SPEF of the corner and jb2_chip.func.sdc, marked "own STA
+run". That run gave sign-off's figure to 0.1 ps on the paths that sign-off
+does report. The differences on run signoff-7 are listed below.
+
+.. table:: Timing models against sign-off, run signoff-7
+
+   ============= =============== =============== ========== ============= ========== ===============
+   Port          Arc             Corner          Model (ns) Sign-off (ns) Difference Sign-off figure
+   ============= =============== =============== ========== ============= ========== ===============
+   comp_data[1]  setup, fall     slow_1p08V_125C 2.829      2.949         -0.120     sign-off report
+   comp_data[13] hold, rise      slow_1p08V_125C -1.071     -1.010        -0.061     own STA run
+   code_ready    setup, fall     slow_1p08V_125C 0.357      0.376         -0.020     sign-off report
+   code_ready    hold, rise      slow_1p08V_125C 0.712      0.661         +0.051     own STA run
+   code_data[14] delay max, rise slow_1p08V_125C 6.718      7.318         -0.600     sign-off report
+   code_data[5]  delay min, fall slow_1p08V_125C 5.582      5.557         +0.025     sign-off report
+   comp_ready    delay max, rise slow_1p08V_125C 6.276      6.856         -0.580     sign-off report
+   comp_ready    delay min, fall slow_1p08V_125C 5.770      5.765         +0.005     own STA run
+   comp_data[1]  setup, fall     fast_1p32V_m40C 1.035      1.110         -0.075     sign-off report
+   comp_data[6]  hold, rise      fast_1p32V_m40C -0.441     -0.425        -0.016     own STA run
+   code_ready    setup, fall     fast_1p32V_m40C 0.065      0.100         -0.035     sign-off report
+   code_ready    hold, rise      fast_1p32V_m40C 0.349      0.323         +0.026     own STA run
+   code_data[14] delay max, rise fast_1p32V_m40C 2.776      3.007         -0.231     sign-off report
+   code_data[5]  delay min, fall fast_1p32V_m40C 2.129      2.128         +0.001     sign-off report
+   comp_ready    delay max, rise fast_1p32V_m40C 2.622      2.846         -0.224     own STA run
+   comp_ready    delay min, fall fast_1p32V_m40C 2.186      2.194         -0.009     own STA run
+   ============= =============== =============== ========== ============= ========== ===============
+
+Hold and the early output delays agree within 0.06 ns. The late
+clock-to-output arcs of the models are 8 to 9% short of sign-off at both
+corners, 0.6 ns on code_data and comp_ready at the slow corner, because
+the router's model writer gives them so (runs/views.rst). A design that
+reads the models must allow that much on the die's outputs, or time the
+outputs with the netlist and SPEF.
 
 12 Hand-off folder
 ==================
@@ -679,21 +721,9 @@ tests/cases/handoff_*.sed must be refused before the real list is checked.
 13 Pending items and known limits
 =================================
 
-The sign-off command passes, and one of the project's own checks still
-misses. Its entry in signoff/pending is below.
-
-.. table:: Pending, run signoff-6
-
-   ================= ============= ================= ================================
-   Item              Figure        Limit             Cause
-   ================= ============= ================= ================================
-   check-utilization 55.34% of the 52% to 55% after  tree leaves and repeaters and
-                     core, routed  tree and repair   about 870 hold buffers, added
-                                                     after the outline was fixed
-   ================= ============= ================= ================================
-
-Until that entry is closed, the design does not count as signed off,
-although the sign-off command passes. The other known limits are:
+Nothing is pending. Run signoff-7 gave SIGNOFF PASS in make signoff and in
+the release run, and every check of the project's own passed. Besides the
+late model arcs of section 11, the known limits are:
 
 * The dictionary holds 32 symbols a lane, 160 at five lanes. Further SYMBOL
   records are dropped and set STATUS.OVERFLOW.

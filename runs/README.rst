@@ -30,6 +30,8 @@ without the SRAMs and pads.
    clock-trials      da81f37 ECO        n/a       n/a       n/a       0        n/a   n/a          clock.rst
    signoff-6         cf2db5d signoff    +0.500    0         +0.063    0        0     920,686      signoff-6.rst
    views-by-corner   3d59ffb views      n/a       n/a       n/a       n/a      n/a   n/a          views.rst
+   pre-closure       87d4ed7 signoff    +0.494    0         +0.087    0        0     920,710      pre-closure.rst
+   signoff-7         e69bda6 signoff    +0.493    0         +0.059    0        0     920,686      signoff-7.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
@@ -67,3 +69,9 @@ models' port arcs with sign-off's timing.
 The hold buffers of signoff-6 are listed by mode and by kind of path in
 hold_buffers.rst, and its cell area added after the outline was fixed is
 split by cause in checks.rst.
+
+pre-closure took the router's full extraction into the ECO stage without
+reading it back, and failed the capacitance limit on five pins.
+signoff-7 is release 1.0: make signoff and the release run of the
+sign-off command both gave SIGNOFF PASS on the same build, with the lock,
+goals and record checks passing.
