@@ -216,18 +216,14 @@ class Path:
         self.uncertainty = float(self.field(r'^\s+' + FLOAT + r'\s+' + FLOAT + r'\s+clock uncertainty$'))
         external = re.search(r'^\s+' + FLOAT + r'\s+' + FLOAT + r'\s+[\^v] input external delay$', text, re.M)
         self.input_time = float(external.group(2)) if external else None
-        self.in_edge = self.port_edge(r'\(in\)')
-        self.out_edge = self.port_edge(r'\(out\)')
+        self.in_edge = port_line_edge(self, self.start, 'in')
+        self.out_edge = port_line_edge(self, self.end, 'out')
 
     def field(self, pattern):
         found = re.search(pattern, self.text, re.M)
         if not found:
             raise ViewError(f'{self.source}: no match for {pattern} in the path from {self.start}')
         return found.group(1)
-
-    def port_edge(self, kind):
-        found = re.search(r'([\^v]) (\S+) ' + kind + '$', self.text, re.M)
-        return ('rise' if found.group(1) == '^' else 'fall') if found else None
 
     # Check at the input pin against the port clock's pin: the data path
     # from the pin less the capture clock, as a model's setup or hold table
@@ -255,104 +251,188 @@ def read_paths(path):
 
 
 # ----------------------------------------------------------------------------
-# Board drive and load from the written constraints
-# ----------------------------------------------------------------------------
-
-def read_board(sdc_path):
-    if not os.path.isfile(sdc_path):
-        raise ViewError(f'no constraints {sdc_path}')
-    loads = {}
-    transitions = {}
-    with open(sdc_path) as stream:
-        for line in stream:
-            found = re.match(r'set_load -pin_load ([\d.]+) \[get_ports \{(\S+)\}\]', line)
-            if found:
-                loads[found.group(2)] = float(found.group(1))
-            found = re.match(r'set_driving_cell .*-input_transition_rise ([\d.]+) '
-                             r'-input_transition_fall ([\d.]+) \[get_ports \{(\S+)\}\]', line)
-            if found:
-                transitions[found.group(3)] = {'rise': float(found.group(1)), 'fall': float(found.group(2))}
-    if not loads or not transitions:
-        raise ViewError(f'{sdc_path}: no board loads or driving cells')
-    return loads, transitions
-
-
-# ----------------------------------------------------------------------------
 # Port comparison
 # ----------------------------------------------------------------------------
 
-# Port, check, delay type, the port pattern and whether the port starts the
-# path, and the endpoint that the path must reach
-PORT_ROWS = [
-    ('comp_data',  'setup',     'max', r'comp_data\[\d+\]',  True,  r'u_core\.u_port_rx\.'),
-    ('comp_data',  'hold',      'min', r'comp_data\[\d+\]',  True,  r'u_core\.u_port_rx\.'),
-    ('code_ready', 'setup',     'max', r'code_ready',        True,  r'u_core\.u_port_tx\.'),
-    ('code_ready', 'hold',      'min', r'code_ready',        True,  r'u_core\.u_port_tx\.'),
-    ('code_data',  'delay max', 'max', r'code_data\[\d+\]',  False, None),
-    ('code_data',  'delay min', 'min', r'code_data\[\d+\]',  False, None),
-    ('comp_ready', 'delay max', 'max', r'comp_ready',        False, None),
-    ('comp_ready', 'delay min', 'min', r'comp_ready',        False, None),
-]
+REPRODUCED = 0.0015
+TOLERANCE_SHARE = 0.03
+TOLERANCE_FLOOR = 0.050
+
+# Ports that must carry arcs, or be the clock of some, in every model
+REQUIRED_PORTS = re.compile(r'comp_data\[\d+\]|code_data\[\d+\]|comp_valid|comp_ready|code_valid|code_ready|'
+                            r'code_clk|irq|spi_\w+|jtag_\w+')
 
 
-def find_path(paths, delay_type, pattern, at_start, register):
+def edge_lines(text):
+    edges = []
+    for name, edge in re.findall(r'^\s+-?\d+\.\d+\s+-?\d+\.\d+\s+clock (\S+) \((rise|fall) edge\)$', text, re.M):
+        # An inverted clock (name') reached by its rise is the clock's fall
+        if name.endswith("'"):
+            name, edge = name[:-1], 'fall' if edge == 'rise' else 'rise'
+        edges.append((name, edge))
+    return edges
+
+
+# The key of the model arc that a path of sign-off or of the own run times
+def path_key(path):
+    edges = edge_lines(path.text)
+    check = re.search(r'library (setup|hold|recovery|removal) time', path.text)
+    if check and path.in_edge and len(edges) == 2:
+        clock, edge = edges[1]
+        return (path.start, clock, f'{check.group(1)}_{"rising" if edge == "rise" else "falling"}',
+                f'{path.in_edge}_constraint', None), path.constraint()
+    if path.out_edge and len(edges) >= 1:
+        clock, edge = edges[0]
+        return (path.end, clock, 'rising_edge' if edge == 'rise' else 'falling_edge', f'cell_{path.out_edge}',
+                path.delay_type == 'min'), path.delay()
+    return None, None
+
+
+def port_paths(paths):
+    found = []
     for path in paths:
-        if path.delay_type != delay_type:
-            continue
-        port = path.start if at_start else path.end
-        if not re.fullmatch(pattern, port):
-            continue
-        if register and not re.match(register, path.end):
-            continue
-        path.read_times()
-        return path
-    return None
+        path.in_edge = port_line_edge(path, path.start, 'in')
+        path.out_edge = port_line_edge(path, path.end, 'out')
+        if path.in_edge or path.out_edge:
+            found.append(path)
+    return found
 
 
-# The models count the board's driving cell into every input arc, so they
-# are read at the input transition of that cell and at the board load,
-# which the constraints give
-def model_value(model, path, check, clock, loads, transitions):
-    if check in ('setup', 'hold'):
-        timing = model.arc(path.start, clock, f'{check}_rising', None)
-        point = {
-            'related_pin_transition': transitions[clock]['rise'],
-            'constrained_pin_transition': transitions[path.start][path.in_edge],
-        }
-        return path.start, model.value(timing, f'{path.in_edge}_constraint', point)
-    timing = model.arc(path.end, clock, 'rising_edge', check == 'delay min')
-    point = {
-        'input_net_transition': transitions[clock]['rise'],
-        'total_output_net_capacitance': loads[path.end],
-    }
-    return path.end, model.value(timing, f'cell_{path.out_edge}', point)
+def port_line_edge(path, port, kind):
+    found = re.search(r'([\^v]) ' + re.escape(port) + r' \(' + kind + r'\)$', path.text, re.M)
+    return ('rise' if found.group(1) == '^' else 'fall') if found else None
+
+
+def model_arcs(model):
+    arcs = {}
+    duplicates = []
+    for pin, group in model.pins.items():
+        for timing in group.find('timing'):
+            attributes = timing.attributes
+            related = attributes.get('related_pin')
+            timing_type = attributes.get('timing_type')
+            early = 'sdf_cond' in attributes
+            for table in timing.groups:
+                if table.kind in ('cell_rise', 'cell_fall'):
+                    key = (pin, related, timing_type, table.kind, early)
+                elif table.kind in ('rise_constraint', 'fall_constraint'):
+                    key = (pin, related, timing_type, table.kind, None)
+                else:
+                    continue
+                if key in arcs:
+                    duplicates.append(key)
+                arcs[key] = timing
+    return arcs, duplicates
+
+
+def late_side(key):
+    return key[4] is None or not key[4]
 
 
 def compare_ports(arguments):
-    loads, transitions = read_board(arguments.sdc)
     rows = []
+    failures = []
     for corner in arguments.corners:
         model = Model(os.path.join(arguments.models, f'{arguments.design}_{corner}.lib'))
-        signoff = (read_paths(os.path.join(arguments.signoff, 'timing', 'func', corner, 'setup.rpt'))
-                   + read_paths(os.path.join(arguments.signoff, 'timing', 'func', corner, 'hold.rpt')))
-        own = read_paths(os.path.join(arguments.own, f'ports_{corner}.rpt'))
-        for port, check, delay_type, pattern, at_start, register in PORT_ROWS:
-            path = find_path(signoff, delay_type, pattern, at_start, register)
-            source = 'sign-off report'
-            if path is None:
-                path = find_path(own, delay_type, pattern, at_start, register)
-                source = 'own STA run'
-            if path is None:
-                raise ViewError(f'no {delay_type} path of {port} at {corner}')
-            port_clock = path.capture_clock if check in ('setup', 'hold') else path.launch_clock
-            if port_clock != arguments.clock:
-                raise ViewError(f'{path.source}: the path of {port} at {corner} is timed on {port_clock}')
-            pin, model_figure = model_value(model, path, check, arguments.clock, loads, transitions)
-            signoff_figure = path.constraint() if check in ('setup', 'hold') else path.delay()
-            edge = path.in_edge if at_start else path.out_edge
-            rows.append([pin, f'{check}, {edge}', corner, f'{model_figure:.3f}', f'{signoff_figure:.3f}',
-                         f'{model_figure - signoff_figure:+.3f}', source])
-    return rows
+        own = Arcs(os.path.join(arguments.own, f'ports_{corner}.rpt'))
+        board_delay = {'input_net_transition': own.board_transition,
+                       'total_output_net_capacitance': own.board_load}
+        board_check = {'related_pin_transition': own.board_transition,
+                       'constrained_pin_transition': own.board_transition}
+
+        # Reference figures: the own run at the board point, and sign-off's
+        # report where it holds the same path
+        reference = {}
+        for key in own.tables:
+            reference[key] = [own.board_figure(key), 'own STA run']
+        signoff = []
+        for name in ('setup.rpt', 'hold.rpt'):
+            signoff += read_paths(os.path.join(arguments.signoff, 'timing', 'func', corner, name))
+        reproduced = 0
+        for path in port_paths(signoff):
+            if not re.search(r'clock \S+ \((?:rise|fall) edge\)', path.text):
+                own_key = own_unclocked(own, path)
+                if own_key is None:
+                    continue
+                own_path = Path(own.source, own.paths[own_key].strip())
+                figures = [float(item.field(r'^\s+' + FLOAT + r'\s+data arrival time$')) for item in (path, own_path)]
+                note = 'own STA run with the clock latency that the max_delay leaves out'
+            else:
+                path.read_times()
+                key, figure = path_key(path)
+                if key is None:
+                    continue
+                if key not in own.paths:
+                    failures.append(f'{corner}: the own STA run has no path for {describe(key)}, '
+                                    f'which sign-off reports')
+                    continue
+                own_path = Path(own.source, own.paths[key].strip())
+                own_path.read_times()
+                if own_path.end != path.end or own_path.start != path.start:
+                    # Sign-off's worst path of that endpoint is not the
+                    # port's worst path, which the own run gives
+                    continue
+                figures = [figure, path_key(own_path)[1]]
+                reference[key] = [figure, 'sign-off report']
+                note = None
+            reproduced += 1
+            if abs(figures[0] - figures[1]) > REPRODUCED:
+                failures.append(f'{corner}: the own STA run gives {figures[1]:.4f} ns for the path from '
+                                f'{path.start} to {path.end}, where sign-off reports {figures[0]:.4f} ns')
+            elif note:
+                reference[own_key][1] = note
+        if reproduced == 0:
+            failures.append(f'{corner}: sign-off reports no port path that the own STA run could reproduce')
+
+        arcs, duplicates = model_arcs(model)
+        for key in duplicates:
+            failures.append(f'{corner}: the model holds two tables of {describe(key)}')
+        for key in sorted(set(reference) - set(arcs)):
+            failures.append(f'{corner}: the model lacks {describe(key)}')
+        for key in sorted(set(arcs) - set(reference)):
+            failures.append(f'{corner}: the model holds {describe(key)}, which the port timing run does not find')
+        for port in sorted(model.pins):
+            if not REQUIRED_PORTS.fullmatch(port) or port in own.unclocked:
+                continue
+            if not any(key[0] == port or key[1] == port for key in arcs):
+                failures.append(f'{corner}: the model has no arc of {port}')
+
+        for key in sorted(set(arcs) & set(reference)):
+            timing = arcs[key]
+            point = board_delay if key[3].startswith('cell_') else board_check
+            figure = model.value(timing, key[3], point)
+            expected, source = reference[key]
+            tolerance = max(TOLERANCE_SHARE * abs(expected), TOLERANCE_FLOOR)
+            difference = figure - expected
+            verdict = 'pass'
+            if late_side(key) and difference < 0:
+                verdict = 'below sign-off'
+            elif not late_side(key) and difference > 0:
+                verdict = 'above sign-off'
+            elif abs(difference) > tolerance:
+                verdict = f'more than {tolerance:.3f} ns from sign-off'
+            if verdict != 'pass':
+                failures.append(f'{corner}: {describe(key)}: model {figure:.4f} ns {verdict} {expected:.4f} ns')
+            rows.append([key[0], arc_name(key), key[1], corner, f'{figure:.4f}', f'{expected:.4f}',
+                         f'{difference:+.4f}', f'{tolerance:.3f}', verdict, source])
+        for port in sorted(own.unclocked):
+            rows.append([port, 'no arc (max_delay)', '', corner, '', '', '', '', 'pass', 'own STA run'])
+    return rows, failures
+
+
+def own_unclocked(own, path):
+    for key, body in own.paths.items():
+        if key[0] in (path.start, path.end) and key[3].startswith('cell_') and not key[4] \
+                and re.search(r'^Endpoint: ' + re.escape(path.end), body, re.M) \
+                and path.out_edge and key[3] == f'cell_{path.out_edge}':
+            return key
+    return None
+
+
+def arc_name(key):
+    _, _, timing_type, table, early = key
+    side = '' if early is None else (' early' if early else ' late')
+    return f'{timing_type} {table}{side}'
 
 
 # ----------------------------------------------------------------------------
@@ -434,23 +514,52 @@ def rst_table(header, rows):
     return '\n'.join(lines)
 
 
+def port_group(port):
+    return re.sub(r'\[\d+\]$', '[*]', port)
+
+
+def arc_kind(name):
+    words = name.split()
+    if words[0].endswith('_edge'):
+        return 'delay ' + words[-1]
+    if words[0] == 'combinational':
+        return 'clock ' + words[-1]
+    return words[0].rsplit('_', 1)[0]
+
+
+# Worst difference of each port group and arc kind at each corner
+def summary(rows):
+    worst = {}
+    for row in rows:
+        if not row[4]:
+            continue
+        key = (port_group(row[0]), arc_kind(row[1]), row[3])
+        difference = float(row[6])
+        share = difference / max(abs(float(row[5])), 1e-9)
+        count, largest, largest_share = worst.get(key, (0, 0.0, 0.0))
+        if count == 0 or abs(difference) > abs(largest):
+            largest, largest_share = difference, share
+        worst[key] = (count + 1, largest, largest_share)
+    return [[group, kind, corner, str(count), f'{difference:+.4f}', f'{100 * share:+.2f}']
+            for (group, kind, corner), (count, difference, share) in sorted(worst.items())]
+
+
 def main():
     parser = argparse.ArgumentParser(description='Compare the hand-off views with sign-off.')
     parser.add_argument('--models', required=True, help='folder of the SPEF and Liberty views')
     parser.add_argument('--signoff', required=True, help="sign-off's output folder of the design")
-    parser.add_argument('--own', required=True, help='folder of the own port path reports')
-    parser.add_argument('--sdc', required=True, help='functional constraints of the views')
+    parser.add_argument('--own', required=True, help='folder of the own port timing reports at the board point')
     parser.add_argument('--design', default='jb2_chip')
-    parser.add_argument('--clock', default='comp_clk', help='clock pin of the port arcs')
-    parser.add_argument('--corners', nargs='+', default=['slow_1p08V_125C', 'fast_1p32V_m40C'])
+    parser.add_argument('--corners', nargs='+',
+                        default=['slow_1p08V_125C', 'typ_1p20V_25C', 'fast_1p32V_m40C'])
     parser.add_argument('--spef-corners', nargs='*',
                         default=['slow_1p08V_125C', 'typ_1p20V_25C', 'fast_1p32V_m40C'])
     arguments = parser.parse_args()
 
     try:
         spef_rows = compare_parasitics(arguments)
-        port_rows = compare_ports(arguments)
-    except (ViewError, KeyError, ValueError, IndexError, AttributeError) as error:
+        port_rows, failures = compare_ports(arguments)
+    except (ViewError, port_model.ViewError, KeyError, ValueError, IndexError, AttributeError) as error:
         print(f'compare views: {error}', file=sys.stderr)
         return 1
 
@@ -460,13 +569,26 @@ def main():
     print(rst_table(['Corner', 'Nets', 'C (pF)', 'Sign-off C', 'R (kohm)', 'Sign-off R',
                      'Worst net C (%)', 'Worst net R (%)'], spef_rows))
     print()
-    print('Port timing against sign-off')
-    print('============================')
+    print('Worst port arc against sign-off')
+    print('===============================')
     print()
-    print(rst_table(['Port', 'Arc', 'Corner', 'Model (ns)', 'Sign-off (ns)', 'Difference', 'Sign-off figure'],
-                    port_rows))
+    print(rst_table(['Ports', 'Arc', 'Corner', 'Arcs', 'Difference (ns)', 'Difference (%)'], summary(port_rows)))
+    print()
+    print('Port arcs against sign-off')
+    print('==========================')
+    print()
+    print(rst_table(['Port', 'Arc', 'Clock', 'Corner', 'Model (ns)', 'Sign-off (ns)', 'Difference', 'Allowed',
+                     'Verdict', 'Sign-off figure'], port_rows))
+    for failure in failures:
+        print(f'compare views: {failure}', file=sys.stderr)
+    if failures:
+        print(f'compare views: {len(failures)} arcs or checks fail', file=sys.stderr)
+        return 1
     return 0
 
 
 if __name__ == '__main__':
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    import port_model
+    from port_model import Arcs, describe
     sys.exit(main())

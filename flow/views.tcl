@@ -5,7 +5,7 @@
 source flow/corners.tcl
 
 # One view a session: VIEW names it, and VIEW_CORNER the corner of a
-# parasitics file or timing model
+# parasitics file
 set view        [setting_from_env VIEW        ""]
 set view_corner [setting_from_env VIEW_CORNER [lindex [corner_names] 0]]
 set view_dir    [setting_from_env VIEW_DIR    [file join [file dirname $build_dir] views]]
@@ -14,8 +14,8 @@ set final_def   $build_dir/$design.final.def
 set spef_file   $view_dir/${design}_$view_corner.spef
 set report_dir  $view_dir/reports
 
-if {$view ni {lef netlist sdc spef liberty}} {
-  fail "views: VIEW must be lef, netlist, sdc, spef or liberty, not '$view'"
+if {$view ni {lef netlist sdc spef}} {
+  fail "views: VIEW must be lef, netlist, sdc or spef, not '$view'"
 }
 if {$view_corner ni [corner_names]} {
   fail "views: no corner $view_corner"
@@ -135,36 +135,4 @@ if {$view eq "spef"} {
   adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
   write_spef $spef_file
   check_written $spef_file
-}
-
-# ----------------------------------------------------------------------------
-# Timing model of one corner
-# ----------------------------------------------------------------------------
-
-# Only this corner's libraries and parasitics are read, since with several
-# corners in one session the faster models take the slow corner's delays
-if {$view eq "liberty"} {
-  read_views
-  foreach file [corner_libraries $view_corner] {
-    read_liberty $file
-  }
-  read_db $final_db
-
-  read_constraints "" read_sdc.$view_corner
-  set_propagated_clock [all_clocks]
-
-  read_spef $spef_file
-  set model $view_dir/${design}_$view_corner.lib
-  write_timing_model -library_name ${design}_$view_corner -cell_name $design $model
-
-  # The model gives every supply the core voltage. IOVDD takes the value of
-  # the pad library of this corner instead.
-  set pad_library [lsearch -inline -glob [corner_libraries $view_corner] */sg13g2_io_*]
-  set stream [open $pad_library r]
-  set found [regexp {voltage_map\s*\(\s*iovdd\s*,\s*([0-9.]+)\s*\)} [read $stream] -> io_voltage]
-  close $stream
-  if {!$found || [replace_in_file $model {voltage_map\("IOVDD", [0-9.]+\)} "voltage_map(\"IOVDD\", $io_voltage)"] != 1} {
-    fail "views: IOVDD voltage of $model not set from $pad_library"
-  }
-  check_written $model
 }

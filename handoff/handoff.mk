@@ -70,10 +70,12 @@ $(HANDOFF_WINDOW): FORCE
 # Hand-off folder
 # ----------------------------------------------------------------------------
 
+# The models must pass the comparison with sign-off first, so a failing
+# make views-compare stops the hand-off.
 # Every bad list must be refused before the real list is checked and copied,
 # so that the last line is the verdict on the real one. A refusal must come
 # from the check itself, with its FAIL lines, and not from a crash.
-handoff: $(HANDOFF_LIST) $(HANDOFF_WINDOW) handoff/manifest.py $(HANDOFF_CASES)
+handoff: $(VIEW_REPORTS)/compare.rst $(HANDOFF_LIST) $(HANDOFF_WINDOW) handoff/manifest.py $(HANDOFF_CASES)
 	@$(if $(HANDOFF_CASES),,echo "handoff: no bad list in tests/cases"; exit 1;) \
 	 for case in $(HANDOFF_CASES); do \
 	  name=$$(basename $$case .sed); \
