@@ -387,9 +387,9 @@ def compare_ports(arguments):
         arcs, duplicates = model_arcs(model)
         for key in duplicates:
             failures.append(f'{corner}: the model holds two tables of {describe(key)}')
-        for key in sorted(set(reference) - set(arcs)):
+        for key in sorted(set(reference) - set(arcs), key=str):
             failures.append(f'{corner}: the model lacks {describe(key)}')
-        for key in sorted(set(arcs) - set(reference)):
+        for key in sorted(set(arcs) - set(reference), key=str):
             failures.append(f'{corner}: the model holds {describe(key)}, which the port timing run does not find')
         for port in sorted(model.pins):
             if not REQUIRED_PORTS.fullmatch(port) or port in own.unclocked:
@@ -397,7 +397,7 @@ def compare_ports(arguments):
             if not any(key[0] == port or key[1] == port for key in arcs):
                 failures.append(f'{corner}: the model has no arc of {port}')
 
-        for key in sorted(set(arcs) & set(reference)):
+        for key in sorted(set(arcs) & set(reference), key=str):
             timing = arcs[key]
             point = board_delay if key[3].startswith('cell_') else board_check
             figure = model.value(timing, key[3], point)
