@@ -105,8 +105,8 @@ The LEF abstract has 56 pins. The 52 signal ports stand on TopMetal1 of
 their bond pads. VDD, VSS, IOVDD and IOVSS stand on TopMetal2, with one
 port for each supply pad (six for VDD and VSS, four for IOVDD and IOVSS).
 
-Each timing model is written from the libraries and the SPEF of its own
-corner alone, since a session that holds several corners gives the fast
+Each timing model is characterized from the libraries and the SPEF of its
+own corner alone, since a session that holds several corners gives the fast
 model the slow delays. The corners take the library views below.
 
 .. table:: Library views of each corner
@@ -119,12 +119,41 @@ model the slow delays. The corners take the library views below.
    fast_1p32V_m40C  fast_1p32V_3p6V_m40C     fast_1p32V_m55C
    ================ ======================== =====================
 
-The models are timed with propagated clocks, the functional constraints
-(test_mode and scan_en held low) and the SPEF of their corner. The timer
-leaves path exceptions with -through or -to out of a model, so irq, which
-the constraints bound only from its register, has a clock-to-output arc
-from core_clk. The models give IOVDD the pad library's voltage of each
-corner and VDD the core voltage. Section 11 compares them with sign-off.
+Every port arc is timed as sign-off times the die: with propagated clocks,
+the functional constraints (test_mode and scan_en held low) and their 5%
+early and late derates, and the SPEF of the corner. The board's driving
+cell (sg13g2_buf_4) stays on every input, so the arcs include its delay
+into the port's pad and wire. The model must therefore be read with
+set_input_transition at the board cell's input and without a driving cell
+of its own. The table indices are listed below. The board point of the
+constraints (0 ns and 5 pF) is one of them, so the model gives the figure
+of the timing run there without interpolation.
+
+.. table:: Table indices of the timing models
+
+   ============================== ======================== ==================
+   Variable                       Values                   Tables
+   ============================== ======================== ==================
+   input_net_transition           0, 0.25, 0.75 ns         clock to output
+   total_output_net_capacitance   1, 3, 5, 8 pF            clock to output
+   related_pin_transition         0, 0.25, 0.75 ns         setup, hold,
+                                                           recovery, removal
+   constrained_pin_transition     0, 0.25, 0.75 ns         as above
+   ============================== ======================== ==================
+
+Each figure is moved by 1 ps to the safe side of the timing run. A late
+arc and an early arc of the same output stand in two timing groups, and
+the early one carries sdf_cond, so a reader that takes the larger figure
+for setup and the smaller for hold finds both. irq leaves through a
+max_delay that ignores clock latency, so its arc is taken from the arrival
+at its pad, which holds the latency of core_clk. code_clk is the forwarded
+comp_clk and has a combinational arc from it. rst_n and jtag_trst_n reach
+their registers only under a max_delay of the constraints, which gives no
+clock edge, so the models hold no arc for them and the SDC view carries
+their bound. The input capacitance is that of the port's pad and wire, as
+the board's cell sees it. The models give IOVDD the pad library's voltage
+of each corner and VDD the core voltage. Section 11 compares them with
+sign-off.
 
 Each SPEF is extracted as sign-off extracts its corner. The kit's rules are
 nominal, so the wires are extracted once with the contact and via
@@ -620,55 +649,66 @@ package and board comes on top of it (section 5).
 =========================================
 
 make views-compare reads the SPEF of each corner against sign-off's own
-and the models' port arcs against sign-off's timing of the same paths, and
-writes both comparisons to build/views/reports/compare.rst. On run
-signoff-7 the three SPEF files equal sign-off's: 628.502, 561.162 and
-493.823 pF of wire capacitance at the slow, typical and fast corners, and
-9,302.60 kohm at each, with no net off by more than 0.001%.
+and every port arc of the models against sign-off's timing of the same
+path, and writes both comparisons, arc by arc, to
+build/views/reports/compare.rst. On the release 1.0 layout (run signoff-7)
+the three SPEF files equal sign-off's: 628.502, 561.162 and 493.823 pF of
+wire capacitance at the slow, typical and fast corners, and 9,302.60 kohm
+at each, with no net off by more than 0.001%.
 
-The models are read at the board's driving cell with no input transition
-and at the 5 pF board load. Setup and hold are taken against comp_clk
-without uncertainty, and delays run from the comp_clk edge. Where
-sign-off's reports hold no path of a port, the path is timed in OpenROAD
-with sign-off's SPEF of the corner and jb2_chip.func.sdc, marked "own STA
-run". That run gave sign-off's figure to 0.1 ps on the paths that sign-off
-does report. The differences on run signoff-7 are listed below.
+The models are read at the board point of the constraints: no transition
+at the board cell's input and the 5 pF load. Setup, hold, recovery and
+removal are taken against the clock pin without uncertainty, and delays
+run from the clock edge. Sign-off's figure is its report where it holds
+the same path. Otherwise the path is timed in OpenROAD with sign-off's SPEF
+of the corner and jb2_chip.func.sdc, and that run must give sign-off's
+figure to 1.5 ps on every port path that sign-off does report. A late
+delay, a setup or recovery and a hold or removal figure of the model must
+not lie below sign-off's, an early delay not above it, and each must lie
+within 3% or 50 ps of it, whichever is larger. The comparison fails on any
+other arc and names it.
 
-.. table:: Timing models against sign-off, run signoff-7
+Each model holds 176 arcs, and all 528 pass. The table below gives the
+largest difference of each group of ports and kind of arc at each corner,
+as model less sign-off.
 
-   ============= =============== =============== ========== ============= ========== ===============
-   Port          Arc             Corner          Model (ns) Sign-off (ns) Difference Sign-off figure
-   ============= =============== =============== ========== ============= ========== ===============
-   comp_data[1]  setup, fall     slow_1p08V_125C 2.829      2.949         -0.120     sign-off report
-   comp_data[13] hold, rise      slow_1p08V_125C -1.071     -1.010        -0.061     own STA run
-   code_ready    setup, fall     slow_1p08V_125C 0.357      0.376         -0.020     sign-off report
-   code_ready    hold, rise      slow_1p08V_125C 0.712      0.661         +0.051     own STA run
-   code_data[14] delay max, rise slow_1p08V_125C 6.718      7.318         -0.600     sign-off report
-   code_data[5]  delay min, fall slow_1p08V_125C 5.582      5.557         +0.025     sign-off report
-   comp_ready    delay max, rise slow_1p08V_125C 6.276      6.856         -0.580     sign-off report
-   comp_ready    delay min, fall slow_1p08V_125C 5.770      5.765         +0.005     own STA run
-   comp_data[1]  setup, fall     fast_1p32V_m40C 1.035      1.110         -0.075     sign-off report
-   comp_data[6]  hold, rise      fast_1p32V_m40C -0.441     -0.425        -0.016     own STA run
-   code_ready    setup, fall     fast_1p32V_m40C 0.065      0.100         -0.035     sign-off report
-   code_ready    hold, rise      fast_1p32V_m40C 0.349      0.323         +0.026     own STA run
-   code_data[14] delay max, rise fast_1p32V_m40C 2.776      3.007         -0.231     sign-off report
-   code_data[5]  delay min, fall fast_1p32V_m40C 2.129      2.128         +0.001     sign-off report
-   comp_ready    delay max, rise fast_1p32V_m40C 2.622      2.846         -0.224     own STA run
-   comp_ready    delay min, fall fast_1p32V_m40C 2.186      2.194         -0.009     own STA run
-   ============= =============== =============== ========== ============= ========== ===============
+.. table:: Timing models against sign-off, release 1.0 layout (run signoff-7)
 
-Hold and the early output delays agree within 0.06 ns. The late
-clock-to-output arcs of the models are 8 to 9% short of sign-off at both
-corners, 0.6 ns on code_data and comp_ready at the slow corner, because
-the router's model writer gives them so (runs/views.rst). A design that
-reads the models must allow that much on the die's outputs, or time the
-outputs with the netlist and SPEF.
+   ===================== ================== ======== ============= =============
+   Ports                 Arcs               Per      Slow, typical Largest
+                                            corner   and fast (ns) share (%)
+   ===================== ================== ======== ============= =============
+   comp_data[*]          setup, hold        64       +0.001        +0.15
+   comp_valid            setup, hold        4        +0.001        +0.13
+   code_ready            setup, hold        4        +0.001        +1.00
+   spi_mosi, jtag_tdi,   setup, hold        12       +0.001        +0.23
+   jtag_tms
+   spi_cs_n              recovery, removal  4        +0.001        +10.99
+   code_data[*]          delay late         32       +0.001        +0.04
+   code_data[*]          delay early        32       -0.001        -0.05
+   code_valid,           delay late         6        +0.001        +0.04
+   comp_ready, irq
+   code_valid,           delay early        6        -0.001        -0.05
+   comp_ready, irq
+   spi_miso, jtag_tdo    delay late         4        +0.001        +0.05
+   spi_miso, jtag_tdo    delay early        4        -0.001        -0.05
+   code_clk              forwarded clock    4        +/-0.001      +/-0.07
+   ===================== ================== ======== ============= =============
+
+Every figure lies 1 ps on the safe side, as the models are written (section
+2). The share of spi_cs_n is large because its recovery requirement at the
+fast corner is only 0.009 ns. rst_n and jtag_trst_n have no arc, since the
+constraints bound them by a max_delay alone. The release 1.0 models failed
+this comparison at every corner, with late clock-to-output arcs 8 to 9%
+short (code_data[14] 6.718 against 7.318 ns at the slow corner) and setup
+and hold requirements up to 0.12 ns short (runs/views.rst).
 
 12 Hand-off folder
 ==================
 
 make handoff gathers the delivered files of a build that make signoff has
-made into build/handoff and rebuilds nothing. The views are those that
+made into build/handoff and rebuilds nothing but the comparison of section
+11, which runs first and stops the hand-off when it fails. The views are those that
 tools/views.mk lists, so that a view added or renamed there is delivered
 and checked as well. The folder holds the files below.
 
@@ -722,8 +762,8 @@ tests/cases/handoff_*.sed must be refused before the real list is checked.
 =================================
 
 Nothing is pending. Run signoff-7 gave SIGNOFF PASS in make signoff and in
-the release run, and every check of the project's own passed. Besides the
-late model arcs of section 11, the known limits are:
+the release run, and every check of the project's own passed. The known
+limits are:
 
 * The dictionary holds 32 symbols a lane, 160 at five lanes. Further SYMBOL
   records are dropped and set STATUS.OVERFLOW.

@@ -123,3 +123,162 @@ sign-off's fast file, probably hid a shortfall of the same kind.
   release's byte for byte, and the copy was then taken again.
 * Only the slow SPEF was read back in the router. No view has been used in
   a design above the die, and no sign-off run was made.
+
+6 Port arcs of release 1.0.1
+============================
+
+The release 1.0 models gave late clock-to-output arcs 8 to 9% below
+sign-off's timing of the same paths, and setup and hold requirements below
+sign-off's at comp_data and code_ready. A board timed with them could fail
+on the die. The layout, LEF, netlists, SDC and SPEF stay as released, and
+only the timing models and the comparison change. Every figure below comes
+from the release 1.0 layout and its sign-off output (run signoff-7).
+
+7 Cause
+=======
+
+Sign-off's report of code_data[14] at the slow corner was split into its
+parts, and the same path was timed in OpenROAD with sign-off's SPEF and
+jb2_chip.func.sdc, once as written and once with the derates set to 1.0.
+The first run gave sign-off's 7.3183 ns exactly. Each line of the report
+holds the wire into the next cell, from the SPEF that the views share with
+sign-off (section 3).
+
+.. table:: code_data[14], late arc from comp_clk, slow corner
+
+   ============================================= ==========
+   Part                                          Delay (ns)
+   ============================================= ==========
+   board cell sg13g2_buf_4 into the comp_clk pad 0.297
+   comp_clk input pad                            0.175
+   clock tree to u_port_tx.head                  1.400
+   register clock to output                      0.391
+   logic and wire to the output pad              1.309
+   output pad at the 5 pF board load             3.746
+   sign-off, 5% late derate                      7.318
+   same path with derates of 1.0                 6.970
+   less the board cell (0.297 / 1.05)            6.687
+   release 1.0 model                             6.718
+   ============================================= ==========
+
+The router's model writer takes no derate (a model written with derates of
+1.0 had the same arcs), which accounts for 0.349 ns. It also states every
+arc from the die's pin, so the board cell that the constraints put on
+comp_clk is left out, another 0.283 ns. The model is 0.031 ns above what
+remains. That agrees with the 0.04 ns by which the kit's copy of the cell
+library, which the model writer read, times these paths slower than the
+platform's copy that sign-off reads (section 5). The clock path, register
+and output pad of the model agree with sign-off once these two parts are
+taken out.
+
+The setup arc of comp_data[1] (fall) splits in the same way. Sign-off's
+2.949 ns is the data path from the board's edge (board cell 0.246, input
+pad 0.962, logic and wire 3.083, together 4.292 ns) less the capture clock
+(board cell 0.218, pad 0.153, tree 1.319, less 0.347 of setup time, together
+1.343 ns). With derates of 1.0 the same path gives 2.656 ns, so the derate
+is worth 0.293 ns. The two board cells nearly cancel (+0.028 ns). The
+release 1.0 model gave 2.829 ns, which lies between the figures with and
+without derate. Its residue of +0.173 ns against the figure without derate
+was not split further, since the model's tables cannot be traced back to
+paths.
+
+8 Fix
+=====
+
+The router's model writer has no setting for either part, so the models
+are now characterized in OpenROAD, one session a corner
+(flow/port_timing.tcl with PORT_POINTS=table, tools/views.mk). Each session
+reads the corner's libraries (the platform's copy of the cell library, as
+sign-off), the final DEF, the views' SPEF of the corner and
+jb2_chip.func.sdc with its derates and board cells. It finds every port arc
+at the board point, times each one with report_checks at every table point
+of the board cell's input transition and of the output load or data
+transition, and writes the paths. flow/port_model.py writes the Liberty from
+them, with bus types, pins with capacitance and limits, and tables over
+input_net_transition and total_output_net_capacitance or over the related
+and constrained pin transitions. The board point of the constraints is a
+table index, and every figure is moved 1 ps to the safe side. The model
+therefore includes the board cell and is read with set_input_transition,
+without a driving cell (doc/integration.rst, section 2). OpenSTA reads
+the three models without a warning.
+
+make views-compare now times every port arc at the board point in the same
+script, with sign-off's SPEF of each corner, and checks every arc of every
+model at all three corners. The reference is sign-off's report where it
+holds the same path, and that run otherwise. The run must reproduce each
+port path of sign-off's reports to 1.5 ps, and did so on 19, 19 and 20
+paths at the slow, typical and fast corners, the path of irq among them.
+A late delay, a setup or recovery and a hold or removal figure must not lie
+below the reference, an early delay not above it, and each must lie within
+3% or 50 ps. Two bad cases in tests/cases must fail: views_setup_falling.sed
+and views_release_1_0.py, which shifts eight tables of the slow model to the
+release 1.0 figures. make handoff runs the comparison first and stops when
+it fails, which was seen with the release 1.0 fast model in place.
+
+9 Result
+========
+
+The table below gives arcs from the record above at all three corners,
+before (release 1.0 models) and after (release 1.0.1 models), against the
+reference of views-compare in ns.
+
+.. table:: Port arcs before and after, release 1.0 layout
+
+   ============= ================= ====== ======== ======== =========
+   Port          Arc               Corner Before   After    Reference
+   ============= ================= ====== ======== ======== =========
+   code_data[14] delay late, rise  slow     6.718    7.319    7.318
+   comp_ready    delay late, rise  slow     6.276    6.857    6.856
+   comp_data[1]  setup, fall       slow     2.829    2.950    2.949
+   comp_data[13] hold, rise        slow    -1.071   -1.009   -1.010
+   code_ready    setup, fall       slow     0.357    0.377    0.376
+   code_ready    hold, rise        slow     0.712    0.662    0.661
+   code_data[14] delay late, rise  typ      4.099    4.458    4.457
+   comp_ready    delay late, rise  typ      3.840    4.190    4.189
+   comp_data[1]  setup, fall       typ      1.674    1.759    1.758
+   code_data[14] delay late, rise  fast     2.776    3.008    3.007
+   comp_ready    delay late, rise  fast     2.622    2.847    2.846
+   comp_data[1]  setup, fall       fast     1.035    1.111    1.110
+   ============= ================= ====== ======== ======== =========
+
+Each model holds 176 arcs. All 528 pass, each 1 ps on the safe side of its
+reference. The release 1.0 models fail the same comparison on 204, 199 and
+199 counts at the slow, typical and fast corners. Besides the short arcs,
+these are 43 tables that the timing run does not find (pulse width, period
+and clock tree tables of the clock pins, and setup arcs of the resets and
+spi_cs_n), 8 clock tree tables given twice and the 4 recovery and removal
+arcs of spi_cs_n, which they lack.
+
+.. table:: Time of the model views
+
+   ================================== ========
+   Step                               Wall (s)
+   ================================== ========
+   port arcs, each corner             59 to 71
+   Liberty, each corner               below 1
+   make views, from a changed script  255
+   make views-compare                 107
+   make views-compare, port runs kept 8
+   ================================== ========
+
+make views rewrote every view in this run, since flow/views.tcl lost its
+model section. The LEF, the netlists and the SDC equal the release 1.0
+files byte for byte, and the SPEF files differ only in their DATE line.
+
+10 Open points of release 1.0.1
+===============================
+
+* rst_n and jtag_trst_n reach their registers only under a max_delay of
+  the constraints, with no clock edge, so the models hold no arc for them.
+  The SDC view carries that bound.
+* The clock pins have no pulse width, period or clock tree tables, which
+  the release 1.0 models had. Those checks stay with sign-off's timing of
+  the die.
+* The output limit is the pad library's 2.095 pF, below the 5 pF board load
+  and the 8 pF table index, as section 4 of the integration notes states
+  for the pad tables.
+* The characterization and the port timing run of views-compare share
+  flow/port_timing.tcl. They differ in the SPEF they read, and the run is
+  held to sign-off only on the paths that its reports hold.
+* No sign-off run was made. The models were read in OpenSTA only, and no
+  design above the die has used them.
