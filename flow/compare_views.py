@@ -332,6 +332,7 @@ def late_side(key):
 def compare_ports(arguments):
     rows = []
     failures = []
+    checks = []
     for corner in arguments.corners:
         model = Model(os.path.join(arguments.models, f'{arguments.design}_{corner}.lib'))
         own = Arcs(os.path.join(arguments.own, f'ports_{corner}.rpt'))
@@ -348,11 +349,16 @@ def compare_ports(arguments):
         signoff = []
         for name in ('setup.rpt', 'hold.rpt'):
             signoff += read_paths(os.path.join(arguments.signoff, 'timing', 'func', corner, name))
-        reproduced = 0
+        reproduced = elsewhere = resets = 0
+        largest = 0.0
         for path in port_paths(signoff):
             if not re.search(r'clock \S+ \((?:rise|fall) edge\)', path.text):
                 own_key = own_unclocked(own, path)
                 if own_key is None:
+                    if path.start not in own.unclocked:
+                        failures.append(f'{corner}: sign-off reports a path from {path.start} to {path.end} '
+                                        f'that the own STA run does not time')
+                    resets += 1
                     continue
                 own_path = Path(own.source, own.paths[own_key].strip())
                 figures = [float(item.field(r'^\s+' + FLOAT + r'\s+data arrival time$')) for item in (path, own_path)]
@@ -370,12 +376,20 @@ def compare_ports(arguments):
                 own_path.read_times()
                 if own_path.end != path.end or own_path.start != path.start:
                     # Sign-off's worst path of that endpoint is not the
-                    # port's worst path, which the own run gives
+                    # port's worst path, which the own run gives and which
+                    # must be at least as severe
+                    own_figure = path_key(own_path)[1]
+                    if (own_figure - figure if late_side(key) else figure - own_figure) < -REPRODUCED:
+                        failures.append(f'{corner}: the own STA run gives {own_figure:.4f} ns for '
+                                        f'{describe(key)}, less severe than sign-off\'s path to {path.end} '
+                                        f'({figure:.4f} ns)')
+                    elsewhere += 1
                     continue
                 figures = [figure, path_key(own_path)[1]]
                 reference[key] = [figure, 'sign-off report']
                 note = None
             reproduced += 1
+            largest = max(largest, abs(figures[0] - figures[1]))
             if abs(figures[0] - figures[1]) > REPRODUCED:
                 failures.append(f'{corner}: the own STA run gives {figures[1]:.4f} ns for the path from '
                                 f'{path.start} to {path.end}, where sign-off reports {figures[0]:.4f} ns')
@@ -383,6 +397,7 @@ def compare_ports(arguments):
                 reference[own_key][1] = note
         if reproduced == 0:
             failures.append(f'{corner}: sign-off reports no port path that the own STA run could reproduce')
+        checks.append([corner, str(reproduced), f'{1000 * largest:.1f}', str(elsewhere), str(resets)])
 
         arcs, duplicates = model_arcs(model)
         for key in duplicates:
@@ -417,7 +432,7 @@ def compare_ports(arguments):
                          f'{difference:+.4f}', f'{tolerance:.3f}', verdict, source])
         for port in sorted(own.unclocked):
             rows.append([port, 'no arc (max_delay)', '', corner, '', '', '', '', 'pass', 'own STA run'])
-    return rows, failures
+    return rows, checks, failures
 
 
 def own_unclocked(own, path):
@@ -558,7 +573,7 @@ def main():
 
     try:
         spef_rows = compare_parasitics(arguments)
-        port_rows, failures = compare_ports(arguments)
+        port_rows, path_rows, failures = compare_ports(arguments)
     except (ViewError, port_model.ViewError, KeyError, ValueError, IndexError, AttributeError) as error:
         print(f'compare views: {error}', file=sys.stderr)
         return 1
@@ -568,6 +583,12 @@ def main():
     print()
     print(rst_table(['Corner', 'Nets', 'C (pF)', 'Sign-off C', 'R (kohm)', 'Sign-off R',
                      'Worst net C (%)', 'Worst net R (%)'], spef_rows))
+    print()
+    print('Sign-off port paths in the own STA run')
+    print('======================================')
+    print()
+    print(rst_table(['Corner', 'Reproduced', 'Largest difference (ps)', "Port's worst path elsewhere",
+                     'Reset paths under max_delay'], path_rows))
     print()
     print('Worst port arc against sign-off')
     print('===============================')

@@ -206,8 +206,12 @@ make views-compare now times every port arc at the board point in the same
 script, with sign-off's SPEF of each corner, and checks every arc of every
 model at all three corners. The reference is sign-off's report where it
 holds the same path, and that run otherwise. The run must reproduce each
-port path of sign-off's reports to 1.5 ps, and did so on 19, 19 and 20
-paths at the slow, typical and fast corners, the path of irq among them.
+port path of sign-off's reports to 1.5 ps. It gave sign-off's figures to
+0.1 ps on 19, 19 and 20 paths at the slow, typical and fast corners, the
+path of irq among them. On 6 further paths a corner, sign-off's path of an
+endpoint is not the worst path of its port, and the run's worst path of
+that port was checked to be at least as severe. The 3 reset paths a corner
+under a max_delay have no arc.
 A late delay, a setup or recovery and a hold or removal figure must not lie
 below the reference, an early delay not above it, and each must lie within
 3% or 50 ps. Two bad cases in tests/cases must fail: views_setup_falling.sed
