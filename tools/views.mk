@@ -126,4 +126,4 @@ $(VIEW_REPORTS)/compare.rst: $(VIEW_SIGNOFF)/report.json $(VIEW_SPEF) $(VIEW_LIB
 	@python3 flow/compare_views.py $(VIEW_COMPARE_ARGS) --models $(VIEW_DIR) --corners $(VIEW_CORNERS) \
 	   > $@.new 2> $(VIEW_REPORTS)/compare.log || { cat $(VIEW_REPORTS)/compare.log; rm -f $@.new; exit 1; }
 	@mv $@.new $@
-	@sed -n '/^Worst port arc/,/^Port arcs/p' $@ | head -n -1
+	@sed -n '/^Sign-off port paths/,/^Port arcs/p' $@ | head -n -1
