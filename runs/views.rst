@@ -162,14 +162,14 @@ sign-off (section 3).
    ============================================= ==========
 
 The router's model writer takes no derate (a model written with derates of
-1.0 had the same arcs), which accounts for 0.349 ns. It also states every
+1.0 had the same arcs), which accounts for 0.348 ns. It also states every
 arc from the die's pin, so the board cell that the constraints put on
 comp_clk is left out, another 0.283 ns. The model is 0.031 ns above what
 remains. That agrees with the 0.04 ns by which the kit's copy of the cell
 library, which the model writer read, times these paths slower than the
-platform's copy that sign-off reads (section 5). The clock path, register
-and output pad of the model agree with sign-off once these two parts are
-taken out.
+platform's copy that sign-off reads (section 5). The clock path, register,
+logic and output pad of the model thus differ from sign-off's by no more
+than 0.031 ns together.
 
 The setup arc of comp_data[1] (fall) splits in the same way. Sign-off's
 2.949 ns is the data path from the board's edge (board cell 0.246, input
@@ -185,8 +185,9 @@ paths.
 8 Fix
 =====
 
-The router's model writer has no setting for either part, so the models
-are now characterized in OpenROAD, one session a corner
+The router's model writer ignores the derates, and its arcs start at the
+die's pin, where the board cell cannot be held. Its other options were not
+searched. The models are now characterized in OpenROAD, one session a corner
 (flow/port_timing.tcl with PORT_POINTS=table, tools/views.mk). Each session
 reads the corner's libraries (the platform's copy of the cell library, as
 sign-off), the final DEF, the views' SPEF of the corner and
