@@ -125,7 +125,8 @@ early and late derates, and the SPEF of the corner. The board's driving
 cell (sg13g2_buf_4) stays on every input, so the arcs include its delay
 into the port's pad and wire. The model must therefore be read with
 set_input_transition at the board cell's input and without a driving cell
-of its own. The table indices are listed below. The board point of the
+of its own. The figures also hold the die's 5% derates, so a reader's
+set_timing_derate must leave the jb2_chip cell out. The table indices are listed below. The board point of the
 constraints (0 ns and 5 pF) is one of them, so the model gives the figure
 of the timing run there without interpolation.
 

@@ -201,7 +201,10 @@ and constrained pin transitions. The board point of the constraints is a
 table index, and every figure is moved 1 ps to the safe side. The model
 therefore includes the board cell and is read with set_input_transition,
 without a driving cell (doc/integration.rst, section 2). OpenSTA reads
-the three models without a warning.
+the three models without a warning. With the slow model in a wrapper,
+set_input_transition 0 and a 5 pF load, OpenSTA timed the late arc of
+code_data[14] at 7.319 ns, the setup of comp_data[1] at 2.950 ns and the
+early arc of code_data[5] at 5.556 ns, the models' own figures.
 
 make views-compare now times every port arc at the board point in the same
 script, with sign-off's SPEF of each corner, and checks every arc of every
