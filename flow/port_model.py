@@ -155,8 +155,9 @@ def table_rows(rows):
 
 
 class Writer:
-    def __init__(self, arcs, ports, pad_attributes):
+    def __init__(self, arcs, ports, pad_attributes, design):
         self.arcs = arcs
+        self.design = design
         self.ports = ports
         self.pads = pad_attributes
         self.lines = []
@@ -238,7 +239,7 @@ class Writer:
             emit(2, 'downto : true;')
             emit(1, '}')
         emit(0, '')
-        emit(1, f'cell ({self.arcs.design}) {{')
+        emit(1, f'cell ({self.design}) {{')
         emit(2, 'interface_timing : true;')
         done = set()
         for pin in self.ports:
@@ -340,7 +341,6 @@ def main():
 
     try:
         arcs = Arcs(arguments.report)
-        arcs.design = arguments.design
         corner = re.fullmatch(r'\w+_(\d)p(\d+)V_(m?\d+)C', arcs.corner)
         if not corner:
             raise ViewError(f'corner name {arcs.corner} gives no voltage and temperature')
@@ -363,7 +363,7 @@ def main():
             'input, so read this model with set_input_transition and without a driving cell.',
             'Early times stand in the groups with an sdf_cond.',
         ]
-        text = Writer(arcs, ports, pad_pin[0].attributes).write(
+        text = Writer(arcs, ports, pad_pin[0].attributes, arguments.design).write(
             f'{arguments.design}_{arcs.corner}', voltage, temperature, io_voltage[0], comment)
     except (ViewError, KeyError, ValueError, IndexError) as error:
         print(f'port model: {error}', file=sys.stderr)
