@@ -18,7 +18,9 @@ document.
 The die figures below are those of run signoff-7 (commit e69bda6), release
 1.0, built from an empty build folder in a clean checkout. make signoff and
 the release run of the sign-off command both gave SIGNOFF PASS
-(runs/signoff-7.rst). Every figure of these notes that comes from a run
+(runs/signoff-7.rst). Release 1.0.1 (commit de5cf10, run signoff-8) keeps
+that layout, gives every figure of signoff-7 again and changes the timing
+models of section 11 (runs/signoff-8.rst). Every figure of these notes that comes from a run
 names it in the title of its table.
 
 .. table:: Die, run signoff-7
@@ -652,7 +654,7 @@ package and board comes on top of it (section 5).
 make views-compare reads the SPEF of each corner against sign-off's own
 and every port arc of the models against sign-off's timing of the same
 path, and writes both comparisons, arc by arc, to
-build/views/reports/compare.rst. On the release 1.0 layout (run signoff-7)
+build/views/reports/compare.rst. On release 1.0.1 (run signoff-8)
 the three SPEF files equal sign-off's: 628.502, 561.162 and 493.823 pF of
 wire capacitance at the slow, typical and fast corners, and 9,302.60 kohm
 at each, with no net off by more than 0.001%.
@@ -673,7 +675,7 @@ Each model holds 176 arcs, and all 528 pass. The table below gives the
 largest difference of each group of ports and kind of arc at each corner,
 as model less sign-off.
 
-.. table:: Timing models against sign-off, release 1.0 layout (run signoff-7)
+.. table:: Timing models against sign-off, run signoff-8
 
    ===================== ================== ======== ============= =============
    Ports                 Arcs               Per      Slow, typical Largest
@@ -762,7 +764,7 @@ tests/cases/handoff_*.sed must be refused before the real list is checked.
 13 Pending items and known limits
 =================================
 
-Nothing is pending. Run signoff-7 gave SIGNOFF PASS in make signoff and in
+Nothing is pending. Run signoff-8 gave SIGNOFF PASS in make signoff and in
 the release run, and every check of the project's own passed. The known
 limits are:
 

@@ -32,6 +32,7 @@ without the SRAMs and pads.
    views-by-corner   3d59ffb views      n/a       n/a       n/a       n/a      n/a   n/a          views.rst
    pre-closure       87d4ed7 signoff    +0.494    0         +0.087    0        0     920,710      pre-closure.rst
    signoff-7         e69bda6 signoff    +0.493    0         +0.059    0        0     920,686      signoff-7.rst
+   signoff-8         de5cf10 signoff    +0.493    0         +0.059    0        0     920,686      signoff-8.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
@@ -75,3 +76,7 @@ reading it back, and failed the capacitance limit on five pins.
 signoff-7 is release 1.0: make signoff and the release run of the
 sign-off command both gave SIGNOFF PASS on the same build, with the lock,
 goals and record checks passing.
+
+signoff-8 is release 1.0.1, built the same way. Its layout and sign-off
+figures equal those of signoff-7, and only the timing models and the
+records changed.
