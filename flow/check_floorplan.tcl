@@ -8,10 +8,7 @@ source flow/common.tcl
 # Targets
 # ----------------------------------------------------------------------------
 
-# Placement repair adds buffers and tie cells to the 52% of the floorplan,
-# so the placed core may be up to three points fuller.
 set target_utilization 52.0
-set target_repair_room 3.0
 set target_min_halo    5.0
 set target_strip_width 1600.0
 set target_pin_channel 20.0
@@ -63,9 +60,66 @@ proc overlaps {a b} {
 }
 
 # ----------------------------------------------------------------------------
-# Utilization
+# Outline and utilization
 # ----------------------------------------------------------------------------
 
+# The outline is held to the sizes frozen in the settings, never to one
+# derived from the netlist being placed, because a later netlist (with
+# inferred clock gates, say) has another cell area but must keep the die.
+foreach name {frozen_core_rows frozen_core_sites frozen_core_width frozen_core_height frozen_die_side} {
+  if {![info exists $name]} {
+    puts "CHECK FAIL: flow/settings.tcl gives no $name"
+    exit 1
+  }
+}
+
+set rows [$block getRows]
+if {[llength $rows] == 0} {
+  puts "CHECK FAIL: $def_file has no rows"
+  exit 1
+}
+set row_box    [[lindex $rows 0] getBBox]
+set core_x0    [$row_box xMin]
+set core_y0    [$row_box yMin]
+set core_x1    [$row_box xMax]
+set core_y1    [$row_box yMax]
+set row_levels {}
+foreach row $rows {
+  set box [$row getBBox]
+  set core_x0 [expr {min($core_x0, [$box xMin])}]
+  set core_y0 [expr {min($core_y0, [$box yMin])}]
+  set core_x1 [expr {max($core_x1, [$box xMax])}]
+  set core_y1 [expr {max($core_y1, [$box yMax])}]
+  lappend row_levels [$box yMin]
+}
+set site_width  [[[lindex $rows 0] getSite] getWidth]
+set core_rows   [llength [lsort -unique -integer $row_levels]]
+set core_sites  [expr {double($core_x1 - $core_x0) / $site_width}]
+set core_width  [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+
+puts [format "  core %d rows by %g sites (%.2f x %.2f um), die %.2f x %.2f um" $core_rows $core_sites \
+  [microns $core_width] [microns $core_height] [microns [$die dx]] [microns [$die dy]]]
+puts [format "  frozen outline %d rows by %d sites (%.2f x %.2f um), die %.0f um" $frozen_core_rows \
+  $frozen_core_sites $frozen_core_width $frozen_core_height $frozen_die_side]
+if {$core_rows != $frozen_core_rows || $core_sites != $frozen_core_sites} {
+  problem [format "core of %d rows by %g sites is not the frozen %d by %d" $core_rows $core_sites \
+    $frozen_core_rows $frozen_core_sites]
+}
+if {$core_width != [dbu $frozen_core_width] || $core_height != [dbu $frozen_core_height]} {
+  problem [format "core of %.2f x %.2f um is not the frozen %.2f x %.2f um" [microns $core_width] \
+    [microns $core_height] $frozen_core_width $frozen_core_height]
+}
+if {[$die dx] != [dbu $frozen_die_side] || [$die dy] != [dbu $frozen_die_side]} {
+  problem [format "die of %.2f x %.2f um is not the frozen %.0f um square" [microns [$die dx]] \
+    [microns [$die dy]] $frozen_die_side]
+}
+if {abs($core_utilization * 100.0 - $target_utilization) > 0.01} {
+  problem "floorplan setting core_utilization $core_utilization is not the target of $target_utilization%"
+}
+
+# Placed utilization is a figure, since repair and the tree add cells after
+# the outline is fixed
 set used 0.0
 set cells {}
 foreach inst [$block getInsts] {
@@ -79,20 +133,8 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
-set core_area [expr {double([$core dx]) * [$core dy]}]
-set utilization [expr {100.0 * $used / $core_area}]
-puts [format "  utilization %.2f%% of a %.1f x %.1f um core, die %.1f x %.1f um" $utilization \
-  [microns [$core dx]] [microns [$core dy]] [microns [$die dx]] [microns [$die dy]]]
-set high [expr {$target_utilization + $target_repair_room}]
-if {$utilization < $target_utilization || $utilization > $high} {
-  problem [format "utilization %.2f%% outside %.1f to %.1f%%" $utilization $target_utilization $high]
-}
-if {abs($core_utilization * 100.0 - $target_utilization) > 0.01} {
-  problem "floorplan setting core_utilization $core_utilization is not the target of $target_utilization%"
-}
-if {[$die dx] != [$die dy]} {
-  problem "die is not square"
-}
+set utilization [expr {100.0 * $used / (double($core_width) * $core_height)}]
+puts [format "  placed utilization %.2f%% of the core" $utilization]
 
 # ----------------------------------------------------------------------------
 # Macros and keep-outs

@@ -67,6 +67,28 @@ one cause and the causes must add up to the routed cell area. Earlier
 versions of the check held routed utilization to 52% to 55%, a bound
 that no requirement gives.
 
+The placed-design check that CI runs after placement (make
+check-floorplan) held placed utilization to 52% to 55% as well. It now
+judges the same outline rule instead. The box of the placed DEF's rows
+must be 532 rows by 4,190 sites (2,011.20 x 2,010.96 um) and the die a
+2,682 um square, exactly the sizes frozen in flow/settings.tcl, and the
+placed utilization is printed as a figure. The check compares with those
+frozen sizes and not with an outline derived from the netlist being
+placed, because a later netlist with another cell area (one with inferred
+clock gates, say) must still keep the outline fixed at RTL freeze. A core
+one row taller (floorplan_tall_core.sed) fails it. On the placed DEF of
+signoff-7 the check passed, and each of the three floorplan cases failed
+it::
+
+  core 532 rows by 4190 sites (2011.20 x 2010.96 um), die 2682.00 x 2682.00 um
+  frozen outline 532 rows by 4190 sites (2011.20 x 2010.96 um), die 2682 um
+  placed utilization 53.03% of the core
+  layout: floorplan_rotated_macro fails the check as it must
+  layout: floorplan_tall_core fails the check as it must
+    FAIL  core of 533 rows by 4190 sites is not the frozen 532 by 4190
+    FAIL  core of 2011.20 x 2014.74 um is not the frozen 2011.20 x 2010.96 um
+  layout: floorplan_ungated_scan_input fails the check as it must
+
 3 Results
 =========
 
