@@ -52,3 +52,32 @@ power-runs: power-run-peak $(addprefix power-run-,$(POWER_OTHER))
 	     echo "FAIL $$name $$power mW, not below the peak window's $$peak mW"; failed=1; \
 	   fi; \
 	 done; exit $$failed
+
+# ----------------------------------------------------------------------------
+# Power record
+# ----------------------------------------------------------------------------
+
+# Power by group, clock part, unit and net, with the expected savings, from
+# the sign-off run's power files. Each bad case must stop the record first.
+POWER_RECORD_CASES := $(wildcard tests/cases/power_record_*.sed)
+POWER_RECORD_DIR   := $(BUILD)/reports
+POWER_RECORD        = python3 signoff/power_record.py --signoff $(BUILD)/signoff/$(TOP) \
+                      --synth $(BUILD)/synth/jb2_chip.v
+
+.PHONY: power-record
+
+power-record:
+	@mkdir -p $(POWER_RECORD_DIR)
+	@for case in $(POWER_RECORD_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  sed -f $$case $(BUILD)/signoff/$(TOP)/power/instances.tsv > $(POWER_RECORD_DIR)/$$name.tsv || exit 1; \
+	  cmp -s $(POWER_RECORD_DIR)/$$name.tsv $(BUILD)/signoff/$(TOP)/power/instances.tsv \
+	    && { echo "$$name changed nothing"; exit 1; }; \
+	  if $(POWER_RECORD) --instances $(POWER_RECORD_DIR)/$$name.tsv --out $(POWER_RECORD_DIR)/$$name.rst \
+	       > $(POWER_RECORD_DIR)/$$name.log 2>&1; then \
+	    echo "$$name passed the power record, which must stop on it"; exit 1; \
+	  else \
+	    echo "$$name stops the power record as it must"; grep -h "^FAIL" $(POWER_RECORD_DIR)/$$name.log; \
+	  fi; \
+	done
+	@$(POWER_RECORD) --out $(POWER_RECORD_DIR)/power_record.rst
