@@ -845,7 +845,8 @@ def analyse(report, figures, window, periods, run, supply, cells, instances, act
         scale = max(0.0, 1.0 - bank_duty * members[0].full_rate / max(entry.clock_rate for entry in members))
         saved = now * scale
         cost = gate_internal + median_leaf_share
-        return now, saved, cost
+        leaf = sum(leaf_share.get(entry.name, 0.0) for entry in members)
+        return now, saved, cost, leaf
 
     report.text("5 Expected savings", "==================")
     report.text("5.1 Clock gating of enable registers", "-" * 36)
@@ -871,10 +872,11 @@ def analyse(report, figures, window, periods, run, supply, cells, instances, act
     for width in widths:
         chosen = [members for members in bank_list if len(members) >= width]
         count = sum(len(members) for members in chosen)
-        now = saved = cost = 0.0
+        now = saved = cost = leaf = 0.0
         gated_at[width] = {}
         for members in chosen:
-            bank_now, bank_saved, bank_cost = bank_figures(members)
+            bank_now, bank_saved, bank_cost, bank_leaf = bank_figures(members)
+            leaf += bank_leaf
             now += bank_now
             saved += bank_saved
             cost += bank_cost
@@ -882,13 +884,14 @@ def analyse(report, figures, window, periods, run, supply, cells, instances, act
                 gated_at[width][entry.name] = bank_now and bank_saved / bank_now
         quiet_count = sum(1 for members in chosen for entry in members if entry.low)
         after_gating[width] = figures["power_mw"] - saved + cost
-        rows.append(["%d" % width, len(chosen), count, quiet_count, mw(now), mw(saved), mw(cost), mw(saved - cost),
-                     mw(after_gating[width])])
+        rows.append(["%d" % width, len(chosen), count, quiet_count, mw(now), mw(leaf), mw(saved), mw(cost),
+                     mw(saved - cost), mw(after_gating[width])])
     report.text("The table gives, for each minimum bank width, the banks and registers that would be gated, the"
-                " quiet registers among them, their clock power now, the expected saving, the gates' own power,"
+                " quiet registers among them, their clock power now and the leaf buffers' part of it, the expected saving, the gates' own power,"
                 " the net saving and the peak window's power after it, all in mW.")
     report.table("Clock gating by minimum bank width",
-                 ["Width", "Banks", "Registers", "Quiet", "Clock", "Saved", "Gates", "Net", "Peak after"], rows)
+                 ["Width", "Banks", "Registers", "Quiet", "Clock", "Leaves", "Saved", "Gates", "Net", "Peak after"],
+                 rows)
 
     # ------------------------------------------------------------------------
     # Clock tree built for power
@@ -918,10 +921,12 @@ def analyse(report, figures, window, periods, run, supply, cells, instances, act
     leaves = [name for tree in trees.values() for name in tree.cells
               if tree.sinks[name] and not cells[netlist.instances[name][0]].clock_gate]
     resized = []
+    leaf_loads = []
     for name in leaves:
         cell = netlist.instances[name][0]
         net = output_net(netlist, name)
         load = wire.get(net, 0.0) + load_capacitance(net)
+        leaf_loads.append(load)
         if cell in ("sg13g2_buf_8", "sg13g2_buf_16") and load <= 0.060:
             toggle = rate(name + ".X")
             saving = (edge[cell] - edge["sg13g2_buf_4"]) * toggle + pin_power(cell, toggle) \
@@ -978,10 +983,12 @@ def analyse(report, figures, window, periods, run, supply, cells, instances, act
                 " Buffers of 2 and 4 drive data nets only, so their figure comes from those."
                 % ", ".join("%s %.1f fJ" % (cell.replace("sg13g2_", ""), value * 1e12)
                             for cell, value in sorted(edge.items(), key=lambda item: item[1])),
-                "%d of the %d leaf buffers are buf_8 or buf_16 with a load of at most 60 fF (wire and pins)."
+                "The leaf buffers drive %.1f fF at the median and %.1f fF at most (wire and pins)."
+                " %d of the %d leaf buffers are buf_8 or buf_16 with a load of at most 60 fF."
                 " As buf_4 they would save %s mW of internal power and input-pin switching, with the clock"
                 " running as in this window, and less where their registers are gated."
-                % (len(resized), len(leaves), mw(resize_saving({}))),
+                % (1000.0 * statistics.median(leaf_loads), 1000.0 * max(leaf_loads), len(resized), len(leaves),
+                   mw(resize_saving({}))),
                 "The core_clk trunk (%s) draws %s mW in all. The %d core_clk repeaters (%s mW with their input"
                 " pins) stand in %d chains between branching cells. The table gives the repeaters that each"
                 " spacing would leave out of those chains, by the routed length of each chain's nets, and"
