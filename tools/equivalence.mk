@@ -19,7 +19,7 @@ eq: $(EQ_NETLIST) $(SYNTH_DIR)/ref.v tools/eqcheck.yaml
 	mkdir -p $(EQ_DIR)/in/lib
 	cp $(SYNTH_DIR)/ref.v $(SYNTH_DIR)/ref.v.boxes $(EQ_DIR)/in/
 	cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
 	cp $(EQ_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(EQ_DIR)/in/lib/cells.lib
 	sed '/pad_cell : true;/d' $(EQ_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib > $(EQ_DIR)/in/lib/pads.lib
 	cp $(EQ_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib $(EQ_DIR)/in/lib/sram_1p512x64.lib
