@@ -261,12 +261,8 @@ proc outline_master {inst} {
   return $master
 }
 
-# Core and die that a linked netlist fills to the utilization target,
-# rounded up to whole rows and then to the sites of a square core. The result
-# is cell area, scan growth, macro area, row height, site width, rows, sites
-# and die side, in um.
-proc netlist_outline {block} {
-  global core_utilization site_name core_margin io_cell_depth bond_pad_depth seal_ring_width
+# Cell area, scan growth and SRAM area of a linked netlist, in um2
+proc netlist_areas {block} {
   set cell_area  0.0
   set scan_area  0.0
   set macro_area 0.0
@@ -283,7 +279,14 @@ proc netlist_outline {block} {
       }
     }
   }
+  return [list $cell_area $scan_area $macro_area]
+}
 
+# Core and die that these areas fill to the utilization target, rounded up
+# to whole rows and then to the sites of a square core. The result is row
+# height, site width, rows, sites and die side, in um.
+proc outline_of_areas {cell_area scan_area macro_area} {
+  global core_utilization site_name core_margin io_cell_depth bond_pad_depth seal_ring_width
   set site NULL
   foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $site_name]
@@ -302,7 +305,30 @@ proc netlist_outline {block} {
   set core_sites [expr {int(ceil($core_rows * $row_height / $site_width))}]
   set ring_depth [expr {$core_margin + $io_cell_depth + $bond_pad_depth + $seal_ring_width}]
   set die_side   [expr {ceil($core_sites * $site_width + 2.0 * $ring_depth)}]
-  return [list $cell_area $scan_area $macro_area $row_height $site_width $core_rows $core_sites $die_side]
+  return [list $row_height $site_width $core_rows $core_sites $die_side]
+}
+
+# Core and die that a linked netlist would fill to the utilization target:
+# cell area, scan growth, macro area, row height, site width, rows, sites and
+# die side, in um
+proc netlist_outline {block} {
+  set areas [netlist_areas $block]
+  return [concat $areas [outline_of_areas {*}$areas]]
+}
+
+# The same for the areas of the frozen netlist in the settings, which must
+# give exactly the frozen rows, sites and die
+proc frozen_outline {} {
+  global frozen_cell_area frozen_scan_area frozen_macro_area
+  global frozen_core_rows frozen_core_sites frozen_die_side
+  set areas [list $frozen_cell_area $frozen_scan_area $frozen_macro_area]
+  set outline [concat $areas [outline_of_areas {*}$areas]]
+  lassign $outline - - - - - core_rows core_sites die_side
+  if {$core_rows != $frozen_core_rows || $core_sites != $frozen_core_sites || $die_side != $frozen_die_side} {
+    fail [format "the frozen netlist's areas give %d rows by %d sites and a %.0f um die, not the frozen %d by %d and %.0f um" \
+      $core_rows $core_sites $die_side $frozen_core_rows $frozen_core_sites $frozen_die_side]
+  }
+  return $outline
 }
 
 # ----------------------------------------------------------------------------

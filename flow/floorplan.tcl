@@ -17,23 +17,22 @@ set db    [ord::get_db]
 # Core and die size
 # ----------------------------------------------------------------------------
 
-# The core is sized for the netlist as it will be after the scan swap, so
-# every flop that gets a scan twin counts with the twin's area.
-lassign [netlist_outline $block] cell_area scan_area macro_area row_height site_width core_rows core_sites die_side
+# The core is the frozen one, derived from the frozen netlist's areas. The
+# netlist read here is sized as it will be after the scan swap, with every
+# flop that gets a scan twin counted at the twin's area, and may need no
+# more than one row or site beyond the frozen core.
+lassign [frozen_outline] frozen_cell frozen_scan frozen_macro row_height site_width core_rows core_sites die_side
+lassign [netlist_outline $block] cell_area scan_area macro_area - - netlist_rows netlist_sites netlist_die
 
 puts [format "floorplan: netlist gives %d rows by %d sites, die %.0f um; frozen %d rows by %d sites, die %.0f um" \
-  $core_rows $core_sites $die_side $frozen_core_rows $frozen_core_sites $frozen_die_side]
-if {abs($core_rows - $frozen_core_rows) > 1 || abs($core_sites - $frozen_core_sites) > 1} {
-  fail [format "floorplan: the netlist gives a core of %d rows by %d sites, not the frozen %d by %d" \
-    $core_rows $core_sites $frozen_core_rows $frozen_core_sites]
+  $netlist_rows $netlist_sites $netlist_die $core_rows $core_sites $die_side]
+if {$netlist_rows > $core_rows + 1 || $netlist_sites > $core_sites + 1} {
+  fail [format "floorplan: the netlist needs a core of %d rows by %d sites, not the frozen %d by %d or less" \
+    $netlist_rows $netlist_sites $core_rows $core_sites]
 }
 
-# The frozen outline, whatever the netlist gave within the allowance
-set core_rows  $frozen_core_rows
-set core_sites $frozen_core_sites
 set core_h     [expr {$core_rows * $row_height}]
 set core_w     [expr {$core_sites * $site_width}]
-set die_side   $frozen_die_side
 if {abs($core_w - $frozen_core_width) > 0.005 || abs($core_h - $frozen_core_height) > 0.005} {
   fail [format "floorplan: %d rows by %d sites make %.2f x %.2f um, not the frozen %.2f x %.2f um" \
     $core_rows $core_sites $core_w $core_h $frozen_core_width $frozen_core_height]
@@ -43,7 +42,10 @@ set core_y0    [expr {round(($die_side - $core_h) / 2.0 / $row_height) * $row_he
 set core_x1    [expr {$core_x0 + $core_w}]
 set core_y1    [expr {$core_y0 + $core_h}]
 
-puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, macros %.0f um2" $cell_area $scan_area $macro_area]
+puts [format "floorplan: netlist cells %.0f um2, scan growth %.0f um2, macros %.0f um2, %.2f%% of the core" \
+  $cell_area $scan_area $macro_area [expr {100.0 * ($cell_area + $scan_area + $macro_area) / ($core_w * $core_h)}]]
+puts [format "floorplan: frozen cells %.0f um2, scan growth %.0f um2, macros %.0f um2, %.2f%% of the core" \
+  $frozen_cell $frozen_scan $frozen_macro [expr {100.0 * ($frozen_cell + $frozen_scan + $frozen_macro) / ($core_w * $core_h)}]]
 puts [format "floorplan: core %.2f x %.2f um, die %.0f x %.0f um" $core_w $core_h $die_side $die_side]
 
 initialize_floorplan \

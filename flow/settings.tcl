@@ -37,9 +37,13 @@ set bond_pad_depth     70.0
 set seal_ring_width    70.0
 set site_name          CoreSite
 
-# Outline frozen with the RTL at 99a834b (specification, section 12). The
-# floorplan still derives the core from the netlist it reads, and stops when
-# that differs from these by more than one row or site.
+# Outline frozen with the RTL at 99a834b (specification, section 12). It is
+# derived from the areas of the release 1.0 netlist below, which stay the
+# reference when synthesis changes. The floorplan stops when the netlist
+# that it reads would need more than one row or site beyond them.
+set frozen_cell_area   659579.76
+set frozen_scan_area   119735.88
+set frozen_macro_area  1317503.53
 set frozen_core_rows   532
 set frozen_core_sites  4190
 set frozen_core_width  2011.20

@@ -25,36 +25,43 @@ foreach file [list $netlist $def_file] {
 }
 
 # ----------------------------------------------------------------------------
-# Outline of the frozen netlist
+# Frozen outline and the synthesized netlist
 # ----------------------------------------------------------------------------
 
 read_libraries
 read_verilog $netlist
 link_design $design
 
-lassign [netlist_outline [ord::get_db_block]] cell_area scan_area macro_area row_height site_width core_rows core_sites die_side
+# The outline comes from the frozen netlist's areas in flow/settings.tcl.
+# The synthesized netlist gives the cells that the layout started from.
+lassign [frozen_outline] frozen_cell frozen_scan frozen_macro row_height site_width core_rows core_sites die_side
 set core_w [expr {$core_sites * $site_width}]
 set core_h [expr {$core_rows * $row_height}]
+lassign [netlist_areas [ord::get_db_block]] cell_area scan_area macro_area
 
 # Each cell of the netlist by name, with the area it was counted at
-array set frozen_master {}
-array set frozen_area   {}
-set frozen_count 0
+array set start_master {}
+array set start_area   {}
+set start_count 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[area_class [$inst getMaster]] eq "cell"} {
-    set frozen_master([$inst getName]) [[$inst getMaster] getName]
-    set frozen_area([$inst getName])   [master_area [outline_master $inst]]
-    incr frozen_count
+    set start_master([$inst getName]) [[$inst getMaster] getName]
+    set start_area([$inst getName])   [master_area [outline_master $inst]]
+    incr start_count
   }
 }
-set frozen_total [expr {$cell_area + $scan_area}]
+set start_total [expr {$cell_area + $scan_area}]
 
-puts [format "utilization: %s has %d cells of %.2f um2, %.2f um2 more as scan twins, and %.2f um2 of SRAMs" \
-  $netlist $frozen_count $cell_area $scan_area $macro_area]
+puts [format "utilization: frozen netlist of %.2f um2 cells, %.2f um2 more as scan twins and %.2f um2 of SRAMs" \
+  $frozen_cell $frozen_scan $frozen_macro]
 puts [format "utilization: at %.0f%% they give a core of %d rows by %d sites (%.2f x %.2f um) and a die of %.0f um" \
   [expr {100.0 * $core_utilization}] $core_rows $core_sites $core_w $core_h $die_side]
+puts [format "utilization: %s has %d cells of %.2f um2, %.2f um2 more as scan twins, and %.2f um2 of SRAMs" \
+  $netlist $start_count $cell_area $scan_area $macro_area]
 puts [format "  frozen utilization %.2f%% of that core after rounding" \
-  [expr {100.0 * ($frozen_total + $macro_area) / ($core_w * $core_h)}]]
+  [expr {100.0 * ($frozen_cell + $frozen_scan + $frozen_macro) / ($core_w * $core_h)}]]
+puts [format "  synthesized utilization %.2f%% of that core" \
+  [expr {100.0 * ($start_total + $macro_area) / ($core_w * $core_h)}]]
 
 # ----------------------------------------------------------------------------
 # Routed layout
@@ -108,17 +115,13 @@ proc same_length {a b} {
 set layout_figures [format "core %.2f x %.2f um, die %.2f x %.2f um" $def_core_w $def_core_h $def_die_w $def_die_h]
 verdict [expr {[same_length $def_core_w $core_w] && [same_length $def_core_h $core_h]
                && [same_length $def_die_w $die_side] && [same_length $def_die_h $die_side]}] \
-  [format "outline of %s: %s, against %.2f x %.2f um and %.0f um from the frozen netlist" \
+  [format "outline of %s: %s, against %.2f x %.2f um and %.0f um from the frozen netlist's areas" \
     $def_file $layout_figures $core_w $core_h $die_side]
 
-if {[info exists frozen_core_width] && [info exists frozen_core_height] && [info exists frozen_die_side]} {
-  verdict [expr {[same_length $def_core_w $frozen_core_width] && [same_length $def_core_h $frozen_core_height]
-                 && [same_length $def_die_w $frozen_die_side] && [same_length $def_die_h $frozen_die_side]}] \
-    [format "frozen outline: %s, against %.2f x %.2f um and %.0f um in flow/settings.tcl" \
-      $layout_figures $frozen_core_width $frozen_core_height $frozen_die_side]
-} else {
-  puts "utilization: flow/settings.tcl gives no frozen outline, the netlist alone is compared"
-}
+verdict [expr {[same_length $def_core_w $frozen_core_width] && [same_length $def_core_h $frozen_core_height]
+               && [same_length $def_die_w $frozen_die_side] && [same_length $def_die_h $frozen_die_side]}] \
+  [format "frozen outline: %s, against %.2f x %.2f um and %.0f um in flow/settings.tcl" \
+    $layout_figures $frozen_core_width $frozen_core_height $frozen_die_side]
 
 # ----------------------------------------------------------------------------
 # Cell area by cause
@@ -135,7 +138,7 @@ set cause_names {
   scan    {^scan_en_buffer_[0-9]+$ ^scan_link_buffer_[0-9]+$ ^scan_in_gate_[0-9]+$}
 }
 set causes {
-  frozen   "frozen netlist, scan twins"
+  start    "synthesized netlist, scan twins"
   clock    "clock tree and repeaters"
   hold     "hold buffers"
   buffers  "repair buffers"
@@ -152,8 +155,8 @@ foreach {cause label} $causes {
   set removed($cause) 0
   set area($cause)    0.0
 }
-set added(frozen) $frozen_count
-set area(frozen)  $frozen_total
+set added(start) $start_count
+set area(start)  $start_total
 
 proc count_cell {cause delta {removal 0}} {
   global added removed area
@@ -186,9 +189,9 @@ foreach inst [$block getInsts] {
 
   set name        [$inst getName]
   set master_name [$master getName]
-  if {[info exists frozen_master($name)]} {
+  if {[info exists start_master($name)]} {
     set present($name) 1
-    set delta [expr {$cell_area_now - $frozen_area($name)}]
+    set delta [expr {$cell_area_now - $start_area($name)}]
     if {abs($delta) > 1e-6} {
       count_cell resized $delta
     }
@@ -217,10 +220,10 @@ foreach inst [$block getInsts] {
 
 # Netlist cells that the flow took out, such as the synthesis buffers that
 # placement removes and the tie cells that it copies per load
-foreach name [array names frozen_master] {
+foreach name [array names start_master] {
   if {![info exists present($name)]} {
-    set cause [expr {[string match sg13g2_tie* $frozen_master($name)] ? "tie" : "removed"}]
-    count_cell $cause [expr {-$frozen_area($name)}] 1
+    set cause [expr {[string match sg13g2_tie* $start_master($name)] ? "tie" : "removed"}]
+    count_cell $cause [expr {-$start_area($name)}] 1
   }
 }
 
@@ -237,20 +240,20 @@ set sum   0.0
 set after 0.0
 foreach {cause label} $causes {
   set sum [expr {$sum + $area($cause)}]
-  if {$cause ne "frozen"} {
+  if {$cause ne "start"} {
     set after [expr {$after + $area($cause)}]
   }
   puts [format "  %-32s %8d %8d %14.2f %8.2f" $label $added($cause) $removed($cause) $area($cause) \
     [expr {100.0 * $area($cause) / $core_area}]]
 }
-puts [format "  %-32s %8s %8s %14.2f %8.2f" "added after freeze" "" "" $after [expr {100.0 * $after / $core_area}]]
+puts [format "  %-32s %8s %8s %14.2f %8.2f" "added after synthesis" "" "" $after [expr {100.0 * $after / $core_area}]]
 puts [format "  %-32s %8d %8s %14.2f %8.2f" "routed cells" $routed_count "" $sum [expr {100.0 * $sum / $core_area}]]
 
 verdict [expr {[llength $unknown_names] == 0}] \
   [format "causes: %d cells of no known cause%s" [llength $unknown_names] \
     [expr {[llength $unknown_names] ? ", such as [join [lrange $unknown_names 0 2] {, }]" : ""}]]
 verdict [expr {abs($sum - $routed_area) < 0.01}] \
-  [format "area: the frozen netlist and the causes add up to %.2f um2 against %.2f um2 routed" $sum $routed_area]
+  [format "area: the synthesized netlist and the causes add up to %.2f um2 against %.2f um2 routed" $sum $routed_area]
 verdict [expr {abs($routed_macro - $macro_area) < 0.01}] \
   [format "SRAMs: %.2f um2 routed against %.2f um2 in the netlist" $routed_macro $macro_area]
 
