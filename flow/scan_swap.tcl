@@ -51,6 +51,62 @@ foreach inst [$block getInsts] {
   incr swapped($master_name)
 }
 
+# ----------------------------------------------------------------------------
+# Test enables of inferred clock gates
+# ----------------------------------------------------------------------------
+
+# Synthesis ties the test enable of each clock gate that it infers low. It
+# joins scan_en here, as on the RTL's gates, so that shift holds every gate
+# open. Tie cells left without a load go.
+set gates_joined 0
+set tie_cells {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SCE]
+  set net [$test_pin getNet]
+  if {$net eq $enable_net} {
+    continue
+  }
+  set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+  if {$driver eq "NULL" || ![string match sg13g2_tielo* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  $test_pin disconnect
+  $test_pin connect $enable_net
+  if {[lsearch -exact $tie_cells [$driver getInst]] < 0} {
+    lappend tie_cells [$driver getInst]
+  }
+  incr gates_joined
+}
+
+set ties_removed 0
+foreach tie $tie_cells {
+  set net [[lindex [$tie getITerms] end] getNet]
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    incr ties_removed
+  }
+}
+
+# Every clock gate now takes its test enable from scan_en, directly or
+# through the buffers that synthesis put on it
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    set driver [driver_of [[$inst findITerm SCE] getNet]]
+    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      fail "scan swap: test enable of clock gate [$inst getName] is still tied"
+    }
+  }
+}
+
 connect_supplies
 
 # ----------------------------------------------------------------------------
@@ -62,6 +118,8 @@ foreach master [lsort [array names swapped]] {
   puts $stream [format "%-20s -> %-20s %7d" $master $scan_twin($master) $swapped($master)]
 }
 puts $stream [format "%-44s %7d" "left out (TAP)" $excluded]
+puts $stream [format "%-44s %7d" "clock gates joined to scan_en" $gates_joined]
+puts $stream [format "%-44s %7d" "tie cells removed" $ties_removed]
 close $stream
 
 save_stage 2_scan_swap
