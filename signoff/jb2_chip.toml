@@ -5,9 +5,11 @@
 include = "signoff/jb2_chip.limits.toml"
 design  = "design.json"
 
+# The netlist checks can be run on an earlier layout with
+# -D layout_def=build/flow/jb2_chip.place.def
 [files]
 synth = "build/synth/jb2_chip.v"
-def   = "build/flow/jb2_chip.final.def"
+def   = "$layout_def"
 gds   = "build/flow/jb2_chip.gds"
 
 # ----------------------------------------------------------------------------
@@ -183,6 +185,7 @@ reason = "select bits that the core-side controller never sets"
 # stage's report of every supply pad's feeds (flow/power_grid.tcl), and
 # make check-sources holds the two equal.
 [vars]
+layout_def = "build/flow/jb2_chip.final.def"
 power_run  = "test=workload"
 power_from = "peak_start_ns"
 power_to   = "peak_end_ns"
