@@ -409,8 +409,10 @@ Every functional flip-flop except the TAP's is a scan flip-flop, on one of
 14 chains. Chains 0 to 11 are clocked by core_clk, chain 12 by comp_clk and
 chain 13 by spi_sclk, so no chain changes clock. The interface (section 1)
 gives the pins of each chain. Every clock gate's test enable follows
-scan_en. The chains are stitched by location after the first global
-placement, and no chain ends on a synchronizer's first stage.
+scan_en, those that synthesis infers too, so that shift mode holds every
+gate open. Synthesis ties an inferred gate's test enable low, and the scan
+swap joins it to scan_en. The chains are stitched by location after the
+first global placement, and no chain ends on a synchronizer's first stage.
 
 Each scan input reaches the head of its chain through an AND gate with
 test_mode, placed beside the pad. In functional mode comp_data[0] to [11]
@@ -465,7 +467,8 @@ memories, then the queues.
 
 The die is square. Its outline is fixed at RTL freeze so that the standard
 cells, counted after the scan swap, and the ten SRAMs fill 52% of the core.
-Section 12 derives the core and die sizes.
+The netlist frozen for release 1.0 stays the reference for the outline when
+synthesis changes. Section 12 derives the core and die sizes.
 
 9.1 SRAM strips and logic channels
 ----------------------------------
@@ -711,13 +714,46 @@ through the same trees.
 11.3 Clock gates
 ----------------
 
-Every clock gate is an sg13g2_slgcp_1 behind jb2_clock_gate. Each lane, each
-entry of a lane's size table, each candidate buffer, the coder, each BIST
-controller and each SRAM port's clock pin has its own gate, so the chip has
-15 SRAM gates, 13 of them on core_clk. A gate is placed at the head of its
-branch, beside its sinks, and an SRAM gate beside the macro's clock pin. A
-gate takes its clock one tree level ahead of its sinks, which shortens the
-cycle for its enable path by that level's delay.
+Every clock gate of the RTL is an sg13g2_slgcp_1 behind jb2_clock_gate.
+Each lane, each entry of a lane's size table, each candidate buffer, the
+coder, each BIST controller and each SRAM port's clock pin has its own gate,
+so the chip has 15 SRAM gates, 13 of them on core_clk. A gate is placed at
+the head of its branch, beside its sinks, and an SRAM gate beside the
+macro's clock pin. A gate takes its clock one tree level ahead of its
+sinks, which shortens the cycle for its enable path by that level's delay.
+
+Synthesis also turns register enables into clock gates of the same cell,
+latch-based with the test enable on SCE. An enable gets gates only where it
+holds at least 4 registers, the minimum bank width. The table below gives,
+for each minimum width, the registers gated and the peak-window power after
+gating as estimated from the release 1.0 sign-off run signoff-7
+(runs/power.rst, section 5.5), beside the gates and gated registers of a
+synthesis at that width (run clock-gating, runs/clock_gating.rst).
+
+.. table:: Clock gating by minimum bank width
+
+   ===== ========== ================ =============== ===============
+   Width Registers  Peak after       Inferred gates  Gated registers
+         (estimate) gating, mW       (synthesis)     (synthesis)
+   ===== ========== ================ =============== ===============
+   2     3,194      91.93            580             2,979
+   4     2,980      92.96            572             2,958
+   8     2,520      95.64            384             2,681
+   16    1,653      100.90           284             2,052
+   ===== ========== ================ =============== ===============
+
+Width 8 stays above the 95 mW target of release 1.1. Width 4 meets it with
+about 2 mW to spare, and width 2 adds 90 banks of two or three registers
+for about 1 mW more. Each gate adds its latch to its bank's clock path,
+which the tree must balance, so width 4 is the minimum. Synthesis splits a
+bank into gates of at most 7 registers, within the kit's fan-out limit of 8,
+so a bank can take several gates.
+
+An enable keeps its multiplexer where its registers are named by a timing
+exception, or where an input reaches their clear pin untimed. The synthesis
+script therefore restates the crossing bounds between clocks and times the
+pad resets and test_mode to core_clk. Sign-off and the layout read the
+constraints as written.
 
 12 Main sizes and margins
 =========================
@@ -738,9 +774,14 @@ The macro areas below are the sizes in the kit's LEF views of the SRAMs.
    total                            10                       1,317,504
    ================================ ====== ================= ============
 
-The floorplan script takes the standard-cell area from the synthesized
-netlist, with every flip-flop outside the TAP counted at its scan twin's
-area, and rounds the core up to whole rows (3.78 um) and sites (0.48 um).
+The core is sized from the standard-cell area of the synthesized netlist,
+with every flip-flop outside the TAP counted at its scan twin's area, and
+rounded up to whole rows (3.78 um) and sites (0.48 um). The netlist of
+release 1.0 fixes it: its areas (659,579.76 um2 of cells, 119,735.88 um2
+of scan growth and 1,317,503.53 um2 of SRAMs) stand in flow/settings.tcl,
+and the floorplan and the utilization check derive the frozen core from
+them. A later netlist may be smaller, and the floorplan stops when it would
+need more than one row or site beyond the frozen core.
 Synthesis at five lanes gave 658,548 um2 of cells and 8,308 registers (run
 synth-5-lanes, runs/synthesis.rst). The scan swap adds about 14.5 um2 a
 flip-flop (126,906 um2 over 8,743 flip-flops in run place-6-lanes,
