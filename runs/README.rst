@@ -32,6 +32,7 @@ without the SRAMs and pads.
    views-by-corner   3d59ffb views      n/a       n/a       n/a       n/a      n/a   n/a          views.rst
    pre-closure       87d4ed7 signoff    +0.494    0         +0.087    0        0     920,710      pre-closure.rst
    signoff-7         e69bda6 signoff    +0.493    0         +0.059    0        0     920,686      signoff-7.rst
+   clock-gating      3f98636 placement  -0.443    -3.759    -0.584    n/a      n/a   797,329      clock_gating.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
@@ -75,3 +76,10 @@ reading it back, and failed the capacitance limit on five pins.
 signoff-7 is release 1.0: make signoff and the release run of the
 sign-off command both gave SIGNOFF PASS on the same build, with the lock,
 goals and record checks passing.
+
+clock-gating is the first netlist with clock gates inferred by synthesis,
+572 of them over 2,958 registers, placed in the frozen outline and taken
+through the clock tree. Its area is the placed cell area. The tree that
+follows misses the insertion delay limit with placement parasitics (3.702
+ns against 3.523 ns for the release 1.0 netlist in the same flow) and
+triples the skew, so it is where the clock tree work starts.
