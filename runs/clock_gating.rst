@@ -98,6 +98,12 @@ netlists.
    four-state reset, placed netlist       pass, unreset irq fails
    ====================================== ===========================================
 
+The constraints needed no change for the gates. Functional and BIST modes
+hold scan_en low by case analysis, so an inferred gate follows its enable,
+and shift mode leaves scan_en free, so that shift (scan_en high, every gate
+open) and capture are both timed, the gates' enable checks included. make
+-k ci passed all six steps on the gated build.
+
 Structure, crossings and rtl read the placed DEF
 (-D layout_def=build/flow/jb2_chip.place.def), as no final DEF exists yet.
 The utilization check needs a routed DEF for its verdict of record. On the
