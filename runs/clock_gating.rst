@@ -88,6 +88,9 @@ netlists.
    sign-off crossings                     pass, 18 of 18 items
    sign-off rtl                           pass, 7 of 7 items, 50 of 27,679 points
                                           on random cycles as in release 1.0
+   sign-off equiv, placed against         pass, 6 of 6 items
+   synthesized
+   sign-off gatesim, both netlists        pass, 20 of 20 items
    sign-off early on the placed DEF       partial, lock, constrained, exceptions
                                           and sdc pass
    floorplan check and its two cases      pass, both cases fail
@@ -104,7 +107,7 @@ and shift mode leaves scan_en free, so that shift (scan_en high, every gate
 open) and capture are both timed, the gates' enable checks included. make
 -k ci passed all six steps on the gated build.
 
-Structure, crossings and rtl read the placed DEF
+Structure, crossings, rtl, equiv and gatesim read the placed DEF
 (-D layout_def=build/flow/jb2_chip.place.def), as no final DEF exists yet.
 The utilization check needs a routed DEF for its verdict of record. On the
 placed DEF it passes, and its cause table gives the placed figures below.
@@ -157,6 +160,6 @@ recover.
 =========
 
 Routing, sign-off timing, power and IR drop were not run on the gated
-netlist, so the peak-window power of release 1.1 is not measured here. The
-gatesim and equiv checks of sign-off, which need the final netlist, were
-not run.
+netlist, so the peak-window power of release 1.1 is not measured here.
+Sign-off's equiv and gatesim checks were run on the placed netlist, not on
+a final one.
