@@ -97,6 +97,10 @@ proc route_options {} {
   return {}
 }
 
+proc hold_options {} {
+  return {}
+}
+
 proc report_corner_checks {corner args} {
   fail "layout: timing one corner of several needs the router's hook file"
 }

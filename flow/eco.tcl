@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl    slew and load repair on the extracted routes
+# eco.tcl    slew, load and hold repair on the extracted routes
 # ----------------------------------------------------------------------------
 
 source flow/corners.tcl
@@ -43,6 +43,7 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin {*}[hold_options]
 
 # Cells that repair left alone are locked while the new and resized ones
 # are legalized

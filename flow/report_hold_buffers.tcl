@@ -117,7 +117,7 @@ set buffers [lsort -dictionary $buffers]
 
 # A mode needs a buffer when an endpoint's hold slack in that mode, less the
 # delay of the hold buffers on its path, is negative. A buffer that no mode
-# needs may still serve the margin that repair keeps.
+# needs may still serve the margin that repair keeps on the routes.
 array set needed {}
 array set kind {}
 array set worst {}
@@ -164,11 +164,11 @@ foreach buffer $buffers {
 # ----------------------------------------------------------------------------
 
 proc need_of {buffer} {
-  global needed worst hold_margin
+  global needed worst eco_hold_margin
   if {[llength $needed($buffer)] > 0} {
     return [join $needed($buffer) ", "]
   }
-  if {$worst($buffer) < $hold_margin} {
+  if {$worst($buffer) < $eco_hold_margin} {
     return "margin only"
   }
   return none
@@ -196,6 +196,7 @@ proc rule {widths} {
 set stream [open $report_file w]
 puts $stream "hold buffers: [llength $buffers] in $def_file, corner $hold_corner, parasitics $spef_file"
 puts $stream "buffers with more than one timed endpoint: $many_endpoints"
+puts $stream "margin of repair on the routes: $eco_hold_margin ns"
 puts $stream ""
 
 set widths {24 8}

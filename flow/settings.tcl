@@ -180,7 +180,14 @@ set tree_buffer_distance 400.0
 # ----------------------------------------------------------------------------
 
 set setup_margin       0.0
-set hold_margin        0.1
+
+# Before routing, hold is repaired only where the estimate misses it. Just
+# under zero the repair also leaves out its own padding of ends that meet
+# narrowly. The placement and global-route estimates put routed hold slack
+# anywhere from 0.15 ns below to 0.1 ns above them, so a margin taken on
+# them buffered paths that met once routed (runs/hold_buffers.rst). The
+# margin is kept on the extracted routes instead, in the ECO stage.
+set hold_margin        -0.001
 
 # Share of each slew and load limit, in percent, that repair keeps in hand:
 # sign-off extracts the slow corner about 11% above the nominal rules that
@@ -236,6 +243,12 @@ set antenna_rounds     3
 # above the nominal rules
 set eco_slew_margin    20
 set eco_cap_margin     20
+
+# Hold slack that repair on the extracted routes keeps in hand. The ECO
+# extraction takes the nominal rules at every corner, where sign-off's fast
+# corner takes 0.88 times them, and its worst hold slack has come out
+# 0.009 ns above sign-off's (runs/hold_buffers.rst).
+set eco_hold_margin    0.03
 
 # ----------------------------------------------------------------------------
 # Finish
