@@ -32,6 +32,13 @@ proc tree_options {} {
   return [list -max_skew $::tree_max_skew]
 }
 
+# With a hold margin above zero, repair also pads ends that already meet it,
+# for coupling and variation that sign-off does not time. On the routes of
+# the ECO stage that took 169 buffers that no mode needed.
+proc hold_options {} {
+  return -hold_missed_only
+}
+
 # Antennas are cured by the flow's own diode rounds (flow/corners.tcl)
 proc route_options {} {
   return -skip_antennas
