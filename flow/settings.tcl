@@ -116,6 +116,17 @@ set sram_strap_offset  8.0
 
 set place_density      0.60
 set timing_driven      1
+
+# Units held to their planned places by the names of their cells: a channel
+# (C), the east end of channel A beside u_inq, the east part of strip 3
+# beside bank 4, or for each lane the channel that its bank faces
+set unit_guides {
+  coder   {^u_core\.u_coding\.u_(coder|mq|gate)\.}              channel_c
+  emitter {^u_core\.u_coding\.u_emit\.}                          strip3_east
+  parser  {^u_core\.u_search\.u_parser\.}                        channel_a_east
+  sizes   {^u_core\.u_search\.g_lane\[\d+\]\.u_lane\.g_entry\[}  bank_channel
+}
+set guided_units       [setting_from_env PLACE_GUIDES {}]
 set dont_use_cells     {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1}
 
 # ----------------------------------------------------------------------------
