@@ -257,8 +257,8 @@ set eco_cap_margin     20
 
 # Hold slack that repair on the extracted routes keeps in hand. The ECO
 # extraction takes the nominal rules at every corner, where sign-off's fast
-# corner takes 0.88 times them, and its worst hold slack has come out
-# 0.009 ns above sign-off's (runs/hold_buffers.rst).
+# corner takes 0.88 times them. Its worst hold slack has come out within
+# 0.01 ns of sign-off's, above and below (runs/hold_buffers.rst).
 set eco_hold_margin    0.03
 
 # ----------------------------------------------------------------------------

@@ -143,3 +143,140 @@ as routed, so it is an estimate, and it is judged against 0 ns, not against
 sign-off's own timing. The SPEF is sign-off's extraction of the final
 layout, whose nets are those of the routed DEF. No buffer was removed, and
 a removal would need timing again at every corner.
+
+5 Cause
+=======
+
+Repair times func, shift and mbist from the same SDC files that sign-off
+reads, at the slow, typical and fast corners in one session. With several
+corners in one session a divided or generated clock can take the slow
+corner's latency at the fast one. The constraints hold no divided clock,
+and the only generated clock, code_clk on its output port, times no path
+through a hold buffer. On the netlist of the post-CTS repair, before its
+hold repair, the hold slack of the 609 endpoints behind the buffers was
+timed at the fast corner once with all three corners loaded and once with
+the fast corner alone. The two differed by -0.012 to +0.029 ns, so the
+session's corners do not explain the buffers.
+
+The buffers come from the 0.1 ns hold margin, which both repairs before
+routing kept on estimated wires. The same endpoints, timed without their
+hold buffers, read differently once routed than on the estimates that
+repair used, as the table below gives for the path through each buffer
+(routed minus estimated slack, in ns, fast corner, worst mode).
+
+.. table:: Routed hold slack against the estimates before routing
+
+   ========================= ========= ========= ========== =========
+   Paths through a buffer    Count     Median    10th pct.  Estimate
+   ========================= ========= ========= ========== =========
+   SRAM pins                 772       -0.057    -0.149     placement
+   scan data pins (SI)       251       -0.038    -0.121     placement
+   other register pins       94        -0.044    -0.060     placement
+   SRAM pins                 772       -0.060    -0.152     global route
+   ========================= ========= ========= ========== =========
+
+The spread is as wide as the margin in both directions, so the margin
+buffered many paths that met once routed. Of the 253 buffers kept for the
+margin alone, 143 were on paths that read under 0.1 ns at the placement
+estimate, and 144 at a global route of the same netlist. The post-CTS repair placed
+181 of its 910 buffers on such paths, and the repair at global route 133
+of its 213. The second round at global route found no end under the margin
+and still padded 39 ends that met it narrowly, with 35 buffers.
+
+6 Fix
+=====
+
+Before routing, both repairs now mend only the ends that miss hold on the
+estimate (hold_margin of -0.001 ns, just under zero, which also ends the
+padding of narrow ends). The margin moves to the ECO stage, which repairs
+hold on the extracted routes to 0.03 ns (eco_hold_margin) at the ends that
+miss it and pads none that meet it. A first run of the ECO repair without
+the last rule added 265 buffers for 18 ends under the margin, 169 of them
+needed by no mode, so the rule was added (commit a31d090).
+
+7 Run hold-at-routes
+====================
+
+The flow of commit 532fc73 was run with ``make
+build/flow/jb2_chip.final.odb THREADS=4`` on the synthesized netlist of
+release 1.0. Its placement is byte for byte that of release 1.0. Sign-off
+judged the final DEF with ``--only slack,electrical`` (both passed), and
+``make hold-buffers`` listed the buffers on sign-off's fast SPEF of that
+run. The table below compares the runs.
+
+.. table:: Hold buffers before and after the fix
+
+   ================================ ============ ============ ============
+   Figure                           signoff-7    first ECO    hold-at-
+                                                 repair       routes
+   ================================ ============ ============ ============
+   hold buffers after the tree      910          734          734
+   hold buffers at global route     213          0            0
+   hold buffers in the ECO          0            265          15
+   hold buffers in all              1,123        999          749
+   area of the buffers              13,677 um2   12,617 um2   10,426 um2
+   needed by no mode                314          235          80
+   global route overflow, edges     696          645          645
+   setup slack, sign-off            +0.493 ns    +0.764 ns    +0.764 ns
+   hold slack, sign-off             +0.059 ns    +0.048 ns    +0.038 ns
+   ================================ ============ ============ ============
+
+The overflow counts the gcell edges over the adjusted capacity, all of
+them with free tracks. The first ECO repair row is the run with the 0.03 ns
+ECO margin and the router's padding of narrow ends. The buffers of
+hold-at-routes are counted by the modes that need them below, margin now
+meaning the 0.03 ns of the ECO stage.
+
+.. table:: Hold buffers of hold-at-routes by mode
+
+   ======================== ========
+   Modes that need it        Buffers
+   ======================== ========
+   func, shift, mbist            547
+   func, shift                    59
+   shift                          63
+   margin only                    22
+   none                           58
+   total                         749
+   ======================== ========
+
+The next table splits them by the kind of path.
+
+.. table:: Hold buffers of hold-at-routes by path
+
+   ============================================ ==================== ========
+   Path                                         Modes that need it   Buffers
+   ============================================ ==================== ========
+   register to an SRAM pin                      func, shift, mbist        486
+   register to an SRAM pin                      func, shift                59
+   register to an SRAM pin                      margin only                10
+   register to an SRAM pin                      none                       58
+   input port to register                       func, shift, mbist         54
+   scan input port to a chain head's SI pin     shift                      57
+   scan input port to a chain head's SI pin     func, shift, mbist          6
+   input port to a scan enable pin              shift                       6
+   scan shift into a chain's SI pin             func, shift, mbist          1
+   scan shift into a chain's SI pin             margin only                12
+   ============================================ ==================== ========
+
+The same report at the slow corner, on sign-off's slow SPEF of the run,
+finds no buffer that the slow corner needs and the fast corner does not.
+So 80 buffers (862 um2, against 314 and 2,683 um2) are needed by no mode
+at either corner, and 22 of them keep a path within the ECO's 0.03 ns
+margin at the fast corner.
+
+The scan links between flip-flops now take 13 buffers, against 191. The 58
+buffers that no mode needs all delay SRAM pins, and 57 of them were placed
+after the tree on paths that read below 0 ns on the placement estimate and
+met once routed. The worst sign-off hold path moved from +0.059 to
++0.038 ns, still met with the 0.05 ns hold uncertainty.
+
+8 Not checked in hold-at-routes
+===============================
+
+Only the slack and electrical checks of sign-off ran on this layout.
+DRC, LVS, antennas, IR drop and the project's own checks were not run,
+and the router reported no marker and no antenna fault. The typical
+corner was not timed by the hold-buffer report. The ECO margin rests on
+two routed runs, in which the ECO's worst hold slack was 0.009 ns above
+and 0.005 ns below sign-off's.
