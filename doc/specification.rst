@@ -474,7 +474,7 @@ The SRAMs are placed in five horizontal strips, with the logic in the
 channels between them. Every strip turns its pin edge towards the channel
 that holds the logic it serves, and every SRAM output register is placed
 beside the macro's pins. The strips and channels are listed below from north
-to south.
+to south, with the units that the placement puts beside each.
 
 .. table:: Strips and channels, north to south
 
@@ -482,16 +482,29 @@ to south.
    Row       West part                          East part
    ========= ================================== ====================================
    Strip 1   u_bank0, u_bank1, R0 (pins down)   input port, under the north pads
-   Channel A lanes 0 to 3, candidate buffers    u_inq (MX), pins up to the parser
+   Channel A candidate buffers, bank read       u_inq (MX) and the input port
+             registers of lanes 0 to 3
    Strip 2   u_bank2, u_bank3, MX (pins up)     wires between channels A and B
-   Strip 3   u_bank4, R0 (pins down)            output emitter
-   Channel B lane 4, reduction, reference       u_outq (MX) and the output port,
-             window, clock root                 beside the east pads
-   Strip 4   u_ctx0, u_ctx1, R0 (pins down)     wires between channels B and C
-   Channel C coder and MQ coder
-   Strip 5   u_ctx2, MX (pins up)               SPI, registers, TAP, MBIST
-                                                controllers
+   Strip 3   u_bank4, R0 (pins down)            parser, lane control and scores,
+                                                size tables of lanes 0 and 4
+   Channel B lane 4, reference window, coder    u_outq (MX) and the output port,
+             and MQ coder, emitter, reduction,  beside the east pads
+             clock root
+   Strip 4   u_ctx0, u_ctx1, R0 (pins down)     size tables of lanes 1 and 2
+   Channel C context logic along the pins       SPI, registers, TAP, MBIST
+                                                controllers, size table of lane 3
+   Strip 5   u_ctx2, MX (pins up)
    ========= ================================== ====================================
+
+The coder stands in channel B because it reads the candidate rows, the
+reference window and the context memories, and channel B lies between
+them. The parser writes every bank and every size table, so it stands east
+of bank 4 between the two bank channels. An earlier plan put the coder in
+channel C, the parser beside u_inq, the emitter east of bank 4 and each
+size table beside its bank. Placement guides that held the units there
+gave from 1.4% (emitter) to 29% (coder) more wire, and all four together
+55% more wire and a worst placed path 0.85 ns slower (run
+placement-guides, runs/placement_guides.rst).
 
 Banks 0 to 3 face channel A, bank 4 faces channel B, and the three context
 memories face channel C. Strips 2 and 3 stand back to back, 12.8 um apart

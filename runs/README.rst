@@ -32,6 +32,8 @@ without the SRAMs and pads.
    views-by-corner   3d59ffb views      n/a       n/a       n/a       n/a      n/a   n/a          views.rst
    pre-closure       87d4ed7 signoff    +0.494    0         +0.087    0        0     920,710      pre-closure.rst
    signoff-7         e69bda6 signoff    +0.493    0         +0.059    0        0     920,686      signoff-7.rst
+   placement-guides  532fc73 placement  -1.274    -65.594   -0.451    failed   n/a   840,613      placement_guides.rst
+   hold-at-routes    532fc73 routed     +0.764    0         +0.038    0        n/a   n/a          hold_buffers.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
@@ -75,3 +77,12 @@ reading it back, and failed the capacitance limit on five pins.
 signoff-7 is release 1.0: make signoff and the release run of the
 sign-off command both gave SIGNOFF PASS on the same build, with the lock,
 goals and record checks passing.
+
+placement-guides holds the coder, parser, emitter and size tables to the
+places of the first floorplan plan. Its row is the variant with all four
+guides, whose global route failed; every guide placed longer wires than
+the placer's own choice, which release 1.0 keeps. hold-at-routes repairs
+hold before routing only where the estimate misses it and keeps the
+margin on the extracted routes. Its slack is sign-off's, from the slack
+and electrical checks alone, and it needs 749 hold buffers, against 1,123
+in signoff-7.
