@@ -120,6 +120,17 @@ set sram_strap_offset  8.0
 
 set place_density      0.60
 set timing_driven      1
+
+# Units held to their planned places by the names of their cells: a channel
+# (C), the east end of channel A beside u_inq, the east part of strip 3
+# beside bank 4, or for each lane the channel that its bank faces
+set unit_guides {
+  coder   {^u_core\.u_coding\.u_(coder|mq|gate)\.}              channel_c
+  emitter {^u_core\.u_coding\.u_emit\.}                          strip3_east
+  parser  {^u_core\.u_search\.u_parser\.}                        channel_a_east
+  sizes   {^u_core\.u_search\.g_lane\[\d+\]\.u_lane\.g_entry\[}  bank_channel
+}
+set guided_units       [setting_from_env PLACE_GUIDES {}]
 set dont_use_cells     {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1}
 
 # ----------------------------------------------------------------------------
@@ -184,7 +195,14 @@ set tree_buffer_distance 400.0
 # ----------------------------------------------------------------------------
 
 set setup_margin       0.0
-set hold_margin        0.1
+
+# Before routing, hold is repaired only where the estimate misses it. Just
+# under zero the repair also leaves out its own padding of ends that meet
+# narrowly. The placement and global-route estimates put routed hold slack
+# anywhere from 0.15 ns below to 0.1 ns above them, so a margin taken on
+# them buffered paths that met once routed (runs/hold_buffers.rst). The
+# margin is kept on the extracted routes instead, in the ECO stage.
+set hold_margin        -0.001
 
 # Share of each slew and load limit, in percent, that repair keeps in hand:
 # sign-off extracts the slow corner about 11% above the nominal rules that
@@ -240,6 +258,12 @@ set antenna_rounds     3
 # above the nominal rules
 set eco_slew_margin    20
 set eco_cap_margin     20
+
+# Hold slack that repair on the extracted routes keeps in hand. The ECO
+# extraction takes the nominal rules at every corner, where sign-off's fast
+# corner takes 0.88 times them. Its worst hold slack has come out within
+# 0.01 ns of sign-off's, above and below (runs/hold_buffers.rst).
+set eco_hold_margin    0.03
 
 # ----------------------------------------------------------------------------
 # Finish

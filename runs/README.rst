@@ -33,6 +33,8 @@ without the SRAMs and pads.
    pre-closure       87d4ed7 signoff    +0.494    0         +0.087    0        0     920,710      pre-closure.rst
    signoff-7         e69bda6 signoff    +0.493    0         +0.059    0        0     920,686      signoff-7.rst
    clock-gating      3f98636 placement  -0.443    -3.759    -0.584    n/a      n/a   797,329      clock_gating.rst
+   placement-guides  532fc73 placement  -1.274    -65.594   -0.451    failed   n/a   840,613      placement_guides.rst
+   hold-at-routes    532fc73 routed     +0.764    0         +0.038    0        n/a   n/a          hold_buffers.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
@@ -83,3 +85,12 @@ through the clock tree. Its area is the placed cell area. The tree that
 follows misses the insertion delay limit with placement parasitics (3.702
 ns against 3.523 ns for the release 1.0 netlist in the same flow) and
 triples the skew, so it is where the clock tree work starts.
+
+placement-guides holds the coder, parser, emitter and size tables to the
+places of the first floorplan plan. Its row is the variant with all four
+guides, whose global route failed; every guide placed longer wires than
+the placer's own choice, which release 1.0 keeps. hold-at-routes repairs
+hold before routing only where the estimate misses it and keeps the
+margin on the extracted routes. Its slack is sign-off's, from the slack
+and electrical checks alone, and it needs 749 hold buffers, against 1,123
+in signoff-7.
