@@ -72,3 +72,70 @@ design.
         the core take the TAP's old toggle as a new BIST   its synchronizer, then loads its copy without    commands, and jtag_trst_n, start no BIST
         request                                            acting; the same after jtag_trst_n
    ==== ================================================== ================================================ ==================================================
+
+3 Floorplan revision
+====================
+
+The revision of section 9.1 of the specification after run
+placement-guides was reviewed against the requirements and the plan, by
+working cases through it. The table below keeps the faults that could be
+shown, with the fix proposed for each and the run that would cover it.
+
+.. table:: Floorplan revision
+
+   ==== ======== ================================================== ================================================ ================================================
+   No.  Severity Failing case                                       Fix                                              Test or run
+   ==== ======== ================================================== ================================================ ================================================
+   F1   medium   Section 12.10 gives cycles 2 and 3 of the context  Section 12.10 takes the two crossings of cycle 2 whole sign-off run of release 1.1: slack of the
+                 loop about 7.6 ns of logic and no wire, but the    and the one of cycle 3 from the 7.6 ns, with     context loop paths (state to port B, next
+                 coder now stands in channel B while the context    their lengths from the floorplan and the points  context to port A) at the slow corner, reported
+                 registers stay beside the pins in channel C. In    where they cross strip 4. Neither crossing can   by name
+                 cycle 2 an IAID state read from u_ctx2 crosses     take a register, because a write driven in cycle
+                 channel C and strip 4 (245 and 236 um) to the MQ   3 meets the next read of the same word in the
+                 coder, and the new state returns to port B of all  same cycle (units.rst, section 2).
+                 three memories, at least 0.96 mm of vertical wire.
+                 In cycle 3 the next context crosses strip 4 again
+                 to the port A address pins. Strip 4 can be crossed
+                 only in the 20 um gap between u_ctx0 and u_ctx1 or
+                 east of 1,737 um. Synthesis already put the
+                 write-back 35 gates deep (runs/synthesis.rst).
+                 Release 1.0 meets setup by 0.493 ns, but the slack
+                 of the loop paths is recorded nowhere.
+   F2   medium   Section 9.1 still says that signals cross the      Section 9.1 names the gap between banks 2 and 3  global route of release 1.1: congestion in the
+                 strips only in the east parts, under u_inq. The    and the west margin as crossings of strip 2, and gap between banks 2 and 3 within the counted
+                 parser and the lanes' control and scores now stand section 12 counts their tracks (about 42 on each tracks
+                 in strip 3's east part, which begins at x 1,130 um of Metal2 and Metal4 in the gap) against the
+                 directly below the 20.5 um gap between banks 2 and wires that the placement sends through them. If
+                 3, while the lanes' read registers and the         the count falls short, the floorplan widens the
+                 candidate buffers stay in channel A. The router    gap.
+                 takes that gap rather than the corridor east of
+                 1,935 um. In release 1.0 it is the most crowded
+                 region of the global route, 118 gcells with 734
+                 tracks over the adjusted capacity and a worst
+                 gcell of 33 wires on 23 tracks
+                 (runs/signoff-7.rst, section 4).
+   F3   low      Section 11.2 keeps the comp_clk tree in the east   The table gives the output port the east edge    sign-off run of release 1.1: comp_clk insertion
+                 parts of strip 1 to channel B. The revised table   from strip 5 to channel B and places the         and the code port budgets, with the comp_clk
+                 puts the output port in channel B's east part and  comp_clk BIST controller between u_inq and       sinks listed by region from the placed DEF
+                 the MBIST controllers, the comp_clk controller of  u_outq. Section 11.2 gives the comp_clk tree the
+                 section 8.2 among them, in channel C's east part.  east parts of strip 1 to strip 5.
+                 code_data[0] to [7] leave from east pads centred
+                 at 364 to 986 um, so their registers, which stand
+                 beside their pads, lie in the east parts of strip
+                 5, channel C and strip 4, and the comp_clk tree
+                 must reach below channel B.
+   F4   low      The table is said to list the units where the      The table lists each region's units as the unit  unit picture of release 1.1 compared with the
+                 placement puts them, but the unit picture of       picture of the release shows them, or says that  table
+                 release 1.0 (doc/layout.png) differs. Lane cells   it gives the main place of each unit.
+                 reach into strip 5's east part down to about 480
+                 um, which the table leaves empty. The coder
+                 spreads into strip 4's east part, and parser cells
+                 also stand in channel A above bank 3 and in
+                 channel B.
+   ==== ======== ================================================== ================================================ ================================================
+
+The cell area of each region against its free area, the channel heights of
+section 12.1 and the insertion and skew budgets of section 11.1 were also
+worked through the revised table, and none of these cases failed. Unit
+areas beyond the guided cells of run placement-guides were read from the
+unit picture of release 1.0, so they are estimates.
