@@ -147,14 +147,87 @@ set tree_nets [concat \
 puts "clock tree: [llength $tree_nets] nets get a tree"
 
 # ----------------------------------------------------------------------------
+# Leaf sizing
+# ----------------------------------------------------------------------------
+
+proc delay_to_sinks {input sinks} {
+  set latest 0.0
+  foreach pin $sinks {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return [expr {$latest - [get_property $input arrival_max_rise]}]
+}
+
+# Every leaf driver below the given nets takes the smallest of the leaf
+# sizes that keeps its sinks within the slew aim and adds at most the
+# allowance to its own delay, so the balance of the built tree moves by no
+# more than that. The result is the list of cells that were changed.
+proc size_leaves {roots allowance} {
+  global leaf_sizes leaf_slew
+  estimate_parasitics -placement
+  set queue {}
+  foreach root $roots {
+    lappend queue [[ord::get_db_block] findNet $root]
+  }
+  set sized {}
+  while {[llength $queue] > 0} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set sinks {}
+    set leaf  1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend queue [[$inst findITerm X] getNet]
+        set leaf 0
+      } elseif {[string match sg13g2_inv_* $master] || [string match sg13g2_slgcp_* $master]} {
+        set leaf 0
+      } else {
+        lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    set driver [driver_of $net]
+    if {!$leaf || $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set name     [[$driver getInst] getName]
+    set original [[[$driver getInst] getMaster] getName]
+    set input    [get_pins $name/A]
+    set before   [delay_to_sinks $input $sinks]
+    foreach cell $leaf_sizes {
+      if {$cell eq $original} {
+        break
+      }
+      replace_cell $name $cell
+      set slew 0.0
+      foreach pin $sinks {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+      if {$slew <= $leaf_slew && [delay_to_sinks $input $sinks] - $before <= $allowance} {
+        lappend sized $name
+        break
+      }
+      replace_cell $name $original
+    }
+  }
+  puts "clock tree: [llength $sized] leaf drivers made smaller"
+  return $sized
+}
+
+# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 
 detailed_placement
 
-# The gated nets and the inverted clocks are built first. The taps follow
-# in a second pass, which takes the delay behind each gate into account, so
-# that the gated branches are balanced against the registers on the taps.
+# The gated nets and the inverted clocks are built first, each gate's sinks
+# in a tree of their own under it. The taps follow in a second pass, which
+# takes the delay behind each gate into account, so that the gated branches
+# are balanced against the registers on the taps.
 set tap_nets [list [$core_tap getName] [$comp_tap getName] \
   [[[[pad_of_port spi_sclk] findITerm p2c] getNet] getName] \
   [[[[pad_of_port jtag_tck] findITerm p2c] getNet] getName]]
@@ -168,18 +241,35 @@ foreach net $tree_nets {
 clock_tree_synthesis \
   -clk_nets             $gated_nets \
   -buf_list             $tree_buffers \
+  -sink_clustering_buffer $leaf_buffer \
   -sink_clustering_size $tree_cluster_size \
   -sink_clustering_max_diameter $tree_cluster_span \
   -distance_between_buffers $tree_buffer_distance \
   {*}[tree_options]
 
+# The first pass ends its gated trees on sg13g2_buf_16 leaves whatever the
+# leaf buffer, and the second pass puts back any leaf that is changed in
+# between. The gated leaves are therefore sized here and held, so that the
+# taps are balanced against their real delay.
+set gated_leaves [size_leaves $gated_nets $gated_leaf_allowance]
+if {[llength $gated_leaves] > 0} {
+  set_dont_touch $gated_leaves
+}
+
 clock_tree_synthesis \
   -clk_nets             $tap_nets \
   -buf_list             $tree_buffers \
+  -sink_clustering_buffer $leaf_buffer \
   -sink_clustering_size $tree_cluster_size \
   -sink_clustering_max_diameter $tree_cluster_span \
   -distance_between_buffers $tree_buffer_distance \
   {*}[tree_options]
+
+# The tap leaves are sized after balancing, so they get the smaller allowance
+size_leaves $tap_nets $tap_leaf_allowance
+if {[llength $gated_leaves] > 0} {
+  unset_dont_touch $gated_leaves
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -175,6 +175,17 @@ set tree_max_skew      0.2
 set tree_buffers       {sg13g2_buf_8 sg13g2_buf_16}
 set tree_buffer_distance 400.0
 
+# Leaves drive at most 8 sinks within 100 um, a load that sg13g2_buf_2 or
+# _4 carries. They are sized after each pass to the smallest cell that keeps
+# the slow-corner slew at the sinks within leaf_slew and adds at most the
+# allowance to the leaf's delay. Gated leaves are sized before the taps are
+# balanced against them, tap leaves after it.
+set leaf_buffer        sg13g2_buf_4
+set leaf_sizes         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set leaf_slew          0.15
+set gated_leaf_allowance 0.06
+set tap_leaf_allowance 0.03
+
 # ----------------------------------------------------------------------------
 # Timing repair after the tree
 # ----------------------------------------------------------------------------
