@@ -224,41 +224,73 @@ proc size_leaves {roots allowance} {
 
 detailed_placement
 
-# The gated nets and the inverted clocks are built first, each gate's sinks
-# in a tree of their own under it. The taps follow in a second pass, which
-# takes the delay behind each gate into account, so that the gated branches
-# are balanced against the registers on the taps.
+# Gated nets are built before the taps, each gate's sinks in a tree of
+# their own under it, and the taps follow in a last pass that takes the
+# delay behind each gate into account. Where gates are nested, the inner
+# nets are built first, so that each outer tree is balanced against the
+# gates and registers below it.
 set tap_nets [list [$core_tap getName] [$comp_tap getName] \
   [[[[pad_of_port spi_sclk] findITerm p2c] getNet] getName] \
   [[[[pad_of_port jtag_tck] findITerm p2c] getNet] getName]]
-set gated_nets {}
+
+# Gates below a net, counted through inverters
+proc gate_depth {name} {
+  global gate_depths
+  if {[info exists gate_depths($name)]} {
+    return $gate_depths($name)
+  }
+  set depth 0
+  foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set depth [expr {max($depth, 1 + [gate_depth [[[$inst findITerm GCLK] getNet] getName]])}]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set depth [expr {max($depth, [gate_depth [[[$inst findITerm Y] getNet] getName]])}]
+    }
+  }
+  set gate_depths($name) $depth
+  return $depth
+}
+
+set gated_by_depth {}
 foreach net $tree_nets {
   if {[lsearch -exact $tap_nets $net] < 0} {
-    lappend gated_nets $net
+    dict lappend gated_by_depth [gate_depth $net] $net
   }
 }
 
-clock_tree_synthesis \
-  -clk_nets             $gated_nets \
-  -buf_list             $tree_buffers \
-  -sink_clustering_buffer $leaf_buffer \
-  -sink_clustering_size $tree_cluster_size \
-  -sink_clustering_max_diameter $tree_cluster_span \
-  -distance_between_buffers $tree_buffer_distance \
-  {*}[tree_options]
-
-# The first pass ends its gated trees on sg13g2_buf_16 leaves whatever the
-# leaf buffer, and the second pass puts back any leaf that is changed in
-# between. The gated leaves are therefore sized here and held, so that the
-# taps are balanced against their real delay.
-set gated_leaves [size_leaves $gated_nets $gated_leaf_allowance]
-if {[llength $gated_leaves] > 0} {
-  set_dont_touch $gated_leaves
+# Gated passes
+# The tree builder ends gated trees on sg13g2_buf_16 leaves whatever the
+# leaf buffer, and a later pass puts back any leaf that is changed after
+# it. Each pass's leaves are therefore sized at once and held until the
+# taps are built, so that every later pass sees their real delay.
+set gated_leaves {}
+foreach depth [lsort -integer [dict keys $gated_by_depth]] {
+  set nets [dict get $gated_by_depth $depth]
+  puts "clock tree: [llength $nets] gated nets with $depth gates below"
+  clock_tree_synthesis \
+    -clk_nets             $nets \
+    -buf_list             $tree_buffers \
+    -sink_clustering_buffer $leaf_buffer \
+    -sink_clustering_size $tree_cluster_size \
+    -sink_clustering_max_diameter $tree_cluster_span \
+    -distance_between_buffers $tree_buffer_distance \
+    {*}[tree_options]
+  set sized [size_leaves $nets $gated_leaf_allowance]
+  if {[llength $sized] > 0} {
+    set_dont_touch $sized
+  }
+  set gated_leaves [concat $gated_leaves $sized]
 }
 
+# Tap pass
 clock_tree_synthesis \
   -clk_nets             $tap_nets \
-  -buf_list             $tree_buffers \
+  -buf_list             $tap_buffers \
   -sink_clustering_buffer $leaf_buffer \
   -sink_clustering_size $tree_cluster_size \
   -sink_clustering_max_diameter $tree_cluster_span \

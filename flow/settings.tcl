@@ -175,6 +175,11 @@ set tree_max_skew      0.2
 set tree_buffers       {sg13g2_buf_8 sg13g2_buf_16}
 set tree_buffer_distance 400.0
 
+# The taps' trees carry every path to a gate and then its nested gates, so
+# they are built of the strongest size alone to keep the insertion delay of
+# the gated netlist within its limit
+set tap_buffers        {sg13g2_buf_16}
+
 # Leaves drive at most 8 sinks within 100 um, a load that sg13g2_buf_2 or
 # _4 carries. They are sized after each pass to the smallest cell that keeps
 # the slow-corner slew at the sinks within leaf_slew and adds at most the
