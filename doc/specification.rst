@@ -653,8 +653,12 @@ The trunk ends at the first buffers that branch.
 
 Below the root the tree is built on Metal2 to Metal5 and branches to the
 three channels and the east parts of the strips. Its nets are cut into
-lengths of at most 400 um by sg13g2_buf_8 and sg13g2_buf_16 repeaters, and
-a leaf drives at most 8 sinks within 100 um. Its sinks are every
+lengths of at most 400 um by repeaters, which are sg13g2_buf_16 in the
+trees below the taps and sg13g2_buf_8 or sg13g2_buf_16 below the gates. A
+leaf drives at most 8 sinks within 100 um, and is the smallest of
+sg13g2_buf_2, _4 and _8 that keeps the slow-corner slew at its sinks
+within 150 ps. The trees below nested gates are built inner ones first, so
+that each outer tree is balanced against the gates below it. Its sinks are every
 core_clk flip-flop and the 13 SRAM clock pins on core_clk (the five banks,
 both ports of the three context memories, port B of u_inq and port A of
 u_outq). Each SRAM's BIST clock pin is tied to the clock pin of the same

@@ -32,6 +32,10 @@ without the SRAMs and pads.
    views-by-corner   3d59ffb views      n/a       n/a       n/a       n/a      n/a   n/a          views.rst
    pre-closure       87d4ed7 signoff    +0.494    0         +0.087    0        0     920,710      pre-closure.rst
    signoff-7         e69bda6 signoff    +0.493    0         +0.059    0        0     920,686      signoff-7.rst
+   cts-power         5b1aff8 global     +0.748    0         +0.100    2,184    n/a   880,590      clock_power.rst
+                             route
+   cts-power-gated   5b1aff8 global     +0.728    0         +0.101    2,637    n/a   871,935      clock_power.rst
+                             route
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
@@ -75,3 +79,8 @@ reading it back, and failed the capacitance limit on five pins.
 signoff-7 is release 1.0: make signoff and the release run of the
 sign-off command both gave SIGNOFF PASS on the same build, with the lock,
 goals and record checks passing.
+
+cts-power and cts-power-gated take the clock tree sized for power from the
+release 1.0 placement and from the placement of the netlist with inferred
+clock gates through global routing. Their overflow is in tracks, and their
+slack is the global router's estimate.
