@@ -147,39 +147,161 @@ set tree_nets [concat \
 puts "clock tree: [llength $tree_nets] nets get a tree"
 
 # ----------------------------------------------------------------------------
+# Leaf sizing
+# ----------------------------------------------------------------------------
+
+proc delay_to_sinks {input sinks} {
+  set latest 0.0
+  foreach pin $sinks {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return [expr {$latest - [get_property $input arrival_max_rise]}]
+}
+
+# Every leaf driver below the given nets takes the smallest of the leaf
+# sizes that keeps its sinks within the slew aim and adds at most the
+# allowance to its own delay, so the balance of the built tree moves by no
+# more than that. The result is the list of cells that were changed.
+proc size_leaves {roots allowance} {
+  global leaf_sizes leaf_slew
+  estimate_parasitics -placement
+  set queue {}
+  foreach root $roots {
+    lappend queue [[ord::get_db_block] findNet $root]
+  }
+  set sized {}
+  while {[llength $queue] > 0} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set sinks {}
+    set leaf  1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend queue [[$inst findITerm X] getNet]
+        set leaf 0
+      } elseif {[string match sg13g2_inv_* $master] || [string match sg13g2_slgcp_* $master]} {
+        set leaf 0
+      } else {
+        lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    set driver [driver_of $net]
+    if {!$leaf || $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set name     [[$driver getInst] getName]
+    set original [[[$driver getInst] getMaster] getName]
+    set input    [get_pins $name/A]
+    set before   [delay_to_sinks $input $sinks]
+    foreach cell $leaf_sizes {
+      if {$cell eq $original} {
+        break
+      }
+      replace_cell $name $cell
+      set slew 0.0
+      foreach pin $sinks {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+      if {$slew <= $leaf_slew && [delay_to_sinks $input $sinks] - $before <= $allowance} {
+        lappend sized $name
+        break
+      }
+      replace_cell $name $original
+    }
+  }
+  puts "clock tree: [llength $sized] leaf drivers made smaller"
+  return $sized
+}
+
+# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 
 detailed_placement
 
-# The gated nets and the inverted clocks are built first. The taps follow
-# in a second pass, which takes the delay behind each gate into account, so
-# that the gated branches are balanced against the registers on the taps.
+# Gated nets are built before the taps, each gate's sinks in a tree of
+# their own under it, and the taps follow in a last pass that takes the
+# delay behind each gate into account. Where gates are nested, the inner
+# nets are built first, so that each outer tree is balanced against the
+# gates and registers below it.
 set tap_nets [list [$core_tap getName] [$comp_tap getName] \
   [[[[pad_of_port spi_sclk] findITerm p2c] getNet] getName] \
   [[[[pad_of_port jtag_tck] findITerm p2c] getNet] getName]]
-set gated_nets {}
+
+# Gates below a net, counted through inverters
+proc gate_depth {name} {
+  global gate_depths
+  if {[info exists gate_depths($name)]} {
+    return $gate_depths($name)
+  }
+  set depth 0
+  foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set depth [expr {max($depth, 1 + [gate_depth [[[$inst findITerm GCLK] getNet] getName]])}]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set depth [expr {max($depth, [gate_depth [[[$inst findITerm Y] getNet] getName]])}]
+    }
+  }
+  set gate_depths($name) $depth
+  return $depth
+}
+
+set gated_by_depth {}
 foreach net $tree_nets {
   if {[lsearch -exact $tap_nets $net] < 0} {
-    lappend gated_nets $net
+    dict lappend gated_by_depth [gate_depth $net] $net
   }
 }
 
+# Gated passes
+# The tree builder ends gated trees on sg13g2_buf_16 leaves whatever the
+# leaf buffer, and a later pass puts back any leaf that is changed after
+# it. Each pass's leaves are therefore sized at once and held until the
+# taps are built, so that every later pass sees their real delay.
+set gated_leaves {}
+foreach depth [lsort -integer [dict keys $gated_by_depth]] {
+  set nets [dict get $gated_by_depth $depth]
+  puts "clock tree: [llength $nets] gated nets with $depth gates below"
+  clock_tree_synthesis \
+    -clk_nets             $nets \
+    -buf_list             $tree_buffers \
+    -sink_clustering_buffer $leaf_buffer \
+    -sink_clustering_size $tree_cluster_size \
+    -sink_clustering_max_diameter $tree_cluster_span \
+    -distance_between_buffers $tree_buffer_distance \
+    {*}[tree_options]
+  set sized [size_leaves $nets $gated_leaf_allowance]
+  if {[llength $sized] > 0} {
+    set_dont_touch $sized
+  }
+  set gated_leaves [concat $gated_leaves $sized]
+}
+
+# Tap pass
 clock_tree_synthesis \
-  -clk_nets             $gated_nets \
-  -buf_list             $tree_buffers \
+  -clk_nets             $tap_nets \
+  -buf_list             $tap_buffers \
+  -sink_clustering_buffer $leaf_buffer \
   -sink_clustering_size $tree_cluster_size \
   -sink_clustering_max_diameter $tree_cluster_span \
   -distance_between_buffers $tree_buffer_distance \
   {*}[tree_options]
 
-clock_tree_synthesis \
-  -clk_nets             $tap_nets \
-  -buf_list             $tree_buffers \
-  -sink_clustering_size $tree_cluster_size \
-  -sink_clustering_max_diameter $tree_cluster_span \
-  -distance_between_buffers $tree_buffer_distance \
-  {*}[tree_options]
+# The tap leaves are sized after balancing, so they get the smaller allowance
+size_leaves $tap_nets $tap_leaf_allowance
+if {[llength $gated_leaves] > 0} {
+  unset_dont_touch $gated_leaves
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

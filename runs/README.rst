@@ -35,6 +35,10 @@ without the SRAMs and pads.
    clock-gating      3f98636 placement  -0.443    -3.759    -0.584    n/a      n/a   797,329      clock_gating.rst
    placement-guides  532fc73 placement  -1.274    -65.594   -0.451    failed   n/a   840,613      placement_guides.rst
    hold-at-routes    532fc73 routed     +0.764    0         +0.038    0        n/a   n/a          hold_buffers.rst
+   cts-power         5b1aff8 global     +0.748    0         +0.100    2,184    n/a   880,590      clock_power.rst
+                             route
+   cts-power-gated   5b1aff8 global     +0.728    0         +0.101    2,637    n/a   871,935      clock_power.rst
+                             route
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
@@ -94,3 +98,8 @@ hold before routing only where the estimate misses it and keeps the
 margin on the extracted routes. Its slack is sign-off's, from the slack
 and electrical checks alone, and it needs 749 hold buffers, against 1,123
 in signoff-7.
+
+cts-power and cts-power-gated take the clock tree sized for power from the
+release 1.0 placement and from the placement of the netlist with inferred
+clock gates through global routing. Their overflow is in tracks, and their
+slack is the global router's estimate.
