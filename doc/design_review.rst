@@ -114,19 +114,19 @@ shown, with the fix proposed for each and the run that would cover it.
                  tracks over the adjusted capacity and a worst
                  gcell of 33 wires on 23 tracks
                  (runs/signoff-7.rst, section 4).
-   F3   low      Section 11.2 keeps the comp_clk tree in the east   The table gives the output port the east edge    sign-off run of release 1.1: comp_clk insertion
-                 parts of strip 1 to channel B. The revised table   from strip 5 to channel B and places the         and the code port budgets, with the comp_clk
-                 puts the output port in channel B's east part and  comp_clk BIST controller between u_inq and       sinks listed by region from the placed DEF
-                 the MBIST controllers, the comp_clk controller of  u_outq. Section 11.2 gives the comp_clk tree the
-                 section 8.2 among them, in channel C's east part.  east parts of strip 1 to strip 5.
-                 code_data[0] to [7] leave from east pads centred
-                 at 364 to 986 um, so their registers, which stand
+   F3   low      Section 11.2 keeps the comp_clk tree in the east   The table places the comp_clk BIST controller in sign-off run of release 1.1: comp_clk insertion
+                 parts of strip 1 to channel B. The revised table   strip 3's east part, between u_inq and u_outq,   and the code port budgets, with the comp_clk
+                 puts the output port in channel B's east part and  and gives the output port the whole east edge,   sinks listed by region from the placed DEF
+                 the MBIST controllers, the comp_clk controller of  from strip 5 to strip 1, since code_data[8] to
+                 section 8.2 among them, in channel C's east part.  [15] leave at 1,607 to 2,229 um. Section 11.2
+                 code_data[0] to [7] leave from east pads centred   gives the comp_clk tree the east parts of strips
+                 at 364 to 986 um, so their registers, which stand  1 to 5.
                  beside their pads, lie in the east parts of strip
                  5, channel C and strip 4, and the comp_clk tree
                  must reach below channel B.
-   F4   low      The table is said to list the units where the      The table lists each region's units as the unit  unit picture of release 1.1 compared with the
-                 placement puts them, but the unit picture of       picture of the release shows them, or says that  table
-                 release 1.0 (doc/layout.png) differs. Lane cells   it gives the main place of each unit.
+   F4   low      The table is said to list the units where the      The table gives the main place of each unit, and unit picture of release 1.1 compared with the
+                 placement puts them, but the unit picture of       the text below it lists the spills that the unit table
+                 release 1.0 (doc/layout.png) differs. Lane cells   picture of release 1.0 shows.
                  reach into strip 5's east part down to about 480
                  um, which the table leaves empty. The coder
                  spreads into strip 4's east part, and parser cells

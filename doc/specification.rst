@@ -477,7 +477,8 @@ The SRAMs are placed in five horizontal strips, with the logic in the
 channels between them. Every strip turns its pin edge towards the channel
 that holds the logic it serves, and every SRAM output register is placed
 beside the macro's pins. The strips and channels are listed below from north
-to south, with the units that the placement puts beside each.
+to south, with the main place of each unit as the placement of release 1.0
+puts it.
 
 .. table:: Strips and channels, north to south
 
@@ -489,13 +490,14 @@ to south, with the units that the placement puts beside each.
              registers of lanes 0 to 3
    Strip 2   u_bank2, u_bank3, MX (pins up)     wires between channels A and B
    Strip 3   u_bank4, R0 (pins down)            parser, lane control and scores,
-                                                size tables of lanes 0 and 4
-   Channel B lane 4, reference window, coder    u_outq (MX) and the output port,
-             and MQ coder, emitter, reduction,  beside the east pads
+                                                size tables of lanes 0 and 4,
+                                                comp_clk BIST controller
+   Channel B lane 4, reference window, coder    u_outq (MX), output port (whole
+             and MQ coder, emitter, reduction,  east edge)
              clock root
    Strip 4   u_ctx0, u_ctx1, R0 (pins down)     size tables of lanes 1 and 2
-   Channel C context logic along the pins       SPI, registers, TAP, MBIST
-                                                controllers, size table of lane 3
+   Channel C context logic along the pins       SPI, registers, TAP, core_clk MBIST
+                                                controller, size table of lane 3
    Strip 5   u_ctx2, MX (pins up)
    ========= ================================== ====================================
 
@@ -509,6 +511,19 @@ gave from 1.4% (emitter) to 29% (coder) more wire, and all four together
 55% more wire and a worst placed path 0.85 ns slower (run
 placement-guides, runs/placement_guides.rst).
 
+The output port stands along the whole east edge, from strip 5 to strip 1,
+because each code_data register is placed beside its pad. The pads of
+code_data[0] to [7] are centred at 364 to 986 um, beside strip 5, channel C
+and strip 4, and those of code_data[8] to [15] at 1,607 to 2,229 um, beside
+strip 2, channel A and strip 1. code_valid and code_ready stand mid-edge
+beside channel B. The comp_clk BIST controller stands between u_inq and
+u_outq, which hold the two ports that it tests.
+
+Some units spill beyond their main place in the unit picture of release 1.0
+(doc/layout.png). Lane cells reach into the east part of strip 5 down to
+about 480 um, the coder spreads into the east part of strip 4, and parser
+cells also stand in channel A above bank 3 and in channel B.
+
 Banks 0 to 3 face channel A, bank 4 faces channel B, and the three context
 memories face channel C. Strips 2 and 3 stand back to back, 12.8 um apart
 after the strips are snapped to the rows, and the space between them holds
@@ -521,12 +536,24 @@ The two-bank strips are 1,589 um wide with the gap between the banks, which
 leaves an east part of 422 um in the core of section 12.1. The queues
 (420 um wide) stand at the east ends of channels A and B with their pins up.
 The SRAMs block Metal1 to Metal4, and Metal5 over them carries the supply
-straps, so signals between channels cross the strips only in the east
-parts. Every wire between channel A and the lower channels, the candidate
-row broadcast to lane 4 among them, therefore passes under u_inq. To keep
-room for these wires, u_inq is placed 120 um plus one row above the pin
-edge of strip 2. With less room there, global routing overflowed under
-u_inq (commit 5014d84).
+straps, so signals between channels cross a strip only beside its SRAMs.
+Strip 2 has three such crossings:
+
+- the east part, east of 1,935 um, which passes under u_inq
+- the 20.5 um gap between banks 2 and 3, from 1,120.0 to 1,140.5 um
+- the west margin, from the I/O cells at 320.0 um to the core edge at
+  335.5 um
+
+The parser and the lanes' control and scores in the east part of strip 3
+begin at 1,130 um, directly below the gap, while the lanes' read registers
+and the candidate buffers stay in channel A. The router therefore sends
+their wires through the gap rather than the east part. Section 12.11
+counts the tracks of each crossing against these wires. If the gap falls
+short, the floorplan widens it.
+
+To keep room for the wires in the east part, u_inq is placed 120 um plus
+one row above the pin edge of strip 2. With less room there, global routing
+overflowed under u_inq (commit 5014d84).
 
 9.2 Pads
 --------
@@ -711,9 +738,11 @@ The other clocks have small trees of their own, listed below.
    ========= ============================= ==========================================
 
 The comp_clk tree hangs on an sg13g2_buf_8 beside the pad, 10 um inside the
-core, and stays in the east parts of strip 1 to channel B. The port budgets
-are taken against comp_clk and code_clk at the pins, so the tree is kept
-short to the input and output registers, which sit beside their pads.
+core, and branches down the east parts of strips 1 to 5 and the channels
+between them, since the output registers stand beside their pads along the
+whole east edge (section 9.1). The port budgets are taken against comp_clk
+and code_clk at the pins, so the tree is kept short to the input and output
+registers.
 
 code_clk is comp_clk forwarded. The core-side output of the comp_clk pad
 drives the code_clk output pad directly, with no sink and no buffer from
@@ -1002,25 +1031,85 @@ straight into a flip-flop beside the pins.
 12.10 Context loop
 ------------------
 
-The coder's context loop is fixed at three cycles a decision.
+The coder's context loop is fixed at three cycles a decision. The context
+memories stand in strips 4 and 5 with their output registers beside their
+pins in channel C, while the coder and MQ coder stand in channel B, so the
+loop crosses strip 4 in cycles 2 and 3. The work and wire of each cycle are
+given below.
 
 .. table:: Context loop
 
-   ====== =========================================== =====================
-   Cycle  Work                                        Limit
-   ====== =========================================== =====================
-   1      context word read from port A, registered   SRAM read, 12.9
-   2      probability lookup, interval update,        about 7.6 ns of logic
-          decision, new state written through port B
-   3      renormalization, byte out or in, next       about 7.6 ns of logic
-          context formed from the decided pixel
-   ====== =========================================== =====================
+   ====== =========================================== ============= ============
+   Cycle  Work                                        Wire          Limit
+   ====== =========================================== ============= ============
+   1      context word read from port A, registered   beside pins   SRAM read,
+                                                                    12.9
+   2      probability lookup, interval update,        0.96 to       about 6.4 ns
+          decision, new state written through port B  2.34 mm       of logic
+   3      renormalization, byte out or in, next       0.48 to       about 7.0 ns
+          context formed from the decided pixel       1.17 mm       of logic
+   ====== =========================================== ============= ============
 
-The first cycle holds only the SRAM read. The second and third each have
-the period less the uncertainty, the flip-flop's clock-to-output and its
-setup, about 7.6 ns or 20 to 25 gate levels at the slow corner. The
-interval update and the renormalization are split over these two cycles to
-keep each within that depth. The write in cycle 2 lands two cycles ahead of
-the next decision's read in cycle 4. A refined 32x32 instance needs 1,024
+Strip 4 is 236 um high with its keep-outs and channel C 245 um. In cycle 2
+a state read from u_ctx2 crosses both to reach the coder (481 um), and the
+new state returns across both to port B of every context memory, at least
+0.96 mm of vertical wire. In cycle 3 the next context crosses them again to
+the port A address pins, 481 um to u_ctx2 and 236 um to u_ctx0 and u_ctx1.
+Strip 4 can be crossed only in the 20 um gap between u_ctx0 and u_ctx1
+(1,021.0 to 1,041.1 um) or east of 1,737 um. Between a crossing in the gap
+and the far end of a context memory's pin edge a wire can run up to 0.69 mm
+more, once for each crossing, which gives the upper lengths above.
+
+Each cycle has the period less the uncertainty, the flip-flop's clock-to-
+output and its setup, about 7.6 ns at the slow corner. The interval update
+and the renormalization are split over cycles 2 and 3 to keep each within
+it. The wire is charged at 0.5 ns a mm, the rate of the trunk budget in
+section 11.1, which leaves the logic above for the worst lengths. The rate
+and lengths are estimates until the loop's paths are reported by name.
+Synthesis put the write-back 35 gates deep, and release 1.0, which has the
+same placement, met setup by 0.493 ns on every path (runs/signoff-7.rst).
+
+Neither crossing can take a register. A register on the new state would
+drive the write in cycle 3, the cycle in which the next read of the same
+word is driven, and that read would not see it (units and internal
+interfaces, section 2). A register on the next context would add a cycle to
+the loop. The write in cycle 2 therefore lands ahead of the next decision's
+read, which is driven in cycle 3. A refined 32x32 instance needs 1,024
 decisions, 3,072 cycles, which leaves 328 cycles of the 3,400-cycle bound
 for its integer procedures and symbol ID.
+
+12.11 Crossings of strip 2
+--------------------------
+
+Strip 2 is crossed by the wires between channel A and the lower channels
+(section 9.1). The gap between banks 2 and 3 and the west margin are counted
+below against the wires that the release 1.0 global route sent through
+them.
+
+.. table:: Tracks and wires of the strip 2 crossings
+
+   ================== ================== ====== ======== ============= ============
+   Crossing           Span (um)          Free   Adjusted Over adjusted Wires a row
+                                         tracks tracks   a row (1.0)   (estimate)
+   ================== ================== ====== ======== ============= ============
+   gap, banks 2 and 3 1,120.0 to 1,140.5 84     58       25            83
+   west margin        320.0 to 335.5     64     44       16            60
+   ================== ================== ====== ======== ============= ============
+
+The free tracks are those of Metal2 and Metal4 at the 0.48 um pitch, 42 a
+layer in the gap and 32 in the margin. The adjusted tracks are left after
+the global route's adjustments of 0.5 on Metal2 and 0.1 on Metal4. The
+release 1.0 route was 734 tracks over the adjusted capacity in the 29 gcell
+rows of the gap and 429 in the 27 rows of the margin, and nowhere over the
+free tracks (runs/signoff-7.rst, section 4). Spread evenly over the rows,
+this gives the wires in the last column. The gap then carries about 83
+wires on its 84 free tracks and the margin about 60 on 64, and the worst
+gcell of the gap held 33 wires on 23 adjusted tracks.
+
+The wire counts are estimates, because the router's regions reach a few
+microns over the banks and the overflow is not even from row to row. The
+placement of release 1.1 keeps that of release 1.0 but has not been
+routed. If its global route puts more wires into the gap than its free
+tracks, the gap is widened by 0.48 um for every two wires beyond them,
+which adds one track on each layer. The east part of strip 2 is 421.8 um wide and was 91
+tracks over in 84 gcells at its west end.
