@@ -54,6 +54,7 @@ include tools/names.mk
 include signoff/checks.mk
 include signoff/power.mk
 include signoff/paths.mk
+include signoff/review.mk
 include handoff/handoff.mk
 
 # ----------------------------------------------------------------------------
