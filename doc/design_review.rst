@@ -80,6 +80,8 @@ The revision of section 9.1 of the specification after run
 placement-guides was reviewed against the requirements and the plan, by
 working cases through it. The table below keeps the faults that could be
 shown, with the fix proposed for each and the run that would cover it.
+make review-runs gives the figures of F1 to F4 from a built layout and its
+sign-off parasitics, in sections 1 to 4 of build/reports/review_runs.rst.
 
 .. table:: Floorplan revision
 
@@ -90,7 +92,7 @@ shown, with the fix proposed for each and the run that would cover it.
                  loop about 7.6 ns of logic and no wire, but the    and the one of cycle 3 from the 7.6 ns, with     context loop paths (state to port B, next
                  coder now stands in channel B while the context    their lengths from the floorplan and the points  context to port A) at the slow corner, reported
                  registers stay beside the pins in channel C. In    where they cross strip 4. Neither crossing can   by name
-                 cycle 2 an IAID state read from u_ctx2 crosses     take a register, because a write driven in cycle
+                 cycle 2 an IAID state read from u_ctx2 crosses     take a register, because a write driven in cycle (make review-runs)
                  channel C and strip 4 (245 and 236 um) to the MQ   3 meets the next read of the same word in the
                  coder, and the new state returns to port B of all  same cycle (units.rst, section 2).
                  three memories, at least 0.96 mm of vertical wire.
@@ -104,7 +106,7 @@ shown, with the fix proposed for each and the run that would cover it.
    F2   medium   Section 9.1 still says that signals cross the      Section 9.1 names the gap between banks 2 and 3  global route of release 1.1: congestion in the
                  strips only in the east parts, under u_inq. The    and the west margin as crossings of strip 2, and gap between banks 2 and 3 within the counted
                  parser and the lanes' control and scores now stand section 12 counts their tracks (about 42 on each tracks
-                 in strip 3's east part, which begins at x 1,130 um of Metal2 and Metal4 in the gap) against the
+                 in strip 3's east part, which begins at x 1,130 um of Metal2 and Metal4 in the gap) against the     (make review-runs)
                  directly below the 20.5 um gap between banks 2 and wires that the placement sends through them. If
                  3, while the lanes' read registers and the         the count falls short, the floorplan widens the
                  candidate buffers stay in channel A. The router    gap.
@@ -117,7 +119,7 @@ shown, with the fix proposed for each and the run that would cover it.
    F3   low      Section 11.2 keeps the comp_clk tree in the east   The table places the comp_clk BIST controller in sign-off run of release 1.1: comp_clk insertion
                  parts of strip 1 to channel B. The revised table   strip 3's east part, between u_inq and u_outq,   and the code port budgets, with the comp_clk
                  puts the output port in channel B's east part and  and gives the output port the whole east edge,   sinks listed by region from the placed DEF
-                 the MBIST controllers, the comp_clk controller of  from strip 5 to strip 1, since code_data[8] to
+                 the MBIST controllers, the comp_clk controller of  from strip 5 to strip 1, since code_data[8] to   (make review-runs)
                  section 8.2 among them, in channel C's east part.  [15] leave at 1,607 to 2,229 um. Section 11.2
                  code_data[0] to [7] leave from east pads centred   gives the comp_clk tree the east parts of strips
                  at 364 to 986 um, so their registers, which stand  1 to 5.
@@ -126,7 +128,7 @@ shown, with the fix proposed for each and the run that would cover it.
                  must reach below channel B.
    F4   low      The table is said to list the units where the      The table gives the main place of each unit, and unit picture of release 1.1 compared with the
                  placement puts them, but the unit picture of       the text below it lists the spills that the unit table
-                 release 1.0 (doc/layout.png) differs. Lane cells   picture of release 1.0 shows.
+                 release 1.0 (doc/layout.png) differs. Lane cells   picture of release 1.0 shows.                    (make review-runs)
                  reach into strip 5's east part down to about 480
                  um, which the table leaves empty. The coder
                  spreads into strip 4's east part, and parser cells
