@@ -49,6 +49,23 @@ LOOP_GROUPS = [
 ]
 CODE_PORTS = [f"code_data[{bit}]" for bit in range(16)] + ["code_valid", "code_ready"]
 
+# Main places of each unit in the strip table of the specification
+# (section 9.1), by the unit names of the layout pictures
+TABLE_PLACES = {
+    "Parser":             ["Strip 3 east"],
+    "Candidate buffers":  ["Channel A west"],
+    "Match lanes":        ["Channel A west", "Strip 3 east", "Channel B west"],
+    "Reduction":          ["Channel B west"],
+    "Reference window":   ["Channel B west"],
+    "Coder and MQ coder": ["Channel B west"],
+    "Context logic":      ["Channel C west"],
+    "Emitter":            ["Channel B west"],
+    "Queues and ports":   ["Strip 1 east", "Channel A east", "Channel B east"],
+    "SPI":                ["Channel C east"],
+    "Registers, resets":  ["Channel C east"],
+    "TAP, BIST, collars": ["Strip 3 east", "Channel C east"],
+}
+
 # Units with fewer cells in a region are left out of its list
 UNIT_MINIMUM = 10
 
@@ -428,15 +445,31 @@ def main():
         unit_rows.append((region, "; ".join(found) if found else "none"))
     table(lines, "Units by region", ["Region", "Units (cells)"], unit_rows)
 
-    lines += ["The region that holds the most cells of each unit is given below.", ""]
+    lines += ["The region that holds the most cells of each unit is compared below with the main "
+              "places that the strip table gives it, together with the share of the unit's cells "
+              "that stand in those places.", ""]
     main_rows = []
+    differ = []
     for unit, (label, _, _) in enumerate(picture.UNITS):
+        if label not in TABLE_PLACES:
+            fail(f"the strip table gives no place for {label}")
         total = sum(counts[region][unit] for region in order)
         if total == 0:
             fail(f"no cell of {label} stands in any region")
+        places = TABLE_PLACES[label]
         main = max(order, key=lambda region: counts[region][unit])
-        main_rows.append((label, f"{total:,}", main, f"{100.0 * counts[main][unit] / total:.0f}%"))
-    table(lines, "Main region of each unit", ["Unit", "Cells", "Main region", "Share"], main_rows)
+        placed = sum(counts[region][unit] for region in places)
+        verdict = "as the table" if main in places else "differs"
+        if main not in places:
+            differ.append(label)
+        main_rows.append((label, f"{total:,}", main, f"{100.0 * counts[main][unit] / total:.0f}%",
+                          ", ".join(places), f"{100.0 * placed / total:.0f}%", verdict))
+    table(lines, "Main region of each unit",
+          ["Unit", "Cells", "Main region", "Share", "Strip table", "Share there", "Main region is"], main_rows)
+    if differ:
+        lines += [f"The main region differs from the strip table for: {'; '.join(differ)}.", ""]
+    else:
+        lines += ["The main region of every unit is one that the strip table gives it.", ""]
 
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w") as stream:

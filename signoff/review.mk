@@ -29,7 +29,7 @@ $(REVIEW_DIR)/timing.%.txt: flow/review_runs.tcl FORCE
 	  || { tail -5 $(REVIEW_DIR)/timing.$*.log; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 
-# A case names its input in its first line, "# on def", "# on route" or
+# A case names its input on a line of its own, "# on def", "# on route" or
 # "# on timing", and the script must refuse the edited copy before the real
 # inputs are read
 review-runs: flow/review_runs.py $(REVIEW_TIMING) $(REVIEW_CASES)
