@@ -15,16 +15,16 @@ jb2_chip,bench_exact_start_ns,109098
 jb2_chip,bench_peak_end_ns,166509
 jb2_chip,bench_peak_start_ns,162586
 jb2_chip,bench_refine_cycles,3187
-jb2_chip,cell_area_um2,920686
+jb2_chip,cell_area_um2,866668
 jb2_chip,core_area_um2,4.04444e+06
 jb2_chip,die_area_um2,7.19312e+06
-jb2_chip,excepted_endpoints,7618
+jb2_chip,excepted_endpoints,7594
 jb2_chip,exceptions,21
-jb2_chip,hold_slack_ns,0.06259
+jb2_chip,hold_slack_ns,0.029356
 jb2_chip,max_delays_ns,8
 jb2_chip,period_ns,8.474
-jb2_chip,power_mw,111.13
-jb2_chip,setup_slack_ns,0.499716
-jb2_chip,synth_cells,35038
-jb2_chip,timed_endpoints,72596
-jb2_chip,wire_length_um,3.68305e+06
+jb2_chip,power_mw,90.8557
+jb2_chip,setup_slack_ns,0.397664
+jb2_chip,synth_cells,30226
+jb2_chip,timed_endpoints,74702
+jb2_chip,wire_length_um,3.55764e+06
