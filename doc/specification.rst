@@ -409,8 +409,10 @@ Every functional flip-flop except the TAP's is a scan flip-flop, on one of
 14 chains. Chains 0 to 11 are clocked by core_clk, chain 12 by comp_clk and
 chain 13 by spi_sclk, so no chain changes clock. The interface (section 1)
 gives the pins of each chain. Every clock gate's test enable follows
-scan_en. The chains are stitched by location after the first global
-placement, and no chain ends on a synchronizer's first stage.
+scan_en, those that synthesis infers too, so that shift mode holds every
+gate open. Synthesis ties an inferred gate's test enable low, and the scan
+swap joins it to scan_en. The chains are stitched by location after the
+first global placement, and no chain ends on a synchronizer's first stage.
 
 Each scan input reaches the head of its chain through an AND gate with
 test_mode, placed beside the pad. In functional mode comp_data[0] to [11]
@@ -465,7 +467,8 @@ memories, then the queues.
 
 The die is square. Its outline is fixed at RTL freeze so that the standard
 cells, counted after the scan swap, and the ten SRAMs fill 52% of the core.
-Section 12 derives the core and die sizes.
+The netlist frozen for release 1.0 stays the reference for the outline when
+synthesis changes. Section 12 derives the core and die sizes.
 
 9.1 SRAM strips and logic channels
 ----------------------------------
@@ -474,7 +477,8 @@ The SRAMs are placed in five horizontal strips, with the logic in the
 channels between them. Every strip turns its pin edge towards the channel
 that holds the logic it serves, and every SRAM output register is placed
 beside the macro's pins. The strips and channels are listed below from north
-to south.
+to south, with the main place of each unit as the placement of release 1.0
+puts it.
 
 .. table:: Strips and channels, north to south
 
@@ -482,16 +486,43 @@ to south.
    Row       West part                          East part
    ========= ================================== ====================================
    Strip 1   u_bank0, u_bank1, R0 (pins down)   input port, under the north pads
-   Channel A lanes 0 to 3, candidate buffers    u_inq (MX), pins up to the parser
+   Channel A candidate buffers, bank read       u_inq (MX) and the input port
+             registers of lanes 0 to 3
    Strip 2   u_bank2, u_bank3, MX (pins up)     wires between channels A and B
-   Strip 3   u_bank4, R0 (pins down)            output emitter
-   Channel B lane 4, reduction, reference       u_outq (MX) and the output port,
-             window, clock root                 beside the east pads
-   Strip 4   u_ctx0, u_ctx1, R0 (pins down)     wires between channels B and C
-   Channel C coder and MQ coder
-   Strip 5   u_ctx2, MX (pins up)               SPI, registers, TAP, MBIST
-                                                controllers
+   Strip 3   u_bank4, R0 (pins down)            parser, lane control and scores,
+                                                size tables of lanes 0 and 4,
+                                                comp_clk BIST controller
+   Channel B lane 4, reference window, coder    u_outq (MX), output port (whole
+             and MQ coder, emitter, reduction,  east edge)
+             clock root
+   Strip 4   u_ctx0, u_ctx1, R0 (pins down)     size tables of lanes 1 and 2
+   Channel C context logic along the pins       SPI, registers, TAP, core_clk MBIST
+                                                controller, size table of lane 3
+   Strip 5   u_ctx2, MX (pins up)
    ========= ================================== ====================================
+
+The coder stands in channel B because it reads the candidate rows, the
+reference window and the context memories, and channel B lies between
+them. The parser writes every bank and every size table, so it stands east
+of bank 4 between the two bank channels. An earlier plan put the coder in
+channel C, the parser beside u_inq, the emitter east of bank 4 and each
+size table beside its bank. Placement guides that held the units there
+gave from 1.4% (emitter) to 29% (coder) more wire, and all four together
+55% more wire and a worst placed path 0.85 ns slower (run
+placement-guides, runs/placement_guides.rst).
+
+The output port stands along the whole east edge, from strip 5 to strip 1,
+because each code_data register is placed beside its pad. The pads of
+code_data[0] to [7] are centred at 364 to 986 um, beside strip 5, channel C
+and strip 4, and those of code_data[8] to [15] at 1,607 to 2,229 um, beside
+strip 2, channel A and strip 1. code_valid and code_ready stand mid-edge
+beside channel B. The comp_clk BIST controller stands between u_inq and
+u_outq, which hold the two ports that it tests.
+
+Some units spill beyond their main place in the unit picture of release 1.0
+(doc/layout.png). Lane cells reach into the east part of strip 5 down to
+about 480 um, the coder spreads into the east part of strip 4, and parser
+cells also stand in channel A above bank 3 and in channel B.
 
 Banks 0 to 3 face channel A, bank 4 faces channel B, and the three context
 memories face channel C. Strips 2 and 3 stand back to back, 12.8 um apart
@@ -505,12 +536,24 @@ The two-bank strips are 1,589 um wide with the gap between the banks, which
 leaves an east part of 422 um in the core of section 12.1. The queues
 (420 um wide) stand at the east ends of channels A and B with their pins up.
 The SRAMs block Metal1 to Metal4, and Metal5 over them carries the supply
-straps, so signals between channels cross the strips only in the east
-parts. Every wire between channel A and the lower channels, the candidate
-row broadcast to lane 4 among them, therefore passes under u_inq. To keep
-room for these wires, u_inq is placed 120 um plus one row above the pin
-edge of strip 2. With less room there, global routing overflowed under
-u_inq (commit 5014d84).
+straps, so signals between channels cross a strip only beside its SRAMs.
+Strip 2 has three such crossings:
+
+- the east part, east of 1,935 um, which passes under u_inq
+- the 20.5 um gap between banks 2 and 3, from 1,120.0 to 1,140.5 um
+- the west margin, from the I/O cells at 320.0 um to the core edge at
+  335.5 um
+
+The parser and the lanes' control and scores in the east part of strip 3
+begin at 1,130 um, directly below the gap, while the lanes' read registers
+and the candidate buffers stay in channel A. The router therefore sends
+their wires through the gap rather than the east part. Section 12.11
+counts the tracks of each crossing against these wires. If the gap falls
+short, the floorplan widens it.
+
+To keep room for the wires in the east part, u_inq is placed 120 um plus
+one row above the pin edge of strip 2. With less room there, global routing
+overflowed under u_inq (commit 5014d84).
 
 9.2 Pads
 --------
@@ -653,8 +696,12 @@ The trunk ends at the first buffers that branch.
 
 Below the root the tree is built on Metal2 to Metal5 and branches to the
 three channels and the east parts of the strips. Its nets are cut into
-lengths of at most 400 um by sg13g2_buf_8 and sg13g2_buf_16 repeaters, and
-a leaf drives at most 8 sinks within 100 um. Its sinks are every
+lengths of at most 400 um by repeaters, which are sg13g2_buf_16 in the
+trees below the taps and sg13g2_buf_8 or sg13g2_buf_16 below the gates. A
+leaf drives at most 8 sinks within 100 um, and is the smallest of
+sg13g2_buf_2, _4 and _8 that keeps the slow-corner slew at its sinks
+within 150 ps. The trees below nested gates are built inner ones first, so
+that each outer tree is balanced against the gates below it. Its sinks are every
 core_clk flip-flop and the 13 SRAM clock pins on core_clk (the five banks,
 both ports of the three context memories, port B of u_inq and port A of
 u_outq). Each SRAM's BIST clock pin is tied to the clock pin of the same
@@ -695,9 +742,11 @@ The other clocks have small trees of their own, listed below.
    ========= ============================= ==========================================
 
 The comp_clk tree hangs on an sg13g2_buf_8 beside the pad, 10 um inside the
-core, and stays in the east parts of strip 1 to channel B. The port budgets
-are taken against comp_clk and code_clk at the pins, so the tree is kept
-short to the input and output registers, which sit beside their pads.
+core, and branches down the east parts of strips 1 to 5 and the channels
+between them, since the output registers stand beside their pads along the
+whole east edge (section 9.1). The port budgets are taken against comp_clk
+and code_clk at the pins, so the tree is kept short to the input and output
+registers.
 
 code_clk is comp_clk forwarded. The core-side output of the comp_clk pad
 drives the code_clk output pad directly, with no sink and no buffer from
@@ -711,13 +760,46 @@ through the same trees.
 11.3 Clock gates
 ----------------
 
-Every clock gate is an sg13g2_slgcp_1 behind jb2_clock_gate. Each lane, each
-entry of a lane's size table, each candidate buffer, the coder, each BIST
-controller and each SRAM port's clock pin has its own gate, so the chip has
-15 SRAM gates, 13 of them on core_clk. A gate is placed at the head of its
-branch, beside its sinks, and an SRAM gate beside the macro's clock pin. A
-gate takes its clock one tree level ahead of its sinks, which shortens the
-cycle for its enable path by that level's delay.
+Every clock gate of the RTL is an sg13g2_slgcp_1 behind jb2_clock_gate.
+Each lane, each entry of a lane's size table, each candidate buffer, the
+coder, each BIST controller and each SRAM port's clock pin has its own gate,
+so the chip has 15 SRAM gates, 13 of them on core_clk. A gate is placed at
+the head of its branch, beside its sinks, and an SRAM gate beside the
+macro's clock pin. A gate takes its clock one tree level ahead of its
+sinks, which shortens the cycle for its enable path by that level's delay.
+
+Synthesis also turns register enables into clock gates of the same cell,
+latch-based with the test enable on SCE. An enable gets gates only where it
+holds at least 4 registers, the minimum bank width. The table below gives,
+for each minimum width, the registers gated and the peak-window power after
+gating as estimated from the release 1.0 sign-off run signoff-7
+(runs/power.rst, section 5.5), beside the gates and gated registers of a
+synthesis at that width (run clock-gating, runs/clock_gating.rst).
+
+.. table:: Clock gating by minimum bank width
+
+   ===== ========== ================ =============== ===============
+   Width Registers  Peak after       Inferred gates  Gated registers
+         (estimate) gating, mW       (synthesis)     (synthesis)
+   ===== ========== ================ =============== ===============
+   2     3,194      91.93            580             2,979
+   4     2,980      92.96            572             2,958
+   8     2,520      95.64            384             2,681
+   16    1,653      100.90           284             2,052
+   ===== ========== ================ =============== ===============
+
+Width 8 stays above the 95 mW target of release 1.1. Width 4 meets it with
+about 2 mW to spare, and width 2 adds 90 banks of two or three registers
+for about 1 mW more. Each gate adds its latch to its bank's clock path,
+which the tree must balance, so width 4 is the minimum. Synthesis splits a
+bank into gates of at most 7 registers, within the kit's fan-out limit of 8,
+so a bank can take several gates.
+
+An enable keeps its multiplexer where its registers are named by a timing
+exception, or where an input reaches their clear pin untimed. The synthesis
+script therefore restates the crossing bounds between clocks and times the
+pad resets and test_mode to core_clk. Sign-off and the layout read the
+constraints as written.
 
 12 Main sizes and margins
 =========================
@@ -738,9 +820,14 @@ The macro areas below are the sizes in the kit's LEF views of the SRAMs.
    total                            10                       1,317,504
    ================================ ====== ================= ============
 
-The floorplan script takes the standard-cell area from the synthesized
-netlist, with every flip-flop outside the TAP counted at its scan twin's
-area, and rounds the core up to whole rows (3.78 um) and sites (0.48 um).
+The core is sized from the standard-cell area of the synthesized netlist,
+with every flip-flop outside the TAP counted at its scan twin's area, and
+rounded up to whole rows (3.78 um) and sites (0.48 um). The netlist of
+release 1.0 fixes it: its areas (659,579.76 um2 of cells, 119,735.88 um2
+of scan growth and 1,317,503.53 um2 of SRAMs) stand in flow/settings.tcl,
+and the floorplan and the utilization check derive the frozen core from
+them. A later netlist may be smaller, and the floorplan stops when it would
+need more than one row or site beyond the frozen core.
 Synthesis at five lanes gave 658,548 um2 of cells and 8,308 registers (run
 synth-5-lanes, runs/synthesis.rst). The scan swap adds about 14.5 um2 a
 flip-flop (126,906 um2 over 8,743 flip-flops in run place-6-lanes,
@@ -948,25 +1035,85 @@ straight into a flip-flop beside the pins.
 12.10 Context loop
 ------------------
 
-The coder's context loop is fixed at three cycles a decision.
+The coder's context loop is fixed at three cycles a decision. The context
+memories stand in strips 4 and 5 with their output registers beside their
+pins in channel C, while the coder and MQ coder stand in channel B, so the
+loop crosses strip 4 in cycles 2 and 3. The work and wire of each cycle are
+given below.
 
 .. table:: Context loop
 
-   ====== =========================================== =====================
-   Cycle  Work                                        Limit
-   ====== =========================================== =====================
-   1      context word read from port A, registered   SRAM read, 12.9
-   2      probability lookup, interval update,        about 7.6 ns of logic
-          decision, new state written through port B
-   3      renormalization, byte out or in, next       about 7.6 ns of logic
-          context formed from the decided pixel
-   ====== =========================================== =====================
+   ====== =========================================== ============= ============
+   Cycle  Work                                        Wire          Limit
+   ====== =========================================== ============= ============
+   1      context word read from port A, registered   beside pins   SRAM read,
+                                                                    12.9
+   2      probability lookup, interval update,        0.96 to       about 6.4 ns
+          decision, new state written through port B  2.34 mm       of logic
+   3      renormalization, byte out or in, next       0.48 to       about 7.0 ns
+          context formed from the decided pixel       1.17 mm       of logic
+   ====== =========================================== ============= ============
 
-The first cycle holds only the SRAM read. The second and third each have
-the period less the uncertainty, the flip-flop's clock-to-output and its
-setup, about 7.6 ns or 20 to 25 gate levels at the slow corner. The
-interval update and the renormalization are split over these two cycles to
-keep each within that depth. The write in cycle 2 lands two cycles ahead of
-the next decision's read in cycle 4. A refined 32x32 instance needs 1,024
+Strip 4 is 236 um high with its keep-outs and channel C 245 um. In cycle 2
+a state read from u_ctx2 crosses both to reach the coder (481 um), and the
+new state returns across both to port B of every context memory, at least
+0.96 mm of vertical wire. In cycle 3 the next context crosses them again to
+the port A address pins, 481 um to u_ctx2 and 236 um to u_ctx0 and u_ctx1.
+Strip 4 can be crossed only in the 20 um gap between u_ctx0 and u_ctx1
+(1,021.0 to 1,041.1 um) or east of 1,737 um. Between a crossing in the gap
+and the far end of a context memory's pin edge a wire can run up to 0.69 mm
+more, once for each crossing, which gives the upper lengths above.
+
+Each cycle has the period less the uncertainty, the flip-flop's clock-to-
+output and its setup, about 7.6 ns at the slow corner. The interval update
+and the renormalization are split over cycles 2 and 3 to keep each within
+it. The wire is charged at 0.5 ns a mm, the rate of the trunk budget in
+section 11.1, which leaves the logic above for the worst lengths. The rate
+and lengths are estimates until the loop's paths are reported by name.
+Synthesis put the write-back 35 gates deep, and release 1.0, which has the
+same placement, met setup by 0.493 ns on every path (runs/signoff-7.rst).
+
+Neither crossing can take a register. A register on the new state would
+drive the write in cycle 3, the cycle in which the next read of the same
+word is driven, and that read would not see it (units and internal
+interfaces, section 2). A register on the next context would add a cycle to
+the loop. The write in cycle 2 therefore lands ahead of the next decision's
+read, which is driven in cycle 3. A refined 32x32 instance needs 1,024
 decisions, 3,072 cycles, which leaves 328 cycles of the 3,400-cycle bound
 for its integer procedures and symbol ID.
+
+12.11 Crossings of strip 2
+--------------------------
+
+Strip 2 is crossed by the wires between channel A and the lower channels
+(section 9.1). The gap between banks 2 and 3 and the west margin are counted
+below against the wires that the release 1.0 global route sent through
+them.
+
+.. table:: Tracks and wires of the strip 2 crossings
+
+   ================== ================== ====== ======== ============= ============
+   Crossing           Span (um)          Free   Adjusted Over adjusted Wires a row
+                                         tracks tracks   a row (1.0)   (estimate)
+   ================== ================== ====== ======== ============= ============
+   gap, banks 2 and 3 1,120.0 to 1,140.5 84     58       25            83
+   west margin        320.0 to 335.5     64     44       16            60
+   ================== ================== ====== ======== ============= ============
+
+The free tracks are those of Metal2 and Metal4 at the 0.48 um pitch, 42 a
+layer in the gap and 32 in the margin. The adjusted tracks are left after
+the global route's adjustments of 0.5 on Metal2 and 0.1 on Metal4. The
+release 1.0 route was 734 tracks over the adjusted capacity in the 29 gcell
+rows of the gap and 429 in the 27 rows of the margin, and nowhere over the
+free tracks (runs/signoff-7.rst, section 4). Spread evenly over the rows,
+this gives the wires in the last column. The gap then carries about 83
+wires on its 84 free tracks and the margin about 60 on 64, and the worst
+gcell of the gap held 33 wires on 23 adjusted tracks.
+
+The wire counts are estimates, because the router's regions reach a few
+microns over the banks and the overflow is not even from row to row. The
+placement of release 1.1 keeps that of release 1.0 but has not been
+routed. If its global route puts more wires into the gap than its free
+tracks, the gap is widened by 0.48 um for every two wires beyond them,
+which adds one track on each layer. The east part of strip 2 is 421.8 um wide and was 91
+tracks over in 84 gcells at its west end.

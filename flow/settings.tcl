@@ -37,9 +37,13 @@ set bond_pad_depth     70.0
 set seal_ring_width    70.0
 set site_name          CoreSite
 
-# Outline frozen with the RTL at 99a834b (specification, section 12). The
-# floorplan still derives the core from the netlist it reads, and stops when
-# that differs from these by more than one row or site.
+# Outline frozen with the RTL at 99a834b (specification, section 12). It is
+# derived from the areas of the release 1.0 netlist below, which stay the
+# reference when synthesis changes. The floorplan stops when the netlist
+# that it reads would need more than one row or site beyond them.
+set frozen_cell_area   659579.76
+set frozen_scan_area   119735.88
+set frozen_macro_area  1317503.53
 set frozen_core_rows   532
 set frozen_core_sites  4190
 set frozen_core_width  2011.20
@@ -116,6 +120,17 @@ set sram_strap_offset  8.0
 
 set place_density      0.60
 set timing_driven      1
+
+# Units held to their planned places by the names of their cells: a channel
+# (C), the east end of channel A beside u_inq, the east part of strip 3
+# beside bank 4, or for each lane the channel that its bank faces
+set unit_guides {
+  coder   {^u_core\.u_coding\.u_(coder|mq|gate)\.}              channel_c
+  emitter {^u_core\.u_coding\.u_emit\.}                          strip3_east
+  parser  {^u_core\.u_search\.u_parser\.}                        channel_a_east
+  sizes   {^u_core\.u_search\.g_lane\[\d+\]\.u_lane\.g_entry\[}  bank_channel
+}
+set guided_units       [setting_from_env PLACE_GUIDES {}]
 set dont_use_cells     {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1}
 
 # ----------------------------------------------------------------------------
@@ -175,12 +190,35 @@ set tree_max_skew      0.2
 set tree_buffers       {sg13g2_buf_8 sg13g2_buf_16}
 set tree_buffer_distance 400.0
 
+# The taps' trees carry every path to a gate and then its nested gates, so
+# they are built of the strongest size alone to keep the insertion delay of
+# the gated netlist within its limit
+set tap_buffers        {sg13g2_buf_16}
+
+# Leaves drive at most 8 sinks within 100 um, a load that sg13g2_buf_2 or
+# _4 carries. They are sized after each pass to the smallest cell that keeps
+# the slow-corner slew at the sinks within leaf_slew and adds at most the
+# allowance to the leaf's delay. Gated leaves are sized before the taps are
+# balanced against them, tap leaves after it.
+set leaf_buffer        sg13g2_buf_4
+set leaf_sizes         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set leaf_slew          0.15
+set gated_leaf_allowance 0.06
+set tap_leaf_allowance 0.03
+
 # ----------------------------------------------------------------------------
 # Timing repair after the tree
 # ----------------------------------------------------------------------------
 
 set setup_margin       0.0
-set hold_margin        0.1
+
+# Before routing, hold is repaired only where the estimate misses it. Just
+# under zero the repair also leaves out its own padding of ends that meet
+# narrowly. The placement and global-route estimates put routed hold slack
+# anywhere from 0.15 ns below to 0.1 ns above them, so a margin taken on
+# them buffered paths that met once routed (runs/hold_buffers.rst). The
+# margin is kept on the extracted routes instead, in the ECO stage.
+set hold_margin        -0.001
 
 # Share of each slew and load limit, in percent, that repair keeps in hand:
 # sign-off extracts the slow corner about 11% above the nominal rules that
@@ -236,6 +274,12 @@ set antenna_rounds     3
 # above the nominal rules
 set eco_slew_margin    20
 set eco_cap_margin     20
+
+# Hold slack that repair on the extracted routes keeps in hand. The ECO
+# extraction takes the nominal rules at every corner, where sign-off's fast
+# corner takes 0.88 times them. Its worst hold slack has come out within
+# 0.01 ns of sign-off's, above and below (runs/hold_buffers.rst).
+set eco_hold_margin    0.03
 
 # ----------------------------------------------------------------------------
 # Finish

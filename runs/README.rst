@@ -33,6 +33,13 @@ without the SRAMs and pads.
    pre-closure       87d4ed7 signoff    +0.494    0         +0.087    0        0     920,710      pre-closure.rst
    signoff-7         e69bda6 signoff    +0.493    0         +0.059    0        0     920,686      signoff-7.rst
    signoff-8         de5cf10 signoff    +0.493    0         +0.059    0        0     920,686      signoff-8.rst
+   clock-gating      3f98636 placement  -0.443    -3.759    -0.584    n/a      n/a   797,329      clock_gating.rst
+   placement-guides  532fc73 placement  -1.274    -65.594   -0.451    failed   n/a   840,613      placement_guides.rst
+   hold-at-routes    532fc73 routed     +0.764    0         +0.038    0        n/a   n/a          hold_buffers.rst
+   cts-power         5b1aff8 global     +0.748    0         +0.100    2,184    n/a   880,590      clock_power.rst
+                             route
+   cts-power-gated   5b1aff8 global     +0.728    0         +0.101    2,637    n/a   871,935      clock_power.rst
+                             route
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
@@ -80,3 +87,24 @@ goals and record checks passing.
 signoff-8 is release 1.0.1, built the same way. Its layout and sign-off
 figures equal those of signoff-7, and only the timing models and the
 records changed.
+
+clock-gating is the first netlist with clock gates inferred by synthesis,
+572 of them over 2,958 registers, placed in the frozen outline and taken
+through the clock tree. Its area is the placed cell area. The tree that
+follows misses the insertion delay limit with placement parasitics (3.702
+ns against 3.523 ns for the release 1.0 netlist in the same flow) and
+triples the skew, so it is where the clock tree work starts.
+
+placement-guides holds the coder, parser, emitter and size tables to the
+places of the first floorplan plan. Its row is the variant with all four
+guides, whose global route failed; every guide placed longer wires than
+the placer's own choice, which release 1.0 keeps. hold-at-routes repairs
+hold before routing only where the estimate misses it and keeps the
+margin on the extracted routes. Its slack is sign-off's, from the slack
+and electrical checks alone, and it needs 749 hold buffers, against 1,123
+in signoff-7.
+
+cts-power and cts-power-gated take the clock tree sized for power from the
+release 1.0 placement and from the placement of the netlist with inferred
+clock gates through global routing. Their overflow is in tracks, and their
+slack is the global router's estimate.
