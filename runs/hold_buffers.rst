@@ -280,3 +280,50 @@ and the router reported no marker and no antenna fault. The typical
 corner was not timed by the hold-buffer report. The ECO margin rests on
 two routed runs, in which the ECO's worst hold slack was 0.009 ns above
 and 0.005 ns below sign-off's.
+
+9 Release 1.1
+=============
+
+The routed layout of release 1.1 (run signoff-9, commit ac16fb6), with the
+gated netlist and the tree built for power, holds 799 hold buffers.
+make hold-buffers on its fast SPEF lists them below, by the modes that
+need them and by kind of path.
+
+.. table:: Hold buffers of signoff-9 by mode
+
+   ======================== ========
+   Modes that need it        Buffers
+   ======================== ========
+   func, shift, mbist            555
+   func, shift                    53
+   shift                          70
+   margin only                    75
+   none                           46
+   total                         799
+   ======================== ========
+
+.. table:: Hold buffers of signoff-9 by kind of path
+
+   ============================================ ======================== ========
+   Path                                         Modes that need it        Buffers
+   ============================================ ======================== ========
+   register to an SRAM pin                      func, shift, mbist            412
+   register to an SRAM pin                      func, shift                    53
+   register to an SRAM pin                      margin only                    13
+   register to an SRAM pin                      none                           29
+   scan shift into a chain's SI pin             func, shift, mbist             63
+   scan shift into a chain's SI pin             margin only                    21
+   scan shift into a chain's SI pin             none                           10
+   scan input port to a chain head's SI pin     shift                          60
+   scan input port to a chain head's SI pin     func, shift, mbist              5
+   input port to register                       func, shift, mbist             55
+   input port to a scan enable pin              shift                          10
+   register to register, one clock              func, shift, mbist             20
+   register to register, one clock              margin only                    41
+   register to register, one clock              none                            7
+   ============================================ ======================== ========
+
+129 buffers serve more than one timed endpoint. Against hold-at-routes on
+the release 1.0 netlist (749 buffers, 80 needed by no mode), the gated
+netlist and its tree take 50 more buffers, and 46 stand where no mode needs
+them. The slow corner was not timed for this list.
