@@ -400,3 +400,66 @@ with gates or a new tree. The energy of buf_4 in a clock tree, the delay of
 the new gates and the insertion delay of a tree with buf_4 leaves at the
 slow corner were not run. Glitch power is left out, as in sign-off's
 power check.
+
+6 Release 1.1
+=============
+
+The power check of release 1.1 (run signoff-9, commit ac16fb6) reads the
+peak window of the same workload at the typical corner. make power-record
+on the release 1.0.1 build (run signoff-8) gave the tables of section 5
+line for line, and on the release 1.1 build the figures below. Every
+group agrees with sign-off's own figure within 0.01 mW.
+
+.. table:: Peak-window power by group in mW, signoff-8 and signoff-9
+
+   ============= ========= ========= =======
+   Group         signoff-8 signoff-9 Change
+   ============= ========= ========= =======
+   SRAMs         40.32     40.32      0.00
+   registers     33.70     20.44     -13.26
+   clock network 24.50     17.68      -6.82
+   pads          8.36      8.36       0.00
+   other logic   4.24      4.06      -0.18
+   total         111.13    90.86     -20.27
+   ============= ========= ========= =======
+
+The estimate of section 5.7 for both levers was 87.80 mW. The run gives
+90.86 mW, 3.06 mW more. Synthesis builds 572 gates where the estimate
+counted 244 banks, and the gates draw 1.72 mW in all, against 0.93 mW. The
+tree keeps 139 repeaters (2.57 mW), and its sg13g2_buf_16 branches above
+the leaves stay as they were.
+
+.. table:: Clock network of signoff-9 by part in mW
+
+   ============================== ===== ======== ========= =====
+   Part                           Cells Internal Switching Total
+   ============================== ===== ======== ========= =====
+   core_clk trunk and levels 1-4     42     0.69      0.63  1.30
+   core_clk levels 5 to 10         2534     5.97      5.02 10.99
+   core_clk repeaters               139     2.10      0.48  2.57
+   clock gates                      757     1.62      0.10  1.72
+   comp_clk, spi_sclk, jtag_tck     159     0.60      0.47  1.07
+   clock network                   3631    10.98      6.69 17.67
+   register clock pins             4058    13.89         -  13.89
+   ============================== ===== ======== ========= =====
+
+4,058 registers take the clock in the window, against 5,594, and the 2,284
+quiet ones among them draw 6.08 mW, against 18.62 mW for 3,820. Of the
+quiet registers, 1,573 have an enable, and 450 of those (1.86 mW) have no
+gate or one that is open for the window.
+
+The six power runs of signoff-9 are below. Every other window draws less
+than the peak, so the sign-off window and its IR and EM runs stay on it.
+
+.. table:: Power by window, signoff-8 and signoff-9
+
+   ====== ========= ========= =======
+   Window signoff-8 signoff-9 Of peak
+   ====== ========= ========= =======
+   peak   111.13 mW 90.86 mW  100%
+   exact  90.93 mW  81.15 mW  89.3%
+   bist0  52.39 mW  47.82 mW  52.6%
+   bist1  44.17 mW  39.53 mW  43.5%
+   bist2  31.79 mW  27.22 mW  30.0%
+   bist3  28.16 mW  23.39 mW  25.7%
+   ====== ========= ========= =======
