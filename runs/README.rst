@@ -40,6 +40,8 @@ without the SRAMs and pads.
                              route
    cts-power-gated   5b1aff8 global     +0.728    0         +0.101    2,637    n/a   871,935      clock_power.rst
                              route
+   gated-record      ea5f241 signoff    +0.398    0         +0.029    0        0     866,668      signoff-9.rst
+   signoff-9         ac16fb6 signoff    +0.398    0         +0.029    0        0     866,668      signoff-9.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
@@ -108,3 +110,8 @@ cts-power and cts-power-gated take the clock tree sized for power from the
 release 1.0 placement and from the placement of the netlist with inferred
 clock gates through global routing. Their overflow is in tracks, and their
 slack is the global router's estimate.
+
+gated-record is the first whole sign-off of the gated netlist with the
+tree built for power and the hold repair fix, run with make signoff-record
+to renew runs/signoff.csv. signoff-9 is release 1.1, built from a clean
+checkout of the commit that holds that file, with the same final DEF.
