@@ -15,15 +15,18 @@ through JTAG, both on the south edge. The records, registers and resets are
 given in the specification, and what is seen at the ports in the interface
 document.
 
-The die figures below are those of run signoff-7 (commit e69bda6), release
-1.0, built from an empty build folder in a clean checkout. make signoff and
+The die figures below are those of run signoff-9 (commit ac16fb6), release
+1.1, built from an empty build folder in a clean checkout. make signoff and
 the release run of the sign-off command both gave SIGNOFF PASS
-(runs/signoff-7.rst). Release 1.0.1 (commit de5cf10, run signoff-8) keeps
-that layout, gives every figure of signoff-7 again and changes the timing
-models of section 11 (runs/signoff-8.rst). Every figure of these notes that comes from a run
-names it in the title of its table.
+(runs/signoff-9.rst). Release 1.1 infers clock gates in synthesis and
+builds the clock tree for power on the outline of release 1.0. Every figure
+of these notes that comes from a run names it in the title of its table.
+Tables that name run signoff-7 (release 1.0) or signoff-8 (release 1.0.1)
+were not renewed for release 1.1. The forwarded clock's delays are the same
+to the last digit in signoff-9, while the output pad delays move slightly
+(comp_ready at the slow corner reads 3.867 ns against 3.873 ns).
 
-.. table:: Die, run signoff-7
+.. table:: Die, run signoff-9
 
    ============================ ==========================================
    Quantity                     Value
@@ -31,8 +34,8 @@ names it in the title of its table.
    die                          2,682 x 2,682 um, square
    core                         2,011.20 x 2,010.96 um
    pads                         72, each with a 70 um bond pad outside it
-   logic cells                  32,684
-   standard-cell area           920,686 um2, 55.34% of the core with the
+   logic cells                  28,422, with 757 clock gates
+   standard-cell area           866,668 um2, 54.00% of the core with the
                                 SRAMs
    SRAMs                        10 (5 banks, 3 context memories, 2 queues)
    ============================ ==========================================
@@ -205,7 +208,7 @@ or to the pad. Scan gives the chain of each scan input and output.
 
 .. generated pinout begin
 
-.. table:: Pads of the final layout, run signoff-7
+.. table:: Pads of the final layout, run signoff-9
 
    ===== ======== ================= =================== ====== ======== ================== ======================== =========
    Edge  Slot     Pad               Cell                Dir.   Clock    Functional         Shift                    Scan
@@ -368,27 +371,27 @@ electromigration target is judged.
 
 .. generated supply begin
 
-.. table:: Core supply pad currents over the peak window, run signoff-7
+.. table:: Core supply pad currents over the peak window, run signoff-9
 
    ===================== ===== ======== ===== ========= ===========
    Pad                   Edge  Slot     Feeds Peak (mA) x 1.25 (mA)
    ===================== ===== ======== ===== ========= ===========
-   u_pad_vdd_north       north 12 of 23 1     17.7      22.1
-   u_pad_vdd_east        east  12 of 23 1     22.8      28.5
-   u_pad_vdd_south0      south 5 of 20  1     9.1       11.4
-   u_pad_vdd_south1      south 15 of 20 1     9.3       11.6
-   u_pad_vdd_west0       west  1 of 6   2     10.2      12.8
-   u_pad_vdd_west1       west  5 of 6   2     16.4      20.6
-   VDD total                            8     85.6      107.0
-   VDD round the corners                      2.0
-   u_pad_vss_north       north 13 of 23 1     14.4      18.1
-   u_pad_vss_east        east  13 of 23 1     21.5      26.9
-   u_pad_vss_south0      south 6 of 20  1     5.9       7.4
-   u_pad_vss_south1      south 16 of 20 2     8.1       10.1
-   u_pad_vss_west0       west  2 of 6   3     16.6      20.7
-   u_pad_vss_west1       west  6 of 6   3     19.1      23.9
-   VSS total                            11    85.6      107.0
-   VSS round the corners                      1.8
+   u_pad_vdd_north       north 12 of 23 1     15.1      18.9
+   u_pad_vdd_east        east  12 of 23 1     17.9      22.4
+   u_pad_vdd_south0      south 5 of 20  1     7.0       8.7
+   u_pad_vdd_south1      south 15 of 20 1     7.0       8.7
+   u_pad_vdd_west0       west  1 of 6   2     7.8       9.8
+   u_pad_vdd_west1       west  5 of 6   2     13.9      17.3
+   VDD total                            8     68.7      85.9
+   VDD round the corners                      1.6
+   u_pad_vss_north       north 13 of 23 1     12.3      15.3
+   u_pad_vss_east        east  13 of 23 1     16.6      20.8
+   u_pad_vss_south0      south 6 of 20  1     4.4       5.6
+   u_pad_vss_south1      south 16 of 20 2     5.9       7.4
+   u_pad_vss_west0       west  2 of 6   3     12.7      15.9
+   u_pad_vss_west1       west  6 of 6   3     16.8      21.0
+   VSS total                            11    68.7      85.9
+   VSS round the corners                      1.4
    ===================== ===== ======== ===== ========= ===========
 
 .. generated supply end
@@ -447,16 +450,18 @@ A small part of each figure is the comp_clk input pad, and the rest is
 the code_clk output pad at 5 pF. The core_clk tree measured as below on
 the same run.
 
-.. table:: core_clk tree, run signoff-7
+.. table:: core_clk tree, run signoff-9
 
    ==================================== ============ =============
    Figure                               Value        Limit
    ==================================== ============ =============
-   insertion delay from the pad, slow   3.235 ns     3.5 ns
-   skew, slow                           0.414 ns     0.7 ns
-   insertion delay, typical and fast    2.150 and    3.5 ns
-                                        1.531 ns
-   sign-off's latency, slow             3.018 ns
+   insertion delay from the pad, slow   3.292 ns     3.5 ns
+   skew, slow                           0.586 ns     0.7 ns
+   insertion delay, typical and fast    2.241 and    3.5 ns
+                                        1.636 ns
+   skew, typical and fast               0.468 and    0.7 ns
+                                        0.395 ns
+   sign-off's latency, slow             2.999 ns
    ==================================== ============ =============
 
 The insertion and skew figures are those of the project's clock check
@@ -559,12 +564,12 @@ net follows rst_n alone (specification, section 7), so rst_n must stay high
 through shift and capture, or the chains clear.
 
 The chain lengths below are those of the scan stitch stage's report
-(build/flow/reports/scan_chains.txt) of run signoff-7. The scan shift
+(build/flow/reports/scan_chains.txt) of run signoff-9. The scan shift
 simulation on the hand-off netlist of the same run measured each chain at
 its reported length, with 1,057 bits shifted in each direction around one
 capture.
 
-.. table:: Scan chains, run signoff-7
+.. table:: Scan chains, run signoff-9
 
    ========= ========= ======== =============================
    Chains    Clock     Length   Pins
@@ -603,17 +608,17 @@ of the 15 ports. The time runs from the start to the first status read with
 done set. The power is that of sign-off's power check over each group's
 window, beside the exact-match stream and the peak window.
 
-.. table:: BIST groups and power, run signoff-7
+.. table:: BIST groups and power, run signoff-9
 
    ================= =========== =========== ========= ==========
    Group or window   MBIST_CTRL  Ports       Time      Power
    ================= =========== =========== ========= ==========
-   u_bank0 to 2      0x007       0 to 2      47.0 us   52.39 mW
-   u_bank3 and 4     0x018       3, 4        47.0 us   44.17 mW
-   context memories  0x1C0       6 to 11     90.7 us   31.79 mW
-   queues            0x600       12 to 15    72.3 us   28.16 mW
-   exact stream                                        90.93 mW
-   peak window                                         111.13 mW
+   u_bank0 to 2      0x007       0 to 2      47.0 us   47.82 mW
+   u_bank3 and 4     0x018       3, 4        47.0 us   39.53 mW
+   context memories  0x1C0       6 to 11     90.7 us   27.22 mW
+   queues            0x600       12 to 15    72.3 us   23.39 mW
+   exact stream                                        81.15 mW
+   peak window                                         90.86 mW
    ================= =========== =========== ========= ==========
 
 10 Power, IR drop and electromigration
@@ -622,24 +627,24 @@ window, beside the exact-match stream and the peak window.
 Sign-off takes power over the testbench's peak window, in which every lane
 searches, refinement pixels are coded and both ports stream. Static IR drop
 is judged at that power, and electromigration at 1.25 times its current
-against 60% of the technology LEF's DC limits. The figures of run signoff-7
+against 60% of the technology LEF's DC limits. The figures of run signoff-9
 are listed below.
 
-.. table:: Power and supply figures, run signoff-7
+.. table:: Power and supply figures, run signoff-9
 
    =============================== ============================== ==============
    Figure                          Value                          Limit
    =============================== ============================== ==============
-   power over the peak window      111.13 mW                      reference
-   of which clock tree             24.50 mW
+   power over the peak window      90.86 mW                       95.0 mW
+   of which clock tree             17.68 mW
+   of which registers              20.44 mW
    of which SRAMs                  40.32 mW
    of which pads                   8.36 mW
-   static IR drop, worst           0.424% (5.08 mV, VDD)          1.6%
-   static IR drop, VSS             0.38% (4.52 mV)                1.6%
-   electromigration, worst         40.1% of the bar, TopMetal1    100% of the
-                                   strap of VSS, 18.06 mA         bar
-                                   over 5 um
-   clock trunk current, worst      19.1% of the bar, 0.0183 mA    100% of the
+   static IR drop, worst           0.354% (4.25 mV, VDD)          1.6%
+   static IR drop, VSS             0.30% (3.63 mV)                1.6%
+   electromigration, worst         39.2% of the bar, Metal1 rail  100% of the
+                                   of VSS, 0.103 mA over 0.44 um  bar
+   clock trunk current, worst      18.0% of the bar, 0.0173 mA    100% of the
                                                                   bar
    =============================== ============================== ==============
 
@@ -654,9 +659,9 @@ package and board comes on top of it (section 5).
 make views-compare reads the SPEF of each corner against sign-off's own
 and every port arc of the models against sign-off's timing of the same
 path, and writes both comparisons, arc by arc, to
-build/views/reports/compare.rst. On release 1.0.1 (run signoff-8)
-the three SPEF files equal sign-off's: 628.502, 561.162 and 493.823 pF of
-wire capacitance at the slow, typical and fast corners, and 9,302.60 kohm
+build/views/reports/compare.rst. On release 1.1 (run signoff-9)
+the three SPEF files equal sign-off's: 601.744, 537.272 and 472.799 pF of
+wire capacitance at the slow, typical and fast corners, and 8,575.43 kohm
 at each, with no net off by more than 0.001%.
 
 The models are read at the board point of the constraints: no transition
@@ -675,32 +680,34 @@ Each model holds 176 arcs, and all 528 pass. The table below gives the
 largest difference of each group of ports and kind of arc at each corner,
 as model less sign-off.
 
-.. table:: Timing models against sign-off, run signoff-8
+.. table:: Timing models against sign-off, run signoff-9
 
    ===================== ================== ======== ============= =============
    Ports                 Arcs               Per      Slow, typical Largest
                                             corner   and fast (ns) share (%)
    ===================== ================== ======== ============= =============
-   comp_data[*]          setup, hold        64       +0.001        +0.15
-   comp_valid            setup, hold        4        +0.001        +0.13
-   code_ready            setup, hold        4        +0.001        +1.00
-   spi_mosi, jtag_tdi,   setup, hold        12       +0.001        +0.23
+   comp_data[*]          setup, hold        64       +0.001        +0.20
+   comp_valid            setup, hold        4        +0.001        +0.23
+   code_ready            setup, hold        4        +0.001        +0.98
+   spi_mosi, jtag_tdi,   setup, hold        12       +0.001        +0.26
    jtag_tms
-   spi_cs_n              recovery, removal  4        +0.001        +10.99
+   spi_cs_n              recovery, removal  4        +0.001        +0.53
    code_data[*]          delay late         32       +0.001        +0.04
    code_data[*]          delay early        32       -0.001        -0.05
    code_valid,           delay late         6        +0.001        +0.04
    comp_ready, irq
-   code_valid,           delay early        6        -0.001        -0.05
+   code_valid,           delay early        6        -0.001        -0.04
    comp_ready, irq
-   spi_miso, jtag_tdo    delay late         4        +0.001        +0.05
+   spi_miso, jtag_tdo    delay late         4        +0.001        +0.04
    spi_miso, jtag_tdo    delay early        4        -0.001        -0.05
    code_clk              forwarded clock    4        +/-0.001      +/-0.07
    ===================== ================== ======== ============= =============
 
 Every figure lies 1 ps on the safe side, as the models are written (section
-2). The share of spi_cs_n is large because its recovery requirement at the
-fast corner is only 0.009 ns. rst_n and jtag_trst_n have no arc, since the
+2). The largest share, that of code_ready's hold requirement at the slow
+corner, is 1 ps of a small figure. On release 1.0.1 (run signoff-8) the
+share of spi_cs_n reached 10.99%, on a recovery requirement of 0.009 ns at
+the fast corner. rst_n and jtag_trst_n have no arc, since the
 constraints bound them by a max_delay alone. The release 1.0 models failed
 this comparison at every corner, with late clock-to-output arcs 8 to 9%
 short (code_data[14] 6.718 against 7.318 ns at the slow corner) and setup
@@ -764,7 +771,7 @@ tests/cases/handoff_*.sed must be refused before the real list is checked.
 13 Pending items and known limits
 =================================
 
-Nothing is pending. Run signoff-8 gave SIGNOFF PASS in make signoff and in
+Nothing is pending. Run signoff-9 gave SIGNOFF PASS in make signoff and in
 the release run, and every check of the project's own passed. The known
 limits are:
 
