@@ -37,18 +37,18 @@ set bond_pad_depth     70.0
 set seal_ring_width    70.0
 set site_name          CoreSite
 
-# Outline frozen with the RTL at 99a834b (specification, section 12). It is
-# derived from the areas of the release 1.0 netlist below, which stay the
-# reference when synthesis changes. The floorplan stops when the netlist
-# that it reads would need more than one row or site beyond them.
-set frozen_cell_area   659579.76
-set frozen_scan_area   119735.88
-set frozen_macro_area  1317503.53
-set frozen_core_rows   532
-set frozen_core_sites  4190
-set frozen_core_width  2011.20
-set frozen_core_height 2010.96
-set frozen_die_side    2682.0
+# Outline frozen with the six-lane netlist (specification, section 12). It
+# is derived from that netlist's areas below, which stay the reference when
+# synthesis changes. The floorplan stops when the netlist that it reads
+# would need more than one row or site beyond them.
+set frozen_cell_area   669910.95
+set frozen_scan_area   126935.42
+set frozen_macro_area  1467605.93
+set frozen_core_rows   553
+set frozen_core_sites  4355
+set frozen_core_width  2090.40
+set frozen_core_height 2090.34
+set frozen_die_side    2761.0
 
 # Routing grid of Metal1 to Metal5, in step with the cell pins
 set track_x_pitch      0.48

@@ -5,7 +5,7 @@
 package jb2_pkg;
 
   // Match lanes and dictionary
-  parameter int N_LANES       = 5;
+  parameter int N_LANES       = 6;
   parameter int BANK_SYMBOLS  = 32;
   parameter int MAX_SYMBOLS   = N_LANES * BANK_SYMBOLS;
   parameter int SYMBOL_BITS   = 8;

@@ -253,3 +253,53 @@ checked here: hold, which is repaired after the tree, the sign-off equiv and
 crossings checks, and the scan shift simulation with the 30 ns high time of
 spi_sclk. Its testbench still changes scan data 10 ns after an even falling
 edge.
+
+8 Lane count of the gated netlist
+=================================
+
+8.1 Run
+-------
+
+Release 1.1's clock gates replaced the enable multiplexers, so the lane
+count was chosen again on the gated netlist. The tree of commit 9371111
+was exported three times to a scratch folder, with N_LANES set to 4, 5 and
+6 in ``rtl/jb2_pkg.sv`` and nothing else changed, and each copy was built
+with ``make synth`` (release 1.1's synthesis script, clock gates on banks
+of at least four registers). The logic cells were counted by
+``signoff run signoff/jb2_chip.toml --only size`` on the four- and six-lane
+netlists, and the five-lane figure is that of signoff-9. The size check
+counts every cell but buffers, ties, pads and SRAMs.
+
+8.2 Cell counts
+---------------
+
+The table below gives the counts of the three gated builds beside the
+first synthesis's counts of section 2.
+
+.. table:: Gated synthesis by number of lanes
+
+   ========================== ========== ========== ==========
+   Quantity                   6 lanes    5 lanes    4 lanes
+   ========================== ========== ========== ==========
+   Logic cells, gated         30,186     28,422     26,527
+   Logic cells, first build   34,600     32,645     30,563
+   Registers                  8,806      8,310      7,814
+   Buffers                    1,848      1,750      1,586
+   Cells, buffers and ties    32,088     30,256     28,167
+   aside from the size check
+   Logic area (um2)           653,675    615,524    575,821
+   SRAMs                      11         10         9
+   SRAM area (um2)            1,467,606  1,317,504  1,167,401
+   Inferred clock gates       587        572        557
+   ========================== ========== ========== ==========
+
+A lane now costs about 1,800 logic cells (1,764 from five to six, 1,895
+from four to five).
+
+8.3 Choice
+----------
+
+N_LANES = 6 comes nearest to the planned 32,000 cells: 1,814 cells (5.7%)
+under, against 3,578 under at five lanes and 5,473 under at four. The
+dictionary then holds 192 symbols in six banks, and the chip has eleven
+SRAMs. This is the value of ``rtl/jb2_pkg.sv`` from release 2.0 on.
