@@ -194,20 +194,19 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
   }
 }
 
-# Strips are macros that share rows, and none may be wider than two banks
+# Strips are macros that share rows, and none may hold more SRAM width than
+# two banks. A split strip counts its SRAMs, not the crossing between them.
 foreach macro $macros {
   lassign [box_of $macro] x0 y0 x1 y1
-  set left  $x0
-  set right $x1
+  set width 0
   foreach other $macros {
     lassign [box_of $other] ox0 oy0 ox1 oy1
     if {$oy0 < $y1 && $y0 < $oy1} {
-      set left  [expr {min($left, $ox0)}]
-      set right [expr {max($right, $ox1)}]
+      incr width [expr {$ox1 - $ox0}]
     }
   }
-  if {[microns [expr {$right - $left}]] > $target_strip_width} {
-    problem [format "strip of %s is %.0f um wide" [$macro getName] [microns [expr {$right - $left}]]]
+  if {[microns $width] > $target_strip_width} {
+    problem [format "strip of %s holds %.0f um of SRAMs" [$macro getName] [microns $width]]
   }
 }
 

@@ -207,9 +207,25 @@ proc place_strip {names y orientation} {
   }
 }
 
-place_strip [lrange $banks 0 1]          $strip1_y R0
-place_strip [lrange $banks 2 3]          $strip2_y MX
-place_strip [lrange $banks 4 5]          $strip3_y R0
+# Strips 2 and 3 stand back to back, so every wire between channels A and
+# B crosses both. Their second bank stands near the east edge of the core,
+# which leaves the main crossing in the middle of the die, between the
+# candidate buffers and the reference window, and a second one along the
+# east edge for the output port.
+proc place_split_strip {names y orientation} {
+  global core_x0 core_x1 site_width strip_east_channel
+  place_macro -macro_name [lindex $names 0] -location [list $core_x0 $y] -orientation $orientation -exact
+  if {[llength $names] > 1} {
+    set name [lindex $names 1]
+    lassign [macro_size $name] width height
+    set x [snap [expr {$core_x1 - $strip_east_channel - $width}] $site_width $core_x0]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  }
+}
+
+place_strip       [lrange $banks 0 1]    $strip1_y R0
+place_split_strip [lrange $banks 2 3]    $strip2_y MX
+place_split_strip [lrange $banks 4 5]    $strip3_y R0
 place_strip [lrange $contexts 0 1]       $strip4_y R0
 place_strip [list [lindex $contexts 2]]  $strip5_y MX
 

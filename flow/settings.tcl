@@ -89,6 +89,10 @@ set bond_pad_offset    {5.0 -70.0}
 set macro_halo_x       10.0
 set macro_halo_y       8.0
 
+# Crossing along the east edge beside banks 3 and 5, for the code_data
+# wires between the output port and its pads beside strip 2 and channel A
+set strip_east_channel 40.0
+
 # Space between the pins of strip 2 and u_inq. Every wire between channel A
 # and the channels below passes under u_inq, since strip 2 reaches it.
 set macro_pin_channel  120.0

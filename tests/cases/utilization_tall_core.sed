@@ -2,7 +2,7 @@
 # utilization_tall_core.sed    core one row taller to the north
 # ----------------------------------------------------------------------------
 
-# A full-width row above the top row makes the core 533 rows high. The die
-# stays 2,682 um, which the core's width alone sets, so the check must
+# A full-width row above the top row makes the core 554 rows high. The die
+# stays 2,761 um, which the core's width alone sets, so the check must
 # refuse this DEF for its core height.
-0,/^ROW / s/^\(ROW .*\)$/ROW ROW_NORTH CoreSite 335520 2347380 N DO 4190 BY 1 STEP 480 0 ;\n\1/
+0,/^ROW / s/^\(ROW .*\)$/ROW ROW_NORTH CoreSite 335520 2426760 FS DO 4355 BY 1 STEP 480 0 ;\n\1/
