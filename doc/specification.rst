@@ -8,7 +8,7 @@ kingaroy-jb2 JBIG2 text-region codec
 The kingaroy-jb2 is a coprocessor for archive scanners that codes the text
 regions of JBIG2 pages. In encode mode it takes connected components of up to
 32 by 32 pixels from the scanner's image processor, matches each one against a
-per-page dictionary of up to 160 symbols, and codes every matched component as
+per-page dictionary of up to 192 symbols, and codes every matched component as
 a symbol instance with one MQ arithmetic coder, as the text region decoding
 procedure of ITU-T T.88 (Information technology, Coded representation of
 picture and audio information, Lossy/lossless coding of bi-level images),
@@ -19,10 +19,13 @@ unchanged for generic-region coding. In decode mode the same coder decodes a
 text region against the loaded dictionary and returns instance records, with
 the refined bitmap of every refined instance.
 
-The chip has five match lanes (N_LANES = 5), each with its own dictionary
-bank of 32 symbols, so the dictionary holds 160 symbols. The plan allowed
-four to six. Five came nearest to the planned 32,000 cells at the first
-synthesis (run synth-5-lanes, runs/synthesis.rst).
+The chip has six match lanes (N_LANES = 6), each with its own dictionary
+bank of 32 symbols, so the dictionary holds 192 symbols. Four to six lanes
+are allowed, and the count was set by synthesis. At six lanes sign-off's
+size check counts 30,186 logic cells in the synthesized netlist, against
+28,422 at five and 26,527 at four, so six comes nearest to the planned
+32,000 (run synth-lanes-gated, runs/synthesis.rst section 8). The count of
+the routed chip is given in the record of the release run.
 
 The chip is built in IHP SG13G2 and runs its core at 118 MHz (8.474 ns). It is
 one flat sign-off level, ``jb2_chip``, which holds the pad ring and the core
@@ -46,7 +49,8 @@ region segment header itself and must use the same values.
    TRANSPOSED     0
    SBDSOFFSET     0
    SBSTRIPS       1, 2, 4 or 8, from the page record
-   SBSYMCODELEN   bit length of (symbols loaded - 1), 0 for one symbol
+   SBSYMCODELEN   bit length of (symbols loaded - 1): 0 for one symbol,
+                  8 for 129 to 192 symbols
    ============== ========================================================
 
 2 Records
@@ -81,8 +85,8 @@ in encode.
 SYMBOL header: bits [9:5] width minus one, bits [4:0] height minus one. The
 symbols of a page are numbered 0, 1, 2 ... in the order of their records. They
 must be sent in order of height, as in a JBIG2 symbol dictionary, though the
-search does not depend on it. A symbol record beyond the capacity of the
-dictionary (N_LANES x 32) is read and dropped, and sets STATUS.OVERFLOW.
+search does not depend on it. A page holds at most 192 symbols, and section
+3.1 gives what happens to a SYMBOL record beyond them.
 
 COMPONENT header: bits [9:5] width minus one, bits [4:0] height minus one.
 The x and y words are the component's top-left corner on the page (S and T
@@ -156,12 +160,41 @@ gives. When a PAGE record is taken, the parser clears the
 loaded-symbol count and the coder clears all 6,144 context states to zero
 (index 0, MPS 0), which takes 512 cycles and overlaps the dictionary load.
 
-Symbol i is stored in bank i mod N_LANES at slot i div N_LANES. Slot s holds
-words 16s to 16s+15 of its bank, and word w holds rows 2w (bits [63:32]) and
-2w+1 (bits [31:0]), with bit 63 (or 31) the leftmost pixel. Rows beyond the
-height are written as zero. Each lane keeps the width and height of its 32
-slots in a size table of flip-flops, written from the symbol records. Only
-slots below the loaded-symbol count are searched or decoded.
+The dictionary is held in six banks, one for each lane, as listed below.
+
+.. table:: Dictionary
+
+   ======================== ==============================================
+   Quantity                 Value
+   ======================== ==============================================
+   banks                    6 (u_bank0 to u_bank5), one a lane
+   symbols a bank           32 (slots 0 to 31)
+   capacity                 192 symbols a page (0 to 191)
+   place of symbol i        bank i mod 6, slot i div 6
+   symbol index             8 bits, from a 3-bit bank and a 5-bit slot
+   ======================== ==============================================
+
+Bank b therefore holds symbols b, b + 6, b + 12 and so on up to b + 186, and
+bank 5 holds symbols 5, 11, ... 191. Slot s holds words 16s to 16s+15 of its
+bank, and word w holds rows 2w (bits [63:32]) and 2w+1 (bits [31:0]), with
+bit 63 (or 31) the leftmost pixel. Rows beyond the height are written as
+zero. Each lane keeps the width and height of its 32 slots in a size table
+of flip-flops, written from the symbol records. Only slots below the
+loaded-symbol count are searched or decoded. The count is the SYMBOLS
+register (section 5). It is cleared when a PAGE record is taken and by a
+datapath reset, and rises by one as each symbol is stored.
+
+A SYMBOL record that arrives when 192 symbols are loaded waits, as every
+SYMBOL record does, until the interface (section 2) lets it be written. Its
+header and its 2 x height row words are then taken from the input and
+discarded. No bank and no size table is written, the record gets no symbol
+number and SYMBOLS stays at 192. The record sets IRQ_STATUS.OVERFLOW, which
+STATUS bit 7 also shows, and irq rises if IRQ_ENABLE.OVERFLOW is set. The
+bit stays set until the host writes 1 to it or rst_n is asserted. A
+datapath reset and a new PAGE record leave it set. Every later SYMBOL record
+of the page is dropped in the same way. The COMPONENT, CODE and END records
+that follow are handled as usual against symbols 0 to 191, and the next
+PAGE record starts the dictionary again at symbol 0.
 
 3.2 Search and match decision
 -----------------------------
@@ -308,18 +341,38 @@ The host reaches nine 16-bit registers through the SPI port.
    0x03    THRESHOLD       RW     bits [10:0], refinement threshold, reset 64
    0x04    IRQ_STATUS      R/W1C  bit 0 END_DONE, bit 1 BAD_RECORD, bit 2 OVERFLOW
    0x05    IRQ_ENABLE      RW     same bits as IRQ_STATUS, reset 0
-   0x06    SYMBOLS         R      loaded-symbol count
+   0x06    SYMBOLS         R      bits [7:0], loaded-symbol count, 0 to 192
    0x07    INSTANCES       R      instances coded or decoded in the open region
    0x08    UNMATCHED       R      components returned in the open region
    ======= =============== ====== ================================================
 
-Other addresses read as zero and ignore writes. STATUS: bit 0 BUSY (a record
-is in the pipeline), bit 1 DECODE (mode of the open page), bit 2 PAGE_OPEN,
-bit 3 DP_RESET in progress, bit 4 BIST_LOCK (set at BIST entry, cleared by a
-datapath reset), bit 5 PORT_EN as used at the port, bit 6 BAD_RECORD,
-bit 7 OVERFLOW. Bits 6 and 7 show the IRQ_STATUS bits of the same names, so
-clearing those clears them too. irq is high while IRQ_STATUS and IRQ_ENABLE
-share a set bit.
+Other addresses read as zero and ignore writes, and register bits outside
+the fields above read as zero. The STATUS bits are listed below.
+
+.. table:: STATUS bits
+
+   ===== ============ ========================================================
+   Bit   Name         Reads 1 while
+   ===== ============ ========================================================
+   0     BUSY         a record is in the parser, the search or the coder
+   1     DECODE       the last page that the coder took is a decode page
+   2     PAGE_OPEN    a page is open in the coder
+   3     DP_RESET     a datapath reset runs
+   4     BIST_LOCK    BIST has been entered and no datapath reset or rst_n
+                      has followed
+   5     PORT_EN      PORT_EN is set and BIST_LOCK clear, as used at the port
+   6     BAD_RECORD   IRQ_STATUS.BAD_RECORD is set
+   7     OVERFLOW     IRQ_STATUS.OVERFLOW is set
+   15:8  none         never
+   ===== ============ ========================================================
+
+Bits 6 and 7 show the IRQ_STATUS bits of the same names, so clearing those
+clears them too. An IRQ_STATUS bit is set by its event and cleared by a
+write of 1 or by rst_n, and a datapath reset leaves it. END_DONE is set when
+the last word of an END record enters the output queue, BAD_RECORD when a
+header of unknown type is dropped (section 2.1) and OVERFLOW when a SYMBOL
+record is dropped (section 3.1). irq is high while IRQ_STATUS and
+IRQ_ENABLE share a set bit.
 
 PORT_EN is cleared by every reset of the stream path (rst_n and the datapath
 reset). The interface (section 1.1) gives how PORT_EN and BIST_LOCK hold
