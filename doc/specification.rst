@@ -492,16 +492,45 @@ The TAP has a 4-bit instruction register.
    0b1111   BYPASS        1 bit
    ======== ============= ============================================
 
-Other codes select BYPASS. Update-DR of MBIST_CTRL with any select bit set
-starts a March C- test of the selected SRAMs. MBIST_CTRL select bits: 0 to 5
-u_bank0 to u_bank5, 6 to 8 u_ctx0 to u_ctx2, 9 u_inq, 10 u_outq. MBIST_STATUS
-bit 0 busy, bit 1 done, bits [17:2] fail for ports 0 to 15 in this order:
-u_bank0 to u_bank5, u_ctx0 A, u_ctx0 B, u_ctx1 A, u_ctx1 B, u_ctx2 A, u_ctx2
-B, u_inq A, u_inq B, u_outq A, u_outq B. The fail bits are valid when done is
-set, and those of ports outside the selection read 0. The register widths
-and bit positions are those of six lanes. At five lanes u_bank5 does not
-exist, so select bit 5 tests nothing, fail bit 5 reads 0, and BIST covers
-the fifteen ports of the ten SRAMs.
+Other codes select BYPASS. Memory BIST covers all eleven SRAMs through
+their sixteen ports. Update-DR of MBIST_CTRL with any select bit set starts
+a March C- test of the selected SRAMs. The select bits of MBIST_CTRL are
+listed below.
+
+.. table:: MBIST_CTRL select bits
+
+   ======== ==================== ==================================
+   Bit      SRAM                 Ports tested
+   ======== ==================== ==================================
+   0 to 5   u_bank0 to u_bank5   the one port of each bank
+   6        u_ctx0               A, then B
+   7        u_ctx1               A, then B
+   8        u_ctx2               A, then B
+   9        u_inq                A (comp_clk), then B (core_clk)
+   10       u_outq               B (comp_clk), then A (core_clk)
+   ======== ==================== ==================================
+
+MBIST_STATUS holds bit 0 busy, bit 1 done and one fail bit a port in bits
+[17:2], as below.
+
+.. table:: MBIST_STATUS bits
+
+   ======== ==================================
+   Bit      Contents
+   ======== ==================================
+   0        busy
+   1        done
+   2 to 7   fail, u_bank0 to u_bank5
+   8, 9     fail, u_ctx0 A, u_ctx0 B
+   10, 11   fail, u_ctx1 A, u_ctx1 B
+   12, 13   fail, u_ctx2 A, u_ctx2 B
+   14, 15   fail, u_inq A, u_inq B
+   16, 17   fail, u_outq A, u_outq B
+   ======== ==================================
+
+The ports are numbered 0 to 15 in the order of the table, and port k has
+fail bit k + 2. The fail bits are valid when done is set, and those of
+ports outside the selection read 0.
 
 Each port is tested at its own clock: the core-side controller tests the
 banks, both ports of each context memory, u_inq B and u_outq A on core_clk,
@@ -510,10 +539,22 @@ in three steps: the banks with port A of the context memories, then the two
 comp_clk ports while the queues' core_clk ports are held idle, then port B
 of the context memories with the queues' core_clk ports. The two ports of
 an SRAM are never tested at once. A test that selects a queue ends only if
-comp_clk runs. BIST entry sets STATUS.BIST_LOCK (section 5). The host
-should test the SRAMs in groups whose power stays below the peak load, for
-example the five banks in groups of three and two, then the context
-memories, then the queues.
+comp_clk runs. BIST entry sets STATUS.BIST_LOCK (section 5).
+
+The host must test the SRAMs in the groups below, one after the other, or
+in parts of them, so that the power of a test stays below the peak window
+of section 10.3. Together the groups cover every SRAM.
+
+.. table:: BIST groups
+
+   ===== =========== ==================================
+   Group MBIST_CTRL  SRAMs
+   ===== =========== ==================================
+   0     0x007       u_bank0, u_bank1, u_bank2
+   1     0x038       u_bank3, u_bank4, u_bank5
+   2     0x1C0       u_ctx0, u_ctx1, u_ctx2
+   3     0x600       u_inq, u_outq
+   ===== =========== ==================================
 
 9 Floorplan
 ===========
@@ -711,22 +752,27 @@ of the pad ring, which the I/O cells join by abutment.
 10.3 Peak load
 --------------
 
-The peak load is continuous refinement coding with all lanes searching and
-both ports streaming. The plan estimated it at about 90 mW for six lanes, of
-which about 64 mW is the dictionary banks reading every cycle (about
-10.7 mW a bank). Five lanes come to about 79 mW by the same estimate. The
-grid, the pads and the electromigration figures of section 12 are sized for
-90 mW, so the sixth bank's share is margin until the sign-off power of the
-peak window replaces the estimate.
+The peak load is continuous refinement coding with all six lanes searching
+and both ports streaming, so each of the six banks is read in nearly every
+cycle. The plan estimated it at about 90 mW, of which about 64 mW is the six
+banks (about 10.7 mW a bank), and the grid, the pads and the
+electromigration figures of section 12 are sized for that. The sixth bank's
+share is part of this load and not a margin. At five lanes the peak window
+drew 90.86 mW, 40.32 mW of it in the ten SRAMs (run signoff-9,
+runs/signoff-9.rst section 3). The BIST group of banks 0 to 2 drew about
+8.2 mW a bank (run signoff-7, runs/power.rst section 3), so the sixth bank
+is expected to add about 8 mW of SRAM power, and its lane adds logic and
+clock power beside it. The sign-off power of the six-lane peak window
+replaces these estimates.
 
 In a sustained refinement stream the lanes search for only about 530 of
 every 3,200 cycles, so the average of the whole run is far below the peak.
 The workload run of the testbench therefore marks a peak window in which all
-lanes search a dictionary whose every bank holds candidates, the coder codes
-refinement pixels and both ports stream. The window is printed as the FIGURE
-lines peak_start_ns and peak_end_ns, and the sign-off power is taken over it
-alone. The exact-match stream and every BIST group must draw less power than
-the window, which a power run of each must show.
+six lanes search a dictionary whose every bank holds candidates, the coder
+codes refinement pixels and both ports stream. The window is printed as the
+FIGURE lines peak_start_ns and peak_end_ns, and the sign-off power is taken
+over it alone. The exact-match stream and each BIST group of section 8.2
+must draw less power than the window, which a power run of each must show.
 
 Static IR drop must stay within 1.6% of 1.2 V on each of VDD and VSS at the
 power of the peak window. Electromigration is judged at 1.25 times the
