@@ -908,53 +908,50 @@ constraints as written.
 
 The macro areas below are the sizes in the kit's LEF views of the SRAMs.
 
-.. table:: Macro areas at five lanes
+.. table:: Macro areas at six lanes
 
    ================================ ====== ================= ============
    Macro                            Count  Size (um)         Area (um2)
    ================================ ====== ================= ============
-   RM_IHPSG13_1P_512x64_c2_bm_bist  5      784.48 x 191.34   750,512
+   RM_IHPSG13_1P_512x64_c2_bm_bist  6      784.48 x 191.34   900,614
    RM_IHPSG13_2P_512x32_c2_bm_bist  3      685.49 x 219.77   451,950
    RM_IHPSG13_2P_256x16_c2_bm_bist  2      419.95 x 136.97   115,041
-   total                            10                       1,317,504
+   total                            11                       1,467,606
    ================================ ====== ================= ============
 
 The core is sized from the standard-cell area of the synthesized netlist,
 with every flip-flop outside the TAP counted at its scan twin's area, and
-rounded up to whole rows (3.78 um) and sites (0.48 um). The netlist of
-release 1.0 fixes it: its areas (659,579.76 um2 of cells, 119,735.88 um2
-of scan growth and 1,317,503.53 um2 of SRAMs) stand in flow/settings.tcl,
+rounded up to whole rows (3.78 um) and sites (0.48 um). The six-lane netlist
+frozen at commit fce17c3 fixes it: its areas stand in flow/settings.tcl,
 and the floorplan and the utilization check derive the frozen core from
 them. A later netlist may be smaller, and the floorplan stops when it would
-need more than one row or site beyond the frozen core.
-Synthesis at five lanes gave 658,548 um2 of cells and 8,308 registers (run
-synth-5-lanes, runs/synthesis.rst). The scan swap adds about 14.5 um2 a
-flip-flop (126,906 um2 over 8,743 flip-flops in run place-6-lanes,
-runs/floorplan.rst), so the 8,247 flip-flops outside the TAP add about
-119,700 um2. The core then follows as below.
+need more than one row or site beyond the frozen core. The core follows as
+below.
 
-.. table:: Core side at 52% utilization, five lanes
+.. table:: Core side at 52% utilization, six lanes
 
    ================================ ======================
    Quantity                         Value
    ================================ ======================
-   standard cells                   658,548 um2
-   scan growth                      119,700 um2
-   SRAMs                            1,317,504 um2
-   total                            2,095,752 um2
-   core area at 52%                 4,030,292 um2
-   side                             2,007.6 um
-   core, 532 rows by 4,190 sites    2,011.20 x 2,010.96 um
+   standard cells                   669,910.95 um2
+   scan growth                      126,935.42 um2
+   SRAMs                            1,467,605.93 um2
+   total                            2,264,452.30 um2
+   core area at 52%                 4,354,716 um2
+   side                             2,086.8 um
+   rows, 3.78 um                    553, 2,090.34 um
+   sites, 0.48 um                   4,355, 2,090.40 um
+   core, 553 rows by 4,355 sites    2,090.40 x 2,090.34 um
    ================================ ======================
 
-The first placement at five lanes has the same core (run place-5-lanes,
-runs/README.rst). The core height not taken by the three bank strips, the
-two context strips and the 16 um that the script keeps between strips 2
-and 3 is 981.4 um. The floorplan gives 35% of it to channel B and 25% to
-channel C and leaves the rest to channel A. After the strips are snapped to
-the rows, channel A is 394.56 um, channel B 343.45 um and channel C 245.17
-um high. u_inq then stands 122.4 um above the pins of strip 2 and 135.2 um
-below strip 1.
+The frozen areas fill 51.82% of the rounded core. The core height not taken
+by the three bank strips, the two context strips and the 16 um that the
+floorplan keeps between strips 2 and 3 is 1,060.8 um. The floorplan gives
+35% of it to channel B and 25% to channel C and leaves the rest to channel
+A. After the strips are snapped to the rows, channel A is 428.58 um,
+channel B 369.91 um and channel C 264.07 um high. u_inq then stands
+122.4 um above the pins of strip 2 and 169.2 um below strip 1. These
+heights follow from the floorplan's rules on the frozen core.
 
 12.2 Die
 --------
@@ -973,25 +970,26 @@ Each side of the die adds the allowances below to the core.
    total                            335 um
    ================================ ==========================================
 
-The core of 2,011.20 um gives a die of 2,011.20 + 2 x 335, rounded up,
-2,682 um on a side.
+The core of 2,090.40 um gives a die of 2,090.40 + 2 x 335 = 2,760.40 um,
+rounded up to 2,761 um on a side. The die area is 2,761 x 2,761 um,
+7,623,121 um2.
 
 12.3 Pads per edge
 ------------------
 
 The pad row of an edge runs between the 180 um corner cells, so it is the
-die side less 2 x (180 + 70 + 70) um, 2,042 um. A pad is 80 um wide, so a
-row holds 25 pads. The table below compares each edge with that room.
+die side less 2 x (180 + 70 + 70) um, 2,121 um. A pad is 80 um wide, so a
+row holds 26 pads. The table below compares each edge with that room.
 
-.. table:: Pads per edge on the 2,682 um die
+.. table:: Pads per edge on the 2,761 um die
 
    ====== ===== =========== ============ ===================
    Edge   Pads  Pad width   Slot pitch   Between bond pads
    ====== ===== =========== ============ ===================
-   North  23    1,840 um    88.8 um      18.8 um
-   East   23    1,840 um    88.8 um      18.8 um
-   South  20    1,600 um    102.1 um     32.1 um
-   West   6     480 um      340.3 um     270.3 um
+   North  23    1,840 um    92.22 um     22.22 um
+   East   23    1,840 um    92.22 um     22.22 um
+   South  20    1,600 um    106.05 um    36.05 um
+   West   6     480 um      353.50 um    283.50 um
    ====== ===== =========== ============ ===================
 
 12.4 IR drop
