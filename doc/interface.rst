@@ -78,14 +78,37 @@ address or resource.
    ====================================== ===============================================================
    Requests                               Outcome
    ====================================== ===============================================================
-   reference read and a lane's read of    The reference read takes the bank for one cycle. The candidate
-   the same bank                          broadcast and every lane stall for that cycle, so scores and
-                                          the order of results are unchanged
+   reference read of any bank, bank 5     The reference read takes that bank's port for one cycle. The
+   included, during a search              candidate broadcast and all six lanes stall in that cycle,
+                                          whichever bank is read, so scores and the order of results
+                                          are unchanged
    context write-back and the next        The write-back takes effect first; the read returns the new
    decision's read of the same word       state
-   SYMBOL record during a search or       The record is held in the input queue until no component is
-   while a component is coded             held in a candidate buffer and the coder is idle, then written.
-                                          Symbol numbering continues
+   SYMBOL record between a PAGE record    Written at once, whether or not the coder is still clearing its
+   and the page's first COMPONENT, CODE   contexts. The PAGE record was held until the pipeline was empty
+   or END record                          and no COMPONENT or CODE record has been taken since, so no
+                                          search and no reference read can run
+   SYMBOL record for any bank, bank 5     The header is taken and the rows wait in the input queue until
+   included, while a search, a coding     the search is idle, no component holds a candidate buffer and
+   job or a reference read of that bank   the coder and emitter are idle. Only then are the bank and its
+   is under way (encode page)             size table written, so a load never meets a lane's read or a
+                                          reference read and never shares the bank port with one.
+                                          Components taken before the record are searched and coded
+                                          without the new symbol, those after it with it. Symbol
+                                          numbering continues: the symbol takes the next index i and
+                                          goes to bank i mod 6, slot i div 6. While the record waits,
+                                          STATUS.BUSY reads 1, SYMBOLS keeps its value and comp_ready
+                                          falls once the input queue is full. SYMBOLS rises by one when
+                                          the symbol is stored
+   SYMBOL record after the first CODE     The record waits until the coder is idle, which in decode is
+   record of a decode page                only once the region has been decoded. If the decoder still
+                                          needs code words behind the record, neither can go on and the
+                                          stream stops until a datapath reset or rst_n. The host must
+                                          send no SYMBOL record between a decode page's first CODE
+                                          record and its END record
+   SYMBOL record with 192 symbols loaded  The record is held as the rows above give for its place in the
+                                          page, then its words are read and dropped and
+                                          IRQ_STATUS.OVERFLOW is set (specification, section 3.1)
    PAGE record behind components still    The record is held until every earlier record is coded and its
    being coded                            output is in the output queue; then contexts and the
                                           loaded-symbol count are cleared
@@ -99,7 +122,8 @@ address or resource.
    a new event on the same bit
    CTRL.DP_RESET written while a reset    The running reset is not restarted; the write is ignored
    is running
-   MBIST_CTRL update while BIST is busy   The request is ignored; status is unchanged
+   MBIST_CTRL update while BIST is busy   The running test and MBIST_STATUS are unchanged and no test
+                                          follows. MBIST_CTRL reads back the new selection
    BIST entry during traffic              BIST_LOCK is set at the start. comp_ready and code_valid fall
                                           within three comp_clk cycles; a word offered on code_data is
                                           held until the lock is cleared by a datapath reset, which

@@ -17,7 +17,7 @@ unit's port list.
    jb2_resets         core, comp   reset synchronizers, datapath reset sequence, forwarding
    jb2_port_rx        comp_clk     comp_data and comp_valid registers, comp_ready
    jb2_queue          both         dual-clock queue on one 2P 256x16 SRAM, Gray pointers
-   jb2_search         core_clk     jb2_parser, jb2_candidate, N_LANES jb2_match_lane, jb2_reduce
+   jb2_search         core_clk     jb2_parser, jb2_candidate, six jb2_match_lane, jb2_reduce
    jb2_coding         core_clk     jb2_coder, jb2_mq, jb2_context, jb2_reference, jb2_emit
    jb2_port_tx        comp_clk     output queue reader, code_data and code_valid registers
    jb2_spi            spi_sclk     SPI frame logic and request registers
@@ -61,15 +61,18 @@ and candidate buffers, searches, and passes the coding side
    cand_rd_en, _buffer, _row    coding   read one 32-pixel row (bit 31 is pixel 0) of a
                                          candidate buffer; cand_rd_data holds it the next cycle
    cand_release                 coding   pulse: the oldest buffer handed over is free again
-   ref_rd_en, _bank, _slot,     coding   read bank word 16 x slot + word of one bank;
-   _word                                 ref_rd_data and ref_rd_valid follow exactly three
+   ref_rd_en, _bank, _slot,     coding   read bank word 16 x slot + word of one bank (bank 0
+   _word                                 to 5, 3 bits; slot 5 bits; word 4 bits);
+                                         ref_rd_data and ref_rd_valid follow exactly three
                                          cycles later. Always accepted
-   size_rd_symbol               coding   symbol index; two cycles later size_rd_width_m1,
-                                         _height_m1, _bank and _slot give its entry
+   size_rd_symbol               coding   symbol index, 8 bits; two cycles later
+                                         size_rd_width_m1, _height_m1, _bank (index mod 6)
+                                         and _slot (index div 6, 5 bits) give its entry.
+                                         Sizes read zero for an index not below symbol_count
    code_byte, _valid, _ready    search   decode only: code bytes of the CODE records in order
    decode_done                  coding   pulse: the region is decoded, drop code words to END
    coder_idle                   coding   no job held or running and the emitter is empty
-   symbol_count                 search   loaded-symbol count of the open page
+   symbol_count                 search   loaded-symbol count of the open page, 0 to 192
    ============================ ======== ====================================================
 
 A job's kind is one of JOB_PAGE (``decode``, ``log_strips`` and ``instances``
@@ -79,17 +82,22 @@ valid), JOB_COMPONENT (``buffer``, ``x``, ``y``, ``width_m1``,
 record of a decode page has arrived) and JOB_END. The search side passes a
 PAGE job only when coder_idle is high. SYMBOL records that directly follow
 a PAGE are written while the coder clears its contexts, since the clear
-touches no bank. A later SYMBOL record waits until coder_idle is high and no
-component is held in a candidate buffer. Every
-COMPONENT job, unmatched ones included, holds its candidate buffer until
-cand_release, since the emitter reads an unmatched component's rows from it.
+touches no bank. A later SYMBOL record waits until the search side is idle,
+coder_idle is high, no job has moved for three cycles and no component is
+held in a candidate buffer. Every COMPONENT job, unmatched ones included,
+holds its candidate buffer until cand_release, since the emitter reads an
+unmatched component's rows from it.
 Buffers are released in job order, one a pulse. code_byte_ready is high only
 while a decode runs, so after decode_done the parser drops the rest of the
 CODE records itself.
 
 A reference read uses the lane's own bank port and read register for one
-cycle. The search side stalls the candidate broadcast and every lane together
-in that cycle, so scores are unchanged by reference reads.
+cycle. The search side stalls the candidate broadcast and all six lanes
+together in that cycle, whichever bank is read, so scores are unchanged by
+reference reads. A bank port takes a parser write first, then a reference
+read, then the lane's own read. The parser writes a bank only while no
+search and no coding job can run, as above, so in use a write never meets
+either read.
 
 4 Queues and ports
 ==================
@@ -113,7 +121,8 @@ code_valid is low while STATUS.BIST_LOCK is set.
 ``select`` stable until the next request. ``jb2_mbist`` synchronizes the
 toggle into core_clk and starts the core-side controller and, through a
 second handshake, the comp_clk controller. ``bist_sel`` and ``bist_fail``
-are numbered as MBIST_STATUS numbers the ports. Each collar registers the
+have one bit for each of the sixteen ports, numbered as MBIST_STATUS numbers
+them. Each collar registers the
 broadcast command, drives its port's BIST pins, compares the read data in
 the wrapper's output register with the expected background and keeps a
 sticky fail bit, cleared when a test starts. A collar also holds off its
