@@ -130,9 +130,9 @@ symbol instances coded (encode) or decoded (decode) in the region.
 
 INSTANCE header (decode only): bit 10 is set for a refined instance, bits
 [9:5] are its width minus one and bits [4:0] its height minus one. The symbol
-word holds the decoded symbol ID. S and T are the instance's top-left corner
-(SI and TI of T.88 section 6.4.5). The rows follow only for a refined
-instance, and are its refined bitmap.
+word holds the decoded symbol ID in bits [7:0], with bits [15:8] zero. S and
+T are the instance's top-left corner (SI and TI of T.88 section 6.4.5). The
+rows follow only for a refined instance, and are its refined bitmap.
 
 2.3 Code byte emission
 ----------------------
