@@ -171,7 +171,7 @@ The dictionary is held in six banks, one for each lane, as listed below.
    symbols a bank           32 (slots 0 to 31)
    capacity                 192 symbols a page (0 to 191)
    place of symbol i        bank i mod 6, slot i div 6
-   symbol index             8 bits, from a 3-bit bank and a 5-bit slot
+   index widths             symbol 8 bits, bank 3 bits, slot 5 bits
    ======================== ==============================================
 
 Bank b therefore holds symbols b, b + 6, b + 12 and so on up to b + 186, and
@@ -186,8 +186,8 @@ datapath reset, and rises by one as each symbol is stored.
 
 A SYMBOL record that arrives when 192 symbols are loaded waits, as every
 SYMBOL record does, until the interface (section 2) lets it be written. Its
-header and its 2 x height row words are then taken from the input and
-discarded. No bank and no size table is written, the record gets no symbol
+header has been taken on arrival, and its 2 x height row words are then
+taken from the input and discarded. No bank and no size table is written, the record gets no symbol
 number and SYMBOLS stays at 192. The record sets IRQ_STATUS.OVERFLOW, which
 STATUS bit 7 also shows, and irq rises if IRQ_ENABLE.OVERFLOW is set. The
 bit stays set until the host writes 1 to it or rst_n is asserted. A
