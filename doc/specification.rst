@@ -8,7 +8,7 @@ kingaroy-jb2 JBIG2 text-region codec
 The kingaroy-jb2 is a coprocessor for archive scanners that codes the text
 regions of JBIG2 pages. In encode mode it takes connected components of up to
 32 by 32 pixels from the scanner's image processor, matches each one against a
-per-page dictionary of up to 160 symbols, and codes every matched component as
+per-page dictionary of up to 192 symbols, and codes every matched component as
 a symbol instance with one MQ arithmetic coder, as the text region decoding
 procedure of ITU-T T.88 (Information technology, Coded representation of
 picture and audio information, Lossy/lossless coding of bi-level images),
@@ -19,10 +19,13 @@ unchanged for generic-region coding. In decode mode the same coder decodes a
 text region against the loaded dictionary and returns instance records, with
 the refined bitmap of every refined instance.
 
-The chip has five match lanes (N_LANES = 5), each with its own dictionary
-bank of 32 symbols, so the dictionary holds 160 symbols. The plan allowed
-four to six. Five came nearest to the planned 32,000 cells at the first
-synthesis (run synth-5-lanes, runs/synthesis.rst).
+The chip has six match lanes (N_LANES = 6), each with its own dictionary
+bank of 32 symbols, so the dictionary holds 192 symbols. Four to six lanes
+are allowed, and the count was set by synthesis. At six lanes sign-off's
+size check counts 30,186 logic cells in the synthesized netlist, against
+28,422 at five and 26,527 at four, so six comes nearest to the planned
+32,000 (run synth-lanes-gated, runs/synthesis.rst section 8). The count of
+the routed chip is given in the record of the release run.
 
 The chip is built in IHP SG13G2 and runs its core at 118 MHz (8.474 ns). It is
 one flat sign-off level, ``jb2_chip``, which holds the pad ring and the core
@@ -46,7 +49,8 @@ region segment header itself and must use the same values.
    TRANSPOSED     0
    SBDSOFFSET     0
    SBSTRIPS       1, 2, 4 or 8, from the page record
-   SBSYMCODELEN   bit length of (symbols loaded - 1), 0 for one symbol
+   SBSYMCODELEN   bit length of (symbols loaded - 1): 0 for one symbol,
+                  8 for 129 to 192 symbols
    ============== ========================================================
 
 2 Records
@@ -81,8 +85,8 @@ in encode.
 SYMBOL header: bits [9:5] width minus one, bits [4:0] height minus one. The
 symbols of a page are numbered 0, 1, 2 ... in the order of their records. They
 must be sent in order of height, as in a JBIG2 symbol dictionary, though the
-search does not depend on it. A symbol record beyond the capacity of the
-dictionary (N_LANES x 32) is read and dropped, and sets STATUS.OVERFLOW.
+search does not depend on it. A page holds at most 192 symbols, and section
+3.1 gives what happens to a SYMBOL record beyond them.
 
 COMPONENT header: bits [9:5] width minus one, bits [4:0] height minus one.
 The x and y words are the component's top-left corner on the page (S and T
@@ -126,9 +130,9 @@ symbol instances coded (encode) or decoded (decode) in the region.
 
 INSTANCE header (decode only): bit 10 is set for a refined instance, bits
 [9:5] are its width minus one and bits [4:0] its height minus one. The symbol
-word holds the decoded symbol ID. S and T are the instance's top-left corner
-(SI and TI of T.88 section 6.4.5). The rows follow only for a refined
-instance, and are its refined bitmap.
+word holds the decoded symbol ID in bits [7:0], with bits [15:8] zero. S and
+T are the instance's top-left corner (SI and TI of T.88 section 6.4.5). The
+rows follow only for a refined instance, and are its refined bitmap.
 
 2.3 Code byte emission
 ----------------------
@@ -156,12 +160,41 @@ gives. When a PAGE record is taken, the parser clears the
 loaded-symbol count and the coder clears all 6,144 context states to zero
 (index 0, MPS 0), which takes 512 cycles and overlaps the dictionary load.
 
-Symbol i is stored in bank i mod N_LANES at slot i div N_LANES. Slot s holds
-words 16s to 16s+15 of its bank, and word w holds rows 2w (bits [63:32]) and
-2w+1 (bits [31:0]), with bit 63 (or 31) the leftmost pixel. Rows beyond the
-height are written as zero. Each lane keeps the width and height of its 32
-slots in a size table of flip-flops, written from the symbol records. Only
-slots below the loaded-symbol count are searched or decoded.
+The dictionary is held in six banks, one for each lane, as listed below.
+
+.. table:: Dictionary
+
+   ======================== ==============================================
+   Quantity                 Value
+   ======================== ==============================================
+   banks                    6 (u_bank0 to u_bank5), one a lane
+   symbols a bank           32 (slots 0 to 31)
+   capacity                 192 symbols a page (0 to 191)
+   place of symbol i        bank i mod 6, slot i div 6
+   index widths             symbol 8 bits, bank 3 bits, slot 5 bits
+   ======================== ==============================================
+
+Bank b therefore holds symbols b, b + 6, b + 12 and so on up to b + 186, and
+bank 5 holds symbols 5, 11, ... 191. Slot s holds words 16s to 16s+15 of its
+bank, and word w holds rows 2w (bits [63:32]) and 2w+1 (bits [31:0]), with
+bit 63 (or 31) the leftmost pixel. Rows beyond the height are written as
+zero. Each lane keeps the width and height of its 32 slots in a size table
+of flip-flops, written from the symbol records. Only slots below the
+loaded-symbol count are searched or decoded. The count is the SYMBOLS
+register (section 5). It is cleared when a PAGE record is taken and by a
+datapath reset, and rises by one as each symbol is stored.
+
+A SYMBOL record that arrives when 192 symbols are loaded waits, as every
+SYMBOL record does, until the interface (section 2) lets it be written. Its
+header has been taken on arrival, and its 2 x height row words are then
+taken from the input and discarded. No bank and no size table is written, the record gets no symbol
+number and SYMBOLS stays at 192. The record sets IRQ_STATUS.OVERFLOW, which
+STATUS bit 7 also shows, and irq rises if IRQ_ENABLE.OVERFLOW is set. The
+bit stays set until the host writes 1 to it or rst_n is asserted. A
+datapath reset and a new PAGE record leave it set. Every later SYMBOL record
+of the page is dropped in the same way. The COMPONENT, CODE and END records
+that follow are handled as usual against symbols 0 to 191, and the next
+PAGE record starts the dictionary again at symbol 0.
 
 3.2 Search and match decision
 -----------------------------
@@ -308,18 +341,38 @@ The host reaches nine 16-bit registers through the SPI port.
    0x03    THRESHOLD       RW     bits [10:0], refinement threshold, reset 64
    0x04    IRQ_STATUS      R/W1C  bit 0 END_DONE, bit 1 BAD_RECORD, bit 2 OVERFLOW
    0x05    IRQ_ENABLE      RW     same bits as IRQ_STATUS, reset 0
-   0x06    SYMBOLS         R      loaded-symbol count
+   0x06    SYMBOLS         R      bits [7:0], loaded-symbol count, 0 to 192
    0x07    INSTANCES       R      instances coded or decoded in the open region
    0x08    UNMATCHED       R      components returned in the open region
    ======= =============== ====== ================================================
 
-Other addresses read as zero and ignore writes. STATUS: bit 0 BUSY (a record
-is in the pipeline), bit 1 DECODE (mode of the open page), bit 2 PAGE_OPEN,
-bit 3 DP_RESET in progress, bit 4 BIST_LOCK (set at BIST entry, cleared by a
-datapath reset), bit 5 PORT_EN as used at the port, bit 6 BAD_RECORD,
-bit 7 OVERFLOW. Bits 6 and 7 show the IRQ_STATUS bits of the same names, so
-clearing those clears them too. irq is high while IRQ_STATUS and IRQ_ENABLE
-share a set bit.
+Other addresses read as zero and ignore writes, and register bits outside
+the fields above read as zero. The STATUS bits are listed below.
+
+.. table:: STATUS bits
+
+   ===== ============ ========================================================
+   Bit   Name         Reads 1 while
+   ===== ============ ========================================================
+   0     BUSY         a record is in the parser, the search or the coder
+   1     DECODE       the last page that the coder took is a decode page
+   2     PAGE_OPEN    a page is open in the coder
+   3     DP_RESET     a datapath reset runs
+   4     BIST_LOCK    BIST has been entered and no datapath reset or rst_n
+                      has followed
+   5     PORT_EN      PORT_EN is set and BIST_LOCK clear, as used at the port
+   6     BAD_RECORD   IRQ_STATUS.BAD_RECORD is set
+   7     OVERFLOW     IRQ_STATUS.OVERFLOW is set
+   15:8  none         never
+   ===== ============ ========================================================
+
+Bits 6 and 7 show the IRQ_STATUS bits of the same names, so clearing those
+clears them too. An IRQ_STATUS bit is set by its event and cleared by a
+write of 1 or by rst_n, and a datapath reset leaves it. END_DONE is set when
+the last word of an END record enters the output queue, BAD_RECORD when a
+header of unknown type is dropped (section 2.1) and OVERFLOW when a SYMBOL
+record is dropped (section 3.1). irq is high while IRQ_STATUS and
+IRQ_ENABLE share a set bit.
 
 PORT_EN is cleared by every reset of the stream path (rst_n and the datapath
 reset). The interface (section 1.1) gives how PORT_EN and BIST_LOCK hold
@@ -439,16 +492,45 @@ The TAP has a 4-bit instruction register.
    0b1111   BYPASS        1 bit
    ======== ============= ============================================
 
-Other codes select BYPASS. Update-DR of MBIST_CTRL with any select bit set
-starts a March C- test of the selected SRAMs. MBIST_CTRL select bits: 0 to 5
-u_bank0 to u_bank5, 6 to 8 u_ctx0 to u_ctx2, 9 u_inq, 10 u_outq. MBIST_STATUS
-bit 0 busy, bit 1 done, bits [17:2] fail for ports 0 to 15 in this order:
-u_bank0 to u_bank5, u_ctx0 A, u_ctx0 B, u_ctx1 A, u_ctx1 B, u_ctx2 A, u_ctx2
-B, u_inq A, u_inq B, u_outq A, u_outq B. The fail bits are valid when done is
-set, and those of ports outside the selection read 0. The register widths
-and bit positions are those of six lanes. At five lanes u_bank5 does not
-exist, so select bit 5 tests nothing, fail bit 5 reads 0, and BIST covers
-the fifteen ports of the ten SRAMs.
+Other codes select BYPASS. Memory BIST covers all eleven SRAMs through
+their sixteen ports. Update-DR of MBIST_CTRL with any select bit set starts
+a March C- test of the selected SRAMs. The select bits of MBIST_CTRL are
+listed below.
+
+.. table:: MBIST_CTRL select bits
+
+   ======== ==================== ==================================
+   Bit      SRAM                 Ports tested
+   ======== ==================== ==================================
+   0 to 5   u_bank0 to u_bank5   the one port of each bank
+   6        u_ctx0               A, then B
+   7        u_ctx1               A, then B
+   8        u_ctx2               A, then B
+   9        u_inq                A (comp_clk), then B (core_clk)
+   10       u_outq               B (comp_clk), then A (core_clk)
+   ======== ==================== ==================================
+
+MBIST_STATUS holds bit 0 busy, bit 1 done and one fail bit a port in bits
+[17:2], as below.
+
+.. table:: MBIST_STATUS bits
+
+   ======== ==================================
+   Bit      Contents
+   ======== ==================================
+   0        busy
+   1        done
+   2 to 7   fail, u_bank0 to u_bank5
+   8, 9     fail, u_ctx0 A, u_ctx0 B
+   10, 11   fail, u_ctx1 A, u_ctx1 B
+   12, 13   fail, u_ctx2 A, u_ctx2 B
+   14, 15   fail, u_inq A, u_inq B
+   16, 17   fail, u_outq A, u_outq B
+   ======== ==================================
+
+The ports are numbered 0 to 15 in the order of the table, and port k has
+fail bit k + 2. The fail bits are valid when done is set, and those of
+ports outside the selection read 0.
 
 Each port is tested at its own clock: the core-side controller tests the
 banks, both ports of each context memory, u_inq B and u_outq A on core_clk,
@@ -457,10 +539,22 @@ in three steps: the banks with port A of the context memories, then the two
 comp_clk ports while the queues' core_clk ports are held idle, then port B
 of the context memories with the queues' core_clk ports. The two ports of
 an SRAM are never tested at once. A test that selects a queue ends only if
-comp_clk runs. BIST entry sets STATUS.BIST_LOCK (section 5). The host
-should test the SRAMs in groups whose power stays below the peak load, for
-example the five banks in groups of three and two, then the context
-memories, then the queues.
+comp_clk runs. BIST entry sets STATUS.BIST_LOCK (section 5).
+
+The host must test the SRAMs in the groups below, one after the other, or
+in parts of them, so that the power of a test stays below the peak window
+of section 10.3. Together the groups cover every SRAM.
+
+.. table:: BIST groups
+
+   ===== =========== ==================================
+   Group MBIST_CTRL  SRAMs
+   ===== =========== ==================================
+   0     0x007       u_bank0, u_bank1, u_bank2
+   1     0x038       u_bank3, u_bank4, u_bank5
+   2     0x1C0       u_ctx0, u_ctx1, u_ctx2
+   3     0x600       u_inq, u_outq
+   ===== =========== ==================================
 
 9 Floorplan
 ===========
@@ -658,22 +752,27 @@ of the pad ring, which the I/O cells join by abutment.
 10.3 Peak load
 --------------
 
-The peak load is continuous refinement coding with all lanes searching and
-both ports streaming. The plan estimated it at about 90 mW for six lanes, of
-which about 64 mW is the dictionary banks reading every cycle (about
-10.7 mW a bank). Five lanes come to about 79 mW by the same estimate. The
-grid, the pads and the electromigration figures of section 12 are sized for
-90 mW, so the sixth bank's share is margin until the sign-off power of the
-peak window replaces the estimate.
+The peak load is continuous refinement coding with all six lanes searching
+and both ports streaming, so each of the six banks is read in nearly every
+cycle. The plan estimated it at about 90 mW, of which about 64 mW is the six
+banks (about 10.7 mW a bank), and the grid, the pads and the
+electromigration figures of section 12 are sized for that. The sixth bank's
+share is part of this load and not a margin. At five lanes the peak window
+drew 90.86 mW, 40.32 mW of it in the ten SRAMs (run signoff-9,
+runs/signoff-9.rst section 3). The BIST group of banks 0 to 2 drew about
+8.2 mW a bank (run signoff-7, runs/power.rst section 3), so the sixth bank
+is expected to add about 8 mW of SRAM power, and its lane adds logic and
+clock power beside it. The sign-off power of the six-lane peak window
+replaces these estimates.
 
 In a sustained refinement stream the lanes search for only about 530 of
 every 3,200 cycles, so the average of the whole run is far below the peak.
 The workload run of the testbench therefore marks a peak window in which all
-lanes search a dictionary whose every bank holds candidates, the coder codes
-refinement pixels and both ports stream. The window is printed as the FIGURE
-lines peak_start_ns and peak_end_ns, and the sign-off power is taken over it
-alone. The exact-match stream and every BIST group must draw less power than
-the window, which a power run of each must show.
+six lanes search a dictionary whose every bank holds candidates, the coder
+codes refinement pixels and both ports stream. The window is printed as the
+FIGURE lines peak_start_ns and peak_end_ns, and the sign-off power is taken
+over it alone. The exact-match stream and each BIST group of section 8.2
+must draw less power than the window, which a power run of each must show.
 
 Static IR drop must stay within 1.6% of 1.2 V on each of VDD and VSS at the
 power of the peak window. Electromigration is judged at 1.25 times the
@@ -809,53 +908,50 @@ constraints as written.
 
 The macro areas below are the sizes in the kit's LEF views of the SRAMs.
 
-.. table:: Macro areas at five lanes
+.. table:: Macro areas at six lanes
 
    ================================ ====== ================= ============
    Macro                            Count  Size (um)         Area (um2)
    ================================ ====== ================= ============
-   RM_IHPSG13_1P_512x64_c2_bm_bist  5      784.48 x 191.34   750,512
+   RM_IHPSG13_1P_512x64_c2_bm_bist  6      784.48 x 191.34   900,614
    RM_IHPSG13_2P_512x32_c2_bm_bist  3      685.49 x 219.77   451,950
    RM_IHPSG13_2P_256x16_c2_bm_bist  2      419.95 x 136.97   115,041
-   total                            10                       1,317,504
+   total                            11                       1,467,606
    ================================ ====== ================= ============
 
 The core is sized from the standard-cell area of the synthesized netlist,
 with every flip-flop outside the TAP counted at its scan twin's area, and
-rounded up to whole rows (3.78 um) and sites (0.48 um). The netlist of
-release 1.0 fixes it: its areas (659,579.76 um2 of cells, 119,735.88 um2
-of scan growth and 1,317,503.53 um2 of SRAMs) stand in flow/settings.tcl,
+rounded up to whole rows (3.78 um) and sites (0.48 um). The six-lane netlist
+frozen at commit fce17c3 fixes it: its areas stand in flow/settings.tcl,
 and the floorplan and the utilization check derive the frozen core from
 them. A later netlist may be smaller, and the floorplan stops when it would
-need more than one row or site beyond the frozen core.
-Synthesis at five lanes gave 658,548 um2 of cells and 8,308 registers (run
-synth-5-lanes, runs/synthesis.rst). The scan swap adds about 14.5 um2 a
-flip-flop (126,906 um2 over 8,743 flip-flops in run place-6-lanes,
-runs/floorplan.rst), so the 8,247 flip-flops outside the TAP add about
-119,700 um2. The core then follows as below.
+need more than one row or site beyond the frozen core. The core follows as
+below.
 
-.. table:: Core side at 52% utilization, five lanes
+.. table:: Core side at 52% utilization, six lanes
 
    ================================ ======================
    Quantity                         Value
    ================================ ======================
-   standard cells                   658,548 um2
-   scan growth                      119,700 um2
-   SRAMs                            1,317,504 um2
-   total                            2,095,752 um2
-   core area at 52%                 4,030,292 um2
-   side                             2,007.6 um
-   core, 532 rows by 4,190 sites    2,011.20 x 2,010.96 um
+   standard cells                   669,910.95 um2
+   scan growth                      126,935.42 um2
+   SRAMs                            1,467,605.93 um2
+   total                            2,264,452.30 um2
+   core area at 52%                 4,354,716 um2
+   side                             2,086.8 um
+   rows, 3.78 um                    553, 2,090.34 um
+   sites, 0.48 um                   4,355, 2,090.40 um
+   core, 553 rows by 4,355 sites    2,090.40 x 2,090.34 um
    ================================ ======================
 
-The first placement at five lanes has the same core (run place-5-lanes,
-runs/README.rst). The core height not taken by the three bank strips, the
-two context strips and the 16 um that the script keeps between strips 2
-and 3 is 981.4 um. The floorplan gives 35% of it to channel B and 25% to
-channel C and leaves the rest to channel A. After the strips are snapped to
-the rows, channel A is 394.56 um, channel B 343.45 um and channel C 245.17
-um high. u_inq then stands 122.4 um above the pins of strip 2 and 135.2 um
-below strip 1.
+The frozen areas fill 51.82% of the rounded core. The core height not taken
+by the three bank strips, the two context strips and the 16 um that the
+floorplan keeps between strips 2 and 3 is 1,060.8 um. The floorplan gives
+35% of it to channel B and 25% to channel C and leaves the rest to channel
+A. After the strips are snapped to the rows, channel A is 428.58 um,
+channel B 369.91 um and channel C 264.07 um high. u_inq then stands
+122.4 um above the pins of strip 2 and 169.2 um below strip 1. These
+heights follow from the floorplan's rules on the frozen core.
 
 12.2 Die
 --------
@@ -874,25 +970,26 @@ Each side of the die adds the allowances below to the core.
    total                            335 um
    ================================ ==========================================
 
-The core of 2,011.20 um gives a die of 2,011.20 + 2 x 335, rounded up,
-2,682 um on a side.
+The core of 2,090.40 um gives a die of 2,090.40 + 2 x 335 = 2,760.40 um,
+rounded up to 2,761 um on a side. The die area is 2,761 x 2,761 um,
+7,623,121 um2.
 
 12.3 Pads per edge
 ------------------
 
 The pad row of an edge runs between the 180 um corner cells, so it is the
-die side less 2 x (180 + 70 + 70) um, 2,042 um. A pad is 80 um wide, so a
-row holds 25 pads. The table below compares each edge with that room.
+die side less 2 x (180 + 70 + 70) um, 2,121 um. A pad is 80 um wide, so a
+row holds 26 pads. The table below compares each edge with that room.
 
-.. table:: Pads per edge on the 2,682 um die
+.. table:: Pads per edge on the 2,761 um die
 
    ====== ===== =========== ============ ===================
    Edge   Pads  Pad width   Slot pitch   Between bond pads
    ====== ===== =========== ============ ===================
-   North  23    1,840 um    88.8 um      18.8 um
-   East   23    1,840 um    88.8 um      18.8 um
-   South  20    1,600 um    102.1 um     32.1 um
-   West   6     480 um      340.3 um     270.3 um
+   North  23    1,840 um    92.22 um     22.22 um
+   East   23    1,840 um    92.22 um     22.22 um
+   South  20    1,600 um    106.05 um    36.05 um
+   West   6     480 um      353.50 um    283.50 um
    ====== ===== =========== ============ ===================
 
 12.4 IR drop
