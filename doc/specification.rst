@@ -559,10 +559,11 @@ of section 10.3. Together the groups cover every SRAM.
 9 Floorplan
 ===========
 
-The die is square. Its outline is fixed at RTL freeze so that the standard
-cells, counted after the scan swap, and the ten SRAMs fill 52% of the core.
-The netlist frozen for release 1.0 stays the reference for the outline when
-synthesis changes. Section 12 derives the core and die sizes.
+The die is square. Its outline is fixed when the netlist is frozen, so that
+the standard cells, counted after the scan swap, and the eleven SRAMs fill
+52% of the core. The six-lane netlist frozen for release 2.0 stays the
+reference for the outline when synthesis changes. Section 12 derives the
+core and die sizes.
 
 9.1 SRAM strips and logic channels
 ----------------------------------
@@ -570,84 +571,104 @@ synthesis changes. Section 12 derives the core and die sizes.
 The SRAMs are placed in five horizontal strips, with the logic in the
 channels between them. Every strip turns its pin edge towards the channel
 that holds the logic it serves, and every SRAM output register is placed
-beside the macro's pins. The strips and channels are listed below from north
-to south, with the main place of each unit as the placement of release 1.0
-puts it.
+beside the macro's pins. Strips 2 and 3 are split: their west bank stands
+at the core's west edge and their east bank 40 um inside its east edge, so
+that a crossing of 481 um stays open between them in the middle of the
+die. The strips and channels are listed below from north to south, with
+the main place of each unit as the placement of release 2.0 puts it.
 
 .. table:: Strips and channels, north to south
 
-   ========= ================================== ====================================
-   Row       West part                          East part
-   ========= ================================== ====================================
-   Strip 1   u_bank0, u_bank1, R0 (pins down)   input port, under the north pads
-   Channel A candidate buffers, bank read       u_inq (MX) and the input port
-             registers of lanes 0 to 3
-   Strip 2   u_bank2, u_bank3, MX (pins up)     wires between channels A and B
-   Strip 3   u_bank4, R0 (pins down)            parser, lane control and scores,
-                                                size tables of lanes 0 and 4,
-                                                comp_clk BIST controller
-   Channel B lane 4, reference window, coder    u_outq (MX), output port (whole
-             and MQ coder, emitter, reduction,  east edge)
-             clock root
-   Strip 4   u_ctx0, u_ctx1, R0 (pins down)     size tables of lanes 1 and 2
-   Channel C context logic along the pins       SPI, registers, TAP, core_clk MBIST
-                                                controller, size table of lane 3
-   Strip 5   u_ctx2, MX (pins up)
-   ========= ================================== ====================================
+   ========= ============================= ====================================== ===============================
+   Row       SRAMs                         Middle crossing or west part           East part
+   ========= ============================= ====================================== ===============================
+   Strip 1   u_bank0, u_bank1, R0 (pins    none                                   input port, under the north
+             down), from the west edge                                            pads
+   Channel A                               candidate buffers, bank read registers u_inq (MX), input port, comp_clk
+                                           of lanes 0 to 3                        BIST controller
+   Strip 2   u_bank2 west, u_bank3 east,   reference window, lane control and     code_data wires
+             MX (pins up)                  scores
+   Strip 3   u_bank4 west, u_bank5 east,   lane control and scores, reference     code_data wires
+             R0 (pins down)                window
+   Channel B                               lanes 4 and 5, size tables, parser,    u_outq (MX), output port
+                                           reduction, coder, clock root
+   Strip 4   u_ctx0, u_ctx1, R0 (pins      none                                   emitter, coder
+             down), from the west edge
+   Channel C                               context logic along the pins           coder and MQ coder, SPI,
+                                                                                  registers, TAP, core_clk MBIST
+                                                                                  controller
+   Strip 5   u_ctx2, MX (pins up)          none                                   coder
+   ========= ============================= ====================================== ===============================
 
-The coder stands in channel B because it reads the candidate rows, the
-reference window and the context memories, and channel B lies between
-them. The parser writes every bank and every size table, so it stands east
-of bank 4 between the two bank channels. An earlier plan put the coder in
-channel C, the parser beside u_inq, the emitter east of bank 4 and each
-size table beside its bank. Placement guides that held the units there
-gave from 1.4% (emitter) to 29% (coder) more wire, and all four together
-55% more wire and a worst placed path 0.85 ns slower (run
-placement-guides, runs/placement_guides.rst).
+Banks 0 to 3 face channel A, banks 4 and 5 face channel B, and the three
+context memories face channel C. Strips 2 and 3 stand back to back, 12.8 um
+apart after the strips are snapped to the rows, and the space between them
+holds no rows. Every wire between channels A and B must therefore cross
+both strips, 411.5 um with their keep-outs. The SRAMs block Metal1 to
+Metal4, and Metal5 over them carries the supply straps, so a signal
+crosses a strip only beside its SRAMs. Strips 2 and 3 have three such
+crossings:
+
+- the middle, from the east edge of banks 2 and 4 at 1,120.00 um to the
+  west edge of banks 3 and 5 at 1,601.28 um
+- the east edge, from banks 3 and 5 at 2,385.76 um to the I/O cells at
+  2,441.0 um
+- the west margin, from the I/O cells at 320.0 um to the core edge at
+  335.52 um
+
+The middle crossing follows the data flow. The candidate rows of channel A
+fan out to all six lanes, the six 64-bit read buses of the banks converge
+on the reference window through the 6:1 multiplexer of the reduction, and
+the coder in channel B reads that window. Bank 5 faces channel B beside
+lane 5, as bank 4 does beside lane 4, so its read bus runs up the east
+side of the middle crossing into the reference window, which the placer
+puts in the crossing itself between the read registers of channel A and
+those of channel B. The lanes' control and scores stand there too, so most
+of the lane wires end inside the crossing instead of passing it. The east
+edge crossing carries the code_data wires between the output port in
+channel B and the pads of code_data[8] to [15] beside strip 2, channel A
+and strip 1. Section 12.11 counts the tracks of each crossing against the
+wires of the global route.
+
+Two floorplans with bank 5 east of bank 4 in one piece of strip 3 were
+routed before this one (run floorplan-six-lanes, runs/floorplan.rst,
+section 8). With the five-lane strips the global route was 3,440 tracks
+over the adjusted capacity on 1,623 gcell edges, most of them in the
+20.5 um gap between the banks and the 15.5 um west margin, which were then
+the only crossings near the lanes. A 60 um west channel and a 30 um gap
+still left 2,354 tracks over. The split strips leave 285 tracks over on
+101 gcell edges, none over the free tracks, and only 228 nets still have
+pins on both sides of the two strips.
+
+The coder stands in channel B and the east part of strip 4 and channel C,
+between the reference window and the context memories. The parser writes
+every bank and every size table, so it stands in channel B below the
+middle crossing. An earlier plan put the coder in channel C, the parser
+beside u_inq, the emitter east of bank 4 and each size table beside its
+bank. Placement guides that held the units there gave from 1.4% (emitter)
+to 29% (coder) more wire, and all four together 55% more wire and a worst
+placed path 0.85 ns slower (run placement-guides, runs/placement_guides.rst),
+so the placer's own choice is kept.
 
 The output port stands along the whole east edge, from strip 5 to strip 1,
-because each code_data register is placed beside its pad. The pads of
-code_data[0] to [7] are centred at 364 to 986 um, beside strip 5, channel C
-and strip 4, and those of code_data[8] to [15] at 1,607 to 2,229 um, beside
-strip 2, channel A and strip 1. code_valid and code_ready stand mid-edge
-beside channel B. The comp_clk BIST controller stands between u_inq and
-u_outq, which hold the two ports that it tests.
+because each code_data register is placed beside its pad. code_valid and
+code_ready stand mid-edge beside channel B. The comp_clk BIST controller
+stands between u_inq and u_outq, which hold the two ports that it tests.
 
-Some units spill beyond their main place in the unit picture of release 1.0
-(doc/layout.png). Lane cells reach into the east part of strip 5 down to
-about 480 um, the coder spreads into the east part of strip 4, and parser
-cells also stand in channel A above bank 3 and in channel B.
+Some units spill beyond their main place. Lane cells of lanes 0 to 3 stand
+in channel A beside their banks, the coder spreads from channel C into the
+east parts of strips 4 and 5 and into channel B, and the emitter into
+channel C. make review-runs counts the cells of every unit by region on the
+final layout.
 
-Banks 0 to 3 face channel A, bank 4 faces channel B, and the three context
-memories face channel C. Strips 2 and 3 stand back to back, 12.8 um apart
-after the strips are snapped to the rows, and the space between them holds
-no rows. Macros are placed with R0 or MX only and are never rotated, so
-that their Metal4 supply pins stay vertical under the horizontal Metal5
-straps of section 10. Every macro has a keep-out of 10 um at its sides and
-8 um at its top and bottom.
-
-The two-bank strips are 1,589 um wide with the gap between the banks, which
-leaves an east part of 422 um in the core of section 12.1. The queues
-(420 um wide) stand at the east ends of channels A and B with their pins up.
-The SRAMs block Metal1 to Metal4, and Metal5 over them carries the supply
-straps, so signals between channels cross a strip only beside its SRAMs.
-Strip 2 has three such crossings:
-
-- the east part, east of 1,935 um, which passes under u_inq
-- the 20.5 um gap between banks 2 and 3, from 1,120.0 to 1,140.5 um
-- the west margin, from the I/O cells at 320.0 um to the core edge at
-  335.5 um
-
-The parser and the lanes' control and scores in the east part of strip 3
-begin at 1,130 um, directly below the gap, while the lanes' read registers
-and the candidate buffers stay in channel A. The router therefore sends
-their wires through the gap rather than the east part. Section 12.11
-counts the tracks of each crossing against these wires. If the gap falls
-short, the floorplan widens it.
-
-To keep room for the wires in the east part, u_inq is placed 120 um plus
-one row above the pin edge of strip 2. With less room there, global routing
-overflowed under u_inq (commit 5014d84).
+Macros are placed with R0 or MX only and are never rotated, so that their
+Metal4 supply pins stay vertical under the horizontal Metal5 straps of
+section 10. Every macro has a keep-out of 10 um at its sides and 8 um at
+its top and bottom. No strip holds more SRAM width than two banks
+(1,568.96 um). The queues (420 um wide) stand at the east ends of channels
+A and B with their pins up. To keep room for the wires under u_inq, it is
+placed 120 um plus one row above the pin edge of strip 2. With less room
+there, global routing overflowed under u_inq (commit 5014d84).
 
 9.2 Pads
 --------
@@ -1179,38 +1200,31 @@ read, which is driven in cycle 3. A refined 32x32 instance needs 1,024
 decisions, 3,072 cycles, which leaves 328 cycles of the 3,400-cycle bound
 for its integer procedures and symbol ID.
 
-12.11 Crossings of strip 2
---------------------------
+12.11 Crossings of strips 2 and 3
+---------------------------------
 
-Strip 2 is crossed by the wires between channel A and the lower channels
-(section 9.1). The gap between banks 2 and 3 and the west margin are counted
-below against the wires that the release 1.0 global route sent through
-them.
+Strips 2 and 3 are crossed by every wire between channel A and the lower
+channels (section 9.1). Their three crossings are counted below against the
+global route of run floorplan-six-lanes (runs/floorplan.rst, section 8).
 
-.. table:: Tracks and wires of the strip 2 crossings
+.. table:: Tracks of the crossings of strips 2 and 3
 
-   ================== ================== ====== ======== ============= ============
-   Crossing           Span (um)          Free   Adjusted Over adjusted Wires a row
-                                         tracks tracks   a row (1.0)   (estimate)
-   ================== ================== ====== ======== ============= ============
-   gap, banks 2 and 3 1,120.0 to 1,140.5 84     58       25            83
-   west margin        320.0 to 335.5     64     44       16            60
-   ================== ================== ====== ======== ============= ============
+   ================== ==================== ====== ======== =============
+   Crossing           Span (um)            Free   Adjusted Tracks over
+                                           tracks tracks   adjusted
+   ================== ==================== ====== ======== =============
+   west margin        320.0 to 335.52      64     44       13
+   middle             1,120.00 to 1,601.28 2,004  1,402    5
+   east edge          2,385.76 to 2,441.0  230    160      1
+   ================== ==================== ====== ======== =============
 
-The free tracks are those of Metal2 and Metal4 at the 0.48 um pitch, 42 a
-layer in the gap and 32 in the margin. The adjusted tracks are left after
-the global route's adjustments of 0.5 on Metal2 and 0.1 on Metal4. The
-release 1.0 route was 734 tracks over the adjusted capacity in the 29 gcell
-rows of the gap and 429 in the 27 rows of the margin, and nowhere over the
-free tracks (runs/signoff-7.rst, section 4). Spread evenly over the rows,
-this gives the wires in the last column. The gap then carries about 83
-wires on its 84 free tracks and the margin about 60 on 64, and the worst
-gcell of the gap held 33 wires on 23 adjusted tracks.
+The free tracks are those of Metal2 and Metal4 at the 0.48 um pitch, and
+the adjusted tracks are left after the global route's adjustments of 0.5 on
+Metal2 and 0.1 on Metal4. The tracks over are summed over the 57 gcell rows
+of the two strips, so every crossing stays within its free tracks in every
+row. The whole die is 285 tracks over the adjusted capacity on 101 gcell
+edges, most of them along the east edge beside u_outq, which stands flush
+with the core edge. Of the nets of the global route, 228 have pins both
+north and south of the two strips. The middle crossing alone has room for
+all of them on its adjusted tracks in every row.
 
-The wire counts are estimates, because the router's regions reach a few
-microns over the banks and the overflow is not even from row to row. The
-placement of release 1.1 keeps that of release 1.0 but has not been
-routed. If its global route puts more wires into the gap than its free
-tracks, the gap is widened by 0.48 um for every two wires beyond them,
-which adds one track on each layer. The east part of strip 2 is 421.8 um wide and was 91
-tracks over in 84 gcells at its west end.

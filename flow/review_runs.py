@@ -21,7 +21,7 @@ import picture
 STRIPS = [
     ("Strip 1", [r"g_lane\[0\]\.", r"g_lane\[1\]\."]),
     ("Strip 2", [r"g_lane\[2\]\.", r"g_lane\[3\]\."]),
-    ("Strip 3", [r"g_lane\[4\]\."]),
+    ("Strip 3", [r"g_lane\[4\]\.", r"g_lane\[5\]\."]),
     ("Strip 4", [r"u_ctx0\.", r"u_ctx1\."]),
     ("Strip 5", [r"u_ctx2\."]),
 ]
@@ -52,19 +52,22 @@ CODE_PORTS = [f"code_data[{bit}]" for bit in range(16)] + ["code_valid", "code_r
 # Main places of each unit in the strip table of the specification
 # (section 9.1), by the unit names of the layout pictures
 TABLE_PLACES = {
-    "Parser":             ["Strip 3 east"],
+    "Parser":             ["Channel B west"],
     "Candidate buffers":  ["Channel A west"],
-    "Match lanes":        ["Channel A west", "Strip 3 east", "Channel B west"],
+    "Match lanes":        ["Channel A west", "Strip 2 middle", "Strip 3 middle", "Channel B west"],
     "Reduction":          ["Channel B west"],
-    "Reference window":   ["Channel B west"],
-    "Coder and MQ coder": ["Channel B west"],
+    "Reference window":   ["Strip 2 middle", "Strip 3 middle"],
+    "Coder and MQ coder": ["Channel B west", "Strip 4 east", "Channel C east", "Strip 5 east"],
     "Context logic":      ["Channel C west"],
-    "Emitter":            ["Channel B west"],
+    "Emitter":            ["Strip 4 east"],
     "Queues and ports":   ["Strip 1 east", "Channel A east", "Channel B east"],
     "SPI":                ["Channel C east"],
     "Registers, resets":  ["Channel C east"],
-    "TAP, BIST, collars": ["Strip 3 east", "Channel C east"],
+    "TAP, BIST, collars": ["Channel A east", "Channel C east"],
 }
+
+# A strip whose SRAMs stand further apart than this has a middle crossing
+SPLIT_GAP = 100.0
 
 # Units with fewer cells in a region are left out of its list
 UNIT_MINIMUM = 10
@@ -115,6 +118,10 @@ def build_regions(boxes, die_top):
         top = max(box[3] for box in members) + EDGE_KEEPOUT
         east = max(box[2] for box in members) + SIDE_KEEPOUT
         strips.append((name, bottom, top, east, members))
+        ordered = sorted(members)
+        for left, right in zip(ordered, ordered[1:]):
+            if right[0] - left[2] > SPLIT_GAP:
+                MIDDLES[name] = (left[2] + SIDE_KEEPOUT, right[0] - SIDE_KEEPOUT)
 
     # Strip bands that overlap through their keep-outs are split halfway
     rows = []
@@ -145,15 +152,22 @@ def build_regions(boxes, die_top):
     return rows, strips
 
 
+# Middle crossings of split strips by row name, filled by build_regions
+MIDDLES = {}
+
+
 def region_of(rows, x, y):
     for name, bottom, top, east in rows:
         if bottom <= y < top:
+            if name in MIDDLES and MIDDLES[name][0] <= x < MIDDLES[name][1]:
+                return f"{name} middle"
             return f"{name} {'east' if x >= east else 'west'}"
     return None
 
 
 def region_order(rows):
-    return [f"{row[0]} {part}" for row in rows for part in ("west", "east")]
+    return [f"{row[0]} {part}" for row in rows
+            for part in (("west", "middle", "east") if row[0] in MIDDLES else ("west", "east"))]
 
 
 # ----------------------------------------------------------------------------
@@ -342,27 +356,31 @@ def main():
     worst = min(LOOP_GROUPS, key=lambda group: slow["loops"][group[0]][0])
     lines += [f"The worst of them is {worst[0]} ({worst[2]}) with {slow['loops'][worst[0]][0]:.3f} ns.", ""]
 
-    # F2 strip 2 crossings
-    heading(lines, "2 Strip 2 crossings in the global route", "=")
-    strip_two = strips[1]
-    bottom, top = strip_two[1], strip_two[2]
+    # F2 crossings of strips 2 and 3
+    heading(lines, "2 Crossings of strips 2 and 3 in the global route", "=")
+    bottom, top = strips[2][1], strips[1][2]
     bank_two = find_macros(boxes, STRIPS[1][1][0])[0]
     bank_three = find_macros(boxes, STRIPS[1][1][1])[0]
     west_pads = []
+    east_pads = []
     for name, (master, x, y, orient) in components.items():
         if not masters[master]["class"].startswith("PAD"):
             continue
         box = picture.placed_box(masters, master, x, y, orient, units)
-        if box.right / units < bank_two[0] and box.bottom / units < top and box.top / units > bottom:
-            west_pads.append(box.right / units)
-    if not west_pads:
-        fail("no west I/O cell beside strip 2")
-    pad_edge = max(west_pads)
+        if box.bottom / units < top and box.top / units > bottom:
+            if box.right / units < bank_two[0]:
+                west_pads.append(box.right / units)
+            elif box.left / units > bank_three[2]:
+                east_pads.append(box.left / units)
+    if not west_pads or not east_pads:
+        fail("no west or east I/O cell beside strips 2 and 3")
     crossings = [
-        crossing_figures("gap, banks 2 and 3", bank_two[2], bank_three[0], bottom, top, gcells, adjustments),
-        crossing_figures("west margin", pad_edge, bank_two[0], bottom, top, gcells, adjustments),
+        crossing_figures("west margin", max(west_pads), bank_two[0], bottom, top, gcells, adjustments),
+        crossing_figures("middle, banks 2 to 5", bank_two[2], bank_three[0], bottom, top, gcells, adjustments),
+        crossing_figures("east edge", bank_three[2], min(east_pads), bottom, top, gcells, adjustments),
     ]
-    lines += [f"Strip 2 spans y {bottom:.1f} to {top:.1f} um with its keep-outs. The gcells of the "
+    lines += [f"Strips 2 and 3 stand back to back and span y {bottom:.1f} to {top:.1f} um with their "
+              "keep-outs. The gcells of the "
               "congestion report that overlap each crossing within that span are counted below. "
               f"Free tracks are those of {' and '.join(CROSSING_LAYERS)} at the {TRACK_PITCH} um pitch, "
               "adjusted tracks are left after the global route's layer adjustments, and the wires a "
@@ -375,7 +393,7 @@ def main():
         crossing_rows.append((figures["name"], f"{figures['left']:.1f} to {figures['right']:.1f}",
                               figures["free"], figures["adjusted"], figures["gcells"], figures["rows"],
                               figures["over"], f"{figures['wires']:.0f}", worst_text, verdict))
-    table(lines, "Strip 2 crossings",
+    table(lines, "Crossings of strips 2 and 3",
           ["Crossing", "Span (um)", "Free", "Adjusted", "Gcells", "Rows", "Tracks over",
            "Wires a row", "Worst gcell", "Free tracks"], crossing_rows)
     lines += ["The report lists only gcells over their capacity, so a crossing whose gcells are all "
