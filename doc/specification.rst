@@ -746,25 +746,25 @@ core side, 65 um wide on TopMetal2 and 80 um on TopMetal1, and these are
 joined to the ring across the core margin. The pads are listed below with
 their slot on the edge (counted west to east on the north and south edges,
 south to north on the east and west edges) and the centre of the slot on
-the 2,682 um die of section 12.2.
+the 2,761 um die of section 12.2.
 
 .. table:: Core supply pads
 
    ================ ====== ======== ======== ===============================
    Pad              Edge   Slot     Centre   Beside
    ================ ====== ======== ======== ===============================
-   u_pad_vdd_north  north  12 of 23 1,341 um u_bank1
-   u_pad_vss_north  north  13 of 23 1,430 um u_bank1
-   u_pad_vdd_east   east   12 of 23 1,341 um top of channel B
-   u_pad_vss_east   east   13 of 23 1,430 um strip 3, east part
-   u_pad_vdd_south0 south  5 of 20  779 um   u_ctx2
-   u_pad_vss_south0 south  6 of 20  882 um   u_ctx2
-   u_pad_vdd_south1 south  15 of 20 1,800 um strip 5, east part
-   u_pad_vss_south1 south  16 of 20 1,903 um strip 5, east part
-   u_pad_vdd_west0  west   1 of 6   490 um   u_ctx2
-   u_pad_vss_west0  west   2 of 6   830 um   strip 4
-   u_pad_vdd_west1  west   5 of 6   1,852 um channel A
-   u_pad_vss_west1  west   6 of 6   2,192 um strip 1
+   u_pad_vdd_north  north  12 of 23 1,381 um u_bank1
+   u_pad_vss_north  north  13 of 23 1,473 um u_bank1
+   u_pad_vdd_east   east   12 of 23 1,381 um top of channel B
+   u_pad_vss_east   east   13 of 23 1,473 um strip 3, east edge crossing
+   u_pad_vdd_south0 south  5 of 20  797 um   u_ctx2
+   u_pad_vss_south0 south  6 of 20  903 um   u_ctx2
+   u_pad_vdd_south1 south  15 of 20 1,857 um strip 5, east part
+   u_pad_vss_south1 south  16 of 20 1,963 um strip 5, east part
+   u_pad_vdd_west0  west   1 of 6   497 um   u_ctx2
+   u_pad_vss_west0  west   2 of 6   850 um   strip 4
+   u_pad_vdd_west1  west   5 of 6   1,911 um channel A
+   u_pad_vss_west1  west   6 of 6   2,264 um strip 1
    ================ ====== ======== ======== ===============================
 
 The I/O supply pads (one IOVDD and one IOVSS an edge) feed the supply rails
@@ -815,14 +815,15 @@ Its buffers stand in the channels, since the SRAMs leave no room for cells.
 The trunk ends at the first buffers that branch.
 
 Below the root the tree is built on Metal2 to Metal5 and branches to the
-three channels and the east parts of the strips. Its nets are cut into
+three channels, the east parts of the strips and the middle crossing of
+strips 2 and 3, which reaches banks 3 to 5 and lanes 4 and 5. Its nets are cut into
 lengths of at most 400 um by repeaters, which are sg13g2_buf_16 in the
 trees below the taps and sg13g2_buf_8 or sg13g2_buf_16 below the gates. A
 leaf drives at most 8 sinks within 100 um, and is the smallest of
 sg13g2_buf_2, _4 and _8 that keeps the slow-corner slew at its sinks
 within 150 ps. The trees below nested gates are built inner ones first, so
 that each outer tree is balanced against the gates below it. Its sinks are every
-core_clk flip-flop and the 13 SRAM clock pins on core_clk (the five banks,
+core_clk flip-flop and the 14 SRAM clock pins on core_clk (the six banks,
 both ports of the three context memories, port B of u_inq and port A of
 u_outq). Each SRAM's BIST clock pin is tied to the clock pin of the same
 port, behind the same gate.
@@ -883,7 +884,7 @@ through the same trees.
 Every clock gate of the RTL is an sg13g2_slgcp_1 behind jb2_clock_gate.
 Each lane, each entry of a lane's size table, each candidate buffer, the
 coder, each BIST controller and each SRAM port's clock pin has its own gate,
-so the chip has 15 SRAM gates, 13 of them on core_clk. A gate is placed at
+so the chip has 16 SRAM gates, 14 of them on core_clk. A gate is placed at
 the head of its branch, beside its sinks, and an SRAM gate beside the
 macro's clock pin. A gate takes its clock one tree level ahead of its
 sinks, which shortens the cycle for its enable path by that level's delay.
@@ -908,7 +909,10 @@ synthesis at that width (run clock-gating, runs/clock_gating.rst).
    16    1,653      100.90           284             2,052
    ===== ========== ================ =============== ===============
 
-Width 8 stays above the 95 mW target of release 1.1. Width 4 meets it with
+The table was taken on the five-lane netlist of release 1.1. At width 4
+the six-lane netlist has 587 inferred gates over 3,030 registers (run
+synth-lanes-gated, runs/synthesis.rst, section 8). Width 8 stays above the
+95 mW target of release 1.1. Width 4 meets it with
 about 2 mW to spare, and width 2 adds 90 banks of two or three registers
 for about 1 mW more. Each gate adds its latch to its bank's clock path,
 which the tree must balance, so width 4 is the minimum. Synthesis splits a
@@ -1115,11 +1119,11 @@ TopVia2 cuts (24 mA), against at most 1.9 mA in the resistor model.
 ------------------------
 
 The trunk's average current is the charge that its load takes in each
-cycle times the clock frequency (C x V x f). On the 2,682 um die the trunk
-runs about 0.87 mm north from the pad's core pin to channel B and 0.97 mm
-east to the root, about 1.84 mm in all. With 0.2 fF/um of wire, above the
+cycle times the clock frequency (C x V x f). On the 2,761 um die the trunk
+runs about 0.90 mm north from the pad's core pin to channel B and 1.01 mm
+east to the root, about 1.91 mm in all. With 0.2 fF/um of wire, above the
 0.145 fF/um of the flow's clock wire model, and the 0.016 pF input of each
-of the three buffers, the whole trunk is about 0.42 pF, and each buffered
+of the three buffers, the whole trunk is about 0.43 pF, and each buffered
 segment is less. At 1.32 V and 118 MHz this is 0.07 mA. Under the bar of
 section 12.6 that needs 0.06 um of Metal2 to Metal5, 0.01 um of TopMetal1
 and one cut on any layer, all far below the minimum widths (0.2 um and
@@ -1155,8 +1159,10 @@ straight into a flip-flop beside the pins.
 
 The coder's context loop is fixed at three cycles a decision. The context
 memories stand in strips 4 and 5 with their output registers beside their
-pins in channel C, while the coder and MQ coder stand in channel B, so the
-loop crosses strip 4 in cycles 2 and 3. The work and wire of each cycle are
+pins in channel C. The coder and MQ coder stand mostly in the east part of
+channel C and strip 4, with the rest in channel B, so the loop crosses
+strip 4 in cycles 2 and 3 wherever the coder's part of it stands in
+channel B. The work and wire of each cycle are
 given below.
 
 .. table:: Context loop
@@ -1166,17 +1172,18 @@ given below.
    ====== =========================================== ============= ============
    1      context word read from port A, registered   beside pins   SRAM read,
                                                                     12.9
-   2      probability lookup, interval update,        0.96 to       about 6.4 ns
-          decision, new state written through port B  2.34 mm       of logic
-   3      renormalization, byte out or in, next       0.48 to       about 7.0 ns
-          context formed from the decided pixel       1.17 mm       of logic
+   2      probability lookup, interval update,        1.00 to       about 6.4 ns
+          decision, new state written through port B  2.38 mm       of logic
+   3      renormalization, byte out or in, next       0.50 to       about 7.0 ns
+          context formed from the decided pixel       1.19 mm       of logic
    ====== =========================================== ============= ============
 
-Strip 4 is 236 um high with its keep-outs and channel C 245 um. In cycle 2
-a state read from u_ctx2 crosses both to reach the coder (481 um), and the
-new state returns across both to port B of every context memory, at least
-0.96 mm of vertical wire. In cycle 3 the next context crosses them again to
-the port A address pins, 481 um to u_ctx2 and 236 um to u_ctx0 and u_ctx1.
+Strip 4 is 236 um high with its keep-outs and channel C 264 um. In cycle 2
+a state read from u_ctx2 crosses both to reach a coder cell in channel B
+(500 um), and the new state returns across both to port B of every context
+memory, at least 1.00 mm of vertical wire. In cycle 3 the next context
+crosses them again to the port A address pins, 500 um to u_ctx2 and 236 um
+to u_ctx0 and u_ctx1.
 Strip 4 can be crossed only in the 20 um gap between u_ctx0 and u_ctx1
 (1,021.0 to 1,041.1 um) or east of 1,737 um. Between a crossing in the gap
 and the far end of a context memory's pin edge a wire can run up to 0.69 mm
@@ -1188,8 +1195,9 @@ and the renormalization are split over cycles 2 and 3 to keep each within
 it. The wire is charged at 0.5 ns a mm, the rate of the trunk budget in
 section 11.1, which leaves the logic above for the worst lengths. The rate
 and lengths are estimates until the loop's paths are reported by name.
-Synthesis put the write-back 35 gates deep, and release 1.0, which has the
-same placement, met setup by 0.493 ns on every path (runs/signoff-7.rst).
+Synthesis put the write-back 35 gates deep. make review-runs reports the
+worst path of each part of the loop by name on the final layout
+(runs/signoff-10.rst, section 6).
 
 Neither crossing can take a register. A register on the new state would
 drive the write in cycle 3, the cycle in which the next read of the same

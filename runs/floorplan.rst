@@ -188,3 +188,73 @@ pad, so its layout checks could not read the placed DEF. Placement and grid
 passed with a scratch configuration that added them, and the macros check
 was not run. The equivalence job was not proven on the placed netlist. Hold
 was not repaired, since the clock tree comes later.
+
+8 Six-lane floorplan of release 2.0
+===================================
+
+8.1 Run
+-------
+
+Run floorplan-six-lanes took the six-lane netlist of commit fce17c3 through
+the flow up to global routing four times with ``make
+build/flow/8_global_route.odb THREADS=8``, with one change to the strips
+each time. Each try took about nine minutes. Slack is the global route's
+estimate after its repair, at the slow corner in the functional mode, and
+hold is at the fast corner. Overflow is over the adjusted capacity, and no
+try had a gcell edge over its free tracks.
+
+.. table:: Global routes of the six-lane floorplan
+
+   ===== ========================================== ============ ============ ======== ========
+   Try   Strips 2 and 3                             Edges over   Tracks over  Setup    Hold
+   ===== ========================================== ============ ============ ======== ========
+   1     bank 5 east of bank 4, 20.5 um gap, 15.5   1,623        3,440        +0.658   +0.037
+         um west margin
+   2     as 1 with a 60 um west channel and a 30    1,398        2,354        +0.700   +0.042
+         um gap
+   3     split: banks 3 and 5 at the core's east    405          942          +0.777   +0.003
+         edge, 521 um in the middle
+   4     split, banks 3 and 5 40 um inside the      101          285          +0.700   +0.006
+         east edge, 481 um in the middle
+   ===== ========================================== ============ ============ ======== ========
+
+8.2 Cause and fix
+-----------------
+
+With bank 5 east of bank 4, strip 3 is as wide as strip 2 and the two stand
+back to back, so the east part of strip 3 that held the lane control and
+the parser in release 1.1 is gone and every wire between channels A and B
+crosses 411 um of SRAM rows. In try 1, 489 nets had pins on both sides of
+the two strips. The lanes, the reduction and the reference window stand
+west of the middle, so the router sent those wires through the gap and the
+west margin, whose gcells carried about 200 and 85 wires a row against
+about 210 and 60 adjusted tracks. The tightest gcell, at (302, 1411) um in
+the west margin, was filled to 134% of what detailed routing can take.
+
+Widening the gap and the west margin in try 2 moved the overflow but did
+not remove it, since the gap can grow only until the strip holds more than
+two banks' width. Splitting the strips in try 3 opens a crossing of 521 um
+in the middle of the die, where the placer then puts the reference window
+and the lanes' control between the read registers of channels A and B.
+Only 228 nets then have pins on both sides. The remaining overflow of try
+3 lay in the 15.5 um east margin beside banks 3 and 5, carrying the
+code_data wires to the pads beside strip 2 and channel A, and try 4 gives
+them a 40 um channel there. Its 101 edges lie mostly along the east edge
+beside u_outq, which stands flush with the core.
+
+.. code-block:: text
+
+   try 1  [INFO GRT-9010] 1623 gcell edges exceed the adjusted capacity by 3440 tracks; all have free tracks.
+   try 4  [INFO GRT-9010] 101 gcell edges exceed the adjusted capacity by 285 tracks; all have free tracks.
+
+Try 4 is the floorplan of release 2.0 (flow/floorplan.tcl, the
+strip_east_channel setting, and the specification, section 9.1). The
+placement check takes the SRAM width of each strip instead of its extent,
+so that the split strips hold two banks as the five-lane ones did.
+
+8.3 Not checked here
+--------------------
+
+The tries were judged on the global route's figures and the placement
+picture alone. Sign-off's timing, the clock check and the detailed routes
+belong to the layouts that followed (runs/signoff-10.rst).
