@@ -430,9 +430,16 @@ def check_mixed(case, expected, page_2_expected):
     expect(case.chip.bad_record and case.chip.overflow, "mixed: flags not set")
     expect(page.matches[model.MATCH_NONE] >= 6, "mixed: too few unmatched")
 
+    # The last symbol fills the last slot of the last bank
+    last = [symbol for number, decision, symbol in expected
+            if decision == model.MATCH_EXACT and symbol == page.symbols - 1]
+    expect(page.symbols == case.chip.dictionary.capacity and len(last) == 2,
+           "mixed: the last slot of the last bank is not matched")
 
-def page_decisions(case, page_number):
-    """Replays one page's components to list (decision, symbol) of each."""
+
+def page_decisions(case, page_number, candidates=None):
+    """Replays one page's components to list (decision, symbol) of each.
+    A list given as candidates receives each component's candidates."""
     chip = model.Chip(case.chip.dictionary.lanes, case.threshold)
     words = case.words
     decisions = []
@@ -456,16 +463,48 @@ def page_decisions(case, page_number):
             height = (header & 31) + 1
             rows = model.rows_from_words(words[position + 3:position + 3 + 2 * height], height)
             if page == page_number:
-                decision, index, _ = model.match(chip.dictionary, width, height,
-                                                 model.clip_rows(rows, width, height),
+                rows = model.clip_rows(rows, width, height)
+                decision, index, _ = model.match(chip.dictionary, width, height, rows,
                                                  case.threshold)
                 decisions.append((decision, index))
+                if candidates is not None:
+                    candidates.append(chip.dictionary.candidates(width, height, rows))
             position += 3 + 2 * height
         elif kind == model.REC_CODE:
             position += 1 + (header & 0xFFF)
         else:
             position += 1
     return decisions
+
+
+# ----------------------------------------------------------------------------
+# Components that one bank alone can match
+# ----------------------------------------------------------------------------
+# A component counts when its match is a symbol of the bank and no symbol of
+# another bank would be matched with that bank gone, so that a fault in the
+# bank's read or its lane's result changes the decision.
+
+def bank_only(case, page_number, bank):
+    lanes = case.chip.dictionary.lanes
+    found = []
+    decisions = page_decisions(case, page_number, found)
+    numbers = []
+    for number, ((decision, index), candidates) in enumerate(zip(decisions, found)):
+        if decision == model.MATCH_NONE or index % lanes != bank:
+            continue
+        others = [item for item in candidates if item[2] % lanes != bank]
+        if all(score > case.threshold for score, _, _ in others):
+            numbers.append(number)
+    return numbers
+
+
+def check_last_bank(case, page_number, least):
+    bank = case.chip.dictionary.lanes - 1
+    numbers = bank_only(case, page_number, bank)
+    expect(len(numbers) >= least,
+           f"{case.name}: {len(numbers)} components that only bank {bank} matches")
+    note = f"only bank {bank} matches components {' '.join(map(str, numbers))}"
+    case.note = f"{case.note}, {note}" if case.note else note
 
 
 # ----------------------------------------------------------------------------
@@ -647,6 +686,7 @@ def build(lanes, seed):
     words, targets = workload_stream(rng, symbols, lanes)
     workload = Case("workload", model.THRESHOLD_RESET, words, 12, False, lanes)
     check_targets(workload, targets, model.MATCH_REFINE)
+    check_last_bank(workload, 0, 3)
     for index in range(capacity):
         expect(abs(symbols[index]["height"] - 32) <= model.HEIGHT_WINDOW,
                "workload symbol outside the window")
@@ -654,6 +694,7 @@ def build(lanes, seed):
     words, targets = exact_stream(rng, symbols, lanes)
     exact = Case("exact", model.THRESHOLD_RESET, words, 12, False, lanes)
     check_targets(exact, targets, model.MATCH_EXACT)
+    check_last_bank(exact, 0, 3)
 
     words = model.decode_stream_for(workload.words, workload.output, 0, lanes, (64,))
     decode_refine = Case("decode_refine", model.THRESHOLD_RESET, words, 12, True, lanes)
@@ -670,6 +711,7 @@ def build(lanes, seed):
     page_3 = model.decode_stream_for(page_1, first.output, 2, lanes, (1, 7, 16, 33, 100))
     mixed = Case("mixed", threshold, page_1 + page_2 + page_3, 0, False, lanes)
     check_mixed(mixed, expected, page_2_expected)
+    check_last_bank(mixed, 0, 1)
     check_round_trip(mixed.chip.pages[0], mixed.chip.pages[2], "mixed")
     expect(mixed.output[:len(first.output)] == first.output, "mixed: page 1 output")
 
@@ -693,6 +735,7 @@ def build(lanes, seed):
     dictionary = Case("dictionary", model.THRESHOLD_RESET, words, 0, False, lanes)
     check_round_trip(dictionary.chip.pages[0], dictionary.chip.pages[1], "dictionary")
     dictionary.note = f"{len(order)} symbols, each coded once as an exact match"
+    check_last_bank(dictionary, 0, 1)
 
     # Carry: scores around THRESHOLD, carried bytes, and the decode
     rng = random.Random(seed + 2)

@@ -18,7 +18,7 @@ REC_CODE = 4
 REC_END = 5
 REC_INSTANCE = 6
 
-N_LANES = 5
+N_LANES = 6
 BANK_SYMBOLS = 32
 SLOT_WORDS = 16
 HEIGHT_WINDOW = 2
@@ -1119,6 +1119,16 @@ def check_matching():
     dictionary.clear()
     if match(dictionary, 8, 14, tall, 2047)[0] != MATCH_NONE:
         problems.append("symbol of the previous page matched")
+
+    # Six banks: symbol 191 in the last slot of bank 5, symbol 192 dropped
+    six = Dictionary(6)
+    for index in range(6 * BANK_SYMBOLS):
+        six.load(4, 4, random_rows(rng, 4, 4))
+    last = six.symbol(6 * BANK_SYMBOLS - 1)
+    if six.place(6 * BANK_SYMBOLS - 1) != (5, 31) or six.slots[5][31] is not last:
+        problems.append("symbol 191 is not in slot 31 of bank 5")
+    if six.load(4, 4, random_rows(rng, 4, 4)) or six.count != 192:
+        problems.append("a 193rd symbol was loaded into six banks")
     return problems
 
 
