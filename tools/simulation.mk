@@ -124,3 +124,50 @@ $(SIM_DIR)/reset.done: $(SIM_NETLIST) $(SIM_DIR)/netlist.path $(STAMP_DIR)/sim_r
 	@cmp -s $(SIM_NETLIST) $(SIM_DIR)/reset_x_irq_unreset.v && { echo "FAIL reset_x_irq_unreset: the case changed nothing"; exit 1; } || true
 	$(call sim_fail,reset_x_irq_unreset,$(SIM_MODELS) $(SIM_DIR)/reset_x_irq_unreset.v $(RESET_BENCH) +view=reset_x_irq_unreset.v,$(SIM_DIR)/reset_x_irq_unreset.v)
 	@date -u > $@
+
+# ----------------------------------------------------------------------------
+# Own mutants of lane 5 on copies of the RTL
+# ----------------------------------------------------------------------------
+
+# The lanes share one module, so sign-off's draw of mutants cannot single out
+# lane 5. Each case patches one file of a copy of the RTL, and some run of
+# the testbench must fail on it, while every run passes on an unpatched copy.
+MUTANT_DIR   := $(BUILD)/mutants_bank5
+MUTANT_CASES := $(wildcard tests/cases/mutant_bank5_*.sed)
+MUTANT_RUNS  := workload exact decode_refine decode_exact mixed dictionary carry
+MUTANT_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+MUTANT_POPPY := poppy sim --threads 1 +define+FUNCTIONAL -nospecify --seed $(SIM_SEED) --timescale 1ns/1ps
+
+.PHONY: mutant-bank5
+
+# A run passes with exit status 0, a BENCH PASS line and no BENCH FAIL line
+mutant-bank5:
+	@rm -rf $(MUTANT_DIR)
+	@test -n "$(MUTANT_CASES)" || { echo "FAIL mutant-bank5: no mutant_bank5_*.sed in tests/cases"; exit 1; }
+	@failed=0; \
+	 for case in unpatched $(MUTANT_CASES); do \
+	   name=$$(basename $$case .sed); copy=$(MUTANT_DIR)/$$name; changed=0; \
+	   mkdir -p $$copy/rtl; \
+	   for file in $(SIM_RTL); do \
+	     if [ $$case = unpatched ]; then cp $$file $$copy/$$file; else sed -f $$case $$file > $$copy/$$file || exit 1; fi; \
+	     cmp -s $$file $$copy/$$file || changed=$$((changed + 1)); \
+	   done; \
+	   passed=""; caught=""; \
+	   for run in $(MUTANT_RUNS); do \
+	     $(MUTANT_POPPY) $(SIM_MODELS) $$(for file in $(SIM_RTL); do echo $$copy/$$file; done) $(MUTANT_BENCH) \
+	       --top jb2_tb +test=$$run > $$copy/$$run.log 2>&1; status=$$?; \
+	     if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$copy/$$run.log && ! grep -q "BENCH FAIL" $$copy/$$run.log; \
+	       then passed="$$passed $$run"; else caught="$$caught $$run"; fi; \
+	   done; \
+	   if [ $$case = unpatched ]; then \
+	     if [ -z "$$caught" ]; then echo "PASS unpatched: every run passes:$$passed"; \
+	     else echo "FAIL unpatched: runs that fail:$$caught"; failed=$$((failed + 1)); fi; \
+	   elif [ $$changed -ne 1 ]; then \
+	     echo "FAIL $$name: the case changes $$changed RTL files, not one"; failed=$$((failed + 1)); \
+	   elif [ -z "$$caught" ]; then \
+	     echo "FAIL $$name: survives every run:$$passed"; failed=$$((failed + 1)); \
+	   else \
+	     echo "PASS $$name: caught by$$caught"; \
+	   fi; \
+	 done; \
+	 test $$failed -eq 0
