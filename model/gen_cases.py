@@ -533,7 +533,10 @@ def small_stream(rng):
 # Every symbol has a size of its own. There are lanes symbols of each height,
 # so slot s of every bank holds height s + 1, and the widths differ within a
 # height. A size table entry written to the wrong slot then shows in the
-# search, and in the INSTANCE headers of the decode.
+# search, and in the INSTANCE headers of the decode. Last comes one copy a
+# bank that is a column wider than its symbol: its score is zero but its size
+# differs, so it must be a refinement, which a lane that loses the size
+# difference of its best candidate turns into an exact match.
 
 def sized_dictionary(rng, lanes):
     symbols = []
@@ -552,14 +555,18 @@ def dictionary_stream(rng, lanes):
     order = list(range(len(symbols)))
     rng.shuffle(order)
     words = model.page_words(0, 1) + dictionary_words(symbols)
-    for number, index in enumerate(order):
+    widened = []
+    for lane in range(lanes):
+        slots = [slot for slot in range(8, 32) if symbols[slot * lanes + lane]["width"] < 32]
+        widened.append(rng.choice(slots) * lanes + lane)
+    for number, index in enumerate(order + widened):
         symbol = symbols[index]
+        width = symbol["width"] + int(number >= len(order))
         x = 4 + 40 * (number % 12) + rng.randrange(4)
         y = 16 + 36 * (number // 12) + rng.randrange(2)
-        words += model.component_words(x, y, symbol["width"], symbol["height"],
-                                       symbol["rows"])
+        words += model.component_words(x, y, width, symbol["height"], symbol["rows"])
     words += model.end_words()
-    return words, order
+    return words, order, widened
 
 
 # ----------------------------------------------------------------------------
@@ -728,13 +735,17 @@ def build(lanes, seed):
     # Dictionary: an exact copy of every symbol, and the decode of the region.
     # Its own generator keeps the cases above as they were.
     rng = random.Random(seed + 1)
-    words, order = dictionary_stream(rng, lanes)
+    words, order, widened = dictionary_stream(rng, lanes)
     encode_only = Case("dictionary_encode", model.THRESHOLD_RESET, words, 0, False, lanes)
-    check_targets(encode_only, order, model.MATCH_EXACT)
+    decisions = page_decisions(encode_only, 0)
+    expect(decisions == [(model.MATCH_EXACT, index) for index in order]
+           + [(model.MATCH_REFINE, index) for index in widened],
+           "dictionary: decisions differ from the exact copies and the wider ones")
     words += model.decode_stream_for(words, encode_only.output, 1, lanes, (40,))
     dictionary = Case("dictionary", model.THRESHOLD_RESET, words, 0, False, lanes)
     check_round_trip(dictionary.chip.pages[0], dictionary.chip.pages[1], "dictionary")
-    dictionary.note = f"{len(order)} symbols, each coded once as an exact match"
+    dictionary.note = (f"{len(order)} symbols, each coded once as an exact match, then "
+                       f"symbols {' '.join(map(str, widened))} a column wider")
     check_last_bank(dictionary, 0, 1)
 
     # Carry: scores around THRESHOLD, carried bytes, and the decode
