@@ -277,6 +277,11 @@ module jb2_bist_tb;
     if (only >= 0 && faults == 0)
       fail($sformatf("port %0d has no SRAM at %0d lanes", only, N_LANES));
 
+    // The chip has eleven SRAMs with sixteen ports, and every one of them
+    // must have been tested with a fault
+    if (only < 0 && faults != PORTS)
+      fail($sformatf("faults were planted in %0d of the %0d ports", faults, PORTS));
+
     if (errors == 0)
       $display("PASS bist-sim: %0s%0d planted faults each set exactly their own fail bit, at %0d lanes",
                only < 0 ? "all ports pass clean, and " : "", faults, N_LANES);
