@@ -219,6 +219,15 @@ class Path:
         self.in_edge = port_line_edge(self, self.start, 'in')
         self.out_edge = port_line_edge(self, self.end, 'out')
 
+    # The pin whose arrival the path ends at, named on the line above the
+    # data arrival time
+    def arrival_pin(self):
+        found = re.search(r'^[-\d.\s]*[\^v] (\S+) \([^)]*\)\n\s+' + FLOAT + r'\s+data arrival time$',
+                          self.text, re.M)
+        if not found:
+            raise ViewError(f'{self.source}: no arrival pin in the path from {self.start}')
+        return found.group(1)
+
     def field(self, pattern):
         found = re.search(pattern, self.text, re.M)
         if not found:
@@ -245,9 +254,12 @@ def read_paths(path):
     if not os.path.isfile(path):
         raise ViewError(f'no report {path}')
     with open(path) as stream:
-        text = stream.read()
+        return read_path_text(path, stream.read())
+
+
+def read_path_text(source, text):
     blocks = re.split(r'^(?=Startpoint: )', text, flags=re.M)
-    return [Path(path, block) for block in blocks if block.startswith('Startpoint: ')]
+    return [Path(source, block) for block in blocks if block.startswith('Startpoint: ')]
 
 
 # ----------------------------------------------------------------------------
@@ -260,7 +272,7 @@ TOLERANCE_FLOOR = 0.050
 
 # Ports that must carry arcs, or be the clock of some, in every model
 REQUIRED_PORTS = re.compile(r'comp_data\[\d+\]|code_data\[\d+\]|comp_valid|comp_ready|code_valid|code_ready|'
-                            r'code_clk|irq|spi_\w+|jtag_\w+')
+                            r'code_clk|irq|rst_n|spi_\w+|jtag_\w+')
 
 
 def edge_lines(text):
@@ -333,6 +345,7 @@ def compare_ports(arguments):
     rows = []
     failures = []
     checks = []
+    bound_rows = []
     for corner in arguments.corners:
         model = Model(os.path.join(arguments.models, f'{arguments.design}_{corner}.lib'))
         own = Arcs(os.path.join(arguments.own, f'ports_{corner}.rpt'))
@@ -352,13 +365,31 @@ def compare_ports(arguments):
         reproduced = elsewhere = resets = 0
         largest = 0.0
         for path in port_paths(signoff):
+            if not re.search(r'clock \S+ \((?:rise|fall) edge\)', path.text) and path.start in own.reset_ports:
+                # A reset under its bound: arrival and required time at the
+                # same pin and edge must agree
+                bound_key = (path.start, path.arrival_pin(), path.in_edge)
+                own_path = own.bounds.get(bound_key)
+                if own_path is None:
+                    failures.append(f'{corner}: sign-off reports a path from {path.start} to {bound_key[1]} '
+                                    f'that the own STA run does not time')
+                    continue
+                pairs = [[bound_time(item, name) for item in (path, own_path)] for name in ('arrival', 'required')]
+                resets += 1
+                reproduced += 1
+                for figures in pairs:
+                    largest = max(largest, abs(figures[0] - figures[1]))
+                if any(abs(figures[0] - figures[1]) > REPRODUCED for figures in pairs):
+                    failures.append(f'{corner}: the own STA run gives {pairs[0][1]:.4f} ns arrival and '
+                                    f'{pairs[1][1]:.4f} ns required for the bounded path from {path.start} to '
+                                    f'{bound_key[1]}, where sign-off reports {pairs[0][0]:.4f} and '
+                                    f'{pairs[1][0]:.4f} ns')
+                continue
             if not re.search(r'clock \S+ \((?:rise|fall) edge\)', path.text):
                 own_key = own_unclocked(own, path)
                 if own_key is None:
-                    if path.start not in own.unclocked:
-                        failures.append(f'{corner}: sign-off reports a path from {path.start} to {path.end} '
-                                        f'that the own STA run does not time')
-                    resets += 1
+                    failures.append(f'{corner}: sign-off reports a path from {path.start} to {path.end} '
+                                    f'that the own STA run does not time')
                     continue
                 own_path = Path(own.source, own.paths[own_key].strip())
                 figures = [float(item.field(r'^\s+' + FLOAT + r'\s+data arrival time$')) for item in (path, own_path)]
@@ -397,7 +428,77 @@ def compare_ports(arguments):
                 reference[own_key][1] = note
         if reproduced == 0:
             failures.append(f'{corner}: sign-off reports no port path that the own STA run could reproduce')
-        checks.append([corner, str(reproduced), f'{1000 * largest:.1f}', str(elsewhere), str(resets)])
+
+        # Sign-off lists the slack of every endpoint with its start, so each
+        # pin under a reset's bound is held to it, and not only the paths
+        # of its report
+        slacks = endpoint_slacks(os.path.join(arguments.signoff, 'timing', 'func', corner, 'sta.tsv'))
+        own_slacks = {}
+        for (port, pin, _), path in own.bounds.items():
+            slack = bound_time(path, 'required') - bound_time(path, 'arrival')
+            own_slacks[(port, pin)] = min(slack, own_slacks.get((port, pin), slack))
+        held = 0
+        for (port, pin), slack in sorted(own_slacks.items()):
+            theirs = slacks.get(pin)
+            if theirs is None:
+                failures.append(f'{corner}: sign-off lists no slack at {pin}, which {port} reaches under its bound')
+            elif theirs[1] == port:
+                held += 1
+                largest = max(largest, abs(slack - theirs[0]))
+                if abs(slack - theirs[0]) > REPRODUCED:
+                    failures.append(f'{corner}: the own STA run gives {slack:.4f} ns of slack from {port} to {pin} '
+                                    f'under the bound, where sign-off lists {theirs[0]:.4f} ns')
+            elif theirs[0] > slack + REPRODUCED:
+                failures.append(f'{corner}: sign-off lists {theirs[0]:.4f} ns at {pin} from {theirs[1]}, more than '
+                                f'the {slack:.4f} ns that the own STA run gives from {port}')
+        for pin, (slack, start) in sorted(slacks.items()):
+            if start in own.reset_ports and (start, pin) not in own_slacks:
+                failures.append(f'{corner}: sign-off lists {slack:.4f} ns at {pin} from {start}, which the own STA '
+                                f'run does not bound')
+        for port in sorted(own.reset_ports):
+            listed = [(slack, pin) for pin, (slack, start) in slacks.items() if start == port]
+            if not listed:
+                failures.append(f'{corner}: sign-off lists no slack from {port}')
+                continue
+            slack, pin = min(listed)
+            path = min((own.bounds[key] for key in own.bounds if key[:2] == (port, pin)),
+                       key=lambda item: bound_time(item, 'required') - bound_time(item, 'arrival'))
+            bound_rows.append([port, pin, corner, f'{bound_time(path, "arrival"):.4f}',
+                               f'{bound_time(path, "required"):.4f}', f'{own_slacks[(port, pin)]:.4f}',
+                               f'{slack:.4f}'])
+        checks.append([corner, str(reproduced), f'{1000 * largest:.1f}', str(elsewhere), str(resets), str(held)])
+
+        # The recovery arcs of the resets are timed without the bound, so
+        # their data path must be the bounded one of the same pin and edge,
+        # whose slack sign-off lists
+        for key in sorted(reference, key=str):
+            port, _, timing_type, table, _ = key
+            if port not in own.reset_ports:
+                continue
+            check = Path(own.source, own.paths[key].strip())
+            check.read_times()
+            bound_key = (port, check.arrival_pin(), table.split('_')[0])
+            if not timing_type.startswith('recovery'):
+                reference[key][1] = 'own STA run without the bound'
+                continue
+            if bound_key not in own.bounds:
+                failures.append(f'{corner}: the own STA run has no bounded path from {port} to {bound_key[1]}')
+                continue
+            data = check.arrival - check.launch_edge - (check.input_time or 0.0)
+            bounded = bound_time(own.bounds[bound_key], 'arrival')
+            if abs(data - bounded) > REPRODUCED:
+                failures.append(f'{corner}: {describe(key)} has a data path of {data:.4f} ns to {bound_key[1]}, '
+                                f'where its bounded path takes {bounded:.4f} ns')
+
+            # Where another start has less slack at the pin, sign-off lists
+            # that one, and the reset's own path there stands on the run alone
+            theirs = slacks.get(bound_key[1])
+            if theirs is None:
+                failures.append(f'{corner}: sign-off lists no slack at {bound_key[1]}, the pin of {describe(key)}')
+            elif theirs[1] == port:
+                reference[key][1] = "own STA run without the bound, data path as sign-off's"
+            else:
+                reference[key][1] = 'own STA run without the bound'
 
         arcs, duplicates = model_arcs(model)
         for key in duplicates:
@@ -407,7 +508,7 @@ def compare_ports(arguments):
         for key in sorted(set(arcs) - set(reference), key=str):
             failures.append(f'{corner}: the model holds {describe(key)}, which the port timing run does not find')
         for port in sorted(model.pins):
-            if not REQUIRED_PORTS.fullmatch(port) or port in own.unclocked:
+            if not REQUIRED_PORTS.fullmatch(port):
                 continue
             if not any(key[0] == port or key[1] == port for key in arcs):
                 failures.append(f'{corner}: the model has no arc of {port}')
@@ -430,9 +531,31 @@ def compare_ports(arguments):
                 failures.append(f'{corner}: {describe(key)}: model {figure:.4f} ns {verdict} {expected:.4f} ns')
             rows.append([key[0], arc_name(key), key[1], corner, f'{figure:.4f}', f'{expected:.4f}',
                          f'{difference:+.4f}', f'{tolerance:.3f}', verdict, source])
-        for port in sorted(own.unclocked):
-            rows.append([port, 'no arc (max_delay)', '', corner, '', '', '', '', 'pass', 'own STA run'])
-    return rows, checks, failures
+    return rows, checks, bound_rows, failures
+
+
+# Worst slack and start of each endpoint from sign-off's table of the mode
+# and corner, on its rows: slack, side, check, top-level flag, slack, pin,
+# start
+def endpoint_slacks(path):
+    if not os.path.isfile(path):
+        raise ViewError(f'no endpoint table {path}')
+    slacks = {}
+    with open(path) as stream:
+        for line in stream:
+            fields = line.rstrip('\n').split('\t')
+            if fields[0] != 'slack' or fields[1] != 'max':
+                continue
+            if len(fields) != 7:
+                raise ViewError(f'{path}: slack row of {len(fields)} fields')
+            slacks[fields[5]] = (float(fields[4]), fields[6])
+    if not slacks:
+        raise ViewError(f'{path}: no slack rows')
+    return slacks
+
+
+def bound_time(path, name):
+    return float(path.field(r'^\s+' + FLOAT + r'\s+data ' + name + r' time$'))
 
 
 def own_unclocked(own, path):
@@ -573,7 +696,7 @@ def main():
 
     try:
         spef_rows = compare_parasitics(arguments)
-        port_rows, path_rows, failures = compare_ports(arguments)
+        port_rows, path_rows, bound_rows, failures = compare_ports(arguments)
     except (ViewError, port_model.ViewError, KeyError, ValueError, IndexError, AttributeError) as error:
         print(f'compare views: {error}', file=sys.stderr)
         return 1
@@ -588,7 +711,13 @@ def main():
     print('======================================')
     print()
     print(rst_table(['Corner', 'Reproduced', 'Largest difference (ps)', "Port's worst path elsewhere",
-                     'Reset paths under max_delay'], path_rows))
+                     'Reset paths under max_delay', 'Reset pins, slack as listed'], path_rows))
+    print()
+    print('Reset ports under their bound')
+    print('=============================')
+    print()
+    print(rst_table(['Port', 'Pin of least slack', 'Corner', 'Arrival (ns)', 'Required (ns)', 'Slack (ns)',
+                     'Sign-off slack (ns)'], bound_rows))
     print()
     print('Worst port arc against sign-off')
     print('===============================')

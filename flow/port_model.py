@@ -10,7 +10,7 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from compare_views import FLOAT, Path, ViewError, parse_liberty  # noqa: E402
+from compare_views import FLOAT, Path, ViewError, parse_liberty, port_line_edge, read_path_text  # noqa: E402
 
 
 # ----------------------------------------------------------------------------
@@ -43,7 +43,9 @@ class Arcs:
         self.board_load = float(header.group(5))
         self.pad_library = pads.group(1)
         self.loads = {}
-        self.unclocked = set()
+        # (reset port, endpoint pin, edge at the port) -> path under the bound
+        self.bounds = {}
+        self.reset_ports = set()
         # (pin, related, timing type, table, early) -> {(index_1, index_2): (figure, transition)}
         self.tables = defaultdict(dict)
         # (pin, related, timing type, table, early) -> path text at the board point
@@ -63,12 +65,8 @@ class Arcs:
         port, clock, edge, data_edge, delay, related, constrained = fields
         if 'No paths found' in body:
             return
-
-        # The reset inputs reach their registers under a max_delay of the
-        # constraints, which gives no clock edge to state an arc against
         if not re.search(r'clock \S+ \((?:rise|fall) edge\)', body):
-            self.unclocked.add(port)
-            return
+            raise ValueError('no clock edge in the check')
         path = Path(self.source, body.strip())
         path.read_times()
         found = re.search(r'library (setup|hold|recovery|removal) time', body)
@@ -77,6 +75,14 @@ class Arcs:
         timing_type = f'{found.group(1)}_{"rising" if edge == "rise" else "falling"}'
         key = (port, clock, timing_type, f'{data_edge}_constraint', None)
         self.store(key, (float(related), float(constrained)), path.constraint(), None, body)
+
+    def read_bound(self, fields, body):
+        port, edge = fields
+        self.reset_ports.add(port)
+        for path in read_path_text(self.source, body):
+            if path.start != port or port_line_edge(path, port, 'in') != edge:
+                raise ValueError(f'a path from {path.start} among the bounded paths')
+            self.bounds[(port, path.arrival_pin(), edge)] = path
 
     def read_delay(self, fields, body):
         port, clock, edge, out_edge, delay, related, load = fields
@@ -362,6 +368,8 @@ def main():
             f'Every input arc holds the board cell {arcs.board_cell}: the index of transition is at its',
             'input, so read this model with set_input_transition and without a driving cell.',
             'Early times stand in the groups with an sdf_cond.',
+            'The resets are timed as recovery and removal checks from their pads, without the max_delay',
+            'and hold cut of the constraints, which the SDC view keeps.',
         ]
         text = Writer(arcs, ports, pad_pin[0].attributes, arguments.design).write(
             f'{arguments.design}_{arcs.corner}', voltage, temperature, io_voltage[0], comment)

@@ -92,6 +92,23 @@ foreach port [all_inputs] {
     lappend data_ports [get_full_name $port]
   }
 }
+
+# A reset port is one that the constraints bound by a max_delay alone, so
+# that every path from it ends under that bound
+set reset_ports {}
+foreach port $data_ports {
+  set ends [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 100]
+  set bounded [llength $ends]
+  foreach end $ends {
+    if {![$end is_path_delay]} {
+      set bounded 0
+    }
+  }
+  if {$bounded} {
+    lappend reset_ports $port
+  }
+}
+
 set output_ports {}
 foreach port [all_outputs] {
   lappend output_ports [get_full_name $port]
@@ -109,6 +126,9 @@ set_load -pin_load $board_load [get_ports $output_ports]
 
 set check_arcs {}
 foreach port $data_ports {
+  if {$port in $reset_ports} {
+    continue
+  }
   foreach clock $clock_names {
     foreach edge {rise fall} {
       if {[llength [find_timing_paths -from [get_ports $port] -${edge}_to [get_clocks $clock] -path_delay min_max]]} {
@@ -241,6 +261,70 @@ foreach clock_transition $transitions {
                         [pad_arrival $port [get_full_name $clock] $edge $edge $delay]"
         }
       }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Reset ports
+# ----------------------------------------------------------------------------
+
+# Every bounded path of each reset at the board point, one for each endpoint
+# and edge of the pad, as sign-off times them
+drive_ports [get_ports $clock_ports] $board_transition
+drive_ports [get_ports $data_ports] $board_transition
+set_load -pin_load $board_load [get_ports $output_ports]
+foreach port $reset_ports {
+  foreach edge {rise fall} {
+    puts $stream "@ bound $port $edge"
+    puts $stream [path_report [list -${edge}_from [get_ports $port] -path_delay max \
+                                    -group_path_count 100000 -endpoint_path_count 1]]
+  }
+}
+
+# The bound gives no clock edge to state an arc against. For the model, the
+# bound and its hold cut are taken off, and each reset is timed from the edge
+# of one clock at a time into the asynchronous pins of that clock's
+# registers, as recovery and removal checks. The bounded paths above must
+# already be written, since the constraints are not restored.
+if {[llength $reset_ports]} {
+  unset_path_exceptions -setup -from [get_ports $reset_ports]
+  unset_path_exceptions -hold  -from [get_ports $reset_ports]
+}
+
+proc reset_pins {clock edge} {
+  return [all_registers -async_pins -${edge}_clock [get_clocks $clock]]
+}
+
+set reset_arcs {}
+foreach port $reset_ports {
+  foreach clock $clock_names {
+    set_input_delay 0.0 -clock [get_clocks $clock] [get_ports $port]
+    foreach edge {rise fall} {
+      set pins [reset_pins $clock $edge]
+      if {[llength $pins] && [llength [find_timing_paths -from [get_ports $port] -to $pins -path_delay min_max]]} {
+        lappend reset_arcs [list $port $clock $edge]
+      }
+    }
+    unset_input_delay -clock [get_clocks $clock] [get_ports $port]
+  }
+}
+
+foreach clock_transition $transitions {
+  drive_ports [get_ports $clock_ports] $clock_transition
+  foreach data_transition $transitions {
+    drive_ports [get_ports $reset_ports] $data_transition
+    foreach arc $reset_arcs {
+      lassign $arc port clock edge
+      set_input_delay 0.0 -clock [get_clocks $clock] [get_ports $port]
+      set pins [reset_pins $clock $edge]
+      foreach data_edge {rise fall} {
+        foreach delay {max min} {
+          puts $stream "@ check $port $clock $edge $data_edge $delay $clock_transition $data_transition"
+          puts $stream [path_report [list -${data_edge}_from [get_ports $port] -to $pins -path_delay $delay]]
+        }
+      }
+      unset_input_delay -clock [get_clocks $clock] [get_ports $port]
     }
   }
 }
