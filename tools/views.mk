@@ -79,7 +79,8 @@ $(VIEW_DIR)/jb2_chip_%.lib: $(VIEW_REPORTS)/arcs_%.rpt $(VIEW_DIR)/jb2_chip.v fl
 # in VIEW_SIGNOFF. The port arcs are timed in openroad at the board point
 # with its parasitics of each corner and the views' functional constraints,
 # and that run must give sign-off's figure on every port path that its
-# reports hold.
+# reports hold, and the slack that it lists at every pin under a reset's
+# bound.
 VIEW_SIGNOFF         ?= $(BUILD)/signoff/jb2_chip
 VIEW_PORT_REPORTS    := $(foreach corner,$(VIEW_CORNERS),$(VIEW_REPORTS)/ports_$(corner).rpt)
 VIEW_COMPARE_CASES   := $(wildcard tests/cases/views_*.sed tests/cases/views_*.py)
