@@ -707,11 +707,104 @@ Every figure lies 1 ps on the safe side, as the models are written (section
 2). The largest share, that of code_ready's hold requirement at the slow
 corner, is 1 ps of a small figure. On release 1.0.1 (run signoff-8) the
 share of spi_cs_n reached 10.99%, on a recovery requirement of 0.009 ns at
-the fast corner. rst_n and jtag_trst_n have no arc, since the
-constraints bound them by a max_delay alone. The release 1.0 models failed
-this comparison at every corner, with late clock-to-output arcs 8 to 9%
-short (code_data[14] 6.718 against 7.318 ns at the slow corner) and setup
-and hold requirements up to 0.12 ns short (runs/views.rst).
+the fast corner. The release 1.1 models hold no arc for rst_n and
+jtag_trst_n, which section 11.1 adds. The release 1.0 models failed this
+comparison at every corner, with late clock-to-output arcs 8 to 9% short
+(code_data[14] 6.718 against 7.318 ns at the slow corner) and setup and
+hold requirements up to 0.12 ns short (runs/views.rst).
+
+11.1 Reset arcs
+---------------
+
+rst_n and jtag_trst_n are asserted asynchronously. The constraints bound
+each of them from its pad by a max_delay of 8 ns that ignores clock
+latency, with its hold check cut, so sign-off times them to no clock edge.
+Every Liberty timing arc is stated against a related pin, so none can
+hold a bound from an input into the die on its own. The bound therefore stays in the SDC view (jb2_chip.func.sdc), where
+sign-off times it, and the models state each reset as recovery and removal
+checks against the clock of every register that it clears directly. These
+are the two stages of each reset synchronizer of core_clk and comp_clk, and
+the SPI and TAP registers, which spi_sclk and jtag_tck clear without a
+synchronizer. Each model holds the 14 arcs below, and 190 arcs in all.
+
+.. table:: Reset arcs of the timing models
+
+   =========== ======== ======= =============================================
+   Reset       Clock    Edge    Registers cleared
+   =========== ======== ======= =============================================
+   rst_n       core_clk rising  u_sync_core, u_sync_core_dp
+   rst_n       comp_clk rising  u_sync_comp, u_sync_comp_dp
+   rst_n       spi_sclk rising  SPI frame registers
+   rst_n       spi_sclk falling spi_miso register
+   jtag_trst_n core_clk rising  u_sync_core_jtag
+   jtag_trst_n jtag_tck rising  TAP registers
+   jtag_trst_n jtag_tck falling jtag_tdo register
+   =========== ======== ======= =============================================
+
+Each arc has a recovery and a removal table over the clock's and the
+reset's transition at the board cell's input, and is read like the other
+check arcs (section 2). A recovery figure is the time by which the rising
+edge of the reset must precede the clock edge, both at the board cell's
+input, for the registers to leave reset at that edge. A removal figure is
+the time by which it must follow the edge for them to leave reset at the
+next one. A negative figure allows the reset that much after (recovery) or
+before (removal) the edge. The arcs are characterized as the others are,
+from the die's port paths at each table point, with the corner's SPEF, the
+5% derates and the board cell, but with the bound and its hold cut taken
+off and each reset timed from the edge of one clock at a time. The figures
+at the board point are listed below for the six-lane layout of run
+views-resets (runs/views.rst, section 11), which is not a signed-off
+release.
+
+.. table:: Reset arcs at the board point, run views-resets (ns)
+
+   =========== ================= ======== ======== ======== ======== ======== ========
+   Reset       Clock, edge       Recovery Recovery Recovery Removal  Removal  Removal
+                                 slow     typical  fast     slow     typical  fast
+   =========== ================= ======== ======== ======== ======== ======== ========
+   rst_n       core_clk rising   1.081    0.438    0.086    1.598    1.093    0.793
+   rst_n       comp_clk rising   2.578    1.428    0.798    -0.271   -0.073   0.014
+   rst_n       spi_sclk rising   2.769    1.611    0.988    -1.325   -0.719   -0.425
+   rst_n       spi_sclk falling  1.022    0.528    0.314    -0.413   -0.163   -0.079
+   jtag_trst_n core_clk rising   -1.525   -1.016   -0.745    2.118    1.389    0.989
+   jtag_trst_n jtag_tck rising   1.223    0.725    0.435    0.033    0.046    0.054
+   jtag_trst_n jtag_tck falling  -0.676   -0.475   -0.332    1.055    0.706    0.486
+   =========== ================= ======== ======== ======== ======== ======== ========
+
+A board that releases a reset from an asynchronous source sets no input
+delay on it and keeps the bound of the SDC view, and the arcs are then not
+timed. A release inside the window of core_clk or comp_clk is taken by the
+synchronizer one cycle later or not at all. The SPI and TAP registers have
+no synchronizer, so spi_sclk must be still while rst_n rises (no frame
+starts before, section 8), and TMS must be high while jtag_trst_n rises,
+which keeps the TAP in Test-Logic-Reset whichever edge of jtag_tck comes
+first. A board that releases a reset from a clocked source sets its input
+delay against that clock and cuts the paths from that clock to the others,
+since a timer otherwise takes the reset's checks against every clock of the
+model as crossings.
+
+make views-compare holds the reset arcs to the port timing run without the
+bound. That run must give the slack that sign-off lists at every pin under
+the bound to 1.5 ps, 96 pins at each corner, and the data path of each
+recovery arc must be the bounded path of the same pin and edge. The
+removal arcs have no sign-off figure, since sign-off cuts hold checks from
+the resets, and their data paths are the same paths at the early derate.
+At the pin of the jtag_trst_n arc against core_clk, sign-off lists a path
+from rst_n with less slack. It passes the gates that select the source of
+the JTAG reset, which test_mode holds to jtag_trst_n in functional mode
+without blocking them for the timer, so that arc's data path rests on the
+timing run alone. Every arc lies 1 ps on the safe side,
+and all 570 arcs of run views-resets pass. Sign-off's least slack under
+the bound is listed below.
+
+.. table:: Least slack under the reset bound, run views-resets
+
+   =========== ============================== ======== ======== ========
+   Reset       Pin                            Slow     Typical  Fast
+   =========== ============================== ======== ======== ========
+   rst_n       u_sync_comp_dp stages, RESET_B 3.919 ns 5.616 ns 6.561 ns
+   jtag_trst_n u_tap.select, RESET_B          5.819 ns 6.664 ns 7.154 ns
+   =========== ============================== ======== ======== ========
 
 12 Hand-off folder
 ==================

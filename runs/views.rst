@@ -290,3 +290,141 @@ files byte for byte, and the SPEF files differ only in their DATE line.
   held to sign-off only on the paths that its reports hold.
 * No sign-off run was made. The models were read in OpenSTA only, and no
   design above the die has used them.
+
+11 Reset arcs of release 2.0
+============================
+
+Run views-resets adds timing arcs for rst_n and jtag_trst_n to the models.
+It ran on a six-lane layout built for the purpose with ``make gds
+THREADS=4`` from the layout scripts and settings of commit fce17c3 (30
+minutes from synthesis to GDS). ``signoff run signoff/jb2_chip.toml --only
+slack,electrical -j 4 --out build/signoff-timing`` passed both checks on
+it in 6.5 minutes (setup +0.725 ns at the slow corner, hold +0.031 ns at
+the fast one). The verdict was SIGNOFF PARTIAL, since no other check ran,
+so the layout is not signed off. ``make views views-compare
+VIEW_SIGNOFF=build/signoff-timing THREADS=4`` then ran with the scripts of
+commit 878c120 and took 5 minutes 47 seconds, of which each corner's port
+arcs took 67 to 74 s and the comparison 16 s.
+
+12 Cause
+========
+
+The constraints bound both resets from their pads by ``set_max_delay 8.0
+-ignore_clock_latency`` with ``set_false_path -hold``, so every path from
+them ends under the bound and has no clock edge. The port timing run found
+no clocked path from them, flow/port_model.py listed them as unclocked,
+and the models held no arc. The comparison counted sign-off's reset paths
+but held them to nothing.
+
+13 Fix
+======
+
+A Liberty arc is stated against a related pin, so the bound itself cannot
+be carried and stays in the SDC view. The models now state each reset as
+recovery and removal checks against the clock of every register that it
+clears directly (doc/integration.rst, section 11.1). flow/port_timing.tcl
+finds the resets as the inputs whose every path ends under a path delay
+exception. At the board point it first writes each reset's bounded path to
+every endpoint for both edges of the pad, as sign-off times them. It then
+removes the bound and the hold cut (unset_path_exceptions), sets an input
+delay of 0 against one clock at a time and times the pad into the
+asynchronous pins of that clock's rising and falling edge registers, at
+every table point. flow/port_model.py writes those paths as recovery and
+removal tables, 1 ps on the safe side, as it does for spi_cs_n.
+
+flow/compare_views.py holds the reset arcs to the run's own figures, which
+it ties to sign-off in three ways. The bounded paths that sign-off's setup
+report holds must give its arrival and required time to 1.5 ps. Every pin
+that a reset reaches under the bound must give the slack that sign-off
+lists for it (timing/func/CORNER/sta.tsv) to 1.5 ps, and every pin that
+sign-off lists from a reset must be bounded in the run. The data path of
+each recovery arc must equal the bounded path of the same pin and edge.
+The rule for the figures is that of the other arcs: a recovery or removal
+figure must not lie below the reference, and must lie within 3% or 50 ps
+of it. rst_n is now among the ports that must carry an arc, and a check
+path without clock edges stops the model. Two bad cases in tests/cases
+edit the slow model. views_reset_recovery_short.py moves the recovery of
+rst_n against core_clk to -5 ns at the board point, and
+views_reset_arcs_missing.py removes every timing group of both resets,
+which gives the release 1.1 model of these pins.
+
+14 Result
+=========
+
+Both bad cases, and the two earlier ones, fail as they must::
+
+   views: bad case views_reset_arcs_missing fails: compare views: slow_1p08V_125C: the model lacks rst_n recovery_rising rise_constraint from core_clk
+   views: bad case views_reset_recovery_short fails: compare views: slow_1p08V_125C: rst_n recovery_rising rise_constraint from core_clk: model -5.0000 ns below sign-off 1.0798 ns
+
+The real models then pass at all three corners. The report
+(build/views/reports/compare.rst) gives these lines for the reset paths::
+
+   Corner          Reproduced Largest difference (ps) Port's worst path elsewhere Reset paths under max_delay Reset pins, slack as listed
+   slow_1p08V_125C 23         0.1                     6                           4                           96
+   typ_1p20V_25C   26         0.1                     6                           4                           96
+   fast_1p32V_m40C 26         0.1                     6                           4                           96
+
+   Port        Pin of least slack                                      Corner          Arrival (ns) Required (ns) Slack (ns) Sign-off slack (ns)
+   rst_n       u_core.u_resets.u_sync_comp_dp.stage1$_DFF_PN0_/RESET_B slow_1p08V_125C 3.3832       7.3020        3.9188     3.9188
+   jtag_trst_n u_core.u_tap.select[5]$_DFFE_PN0P_/RESET_B              slow_1p08V_125C 1.8505       7.6696        5.8191     5.8191
+
+   rst_n         recovery_rising rise_constraint  core_clk slow_1p08V_125C 1.0808     1.0798        +0.0010    0.050   pass    own STA run without the bound, data path as sign-off's
+   rst_n         removal_rising rise_constraint   core_clk slow_1p08V_125C 1.5983     1.5973        +0.0010    0.050   pass    own STA run without the bound
+   jtag_trst_n   recovery_rising rise_constraint  jtag_tck slow_1p08V_125C 1.2227     1.2217        +0.0010    0.050   pass    own STA run without the bound, data path as sign-off's
+
+The table below gives the models before and after the fix on this layout.
+The release 1.1 scripts were not run again on it. Their column follows
+from the scripts, since the other 176 arcs of each model are written by
+unchanged code, and the bad case views_reset_arcs_missing gives their
+model of the reset pins.
+
+.. table:: Timing models before and after, run views-resets
+
+   ========================================== ============= ==========
+   Figure                                     Before (1.1)  After
+   ========================================== ============= ==========
+   arcs in each model                         176           190
+   arcs of rst_n and jtag_trst_n              0             14
+   arcs compared at three corners             528           570
+   reset pins held to sign-off's slack,       0             96
+   each corner
+   sign-off reset paths held to the run,      0 (counted)   4
+   each corner
+   rst_n recovery from core_clk, slow         none          1.081 ns
+   rst_n recovery from comp_clk, slow         none          2.578 ns
+   jtag_trst_n recovery from jtag_tck, slow   none          1.223 ns
+   comparison of a model without reset arcs   pass          fail
+   ========================================== ============= ==========
+
+Each reset arc lies 1 ps on the safe side of its reference at every corner.
+The figures of all 14 arcs at each corner are in doc/integration.rst,
+section 11.1. OpenSTA read the slow model in a wrapper without a warning.
+With set_input_transition 0 and an input delay on rst_n against core_clk,
+it gave the model's recovery of 2.769 ns against spi_sclk and its removal
+of 1.598 ns against core_clk, with a warning that core_clk and spi_sclk
+share no period, since it timed the first as a crossing.
+
+Two faults were put into a scratch copy of sign-off's slack list, and each
+stopped the comparison. A slack raised by 10 ps at
+u_sync_core_jtag.stage1 gave "the own STA run gives 5.6661 ns of slack from
+rst_n to ... under the bound, where sign-off lists 5.6761 ns". The same row
+removed gave "sign-off lists no slack at ..., which rst_n reaches under its
+bound" and the same for jtag_trst_n.
+
+15 Open points of the reset arcs
+================================
+
+* The removal arcs have no sign-off figure, since sign-off cuts hold from
+  the resets. Their data paths are the bounded paths at the early derate,
+  and they stand on the timing run alone.
+* At u_sync_core_jtag, sign-off lists a path from rst_n through the gates
+  that select the JTAG reset's source, which test_mode holds to
+  jtag_trst_n without blocking them for the timer. The recovery of
+  jtag_trst_n against core_clk is therefore not tied to a sign-off figure
+  at its own pin.
+* The figures are those of a development layout that passed only sign-off's
+  slack and electrical checks. The models must be made again, and the
+  comparison run again, on the release's signed-off build.
+* No design above the die has used the arcs. A timer that reads the model
+  with an input delay on a reset against one clock times the other clocks'
+  arcs as crossings, which the integrator must cut.
