@@ -141,3 +141,62 @@ section 12.1 and the insertion and skew budgets of section 11.1 were also
 worked through the revised table, and none of these cases failed. Unit
 areas beyond the guided cells of run placement-guides were read from the
 unit picture of release 1.0, so they are estimates.
+
+4 Six-lane floorplan
+====================
+
+The floorplan of release 2.0, which adds bank 5 and splits strips 2 and 3
+(sections 9 to 12 of the specification), was reviewed against the
+requirements and the plan alone, by working cases through it. The table
+below keeps the faults that could be shown, the fix that the plan took or
+the reason for none, and the run that covers each. Runs signoff-10 and
+release-2.0 are recorded in runs/signoff-10.rst.
+
+.. table:: Six-lane floorplan
+
+   ==== ======== ================================================== ================================================ ================================================
+   No.  Severity Failing case                                       Fix                                              Test or run
+   ==== ======== ================================================== ================================================ ================================================
+   S1   high     Section 10.3 kept the 90 mW estimate with 64 mW in Section 10.3 estimates about 100 mW (90.86 mW    sign-off power and ir of the six-lane layout,
+                 the banks, but five lanes already drew 90.86 mW    of five lanes, about 8 mW for bank 5 and about   run signoff-10: peak-window power, static drop
+                 with 40.32 mW in ten SRAMs. With about 8 mW for    3 mW for lane 5) and section 12.4 scales the     on VDD and VSS against 1.6%, and supply EM at
+                 bank 5 and about 3 mW for lane 5 the peak is near  router's figure to it. The grid is kept: its     1.25 times the window's current
+                 100 mW, and the router's 1.46% drop at 90 mW       estimate was taken before the tree was built,
+                 scales to about 1.61 to 1.66%, over the 1.6%       and sign-off's drop at five lanes was 0.354%.
+                 limit. Section 11.3 still said width 4 meets the
+                 95 mW target.
+   S2   medium   The insertion budget of section 11.1 has one gate  The budget gains a row for a nested gate, taken  own clock check on the routed layout, every
+                 row and sums to exactly 3.5 ns, while inferred     from the root-to-gate share, and is checked at   register counted at the three corners
+                 gates stand below the RTL's unit gates, so a       the slow corner against the measured figure.     (runs/signoff-10.rst)
+                 register behind two gates is budgeted 3.9 ns.
+   S3   medium   Section 12.9 leaves out the 5% late derate: the    The table takes the derate (1.27 to 1.42 ns      sign-off slack with OCV at the slow corner; the
+                 SRAM clock-to-output becomes 6.80 to 6.95 ns, and  left), and the read registers stand beside the   worst bank read paths by name in
+                 with 0.3 ns of setup and up to 0.7 ns of skew the  pins. No clocking rule is added, since the      build/reports/worst_paths.rst (make worst-paths)
+                 wire has 0.05 to 0.18 ns. Bank 5's 64 read         tree is built by the router and sign-off times
+                 registers spread along its 784 um pin edge.        every read path with propagated clocks.
+   S4   medium   Section 12.10 put the coder in channel C's east    Section 12.10 takes the lengths from the coder's context loop paths by name at the slow corner on
+                 part, at x 1,737 um or more, but kept lengths for  stated place (up to 3.1 mm in cycle 2 and 1.66   the routed layout (make review-runs, section 1)
+                 a crossing at the u_ctx0 to u_ctx1 gap. A read     mm in cycle 3), and section 9.1 no longer says
+                 register at the west end of u_ctx0 or u_ctx2 lies  that the coder stands in channel B alone. No
+                 1.40 mm from it, so cycle 2 needs 2.8 to 3.1 mm    region is placed for the coder, since guides
+                 (1.4 to 1.53 ns), not 1.19 ns, and no measured     gave longer wires (run placement-guides).
+                 loop slack supported the budget.
+   S5   medium   An instance whose strip delta or first-S delta is  Section 4 states that the limits hold while     no bench run codes such a jump; the limit
+                 4,436 or more codes 38 decisions for it, so a      every integer value of an instance stays below   stands as a stated condition
+                 refined 32x32 instance in a new strip can take     4,436 in magnitude, and what a larger value
+                 111 or 112 integer decisions, 3,405 to 3,408       costs.
+                 cycles, over the 3,400 limit.
+   S6   medium   u_outq stood flush with the core's east edge, so   u_outq stands 40 um inside the east edge, in     global route and detailed route of the release
+                 the 55 um east crossing of strips 2 and 3 narrowed line with banks 3 and 5, and the placement    layout (runs/floorplan.rst, section 9); the
+                 to the 15 um margin beside it, and most of the 285 check holds it there.                           floorplan check
+                 tracks of overflow stood there.
+   S7   low      At the plan's 0.5 ns a mm the 1.91 mm trunk takes  The budget of section 11.1 is split again with   own clock check on the routed layout
+                 0.955 ns against its 0.9 ns row, and the budget    the trunk at 1.0 ns and the measured insertion
+                 had no margin left.                                beside it.
+   ==== ======== ================================================== ================================================ ================================================
+
+The core and die sizes, the pad slots and supply pad centres, the track
+counts of the three crossings, the orientations and pin edges, the Metal5
+straps over bank 5, the electromigration bars and strap widths at about
+100 mW, the trunk current, the BIST groups and the dictionary map were also
+worked through, and none of these cases failed.

@@ -325,6 +325,13 @@ how the lanes yield it.
    decode_exact_cycles      decode, no instance refined               700
    ======================== ========================================= =======
 
+The limits hold while every integer value that an instance codes (the strip
+and first-S deltas, the position step and the refinement sizes and offsets)
+stays below 4,436 in magnitude. A value of 4,436 or more takes the longest
+prefix of the integer procedure, 38 decisions in place of at most 18, so a
+refined 32x32 instance that starts a strip more than 4,435 strips or
+columns away can take up to 3,408 cycles.
+
 5 Registers
 ===========
 
@@ -619,7 +626,7 @@ crossings:
 The middle crossing follows the data flow. The candidate rows of channel A
 fan out to all six lanes, the six 64-bit read buses of the banks converge
 on the reference window through the 6:1 multiplexer of the reduction, and
-the coder in channel B reads that window. Bank 5 faces channel B beside
+the coder reads that window from channel B and channel C. Bank 5 faces channel B beside
 lane 5, as bank 4 does beside lane 4, so its read bus runs up the east
 side of the middle crossing into the reference window, which the placer
 puts in the crossing itself between the read registers of channel A and
@@ -640,8 +647,9 @@ still left 2,354 tracks over. The split strips leave 285 tracks over on
 101 gcell edges, none over the free tracks, and only 228 nets still have
 pins on both sides of the two strips.
 
-The coder stands in channel B and the east part of strip 4 and channel C,
-between the reference window and the context memories. The parser writes
+The coder stands mostly in the east parts of channel C and strip 4, beside
+the context memories, and spreads into channel B towards the reference
+window. The parser writes
 every bank and every size table, so it stands in channel B below the
 middle crossing. An earlier plan put the coder in channel C, the parser
 beside u_inq, the emitter east of bank 4 and each size table beside its
@@ -668,7 +676,10 @@ its top and bottom. No strip holds more SRAM width than two banks
 (1,568.96 um). The queues (420 um wide) stand at the east ends of channels
 A and B with their pins up. To keep room for the wires under u_inq, it is
 placed 120 um plus one row above the pin edge of strip 2. With less room
-there, global routing overflowed under u_inq (commit 5014d84).
+there, global routing overflowed under u_inq (commit 5014d84). u_outq stands
+one row above the keep-out of strip 4 and 40 um inside the east edge, in
+line with banks 3 and 5, so that the east edge crossing continues past it
+down to strip 4.
 
 9.2 Pads
 --------
@@ -775,16 +786,16 @@ of the pad ring, which the I/O cells join by abutment.
 
 The peak load is continuous refinement coding with all six lanes searching
 and both ports streaming, so each of the six banks is read in nearly every
-cycle. The plan estimated it at about 90 mW, of which about 64 mW is the six
-banks (about 10.7 mW a bank), and the grid, the pads and the
-electromigration figures of section 12 are sized for that. The sixth bank's
-share is part of this load and not a margin. At five lanes the peak window
-drew 90.86 mW, 40.32 mW of it in the ten SRAMs (run signoff-9,
-runs/signoff-9.rst section 3). The BIST group of banks 0 to 2 drew about
-8.2 mW a bank (run signoff-7, runs/power.rst section 3), so the sixth bank
-is expected to add about 8 mW of SRAM power, and its lane adds logic and
-clock power beside it. The sign-off power of the six-lane peak window
-replaces these estimates.
+cycle. At five lanes the peak window drew 90.86 mW, 40.32 mW of it in the
+ten SRAMs (run signoff-9, runs/signoff-9.rst section 3). The BIST group of
+banks 0 to 2 drew about 8.2 mW a bank (run signoff-7, runs/power.rst
+section 3), so the sixth bank adds about 8 mW of SRAM power, and its lane
+about 3 mW of logic and clock power (1,764 more logic cells against 28,422).
+The six-lane peak is therefore estimated at about 100 mW. The grid and the
+strap widths of section 12 were derived at 90 mW, and their drop and
+current scale with the power. The sign-off power, drop and
+electromigration figures of the six-lane layout replace these estimates
+(runs/signoff-10.rst).
 
 In a sustained refinement stream the lanes search for only about 530 of
 every 3,200 cycles, so the average of the whole run is far below the peak.
@@ -830,7 +841,9 @@ port, behind the same gate.
 
 The insertion delay from the pad to every register and SRAM clock pin must
 be at most 3.5 ns, and the skew at most 0.7 ns, with the SRAM clock pins
-counted. The slow-corner delay is budgeted as below.
+counted. The slow-corner delay is budgeted as below for a register behind
+an RTL gate and an inferred gate nested below it. The trunk is charged at
+0.5 ns a mm over its 1.91 mm (section 12.8).
 
 .. table:: core_clk insertion delay budget, slow corner
 
@@ -838,12 +851,17 @@ counted. The slow-corner delay is budgeted as below.
    Part                            Budget
    =============================== =======
    input pad, pad to core pin      0.4 ns
-   trunk to the root               0.9 ns
-   root to the clock gates         1.3 ns
+   trunk to the root               1.0 ns
+   root to the clock gates         1.0 ns
    clock gate                      0.4 ns
-   gate to the sinks               0.5 ns
+   nested inferred gate            0.3 ns
+   gate to the sinks               0.4 ns
    total                           3.5 ns
    =============================== =======
+
+The project's clock check measures the insertion delay and skew of every
+register and SRAM clock pin on the routed layout at each corner
+(runs/signoff-10.rst).
 
 11.2 Other clocks
 -----------------
@@ -912,9 +930,10 @@ synthesis at that width (run clock-gating, runs/clock_gating.rst).
 The table was taken on the five-lane netlist of release 1.1. At width 4
 the six-lane netlist has 587 inferred gates over 3,030 registers (run
 synth-lanes-gated, runs/synthesis.rst, section 8). Width 8 stays above the
-95 mW target of release 1.1. Width 4 meets it with
-about 2 mW to spare, and width 2 adds 90 banks of two or three registers
-for about 1 mW more. Each gate adds its latch to its bank's clock path,
+95 mW target of release 1.1. Width 4 met it at five lanes with about 2 mW
+to spare, and width 2 adds 90 banks of two or three registers for about
+1 mW more. The six-lane chip has no power target beyond the limits of
+section 10.3. Each gate adds its latch to its bank's clock path,
 which the tree must balance, so width 4 is the minimum. Synthesis splits a
 bank into gates of at most 7 registers, within the kit's fan-out limit of 8,
 so a bank can take several gates.
@@ -1038,6 +1057,10 @@ worst drop of 1.46% at 90 mW on the six-lane placement with the 50 um mesh
 (run place-6-lanes, runs/floorplan.rst). Its worst points were clock gates
 that drove their registers without a tree, so the figure is expected to fall
 once the tree is built, but it leaves little margin to the 1.6% limit.
+Scaled to the six-lane estimate of about 100 mW it would reach about 1.62%.
+Sign-off's own drop at five lanes, with the tree built, was 0.354% at
+90.86 mW (run signoff-9), so the grid is kept and the six-lane sign-off
+figure decides.
 
 12.5 Supply current
 -------------------
@@ -1146,10 +1169,11 @@ a period of 8.474 ns less 0.25 ns of setup uncertainty.
    setup uncertainty                  0.250 ns
    available                          8.224 ns
    SRAM clock to output               6.48 to 6.62 ns
-   left for wire, setup and skew      1.60 to 1.74 ns
+   same with the 5% late derate       6.80 to 6.95 ns
+   left for wire, setup and skew      1.27 to 1.42 ns
    ================================== ================
 
-The 1.6 ns must cover the output wire, the setup of the output register
+The 1.27 ns must cover the output wire, the setup of the output register
 (up to 0.3 ns at the slew of a short wire) and any skew between the SRAM's
 clock pin and its register. No logic fits, so every SRAM output goes
 straight into a flip-flop beside the pins.
@@ -1172,10 +1196,10 @@ given below.
    ====== =========================================== ============= ============
    1      context word read from port A, registered   beside pins   SRAM read,
                                                                     12.9
-   2      probability lookup, interval update,        1.00 to       about 6.4 ns
-          decision, new state written through port B  2.38 mm       of logic
-   3      renormalization, byte out or in, next       0.50 to       about 7.0 ns
-          context formed from the decided pixel       1.19 mm       of logic
+   2      probability lookup, interval update,        1.00 to       about 6.1 ns
+          decision, new state written through port B  3.10 mm       of logic
+   3      renormalization, byte out or in, next       0.50 to       about 6.8 ns
+          context formed from the decided pixel       1.66 mm       of logic
    ====== =========================================== ============= ============
 
 Strip 4 is 236 um high with its keep-outs and channel C 264 um. In cycle 2
@@ -1185,9 +1209,11 @@ memory, at least 1.00 mm of vertical wire. In cycle 3 the next context
 crosses them again to the port A address pins, 500 um to u_ctx2 and 236 um
 to u_ctx0 and u_ctx1.
 Strip 4 can be crossed only in the 20 um gap between u_ctx0 and u_ctx1
-(1,021.0 to 1,041.1 um) or east of 1,737 um. Between a crossing in the gap
-and the far end of a context memory's pin edge a wire can run up to 0.69 mm
-more, once for each crossing, which gives the upper lengths above.
+(1,021.0 to 1,041.1 um) or east of 1,737 um. Most of the coder stands in
+the east part of channel C and strip 4, east of 1,737 um, so a state read
+from the west end of u_ctx0 or u_ctx2, at about 336 um, runs 1.40 mm
+along the pins to the coder and the new state 1.40 mm back, which with the
+heights of the strip and channel gives the upper lengths above.
 
 Each cycle has the period less the uncertainty, the flip-flop's clock-to-
 output and its setup, about 7.6 ns at the slow corner. The interval update
