@@ -643,9 +643,9 @@ section 8). With the five-lane strips the global route was 3,440 tracks
 over the adjusted capacity on 1,623 gcell edges, most of them in the
 20.5 um gap between the banks and the 15.5 um west margin, which were then
 the only crossings near the lanes. A 60 um west channel and a 30 um gap
-still left 2,354 tracks over. The split strips leave 285 tracks over on
-101 gcell edges, none over the free tracks, and only 228 nets still have
-pins on both sides of the two strips.
+still left 2,354 tracks over. The split strips with u_outq 40 um inside
+the east edge leave 52 tracks over on 48 gcell edges, none over the free
+tracks, and only 219 nets still have pins on both sides of the two strips.
 
 The coder stands mostly in the east parts of channel C and strip 4, beside
 the context memories, and spreads into channel B towards the reference
@@ -1239,7 +1239,8 @@ for its integer procedures and symbol ID.
 
 Strips 2 and 3 are crossed by every wire between channel A and the lower
 channels (section 9.1). Their three crossings are counted below against the
-global route of run floorplan-six-lanes (runs/floorplan.rst, section 8).
+global route of try 5 of run floorplan-six-lanes (runs/floorplan.rst,
+section 8).
 
 .. table:: Tracks of the crossings of strips 2 and 3
 
@@ -1247,18 +1248,17 @@ global route of run floorplan-six-lanes (runs/floorplan.rst, section 8).
    Crossing           Span (um)            Free   Adjusted Tracks over
                                            tracks tracks   adjusted
    ================== ==================== ====== ======== =============
-   west margin        320.0 to 335.52      64     44       13
-   middle             1,120.00 to 1,601.28 2,004  1,402    5
-   east edge          2,385.76 to 2,441.0  230    160      1
+   west margin        320.0 to 335.52      64     44       7
+   middle             1,120.00 to 1,601.28 2,004  1,402    29
+   east edge          2,385.76 to 2,441.0  230    160      5
    ================== ==================== ====== ======== =============
 
 The free tracks are those of Metal2 and Metal4 at the 0.48 um pitch, and
 the adjusted tracks are left after the global route's adjustments of 0.5 on
 Metal2 and 0.1 on Metal4. The tracks over are summed over the 57 gcell rows
 of the two strips, so every crossing stays within its free tracks in every
-row. The whole die is 285 tracks over the adjusted capacity on 101 gcell
-edges, most of them along the east edge beside u_outq, which stands flush
-with the core edge. Of the nets of the global route, 228 have pins both
-north and south of the two strips. The middle crossing alone has room for
-all of them on its adjusted tracks in every row.
+row. The whole die is 52 tracks over the adjusted capacity on 48 gcell
+edges. Of the nets of the global route, 219 have pins both north and south
+of the two strips, and the middle crossing alone has room for all of them
+on its adjusted tracks in every row.
 

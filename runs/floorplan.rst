@@ -247,12 +247,35 @@ beside u_outq, which stands flush with the core.
    try 1  [INFO GRT-9010] 1623 gcell edges exceed the adjusted capacity by 3440 tracks; all have free tracks.
    try 4  [INFO GRT-9010] 101 gcell edges exceed the adjusted capacity by 285 tracks; all have free tracks.
 
-Try 4 is the floorplan of release 2.0 (flow/floorplan.tcl, the
-strip_east_channel setting, and the specification, section 9.1). The
+Try 4 took the split strips into release 2.0's floorplan (flow/floorplan.tcl,
+the strip_east_channel setting, and the specification, section 9.1). The
 placement check takes the SRAM width of each strip instead of its extent,
 so that the split strips hold two banks as the five-lane ones did.
 
-8.3 Not checked here
+8.3 u_outq off the east edge
+----------------------------
+
+The review of the six-lane floorplan (doc/design_review.rst, finding S6)
+showed that u_outq, flush with the core's east edge, narrowed the east edge
+crossing to the 15 um margin beside it, where most of try 4's overflow
+stood. Try 5 places u_outq 40 um inside the east edge, in line with banks
+3 and 5, on commit 1be833a with the floorplan change on top.
+
+.. table:: Try 4 against try 5
+
+   ============================== ============= =============
+   Figure                         Try 4         Try 5
+   ============================== ============= =============
+   gcell edges over adjusted      101           48
+   tracks over adjusted           285           52
+   setup, slow corner             +0.700 ns     +0.868 ns
+   hold, fast corner              +0.006 ns     +0.010 ns
+   tightest gcell                 116%          105%
+   ============================== ============= =============
+
+Try 5 is the floorplan of release 2.0.
+
+8.4 Not checked here
 --------------------
 
 The tries were judged on the global route's figures and the placement
