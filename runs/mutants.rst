@@ -5,6 +5,188 @@ Run record: testbench mutants
 1 Run
 =====
 
+Release 2.0 sets N_LANES to 6. The sign-off command's function checks were
+run on its RTL (commit fce17c3, unchanged since) with the testbench and cases
+of commit fd72c58, as run fn-6-lanes::
+
+   signoff run signoff/jb2_chip.toml --only lock,design,bench,coverage,mutants \
+       --out build/signoff-fn -j 3
+
+It passed every check that it ran:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 91 s
+   PASS  coverage     3 of 3 items passed, 92 s
+   PASS  mutants      2 of 2 items passed, 474 s
+   SIGNOFF PARTIAL jb2_chip (not signed off): 5 passed; not run: gatesim, ...
+
+The draw comes from the text of each expression, and only the lane count
+changed in the RTL, so the draw holds the same places as release 1.1's
+with seven survivors on a first run of the six-lane testbench (commit
+f8523d2). Five of them were release 1.0's. Two were new: 91 and 109.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 555 s
+           all pass 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+           control pass 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+2 Survivor answered
+===================
+
+Survivor 91 changes what the chip puts out, and the dictionary case now
+catches it.
+
+.. table:: Survivor caught by a new case
+
+   ====== ================================ ========================================== =============
+   Number Change                           Why the cases missed it                    Caught by
+   ====== ================================ ========================================== =============
+   91     jb2_match_lane.sv:326, lane 0's  best_differs is then written only in the   dictionary
+          scan_window inverted as the      window cycle, where no result is valid, so (run hangs,
+          condition of the best_valid      it keeps 0 and lane 0 reports every best   output stops
+          clear, in the logic of           candidate as of the same size. Only a zero at word 1,324
+          best_differs                     score against a lane 0 symbol of another   of 1,330)
+                                           size shows it, as an exact match in place
+                                           of a refinement. No case at six lanes
+                                           held a component whose best candidate
+                                           was such a symbol of bank 0
+   ====== ================================ ========================================== =============
+
+The dictionary case now ends with one copy a bank that is a column wider
+than its symbol (symbols 132, 127, 170, 81, 106 and 155, one in each of
+banks 0 to 5). Its score is zero and its size differs, so each must be a
+refinement of its symbol. Run alone with mutant 91, the dictionary run
+fails with 1,042 output words that differ.
+
+3 Survivors left
+================
+
+The six survivors below change no output that the testbench can see. Four
+of them were left with the same reasons in release 1.0 (section 7.3), and
+they still hold at six lanes.
+
+.. table:: Remaining survivors
+
+   ====== ================================ ===============================================================
+   Number Change                           Reason
+   ====== ================================ ===============================================================
+   0      jb2_match_lane.sv:319, lane 0's  Equivalent, as in section 7.3.
+          best_valid not reset
+   95     jb2_match_lane.sv:326, window    Equivalent, as in section 7.3.
+          condition stuck at 0 in the
+          enable of lane 2's best_slot
+   101    jb2_coder.sv:974, ref_restart    Equivalent, as in section 7.3.
+          not reset
+   7      jb2_mbist_ctrl.sv:126, count     A test ends a few cycles sooner, which no pin shows, as in
+          inverted in the core-side BIST   section 7.3.
+          sequencer
+   22     jb2_clock_gate.sv:12, test       Scan only, as in section 7.3. The scan shift simulation of the
+          enable stuck at 0 on lane 1's    placed six-lane netlist shifts every chain through these gates
+          size table entry 29              (netlist_sims.rst).
+   109    jb2_bist_collar.sv:40, in_range  u_inq's port B is then never read or written during BIST, so
+          stuck at 0 in the access of      the march of that port compares nothing and reports a pass.
+          u_inq's port B collar            A memory that works reads the same either way, and the queue
+                                           is emptied by the datapath reset that ends the lock, so only
+                                           a fault in the SRAM would show it. The testbench cannot plant
+                                           one, since it drives the pins alone. The netlist BIST
+                                           simulation forces bit 6 of u_inq's B_DOUT to 1 and requires
+                                           port 13's fail bit, which this mutant would clear
+                                           (netlist_sims.rst), but that simulation does not count for
+                                           sign-off's draw.
+   ====== ================================ ===============================================================
+
+4 Mutants of lane 5
+===================
+
+The lanes are one module, and sign-off draws a mutant in a module once, so
+its draw never changes one lane alone. Four mutants of lane 5 and its read
+path are kept as patches, each applied to a copy of the RTL by
+``make mutant-bank5``. The target runs the workload, exact, decode_refine,
+decode_exact, mixed, dictionary and carry runs on an unpatched copy and on
+each patched one, and fails unless every run passes unpatched and each
+mutant fails at least one run. The results of commit fd72c58 are below.
+
+.. table:: Own mutants of lane 5
+
+   ============================= ======================================== =====================================
+   Case (tests/cases)            Change                                   Runs that fail
+   ============================= ======================================== =====================================
+   unpatched copy                none                                     none (all seven pass)
+   mutant_bank5_read.sed         bit 40 of bank 5's read data stuck at 1, workload, exact, decode_refine,
+                                 for the score and the reference window   mixed, dictionary, carry
+   mutant_bank5_select.sed       lane 5's best candidate never valid in   workload, exact, mixed, dictionary,
+                                 the reduction                            carry
+   mutant_bank5_reference.sed    a reference read of bank 5 takes bank    workload, decode_refine, mixed,
+                                 4's word                                 carry
+   mutant_bank5_size.sed         a size lookup of bank 5 takes bank 4's   decode_refine, decode_exact, mixed,
+                                 width                                    dictionary, carry
+   ============================= ======================================== =====================================
+
+The target took 76 s. A patch that changes only a comment of jb2_reduce.sv
+was run through the same target as a bad input and failed it as a survivor.
+The runs use the simulator named in tools/README.rst, not sign-off's, and
+its figures can differ from sign-off's by a cycle (exact_cycles 530 against
+531 on the same case).
+
+5 Coverage
+==========
+
+Coverage of run fn-6-lanes is given below beside release 1.0's from commit
+ee7e8c4 (section 7.4). A module's instances count as one, so the sixth lane
+adds no line of its own. 33 points in constant functions or in code that
+constants switch off are not counted.
+
+.. table:: Coverage
+
+   ============== ======================= =======================
+   Figure         ee7e8c4, five lanes     fn-6-lanes, six lanes
+   ============== ======================= =======================
+   Lines          97.71%                  97.666%, 2,218 of 2,271
+   Branches       94.27%                  94.078%, 969 of 1,030
+   ============== ======================= =======================
+
+The uncovered lines and branches are listed in
+build/signoff-fn/coverage/uncovered.txt. They are the same kinds as before:
+the BIST collar's mismatch, the coder's window miss and restart, the
+probability table's last entries, the TAP's pause states and the default
+arms of case statements.
+
+6 Results
+=========
+
+The figures of the six-lane runs are compared below with release 1.0's last
+run.
+
+.. table:: Before and after
+
+   ============================== ================ ================ ================
+   Figure                         ee7e8c4,         f8523d2,         fn-6-lanes,
+                                  five lanes       six lanes        fd72c58
+   ============================== ================ ================ ================
+   Mutants caught, whole draw     27 of 30 (90%)   27 of 30 (90%)   27 of 30 (90%)
+   Mutants caught, control logic  18 of 20 (90%)   16 of 20 (80%)   17 of 20 (85%)
+   Own mutants of lane 5          none             none             4 of 4
+   Line coverage                  97.71%           97.666%          97.666%
+   Branch coverage                94.27%           94.078%          94.078%
+   Bench runs                     10               10               10
+   RTL simulation, all runs       14.6 s           not kept         15.0 s
+   Mutants check                  156 s            555 s            474 s
+   ============================== ================ ================ ================
+
+The simulation times are the sum of the runs' wall-time lines on a shared
+machine, so they vary with its load. The mutants check ran with three cores
+(-j 3). The gate-level runs of the testbench were not run for this record.
+
+7 Release 1.0 at five lanes
+===========================
+
+7.1 Run
+-------
+
 The sign-off command's function checks were run on the five-lane RTL with
 ``signoff run signoff/jb2_chip.toml --only lock,design,bench,coverage,mutants``,
 once on the testbench of commit a63cc52 and once with the dictionary and
@@ -16,8 +198,8 @@ mutants was the same. Each run took about 3.5 minutes. The first failed:
    FAIL  mutants      1 of 2 items passed, 155 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
 
-2 Survivors answered
-====================
+7.2 Survivors answered
+----------------------
 
 Three survivors change what the chip puts out, but no case reached them.
 They are listed below with the test that now catches each.
@@ -52,8 +234,8 @@ symbols of different sizes, so that slot s of every bank holds height s + 1,
 codes an exact copy of each and decodes the region, whose INSTANCE headers
 read back every size table entry.
 
-3 Survivors left
-================
+7.3 Survivors left
+------------------
 
 The five survivors below change no output that the bench can see. Three of
 them are equivalent, which the command could not prove within its time.
@@ -82,8 +264,8 @@ them are equivalent, which the command could not prove within its time.
           size table entry 29              chain through these gates.
    ====== ================================ ===============================================================
 
-4 Results
-=========
+7.4 Results
+-----------
 
 The figures of the two runs are compared below.
 
