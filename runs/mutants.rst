@@ -121,12 +121,12 @@ mutant fails at least one run. The results of commit fd72c58 are below.
    mutant_bank5_select.sed       lane 5's best candidate never valid in   workload, exact, mixed, dictionary,
                                  the reduction                            carry
    mutant_bank5_reference.sed    a reference read of bank 5 takes bank    workload, decode_refine, mixed,
-                                 4's word                                 carry
+                                 4's word                                 dictionary, carry
    mutant_bank5_size.sed         a size lookup of bank 5 takes bank 4's   decode_refine, decode_exact, mixed,
                                  width                                    dictionary, carry
    ============================= ======================================== =====================================
 
-The target took 76 s. A patch that changes only a comment of jb2_reduce.sv
+The target took 68 s. A patch that changes only a comment of jb2_reduce.sv
 was run through the same target as a bad input and failed it as a survivor.
 The runs use the simulator named in tools/README.rst, not sign-off's, and
 its figures can differ from sign-off's by a cycle (exact_cycles 530 against
