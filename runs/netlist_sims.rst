@@ -12,8 +12,8 @@ build folder, and the three targets ran with the benches of commit fd72c58::
 
    make netlist-sims SIM_NETLIST=build/flow/jb2_chip.place.v
 
-The simulator was held to three threads on the command line (POPPY with
---threads 3). The chains file was build/flow/reports/scan_chains.txt of the
+The simulator was held to three threads from the make command line. The
+chains file was build/flow/reports/scan_chains.txt of the
 same placement. The netlist has SHA-256 29ebf26a...88647 in every log.
 Every run is four-state and zero-delay, starts from an unknown state and
 uses the kit's cell, pad and SRAM functional models. The results are listed
