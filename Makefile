@@ -8,7 +8,7 @@ THREADS  ?= 8
 TOP      := jb2_chip
 SIGNOFF  := signoff run signoff/$(TOP).toml
 
-.PHONY: all model cases bench early signoff signoff-record pinout ci ci-model ci-bench ci-names ci-place ci-eq ci-early ci-report clean
+.PHONY: all model cases bench early signoff signoff-record pinout ci ci-model ci-bench ci-names ci-mutant-bank5 ci-place ci-eq ci-early ci-report clean
 
 all: place
 
@@ -87,6 +87,9 @@ ci-bench:
 ci-names:
 	@$(call CI_STEP,$(MAKE) --no-print-directory check-names)
 
+ci-mutant-bank5:
+	@$(call CI_STEP,$(MAKE) --no-print-directory mutant-bank5)
+
 ci-place:
 	@$(call CI_STEP,$(MAKE) --no-print-directory ci-flow)
 
@@ -104,7 +107,7 @@ ci-report:
 
 ci:
 	@rm -rf $(CI_DIR)
-	@$(MAKE) --no-print-directory ci-model ci-bench ci-names ci-place ci-eq ci-early
+	@$(MAKE) --no-print-directory ci-model ci-bench ci-names ci-mutant-bank5 ci-place ci-eq ci-early
 	@$(MAKE) --no-print-directory ci-report
 
 # ----------------------------------------------------------------------------

@@ -385,7 +385,7 @@ UNITS = [
     (r"u_core\.u_coding\.u_emit\.", "jb2_emit"),
     (r"u_core\.u_search\.u_parser\.", "jb2_parser"),
     (r"u_core\.u_search\.u_candidate\.", "jb2_candidate"),
-    (r"u_core\.u_search\.g_lane\[\d+\]\.", "jb2_match_lane (5)"),
+    (r"u_core\.u_search\.g_lane\[\d+\]\.", "jb2_match_lane (6)"),
     (r"u_core\.u_search\.u_reduce\.", "jb2_reduce"),
     (r"u_core\.u_(in|out)_queue\.", "jb2_queue (2)"),
     (r"u_core\.u_port_rx\.", "jb2_port_rx"),
