@@ -42,6 +42,19 @@ without the SRAMs and pads.
                              route
    gated-record      ea5f241 signoff    +0.398    0         +0.029    0        0     866,668      signoff-9.rst
    signoff-9         ac16fb6 signoff    +0.398    0         +0.029    0        0     866,668      signoff-9.rst
+   synth-lanes-gated 9371111 synthesis  n/a       n/a       n/a       n/a      n/a   653,675      synthesis.rst
+   fp-6-lanes-1      fce17c3 global     +0.658    0         +0.037    3,440    n/a   n/a          floorplan.rst
+                             route
+   fp-6-lanes-2      fce17c3 global     +0.700    0         +0.042    2,354    n/a   n/a          floorplan.rst
+                             route
+   fp-6-lanes-3      fce17c3 global     +0.777    0         +0.003    942      n/a   n/a          floorplan.rst
+                             route
+   fp-6-lanes-4      c4265e4 routed     +0.776    0         +0.038    285      0     n/a          floorplan.rst
+   fp-6-lanes-5      1be833a global     +0.868    0         +0.010    52       n/a   n/a          floorplan.rst
+                             route
+   fn-6-lanes        fd72c58 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst,
+                                                                                                  mutants.rst
+   views-resets      878c120 views      +0.725    0         +0.031    n/a      n/a   n/a          views.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
@@ -115,3 +128,15 @@ gated-record is the first whole sign-off of the gated netlist with the
 tree built for power and the hold repair fix, run with make signoff-record
 to renew runs/signoff.csv. signoff-9 is release 1.1, built from a clean
 checkout of the commit that holds that file, with the same final DEF.
+
+synth-lanes-gated synthesized the gated netlist of release 1.1 at four,
+five and six lanes and set N_LANES to 6 (runs/synthesis.rst, section 8).
+Its area is the six-lane logic area. fp-6-lanes-1 to fp-6-lanes-5 are the
+five tries of run floorplan-six-lanes, which placed bank 5 and split strips
+2 and 3 (runs/floorplan.rst, section 8). Their overflow is in tracks over
+the adjusted capacity, none over the free tracks, and their slack is the
+global route's estimate, except try 4, which was routed and timed by
+sign-off's slack check. fn-6-lanes ran sign-off's function checks on the
+six-lane testbench and cases, and views-resets the timing models with the
+reset arcs on a six-lane layout of its own, whose slack is sign-off's.
+

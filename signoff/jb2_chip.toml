@@ -194,8 +194,8 @@ power_to   = "peak_end_ns"
 workload = "$power_run"
 from_ns  = "$power_from"
 to_ns    = "$power_to"
-sources.VDD = [["TopMetal2", 1341.00, 2393.00], ["TopMetal2", 779.00, 289.00], ["TopMetal2", 1800.00, 289.00], ["TopMetal2", 2401.00, 1409.99], ["TopMetal2", 281.00, 542.50], ["TopMetal2", 281.00, 425.00], ["TopMetal2", 281.00, 1904.49], ["TopMetal2", 281.00, 1763.49]]
-sources.VSS = [["TopMetal1", 1435.52, 2373.00], ["TopMetal1", 885.52, 309.00], ["TopMetal1", 1935.52, 309.00], ["TopMetal1", 1885.52, 309.00], ["TopMetal2", 2381.00, 1436.65], ["TopMetal2", 301.00, 900.15], ["TopMetal2", 301.00, 759.15], ["TopMetal2", 301.00, 837.65], ["TopMetal2", 301.00, 2261.16], ["TopMetal2", 301.00, 2121.16], ["TopMetal2", 301.00, 2198.66]]
+sources.VDD = [["TopMetal2", 1381.00, 2472.00], ["TopMetal2", 797.00, 289.00], ["TopMetal2", 1858.00, 289.00], ["TopMetal2", 2480.00, 1452.99], ["TopMetal2", 281.00, 549.50], ["TopMetal2", 281.00, 425.00], ["TopMetal2", 281.00, 1963.49], ["TopMetal2", 281.00, 1851.99]]
+sources.VSS = [["TopMetal1", 1485.52, 2452.00], ["TopMetal1", 1435.52, 2452.00], ["TopMetal1", 935.52, 309.00], ["TopMetal1", 885.52, 309.00], ["TopMetal1", 1985.52, 309.00], ["TopMetal1", 1935.52, 309.00], ["TopMetal2", 2460.00, 1479.65], ["TopMetal2", 301.00, 919.15], ["TopMetal2", 301.00, 799.59], ["TopMetal2", 301.00, 766.15], ["TopMetal2", 301.00, 856.65], ["TopMetal2", 301.00, 2333.16], ["TopMetal2", 301.00, 2213.59], ["TopMetal2", 301.00, 2180.16], ["TopMetal2", 301.00, 2270.66]]
 
 # ----------------------------------------------------------------------------
 # Decks
