@@ -210,13 +210,16 @@ foreach macro $macros {
   }
 }
 
-# The queues stand at the east edge of the core, u_inq north of u_outq
+# The queues stand at the east edge of the core, u_inq north of u_outq.
+# u_outq keeps the east edge crossing beside it.
 set queues {}
 foreach macro $macros {
   if {[string match *_2P_256x16_* [[$macro getMaster] getName]]} {
     lappend queues $macro
-    if {[$core xMax] - [lindex [box_of $macro] 2] > [dbu 1.0]} {
-      problem "queue [$macro getName] is not at the east edge of the core"
+    set offset [expr {[regexp {out_?q} [$macro getName]] ? $strip_east_channel : 0.0}]
+    set gap    [microns [expr {[$core xMax] - [lindex [box_of $macro] 2]}]]
+    if {abs($gap - $offset) > 1.0} {
+      problem [format "queue %s stands %.2f um from the east edge of the core, not %.2f um" [$macro getName] $gap $offset]
     }
   }
 }

@@ -229,12 +229,15 @@ place_split_strip [lrange $banks 4 5]    $strip3_y R0
 place_strip [lrange $contexts 0 1]       $strip4_y R0
 place_strip [list [lindex $contexts 2]]  $strip5_y MX
 
-# u_inq keeps a pin channel clear above the pins of strip 2
+# u_inq keeps a pin channel clear above the pins of strip 2. u_outq stands
+# one row above strip 4's keep-out and keeps the east edge crossing of
+# strips 2 and 3 open down to strip 4.
 set queue_x [snap [expr {$core_x1 - $queue_w}] $site_width $core_x0]
+set outq_x  [snap [expr {$core_x1 - $strip_east_channel - $queue_w}] $site_width $core_x0]
 set inq_y   [snap [expr {$strip2_y + $bank_h + $macro_pin_channel + $row_height}] $row_height $core_y0]
 set outq_y  [snap [expr {$strip4_y + $ctx_h + 2 * $macro_halo_y + $row_height}] $row_height $core_y0]
 place_macro -macro_name $queue_in  -location [list $queue_x $inq_y]  -orientation MX -exact
-place_macro -macro_name $queue_out -location [list $queue_x $outq_y] -orientation MX -exact
+place_macro -macro_name $queue_out -location [list $outq_x $outq_y] -orientation MX -exact
 
 foreach inst [sram_instances] {
   $inst setPlacementStatus FIRM
