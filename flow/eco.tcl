@@ -13,96 +13,108 @@ set block [ord::get_db_block]
 set trunk [trunk_nets]
 
 # ----------------------------------------------------------------------------
-# Extracted wires
+# Rounds of repair on the extracted routes
 # ----------------------------------------------------------------------------
 
-# Repair before detailed routing works on estimates, and a few long routes
-# still load their drivers past the limits once sign-off extracts them. The
-# routed wires are extracted here, and repair keeps the margin that covers
-# sign-off's slow corner over these nominal rules. The extraction is the
-# full one that sign-off makes: the router's quicker extraction for timing
-# put 1.62 pF on every port net, which has no wire (runs/port_paths.rst).
-estimate_settings
-extract_routes eco.before
-report_check_types -max_slew -max_capacitance -violators > $report_dir/eco.before.txt
+# A buffer that repair adds is placed and sized on an estimate of its new
+# wires, and a route that then detours round a strip can load it past the
+# limits again: a bank write net of the six-lane layout reached 0.633 ns of
+# slew against 0.595 ns that way. Each later round repairs on the routes of
+# the round before it.
+set changed_total  0
+set rerouted_total 0
+for {set round 1} {$round <= $eco_rounds} {incr round} {
 
-# Master and place of every cell, and the pin count of every net, so that
-# only what the repair changes is placed and routed again
-array set cells_before {}
-foreach inst [$block getInsts] {
-  set cells_before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-array set pins_before {}
-foreach net [$block getNets] {
-  set pins_before([$net getName]) [llength [$net getITerms]]
-}
+  # Extracted wires
 
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
+  # Repair before detailed routing works on estimates, and a few long routes
+  # still load their drivers past the limits once sign-off extracts them. The
+  # routed wires are extracted here, and repair keeps the margin that covers
+  # sign-off's slow corner over these nominal rules. The extraction is the
+  # full one that sign-off makes: the router's quicker extraction for timing
+  # put 1.62 pF on every port net, which has no wire (runs/port_paths.rst).
+  estimate_settings
+  extract_routes eco.round$round
+  report_check_types -max_slew -max_capacitance -violators > $report_dir/eco.round$round.txt
 
-global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin {*}[hold_options]
-
-# Cells that repair left alone are locked while the new and resized ones
-# are legalized
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists cells_before($name)] && [lindex $cells_before($name) 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+  # Master and place of every cell, and the pin count of every net, so that
+  # only what the repair changes is placed and routed again
+  array set cells_before {}
+  foreach inst [$block getInsts] {
+    set cells_before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-connect_supplies
-
-# Wires of every net on a new, resized or moved cell, and of every net whose
-# pins changed, are taken out for the router
-set changed_cells 0
-array set rerouted {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists cells_before($name)]
-      && $cells_before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
+  array set pins_before {}
+  foreach net [$block getNets] {
+    set pins_before([$net getName]) [llength [$net getITerms]]
   }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      set rerouted([$net getName]) $net
+
+  # Repair
+  global_route -start_incremental
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin {*}[hold_options]
+
+  # Cells that repair left alone are locked while the new and resized ones
+  # are legalized
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists cells_before($name)] && [lindex $cells_before($name) 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
     }
   }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && [info exists pins_before($name)] && $pins_before($name) != [llength [$net getITerms]]} {
-    set rerouted($name) $net
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
-}
-foreach {name net} [array get rerouted] {
-  if {[lsearch -exact $trunk $name] >= 0} {
-    fail "eco: repair changed the clock trunk net $name"
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: $changed_cells cells changed, [array size rerouted] nets routed again"
-global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
+  connect_supplies
 
-# ----------------------------------------------------------------------------
-# Route
-# ----------------------------------------------------------------------------
+  # Wires of every net on a new, resized or moved cell, and of every net whose
+  # pins changed, are taken out for the router
+  set changed_cells 0
+  array set rerouted {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists cells_before($name)]
+        && $cells_before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        set rerouted([$net getName]) $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && [info exists pins_before($name)] && $pins_before($name) != [llength [$net getITerms]]} {
+      set rerouted($name) $net
+    }
+  }
+  foreach {name net} [array get rerouted] {
+    if {[lsearch -exact $trunk $name] >= 0} {
+      fail "eco: repair changed the clock trunk net $name"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: round $round, $changed_cells cells changed, [array size rerouted] nets routed again"
+  incr changed_total  $changed_cells
+  incr rerouted_total [array size rerouted]
+  global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
 
-set route_seconds [route_signals]
+  # Route
+  set route_seconds [route_signals]
+  array unset cells_before
+  array unset pins_before
+  array unset rerouted
+}
+
 check_supplies eco
 
 write_verilog -remove_cells [list $bond_pad $pad_corner {*}$pad_fillers] $build_dir/$design.route.v
@@ -110,6 +122,6 @@ save_stage $design.route
 report_routing eco $design.route $route_seconds
 
 set stream [open $report_dir/eco.txt a]
-puts $stream [format "%-34s %10d" "cells changed" $changed_cells]
-puts $stream [format "%-34s %10d" "nets routed again" [array size rerouted]]
+puts $stream [format "%-34s %10d" "cells changed" $changed_total]
+puts $stream [format "%-34s %10d" "nets routed again" $rerouted_total]
 close $stream

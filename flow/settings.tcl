@@ -89,8 +89,9 @@ set bond_pad_offset    {5.0 -70.0}
 set macro_halo_x       10.0
 set macro_halo_y       8.0
 
-# Crossing along the east edge beside banks 3 and 5, for the code_data
-# wires between the output port and its pads beside strip 2 and channel A
+# Crossing along the east edge beside banks 3 and 5 and u_outq, for the
+# code_data wires between the output port and its pads beside strip 2 and
+# channel A
 set strip_east_channel 40.0
 
 # Space between the pins of strip 2 and u_inq. Every wire between channel A
@@ -284,6 +285,9 @@ set eco_cap_margin     20
 # corner takes 0.88 times them. Its worst hold slack has come out within
 # 0.01 ns of sign-off's, above and below (runs/hold_buffers.rst).
 set eco_hold_margin    0.03
+
+# Rounds of repair and routing on the extracted routes
+set eco_rounds         2
 
 # ----------------------------------------------------------------------------
 # Finish
