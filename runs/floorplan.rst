@@ -242,10 +242,9 @@ code_data wires to the pads beside strip 2 and channel A, and try 4 gives
 them a 40 um channel there. Its 101 edges lie mostly along the east edge
 beside u_outq, which stands flush with the core.
 
-.. code-block:: text
-
-   try 1  [INFO GRT-9010] 1623 gcell edges exceed the adjusted capacity by 3440 tracks; all have free tracks.
-   try 4  [INFO GRT-9010] 101 gcell edges exceed the adjusted capacity by 285 tracks; all have free tracks.
+The router's overflow line of each try gives the gcell edges over the
+adjusted capacity and the tracks over it, and says of every try that all
+of them have free tracks.
 
 Try 4 took the split strips into release 2.0's floorplan (flow/floorplan.tcl,
 the strip_east_channel setting, and the specification, section 9.1). The
