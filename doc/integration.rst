@@ -153,10 +153,9 @@ the early one carries sdf_cond, so a reader that takes the larger figure
 for setup and the smaller for hold finds both. irq leaves through a
 max_delay that ignores clock latency, so its arc is taken from the arrival
 at its pad, which holds the latency of core_clk. code_clk is the forwarded
-comp_clk and has a combinational arc from it. rst_n and jtag_trst_n reach
-their registers only under a max_delay of the constraints, which gives no
-clock edge, so the models hold no arc for them and the SDC view carries
-their bound. The input capacitance is that of the port's pad and wire, as
+comp_clk and has a combinational arc from it. rst_n and jtag_trst_n are
+given as recovery and removal arcs against the clocks of the registers that
+they clear, and the SDC view carries their max_delay bound (section 11.1). The input capacitance is that of the port's pad and wire, as
 the board's cell sees it. The models give IOVDD the pad library's voltage
 of each corner and VDD the core voltage. Section 11 compares them with
 sign-off.
