@@ -7,24 +7,24 @@ jb2_chip,bench_bist_group2_end_ns,202267
 jb2_chip,bench_bist_group2_start_ns,117117
 jb2_chip,bench_bist_group3_end_ns,277167
 jb2_chip,bench_bist_group3_start_ns,210417
-jb2_chip,bench_decode_exact_cycles,89
-jb2_chip,bench_decode_refine_cycles,3230
-jb2_chip,bench_exact_cycles,530
-jb2_chip,bench_exact_end_ns,131508
-jb2_chip,bench_exact_start_ns,109098
-jb2_chip,bench_peak_end_ns,166509
-jb2_chip,bench_peak_start_ns,162586
-jb2_chip,bench_refine_cycles,3187
-jb2_chip,cell_area_um2,866668
-jb2_chip,core_area_um2,4.04444e+06
-jb2_chip,die_area_um2,7.19312e+06
-jb2_chip,excepted_endpoints,7594
+jb2_chip,bench_decode_exact_cycles,91
+jb2_chip,bench_decode_refine_cycles,3229
+jb2_chip,bench_exact_cycles,531
+jb2_chip,bench_exact_end_ns,151748
+jb2_chip,bench_exact_start_ns,129288
+jb2_chip,bench_peak_end_ns,186709
+jb2_chip,bench_peak_start_ns,182786
+jb2_chip,bench_refine_cycles,3178
+jb2_chip,cell_area_um2,922729
+jb2_chip,core_area_um2,4.36965e+06
+jb2_chip,die_area_um2,7.62312e+06
+jb2_chip,excepted_endpoints,7770
 jb2_chip,exceptions,21
-jb2_chip,hold_slack_ns,0.029356
+jb2_chip,hold_slack_ns,0.026827
 jb2_chip,max_delays_ns,8
 jb2_chip,period_ns,8.474
-jb2_chip,power_mw,90.8557
-jb2_chip,setup_slack_ns,0.397664
-jb2_chip,synth_cells,30226
-jb2_chip,timed_endpoints,74702
-jb2_chip,wire_length_um,3.55764e+06
+jb2_chip,power_mw,99.5759
+jb2_chip,setup_slack_ns,0.908838
+jb2_chip,synth_cells,32088
+jb2_chip,timed_endpoints,79086
+jb2_chip,wire_length_um,3.39408e+06
