@@ -262,3 +262,57 @@ the power of the decode streams were not measured. The pads' own
 current is left out, and each pad feeds its net as an ideal source at the
 outer ends of its straps. The exact-stream window is an estimate from the
 case, not a mark of the bench.
+
+8 Release 2.0
+=============
+
+The project's own physical checks were run on the layout of release 2.0
+(run signoff-10-record, and again by make signoff in run signoff-10) with
+the six-lane outline of flow/settings.tcl: 553 rows by 4,355 sites, a core
+of 2,090.40 by 2,090.34 um and a 2,761 um die, which the six-lane netlist
+after the scan swap and its eleven SRAMs fill to 51.82%. Every check
+passed, and every bad case failed it, the new floorplan case
+floorplan_third_sram_in_strip.sed among them (u_inq moved into strip 3's
+middle crossing gives the strip 1,989 um of SRAMs).
+
+.. table:: Own checks of release 2.0
+
+   ============ ==========================================================
+   Check        Result
+   ============ ==========================================================
+   utilization  frozen outline kept, 54.70% routed, 2.88 points added
+                after synthesis, every cell of a known cause
+   clock        insertion 2.922, 1.923, 1.339 ns and skew 0.288, 0.193,
+                0.126 ns at the slow, typical and fast corners
+   em           0 of 1,091,978 segments and vias over the bar, worst 35.2%
+                (Metal1 of VDD at 1,905.05, 2,215.08 um)
+   trunk        4 segments to 2 branching buffers, worst 22.6% of its
+                derated limit
+   sources      23 feed points as the power grid placed them
+   ============ ==========================================================
+
+The table below splits the cell area added after synthesis by cause, as
+the utilization check reports it.
+
+.. table:: Cell area of release 2.0 by cause
+
+   =================================== ======= ======= ========== ======
+   Cause                               Cells   Removed Area (um2) Points
+   =================================== ======= ======= ========== ======
+   synthesized netlist, scan twins     32,036  0       796,846.38 18.24
+   clock tree and repeaters            3,083   0       60,448.55  1.38
+   hold buffers                        734     0       9,962.87   0.23
+   repair buffers                      5,451   0       42,175.73  0.97
+   repair, resizing                    271     0       691.29     0.02
+   repair, cells removed               0       1,961   -16,650.75 -0.38
+   antenna diodes                      160     0       870.91     0.02
+   tie cells                           2,137   2       15,494.98  0.35
+   scan enable tree, links, gates      1,619   0       12,889.50  0.29
+   added after synthesis                               125,883.07 2.88
+   routed cells                        43,257          922,729.45 21.12
+   =================================== ======= ======= ========== ======
+
+The first power grid feed points of the six-lane die were those of release
+1.1, which lie on no wire of the new grid. Sign-off's IR check stopped on
+them, and make check-sources failed with them, as it must. The
+configuration now takes the points of the power grid stage's report.
