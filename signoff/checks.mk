@@ -165,12 +165,15 @@ $(CHECK_DIR)/sources.done: $(SOURCES_REPORT) $(STAMP_DIR)/check_sources.md5
 # ----------------------------------------------------------------------------
 
 # A report, not a check: each hold buffer of the routed design with the
-# modes that need it at the fast corner and the kind of path it delays
-HOLD_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/fast_1p32V_m40C.spef
+# modes that need it at the fast and slow corners, the kind of path it
+# delays and the stage that inserted it
+HOLD_SPEF      ?= $(BUILD)/signoff/$(TOP)/parasitics/fast_1p32V_m40C.spef
+HOLD_SPEF_SLOW ?= $(dir $(HOLD_SPEF))slow_1p08V_125C.spef
 
-hold-buffers: $(CHECK_DEF) $(HOLD_SPEF) flow/report_hold_buffers.tcl
+hold-buffers: $(CHECK_DEF) $(HOLD_SPEF) $(HOLD_SPEF_SLOW) flow/report_hold_buffers.tcl
 	@mkdir -p $(CHECK_DIR)
-	@$(CHECK_ENV) CHECK_DEF=$(CHECK_DEF) HOLD_SPEF=$(HOLD_SPEF) HOLD_REPORT=$(CHECK_DIR)/hold_buffers.txt \
+	@$(CHECK_ENV) CHECK_DEF=$(CHECK_DEF) HOLD_SPEF=$(HOLD_SPEF) HOLD_SPEF_SLOW=$(HOLD_SPEF_SLOW) \
+	  HOLD_REPORT=$(CHECK_DIR)/hold_buffers.txt \
 	  $(CHECK_OPENROAD) flow/report_hold_buffers.tcl > $(CHECK_DIR)/hold_buffers.log 2>&1 \
 	  || { tail -5 $(CHECK_DIR)/hold_buffers.log; exit 1; }
 	@sed -n '1,/^buffer /p' $(CHECK_DIR)/hold_buffers.txt | sed '$$d'
