@@ -327,3 +327,316 @@ need them and by kind of path.
 the release 1.0 netlist (749 buffers, 80 needed by no mode), the gated
 netlist and its tree take 50 more buffers, and 46 stand where no mode needs
 them. The slow corner was not timed for this list.
+
+10 Release 2.0
+==============
+
+The routed layout of the release 2.0 candidate (run signoff-10, six
+lanes) holds 734 hold buffers. ``make hold-buffers`` read its routed DEF
+(build/flow/jb2_chip.route.def) with sign-off's fast and slow SPEF of
+that layout (build/signoff-record/jb2_chip/parasitics/fast_1p32V_m40C.spef
+and slow_1p08V_125C.spef), and the stage DEFs beside it (7_post_cts.def,
+8_global_route.def, 9_detail_route.def). The report now times the slow
+corner beside the fast one, names the stage that inserted each buffer by
+the first stage DEF that holds it, and times the buffers that no mode
+needs once more on the placement estimate. The fast corner's figures are
+those of the report before these changes, which was run first on the
+same files and gave the same two tables.
+
+The table below counts the buffers by the modes that need them at the fast
+corner (1.32 V, -40 C).
+
+.. table:: Hold buffers of signoff-10 by mode
+
+   ======================== ========
+   Modes that need it        Buffers
+   ======================== ========
+   func, shift, mbist            502
+   func, shift                   103
+   shift                          62
+   margin only                    23
+   none                           44
+   total                         734
+   ======================== ========
+
+The next table splits them by the kind of path.
+
+.. table:: Hold buffers of signoff-10 by kind of path
+
+   ============================================ ======================== ========
+   Path                                         Modes that need it        Buffers
+   ============================================ ======================== ========
+   register to an SRAM pin                      func, shift, mbist            448
+   register to an SRAM pin                      func, shift                   103
+   register to an SRAM pin                      margin only                    18
+   register to an SRAM pin                      none                           37
+   scan shift into a chain's SI pin             margin only                     5
+   scan shift into a chain's SI pin             none                            4
+   scan input port to a chain head's SI pin     shift                          56
+   scan input port to a chain head's SI pin     func, shift, mbist              4
+   input port to register                       func, shift, mbist             50
+   input port to register                       none                            2
+   input port to a scan enable pin              shift                           6
+   register to register, one clock              none                            1
+   ============================================ ======================== ========
+
+69 buffers serve more than one timed endpoint. The stage DEFs place 726
+buffers in the repair after the tree, none in the repair at global route
+and none in detailed routing, so the other 8 come from the ECO on the
+extracted routes. All 8 were placed by its first round, whose log reports
+7 ends under the 0.03 ns margin, and its second round found none. No
+buffer of a stage DEF is missing from the routed DEF.
+
+10.1 Slow corner
+----------------
+
+The table below sets the modes that need each buffer at the fast corner
+against the slow corner (1.08 V, 125 C), where "needed" means any mode.
+
+.. table:: Hold buffers of signoff-10 at the fast and slow corners
+
+   ======================== ======== ============ ======== ========
+   Fast corner              Buffers  Slow: needed Margin   Not
+                                                  only     needed
+   ======================== ======== ============ ======== ========
+   func, shift, mbist            502          446       16       40
+   func, shift                   103          101        1        1
+   shift                          62           60        0        2
+   margin only                    23            0        0       23
+   none                           44            0        0       44
+   ======================== ======== ============ ======== ========
+
+No buffer is needed at the slow corner alone, so the slow corner is not
+the cause of any of the 67 buffers that no mode needs at the fast corner.
+Without their hold buffers these paths keep 0.166 to 1.184 ns of routed
+hold slack at the slow corner. The same script run by the router with the
+flow's hook file gave the same tables, and per-buffer slacks within
+0.002 ns at the fast corner and 0.005 ns at the slow one.
+
+10.2 Causes
+-----------
+
+Repair after the tree times every mode at the slow, typical and fast
+corners on the placement estimate, and mends only the ends that miss
+there (hold_margin of -0.001 ns). Its own report of the tree's netlist
+before repair reads the worst hold at the slow corner, not the fast one::
+
+   scene                                   setup       hold
+   slow_1p08V_125C                         0.511     -1.161
+   fast_1p32V_m40C                         3.411     -0.549
+   shift_slow_1p08V_125C                  -0.345     -1.730
+   shift_fast_1p32V_m40C                   4.550     -0.843
+
+To find what repair saw, the 53 endpoints behind the 67 buffers were timed
+once on 6_clock_tree.def, the netlist before that repair, on the placement
+estimate with the flow's own corners, constraints and wire values, in all
+nine scenes (a script kept outside the repository). The table below groups
+the buffers by cause, with the routed fast-corner slack of the endpoint
+without the hold buffers of its path, and the worst estimated slack before
+repair.
+
+.. list-table:: Causes of the buffers of signoff-10 that no mode needs
+   :header-rows: 1
+   :widths: 26 7 14 14 39
+
+   * - Cause
+     - Count
+     - Routed, without (ns)
+     - Estimate before repair (ns)
+     - Buffers
+   * - after the tree, estimate missed at the slow corner (shift mode but
+       one), routes meet at both corners
+     - 16
+     - 0.002 to 0.151
+     - -0.436 to -0.058
+     - hold15716, hold15717, hold15718, hold15719, hold15720, hold15721,
+       hold15724, hold15725, hold15726, hold15727, hold15841, hold15949,
+       hold15951, hold15952, hold15955, hold15964
+   * - after the tree, estimate missed at the fast corner, routes meet
+     - 10
+     - 0.005 to 0.102
+     - -0.036 to -0.003
+     - hold15836, hold15941, hold15944, hold15945, hold15947, hold15950,
+       hold15960, hold15970, hold15974, hold16316
+   * - after the tree, estimate met before repair, cause not found
+     - 38
+     - 0.003 to 0.297
+     - +0.003 to +0.145
+     - hold15833, hold15834, hold15835, hold15837, hold15838, hold15839,
+       hold15840, hold15842, hold15849, hold15852, hold15853, hold15854,
+       hold15959, hold15965, hold15971, hold15973, hold15976, hold15977,
+       hold15978, hold15980, hold15982, hold15983, hold15984, hold15985,
+       hold15986, hold15987, hold15989, hold15996, hold15999, hold16013,
+       hold16319, hold16320, hold16321, hold16323, hold16324, hold16325,
+       hold16326, hold16327
+   * - ECO round 1, margin of the ECO, still under it on sign-off's SPEF
+     - 2
+     - 0.022 to 0.025
+     - +0.050 to +0.056
+     - hold16700, hold16701
+   * - ECO round 1, margin of the ECO, over it on sign-off's SPEF
+     - 1
+     - 0.033
+     - +0.056
+     - hold16699
+
+The 26 buffers of the first two groups are the estimate-to-route
+difference. 16 of them sit on paths into bank 1 and bank 3 data pins and
+one TAP register whose estimate missed by up to 0.436 ns at the slow
+corner, while their routed paths keep 0.166 ns or more there. Ten of the 16
+stand in five pairs in series (an sg13g2_dlygate4sd3_1 with a second sd3 or
+an sd2), and without either buffer of a pair the routed path still meets
+at both corners (the column "without it" below). Three buffers
+of the second group (hold15945, hold15947, hold15950) and hold15949 of the
+first each delay 7 endpoints, and none of those endpoints needs them.
+
+The 38 buffers of the third group are unexplained, since their endpoints
+met on the estimate before the repair. 31 of them are sg13g2_buf_1, the
+smallest step of delay: 13 on bank and context memory address pins, 9 on
+their data pins, 2 on the queue memories' A_MEN, 6 on scan links and one
+on a TAP register. The other 7 are sg13g2_dlygate4sd1_1 and sd2_1 on
+address and data pins. The state between the setup repair and the
+hold repair of the stage after the tree is not saved, so a change made by
+the setup repair, or a buffer placed on a net shared with an end that
+missed, was not tested. The three ECO buffers are scan links that the ECO's
+nominal extraction read under its 0.03 ns margin. Sign-off's fast
+extraction, 0.88 times the nominal capacitance, reads them 0.022 to
+0.033 ns without the buffers.
+
+The table below lists the 67 buffers. Slack is the routed slack at the fast
+corner of the worst path through the buffer, "without it" and "without
+all" remove the delay of that buffer alone and of every hold buffer on the
+path, slow is the latter at the slow corner, and estimate is the worst
+slack of the endpoint before repair, as above.
+
+.. table:: Buffers of signoff-10 that no mode needs
+
+   ========== ============== ====================== =========== ====== ====== ======= ======= ======= ======== ==============
+   Buffer     Stage          Path                   Fast        Ends    Slack Without Without    Slow Estimate Cause
+                                                                                   it     all
+   ========== ============== ====================== =========== ====== ====== ======= ======= ======= ======== ==============
+   hold15716  after the tree register to SRAM       margin only 1       0.499   0.251   0.010   0.276   -0.112 estimate, slow
+   hold15717  after the tree register to SRAM       margin only 1       0.499   0.258   0.010   0.276   -0.112 estimate, slow
+   hold15718  after the tree register to SRAM       none        1       0.545   0.293   0.053   0.406   -0.126 estimate, slow
+   hold15719  after the tree register to SRAM       none        1       0.545   0.304   0.053   0.406   -0.126 estimate, slow
+   hold15720  after the tree register to SRAM       margin only 1       0.493   0.242   0.002   0.237   -0.106 estimate, slow
+   hold15721  after the tree register to SRAM       margin only 1       0.493   0.253   0.002   0.237   -0.106 estimate, slow
+   hold15724  after the tree register to SRAM       none        1       0.418   0.158   0.034   0.352   -0.058 estimate, slow
+   hold15725  after the tree register to SRAM       none        1       0.418   0.294   0.034   0.352   -0.058 estimate, slow
+   hold15726  after the tree register to SRAM       none        1       0.468   0.207   0.087   0.237   -0.238 estimate, slow
+   hold15727  after the tree register to SRAM       none        1       0.468   0.347   0.087   0.237   -0.238 estimate, slow
+   hold15833  after the tree register to SRAM       none        1       0.212   0.072   0.072   0.457    0.061 not found
+   hold15834  after the tree register to SRAM       none        1       0.184   0.132   0.082   0.435    0.119 not found
+   hold15835  after the tree register to SRAM       none        1       0.240   0.202   0.095   0.533    0.099 not found
+   hold15836  after the tree input port to register none        1       0.095   0.058   0.058   0.506   -0.016 estimate, fast
+   hold15837  after the tree register to SRAM       margin only 1       0.230   0.190   0.016   0.213    0.145 not found
+   hold15838  after the tree register to SRAM       none        1       0.188   0.126   0.126   0.569    0.134 not found
+   hold15839  after the tree register to SRAM       none        1       0.396   0.337   0.297   1.184    0.116 not found
+   hold15840  after the tree input port to register none        1       0.110   0.073   0.073   0.552    0.003 not found
+   hold15841  after the tree register to register   none        1       0.190   0.151   0.151   0.441   -0.436 estimate, slow
+   hold15842  after the tree register to SRAM       none        1       0.240   0.173   0.095   0.533    0.099 not found
+   hold15849  after the tree register to SRAM       none        1       0.396   0.355   0.297   1.184    0.116 not found
+   hold15852  after the tree register to SRAM       margin only 1       0.230   0.186   0.016   0.213    0.145 not found
+   hold15853  after the tree register to SRAM       none        1       0.184   0.134   0.082   0.435    0.119 not found
+   hold15854  after the tree register to SRAM       none        1       0.240   0.199   0.095   0.533    0.099 not found
+   hold15941  after the tree register to SRAM       none        1       0.345   0.075   0.075   0.479   -0.030 estimate, fast
+   hold15944  after the tree register to SRAM       none        1       0.322   0.062   0.062   0.436   -0.031 estimate, fast
+   hold15945  after the tree register to SRAM       margin only 7       0.381   0.029   0.029   0.300   -0.030 estimate, fast
+   hold15947  after the tree register to SRAM       none        7       0.403   0.048   0.048   0.345   -0.023 estimate, fast
+   hold15949  after the tree register to SRAM       margin only 7       0.369   0.024   0.024   0.282   -0.145 estimate, slow
+   hold15950  after the tree register to SRAM       margin only 7       0.370   0.028   0.028   0.319   -0.009 estimate, fast
+   hold15951  after the tree register to SRAM       margin only 1       0.300   0.008   0.008   0.166   -0.265 estimate, slow
+   hold15952  after the tree register to SRAM       none        1       0.392   0.115   0.115   0.635   -0.102 estimate, slow
+   hold15955  after the tree register to SRAM       none        1       0.349   0.034   0.034   0.173   -0.274 estimate, slow
+   hold15959  after the tree register to SRAM       margin only 1       0.144   0.003   0.003   0.188    0.031 not found
+   hold15960  after the tree register to SRAM       none        1       0.204   0.033   0.033   0.375   -0.004 estimate, fast
+   hold15964  after the tree register to SRAM       none        1       0.282   0.123   0.123   0.645   -0.106 estimate, slow
+   hold15965  after the tree register to SRAM       none        1       0.138   0.036   0.036   0.301    0.049 not found
+   hold15970  after the tree register to SRAM       none        1       0.180   0.045   0.045   0.369   -0.004 estimate, fast
+   hold15971  after the tree register to SRAM       margin only 84      0.132   0.009   0.009   0.209    0.088 not found
+   hold15973  after the tree register to SRAM       none        1       0.138   0.043   0.043   0.317    0.055 not found
+   hold15974  after the tree register to SRAM       none        1       0.235   0.102   0.102   0.527   -0.036 estimate, fast
+   hold15976  after the tree register to SRAM       none        1       0.220   0.055   0.055   0.432    0.026 not found
+   hold15977  after the tree register to SRAM       margin only 1       0.142   0.018   0.018   0.260    0.073 not found
+   hold15978  after the tree register to SRAM       none        1       0.178   0.125   0.047   0.353    0.025 not found
+   hold15980  after the tree register to SRAM       none        4       0.169   0.106   0.106   0.571    0.079 not found
+   hold15982  after the tree register to SRAM       margin only 1       0.096   0.021   0.021   0.301    0.063 not found
+   hold15983  after the tree register to SRAM       none        1       0.127   0.051   0.051   0.385    0.079 not found
+   hold15984  after the tree register to SRAM       margin only 1       0.119   0.060   0.017   0.278    0.058 not found
+   hold15985  after the tree register to SRAM       none        1       0.290   0.206   0.164   0.725    0.037 not found
+   hold15986  after the tree register to SRAM       none        1       0.155   0.108   0.061   0.417    0.064 not found
+   hold15987  after the tree register to SRAM       none        1       0.164   0.113   0.113   0.568    0.106 not found
+   hold15989  after the tree register to SRAM       none        1       0.178   0.101   0.047   0.353    0.025 not found
+   hold15996  after the tree register to SRAM       margin only 1       0.119   0.075   0.017   0.278    0.058 not found
+   hold15999  after the tree register to SRAM       none        1       0.155   0.108   0.061   0.417    0.064 not found
+   hold16013  after the tree register to SRAM       none        1       0.290   0.248   0.164   0.725    0.037 not found
+   hold16316  after the tree register to SRAM       margin only 1       0.108   0.005   0.005   0.230   -0.003 estimate, fast
+   hold16319  after the tree register to SRAM       none        1       0.075   0.033   0.033   0.204    0.030 not found
+   hold16320  after the tree scan shift to SI       margin only 1       0.070   0.027   0.027   0.184    0.032 not found
+   hold16321  after the tree register to SRAM       margin only 1       0.058   0.016   0.016   0.177    0.034 not found
+   hold16323  after the tree scan shift to SI       margin only 1       0.063   0.021   0.021   0.190    0.040 not found
+   hold16324  after the tree scan shift to SI       none        1       0.082   0.040   0.040   0.219    0.041 not found
+   hold16325  after the tree scan shift to SI       margin only 1       0.068   0.024   0.024   0.183    0.039 not found
+   hold16326  after the tree scan shift to SI       none        1       0.076   0.034   0.034   0.207    0.042 not found
+   hold16327  after the tree scan shift to SI       none        1       0.092   0.049   0.049   0.258    0.048 not found
+   hold16699  ECO            scan shift to SI       none        1       0.075   0.033   0.033   0.177    0.056 ECO extraction
+   hold16700  ECO            scan shift to SI       margin only 1       0.067   0.025   0.025   0.207    0.056 ECO margin
+   hold16701  ECO            scan shift to SI       margin only 1       0.063   0.022   0.022   0.174    0.050 ECO margin
+   ========== ============== ====================== =========== ====== ====== ======= ======= ======= ======== ==============
+
+The report's own estimate column times the routed netlist in OpenROAD,
+less the hold buffers of each path, on the platform's plain wire values,
+and its cause column rests on that column. It agrees with the timing
+before repair on 56 of the 64 buffers placed after the tree. It reads four
+buffers of the third group as missing on the estimate (hold15978,
+hold15989, hold16321, hold16323) and four of the first two as meeting
+(hold15836, hold15841, hold15970, hold16316). The groups above follow the
+timing before repair, which is what repair saw.
+
+10.3 Against release 1.1
+------------------------
+
+The table below compares the two releases at the fast corner.
+
+.. table:: Hold buffers of release 1.1 and release 2.0
+
+   ====================================== ============ ============
+   Figure                                 signoff-9    signoff-10
+   ====================================== ============ ============
+   hold buffers                           799          734
+   needed by a mode                       678          667
+   margin only                            75           23
+   none                                   46           44
+   needed by no mode                      121          67
+   needed at the slow corner alone        not timed    0
+   serving more than one endpoint         129          69
+   ====================================== ============ ============
+
+Release 2.0 has one lane more and 65 buffers fewer. Of the buffers that no
+mode needs, 64 were placed after the tree and 3 by the ECO, and none by
+the repair at global route.
+
+10.4 Not checked in release 2.0
+-------------------------------
+
+The typical corner was timed only on the estimate, not on its SPEF, since
+sign-off checks hold at the slow and fast corners. The slack without a
+buffer keeps the wires and slews of the routed path, so it is an estimate.
+No buffer was removed, and a removal would need timing again at every
+corner and sign-off. The timing of 6_clock_tree.def before repair was run
+once by a script outside the repository, so ``make hold-buffers`` does not
+rebuild the estimate column of the groups above. The state between the
+setup repair and the hold repair of the stage after the tree is not saved,
+which leaves the cause of the third group open. The ECO's own extraction
+was not timed again, and its margin reading rests on the ECO's log. A
+buffer's stage is found by its name, which repair does not reuse here since
+no name of a stage DEF is missing from the routed DEF.
+
+The report now takes 12 minutes on four threads, against 3.5 before,
+because it times six extracted scenes instead of three and then the nine
+estimate scenes. It was
+run once with the slow SPEF missing and once with the stage DEFs missing,
+and stopped each time before reading the design::
+
+   FLOW FAIL: hold buffers: no SPEF 'build/dev/missing_slow.spef' for corner slow_1p08V_125C
+   FLOW FAIL: hold buffers: no file 'build/dev/7_post_cts.def'
