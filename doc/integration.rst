@@ -6,38 +6,36 @@ kingaroy-jb2 integration notes
 ========
 
 The kingaroy-jb2 is a JBIG2 text-region codec delivered as one flat die,
-``jb2_chip``, in IHP SG13G2. It holds the pad ring, five match lanes with a
-160-symbol dictionary, ten SRAMs and about 32,000 logic cells, and runs its
-core at 118 MHz. The scanner's image processor sends components on the
+``jb2_chip``, in IHP SG13G2. It holds the pad ring, six match lanes with a
+192-symbol dictionary, eleven SRAMs and about 32,000 logic cells, and runs
+its core at 118 MHz. The scanner's image processor sends components on the
 north edge and takes the coded output on the east edge, both on its own
 port clock. The host reaches the registers through SPI and the test logic
 through JTAG, both on the south edge. The records, registers and resets are
 given in the specification, and what is seen at the ports in the interface
 document.
 
-The die figures below are those of run signoff-9 (commit ac16fb6), release
-1.1, built from an empty build folder in a clean checkout. make signoff and
-the release run of the sign-off command both gave SIGNOFF PASS
-(runs/signoff-9.rst). Release 1.1 infers clock gates in synthesis and
-builds the clock tree for power on the outline of release 1.0. Every figure
-of these notes that comes from a run names it in the title of its table.
-Tables that name run signoff-7 (release 1.0) or signoff-8 (release 1.0.1)
-were not renewed for release 1.1. The forwarded clock's delays are the same
-to the last digit in signoff-9, while the output pad delays move slightly
-(comp_ready at the slow corner reads 3.867 ns against 3.873 ns).
+Release 2.0 is the six-lane derivative of release 1.1. It adds a sixth
+lane with its dictionary bank, keeps the pinout, clocks and throughput, and
+is laid out on a new outline. The die figures below are those of its
+release run, signoff-10 (commit f0ff0d0), in which the sign-off command
+gave SIGNOFF PASS on the six-lane layout with every check passing. Every
+figure of these notes that comes from a run names it in the title of its
+table, and every such table is that of run signoff-10. Section 13 lists
+what is still open.
 
-.. table:: Die, run signoff-9
+.. table:: Die, run signoff-10
 
    ============================ ==========================================
    Quantity                     Value
    ============================ ==========================================
-   die                          2,682 x 2,682 um, square
-   core                         2,011.20 x 2,010.96 um
+   die                          2,761 x 2,761 um, square
+   core                         2,090.40 x 2,090.34 um
    pads                         72, each with a 70 um bond pad outside it
-   logic cells                  28,422, with 757 clock gates
-   standard-cell area           866,668 um2, 54.00% of the core with the
+   logic cells                  30,186, with 806 clock gates
+   standard-cell area           922,729 um2, 54.70% of the core with the
                                 SRAMs
-   SRAMs                        10 (5 banks, 3 context memories, 2 queues)
+   SRAMs                        11 (6 banks, 3 context memories, 2 queues)
    ============================ ==========================================
 
 2 Hand-off views
@@ -207,7 +205,7 @@ or to the pad. Scan gives the chain of each scan input and output.
 
 .. generated pinout begin
 
-.. table:: Pads of the final layout, run signoff-9
+.. table:: Pads of the final layout, run signoff-10
 
    ===== ======== ================= =================== ====== ======== ================== ======================== =========
    Edge  Slot     Pad               Cell                Dir.   Clock    Functional         Shift                    Scan
@@ -313,21 +311,28 @@ rests on the pad tables extrapolated to 5 pF.
 The pad delays with the board load are read from sign-off's timing reports
 of the functional mode, as listed below. They include the 5% derate of the
 constraints (late paths at 1.05, early at 0.95). The slew is the one at the
-pin.
+pin. code_data[2] is the output of least setup slack at the slow and
+typical corners, and code_valid that of least hold slack at the fast
+corner.
 
-.. table:: Output pad delay at 5 pF, run signoff-7
+.. table:: Output pad delay at 5 pF, run signoff-10
 
    ================ ================ ================ ====== ========= =========
    Pad              Corner           Report, path     Edge   Delay     Slew
    ================ ================ ================ ====== ========= =========
-   comp_ready       slow_1p08V_125C  setup, late      rise   3.873 ns  1.563 ns
-   code_data[14]    slow_1p08V_125C  setup, late      rise   3.746 ns  1.563 ns
+   comp_ready       slow_1p08V_125C  setup, late      rise   3.684 ns  1.563 ns
+   code_data[2]     slow_1p08V_125C  setup, late      rise   3.690 ns  1.563 ns
+   code_data[0]     slow_1p08V_125C  setup, late      rise   3.762 ns  1.563 ns
    code_clk         slow_1p08V_125C  setup, early     rise   3.263 ns  1.563 ns
    code_clk         slow_1p08V_125C  hold, late       rise   3.615 ns  1.563 ns
-   code_data[14]    typ_1p20V_25C    setup, late      rise   2.241 ns  1.026 ns
-   code_valid       fast_1p32V_m40C  hold, early      fall   1.081 ns  0.705 ns
+   code_data[2]     typ_1p20V_25C    setup, late      rise   2.207 ns  1.026 ns
+   code_valid       fast_1p32V_m40C  hold, early      fall   1.079 ns  0.705 ns
    code_clk         fast_1p32V_m40C  hold, late       rise   1.518 ns  0.734 ns
    ================ ================ ================ ====== ========= =========
+
+code_data[0] has the largest pad delay of the slow setup report, because
+the edge that reaches its pad is the slowest (0.357 ns against 0.300 ns or
+less at the other pads of that report).
 
 The comp_ready budget of 2.0 ns out leaves room for the pad's delay
 inside the comp_clk period, and the path meets setup at the slow corner. A
@@ -354,7 +359,7 @@ on the north and one on the east. Each VDD and VSS pad feeds the core ring
 through straps from its own rails, and the pad ring's rails also join the
 pads of each net along the ring. The sign-off IR run feeds each net at the
 feed points of signoff/jb2_chip.toml ``[power]``, which the power grid
-stage writes at the pads' straps (19 in all).
+stage writes at the pads' straps (8 for VDD and 15 for VSS).
 
 The currents below are those of the IR run of the peak window, read by
 doc/pinout.py from sign-off's ir/VDD.current.csv and ir/VSS.current.csv.
@@ -370,27 +375,27 @@ electromigration target is judged.
 
 .. generated supply begin
 
-.. table:: Core supply pad currents over the peak window, run signoff-9
+.. table:: Core supply pad currents over the peak window, run signoff-10
 
    ===================== ===== ======== ===== ========= ===========
    Pad                   Edge  Slot     Feeds Peak (mA) x 1.25 (mA)
    ===================== ===== ======== ===== ========= ===========
-   u_pad_vdd_north       north 12 of 23 1     15.1      18.9
-   u_pad_vdd_east        east  12 of 23 1     17.9      22.4
-   u_pad_vdd_south0      south 5 of 20  1     7.0       8.7
-   u_pad_vdd_south1      south 15 of 20 1     7.0       8.7
-   u_pad_vdd_west0       west  1 of 6   2     7.8       9.8
-   u_pad_vdd_west1       west  5 of 6   2     13.9      17.3
-   VDD total                            8     68.7      85.9
-   VDD round the corners                      1.6
-   u_pad_vss_north       north 13 of 23 1     12.3      15.3
-   u_pad_vss_east        east  13 of 23 1     16.6      20.8
-   u_pad_vss_south0      south 6 of 20  1     4.4       5.6
-   u_pad_vss_south1      south 16 of 20 2     5.9       7.4
-   u_pad_vss_west0       west  2 of 6   3     12.7      15.9
-   u_pad_vss_west1       west  6 of 6   3     16.8      21.0
-   VSS total                            11    68.7      85.9
-   VSS round the corners                      1.4
+   u_pad_vdd_north       north 12 of 23 1     19.1      23.9
+   u_pad_vdd_east        east  12 of 23 1     25.5      31.8
+   u_pad_vdd_south0      south 5 of 20  1     9.5       11.8
+   u_pad_vdd_south1      south 15 of 20 1     9.9       12.3
+   u_pad_vdd_west0       west  1 of 6   2     8.9       11.1
+   u_pad_vdd_west1       west  5 of 6   2     3.1       3.9
+   VDD total                            8     75.9      94.9
+   VDD round the corners                      1.7
+   u_pad_vss_north       north 13 of 23 2     18.7      23.4
+   u_pad_vss_east        east  13 of 23 1     19.4      24.3
+   u_pad_vss_south0      south 6 of 20  2     6.3       7.9
+   u_pad_vss_south1      south 16 of 20 2     6.2       7.7
+   u_pad_vss_west0       west  2 of 6   4     14.8      18.5
+   u_pad_vss_west1       west  6 of 6   4     10.4      13.0
+   VSS total                            15    75.8      94.8
+   VSS round the corners                      1.3
    ===================== ===== ======== ===== ========= ===========
 
 .. generated supply end
@@ -435,36 +440,38 @@ delay from the comp_clk pin to the code_clk pin is given below. The early
 figure is the capture path of the setup report, the late one that of the
 hold report, both with the 5% derate.
 
-.. table:: Forwarded clock, comp_clk pin to code_clk pin, run signoff-7
+.. table:: Forwarded clock, comp_clk pin to code_clk pin, run signoff-10
 
    ================ ========== ==========
    Corner           Early      Late
    ================ ========== ==========
    slow_1p08V_125C  3.415 ns   3.790 ns
    typ_1p20V_25C    2.043 ns   2.269 ns
-   fast_1p32V_m40C  1.431 ns   1.588 ns
+   fast_1p32V_m40C  1.430 ns   1.588 ns
    ================ ========== ==========
 
 A small part of each figure is the comp_clk input pad, and the rest is
 the code_clk output pad at 5 pF. The core_clk tree measured as below on
 the same run.
 
-.. table:: core_clk tree, run signoff-9
+.. table:: core_clk tree, run signoff-10
 
    ==================================== ============ =============
    Figure                               Value        Limit
    ==================================== ============ =============
-   insertion delay from the pad, slow   3.292 ns     3.5 ns
-   skew, slow                           0.586 ns     0.7 ns
-   insertion delay, typical and fast    2.241 and    3.5 ns
-                                        1.636 ns
-   skew, typical and fast               0.468 and    0.7 ns
-                                        0.395 ns
-   sign-off's latency, slow             2.999 ns
+   insertion delay from the pad, slow   2.922 ns     3.5 ns
+   skew, slow                           0.288 ns     0.7 ns
+   insertion delay, typical and fast    1.923 and    3.5 ns
+                                        1.339 ns
+   skew, typical and fast               0.193 and    0.7 ns
+                                        0.126 ns
+   sign-off's latency, slow             2.822 ns
    ==================================== ============ =============
 
 The insertion and skew figures are those of the project's clock check
-(runs/checks.rst), and the latency that of sign-off's clocks check.
+(runs/checks.rst), which counts 8,387 sinks, 14 of them SRAM clock pins,
+on the routed layout with extracted parasitics. The latency is that of
+sign-off's clocks check.
 
 7 Resets
 ========
@@ -658,10 +665,10 @@ package and board comes on top of it (section 5).
 make views-compare reads the SPEF of each corner against sign-off's own
 and every port arc of the models against sign-off's timing of the same
 path, and writes both comparisons, arc by arc, to
-build/views/reports/compare.rst. On release 1.1 (run signoff-9)
-the three SPEF files equal sign-off's: 601.744, 537.272 and 472.799 pF of
-wire capacitance at the slow, typical and fast corners, and 8,575.43 kohm
-at each, with no net off by more than 0.001%.
+build/views/reports/compare.rst. On release 2.0 (run signoff-10) the
+three SPEF files equal sign-off's on all 43,767 nets: 556.754, 497.102 and
+437.449 pF of wire capacitance at the slow, typical and fast corners, and
+8,914.02 kohm at each, with no net off by more than 0.001%.
 
 The models are read at the board point of the constraints: no transition
 at the board cell's input and the 5 pF load. Setup, hold, recovery and
@@ -675,42 +682,47 @@ not lie below sign-off's, an early delay not above it, and each must lie
 within 3% or 50 ps of it, whichever is larger. The comparison fails on any
 other arc and names it.
 
-Each model holds 176 arcs, and all 528 pass. The table below gives the
+Each model holds 190 arcs, and all 570 pass. The table below gives the
 largest difference of each group of ports and kind of arc at each corner,
 as model less sign-off.
 
-.. table:: Timing models against sign-off, run signoff-9
+.. table:: Timing models against sign-off, run signoff-10
 
    ===================== ================== ======== ============= =============
    Ports                 Arcs               Per      Slow, typical Largest
                                             corner   and fast (ns) share (%)
    ===================== ================== ======== ============= =============
-   comp_data[*]          setup, hold        64       +0.001        +0.20
-   comp_valid            setup, hold        4        +0.001        +0.23
-   code_ready            setup, hold        4        +0.001        +0.98
-   spi_mosi, jtag_tdi,   setup, hold        12       +0.001        +0.26
+   comp_data[*]          setup, hold        64       +0.001        +0.30
+   comp_valid            setup, hold        4        +0.001        +0.22
+   code_ready            setup, hold        4        +0.001        +5.71
+   spi_mosi, jtag_tdi,   setup, hold        12       +0.001        +0.34
    jtag_tms
-   spi_cs_n              recovery, removal  4        +0.001        +0.53
+   spi_cs_n              recovery, removal  4        +0.001        +1.45
+   rst_n                 recovery, removal  8        +0.001        +0.25
+   jtag_trst_n           recovery, removal  6        +0.001        +1.61
    code_data[*]          delay late         32       +0.001        +0.04
-   code_data[*]          delay early        32       -0.001        -0.05
+   code_data[*]          delay early        32       -0.001        -0.04
    code_valid,           delay late         6        +0.001        +0.04
    comp_ready, irq
-   code_valid,           delay early        6        -0.001        -0.04
+   code_valid,           delay early        6        -0.001        -0.05
    comp_ready, irq
    spi_miso, jtag_tdo    delay late         4        +0.001        +0.04
    spi_miso, jtag_tdo    delay early        4        -0.001        -0.05
-   code_clk              forwarded clock    4        +/-0.001      +/-0.07
+   code_clk              forwarded clock    4        +/-0.001      -0.07, +0.06
    ===================== ================== ======== ============= =============
 
 Every figure lies 1 ps on the safe side, as the models are written (section
-2). The largest share, that of code_ready's hold requirement at the slow
-corner, is 1 ps of a small figure. On release 1.0.1 (run signoff-8) the
-share of spi_cs_n reached 10.99%, on a recovery requirement of 0.009 ns at
-the fast corner. The release 1.1 models hold no arc for rst_n and
-jtag_trst_n, which section 11.1 adds. The release 1.0 models failed this
-comparison at every corner, with late clock-to-output arcs 8 to 9% short
-(code_data[14] 6.718 against 7.318 ns at the slow corner) and setup and
-hold requirements up to 0.12 ns short (runs/views.rst).
+2). The one exception is the recovery of spi_cs_n against the rising edge
+of spi_sclk at the slow corner, at 1.1 ps, where the characterization and
+the timing run differ by 0.1 ps in their SPEF. The largest share, that of
+code_ready's setup requirement at the fast corner, is 1 ps of 0.018 ns
+(-0.0165 against -0.0175 ns). The comparison ran with its four bad cases
+first, and each failed it as it must::
+
+   views: bad case views_setup_falling fails: compare views: slow_1p08V_125C: the model lacks comp_data[0] setup_rising rise_constraint from comp_clk
+   views: bad case views_release_1_0 fails: compare views: slow_1p08V_125C: code_data[14] rising_edge cell_rise from comp_clk, late: model 6.7180 ns below sign-off 7.3102 ns
+   views: bad case views_reset_arcs_missing fails: compare views: slow_1p08V_125C: the model lacks rst_n recovery_rising rise_constraint from core_clk
+   views: bad case views_reset_recovery_short fails: compare views: slow_1p08V_125C: rst_n recovery_rising rise_constraint from core_clk: model -5.0000 ns below sign-off 0.6681 ns
 
 11.1 Reset arcs
 ---------------
@@ -751,23 +763,21 @@ before (removal) the edge. The arcs are characterized as the others are,
 from the die's port paths at each table point, with the corner's SPEF, the
 5% derates and the board cell, but with the bound and its hold cut taken
 off and each reset timed from the edge of one clock at a time. The figures
-at the board point are listed below for the six-lane layout of run
-views-resets (runs/views.rst, section 11), which is not a signed-off
-release.
+of the release models at the board point are listed below.
 
-.. table:: Reset arcs at the board point, run views-resets (ns)
+.. table:: Reset arcs at the board point, run signoff-10 (ns)
 
    =========== ================= ======== ======== ======== ======== ======== ========
    Reset       Clock, edge       Recovery Recovery Recovery Removal  Removal  Removal
                                  slow     typical  fast     slow     typical  fast
    =========== ================= ======== ======== ======== ======== ======== ========
-   rst_n       core_clk rising   1.081    0.438    0.086    1.598    1.093    0.793
-   rst_n       comp_clk rising   2.578    1.428    0.798    -0.271   -0.073   0.014
-   rst_n       spi_sclk rising   2.769    1.611    0.988    -1.325   -0.719   -0.425
-   rst_n       spi_sclk falling  1.022    0.528    0.314    -0.413   -0.163   -0.079
-   jtag_trst_n core_clk rising   -1.525   -1.016   -0.745    2.118    1.389    0.989
-   jtag_trst_n jtag_tck rising   1.223    0.725    0.435    0.033    0.046    0.054
-   jtag_trst_n jtag_tck falling  -0.676   -0.475   -0.332    1.055    0.706    0.486
+   rst_n       core_clk rising   0.669    0.386    0.239    0.719    0.483    0.345
+   rst_n       comp_clk rising   1.860    1.147    0.754    -0.921   -0.577   -0.406
+   rst_n       spi_sclk rising   2.741    1.655    1.042    -0.692   -0.433   -0.303
+   rst_n       spi_sclk falling  0.381    0.205    0.139    0.177    0.139    0.086
+   jtag_trst_n core_clk rising   0.348    0.102    -0.061   0.413    0.368    0.359
+   jtag_trst_n jtag_tck rising   2.371    1.340    0.749    -1.292   -0.705   -0.366
+   jtag_trst_n jtag_tck falling  0.685    0.323    0.135    -0.133   0.012    0.082
    =========== ================= ======== ======== ======== ======== ======== ========
 
 A board that releases a reset from an asynchronous source sets no input
@@ -784,26 +794,28 @@ model as crossings.
 
 make views-compare holds the reset arcs to the port timing run without the
 bound. That run must give the slack that sign-off lists at every pin under
-the bound to 1.5 ps, 96 pins at each corner, and the data path of each
+the bound to 1.5 ps, 94 pins at each corner, and the data path of each
 recovery arc must be the bounded path of the same pin and edge. The
 removal arcs have no sign-off figure, since sign-off cuts hold checks from
 the resets, and their data paths are the same paths at the early derate.
-At the pin of the jtag_trst_n arc against core_clk, sign-off lists a path
-from rst_n with less slack. It passes the gates that select the source of
-the JTAG reset, which test_mode holds to jtag_trst_n in functional mode
-without blocking them for the timer, so that arc's data path rests on the
-timing run alone. Every arc lies 1 ps on the safe side,
-and all 570 arcs of run views-resets pass. Sign-off's least slack under
-the bound is listed below.
+In run signoff-10 sign-off lists the pin of every recovery arc with a path
+from that arc's own reset, so each recovery arc is tied to sign-off's
+slack. Every reset arc lies 1 ps on the safe side, and all 570 arcs of run
+signoff-10 pass. Sign-off's least slack under the bound is listed below,
+as the timing run gives it to 0.1 ps.
 
-.. table:: Least slack under the reset bound, run views-resets
+.. table:: Least slack under the reset bound, run signoff-10
 
-   =========== ============================== ======== ======== ========
-   Reset       Pin                            Slow     Typical  Fast
-   =========== ============================== ======== ======== ========
-   rst_n       u_sync_comp_dp stages, RESET_B 3.919 ns 5.616 ns 6.561 ns
-   jtag_trst_n u_tap.select, RESET_B          5.819 ns 6.664 ns 7.154 ns
-   =========== ============================== ======== ======== ========
+   =========== ===================================== ======== ======== ========
+   Reset       Pin                                   Slow     Typical  Fast
+   =========== ===================================== ======== ======== ========
+   rst_n       u_sync_comp_dp.u_test_select, A1      4.023 ns 5.445 ns 6.281 ns
+   jtag_trst_n u_tap.instruction, RESET_B            4.444 ns 5.901 ns 6.735 ns
+   =========== ===================================== ======== ======== ========
+
+The least slack of rst_n lies at the test-mode select in front of the
+comp_clk datapath reset synchronizer, where the bounded path ends with a
+required time of 8 ns.
 
 12 Hand-off folder
 ==================
