@@ -570,19 +570,19 @@ net follows rst_n alone (specification, section 7), so rst_n must stay high
 through shift and capture, or the chains clear.
 
 The chain lengths below are those of the scan stitch stage's report
-(build/flow/reports/scan_chains.txt) of run signoff-9. The scan shift
-simulation on the hand-off netlist of the same run measured each chain at
-its reported length, with 1,057 bits shifted in each direction around one
-capture.
+(build/flow/reports/scan_chains.txt) of run signoff-10, 8,745 flip-flops
+in all. The scan shift simulation on the hand-off netlist of the same run
+measured each chain at its reported length, with 1,098 bits shifted in each
+direction around one capture.
 
-.. table:: Scan chains, run signoff-9
+.. table:: Scan chains, run signoff-10
 
    ========= ========= ======== =============================
    Chains    Clock     Length   Pins
    ========= ========= ======== =============================
-   0 to 4    core_clk  657      comp_data[0:4], code_data[0:4]
-   5 to 11   core_clk  656      comp_data[5:11],
-                                code_data[5:11]
+   0 to 8    core_clk  698      comp_data[0:8], code_data[0:8]
+   9 to 11   core_clk  697      comp_data[9:11],
+                                code_data[9:11]
    12        comp_clk  321      comp_data[12], code_data[12]
    13        spi_sclk  51       comp_data[13], code_data[13]
    ========= ========= ======== =============================
@@ -610,7 +610,7 @@ BIST entry sets STATUS.BIST_LOCK, which holds comp_ready and code_valid low
 until the datapath reset of step 4. The SRAMs must be tested in groups that
 draw less than the peak load. The groups below are those of the BIST
 simulation, which passed on the hand-off netlist with a fault planted in each
-of the 15 ports. The time runs from the start to the first status read with
+of the 16 ports. The time runs from the start to the first status read with
 done set. The power is that of sign-off's power check over each group's
 window, beside the exact-match stream and the peak window.
 
@@ -633,29 +633,34 @@ window, beside the exact-match stream and the peak window.
 Sign-off takes power over the testbench's peak window, in which every lane
 searches, refinement pixels are coded and both ports stream. Static IR drop
 is judged at that power, and electromigration at 1.25 times its current
-against 60% of the technology LEF's DC limits. The figures of run signoff-9
+against 60% of the technology LEF's DC limits. The figures of run signoff-10
 are listed below.
 
-.. table:: Power and supply figures, run signoff-9
+.. table:: Power and supply figures, run signoff-10
 
    =============================== ============================== ==============
    Figure                          Value                          Limit
    =============================== ============================== ==============
-   power over the peak window      90.86 mW                       95.0 mW
-   of which clock tree             17.68 mW
-   of which registers              20.44 mW
-   of which SRAMs                  40.32 mW
-   of which pads                   8.36 mW
-   static IR drop, worst           0.354% (4.25 mV, VDD)          1.6%
-   static IR drop, VSS             0.30% (3.63 mV)                1.6%
-   electromigration, worst         39.2% of the bar, Metal1 rail  100% of the
-                                   of VSS, 0.103 mA over 0.44 um  bar
-   clock trunk current, worst      18.0% of the bar, 0.0173 mA    100% of the
-                                                                  bar
+   power over the peak window      99.58 mW                       none
+   of which clock tree             17.42 mW
+   of which registers              21.46 mW
+   of which SRAMs                  48.26 mW
+   of which pads                   8.59 mW
+   static IR drop, worst           0.456% (5.47 mV, VDD)          1.6%
+   static IR drop, VSS             0.285% (3.42 mV)               1.6%
+   electromigration, worst         35.2% of the bar, Metal1 rail  100% of the
+                                   of VDD, 0.093 mA over 0.44 um  bar
+   clock trunk current, worst      22.6% of the bar, 0.0217 mA    100% of the
+                                   on Metal1 of the root's input  bar
    =============================== ============================== ==============
 
-The IR drop figures are sign-off's own, and the electromigration and trunk
+The six-lane chip has no power target beyond the limits of the
+specification's section 10.3, which estimates its peak at about 100 mW. The
+IR drop figures are sign-off's own, and the electromigration and trunk
 figures those of the project's checks on the same IR run (runs/checks.rst).
+The electromigration check judged 1,091,978 segments and vias of VDD and
+VSS, and the trunk check the 4 segments from the core_clk pad to its 2
+branching buffers. Each check failed first on its bad input, as it must.
 The drop is that of the die alone, from the pads inward. The drop in the
 package and board comes on top of it (section 5).
 
@@ -824,9 +829,10 @@ make handoff gathers the delivered files of a build that make signoff has
 made into build/handoff and rebuilds nothing but the comparison of section
 11, which runs first and stops the hand-off when it fails. The views are those that
 tools/views.mk lists, so that a view added or renamed there is delivered
-and checked as well. The folder holds the files below.
+and checked as well. On the build of run signoff-10 the folder holds the
+34 files below, 449 MB in all.
 
-.. table:: Contents of build/handoff
+.. table:: Contents of build/handoff, run signoff-10
 
    ========== ============================================== ================
    Folder     Files                                          Made by
@@ -861,7 +867,8 @@ their checksums in signoff/report.json.
 The activity window is read from the command of sign-off's activity run.
 It must equal the bench figures that the sign-off configuration names for
 its power window (peak_start_ns and peak_end_ns) and the window that the
-power check reports, or make handoff fails.
+power check reports, or make handoff fails. In run signoff-10 it is the
+workload run (test=workload) from 182,786 ns to 186,709 ns, 3,923 ns long.
 
 make handoff fails, and removes build/handoff, when a listed file is
 missing or empty, when the first line of scan.log, bist.log or
@@ -871,15 +878,47 @@ an IR log has no worst drop, or a check or simulation log no PASS or FAIL
 line. The simulations are matched to the netlist by content, so a run on
 another path with the same content is accepted. Each bad list in
 tests/cases/handoff_*.sed must be refused before the real list is checked.
+On the build of run signoff-10 the three bad lists were refused and the
+real list passed::
+
+   handoff_missing_em fails the hand-off check as it must
+   handoff_placed_netlist fails the hand-off check as it must
+   handoff_seal_ring_gds fails the hand-off check as it must
+   PASS handoff: 34 files, 449 MB, commit fc72c45d15cb (clean tree) in build/handoff
+
+The folder was gathered in a checkout whose sources differ from commit
+f0ff0d0 only in documents and in a bad case of make pinout, so the
+manifest names that checkout's commit. The netlist simulations and the
+project's checks in it ran on that build, on the simulation netlist that
+the views hold.
 
 13 Pending items and known limits
 =================================
 
-Nothing is pending. Run signoff-9 gave SIGNOFF PASS in make signoff and in
-the release run, and every check of the project's own passed. The known
-limits are:
+Nothing is pending at sign-off. Run signoff-10 gave SIGNOFF PASS with every
+check passing, signoff/pending is empty, and on its build the project's
+clock, electromigration and trunk checks, the netlist simulations, make
+views-compare and make handoff passed. The open items of release 2.0 are:
 
-* The dictionary holds 32 symbols a lane, 160 at five lanes. Further SYMBOL
+* make signoff from a clean checkout of commit f0ff0d0 had not finished
+  when these notes were renewed, so its figures are not yet compared with
+  the ones given here.
+* The removal figures of the reset arcs are checked only against the
+  project's own timing run, since sign-off cuts hold checks from the
+  resets (section 11.1).
+* No timer above the die has read the reset arcs. A timer that reads a
+  model with an input delay on a reset against one clock times the arcs of
+  the other clocks as crossings, which the integrator must cut (section
+  11.1).
+* The cycle limits of 3,400 and 700 cycles hold only while every integer
+  value that an instance codes stays below 4,436 in magnitude
+  (specification, section 4). A refined 32x32 instance that starts a strip
+  4,436 or more strips or columns away can take up to 3,408 cycles, and no
+  bench run codes such a jump (design review, finding S5).
+
+The known limits are:
+
+* The dictionary holds 32 symbols a lane, 192 at six lanes. Further SYMBOL
   records are dropped and set STATUS.OVERFLOW.
 * Components and symbols are at most 32 by 32 pixels, and the text region
   parameters are fixed (specification, section 1.1). The host writes the
