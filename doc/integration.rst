@@ -19,7 +19,8 @@ Release 2.0 is the six-lane derivative of release 1.1. It adds a sixth
 lane with its dictionary bank, keeps the pinout, clocks and throughput, and
 is laid out on a new outline. The die figures below are those of its
 release run, signoff-10 (commit f0ff0d0), in which the sign-off command
-gave SIGNOFF PASS on the six-lane layout with every check passing. Every
+gave SIGNOFF PASS on the six-lane layout with all 29 of its checks
+passing. Every
 figure of these notes that comes from a run names it in the title of its
 table, and every such table is that of run signoff-10. Section 13 lists
 what is still open.
@@ -612,20 +613,24 @@ draw less than the peak load. The groups below are those of the BIST
 simulation, which passed on the hand-off netlist with a fault planted in each
 of the 16 ports. The time runs from the start to the first status read with
 done set. The power is that of sign-off's power check over each group's
-window, beside the exact-match stream and the peak window.
+window, beside the exact-match stream and the peak window, from make
+power-runs on the layout of run signoff-10.
 
-.. table:: BIST groups and power, run signoff-9
+.. table:: BIST groups and power, run signoff-10
 
    ================= =========== =========== ========= ==========
    Group or window   MBIST_CTRL  Ports       Time      Power
    ================= =========== =========== ========= ==========
-   u_bank0 to 2      0x007       0 to 2      47.0 us   47.82 mW
-   u_bank3 and 4     0x018       3, 4        47.0 us   39.53 mW
-   context memories  0x1C0       6 to 11     90.7 us   27.22 mW
-   queues            0x600       12 to 15    72.3 us   23.39 mW
-   exact stream                                        81.15 mW
-   peak window                                         90.86 mW
+   u_bank0 to 2      0x007       0 to 2      47.0 us   48.00 mW
+   u_bank3 to 5      0x038       3 to 5      47.0 us   47.97 mW
+   context memories  0x1C0       6 to 11     90.7 us   27.42 mW
+   queues            0x600       12 to 15    72.3 us   23.59 mW
+   exact stream                                        88.96 mW
+   peak window                                         99.58 mW
    ================= =========== =========== ========= ==========
+
+Every group and the exact stream draw less than the peak window, as make
+power-runs requires. The exact stream comes closest, 10.62 mW below it.
 
 10 Power, IR drop and electromigration
 ======================================
@@ -656,7 +661,9 @@ are listed below.
 
 The six-lane chip has no power target beyond the limits of the
 specification's section 10.3, which estimates its peak at about 100 mW. The
-IR drop figures are sign-off's own, and the electromigration and trunk
+split by group is that of make power-record from sign-off's instance table,
+which gives each group within 0.01 mW of sign-off's own figures. The IR
+drop figures are sign-off's own, and the electromigration and trunk
 figures those of the project's checks on the same IR run (runs/checks.rst).
 The electromigration check judged 1,091,978 segments and vias of VDD and
 VSS, and the trunk check the 4 segments from the core_clk pad to its 2
@@ -895,8 +902,8 @@ the views hold.
 13 Pending items and known limits
 =================================
 
-Nothing is pending at sign-off. Run signoff-10 gave SIGNOFF PASS with every
-check passing, signoff/pending is empty, and on its build the project's
+Nothing is pending at sign-off. Run signoff-10 gave SIGNOFF PASS with all
+29 of its checks passing, signoff/pending is empty, and on its build the project's
 clock, electromigration and trunk checks, the netlist simulations, make
 views-compare and make handoff passed. The open items of release 2.0 are:
 
