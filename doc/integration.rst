@@ -20,10 +20,9 @@ lane with its dictionary bank, keeps the pinout, clocks and throughput, and
 is laid out on a new outline. The die figures below are those of its
 release run, signoff-10 (commit f0ff0d0), in which the sign-off command
 gave SIGNOFF PASS on the six-lane layout with all 29 of its checks
-passing. Every
-figure of these notes that comes from a run names it in the title of its
-table, and every such table is that of run signoff-10. Section 13 lists
-what is still open.
+passing. Every figure of these notes that comes from a run names it in the
+title of its table, and every such table is that of run signoff-10.
+Section 13 lists what is still open.
 
 .. table:: Die, run signoff-10
 
