@@ -59,9 +59,12 @@ power-runs: power-run-peak $(addprefix power-run-,$(POWER_OTHER))
 
 # Power by group, clock part, unit and net, with the expected savings, from
 # the sign-off run's power files. Each bad case must stop the record first.
+# POWER_SIGNOFF may name the folder of another build's run, such as a release
+# record (make power-record POWER_SIGNOFF=DIR).
+POWER_SIGNOFF      ?= $(BUILD)/signoff/$(TOP)
 POWER_RECORD_CASES := $(wildcard tests/cases/power_record_*.sed)
 POWER_RECORD_DIR   := $(BUILD)/reports
-POWER_RECORD        = python3 signoff/power_record.py --signoff $(BUILD)/signoff/$(TOP) \
+POWER_RECORD        = python3 signoff/power_record.py --signoff $(POWER_SIGNOFF) \
                       --synth $(BUILD)/synth/jb2_chip.v
 
 .PHONY: power-record
@@ -70,8 +73,8 @@ power-record:
 	@mkdir -p $(POWER_RECORD_DIR)
 	@for case in $(POWER_RECORD_CASES); do \
 	  name=$$(basename $$case .sed); \
-	  sed -f $$case $(BUILD)/signoff/$(TOP)/power/instances.tsv > $(POWER_RECORD_DIR)/$$name.tsv || exit 1; \
-	  cmp -s $(POWER_RECORD_DIR)/$$name.tsv $(BUILD)/signoff/$(TOP)/power/instances.tsv \
+	  sed -f $$case $(POWER_SIGNOFF)/power/instances.tsv > $(POWER_RECORD_DIR)/$$name.tsv || exit 1; \
+	  cmp -s $(POWER_RECORD_DIR)/$$name.tsv $(POWER_SIGNOFF)/power/instances.tsv \
 	    && { echo "$$name changed nothing"; exit 1; }; \
 	  if $(POWER_RECORD) --instances $(POWER_RECORD_DIR)/$$name.tsv --out $(POWER_RECORD_DIR)/$$name.rst \
 	       > $(POWER_RECORD_DIR)/$$name.log 2>&1; then \
