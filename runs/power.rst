@@ -463,3 +463,208 @@ than the peak, so the sign-off window and its IR and EM runs stay on it.
    bist2  31.79 mW  27.22 mW  30.0%
    bist3  28.16 mW  23.39 mW  25.7%
    ====== ========= ========= =======
+
+7 Release 2.0
+=============
+
+Release 2.0 adds the sixth match lane and its bank (u_bank5), so the
+design holds eleven SRAMs. The figures below are those of run signoff-10,
+the release record of the six-lane layout, which gave SIGNOFF PASS. make
+power-record read the folder build/signoff-record/jb2_chip that make
+signoff-record wrote in the layout's build (POWER_SIGNOFF), with that
+build's synthesized netlist. The power check's window is 182,786 to
+186,709 ns of the workload, again 462.9 core_clk cycles at the typical
+corner, and its peak component finds 32 candidates in each of the six
+banks (runs/bench.rst, section 2). The bad case of the target
+(power_record_garbled_power) stopped the record as it must. Every group
+agrees with sign-off's own figure within 0.01 mW, and the record needed
+no change for six lanes. The report gave these lines::
+
+  PASS  power        6 of 6 items passed, 656 s
+  99.58 mW on the run test=workload, mode func, corner typ_1p20V_25C
+  100 % (at least 95), of 161521 pins
+  note: activity is counted from 182786 to 186709 ns of the run's 455428
+
+7.1 Groups
+----------
+
+The peak window draws 99.58 mW, 8.72 mW more than release 1.1, as the
+table below shows (mW).
+
+.. table:: Peak-window power by group in mW, signoff-9 and signoff-10
+
+   ============= ========= ========== =======
+   Group         signoff-9 signoff-10 Change
+   ============= ========= ========== =======
+   SRAMs         40.32     48.26       +7.94
+   registers     20.44     21.46       +1.02
+   clock network 17.68     17.42       -0.26
+   pads          8.36      8.59        +0.23
+   other logic   4.06      3.84        -0.22
+   total         90.86     99.58       +8.72
+   ============= ========= ========== =======
+
+The specification estimated about 100 mW for six lanes (section 10.3).
+Sign-off's IR check of the same run passed at 5.47 mV (0.456%) on VDD and
+3.42 mV (0.285%) on VSS against 1.6%.
+
+7.2 Clock network
+-----------------
+
+The table below sets the clock network's parts beside those of release
+1.1 (section 6), in the same grouping. Rows are rounded, so their sum can
+differ from the total by 0.01 mW.
+
+.. table:: Clock network by part in mW, signoff-9 and signoff-10
+
+   ============================== ===== ========= ===== ==========
+   Part                           Cells signoff-9 Cells signoff-10
+   ============================== ===== ========= ===== ==========
+   core_clk trunk and levels 1-4     42      1.30    31       0.98
+   core_clk levels 5 and below     2534     10.99  2769      10.97
+   core_clk repeaters               139      2.57   136       2.48
+   clock gates                      757      1.72   806       1.83
+   comp_clk, spi_sclk, jtag_tck     159      1.07   149       1.15
+   clock network                   3631     17.67  3891      17.42
+   ============================== ===== ========= ===== ==========
+
+The tree holds 260 more cells but draws 0.26 mW less. The 49 more gates
+are the sixth lane's (each lane has 49). Levels 5 and below take 235 more
+cells for the same power, most of them sg13g2_buf_2 leaves (2,088 buf_2
+in the core_clk tree against 1,880), and the trunk and branches above
+them draw 0.32 mW less with 11 fewer cells. The tree reaches down to
+level 11 on the new outline, where release 1.1's ended at level 10. 4,257
+registers take the clock in the window, against 4,058, and the 2,349 quiet
+ones among them draw 5.97 mW, against 6.08 mW for 2,284.
+
+7.3 Sixth lane and bank
+-----------------------
+
+The specification gives the sixth bank a share of about 8 mW and its lane
+about 3 mW (section 10.3). The table below gives what each lane and its
+bank draw in the peak window, in mW. A lane's registers and bank are
+found by instance name (u_core.u_search.g_lane[N]). Its clock cells are
+those whose every sink lies in the lane (242 to 339 cells a lane, 49 of
+them gates), and its other logic is the cells whose fan-out reaches only
+the lane's registers and bank. This split was read once from the instance
+table for this record and is not part of make power-record.
+
+.. table:: Power by lane in mW, signoff-10
+
+   ==== ==== ========= =========== ===== =====
+   Lane Bank Registers Other logic Clock Lane
+   ==== ==== ========= =========== ===== =====
+   0    7.94      1.11        0.28  1.17  2.56
+   1    7.94      1.11        0.28  0.78  2.16
+   2    7.94      1.14        0.30  0.70  2.13
+   3    7.94      1.12        0.28  0.58  1.98
+   4    7.95      1.04        0.28  0.60  1.92
+   5    8.15      0.94        0.28  0.99  2.21
+   ==== ==== ========= =========== ===== =====
+
+The Lane column leaves out the bank. Lane 5 and u_bank5 draw 10.36 mW
+together, within the 11 mW of their shares. The bank is 0.15 mW over its
+share, and the lane is 0.79 mW under. The window rises by 8.72 mW only,
+because the rest of the chip draws 1.65 mW less than release 1.1, as the
+table below shows (mW).
+
+.. table:: Peak-window power without lane 5 and u_bank5 in mW
+
+   ============================ ========= ========== =======
+   Group                        signoff-9 signoff-10 Change
+   ============================ ========= ========== =======
+   SRAMs other than u_bank5     40.32     40.11       -0.21
+   registers                    20.44     20.52       +0.08
+   clock network                17.68     16.43       -1.25
+   pads                         8.36      8.59        +0.23
+   other logic                  4.06      3.56        -0.50
+   total                        90.86     89.21       -1.65
+   ============================ ========= ========== =======
+
+u_bank5 draws 0.21 mW more than each of banks 0 to 4 because it is read in
+every cycle of the window. Its clock pin toggles at the full rate and
+A_MEN and A_REN stay high throughout, while banks 0 to 4 pause for 4 of
+the 463 cycles (clock and enables at 99.14%). The figures fit a read
+energy weighed by the clock rate and by the duties of A_MEN and A_REN
+taken as independent, since 0.99136 cubed is 0.9743 and 7.9246 over
+8.1331 mW of internal power is 0.9744. The two enables only repeat the
+pause of the clock, so of the 0.21 mW, 0.07 mW is the pause and 0.14 mW
+is that weighting, which puts banks 0 to 4 low by as much. A bank read in
+every cycle costs 8.15 mW, 2% over the share.
+
+The clock network outside lane 5 draws 1.25 mW less. The tree was built
+anew on the larger outline, its branches above level 5 draw 0.32 mW less
+(section 7.2), the repeaters 0.09 mW less, and levels 5 and below carry
+the sixth lane's leaves for the same power as release 1.1's five. Other
+logic outside lane 5 draws 0.50 mW less. Since release 1.1's instance
+table is not kept in this build, that fall cannot be traced to a unit,
+and it is left unexplained. The new cases change the data in every bank
+and the code that the coder writes. The 0.23 mW of the pads is taken to
+be the code output's data pads, because code_clk's pad alone draws 7.15
+mW and toggles at a fixed rate, but release 1.1's pads were not read one
+by one. The ten SRAMs that release 1.1 also has draw 0.21 mW less. A
+pause of 4 cycles moves a bank by 0.21 mW in this check, so one bank more
+pausing in the window would account for it, but release 1.1's SRAMs were
+not read one by one either.
+
+7.4 Other windows
+-----------------
+
+make power-runs ran sign-off's power check for the six windows on the
+six-lane layout, one run at a time with four cores each (190 to 340 s a
+run, 30 minutes in all). The peak run gave the 99.58 mW of the release
+record. The table below sets each window beside release 1.1, in mW. Every
+run annotated all 161,521 pins and ran core_clk at 8.474 ns.
+
+.. table:: Power by window in mW, signoff-9 and signoff-10
+
+   ====== ========= ========== ====== ===== ===== =======
+   Window signoff-9 signoff-10 Change Clock SRAMs Of peak
+   ====== ========= ========== ====== ===== ===== =======
+   peak   90.86     99.58       +8.72 17.42 48.26 100%
+   exact  81.15     88.96       +7.81 14.12 44.31 89.3%
+   bist0  47.82     48.00       +0.18  8.99 24.46 48.2%
+   bist1  39.53     47.97       +8.44  8.99 24.40 48.2%
+   bist2  27.22     27.42       +0.20  8.99  3.93 27.5%
+   bist3  23.39     23.59       +0.20  8.93  0.42 23.7%
+   ====== ========= ========== ====== ===== ===== =======
+
+The Clock and SRAMs columns are those of signoff-10. The windows are those
+of runs/bench.rst, section 2. Group 1 now tests u_bank3 to u_bank5, so it
+draws as much as group 0. Three banks under BIST draw 24.40 to 24.46 mW,
+so the third bank accounts for about 8.1 mW of the group's 8.44 mW rise.
+The exact stream rises by 7.81 mW, about a bank, since its six lanes
+search almost without a break, and it stays at 89.3% of the peak window
+as in release 1.1. Every other window draws less than the peak, so the
+sign-off window and its IR and EM runs stay on it. The target printed
+this summary::
+
+  peak  99.58 mW, the sign-off power
+  PASS exact 88.96 mW, below the peak window
+  PASS bist0 48.00 mW, below the peak window
+  PASS bist1 47.97 mW, below the peak window
+  PASS bist2 27.42 mW, below the peak window
+  PASS bist3 23.59 mW, below the peak window
+
+Groups 0, 2 and 3 test the same SRAMs as in release 1.1 and rise by 0.18
+to 0.20 mW each. Since the rise is the same in all three, it presumably
+lies in what every BIST window runs (the clock network, the registers and
+the pads, about 23 mW of each), but release 1.1 gives only the totals of
+these windows, so its cause was not found.
+
+7.5 Not checked
+---------------
+
+Release 1.1's instance table and activity are not kept in this build, so
+its figures are those of section 6, and the changes outside lane 5 and
+u_bank5 could be split by group only, not by unit or net. The fall of
+0.50 mW in other logic and the rise in the pads and in BIST groups 0, 2
+and 3 are therefore not explained. The split by lane rests on instance
+names and on fan-out, and the 5.58 mW of clock cells and 1.39 mW of
+logic that serve more than one unit are left unshared. The power check
+weighs an SRAM's read energy by its two enables as if they were
+independent, which puts banks 0 to 4 about 0.14 mW low each in this
+window, and that was inferred from the figures only. The record and the runs
+cover the typical corner, and glitch power is left out. The decode
+streams were not measured, and the BIST runs use the functional mode's
+constraints, as in section 4.
