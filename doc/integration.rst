@@ -890,25 +890,23 @@ real list passed::
    handoff_missing_em fails the hand-off check as it must
    handoff_placed_netlist fails the hand-off check as it must
    handoff_seal_ring_gds fails the hand-off check as it must
-   PASS handoff: 34 files, 449 MB, commit fc72c45d15cb (clean tree) in build/handoff
+   PASS handoff: 34 files, 449 MB, commit f0ff0d025f81 (clean tree) in build/handoff
 
-The folder was gathered in a checkout whose sources differ from commit
-f0ff0d0 only in documents and in a bad case of make pinout, so the
-manifest names that checkout's commit. The netlist simulations and the
-project's checks in it ran on that build, on the simulation netlist that
-the views hold.
+The folder was gathered in the clean checkout of commit f0ff0d0 that run
+signoff-10 built, so the manifest names that commit. The netlist
+simulations and the project's checks in it ran on that build, on the
+simulation netlist that the views hold.
 
 13 Pending items and known limits
 =================================
 
-Nothing is pending at sign-off. Run signoff-10 gave SIGNOFF PASS with all
-29 of its checks passing, signoff/pending is empty, and on its build the project's
+Nothing is pending at sign-off. Run signoff-10, made from a clean checkout
+of commit f0ff0d0, gave SIGNOFF PASS with all 30 of its checks passing in
+make signoff and in the release run, its final DEF and every figure equal
+those of the record run from which these tables were read, signoff/pending is empty, and on its build the project's
 clock, electromigration and trunk checks, the netlist simulations, make
 views-compare and make handoff passed. The open items of release 2.0 are:
 
-* make signoff from a clean checkout of commit f0ff0d0 had not finished
-  when these notes were renewed, so its figures are not yet compared with
-  the ones given here.
 * The removal figures of the reset arcs are checked only against the
   project's own timing run, since sign-off cuts hold checks from the
   resets (section 11.1).

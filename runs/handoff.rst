@@ -99,3 +99,27 @@ of the single SPEF. The commit in the manifest is the one checked out when
 the folder was gathered (6dc5767). The build itself was made from commit
 3d59ffb, and its sources are held by their checksums in
 signoff/report.json.
+
+5 Release 2.0
+=============
+
+After make signoff and make views in the clean checkout of commit f0ff0d0
+(run signoff-10), make handoff ran the comparison of the timing models
+with sign-off first. All 190 arcs of each model, the 14 recovery and
+removal arcs of rst_n and jtag_trst_n among them, lie within 1 ps on the
+safe side of sign-off at every corner, and the four bad cases of
+tests/cases/views_*.py failed the comparison as they must. The hand-off
+check then refused its three bad lists and passed the folder:
+
+.. code-block:: text
+
+   handoff_missing_em fails the hand-off check as it must
+   handoff_placed_netlist fails the hand-off check as it must
+   handoff_seal_ring_gds fails the hand-off check as it must
+   PASS handoff: 34 files, 449 MB, commit f0ff0d025f81 (clean tree) in build/handoff
+
+The netlist simulations in the folder (scan shift through all 14 chains,
+BIST of all eleven SRAMs with a fault in each of the sixteen ports, and
+the four-state reset check) ran on the hand-off netlist of that build. As
+before, the check judges files, checksums and result lines, and no view
+has been read by a receiving team's tools.
