@@ -149,8 +149,9 @@ The floorplan of release 2.0, which adds bank 5 and splits strips 2 and 3
 (sections 9 to 12 of the specification), was reviewed against the
 requirements and the plan alone, by working cases through it. The table
 below keeps the faults that could be shown, the fix that the plan took or
-the reason for none, and the run that covers each. Runs signoff-10 and
-release-2.0 are recorded in runs/signoff-10.rst.
+the reason for none, and the run that covers each. Run signoff-10 is
+recorded in runs/signoff-10.rst, where section 6 gives the figures of make
+review-runs.
 
 .. table:: Six-lane floorplan
 
@@ -171,7 +172,7 @@ release-2.0 are recorded in runs/signoff-10.rst.
                  register behind two gates is budgeted 3.9 ns.
    S3   medium   Section 12.9 leaves out the 5% late derate: the    The table takes the derate (1.27 to 1.42 ns      sign-off slack with OCV at the slow corner; the
                  SRAM clock-to-output becomes 6.80 to 6.95 ns, and  left), and the read registers stand beside the   worst bank read paths by name in
-                 with 0.3 ns of setup and up to 0.7 ns of skew the  pins. No clocking rule is added, since the      build/reports/worst_paths.rst (make worst-paths)
+                 with 0.3 ns of setup and up to 0.7 ns of skew the  pins. No clocking rule is added, since the       build/reports/worst_paths.rst (make worst-paths)
                  wire has 0.05 to 0.18 ns. Bank 5's 64 read         tree is built by the router and sign-off times
                  registers spread along its 784 um pin edge.        every read path with propagated clocks.
    S4   medium   Section 12.10 put the coder in channel C's east    Section 12.10 takes the lengths from the coder's context loop paths by name at the slow corner on
@@ -181,14 +182,14 @@ release-2.0 are recorded in runs/signoff-10.rst.
                  1.40 mm from it, so cycle 2 needs 2.8 to 3.1 mm    region is placed for the coder, since guides
                  (1.4 to 1.53 ns), not 1.19 ns, and no measured     gave longer wires (run placement-guides).
                  loop slack supported the budget.
-   S5   medium   An instance whose strip delta or first-S delta is  Section 4 states that the limits hold while     no bench run codes such a jump; the limit
+   S5   medium   An instance whose strip delta or first-S delta is  Section 4 states that the limits hold while      no bench run codes such a jump; the limit
                  4,436 or more codes 38 decisions for it, so a      every integer value of an instance stays below   stands as a stated condition
                  refined 32x32 instance in a new strip can take     4,436 in magnitude, and what a larger value
                  111 or 112 integer decisions, 3,405 to 3,408       costs.
                  cycles, over the 3,400 limit.
    S6   medium   u_outq stood flush with the core's east edge, so   u_outq stands 40 um inside the east edge, in     global route and detailed route of the release
-                 the 55 um east crossing of strips 2 and 3 narrowed line with banks 3 and 5, and the placement    layout (runs/floorplan.rst, section 9); the
-                 to the 15 um margin beside it, and most of the 285 check holds it there.                           floorplan check
+                 the 55 um east crossing of strips 2 and 3 narrowed line with banks 3 and 5, and the placement    la yout (runs/floorplan.rst, section 9); the
+                 to the 15 um margin beside it, and most of the 285 check holds it there.                            floorplan check
                  tracks of overflow stood there.
    S7   low      At the plan's 0.5 ns a mm the 1.91 mm trunk takes  The budget of section 11.1 is split again with   own clock check on the routed layout
                  0.955 ns against its 0.9 ns row, and the budget    the trunk at 1.0 ns and the measured insertion

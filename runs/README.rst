@@ -55,6 +55,8 @@ without the SRAMs and pads.
    fn-6-lanes        fd72c58 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst,
                                                                                                   mutants.rst
    views-resets      878c120 views      +0.725    0         +0.031    n/a      n/a   n/a          views.rst
+   signoff-10-record ea5450a signoff    +0.909    0         +0.027    52       0     922,729      signoff-10.rst
+   signoff-10        f0ff0d0 signoff    +0.909    0         +0.027    52       0     922,729      signoff-10.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
@@ -139,4 +141,9 @@ global route's estimate, except try 4, which was routed and timed by
 sign-off's slack check. fn-6-lanes ran sign-off's function checks on the
 six-lane testbench and cases, and views-resets the timing models with the
 reset arcs on a six-lane layout of its own, whose slack is sign-off's.
+
+signoff-10-record is the whole sign-off of the six-lane layout with make
+signoff-record, which renewed runs/signoff.csv. signoff-10 is release 2.0,
+built from a clean checkout of the commit that holds that file, with the
+same final DEF.
 
