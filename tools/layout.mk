@@ -52,8 +52,12 @@ STAMP_FILES_global_place := flow/global_place.tcl
 $(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/3_power_grid.odb $(STAMP_DIR)/global_place.md5
 	$(call run_stage,global_place,$(LAYPNR))
 
+STAMP_FILES_spares := flow/spares.tcl
+$(FLOW_DIR)/4_spares.odb: $(FLOW_DIR)/4_global_place.odb $(STAMP_DIR)/spares.md5
+	$(call run_stage,spares,$(LAYPNR))
+
 STAMP_FILES_scan_stitch := flow/scan_stitch.tcl
-$(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_global_place.odb $(STAMP_DIR)/scan_stitch.md5
+$(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_spares.odb $(STAMP_DIR)/scan_stitch.md5
 	$(call run_stage,scan_stitch,$(LAYPNR))
 
 STAMP_FILES_detail_place := flow/detail_place.tcl
