@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 
-load_stage 4_global_place
+load_stage 4_spares
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

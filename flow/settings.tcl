@@ -139,6 +139,56 @@ set guided_units       [setting_from_env PLACE_GUIDES {}]
 set dont_use_cells     {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1}
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Groups by unit, marked by the unit's register names, with more in the
+# units that a fix is most likely to reach (specification, section 13)
+set spare_units {
+  parser   {^u_core\.u_search\.u_parser\.}                         3
+  coder    {^u_core\.u_coding\.u_(coder|mq|gate)\.}                6
+  regs     {^u_core\.u_(regs|resets)\.}                            3
+  emitter  {^u_core\.u_coding\.u_emit\.}                           3
+  ports    {^u_core\.u_(in_queue|out_queue|port_rx|port_tx)\.}     3
+  lanes    {^u_core\.u_search\.g_lane\[\d+\]\.}                    6
+  cands    {^u_core\.u_search\.u_candidate\.}                      3
+  context  {^u_core\.u_coding\.u_context\.}                        2
+  window   {^u_core\.u_coding\.u_reference\.}                      1
+  reduce   {^u_core\.u_search\.u_reduce\.}                         1
+  spi      {^u_core\.u_spi\.}                                      1
+  tap      {^u_core\.u_(tap|mbist)\.}                              1
+}
+
+# Cells of every group, then one more flip-flop of each kind in turn and a
+# clock gate in every other group
+set spare_group_cells {
+  sg13g2_inv_1      2
+  sg13g2_nand2_1    2
+  sg13g2_nor2_1     2
+  sg13g2_and2_1     2
+  sg13g2_or2_1      1
+  sg13g2_xor2_1     1
+  sg13g2_xnor2_1    1
+  sg13g2_nand2b_1   1
+  sg13g2_nor2b_1    1
+  sg13g2_mux2_1     2
+  sg13g2_a21oi_1    1
+  sg13g2_a21o_1     1
+  sg13g2_o21ai_1    1
+  sg13g2_a22oi_1    1
+  sg13g2_sdfrbpq_1  1
+}
+set spare_second_flops {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_2}
+set spare_clock_gate   sg13g2_slgcp_1
+set spare_gate_every   2
+set spare_clock_port   core_clk
+set spare_tie_low      sg13g2_tielo
+set spare_tie_high     sg13g2_tiehi
+set spare_tie_fanout   8
+set spare_group_width  36.0
+set spare_name_pattern {^spare_}
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
