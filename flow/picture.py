@@ -111,7 +111,7 @@ def read_lef(files):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    masters[name] = {"class": "", "size": (0.0, 0.0), "outputs": set()}
+                    masters[name] = {"class": "", "size": (0.0, 0.0), "outputs": set(), "pins": {}}
                 elif name is None:
                     continue
                 elif words[0] == "CLASS" and pin is None:
@@ -120,8 +120,13 @@ def read_lef(files):
                     masters[name]["size"] = (float(words[1]), float(words[3]))
                 elif words[0] == "PIN":
                     pin = words[1]
-                elif words[0] == "DIRECTION" and pin is not None and words[1] == "OUTPUT":
-                    masters[name]["outputs"].add(pin)
+                    masters[name]["pins"][pin] = "INPUT"
+                elif words[0] == "DIRECTION" and pin is not None:
+                    masters[name]["pins"][pin] = words[1]
+                    if words[1] == "OUTPUT":
+                        masters[name]["outputs"].add(pin)
+                elif words[0] == "USE" and pin is not None and words[1].rstrip(";") in ("POWER", "GROUND"):
+                    masters[name]["pins"].pop(pin, None)
                 elif words[0] == "END" and len(words) > 1:
                     if words[1] == pin:
                         pin = None

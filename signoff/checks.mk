@@ -11,14 +11,14 @@ CHECK_CORNERS  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 CHECK_OPENROAD := openroad -exit -no_splash -threads 4
 CHECK_ENV      := FLOW_BUILD=$(CHECK_FLOW) THREADS=4
 
-.PHONY: checks check-utilization check-clock check-em check-trunk check-sources hold-buffers
+.PHONY: checks check-utilization check-clock check-em check-trunk check-sources check-spares hold-buffers
 
 # A check that passed leaves NAME.done, which stands until its input files
 # or the content stamp of its scripts and cases change
 CHECK_SCRIPTS := flow/common.tcl flow/settings.tcl
 CHECK_VERDICT  = @grep -h "^PASS\|^FAIL" $(1)
 
-checks: check-utilization check-clock check-em check-trunk check-sources
+checks: check-utilization check-clock check-em check-trunk check-sources check-spares
 
 # One check on one input: its log, and its PASS or FAIL line
 define run_check
@@ -177,3 +177,36 @@ hold-buffers: $(CHECK_DEF) $(HOLD_SPEF) $(HOLD_SPEF_SLOW) flow/report_hold_buffe
 	  $(CHECK_OPENROAD) flow/report_hold_buffers.tcl > $(CHECK_DIR)/hold_buffers.log 2>&1 \
 	  || { tail -5 $(CHECK_DIR)/hold_buffers.log; exit 1; }
 	@sed -n '1,/^buffer /p' $(CHECK_DIR)/hold_buffers.txt | sed '$$d'
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Every spare of the spares stage's list keeps its master and place in the
+# final layout. The table gives them by kind and group, and which are used.
+SPARES_CASES := $(wildcard tests/cases/spares_*.sed)
+SPARES_DEF   ?= $(CHECK_FLOW)/jb2_chip.final.def
+SPARES_LIST  ?= $(CHECK_FLOW)/reports/spare_cells.txt
+SPARES_CHECK := $(PYTHON_EXE) flow/check_spares.py --lef $(GDS_LEFS) --list $(SPARES_LIST)
+
+STAMP_FILES_check_spares := flow/check_spares.py flow/picture.py flow/review_runs.py $(SPARES_CASES)
+
+check-spares: $(CHECK_DIR)/spares.done
+	$(call CHECK_VERDICT,$(CHECK_DIR)/spares.log)
+
+$(CHECK_DIR)/spares.done: $(SPARES_DEF) $(SPARES_LIST) $(STAMP_DIR)/check_spares.md5
+	@rm -f $@
+	@mkdir -p $(CHECK_DIR); for case in $(SPARES_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  sed -f $$case $(SPARES_DEF) > $(CHECK_DIR)/$$name.def || exit 1; \
+	  cmp -s $(SPARES_DEF) $(CHECK_DIR)/$$name.def && { echo "$$name changed nothing"; exit 1; }; \
+	  if $(SPARES_CHECK) --def $(CHECK_DIR)/$$name.def > $(CHECK_DIR)/$$name.log 2>&1; then \
+	    echo "$$name passed spares, which must fail it"; exit 1; \
+	  else \
+	    echo "$$name fails spares as it must"; grep -h "^FAIL" $(CHECK_DIR)/$$name.log | head -2; \
+	  fi; \
+	  rm -f $(CHECK_DIR)/$$name.def; \
+	done
+	@$(SPARES_CHECK) --def $(SPARES_DEF) --table $(CHECK_DIR)/spares.txt > $(CHECK_DIR)/spares.log 2>&1 || \
+	  { tail -12 $(CHECK_DIR)/spares.log; exit 1; }
+	@date -u > $@

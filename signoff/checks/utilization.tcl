@@ -128,7 +128,8 @@ verdict [expr {[same_length $def_core_w $frozen_core_width] && [same_length $def
 # ----------------------------------------------------------------------------
 
 # Cells that the netlist lacks are told apart by the names that the flow's
-# stages give them, tie and antenna cells by their masters. Tie cells that
+# stages give them, tie and antenna cells by their masters, except the
+# spare groups' ties, which count with the spares. Tie cells that
 # placement copies per load take the load's name.
 set cause_names {
   clock   {^clkbuf_ ^clock_(root|turn|channel)[0-9]*$ ^comp_clk_root[0-9]*$}
@@ -147,6 +148,7 @@ set causes {
   removed  "repair, cells removed"
   antenna  "antenna diodes"
   tie      "tie cells"
+  spares   "spare cells and their ties"
   scan     "scan enable tree, links, gates"
   unknown  "no known cause"
 }
@@ -198,7 +200,9 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  if {$master_name eq $antenna_cell} {
+  if {[regexp $spare_name_pattern $name]} {
+    set cause spares
+  } elseif {$master_name eq $antenna_cell} {
     set cause antenna
   } elseif {[string match sg13g2_tie* $master_name]} {
     set cause tie
