@@ -66,10 +66,12 @@ proc read_constraints_after_tree {} {
   set_mode $main_mode
 }
 
-# Hold repair over every mode
+# Hold repair over every mode. Without the hook's options the repair also
+# pads ends that meet the margin, whatever the margin, which after the tree
+# took 80 buffers on ends that met (runs/hold_buffers.rst).
 proc repair_hold {} {
   global hold_margin setup_margin
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}[hold_options]
 }
 
 # Insertion delay and skew of each clock at each corner, counted from the

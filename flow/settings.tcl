@@ -217,13 +217,12 @@ set tap_leaf_allowance 0.03
 
 set setup_margin       0.0
 
-# Before routing, hold is repaired only where the estimate misses it. Just
-# under zero the repair also leaves out its own padding of ends that meet
-# narrowly. The placement and global-route estimates put routed hold slack
-# anywhere from 0.15 ns below to 0.1 ns above them, so a margin taken on
-# them buffered paths that met once routed (runs/hold_buffers.rst). The
-# margin is kept on the extracted routes instead, in the ECO stage.
-set hold_margin        -0.001
+# Before routing, hold is repaired only where the estimate misses it. The
+# placement and global-route estimates put routed hold slack anywhere from
+# 0.15 ns below to 0.1 ns above them, so a margin taken on them buffered
+# paths that met once routed (runs/hold_buffers.rst). The margin is kept on
+# the extracted routes instead, in the ECO stage.
+set hold_margin        0.0
 
 # Share of each slew and load limit, in percent, that repair keeps in hand:
 # sign-off extracts the slow corner about 11% above the nominal rules that
