@@ -32,9 +32,11 @@ proc tree_options {} {
   return [list -max_skew $::tree_max_skew]
 }
 
-# With a hold margin above zero, repair also pads ends that already meet it,
-# for coupling and variation that sign-off does not time. On the routes of
-# the ECO stage that took 169 buffers that no mode needed.
+# Without this option repair also pads ends that already meet the hold
+# margin, for coupling and variation that sign-off does not time, and a
+# margin just under zero does not stop it. That took 169 buffers that no
+# mode needed on the routes of the ECO stage, and 80 on ends that met after
+# the clock tree.
 proc hold_options {} {
   return -hold_missed_only
 }
