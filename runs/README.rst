@@ -57,6 +57,8 @@ without the SRAMs and pads.
    views-resets      878c120 views      +0.725    0         +0.031    n/a      n/a   n/a          views.rst
    signoff-10-record ea5450a signoff    +0.909    0         +0.027    52       0     922,729      signoff-10.rst
    signoff-10        f0ff0d0 signoff    +0.909    0         +0.027    52       0     922,729      signoff-10.rst
+   hold-cause-1      548b376 after tree +0.908    0         +0.152    n/a      n/a   920,070      hold_buffers.rst
+   hold-cause-fix    cbc9227 after tree +0.806    0         +0.032    n/a      n/a   919,190      hold_buffers.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
@@ -147,3 +149,8 @@ signoff-record, which renewed runs/signoff.csv. signoff-10 is release 2.0,
 built from a clean checkout of the commit that holds that file, with the
 same final DEF.
 
+hold-cause-1 runs the repair after the tree again in steps on release
+2.0's clock tree database and writes the same database as release 2.0.
+hold-cause-fix is the same stage with the hold repair's padding turned
+off. Their slack is the placement estimate, and hold at the fast corner is
++0.032 and +0.002 ns. Their area is the placed cell area after the stage.

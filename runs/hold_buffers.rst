@@ -627,7 +627,7 @@ corner and sign-off. The timing of 6_clock_tree.def before repair was run
 once by a script outside the repository, so ``make hold-buffers`` does not
 rebuild the estimate column of the groups above. The state between the
 setup repair and the hold repair of the stage after the tree is not saved,
-which leaves the cause of the third group open. The ECO's own extraction
+which leaves the cause of the third group open here (section 10.5 finds it). The ECO's own extraction
 was not timed again, and its margin reading rests on the ECO's log. A
 buffer's stage is found by its name, which repair does not reuse here since
 no name of a stage DEF is missing from the routed DEF.
@@ -640,3 +640,128 @@ and stopped each time before reading the design::
 
    FLOW FAIL: hold buffers: no SPEF 'build/dev/missing_slow.spef' for corner slow_1p08V_125C
    FLOW FAIL: hold buffers: no file 'build/dev/7_post_cts.def'
+
+10.5 Cause of the third group
+-----------------------------
+
+The repair after the tree was run again in steps on 6_clock_tree.odb of
+the clean release 2.0 build, with flow/post_cts.tcl's commands and
+settings at commit 548b376 on four threads (run hold-cause-1 of the
+hold-cause runs). The database and the hold slack of the endpoints behind
+the 38 buffers were saved after repair_design, after the setup repair and
+after the hold repair, with no new estimate in between, since one
+estimate between the steps moved the names of the hold buffers. The
+7_post_cts.def that the run wrote is byte for byte that of release 2.0
+(sha256 20054a9c), so it holds the same 726 hold buffers under the same
+names, and the same 38 stand in front of the same 29 pins.
+
+The 38 buffers reach 114 endpoints, 84 of them through hold15971, which
+stands at an XNOR input in front of the context memories' data pins. The
+table below gives the worst hold slack of these endpoints over the nine
+scenes, on the placement estimate of the repair's own session.
+
+.. table:: Endpoints behind the 38 buffers after each step (run hold-cause-1)
+
+   ======================= ============ ============ ============
+   State                   Below 0 ns   Worst (ns)   Best (ns)
+   ======================= ============ ============ ============
+   before repair           1            -0.002       +0.496
+   after repair_design     1            -0.002       +0.496
+   after the setup repair  0            +0.029       +0.440
+   after the hold repair   0            +0.068       +0.482
+   ======================= ============ ============ ============
+
+repair_design changed no path to these endpoints. The setup repair
+lowered 28 of them, raised 74 and left 12, and took the one miss, the
+TAP's state[0] D pin at the fast corner, to +0.151 ns. Section 10.2 timed
+these endpoints on 6_clock_tree.def in a session of its own and read all
+of them as met, the lowest at +0.003 ns. So no step before the hold repair
+turns these endpoints negative, and the hold repair buffered ends that met
+its margin.
+
+Over the whole stage, 80 of the 726 buffers stand in front of pins whose
+hold slack after the setup repair was between +0.002 and +0.154 ns (median
++0.049 ns), the 38 among them. The buffers' names run from hold15650 to
+hold16375 without a gap. Taken in that order, 78 of the 80 come within the
+first 680, the count at which the same repair with its progress printed (run
+hold-cause-v, the same DEF) had every end met, and 2 come from its last
+pass, which took the worst hold slack from +0.002 to +0.032 ns. Without the
+hook's hold options the repair keeps slack in hand at ends that meet the
+margin, and the margin just under zero (hold_margin of -0.001 ns) does not
+stop it, although section 6 chose that margin to do so. Only the ECO stage
+passed those options (tools/README.rst, sections 3 and 5).
+
+Every hold repair now passes the hook's hold options (repair_hold in
+flow/corners.tcl), so the margin just under zero is no longer needed and
+hold_margin in flow/settings.tcl is 0 ns again. The stage itself was run
+with the change on the same database (run hold-cause-fix, commit
+cbc9227). The table below compares the two runs.
+
+.. table:: Stage after the tree before and after the fix
+
+   ========================================== =============== ===============
+   Figure                                     hold-cause-1    hold-cause-fix
+   ========================================== =============== ===============
+   ends under the margin at the hold repair   3,234           3,282
+   hold buffers                               726             656
+   area of the hold buffers                   9,884.9 um2     9,062.9 um2
+   hold buffers at the 29 pins of the 38      38              0
+   buffers at pins that met after setup       80              4
+   cells resized by the hold repair           91              53
+   cells                                      43,302          43,232
+   standard-cell area                         920,069.5 um2   919,189.6 um2
+   ========================================== =============== ===============
+
+The count under the margin rises because the margin is now 0 ns, not
+-0.001 ns. The next table gives the worst estimated slack of each scene, as
+reports/post_cts.txt gives it.
+
+.. table:: Estimated slack after the stage by scene (ns)
+
+   ====================== ========= ========= ========= =========
+   Scene                  Setup     Setup     Hold      Hold
+                          before    after     before    after
+   ====================== ========= ========= ========= =========
+   slow_1p08V_125C        0.908     0.806     0.152     0.032
+   typ_1p20V_25C          2.507     2.507     0.074     0.009
+   fast_1p32V_m40C        3.239     3.239     0.032     0.002
+   shift_slow_1p08V_125C  2.042     2.042     0.152     0.032
+   shift_typ_1p20V_25C    4.238     4.238     0.074     0.009
+   shift_fast_1p32V_m40C  5.461     5.461     0.032     0.002
+   mbist_slow_1p08V_125C  0.908     0.806     0.152     0.032
+   mbist_typ_1p20V_25C    2.507     2.507     0.074     0.009
+   mbist_fast_1p32V_m40C  3.239     3.239     0.032     0.002
+   ====================== ========= ========= ========= =========
+
+Every end that misses hold on the estimate still gets its buffers, since
+every scene meets after the stage. The setup slack at the slow corner drops
+by 0.102 ns, and its worst end is now u_ctx2's B_DIN[7]. In the func mode
+that path passes a sg13g2_dlygate4sd3_1 (hold15729) and a sg13g2_buf_2 at
+a point that it shares with u_ctx1's B_DIN[7], which misses hold by
+0.048 ns without them. Release 2.0 had one sg13g2_buf_2 (hold15981) at
+that point.
+
+The routed need of the 80 buffers was taken from
+flow/report_hold_buffers.tcl, run again on release 2.0's routed DEF and
+sign-off's fast and slow SPEF (run hold-cause-report), which gave the same
+tables as section 10. At the fast corner 33 of the 80 are needed by no mode
+and 13 by the ECO margin alone. The other 34 are needed by every mode, 5 of
+them at the slow corner as well, so the padding happened to cover 32
+endpoints that miss once routed. In hold-cause-fix, 29 of these 32 have no
+hold buffer on their worst estimated path and meet there by +0.001 to
++0.078 ns. Of the 387 endpoints that the 667 buffers needed by a mode delay,
+354 keep at least one hold buffer on that path, against 383 in release 2.0.
+The ends that lost their buffers are left to the repair at global route and
+to the ECO's 0.03 ns margin on the extracted routes, as section 6 intends.
+
+What stays open:
+
+* Nothing was routed or signed off. The routed hold buffers, the ECO's
+  share of them and the routed slack come from release 2.1's run.
+* The repair at global route takes the same proc and margin, and was not
+  run with them.
+* The 4 buffers of hold-cause-fix at pins that met after the setup repair
+  were not traced. The hold repair's own resizing may explain them.
+* The scripts that timed the steps and joined the tables were kept in the
+  build folder, not in the repository, so make does not rebuild the first
+  table or the counts of the 80 and of the 387 endpoints.
