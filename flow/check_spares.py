@@ -6,6 +6,7 @@
 import argparse
 import collections
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -31,6 +32,7 @@ def arguments():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--list", required=True, help="spare_cells.txt of the spares stage")
+    parser.add_argument("--settings", required=True, help="flow/settings.tcl, for the tie fan-out and distance")
     parser.add_argument("--table", help="write the tables of kinds and groups to this file")
     return parser.parse_args()
 
@@ -42,13 +44,39 @@ def read_list(file):
     with open(file) as stream:
         for number, line in enumerate(stream, 1):
             words = line.split()
-            if len(words) != 6 or words[4] not in ORIENTS:
+            if len(words) != 8 or words[4] not in ORIENTS:
                 fail(f"{file}, line {number}: cannot read '{line.strip()}'")
-            name, master, x, y, orient, unit = words
-            cells[name] = (master, int(x), int(y), ORIENTS[orient], unit)
+            name, master, x, y, orient, unit, target_x, target_y = words
+            cells[name] = (master, int(x), int(y), ORIENTS[orient], unit, int(target_x), int(target_y))
     if not cells:
         fail(f"{file} lists no spare cell")
     return cells
+
+
+def setting(file, name):
+    with open(file) as stream:
+        match = re.search(rf"^set {name}\s+([0-9.]+)\s*$", stream.read(), re.MULTILINE)
+    if not match:
+        fail(f"no {name} in {file}")
+    return float(match.group(1))
+
+
+def placement_status(file):
+    """FIRM and FIXED cells are written as FIXED, legalized ones as PLACED."""
+    status = {}
+    inside = False
+    with open(file) as stream:
+        for line in stream:
+            words = line.split()
+            if words[:1] == ["COMPONENTS"]:
+                inside = True
+            elif words[:2] == ["END", "COMPONENTS"]:
+                break
+            elif inside and len(words) > 1 and words[0] == "-" and words[1].startswith("spare_"):
+                for state in ("FIXED", "PLACED", "COVER", "UNPLACED"):
+                    if state in words:
+                        status[words[1]] = state
+    return status
 
 
 def group_of(name):
@@ -63,7 +91,8 @@ def main():
 
     # Kept: the same master, place and orientation as the spares stage gave
     problems = []
-    for name, (master, x, y, orient, _) in sorted(listed.items()):
+    status = placement_status(args.def_file)
+    for name, (master, x, y, orient, *_rest) in sorted(listed.items()):
         if name not in components:
             problems.append(f"{name} is missing")
             continue
@@ -72,6 +101,8 @@ def main():
             problems.append(f"{name} is {found[0]}, listed as {master}")
         if (found[1], found[2]) != (x, y) or found[3] != orient:
             problems.append(f"{name} stands at ({found[1]}, {found[2]}) {found[3]}, listed at ({x}, {y}) {orient}")
+        if status.get(name) != "FIXED":
+            problems.append(f"{name} is {status.get(name, 'not placed')}, not FIRM")
     extra = [name for name in components if name.startswith("spare_") and name not in listed]
     problems += [f"{name} is not in the list" for name in sorted(extra)]
 
@@ -84,11 +115,16 @@ def main():
             net_of[pin] = index
             if pin[0] in listed and pin[1] in TIE_PINS:
                 tie_nets.add(index)
+    fanout = setting(args.settings, "spare_tie_fanout")
+    for index in tie_nets:
+        loads = len(nets[index]) - 1
+        if loads > fanout:
+            problems.append(f"a spare tie drives {loads} pins, more than {fanout:.0f}")
     used = set()
     for name, (master, *_rest) in listed.items():
         if master not in masters:
             fail(f"no LEF macro {master} for {name}")
-        if master.startswith("sg13g2_tie"):
+        if master.startswith("sg13g2_tie") or master.startswith("sg13g2_antenna"):
             continue
         pins = masters[master]["pins"]
         flop = "Q" in pins and "CLK" in pins
@@ -100,6 +136,17 @@ def main():
             elif direction == "INPUT" and pin not in base:
                 if not connected or net_of[(name, pin)] not in tie_nets:
                     used.add(name)
+            elif direction == "INPUT" and (not connected or net_of[(name, pin)] in tie_nets):
+                problems.append(f"{name}/{pin} is {'open' if not connected else 'tied'}, "
+                                f"not on its clock, chain or scan enable")
+
+    # Each group stands near the register at the centre of its part
+    distance_limit = setting(args.settings, "spare_max_distance") * units
+    for name, (master, x, y, orient, unit, target_x, target_y) in listed.items():
+        distance = abs(x - target_x) + abs(y - target_y)
+        if distance > distance_limit:
+            problems.append(f"{name} stands {distance / units:.1f} um from its unit's register, "
+                            f"more than {distance_limit / units:.1f}")
 
     # Tables by kind and by group, with the group's region of the strip table
     boxes = review_runs.macro_boxes(components, masters, units)
@@ -108,7 +155,7 @@ def main():
     kinds_used = collections.Counter()
     area = 0.0
     groups = collections.OrderedDict()
-    for name, (master, x, y, orient, unit) in sorted(listed.items(), key=lambda item: item[0]):
+    for name, (master, x, y, orient, unit, *_rest) in sorted(listed.items(), key=lambda item: item[0]):
         width, height = masters[master]["size"]
         area += width * height
         kinds[master] += 1

@@ -176,7 +176,11 @@ set spare_group_cells {
   sg13g2_a21o_1     1
   sg13g2_o21ai_1    1
   sg13g2_a22oi_1    1
+  sg13g2_nand3_1    1
+  sg13g2_buf_4      1
+  sg13g2_dlygate4sd3_1 1
   sg13g2_sdfrbpq_1  1
+  sg13g2_antennanp  2
 }
 set spare_second_flops {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_2}
 set spare_clock_gate   sg13g2_slgcp_1
@@ -185,7 +189,8 @@ set spare_clock_port   core_clk
 set spare_tie_low      sg13g2_tielo
 set spare_tie_high     sg13g2_tiehi
 set spare_tie_fanout   8
-set spare_group_width  36.0
+set spare_group_width  48.0
+set spare_max_distance 150.0
 set spare_name_pattern {^spare_}
 
 # ----------------------------------------------------------------------------

@@ -211,9 +211,13 @@ proc tie_pin {iterm group level} {
 
 # Each input pin's connection: core_clk and scan_en for a flip-flop's
 # clock and any scan enable, the chain's link for scan data (left open until
-# the chains are stitched), a tie-high cell for a reset, else a tie-low cell
+# the chains are stitched), a tie-high cell for a reset, none for a diode,
+# else a tie-low cell
 proc pin_rule {master pin} {
   set flop [expr {[$master findMTerm Q] ne "NULL"}]
+  if {[string match sg13g2_antenna* [$master getName]]} {
+    return open
+  }
   switch $pin {
     RESET_B { return high }
     SCE     { return enable }
@@ -250,7 +254,7 @@ proc group_masters {index} {
 
 set report [open $report_dir/spares.txt w]
 set listing [open $report_dir/spare_cells.txt w]
-puts $report [format "%-22s %-26s %10s %10s %5s" group cell x y cells]
+puts $report [format "%-22s %-9s %10s %10s %5s  %s" group unit x y cells "register at the centre"]
 set spare_cells 0
 set spare_ties  0
 set spare_area  0.0
@@ -263,7 +267,7 @@ foreach {unit pattern count} $spare_units {
       continue
     }
     if {[regexp $pattern [string map {\\ ""} [$inst getName]]]} {
-      lappend points [centre $inst]
+      lappend points [concat [centre $inst] [list [$inst getName]]]
     }
   }
   if {[llength $points] < $count} {
@@ -272,7 +276,7 @@ foreach {unit pattern count} $spare_units {
 
   set part 0
   foreach points_of_part [split_points $points $count] {
-    lassign [part_centre $points_of_part] x y
+    lassign [part_centre $points_of_part] x y target
     set group spare_${unit}_$part
     set masters [group_masters $group_index]
 
@@ -333,13 +337,13 @@ foreach {unit pattern count} $spare_units {
       $inst setOrient $orient
       $inst setLocation $place_x $place_y
       $inst setPlacementStatus FIRM
-      puts $listing [format "%s %s %d %d %s %s" [$inst getName] [[$inst getMaster] getName] \
-        $place_x $place_y $orient $unit]
+      puts $listing [format "%s %s %d %d %s %s %d %d" [$inst getName] [[$inst getMaster] getName] \
+        $place_x $place_y $orient $unit $x $y]
       set spare_area [expr {$spare_area + [master_area [$inst getMaster]]}]
     }
     set box [lindex $::taken end]
-    puts $report [format "%-22s %-26s %10.2f %10.2f %5d" $group $unit \
-      [microns [lindex $box 0]] [microns [lindex $box 1]] [llength $all]]
+    puts $report [format "%-22s %-9s %10.2f %10.2f %5d  %s" $group $unit \
+      [microns [lindex $box 0]] [microns [lindex $box 1]] [llength $all] $target]
     incr spare_cells [llength $cells]
     incr spare_ties  [llength $::group_ties($group)]
 

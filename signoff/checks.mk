@@ -187,9 +187,9 @@ hold-buffers: $(CHECK_DEF) $(HOLD_SPEF) $(HOLD_SPEF_SLOW) flow/report_hold_buffe
 SPARES_CASES := $(wildcard tests/cases/spares_*.sed)
 SPARES_DEF   ?= $(CHECK_FLOW)/jb2_chip.final.def
 SPARES_LIST  ?= $(CHECK_FLOW)/reports/spare_cells.txt
-SPARES_CHECK := $(PYTHON_EXE) flow/check_spares.py --lef $(GDS_LEFS) --list $(SPARES_LIST)
+SPARES_CHECK := $(PYTHON_EXE) flow/check_spares.py --lef $(GDS_LEFS) --list $(SPARES_LIST) --settings flow/settings.tcl
 
-STAMP_FILES_check_spares := flow/check_spares.py flow/picture.py flow/review_runs.py $(SPARES_CASES)
+STAMP_FILES_check_spares := flow/check_spares.py flow/picture.py flow/review_runs.py flow/settings.tcl $(SPARES_CASES)
 
 check-spares: $(CHECK_DIR)/spares.done
 	$(call CHECK_VERDICT,$(CHECK_DIR)/spares.log)
