@@ -201,3 +201,63 @@ counts of the three crossings, the orientations and pin edges, the Metal5
 straps over bank 5, the electromigration bars and strap widths at about
 100 mW, the trunk current, the BIST groups and the dictionary map were also
 worked through, and none of these cases failed.
+
+5 Spare cells
+=============
+
+The spare-cell plan of release 2.1 (specification, sections 9 and 13) was
+reviewed against the requirements and the plan alone. The reviewer worked
+the cell mix, the number, the placement, the ties and an ECO's use of a
+spare through the plan and the kit's Liberty. The table below keeps each
+finding, the fix that the plan took or the reason for none, and the run
+that covers it. Run signoff-11 is the record of release 2.1
+(runs/signoff-11.rst), and the ECO of release 2.2 is the first use of the
+spares.
+
+.. table:: Spare cells
+
+   ==== ======== ================================================== ================================================ ================================================
+   No.  Severity Finding                                            Fix                                              Test or run
+   ==== ======== ================================================== ================================================ ================================================
+   R1   major    The 15-gate compare of the release 2.2 fix needs   Section 13.2 states that the compare takes four  the metal-only ECO of release 2.2, mapped onto
+                 seven XOR-type gates and seven multiplexers, and   of the coder's six groups. No cell is added for  the spares of run signoff-11 (runs/eco.rst)
+                 a group holds two of each, so two coder groups     it, since those groups hold 12 of each.
+                 cannot hold it.
+   R2   major    A group needs about 94% of a window of three rows  Rows widen to 48 um (about 80% of the window),   detailed placement and global route of run
+                 of 36 um, and the placed logic must give way to    and every cell must stand within 150 um of its   signoff-11: displacement, overflow against
+                 it. Groups in the middle crossing add pins where   centre register (make check-spares). The        release 2.0, and the spare check
+                 the route already overflowed.                      detailed placement moves logic off the FIRM
+                                                                    groups.
+   R3   major    "Metal and via layers alone" was not defined, and  Section 13 names the base layers and the layers  release 2.2: sign-off's frozen check with
+                 spare pins are Metal1 shapes.                      that may change, Metal1 among the latter.        base_layers, pins and outline, and the XOR of
+                                                                                                                     the two GDS by layer (make mask-changes)
+   R4   major    A spare flip-flop moved to another clock stays in  A register of another clock, the TAP's jtag_tck  release 2.2 uses core_clk spares only; the
+                 a core_clk chain, so its shift path crosses        included, takes an sg13g2_dfrbpq_1 spare, which  rule is stated, not exercised
+                 clocks without a lockup latch. jtag_tck was not    is off the chains. A spare clock gate takes an
+                 named, and a gate could take a gated leaf.         ungated core_clk leaf (section 13.4).
+   R5   minor    The sg13g2_dfrbpq_1 spares are off the chains,     Section 13.4 says so and keeps them for other    spare check: unused flip-flops on their clock,
+                 against the plan's text, and where a synchronizer  clocks and synchronizer first stages, which     chain and enable
+                 may be built was not said.                         must then be named in the crossing list.
+   R6   minor    Clock power of the 66 spare flip-flops (at least   Section 13.5 takes the area from the LEF         sign-off power of run signoff-11, spares as a
+                 0.2 mW by the Liberty) was left out, and the area  outline of the placed cells and gives the power  group (runs/power.rst); no clock gate is put in
+                 did not match the mix.                             of the release run by group.                     front of them, since a fix would then need it
+   R7   minor    How the spares join the chains and what the tied   Section 13.4 gives the layout's scan stitch,     scan shift simulation of the final netlist of
+                 inputs do to test coverage were not said.          section 13.5 the tied faults and the new         run signoff-11 (make netlist-sims)
+                                                                    patterns that each ECO needs.
+   R8   minor    No buffer, delay cell, three-input gate, diode or  Each group gains a buf_4, a dlygate4sd3_1, a     the group table of make check-spares, run
+                 set flip-flop.                                     nand3_1 and two diodes, and section 13.1 gives  signoff-11
+                                                                    the register that resets to 1.
+   R9   minor    The register side of the fix may lack a free bit   IRQ_STATUS bit 3 reads as 0 in release 2.1, and  the metal-only ECO of release 2.2, proved by
+                 and a free input on the irq term.                  the fix ORs its term into the D inputs of irq    sign-off's equiv and rtl checks
+                                                                    and of the read data with an a21o, so no free
+                                                                    input is needed.
+   R10  minor    The plan could not be checked.                     make check-spares fails on a missing, moved,     make check-spares with its bad cases (a moved,
+                                                                    resized or legalized spare, a tie over its       a resized and a legalized spare), part of make
+                                                                    fan-out, an unused flip-flop off its clock,      signoff's own checks
+                                                                    chain or enable, and a group too far from its
+                                                                    register.
+   ==== ======== ================================================== ================================================ ================================================
+
+The frozen outline, the netlist utilization and the spares' leakage were
+also worked through, and none of these cases failed. The fault count is
+the reviewer's estimate from the pins of the mix.

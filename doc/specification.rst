@@ -1262,3 +1262,168 @@ edges. Of the nets of the global route, 219 have pins both north and south
 of the two strips, and the middle crossing alone has room for all of them
 on its adjusted tracks in every row.
 
+
+13 Spare cells
+==============
+
+The base layers hold 33 groups of spare cells spread over the placement of
+every unit, so that a logic fix can be made in the metal and via layers
+alone. A spare is a kit cell with its inputs tied. The layout's spares
+stage places the groups after global placement, as FIRM cells on whole
+sites, and they keep their masters and places through the clock tree,
+timing repair, routing and the ECO rounds. The spare cells are not part of
+the logic cell count of section 1.
+
+The base layers are every layer below Metal1: NWell, the well and
+threshold implants, Activ, GatPoly, the source and drain implants, ThickGateOx
+and Cont, with the cells' own shapes on them and the fill of Activ and
+GatPoly. A metal-only change may alter Metal1 to Metal5, TopMetal1 and
+TopMetal2, Via1 to Via4, TopVia1 and TopVia2 and their fill. Metal1 is
+among them, since every spare pin is a Metal1 shape inside its cell.
+
+13.1 Mix
+--------
+
+Each group holds the cells of the table below. The flip-flops are of the
+three kinds that the netlist uses: sg13g2_sdfrbpq_1 and sg13g2_sdfrbpq_2
+of the scan chains and sg13g2_dfrbpq_1 of the TAP and the synchronizer
+first stages.
+
+.. table:: Cells of one spare group
+
+   ===================== ====== ================================================
+   Cell                  Count  Use
+   ===================== ====== ================================================
+   sg13g2_inv_1          2      inversion, polarity fixes, a buffer as a pair
+   sg13g2_nand2_1        2      two-input gates
+   sg13g2_nor2_1         2
+   sg13g2_and2_1         2
+   sg13g2_or2_1          1
+   sg13g2_xor2_1         1
+   sg13g2_xnor2_1        1
+   sg13g2_nand2b_1       1      two-input gates with one inverted input
+   sg13g2_nor2b_1        1
+   sg13g2_nand3_1        1      three-input gate
+   sg13g2_mux2_1         2      selects, enables of an ungated register
+   sg13g2_a21oi_1        1      AND-OR terms
+   sg13g2_a21o_1         1
+   sg13g2_a22oi_1        1
+   sg13g2_o21ai_1        1      OR-AND term
+   sg13g2_buf_4          1      driver of a long new net
+   sg13g2_dlygate4sd3_1  1      hold delay on a new short path
+   sg13g2_sdfrbpq_1      1      register in a core_clk scan chain
+   sg13g2_dfrbpq_1       1      in even groups, register off the chains
+   sg13g2_sdfrbpq_2      1      in odd groups, register in a core_clk scan chain
+   sg13g2_slgcp_1        1      in every other group, clock gate
+   sg13g2_antennanp      2      diodes for the antenna rule on a new net
+   sg13g2_tielo          7      ties of the inputs
+   sg13g2_tiehi          1      tie of the resets
+   ===================== ====== ================================================
+
+A register that must reset to 1 is built from a spare flip-flop with an
+inverter on its D input and one on its output. The kit's flip-flops have no
+set pin.
+
+13.2 Number
+-----------
+
+A metal fix on a block of this kind is most often one of a few shapes: a
+missing or wrong status or interrupt bit (one or two registers with a
+write enable, a read-back term and a term into irq), a compare or counter
+limit that is wrong (an 8-bit magnitude compare takes 15 gates), a missing
+or inverted enable or select (one to three gates), or an extra transition
+of a state machine (two to five gates and at times a register). The report
+of a decoded symbol ID at or above SYMBOLS, planned as the first metal fix,
+is of the first two shapes: a compare of 16 gates and a register beside the
+coder, and 15 gates and two registers beside the registers unit. Its
+compare takes seven XOR-type gates and seven multiplexers, which four of
+the coder's six groups hold. One group holds one fix of the register shape
+with 22 gates and two flip-flops, and every other group a clock gate.
+
+The 33 groups hold 726 gates, 66 flip-flops and 17 clock gates, 809 cells
+or 2.68% of the 30,186 logic cells, inside the usual range of one to three
+percent. Their 66 diodes and 264 tie cells come on top.
+
+13.3 Placement
+--------------
+
+Only the registers keep their unit's name after synthesis, so a unit's
+registers mark its placement region. The spares stage splits them into as
+many parts as the unit has groups, each cut across the longer side of the
+part at the share of groups on either side, and places a group at the
+register nearest the centre of each part. A group takes free whole sites
+in adjacent rows of at most 48 um, about 80% of its window, and keeps
+clear of the other groups. The detailed placement then moves the placed
+logic off the groups. Every cell of a group must stand within 150 um of
+its centre register. The units that a fix is most likely to reach have
+more groups, as the table below gives.
+
+.. table:: Spare groups by unit
+
+   ========================== ====== ==========================================
+   Unit                       Groups Reason
+   ========================== ====== ==========================================
+   Parser                     3      record decoding, the most likely to change
+   Coder and MQ coder         6      integer procedures, decode outcomes
+   Registers, resets          3      status, interrupt and control bits
+   Emitter                    3      record and byte formats
+   Queues and ports           3      handshakes of both ports, one a port side
+   Match lanes                6      one for each lane
+   Candidate buffers          3      spread over channel A west
+   Context logic              2
+   Reference window           1
+   Reduction                  1
+   SPI                        1
+   TAP, BIST, collars         1
+   ========================== ====== ==========================================
+
+``make check-spares`` lists every group with its region of the strip table
+(section 9.1) and fails when a spare is missing, moved, resized or not
+FIRM, when a tie drives more than 8 pins, when an unused flip-flop is off
+its clock, chain or scan enable, or when a group stands too far from its
+register.
+
+13.4 Ties and use in an ECO
+---------------------------
+
+Every logic input of a spare is tied to a tie-low cell of its group, which
+drives at most 8 pins, the kit's fan-out limit. The reset of each spare
+flip-flop is tied to the group's tie-high cell, and its D input is tied
+low. The diodes are left unconnected. A spare clock gate has its scan
+enable on scan_en and its clock and enable tied low.
+
+Each spare flip-flop is clocked by core_clk through the clock tree, which
+is built with it as a sink. The scan stitch of the layout, after global
+placement, orders the sg13g2_sdfrbpq spares into the core_clk chains with
+the other registers by place, and gives them the scan_en tree. The 17
+sg13g2_dfrbpq_1 spares are off the chains.
+
+An ECO that uses a spare flip-flop moves D from the tie to the new logic
+and RESET_B to the reset net of the unit's registers, which a neighbouring
+register of the same reset carries. Its clock and its place in the chain
+stay, so the new register is scanned and its D cone is observed at
+capture. A new register of the comp_clk, code_clk, spi_sclk or jtag_tck
+domain, or the first stage of a new synchronizer, takes an sg13g2_dfrbpq_1
+spare, whose clock pin is moved to a leaf net of that clock near the group.
+It is then off the chains, so no shift path crosses clocks, and its move
+changes that leaf's skew, which the ECO's run must time. A synchronizer
+built so must be named in sign-off's crossing list. A spare clock gate
+takes its clock from an ungated core_clk leaf net near it and its enable
+from the new logic, and the flip-flops that it gates take their clock from
+it. A gate used by an ECO has its inputs moved off the tie net, and tie
+cells that are left with no load stay in place.
+
+13.5 Cost
+---------
+
+The 33 groups cover 14,437 um2 of LEF outline with their ties and diodes,
+0.33% of the core. The frozen outline is kept, and the netlist utilization
+of section 12.1, which the floorplan and CI checks measure, does not change.
+The routed utilization of the release run gives the spares a row of their
+own. The leakage of the spare cells is small at every corner, and the 66
+spare flip-flops load the core_clk tree with their clock pins, so they draw
+clock power in every cycle. The power of the release run gives both by
+group. The spares' tied inputs hold about 4,000 stuck-at faults that no
+pattern can control or observe. They are classed as tied and left out of
+any coverage figure, and each ECO needs new patterns and a new scan shift
+run on its netlist.
