@@ -493,10 +493,12 @@ are those of the specification (section 7), listed below.
 
 rst_n must be held low from power-up until both supplies are within range
 and core_clk and comp_clk run, and then for at least its minimum length.
-Each reset but spi_cs_n is released through a synchronizer in the domain
-that it resets. A reset on either side of a queue is forwarded to the other
-side, so both ends of the stream return to a record boundary. comp_ready
-and code_valid stay low while the logic behind them is in reset.
+Each reset is released through a synchronizer in the domain that it
+resets, except in the SPI logic and the TAP, which spi_cs_n, rst_n and
+jtag_trst_n release directly (section 11.1). A reset on either side of a
+queue is forwarded to the other side, so both ends of the stream return to
+a record boundary. comp_ready and code_valid stay low while the logic
+behind them is in reset.
 
 Every reset of the stream path (rst_n and the datapath reset) clears
 CTRL.PORT_EN, so comp_ready stays low until the host sets it again. The

@@ -50,6 +50,11 @@ scan_en have an input delay of 20 ns and the scan outputs an output delay of
 other timed port has 20 ns in and 25 ns out in shift mode, and the code
 port keeps code_clk as its reference in every mode.
 
+jtag_trst_n clears the TAP at once and releases it without a synchronizer,
+so jtag_tms must be high while jtag_trst_n rises. The TAP then stays in
+Test-Logic-Reset, with IDCODE selected, until jtag_tms is low at a rising
+edge of jtag_tck.
+
 1.1 Component and code ports
 ----------------------------
 

@@ -444,10 +444,15 @@ synchronizers.
    spi_cs_n high  the SPI frame logic                    100 ns high
    ============== ====================================== =======================================
 
-Each reset asserts asynchronously and, except spi_cs_n and the rst_n clear of
-the SPI request registers, is released through a synchronizer in the domain
-that it resets. A reset on either side of a queue is forwarded to the other
-side, so both pointer sets are cleared together and both ends of the stream
+Each reset asserts asynchronously. In core_clk and comp_clk each is released
+through a synchronizer in the domain that it resets. spi_sclk runs only in
+frames and jtag_tck may be stopped, so spi_cs_n and rst_n release the SPI
+logic directly, and jtag_trst_n releases the TAP directly. The host must
+therefore hold jtag_tms high while jtag_trst_n rises, as the boundary-scan
+standard requires, so that the TAP stays in Test-Logic-Reset whichever edge
+of jtag_tck comes first. It leaves reset in Test-Logic-Reset with IDCODE
+selected. A reset on either side of a queue is forwarded to the other side,
+so both pointer sets are cleared together and both ends of the stream
 return to a record boundary. The interface (section 1.1) gives the level of
 comp_ready and code_valid while the logic behind them is in reset.
 
@@ -456,8 +461,10 @@ the other side's toggle has passed its whole synchronizer (four core_clk
 cycles), loads its copy of the toggle from the synchronized value without
 acting on it, and only then takes requests.
 
-With test_mode high every reset net is driven from rst_n alone, and the
-datapath reset, spi_cs_n and the reset synchronizers are bypassed.
+With test_mode high every reset net but the TAP's is driven from rst_n
+alone, and the datapath reset, spi_cs_n and the reset synchronizers are
+bypassed. The TAP has no scan flip-flops and keeps jtag_trst_n in every
+mode.
 
 8 Test access
 =============
