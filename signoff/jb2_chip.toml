@@ -47,8 +47,11 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The queue SRAMs take the kit's array model behind a bench wrapper that
+# can plant a read fault, so that a BIST run can show a port's fail bit.
 [[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "tb/jb2_tb_queue_sram.sv"]
 
 # ----------------------------------------------------------------------------
 # Timing modes
