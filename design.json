@@ -63,7 +63,7 @@
       "+test=resets",
       "+test=spi",
       "+test=bist",
-      "+test=bist_fault +fault_sram=u_core.u_in_queue.u_sram.u_sram +fault_port=B +fault_bit=6 +fault_value=1",
+      "+test=bist_fault +fault_sram=u_in_queue.u_sram.u_sram +fault_port=B +fault_bit=6 +fault_value=1",
       "+test=dictionary",
       "+test=carry"
     ]
