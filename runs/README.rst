@@ -57,6 +57,7 @@ without the SRAMs and pads.
    views-resets      878c120 views      +0.725    0         +0.031    n/a      n/a   n/a          views.rst
    signoff-10-record ea5450a signoff    +0.909    0         +0.027    52       0     922,729      signoff-10.rst
    signoff-10        f0ff0d0 signoff    +0.909    0         +0.027    52       0     922,729      signoff-10.rst
+   fn-inq-fault      4aeaa7e bench      n/a       n/a       n/a       n/a      n/a   n/a          mutants.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The

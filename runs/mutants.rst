@@ -288,3 +288,91 @@ run 1.6 s. Survivor 7 would need a memory fault or a BIST duration known to
 a few cycles, and neither the specification nor the chip's pins give one,
 so it is left open. The gate-level runs of the bench were not repeated for
 this record.
+
+8 Release 2.1
+=============
+
+8.1 Run
+-------
+
+Release 2.1 leaves the RTL of release 2.0 unchanged. The function checks
+were run with the testbench of commit 4aeaa7e as run fn-inq-fault::
+
+   signoff run signoff/jb2_chip.toml --only lock,design,bench,coverage,mutants \
+       --out build/s-mut -v -j 3
+
+It passed every check that it ran:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        17 of 17 items passed, 86 s
+   PASS  coverage     3 of 3 items passed, 94 s
+   PASS  mutants      2 of 2 items passed, 397 s
+           pass all: 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+           pass control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+   SIGNOFF PARTIAL jb2_chip (not signed off): 5 passed; not run: gatesim, ...
+
+The same command on the release 2.0 testbench (commit 548b376, run
+fn-base) drew the same mutants and left survivor 109 with the five others
+of section 3.
+
+8.2 Survivor answered
+---------------------
+
+Survivor 109 holds in_range at 0 in u_inq's port B collar, so the march of
+that port neither writes nor reads and reports a pass. Only a fault in the
+SRAM shows it, and the testbench drives the pins alone. The queue SRAMs are
+now simulated through tb/jb2_tb_queue_sram.sv, which the sign-off
+configuration names as their model. It keeps the kit's array model and can
+hold one read data bit of one port stuck at 0 or 1 (tb/README.rst,
+section 5). The new bist_fault run holds bit 6 of u_inq's B_DOUT at 1, as
+the netlist BIST simulation does for port 13, runs the queue group alone and
+requires port 13's fail bit and no other. With mutant 109 it fails:
+
+.. code-block:: text
+
+   FAULT jb2_tb.dut.u_core.u_in_queue.u_sram.u_sram: B_DOUT[6] stuck at 1
+   BENCH FAIL bist_fault: BIST of the queues with a fault in port 13: fail bits 0x0000, expected 0x2000, at 75967 ns
+
+The run was seen to fail on bad inputs too. Before the model compared only
+the end of its path, it planted nothing and the run failed in the same way,
+and without the fault plusargs it fails because no queue port is named.
+The collar's sticky fail (jb2_bist_collar.sv, lines 105 and 106) is now
+reached, which adds two lines and one branch to the coverage.
+
+Sign-off's flattened netlists name the macro
+u_u_core.u_in_queue.u_sram.u_sram. The gate-level runs were not part of
+this run. bist_fault was run by hand on the synthesized netlist of release
+2.0, with sign-off's gate-level build command and the new model, and passed
+from zeros, from ones and from a random start. The final netlist was not
+run.
+
+8.3 Results
+-----------
+
+The figures are compared below with those of release 2.0.
+
+.. table:: Release 2.0 and release 2.1
+
+   ============================== ======================= =======================
+   Figure                         fn-6-lanes, fd72c58     fn-inq-fault, 4aeaa7e
+   ============================== ======================= =======================
+   Mutants caught, whole draw     27 of 30 (90%)          27 of 30 (90%)
+   Mutants caught, control logic  17 of 20 (85%)          18 of 20 (90%)
+   Line coverage                  97.666%, 2,218 of 2,271 97.754%, 2,220 of 2,271
+   Branch coverage                94.078%, 969 of 1,030   94.175%, 970 of 1,030
+   Bench runs                     10                      11
+   RTL simulation, all runs       15.0 s                  16.6 s
+   Mutants check                  474 s                   397 s
+   ============================== ======================= =======================
+
+Survivors 0, 7, 22, 95 and 101 remain, for the reasons of section 3. Mutant
+91 is counted as hung in this run, not as caught by a failed check. The
+dictionary run with it waits for its watchdog, about 18.5 s of CPU time,
+and the command stopped it at its 16 s limit before it printed. In run
+fn-base the limit was 19 s and the run failed at output word 209. Both
+count as caught. The model plants faults in the two queue SRAMs alone, so
+the banks and context memories still take faults only in the netlist BIST
+simulation (netlist_sims.rst).
