@@ -59,6 +59,7 @@ without the SRAMs and pads.
    signoff-10        f0ff0d0 signoff    +0.909    0         +0.027    52       0     922,729      signoff-10.rst
    hold-cause-1      548b376 after tree +0.908    0         +0.152    n/a      n/a   920,070      hold_buffers.rst
    hold-cause-fix    cbc9227 after tree +0.806    0         +0.032    n/a      n/a   919,190      hold_buffers.rst
+   fn-inq-fault      4aeaa7e bench      n/a       n/a       n/a       n/a      n/a   n/a          mutants.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
