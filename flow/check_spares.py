@@ -80,7 +80,7 @@ def placement_status(file):
 
 
 def group_of(name):
-    return name.rsplit("_", 2)[0]
+    return "_".join(name.split("_")[:3])
 
 
 def main():

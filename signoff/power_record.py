@@ -395,6 +395,7 @@ UNITS = [
     (r"u_core\.u_tap\.", "jb2_tap"),
     (r"u_core\.u_mbist\.", "jb2_mbist"),
     (r"u_core\.u_resets\.", "jb2_resets"),
+    (r"spare_", "spare cells"),
 ]
 
 
@@ -537,6 +538,24 @@ def analyse(report, figures, window, periods, run, supply, cells, instances, act
                  mw(sum(sums[g][1] for g in groups)), "%.3f" % sum(sums[g][2] for g in groups), mw(total), "100%"])
     report.text("Power by group in mW. Each group agrees with sign-off's figure within 0.01 mW.")
     report.table("Power by group", ["Group", "Instances", "Internal", "Switching", "Leakage", "Total", "Share"], rows)
+
+    # The spare cells lie across the groups: their flip-flops among the
+    # registers, the rest in other logic
+    spare_rows = []
+    spare_sums = [0.0, 0.0, 0.0, 0]
+    for group in groups:
+        members = [instances[name] for name in instances if name.startswith("spare_") and group_of[name] == group]
+        if not members:
+            continue
+        entry = [sum(member[index] for member in members) for index in (1, 2, 3)] + [len(members)]
+        spare_rows.append([group, entry[3], mw(entry[0]), mw(entry[1]), "%.6f" % entry[2],
+                           mw(sum(entry[:3])), share(sum(entry[:3]), total)])
+        spare_sums = [spare_sums[index] + entry[index] for index in range(4)]
+    spare_rows.append(["spare cells", spare_sums[3], mw(spare_sums[0]), mw(spare_sums[1]), "%.6f" % spare_sums[2],
+                       mw(sum(spare_sums[:3])), share(sum(spare_sums[:3]), total)])
+    report.text("The spare cells (instances named spare_) by the group that holds them, in mW.")
+    report.table("Power of the spare cells", ["Group", "Instances", "Internal", "Switching", "Leakage", "Total",
+                                                "Share"], spare_rows)
 
     # ------------------------------------------------------------------------
     # Registers
