@@ -68,6 +68,8 @@ module jb2_coder
   output logic                   page_decode,
   output logic [15:0]            instances,
   output logic [15:0]            unmatched,
+  // A decoded ID at or above SYMBOLS is reported as IRQ bit 3
+  output logic                   id_range,
   output logic                   idle
 );
 
@@ -1146,6 +1148,15 @@ module jb2_coder
                    & ((issued_seq == SEQ_RI & ~refined) | issued_seq == SEQ_RDY);
   assign push_row  = renorm_valid & page_decode_r & issued_kind == KIND_PIX & issued_x == width_m1;
   assign push_now  = push_head | push_row;
+
+  // A decoded ID at or above SYMBOLS is reported as IRQ bit 3
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      id_range <= 1'b0;
+    end else begin
+      id_range <= push_head & (decoded_id >= symbol_count);
+    end
+  end
 
   // An unrefined instance has its symbol's size
   assign head_word = {REC_INSTANCE, 1'b0, issued_seq == SEQ_RDY,

@@ -49,6 +49,8 @@ module jb2_coding
   output logic                   page_decode,
   output logic [15:0]            instances,
   output logic [15:0]            unmatched,
+  // A decoded ID at or above SYMBOLS is reported as IRQ bit 3
+  output logic                   id_range,
 
   input  bist_cmd_t              bist_cmd,
   input  logic [5:0]             bist_sel,
@@ -191,6 +193,8 @@ module jb2_coding
     .page_decode       (page_decode),
     .instances         (instances),
     .unmatched         (unmatched),
+    // A decoded ID at or above SYMBOLS is reported as IRQ bit 3
+    .id_range          (id_range),
     .idle              (coder_side_idle)
   );
 

@@ -53,6 +53,8 @@ module jb2_core
   logic [15:0]            instances;
   logic [15:0]            unmatched;
   logic [SYMBOL_BITS-1:0] symbol_count;
+  // A decoded ID at or above SYMBOLS is reported as IRQ bit 3
+  logic                   id_range;
 
   // SPI requests
   logic        spi_req_toggle;
@@ -246,6 +248,8 @@ module jb2_core
     .page_decode       (page_decode),
     .instances         (instances),
     .unmatched         (unmatched),
+    // A decoded ID at or above SYMBOLS is reported as IRQ bit 3
+    .id_range          (id_range),
     .bist_cmd          (bist_cmd_core),
     .bist_sel          (bist_sel[11:6]),
     .bist_fail         (bist_fail[11:6])
@@ -324,6 +328,8 @@ module jb2_core
     .symbol_count   (symbol_count),
     .instances      (instances),
     .unmatched      (unmatched),
+    // A decoded ID at or above SYMBOLS is reported as IRQ bit 3
+    .id_range       (id_range),
     .irq            (irq)
   );
 

@@ -29,6 +29,8 @@ module jb2_regs
   input  logic [SYMBOL_BITS-1:0] symbol_count,
   input  logic [15:0]            instances,
   input  logic [15:0]            unmatched,
+  // A decoded ID at or above SYMBOLS is reported as IRQ bit 3
+  input  logic                   id_range,
   output logic                   irq
 );
 
@@ -52,6 +54,8 @@ module jb2_regs
   localparam int IRQ_END_DONE   = 0;
   localparam int IRQ_BAD_RECORD = 1;
   localparam int IRQ_OVERFLOW   = 2;
+  // A decoded ID at or above SYMBOLS is reported as IRQ bit 3
+  localparam int IRQ_ID_RANGE   = 3;
 
   logic        toggle_synced;
   logic [1:0]  settle_count;
@@ -68,9 +72,10 @@ module jb2_regs
   logic        write_irq_enable;
   logic [2:0]  events;
   logic [2:0]  events_last;
-  logic [2:0]  events_new;
-  logic [2:0]  irq_status;
-  logic [2:0]  irq_enable;
+  // A decoded ID at or above SYMBOLS is reported as IRQ bit 3
+  logic [3:0]  events_new;
+  logic [3:0]  irq_status;
+  logic [3:0]  irq_enable;
   logic [15:0] status;
   logic [15:0] read_value;
 
@@ -159,8 +164,9 @@ module jb2_regs
       if (write_threshold) begin
         threshold <= access_wdata[SCORE_BITS-1:0];
       end
+      // A decoded ID at or above SYMBOLS is reported as IRQ bit 3
       if (write_irq_enable) begin
-        irq_enable <= access_wdata[2:0];
+        irq_enable <= access_wdata[3:0];
       end
     end
   end
@@ -187,7 +193,10 @@ module jb2_regs
   assign events[IRQ_END_DONE]   = end_done;
   assign events[IRQ_BAD_RECORD] = bad_record;
   assign events[IRQ_OVERFLOW]   = overflow;
-  assign events_new             = events & ~events_last;
+
+  // A decoded ID at or above SYMBOLS is reported as IRQ bit 3. The coder's
+  // report is a one-cycle pulse, so it needs no edge detection.
+  assign events_new = {id_range, events & ~events_last};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -196,8 +205,9 @@ module jb2_regs
       irq         <= 1'b0;
     end else begin
       events_last <= events;
+      // A decoded ID at or above SYMBOLS is reported as IRQ bit 3
       if (write_irq_status) begin
-        irq_status <= (irq_status & ~access_wdata[2:0]) | events_new;
+        irq_status <= (irq_status & ~access_wdata[3:0]) | events_new;
       end else begin
         irq_status <= irq_status | events_new;
       end
@@ -227,8 +237,9 @@ module jb2_regs
       ADDR_CTRL:       read_value = {14'd0, dp_reset_busy, port_en};
       ADDR_STATUS:     read_value = status;
       ADDR_THRESHOLD:  read_value = 16'(threshold);
-      ADDR_IRQ_STATUS: read_value = {13'd0, irq_status};
-      ADDR_IRQ_ENABLE: read_value = {13'd0, irq_enable};
+      // A decoded ID at or above SYMBOLS is reported as IRQ bit 3
+      ADDR_IRQ_STATUS: read_value = {12'd0, irq_status};
+      ADDR_IRQ_ENABLE: read_value = {12'd0, irq_enable};
       ADDR_SYMBOLS:    read_value = 16'(symbol_count);
       ADDR_INSTANCES:  read_value = instances;
       ADDR_UNMATCHED:  read_value = unmatched;
