@@ -609,6 +609,19 @@ class Dictionary:
         bank, slot = self.place(index)
         return self.slots[bank][slot]
 
+    def decoded(self, index):
+        """Size and reference of a decoded symbol ID as the chip reads them:
+        (width, height, rows, reference width, reference height). An ID at
+        or above the count reads a size of 1x1, and its reference window
+        reads bank index mod lanes at slot (index div lanes) mod 32, with
+        whatever an earlier load left there."""
+        if index < self.count:
+            width, height, rows = self.symbol(index)
+            return width, height, rows, width, height
+        bank = index % self.lanes
+        slot = (index // self.lanes) % BANK_SYMBOLS
+        return 1, 1, self.slots[bank][slot][2], 32, 32
+
     def bank_word(self, bank, address):
         width, height, rows = self.slots[bank][address // SLOT_WORDS]
         word = address % SLOT_WORDS
@@ -656,9 +669,10 @@ class RegionEncoder:
         self.current_s = 0
 
     def code_instance(self, x, y, width, height, rows, symbol_index,
-                      symbol_count, reference=None):
+                      symbol_count, reference=None, extent=None):
         """reference is None for an exact match, else the symbol's
-        (width, height, rows)."""
+        (width, height, rows). extent is the width and height over which
+        the reference pixels are read, the symbol's size unless given."""
         encoder = self.encoder
         strip = y & ~(self.strips - 1)
         current_t = y & (self.strips - 1)
@@ -685,6 +699,7 @@ class RegionEncoder:
         encode_integer(encoder, "IARI", int(reference is not None))
         if reference is not None:
             reference_width, reference_height, reference_rows = reference
+            extent_width, extent_height = extent or (reference_width, reference_height)
             delta_width = width - reference_width
             delta_height = height - reference_height
             encode_integer(encoder, "IARDW", delta_width)
@@ -692,7 +707,7 @@ class RegionEncoder:
             encode_integer(encoder, "IARDX", 0)
             encode_integer(encoder, "IARDY", 0)
             encode_refinement(encoder, rows, width, height, reference_rows,
-                              reference_width, reference_height,
+                              extent_width, extent_height,
                               delta_width // 2, delta_height // 2)
 
         self.current_s += width - 1
@@ -744,7 +759,8 @@ def decode_region(contexts, data, log_strips, count, dictionary, trace=None):
             if current_t is OOB:
                 raise StreamError("OOB as CURT")
             symbol_index = decode_symbol_id(decoder, code_length)
-            symbol_width, symbol_height, symbol_rows = dictionary.symbol(symbol_index)
+            (symbol_width, symbol_height, symbol_rows,
+             reference_width, reference_height) = dictionary.decoded(symbol_index)
             refined = decode_integer(decoder, "IARI")
             if refined not in (0, 1):
                 raise StreamError(f"RI of {refined}")
@@ -762,13 +778,14 @@ def decode_region(contexts, data, log_strips, count, dictionary, trace=None):
                 if not (1 <= width <= 32 and 1 <= height <= 32):
                     raise StreamError(f"refined size {width}x{height}")
                 rows = decode_refinement(decoder, width, height, symbol_rows,
-                                         symbol_width, symbol_height,
+                                         reference_width, reference_height,
                                          delta_width // 2 + delta_x,
                                          delta_height // 2 + delta_y)
 
             instances.append({"s": current_s, "t": strip_t + current_t,
                               "symbol": symbol_index, "refined": refined,
-                              "width": width, "height": height, "rows": rows})
+                              "width": width, "height": height, "rows": rows,
+                              "id_range": symbol_index >= dictionary.count})
             current_s += width - 1
 
     return instances, decoder
@@ -792,6 +809,7 @@ class Page:
         self.code_bytes = 0
         self.code_records = 0
         self.decisions = 0
+        self.id_range = 0
 
 
 class Chip:
@@ -812,6 +830,7 @@ class Chip:
         self.decode_started = False
         self.bad_record = False
         self.overflow = False
+        self.id_range = False
 
     # Output emitter
     def _emit_code(self, data, partial):
@@ -941,6 +960,8 @@ class Chip:
                                                self.dictionary, self.trace)
             page.decoded = instances
             page.decisions = decoder.decisions
+            page.id_range = sum(item["id_range"] for item in instances)
+            self.id_range |= page.id_range > 0
             page.code_bytes = decoder.position + 1
             for item in instances:
                 header = ((REC_INSTANCE << 12) | (item["refined"] << 10)
@@ -1132,6 +1153,61 @@ def check_matching():
     return problems
 
 
+def check_id_range():
+    """Decode of symbol IDs at or above the count, with 192 symbols loaded"""
+    problems = []
+    rng = random.Random(11)
+    dictionary = Dictionary(6)
+    for _ in range(6 * BANK_SYMBOLS):
+        width = rng.randint(4, 16)
+        height = rng.randint(4, 16)
+        dictionary.load(width, height, random_rows(rng, width, height))
+
+    # Reference slots of IDs 192, 250 and 255
+    for index, bank, slot in ((192, 0, 0), (250, 4, 9), (255, 3, 10)):
+        width, height, rows, _, _ = dictionary.decoded(index)
+        if (width, height) != (1, 1) or rows is not dictionary.slots[bank][slot][2]:
+            problems.append(f"symbol ID {index} does not read 1x1 and bank {bank}, slot {slot}")
+
+    # Round trip, first, middle and last instances out of range
+    plan = ((192, False), (5, False), (250, True), (100, True), (7, False), (255, True))
+    contexts = ContextMemory()
+    region = RegionEncoder(contexts, 1)
+    coded = []
+    x = 10
+    for number, (index, refine) in enumerate(plan):
+        width, height, reference_rows, extent_width, extent_height = dictionary.decoded(index)
+        reference = None
+        rows = None
+        if refine:
+            reference = (width, height, reference_rows)
+            width = rng.randint(1, 32)
+            height = rng.randint(1, 32)
+            rows = random_rows(rng, width, height)
+        y = 4 * (number // 3) + number % 2
+        region.code_instance(x, y, width, height, rows, index, dictionary.count,
+                             reference, (extent_width, extent_height))
+        coded.append({"s": x, "t": y, "symbol": index, "refined": int(refine),
+                      "width": width, "height": height, "rows": rows})
+        x += width + 3
+    region.finish()
+    data = region.encoder.take()
+    contexts.clear()
+    decoded, _ = decode_region(contexts, data, 1, len(plan), dictionary)
+    problems += same_instances(coded, decoded)
+    flags = [item["id_range"] for item in decoded]
+    if flags != [index >= dictionary.count for index, _ in plan]:
+        problems.append(f"out-of-range flags {flags}")
+
+    # Counts of one and powers of two leave no ID out of range
+    for count in (1, 2, 64, 128):
+        if 1 << symbol_code_length(count) != count:
+            problems.append(f"{count} symbols give {symbol_code_length(count)} ID bits")
+    if 1 << symbol_code_length(192) != 256:
+        problems.append("192 symbols do not give 8 ID bits")
+    return problems
+
+
 def random_stream(rng, components, lanes):
     """One encode page of random symbols and components, most of them
     copies or noisy copies of symbols."""
@@ -1219,6 +1295,7 @@ def selftest():
         ("annex H.2 sequence", check_annex_h2),
         ("integer and symbol ID procedures", lambda: check_integers(rng)),
         ("matching rules", check_matching),
+        ("symbol IDs at or above the count", check_id_range),
     ]
     failed = 0
     for name, check in checks:
