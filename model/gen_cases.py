@@ -681,6 +681,138 @@ def region_data(output):
 
 
 # ----------------------------------------------------------------------------
+# Symbol IDs at or above SYMBOLS
+# ----------------------------------------------------------------------------
+# Decode pages whose code carries symbol IDs that no loaded symbol has. They
+# are coded as the chip decodes them: a size of 1x1 and, for a refinement, the
+# reference of the slot that the ID addresses over the whole slot. The first
+# five pages load 192 symbols, and the reports are placed in the first
+# instance of the region, in the middle of its second strip and in its last
+# instance, together and then one at a time, and none in the fifth. Pages of
+# one symbol and of 64 leave no ID out of range. A page of no symbols reports
+# every instance, and one of five symbols IDs 5 to 7, whose refinement reads
+# a slot of the 64-symbol page.
+
+ID_RANGE_LOG_STRIPS = 1
+
+# Nine instances over three strips of SBSTRIPS 2: S step, T and refinement.
+# Instance 0 opens the region, 3 and 7 open a strip, 4 is in the middle of
+# its strip and 8 is the last.
+ID_RANGE_LAYOUT = ((10, 0, False), (3, 1, False), (4, 0, True),
+                   (12, 8, False), (2, 9, True), (5, 8, False), (3, 9, False),
+                   (20, 20, True), (2, 21, True))
+ID_RANGE_IN = (0, 5, 100, 17, 58, 60, 191, 12, 63)
+ID_RANGE_OUT = {0: 192, 4: 250, 8: 255}
+
+
+def range_dictionary(rng, count):
+    symbols = []
+    for index in range(count):
+        height = 1 + (8 * index) // count
+        symbol = new_symbol(rng, rng.randint(3, 16), height, 0.5)
+        if not any(symbol["rows"]):
+            symbol["rows"][0] = 1 << 31
+        symbols.append(symbol)
+    return symbols
+
+
+def ink_size(rows):
+    width = max((33 - (row & -row).bit_length() for row in rows if row), default=1)
+    height = max((y + 1 for y, row in enumerate(rows) if row), default=1)
+    return width, height
+
+
+def range_page(rng, dictionary, symbols, layout, ids, split):
+    """One decode page of the instances that layout and ids give. Returns
+    the page's words and the instances that its decode must give."""
+    dictionary.clear()
+    for symbol in symbols:
+        dictionary.load(symbol["width"], symbol["height"], symbol["rows"])
+    contexts = model.ContextMemory()
+    region = model.RegionEncoder(contexts, ID_RANGE_LOG_STRIPS)
+    instances = []
+    strip = None
+    x = 0
+    for (step, y, refine), index in zip(layout, ids):
+        if y >> ID_RANGE_LOG_STRIPS != strip:
+            strip = y >> ID_RANGE_LOG_STRIPS
+            x = step
+        else:
+            x += instances[-1]["width"] + step
+        width, height, reference_rows, extent_width, extent_height = dictionary.decoded(index)
+        reference = None
+        rows = None
+        if refine:
+            # The addressed slot's ink with three pixels changed
+            reference = (width, height, reference_rows)
+            width, height = ink_size(reference_rows)
+            width = min(32, width + rng.randint(0, 1))
+            height = min(32, height + rng.randint(0, 1))
+            rows = flip_pixels(rng, model.clip_rows(reference_rows, width, height),
+                               width, height, min(3, width * height))
+        region.code_instance(x, y, width, height, rows, index, dictionary.count,
+                             reference, (extent_width, extent_height))
+        instances.append({"s": x, "t": y, "symbol": index, "refined": int(refine),
+                          "width": width, "height": height, "rows": rows})
+    region.finish()
+    words = model.page_words(1, ID_RANGE_LOG_STRIPS, len(instances))
+    words += dictionary_words(symbols)
+    words += model.code_input_words(region.encoder.take(), split)
+    words += model.end_words()
+    reports = sum(index >= len(symbols) for index in ids)
+    return words, instances, reports
+
+
+def id_range_stream(rng, lanes):
+    capacity = lanes * model.BANK_SYMBOLS
+    dictionary = model.Dictionary(lanes)
+    pages = []
+
+    # 192 symbols: all three places, each alone, and none
+    full = range_dictionary(rng, capacity)
+    for places in (set(ID_RANGE_OUT), {0}, {4}, {8}, set()):
+        ids = [ID_RANGE_OUT[k] if k in places else index
+               for k, index in enumerate(ID_RANGE_IN)]
+        pages.append(range_page(rng, dictionary, full, ID_RANGE_LAYOUT, ids, (5, 17)))
+
+    # One symbol and no ID bits, then 64 symbols and exactly 6 ID bits. ID 6
+    # leaves its bitmap in slot 1 of bank 0 for the last page.
+    pages.append(range_page(rng, dictionary, range_dictionary(rng, 1),
+                            ID_RANGE_LAYOUT[:5], [0] * 5, (3,)))
+    pages.append(range_page(rng, dictionary, range_dictionary(rng, 64),
+                            ID_RANGE_LAYOUT[:5], [0, 63, 32, 6, 63], (4,)))
+
+    # No symbols: every instance has ID 0, and its refinement reads slot 0
+    # of bank 0
+    pages.append(range_page(rng, dictionary, [],
+                            ((10, 0, False), (3, 1, True), (12, 8, False)), [0, 0, 0], (2,)))
+
+    # Five symbols and 3 ID bits: IDs 5 to 7 are out of range, and ID 6 reads
+    # the 64-symbol page's symbol 6
+    pages.append(range_page(rng, dictionary, range_dictionary(rng, 5),
+                            ((10, 0, False), (3, 1, False), (4, 0, True), (12, 8, True)),
+                            [4, 7, 6, 2], (6,)))
+
+    words = []
+    for page_words, _, _ in pages:
+        words += page_words
+    return words, [(instances, reports) for _, instances, reports in pages]
+
+
+def check_id_range(case, expected):
+    decode_pages = [page for page in case.chip.pages if page.decode]
+    expect(len(decode_pages) == len(expected), f"id_range: {len(decode_pages)} pages")
+    reports = []
+    for number, (page, (instances, count)) in enumerate(zip(decode_pages, expected)):
+        problems = model.same_instances(instances, page.decoded)
+        expect(not problems, f"id_range page {number}: " + "; ".join(problems[:5]))
+        expect(page.id_range == count,
+               f"id_range page {number}: {page.id_range} reports, meant {count}")
+        reports.append(str(page.id_range))
+    case.note = f"instances at or above SYMBOLS by page: {' '.join(reports)}"
+
+
+# ----------------------------------------------------------------------------
 # Generation
 # ----------------------------------------------------------------------------
 
@@ -757,7 +889,14 @@ def build(lanes, seed):
     check_carry(carry, expected, trials)
     check_round_trip(carry.chip.pages[0], carry.chip.pages[1], "carry")
 
-    return [workload, exact, decode_refine, decode_exact, mixed, small, dictionary, carry]
+    # Symbol IDs at or above SYMBOLS in decode pages
+    rng = random.Random(seed + 3)
+    words, expected = id_range_stream(rng, lanes)
+    id_range = Case("id_range", model.THRESHOLD_RESET, words, 0, True, lanes)
+    check_id_range(id_range, expected)
+
+    return [workload, exact, decode_refine, decode_exact, mixed, small, dictionary, carry,
+            id_range]
 
 
 def write(cases, folder):
