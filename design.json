@@ -64,7 +64,8 @@
       "+test=spi",
       "+test=bist",
       "+test=dictionary",
-      "+test=carry"
+      "+test=carry",
+      "+test=id_range"
     ]
   },
   "spec": "doc/specification.rst",
