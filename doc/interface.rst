@@ -134,3 +134,104 @@ address or resource.
    spi_cs_n raised inside a frame         The frame is dropped. A write frame whose 24th rising edge has
                                           passed is completed
    ====================================== ===============================================================
+
+3 Symbol IDs at or above SYMBOLS
+================================
+
+In decode the symbol ID of each instance is read in SBSYMCODELEN bits, the
+bit length of SYMBOLS - 1, and none at all when SYMBOLS is 0 or 1. Every ID
+from 0 to 2^SBSYMCODELEN - 1 can therefore be decoded, and an ID at or above
+SYMBOLS names no loaded symbol. Such an ID comes only from a stream that was
+coded against another dictionary or is malformed, since the chip's encoder
+codes only loaded symbols. The chip decodes the instance regardless, as
+given below, and sets IRQ_STATUS.ID_RANGE (bit 3). Releases before 2.2
+decode it in the same way and do not report it.
+
+3.1 Instance and region
+-----------------------
+
+The instance is decoded and written like any other. The outcome of each
+part is listed below.
+
+.. table:: Outcome of an ID at or above SYMBOLS
+
+   ==================== ==================================================================
+   Part                 Outcome
+   ==================== ==================================================================
+   Symbol word          The decoded ID, in bits [7:0]
+   Size, unrefined      1 x 1 (header bits [9:0] zero). The size table of bank ID mod 6 is
+                        addressed at slot (ID div 6) mod 32, but its entry is replaced by
+                        zero because the ID is not below SYMBOLS
+   Size, refined        1 + RDW by 1 + RDH, with the width and height minus one taken
+                        modulo 32 as for any refined instance
+   Reference            All 32 rows and columns of slot (ID div 6) mod 32 of bank
+                        ID mod 6, as that slot holds them, with GRREFERENCEDX =
+                        floor(RDW / 2) + RDX and GRREFERENCEDY = floor(RDH / 2) + RDY.
+                        Pixels outside the slot read as zero
+   S and T              As decoded. CURS then advances by the width minus one, which is
+                        0 for an unrefined instance
+   Rest of the region   Decoded as usual. The instance counts in INSTANCES and in the END
+                        record
+   IRQ_STATUS.ID_RANGE  Set when the instance's INSTANCE header is formed (section 3.3)
+   ==================== ==================================================================
+
+A slot below 32 whose symbol index is at or above SYMBOLS holds whatever an
+earlier page or a BIST run left in it, and is unknown after power-up. An ID
+of 192 or more wraps to slot (ID div 6) - 32, which holds symbol ID - 192
+when that symbol is loaded.
+
+3.2 Cases by SYMBOLS
+--------------------
+
+The loaded-symbol count decides which IDs can be out of range, as listed
+below for 6 banks.
+
+.. table:: IDs at or above SYMBOLS
+
+   ============= ============ =================== ==============================================
+   SYMBOLS       ID bits      IDs out of range    Size and reference that they read
+   ============= ============ =================== ==============================================
+   0             0            ID 0, every         1 x 1, slot 0 of bank 0, left by an earlier
+                              instance            page
+   1             0            none                (ID 0 is symbol 0)
+   2^k, such as  k            none                (every k-bit ID is loaded)
+   2, 64 or 128
+   129 to 191    8            SYMBOLS to 255      1 x 1. IDs below 192 read their own slot, left
+                                                  by an earlier page. IDs 192 to 255 read slots
+                                                  0 to 10, which hold symbols 0 to 63
+   192           8            192 to 255          1 x 1, slot (ID div 6) - 32 of bank ID mod 6,
+                                                  which holds symbol ID - 192
+   other counts  bit length   SYMBOLS to          1 x 1, their own slot, left by an earlier page
+   from 3 to 127 of SYMBOLS-1 2^bits - 1
+   ============= ============ =================== ==============================================
+
+At 192 symbols, ID 192 therefore reads slot 0 of bank 0 (symbol 0), ID 250
+slot 9 of bank 4 (symbol 58) and ID 255 slot 10 of bank 3 (symbol 63). A
+decode page with no SYMBOL record is accepted, and every instance in it has
+ID 0 and sets the bit.
+
+3.3 Report
+----------
+
+The report follows the rules of the other IRQ_STATUS bits (specification,
+section 5). The outcomes are listed below.
+
+.. table:: IRQ_STATUS.ID_RANGE
+
+   ==================================== ===========================================================
+   Event                                Outcome
+   ==================================== ===========================================================
+   INSTANCE header formed for an ID at  The bit is set one core_clk cycle later and irq rises one
+   or above SYMBOLS                     cycle after that if IRQ_ENABLE.ID_RANGE is set. The order of
+                                        irq and the header on code_data is not specified
+   Further such instances               The bit stays set. The host cannot count them or tell which
+                                        instance set it
+   IRQ_ENABLE.ID_RANGE clear            The bit is set and reads back as usual, and irq stays low
+                                        for it
+   Write of 1 to bit 3 of IRQ_STATUS    The bit is cleared. Writes of 0 and the other bits leave it
+   Such a write in the same cycle as a  The report wins and the bit stays set
+   new report
+   rst_n                                Cleared, with IRQ_ENABLE.ID_RANGE
+   Datapath reset, new PAGE record      Left set
+   STATUS register                      Unchanged, no STATUS bit shows ID_RANGE
+   ==================================== ===========================================================

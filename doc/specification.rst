@@ -346,7 +346,8 @@ The host reaches nine 16-bit registers through the SPI port.
    0x01    CTRL            RW     bit 0 PORT_EN, bit 1 DP_RESET (self-clearing)
    0x02    STATUS          R      see below
    0x03    THRESHOLD       RW     bits [10:0], refinement threshold, reset 64
-   0x04    IRQ_STATUS      R/W1C  bit 0 END_DONE, bit 1 BAD_RECORD, bit 2 OVERFLOW
+   0x04    IRQ_STATUS      R/W1C  bit 0 END_DONE, bit 1 BAD_RECORD, bit 2 OVERFLOW,
+                                  bit 3 ID_RANGE
    0x05    IRQ_ENABLE      RW     same bits as IRQ_STATUS, reset 0
    0x06    SYMBOLS         R      bits [7:0], loaded-symbol count, 0 to 192
    0x07    INSTANCES       R      instances coded or decoded in the open region
@@ -377,9 +378,10 @@ Bits 6 and 7 show the IRQ_STATUS bits of the same names, so clearing those
 clears them too. An IRQ_STATUS bit is set by its event and cleared by a
 write of 1 or by rst_n, and a datapath reset leaves it. END_DONE is set when
 the last word of an END record enters the output queue, BAD_RECORD when a
-header of unknown type is dropped (section 2.1) and OVERFLOW when a SYMBOL
-record is dropped (section 3.1). irq is high while IRQ_STATUS and
-IRQ_ENABLE share a set bit.
+header of unknown type is dropped (section 2.1), OVERFLOW when a SYMBOL
+record is dropped (section 3.1) and ID_RANGE when a decoded instance's
+symbol ID is at or above SYMBOLS (interface, section 3). irq is high while
+IRQ_STATUS and IRQ_ENABLE share a set bit.
 
 PORT_EN is cleared by every reset of the stream path (rst_n and the datapath
 reset). The interface (section 1.1) gives how PORT_EN and BIST_LOCK hold
