@@ -57,6 +57,7 @@ without the SRAMs and pads.
    views-resets      878c120 views      +0.725    0         +0.031    n/a      n/a   n/a          views.rst
    signoff-10-record ea5450a signoff    +0.909    0         +0.027    52       0     922,729      signoff-10.rst
    signoff-10        f0ff0d0 signoff    +0.909    0         +0.027    52       0     922,729      signoff-10.rst
+   fn-id-range       db4c196 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
@@ -147,3 +148,6 @@ signoff-record, which renewed runs/signoff.csv. signoff-10 is release 2.0,
 built from a clean checkout of the commit that holds that file, with the
 same final DEF.
 
+fn-id-range ran sign-off's function checks on the RTL of release 2.2, which
+reports a decoded symbol ID at or above SYMBOLS in IRQ_STATUS bit 3, with
+the id_range case and run (runs/bench.rst, section 5).

@@ -110,3 +110,127 @@ was seen to fail once on a bad input.
 The bench's gate-level runs (sign-off's gatesim check) were not run for
 this record. The scratch runs of release 1.1's cases are not a sign-off
 run, and only their four throughput figures were read.
+
+5 Release 2.2
+=============
+
+5.1 Run
+-------
+
+Release 2.2 adds IRQ_STATUS bit 3, ID_RANGE, which a decoded symbol ID at
+or above SYMBOLS sets (interface, section 3). The RTL change is commit
+2770143. The model decodes such IDs as the RTL does, the id_range case
+holds nine decode pages built around them, and the eleventh run, id_range,
+checks the bit and irq page by page (tb/README.rst). Sign-off's function
+checks were run on commit db4c196 as run fn-id-range, ``signoff run
+signoff/jb2_chip.toml --only lock,design,bench,coverage,mutants --out
+build/s-func -j 4``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        17 of 17 items passed, 69 s
+   PASS  coverage     3 of 3 items passed, 70 s
+   PASS  mutants      2 of 2 items passed, 342 s
+   SIGNOFF PARTIAL jb2_chip (not signed off): 5 passed; not run: gatesim, ...
+
+The eleven runs simulate for 15.2 s together by the simulator's wall-time
+lines (id_range 1.6 s), against the 40 s that sign-off allows.
+
+5.2 Cycle counts
+----------------
+
+The change adds a register beside the INSTANCE header and no cycle to any
+path, and the cases of the ten earlier runs are unchanged. The figures are
+given below against run fn-6-lanes.
+
+.. table:: Throughput figures of release 2.2, core_clk cycles
+
+   ============================ ======= ============= =============
+   Figure                       Limit   2.0           2.2
+                                        (fn-6-lanes)  (fn-id-range)
+   ============================ ======= ============= =============
+   bench_refine_cycles          3,400   3,178         3,178
+   bench_exact_cycles           700     531           531
+   bench_decode_refine_cycles   3,400   3,229         3,229
+   bench_decode_exact_cycles    700     91            91
+   ============================ ======= ============= =============
+
+The power windows are also unchanged: peak 182,786 to 186,709 ns, exact
+129,288 to 151,748 ns and the four BIST groups as in section 2.
+
+5.3 Checks added
+----------------
+
+Each check of the id_range run was seen to fail on a bad input, run in the
+simulator of tools/README.rst on a patched copy of the RTL. The patches
+were scratch files and are not kept.
+
+.. table:: Bad inputs of the id_range run
+
+   =========================================== ==========================================
+   Bad input                                   Result
+   =========================================== ==========================================
+   release 2.0's RTL (commit f0ff0d0)          49 failed checks: IRQ_ENABLE reads 0x0007,
+                                               bit 3 never set, irq never rises. No
+                                               output word differs
+   report at every INSTANCE header             34 failed checks: bit 3 set after pages 4
+                                               to 6, which hold no ID at or above SYMBOLS
+   ``>`` in place of ``>=`` in the comparison  21 failed checks: ID 192 at 192 symbols and
+                                               ID 0 at none do not report
+   irq not masked by IRQ_ENABLE bit 3          2 failed checks: irq high while masked
+   bit 3 not cleared by a write of 1           47 failed checks
+   reference slot 0 for every ID at or above   205 failed checks, 122 output words differ.
+   SYMBOLS (size lookup of jb2_reduce)         decode_refine passes with it
+   =========================================== ==========================================
+
+The first row shows that release 2.0 already decoded the case's pages to
+the words that the model gives, so the outcome of interface section 3 holds
+for both releases and only the report is new. The last row shows that only
+the id_range case checks which slot such an ID reads.
+
+5.4 Coverage and mutants
+------------------------
+
+Coverage and the mutants check are given below against run fn-6-lanes.
+
+.. table:: Function figures of release 2.2
+
+   ============================== ======================= =======================
+   Figure                         2.0, fn-6-lanes         2.2, fn-id-range
+   ============================== ======================= =======================
+   Lines                          97.666%, 2,218 of 2,271 97.671%, 2,223 of 2,276
+   Branches                       94.078%, 969 of 1,030   94.186%, 972 of 1,032
+   Mutants caught, whole draw     27 of 30 (90%)          27 of 30 (90%)
+   Mutants caught, control logic  17 of 20 (85%)          17 of 20 (85%)
+   Bench runs                     10                      11
+   RTL simulation, all runs       15.0 s                  15.2 s
+   ============================== ======================= =======================
+
+The survivors are the six of release 2.0 (runs/mutants.rst, section 3).
+The only mutant of the draw on a changed line is number 12, bit 0 of
+events_last stuck at 0 in the END_DONE edge detection of jb2_regs.sv line
+199, which the command proved equivalent. No mutant falls on the ID_RANGE
+logic itself, so the bad inputs of section 5.3 stand in for the draw there.
+Every added line and branch is covered.
+
+5.5 Not checked
+---------------
+
+The following were not run or are not judged by any run:
+
+* The gate-level runs of the testbench (sign-off's gatesim check).
+* The rule that a report in the same cycle as a write of 1 to bit 3 wins.
+  It is read from the RTL, where the report is ORed in after the clear, as
+  for the other bits, and no run aligns the two.
+* irq against the first reporting INSTANCE header, which race at the pins.
+  The run judges irq at every other header of the page.
+* Counts of 129 to 191 symbols, and of 3 to 127 other than 5, whose
+  out-of-range IDs read slots left by an earlier page. Page 8 of the case
+  covers one such ID at 5 symbols.
+* Slot contents after power-up, which the simulator's SRAM models leave
+  unknown. Every slot that the case reads was written by an earlier page.
+* The model's self-test decodes with the same view of the reference that
+  its encoder used, so an error in that view passes the self-test. Only the
+  id_range run compares it with the RTL.

@@ -288,3 +288,24 @@ run 1.6 s. Survivor 7 would need a memory fault or a BIST duration known to
 a few cycles, and neither the specification nor the chip's pins give one,
 so it is left open. The gate-level runs of the bench were not repeated for
 this record.
+
+8 Release 2.2
+=============
+
+Run fn-id-range took the mutants check on the RTL of release 2.2 (commit
+db4c196), with the id_range run added to the testbench. It printed the
+first line below, and its report gave the two items that follow:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 342 s
+   all:     90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+   control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+The survivors are those of section 3 (0, 7, 22, 95, 101 and 109), with the
+same reasons. No mutant of the draw falls on the ID_RANGE logic, and the
+bad inputs that the id_range run was seen to fail on are listed in
+runs/bench.rst, section 5.3, with the coverage of the run. make
+mutant-bank5 was run again on the same commit and gave the results of
+section 4 (51 s), with every run passing unpatched and each of the four
+patches caught by the same runs. Its runs do not include id_range.
