@@ -683,15 +683,10 @@ def region_data(output):
 # ----------------------------------------------------------------------------
 # Symbol IDs at or above SYMBOLS
 # ----------------------------------------------------------------------------
-# Decode pages whose code carries symbol IDs that no loaded symbol has. They
-# are coded as the chip decodes them: a size of 1x1 and, for a refinement, the
-# reference of the slot that the ID addresses over the whole slot. The first
-# five pages load 192 symbols, and the reports are placed in the first
-# instance of the region, in the middle of its second strip and in its last
-# instance, together and then one at a time, and none in the fifth. Pages of
-# one symbol and of 64 leave no ID out of range. A page of no symbols reports
-# every instance, and one of five symbols IDs 5 to 7, whose refinement reads
-# a slot of the 64-symbol page.
+# Decode pages whose code carries symbol IDs that no loaded symbol has. The
+# chip's encoder never codes one, so they are coded here as the chip decodes
+# them: a size of 1x1 and, for a refinement, the whole slot that the ID
+# addresses as the reference.
 
 ID_RANGE_LOG_STRIPS = 1
 
