@@ -224,8 +224,8 @@ section 5). The outcomes are listed below.
    INSTANCE header formed for an ID at  The bit is set one core_clk cycle later and irq rises one
    or above SYMBOLS                     cycle after that if IRQ_ENABLE.ID_RANGE is set. The order of
                                         irq and the header on code_data is not specified
-   Further such instances               The bit stays set. The host cannot count them or tell which
-                                        instance set it
+   Further such instances               The bit stays set. The symbol words of the INSTANCE records
+                                        show which instances they are
    IRQ_ENABLE.ID_RANGE clear            The bit is set and reads back as usual, and irq stays low
                                         for it
    Write of 1 to bit 3 of IRQ_STATUS    The bit is cleared. Writes of 0 and the other bits leave it
