@@ -65,7 +65,8 @@
       "+test=bist",
       "+test=bist_fault +fault_sram=u_in_queue.u_sram.u_sram +fault_port=B +fault_bit=6 +fault_value=1",
       "+test=dictionary",
-      "+test=carry"
+      "+test=carry",
+      "+test=id_range"
     ]
   },
   "spec": "doc/specification.rst",

@@ -60,6 +60,7 @@ without the SRAMs and pads.
    hold-cause-1      548b376 after tree +0.908    0         +0.152    n/a      n/a   920,070      hold_buffers.rst
    hold-cause-fix    cbc9227 after tree +0.806    0         +0.032    n/a      n/a   919,190      hold_buffers.rst
    fn-inq-fault      4aeaa7e bench      n/a       n/a       n/a       n/a      n/a   n/a          mutants.rst
+   fn-id-range       db4c196 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
@@ -155,3 +156,7 @@ hold-cause-1 runs the repair after the tree again in steps on release
 hold-cause-fix is the same stage with the hold repair's padding turned
 off. Their slack is the placement estimate, and hold at the fast corner is
 +0.032 and +0.002 ns. Their area is the placed cell area after the stage.
+
+fn-id-range ran sign-off's function checks on the RTL of release 2.2, which
+reports a decoded symbol ID at or above SYMBOLS in IRQ_STATUS bit 3, with
+the id_range case and run (runs/bench.rst, section 5).

@@ -290,9 +290,10 @@ so it is left open. The gate-level runs of the bench were not repeated for
 this record.
 
 8 Release 2.1
-=============
+======
 
-8.1 Run
+
+9.1 Run
 -------
 
 Release 2.1 leaves the RTL of release 2.0 unchanged. The function checks
@@ -318,7 +319,7 @@ The same command on the release 2.0 testbench (commit 548b376, run
 fn-base) drew the same mutants and left survivor 109 with the five others
 of section 3.
 
-8.2 Survivor answered
+9.2 Survivor answered
 ---------------------
 
 Survivor 109 holds in_range at 0 in u_inq's port B collar, so the march of
@@ -349,7 +350,7 @@ this run. bist_fault was run by hand on the synthesized netlist of release
 from zeros, from ones and from a random start. The final netlist was not
 run.
 
-8.3 Results
+9.3 Results
 -----------
 
 The figures are compared below with those of release 2.0.
@@ -376,3 +377,24 @@ fn-base the limit was 19 s and the run failed at output word 209. Both
 count as caught. The model plants faults in the two queue SRAMs alone, so
 the banks and context memories still take faults only in the netlist BIST
 simulation (netlist_sims.rst).
+=======
+9 Release 2.2
+=============
+
+Run fn-id-range took the mutants check on the RTL of release 2.2 (commit
+db4c196), with the id_range run added to the testbench. It printed the
+first line below, and its report gave the two items that follow:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 342 s
+   all:     90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+   control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+The survivors are those of section 3 (0, 7, 22, 95, 101 and 109), with the
+same reasons. No mutant of the draw falls on the ID_RANGE logic, and the
+bad inputs that the id_range run was seen to fail on are listed in
+runs/bench.rst, section 5.3, with the coverage of the run. make
+mutant-bank5 was run again on the same commit and gave the results of
+section 4 (51 s), with every run passing unpatched and each of the four
+patches caught by the same runs. Its runs do not include id_range.
