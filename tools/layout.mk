@@ -96,9 +96,50 @@ STAMP_FILES_detail_route := flow/detail_route.tcl
 $(FLOW_DIR)/9_detail_route.odb: $(FLOW_DIR)/8_global_route.odb $(STAMP_DIR)/detail_route.md5
 	$(call run_stage,detail_route,$(LAYPNR))
 
+ifeq ($(ECO_BASE),)
+
 STAMP_FILES_eco := flow/eco.tcl
 $(FLOW_DIR)/jb2_chip.route.odb: $(FLOW_DIR)/9_detail_route.odb $(STAMP_DIR)/eco.md5
 	$(call run_stage,eco,$(LAYPNR))
+
+else
+
+# ----------------------------------------------------------------------------
+# Metal-only change on a base release
+# ----------------------------------------------------------------------------
+
+# The routed layout is that of the base release, ECO_BASE, rebuilt from its
+# commit in a folder of its own, with the change of the RTL mapped onto its
+# spare cells by the router in metal and vias alone
+ECO_BASE_DIR  := $(BUILD)/base
+ECO_BASE_FLOW := $(ECO_BASE_DIR)/build/flow
+
+$(ECO_BASE_DIR)/commit: FORCE
+	@mkdir -p $(@D)
+	@echo $(ECO_BASE) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_BASE_FLOW)/jb2_chip.gds: $(ECO_BASE_DIR)/commit
+	@echo "layout: base release $(ECO_BASE)"
+	@rm -rf $(ECO_BASE_DIR)/source $(ECO_BASE_DIR)/build && mkdir -p $(ECO_BASE_DIR)/source
+	@git archive $(ECO_BASE) | tar -x -C $(ECO_BASE_DIR)/source
+	@$(MAKE) --no-print-directory -C $(ECO_BASE_DIR)/source gds BUILD=$(abspath $(ECO_BASE_DIR))/build THREADS=$(THREADS) \
+	  > $(ECO_BASE_DIR)/build.log 2>&1 || { tail -30 $(ECO_BASE_DIR)/build.log; exit 1; }
+
+$(FLOW_DIR)/eco_base.odb: $(ECO_BASE_FLOW)/jb2_chip.gds
+	@mkdir -p $(FLOW_DIR)/reports
+	cp $(ECO_BASE_FLOW)/jb2_chip.route.odb $@
+	cp $(ECO_BASE_FLOW)/reports/spare_cells.txt $(FLOW_DIR)/reports/spare_cells.txt
+
+STAMP_FILES_metal_eco := flow/metal_eco.tcl flow/eco_patch.tcl flow/eco_registers.py flow/corners.tcl
+$(FLOW_DIR)/jb2_chip.route.odb: $(FLOW_DIR)/eco_base.odb $(FLOW_NETLIST) $(STAMP_DIR)/metal_eco.md5
+	@mkdir -p $(FLOW_DIR)/logs
+	@python3 flow/eco_registers.py --base $(ECO_BASE_DIR)/build/synth/jb2_chip.v --new $(FLOW_NETLIST) \
+	  --patch flow/eco_patch.tcl > $(FLOW_DIR)/logs/eco_registers.log 2>&1 \
+	  || { cat $(FLOW_DIR)/logs/eco_registers.log; exit 1; }
+	@cat $(FLOW_DIR)/logs/eco_registers.log
+	$(call run_stage,metal_eco,$(LAYPNR))
+
+endif
 
 STAMP_FILES_finish := flow/finish.tcl
 $(FLOW_DIR)/jb2_chip.final.odb: $(FLOW_DIR)/jb2_chip.route.odb $(STAMP_DIR)/finish.md5
