@@ -124,7 +124,11 @@ def main():
     for name, (master, *_rest) in listed.items():
         if master not in masters:
             fail(f"no LEF macro {master} for {name}")
-        if master.startswith("sg13g2_tie") or master.startswith("sg13g2_antenna"):
+        if master.startswith("sg13g2_tie"):
+            continue
+        if master.startswith("sg13g2_antenna"):
+            if any((name, pin) in net_of for pin in masters[master]["pins"]):
+                used.add(name)
             continue
         pins = masters[master]["pins"]
         flop = "Q" in pins and "CLK" in pins

@@ -11,14 +11,14 @@ CHECK_CORNERS  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 CHECK_OPENROAD := openroad -exit -no_splash -threads 4
 CHECK_ENV      := FLOW_BUILD=$(CHECK_FLOW) THREADS=4
 
-.PHONY: checks check-utilization check-clock check-em check-trunk check-sources check-spares hold-buffers
+.PHONY: checks check-utilization check-clock check-em check-trunk check-sources check-spares check-masks hold-buffers
 
 # A check that passed leaves NAME.done, which stands until its input files
 # or the content stamp of its scripts and cases change
 CHECK_SCRIPTS := flow/common.tcl flow/settings.tcl
 CHECK_VERDICT  = @grep -h "^PASS\|^FAIL" $(1)
 
-checks: check-utilization check-clock check-em check-trunk check-sources check-spares
+checks: check-utilization check-clock check-em check-trunk check-sources check-spares $(if $(ECO_BASE),check-masks)
 
 # One check on one input: its log, and its PASS or FAIL line
 define run_check
@@ -209,4 +209,35 @@ $(CHECK_DIR)/spares.done: $(SPARES_DEF) $(SPARES_LIST) $(STAMP_DIR)/check_spares
 	done
 	@$(SPARES_CHECK) --def $(SPARES_DEF) --table $(CHECK_DIR)/spares.txt > $(CHECK_DIR)/spares.log 2>&1 || \
 	  { tail -12 $(CHECK_DIR)/spares.log; exit 1; }
+	@date -u > $@
+
+# ----------------------------------------------------------------------------
+# Masks of a metal-only change
+# ----------------------------------------------------------------------------
+
+# The layers whose shapes differ between the base release's GDS and this
+# one. A base layer among them fails, and each bad case adds a shape on one
+# (a box in um on LAYER/DATATYPE) to the new GDS, which must fail the check.
+MASKS_CASES := $(wildcard tests/cases/masks_*.txt)
+MASKS_CHECK  = $(PYTHON_EXE) flow/mask_changes.py --base $(ECO_BASE_FLOW)/jb2_chip.gds \
+                 --new $(CHECK_FLOW)/jb2_chip.gds --layers $(KLAYOUT_TECH)/tech/sg13g2.lyp
+
+STAMP_FILES_check_masks := flow/mask_changes.py $(MASKS_CASES)
+
+check-masks: $(CHECK_DIR)/masks.done
+	$(call CHECK_VERDICT,$(CHECK_DIR)/masks.log)
+
+$(CHECK_DIR)/masks.done: $(CHECK_FLOW)/jb2_chip.gds $(ECO_BASE_FLOW)/jb2_chip.gds $(STAMP_DIR)/check_masks.md5
+	@rm -f $@
+	@mkdir -p $(CHECK_DIR); for case in $(MASKS_CASES); do \
+	  name=$$(basename $$case .txt); \
+	  if $(MASKS_CHECK) --add "$$(cat $$case)" > $(CHECK_DIR)/$$name.log 2>&1; then \
+	    echo "$$name passed mask changes, which must fail it"; exit 1; \
+	  else \
+	    echo "$$name fails mask changes as it must"; grep -h "^FAIL" $(CHECK_DIR)/$$name.log | head -2; \
+	  fi; \
+	done
+	@$(MASKS_CHECK) --table $(CHECK_DIR)/masks.txt > $(CHECK_DIR)/masks.log 2>&1 || \
+	  { tail -12 $(CHECK_DIR)/masks.log; exit 1; }
+	@cat $(CHECK_DIR)/masks.txt
 	@date -u > $@

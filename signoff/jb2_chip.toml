@@ -12,6 +12,13 @@ synth = "build/synth/jb2_chip.v"
 def   = "$layout_def"
 gds   = "build/flow/jb2_chip.gds"
 
+# Release 2.2 is a metal-only change on the layout of release 2.1, which the
+# build rebuilds from its commit in build/base (tools/layout.mk, ECO_BASE)
+[frozen]
+start  = "build/base/build/flow/jb2_chip.final.def"
+keep   = ["base_layers", "pins", "outline"]
+reason = "release 2.2 maps its change onto release 2.1's spare cells in metal and vias alone"
+
 # ----------------------------------------------------------------------------
 # Corners: the pads' views beside the kit's cells
 # ----------------------------------------------------------------------------
