@@ -150,13 +150,15 @@ SYMBOLS names no loaded symbol. Such an ID comes only from a stream that was
 coded against another dictionary or is malformed, since the chip's encoder
 codes only loaded symbols. The chip decodes the instance regardless, as
 given below, and sets IRQ_STATUS.ID_RANGE (bit 3). Releases before 2.2
-decode it in the same way and do not report it.
+decode it in the same way and do not report it. Encode pages never set the
+bit, because only the decoder forms INSTANCE headers.
 
 3.1 Instance and region
 -----------------------
 
 The instance is decoded and written like any other. The outcome of each
-part is listed below.
+part is listed below. W and H are the width and height of the unrefined
+size, 1 x 1 here.
 
 .. table:: Outcome of an ID at or above SYMBOLS
 
@@ -167,34 +169,51 @@ part is listed below.
    Size, unrefined      1 x 1 (header bits [9:0] zero). The size table of bank ID mod 6 is
                         addressed at slot (ID div 6) mod 32, but its entry is replaced by
                         zero because the ID is not below SYMBOLS
-   Size, refined        1 + RDW by 1 + RDH, with the width and height minus one taken
-                        modulo 32 as for any refined instance
+   Size, refined        ((RDW mod 32) + 1) x ((RDH mod 32) + 1). For any refined instance
+                        the width is ((W - 1 + RDW) mod 32) + 1, and the height likewise
    Reference            All 32 rows and columns of slot (ID div 6) mod 32 of bank
                         ID mod 6, as that slot holds them, with GRREFERENCEDX =
-                        floor(RDW / 2) + RDX and GRREFERENCEDY = floor(RDH / 2) + RDY.
-                        Pixels outside the slot read as zero
-   S and T              As decoded. CURS then advances by the width minus one, which is
-                        0 for an unrefined instance
-   Rest of the region   Decoded as usual. The instance counts in INSTANCES and in the END
-                        record
-   IRQ_STATUS.ID_RANGE  Set when the instance's INSTANCE header is formed (section 3.3)
+                        floor(RDW / 2) + RDX and GRREFERENCEDY = floor(RDH / 2) + RDY
+                        from the unreduced RDW and RDH. Pixels outside the slot read as
+                        zero. The zeroed size entry masks nothing
+   S and T              As decoded. CURS then advances by the width minus one as written
+                        in the header, which is 0 for an unrefined instance and
+                        RDW mod 32 for a refined one
+   Rest of the region   Decoded as usual after an unrefined instance. After a refined one
+                        the decoded fields are unspecified (section 3.5)
+   IRQ_STATUS.ID_RANGE  Set for the instance, once (section 3.3)
    ==================== ==================================================================
 
-A slot below 32 whose symbol index is at or above SYMBOLS holds whatever an
-earlier page or a BIST run left in it, and is unknown after power-up. An ID
-of 192 or more wraps to slot (ID div 6) - 32, which holds symbol ID - 192
-when that symbol is loaded.
+The modulo rule gives sizes that T.88 does not. With RDW = -1, for example,
+T.88 gives a width of 0 and a CURS step of -1. The chip writes a width of
+32 (header bits [9:5] = 31), advances CURS by 31, and reads the reference
+with GRREFERENCEDX = -1 + RDX.
+
+A SYMBOL record writes all 32 rows of its slot. Rows beyond the symbol's
+height and pixels beyond its width are written as zero, so the reference of
+a loaded symbol reads as zero outside the symbol. A slot below 32 whose
+symbol index is at or above SYMBOLS holds the last symbol that a SYMBOL
+record wrote there, from any earlier page and through any datapath reset.
+After a BIST run it holds the last pattern of March C-, and after power-up
+its content is unknown. An ID of 192 or more wraps to slot (ID div 6) - 32,
+which holds symbol ID - 192 when that symbol is loaded.
+
+The testbench checks the refined bitmap, and every field after it, only
+where the slot that the ID reads was written by a SYMBOL record earlier in
+the run. It checks nothing that depends on a slot last written by BIST or
+not written since power-up.
 
 3.2 Cases by SYMBOLS
 --------------------
 
 The loaded-symbol count decides which IDs can be out of range, as listed
-below for 6 banks.
+below for 6 banks. The last column gives the unrefined size.
 
 .. table:: IDs at or above SYMBOLS
 
    ============= ============ =================== ==============================================
-   SYMBOLS       ID bits      IDs out of range    Size and reference that they read
+   SYMBOLS       ID bits      IDs out of range    Unrefined size and the reference that they
+                                                  read
    ============= ============ =================== ==============================================
    0             0            ID 0, every         1 x 1, slot 0 of bank 0, left by an earlier
                               instance            page
@@ -219,16 +238,27 @@ ID 0 and sets the bit.
 ----------
 
 The report follows the rules of the other IRQ_STATUS bits (specification,
-section 5). The outcomes are listed below.
+section 5). The coder forms each INSTANCE header exactly once, in one
+core_clk cycle, and a stall of the output holds the decision before the
+header, never the header itself. The report is registered with the
+header, so IRQ_STATUS.ID_RANGE is set one core_clk cycle after the header
+is written to the coder's output register and irq one cycle after the bit.
+The header's first word enters the output queue two cycles after the bit
+at the earliest. The outcomes are listed below.
 
 .. table:: IRQ_STATUS.ID_RANGE
 
    ==================================== ===========================================================
    Event                                Outcome
    ==================================== ===========================================================
-   INSTANCE header formed for an ID at  The bit is set one core_clk cycle later and irq rises one
-   or above SYMBOLS                     cycle after that if IRQ_ENABLE.ID_RANGE is set. The order of
-                                        irq and the header on code_data is not specified
+   INSTANCE header formed for an ID at  The bit is set before the header's first word enters the
+   or above SYMBOLS                     output queue, and irq rises one core_clk cycle after the bit
+                                        if IRQ_ENABLE.ID_RANGE is set. At the pins the order of irq
+                                        and the header on code_data is not specified
+   Last report of a page                Before the page's END record is formed, so the bit is set
+                                        before END_DONE of the same page
+   Header held by code_ready low or a   Set once. The held header does not set the bit again after
+   full output queue                    a write of 1 has cleared it
    Further such instances               The bit stays set. The symbol words of the INSTANCE records
                                         show which instances they are
    IRQ_ENABLE.ID_RANGE clear            The bit is set and reads back as usual, and irq stays low
@@ -236,7 +266,93 @@ section 5). The outcomes are listed below.
    Write of 1 to bit 3 of IRQ_STATUS    The bit is cleared. Writes of 0 and the other bits leave it
    Such a write in the same cycle as a  The report wins and the bit stays set
    new report
-   rst_n                                Cleared, with IRQ_ENABLE.ID_RANGE
-   Datapath reset, new PAGE record      Left set
+   Datapath reset asserted within one   The report is lost with the instance's record
+   core_clk cycle after the header is
+   written
+   Datapath reset asserted later        The bit is set, whether or not the record leaves the chip
+   Datapath reset, new PAGE record      A set bit is left set
+   rst_n                                Cleared, with IRQ_ENABLE.ID_RANGE, whenever it starts
+   Encode page                          Never set
    STATUS register                      Unchanged, no STATUS bit shows ID_RANGE
    ==================================== ===========================================================
+
+A datapath reset clears the coder's report register asynchronously, while
+IRQ_STATUS is cleared only by rst_n. A report still in that register when
+the reset is asserted therefore never reaches IRQ_STATUS.
+
+3.4 Symbol count during a page
+------------------------------
+
+The comparison reads SYMBOLS, the same count from which SBSYMCODELEN is
+formed. A PAGE record sets SYMBOLS to 0 and each stored symbol raises it by
+one. The count cannot change between a decode page's first CODE record and
+its END record, for two reasons given by the rules of section 2:
+
+* A PAGE record is held until the search and the coder are idle. The coder
+  is idle only once the END record of the page before has entered the
+  output queue, which is also when that page's END_DONE is set. The next
+  page's PAGE and SYMBOL records can therefore wait behind an END record
+  without reaching the count.
+* A SYMBOL record after the first CODE record of a decode page waits until
+  the coder is idle, which is after the last INSTANCE header of the region.
+  A SYMBOL record placed after the last CODE record and before END is then
+  stored, raises SYMBOLS and has no effect on the region. One placed
+  between CODE records stops the stream, as section 2 gives.
+
+Every report of a page is therefore made against that page's own count.
+
+3.5 End of a region
+-------------------
+
+The decoder decodes SBNUMINSTANCES instances and then one more IADS
+decision, which closes the strip. The region ends after that decision,
+whether or not it decodes OOB. Every instance takes a bounded number of
+decisions, since an integer takes at most 38 and a refined bitmap at most
+32 x 32 pixels. An END record does not end the decoding, and the decoder
+takes every bit from the CODE records.
+
+Once the decoder has read a marker (0xFF followed by a byte above 0x8F), it
+reads 1 bits without taking more bytes, as T.88 annex E gives. Coded data
+that ends with a marker, as the chip's own encoder writes (0xFF 0xAC),
+therefore always completes the region, and the chip writes its
+SBNUMINSTANCES INSTANCE records and its END record whatever the data
+decodes to. Coded data without a marker that runs out before the region is
+decoded leaves the decoder waiting for more CODE records. The END record
+waits behind it, so no END record is written and END_DONE is not set until
+a datapath reset or rst_n.
+
+After a refined instance whose reference differs from the one that the
+encoder used, the decoder's arithmetic state no longer follows the
+encoder. Every field decoded after that instance in the region, the number
+of strips included, is unspecified beyond the bounds above. This is the
+case for a refined ID at or above SYMBOLS unless the encoder coded it
+against exactly the slot content of section 3.1.
+
+3.6 Host procedure
+------------------
+
+A release 2.2 part is found by writing 0x0008 to IRQ_ENABLE and reading it
+back. Bit 3 reads 1 on release 2.2 and 0 on earlier releases, whose ID
+register holds the same 0x4A32. The driver must then restore IRQ_ENABLE.
+For every decode page the host takes the following steps:
+
+1. End the coded data with a marker (section 3.5). A driver that cannot
+   must run a time-out and start a datapath reset when it expires.
+2. Keep the count of SYMBOL records that it sent for the page, up to 192.
+3. On END_DONE, read IRQ_STATUS. Because every report of a page precedes
+   its END_DONE, a clear ID_RANGE bit means that the page had no ID at or
+   above its count.
+4. If ID_RANGE is set, look for INSTANCE symbol words at or above the
+   count of step 2. SYMBOLS must not be used, because it may already hold
+   the next page's count. Treat an unrefined instance so found as a blank
+   1 x 1 instance, and every field after a refined one as invalid
+   (section 3.5).
+5. Clear ID_RANGE with a write of 1 before the next page's first CODE
+   record.
+
+With the next page's records already queued, that page can report before
+step 5, so the bit alone does not name the page. The symbol words do. A
+host that needs the bit itself to belong to one page sends the next PAGE
+record only after step 5. After a datapath reset the host clears ID_RANGE
+before it restarts the page, because the bit can hold a report of the
+abandoned page.

@@ -49,8 +49,9 @@ region segment header itself and must use the same values.
    TRANSPOSED     0
    SBDSOFFSET     0
    SBSTRIPS       1, 2, 4 or 8, from the page record
-   SBSYMCODELEN   bit length of (symbols loaded - 1): 0 for one symbol,
-                  8 for 129 to 192 symbols
+   SBSYMCODELEN   bit length of (SYMBOLS - 1): 0 for one symbol, 8 for
+                  129 to 192 symbols. SYMBOLS does not change between a
+                  decode page's first CODE record and its END record
    ============== ========================================================
 
 2 Records
@@ -263,12 +264,24 @@ In decode mode the coder starts when the first CODE record of the page
 arrives, and decodes SBNUMINSTANCES instances by T.88 section 6.4.5 with the
 parameters of section 1.1, taking bytes from the CODE records in order. For
 every instance it writes one INSTANCE record. An unrefined instance takes the
-width and height of its symbol from the size table. After the last instance
-and the strip's closing OOB, the rest of the CODE records up to END are
-dropped, and the emitter writes the END record. The decoder handles any
-RDX and RDY, with reference pixels outside the symbol read as zero. If the
-CODE records run out before the region is decoded, the decoder waits for
-more.
+width and height of its symbol from the size table. A refined instance has
+the symbol's width plus RDW and height plus RDH, each taken modulo 32 in
+its minus-one form, and CURS advances by that width minus one.
+
+The reference of a refined instance is the whole 32 x 32 slot of its
+symbol, as the SYMBOL record wrote it, so it reads as zero outside the
+symbol. The decoder handles any RDX and RDY, and reference pixels outside
+the slot read as zero.
+
+After the last instance the decoder decodes one more IADS decision, which
+closes the strip, and the region ends whether or not that decision gives
+OOB. The rest of the CODE records up to END are dropped, and the emitter
+writes the END record. If the CODE records run out before the region is
+decoded, the decoder waits for more, and the END record waits behind it.
+Past a marker in the coded data the decoder reads 1 bits, so data that ends
+with a marker always completes the region (interface, section 3.5). A
+symbol ID at or above SYMBOLS is decoded as the interface (section 3)
+gives and sets IRQ_STATUS.ID_RANGE.
 
 3.5 The MQ coder and context memory
 -----------------------------------
@@ -380,8 +393,17 @@ write of 1 or by rst_n, and a datapath reset leaves it. END_DONE is set when
 the last word of an END record enters the output queue, BAD_RECORD when a
 header of unknown type is dropped (section 2.1), OVERFLOW when a SYMBOL
 record is dropped (section 3.1) and ID_RANGE when a decoded instance's
-symbol ID is at or above SYMBOLS (interface, section 3). irq is high while
-IRQ_STATUS and IRQ_ENABLE share a set bit.
+symbol ID is at or above SYMBOLS. ID_RANGE is set once for each such
+instance, before the instance's header enters the output queue and so
+before the page's END_DONE (interface, section 3.3). Encode pages never
+set it.
+
+irq is a register. It rises one core_clk cycle after a bit of IRQ_STATUS
+and the same bit of IRQ_ENABLE are first both set, and falls one cycle
+after no such pair is left. This holds for all four bits, whether the
+change comes from an event, a write of 1 to IRQ_STATUS or a write to
+IRQ_ENABLE. IRQ_ENABLE bit 3 reads back as written only from release 2.2
+on, which lets a driver tell the release (interface, section 3.6).
 
 PORT_EN is cleared by every reset of the stream path (rst_n and the datapath
 reset). The interface (section 1.1) gives how PORT_EN and BIST_LOCK hold
