@@ -261,3 +261,106 @@ spares.
 The frozen outline, the netlist utilization and the spares' leakage were
 also worked through, and none of these cases failed. The fault count is
 the reviewer's estimate from the pins of the mix.
+
+6 ID_RANGE report
+=================
+
+The release 2.2 function (interface, section 3, and specification, sections
+3.4 and 5) was reviewed against the requirements and the plan alone. The
+table below keeps each finding, the fix that the documents took or the
+reason for none, and the run that covers it. No finding led to a change of
+the RTL, which the metal-only ECO implements exactly. Where the RTL already
+answered a case, its behaviour is stated as the chip's outcome or as a rule
+for the host. Run signoff-12 is the sign-off record of the ECO
+(runs/signoff-12.rst).
+
+.. table:: ID_RANGE report
+
+   ==== ======== ================================================== ================================================ ================================================
+   No.  Severity Finding                                            Fix                                              Test or run
+   ==== ======== ================================================== ================================================ ================================================
+   F1   major    Section 3.4 read the reference as zero outside the Interface section 3.1 and specification section  bench id_range: ID 250 refined at 192 symbols
+                 symbol, while table 3.1 read the whole 32 x 32     3.4: the reference is always the whole slot as   (page 0) and ID 0 refined at none (page 7),
+                 slot, and the padding of a SYMBOL load was not     written, and a SYMBOL record writes all 32 rows  every word checked against the model, on the RTL
+                 given, so a refined out-of-range instance could    with zeros outside the symbol, so both texts     and as gate-level runs of the final netlist in
+                 not be predicted.                                  agree for a loaded symbol. The zeroed size entry run signoff-12
+                                                                    masks nothing. Slots last written by BIST or not
+                                                                    since power-up are named, and the testbench
+                                                                    judges no bitmap that reads one.
+   F2   major    After a refined out-of-range instance the decoder  Interface section 3.5: the region ends after     none. No run decodes a stream coded against
+                 loses step with the encoder, and the plan only     SBNUMINSTANCES instances and one more IADS       another reference or cut short before its
+                 said that it waits for more CODE records, so a     decision, OOB or not. Past a marker the decoder  marker. The end rule is read from jb2_coder.sv
+                 page could hang with no END record.                reads 1 bits, so coded data that ends with one   and jb2_mq.sv
+                                                                    always gives the page's records. Without one the
+                                                                    decoder waits, and END does not end it. Fields
+                                                                    after such an instance are unspecified. Feeding
+                                                                    1 bits at END would need an RTL change, so the
+                                                                    host ends its data with a marker or runs a
+                                                                    time-out (section 3.6).
+   F3   major    The compare seemed to read a live SYMBOLS, which   Interface section 3.4 gives the rules of the RTL bench id_range: the nine pages back to back
+                 the next page's PAGE and SYMBOL records queued     that keep the count fixed from the first CODE    under random back-pressure, every output word
+                 behind END, or a late SYMBOL record, could change  record to END. A PAGE record waits until the     checked, ID_RANGE set after each reporting page
+                 while the last headers are formed.                 coder is idle, which is after the END record     and clear after pages 4 and 5, whose next pages
+                                                                    entered the output queue, and a late SYMBOL      load 1 and 64 symbols. It fails on a parser that
+                                                                    record waits until the region is decoded.        clears SYMBOLS when the PAGE header is taken. No
+                                                                    SBSYMCODELEN reads the same count                run sends a late SYMBOL record
+                                                                    (specification, section 1.1), and a PAGE record
+                                                                    sets SYMBOLS to 0.
+   F4   major    A driver cannot tell which page a report belongs   Interface section 3.3: every report of a page    bench id_range: IRQ_STATUS after each page, and
+                 to, since no order against END_DONE and no host    sets the bit before that page's END_DONE, and    with pages back to back the bit set once each
+                 procedure were given.                              the next page cannot report before it. Section   reporting page's END record has left the chip.
+                                                                    3.6 gives the host's steps: read IRQ_STATUS on   The order against END_DONE itself is read from
+                                                                    END_DONE, find the instances by symbol word      the RTL, since the bench sees only the ports
+                                                                    against its own count, take a refined hit's
+                                                                    region as invalid, clear the bit before the next
+                                                                    CODE record, and hold the next PAGE record where
+                                                                    the bit alone must name the page.
+   F5   minor    The set was timed against an internal event and    Interface section 3.3: a stall holds the         bench id_range: page 1's reporting header held
+                 stated three ways, the irq lag contradicted 'high  decision before the header, so the header is     by code_ready, irq and the bit up while it
+                 while', and a header held by back-pressure could   formed once. The bit is set one cycle after the  waits, and a clear that stays clear. It fails
+                 set the bit again after a clear.                   header is written, at least two cycles before    with > in place of >=. No run clears the bit
+                                                                    its first word enters the output queue, and irq  while a header waits in the coder behind a full
+                                                                    one cycle after the bit. Specification section 5 output queue
+                                                                    gives the one-cycle irq delay for all four bits
+                                                                    and for writes.
+   F6   minor    The refined size 1 + RDW by 1 + RDH disagrees with Interface section 3.1: width (RDW mod 32) + 1,   none. The case's refined out-of-range instances
+                 the modulo rule for RDW below 0 or above 31, and   CURS step RDW mod 32 and GRREFERENCEDX from the  have small positive RDW and RDH, and no run
+                 table 3.2 gave 1 x 1 for every case.               unreduced RDW, with RDW = -1 worked (width 32,   takes RDW or RDH of -2, -1, 31 or 32. The rule
+                                                                    CURS step 31). Table 3.2 names its size as       is read from jb2_coder.sv
+                                                                    unrefined, and specification section 3.4 states
+                                                                    the rule for every refined instance.
+   F7   minor    The outcome of a report in flight at a datapath    Interface section 3.3: the datapath reset clears none by cycle, since the bench cannot see the
+                 reset was not given.                               the coder's report register, and only rst_n      header's cycle, and the datapath resets of the
+                                                                    clears IRQ_STATUS. A reset asserted within one   resets run meet pages with no report. The
+                                                                    cycle after the header is written loses the      id_range run checks that a set bit survives a
+                                                                    report with its record, and a later one leaves   datapath reset and that rst_n clears it
+                                                                    the bit set whether or not the record leaves.
+                                                                    The host clears the bit before it restarts a
+                                                                    page (section 3.6).
+   F8   minor    Encode mode was not covered, and a shared header   Interface section 3 and specification section 5: every bench run other than id_range ends with
+                 path could report an unmatched component's ID.     encode pages never set the bit, because the      ID_RANGE read as clear, over encode pages of 5,
+                                                                    report comes with the INSTANCE header, which     40 and 192 symbols with unmatched components. It
+                                                                    only a decode page forms. The RTL already gates  fails on a report at every job start. Encode
+                                                                    it by the page's mode, so no change is needed.   pages of 0 and 1 symbols are not run
+   F9   minor    A driver cannot tell a release 2.2 part from an    Interface section 3.6: write 0x0008 to           bench id_range: IRQ_ENABLE reads 0x000F after a
+                 earlier one, since ID stays 0x4A32.                IRQ_ENABLE and read it back. Bit 3 reads 1 on    write of 0xFFFF. It failed on release 2.0's RTL
+                                                                    release 2.2 and 0 before. No revision field is   (runs/bench.rst, section 5.3) and runs on the
+                                                                    added, because the metal-only ECO implements the final netlist in run signoff-12. Release 2.1's
+                                                                    RTL change exactly and that change has none.     netlist is not run
+   F10  minor    The scan and clocking of the new registers were    The register unit runs on the ungated core_clk.  run signoff-12: frozen, equiv and rtl checks
+                 not planned, and a gated register file would lose  The ECO takes the pulse, status and enable       against release 2.2's RTL, the gate-level bench
+                 the one-cycle pulse.                               registers from spare scan flip-flops that the    runs, whose reports arrive with no register
+                                                                    clock tree and the core_clk chains took at       access, and the scan shift simulation through
+                                                                    release 2.1 (specification, section 13.4), so no every chain of the final netlist
+                                                                    gate is in front of them and the chains keep
+                                                                    their number and lengths. In the RTL the pulse
+                                                                    register is behind the coder's gate, which the
+                                                                    header's own register holds open in the next
+                                                                    cycle, so the pulse falls.
+   ==== ======== ================================================== ================================================ ================================================
+
+Three outcomes rest on reading the RTL alone, because no run reaches them:
+the end of a region whose data is cut short or decoded out of step (F2),
+refined sizes that wrap (F6) and a datapath reset in the cycles around a
+report (F7). A host that needs a region to end without a marker in its
+data would need an RTL change, which this release does not make.
