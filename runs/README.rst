@@ -61,6 +61,7 @@ without the SRAMs and pads.
    hold-cause-fix    cbc9227 after tree +0.806    0         +0.032    n/a      n/a   919,190      hold_buffers.rst
    fn-inq-fault      4aeaa7e bench      n/a       n/a       n/a       n/a      n/a   n/a          mutants.rst
    fn-id-range       db4c196 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   fn-id-review      e6e1383 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The

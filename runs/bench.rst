@@ -234,3 +234,74 @@ The following were not run or are not judged by any run:
 * The model's self-test decodes with the same view of the reference that
   its encoder used, so an error in that view passes the self-test. Only the
   id_range run compares it with the RTL.
+
+5.6 Checks after the review
+---------------------------
+
+The review of the release 2.2 function (design review, section 6) led to
+three further checks in the bench, with no change to the RTL or the cases.
+The id_range run now holds page 1's reporting INSTANCE header at the port
+and clears the bit while it waits, then runs all nine pages back to back
+under random back-pressure and reads IRQ_STATUS after each END record has
+left. Every other run ends with a read of IRQ_STATUS.ID_RANGE, which must
+be clear. Sign-off's function checks were run on commit e6e1383 as run
+fn-id-review, ``signoff run signoff/jb2_chip.toml --only
+lock,design,bench,coverage,mutants --out build/s-rev -j 3``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        18 of 18 items passed, 112 s
+   PASS  coverage     3 of 3 items passed, 114 s
+   PASS  mutants      2 of 2 items passed, 448 s
+   SIGNOFF PARTIAL jb2_chip (not signed off): 5 passed; not run: gatesim, ...
+
+The figures of the run are given below against run fn-id-range.
+
+.. table:: Function figures after the review
+
+   ============================== ======================= =======================
+   Figure                         fn-id-range             fn-id-review
+   ============================== ======================= =======================
+   Lines                          97.671%, 2,223 of 2,276 97.759%, 2,225 of 2,276
+   Branches                       94.186%, 972 of 1,032   94.283%, 973 of 1,032
+   Mutants caught, whole draw     27 of 30                27 of 30
+   Mutants caught, control logic  17 of 20                18 of 20
+   RTL simulation, all runs       15.2 s                  21.2 s
+   RTL simulation, id_range       1.6 s                   2.5 s
+   ============================== ======================= =======================
+
+The throughput figures and power windows are those of section 5.2. The
+control draw gains mutant 109, which the bist_fault run has caught since
+run fn-inq-fault, and the survivors are 0, 7, 22, 95 and 101. The
+simulation times are the simulator's wall-time lines of this run, on a
+machine shared with other work.
+
+Each new check was seen to fail on a bad input, run in the simulator of
+tools/README.rst on a patched copy of the RTL. The patches were scratch
+files and are not kept.
+
+.. table:: Bad inputs of the checks after the review
+
+   =========================================== ==========================================
+   Bad input                                   Result
+   =========================================== ==========================================
+   SYMBOLS cleared when the parser takes a     id_range fails in the back-to-back pages:
+   PAGE header, not when the page starts       226 output words differ from page 2 on and
+                                               the output stops in page 8. The pages run
+                                               one at a time still pass
+   ``>`` in place of ``>=`` in the comparison  id_range fails with the header held: irq
+                                               low and IRQ_STATUS 0x0001 while it waits,
+                                               beside the failures of section 5.3
+   a report at every job start                 workload fails its closing read with
+                                               IRQ_STATUS 0x0009
+   =========================================== ==========================================
+
+The following stay unchecked by any run: a SYMBOL record after the last
+CODE record of a decode page, coded data cut short before its marker or
+decoded out of step with its encoder, refined sizes that wrap, a datapath
+reset in the cycles around a report, a clear while a reporting header
+waits in the coder behind a full output queue, and encode pages of 0 and 1
+symbols. Their outcomes are read from the RTL (interface, sections 3.3 to
+3.5). The gate-level runs of the bench were not run for this record.
