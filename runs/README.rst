@@ -161,3 +161,7 @@ off. Their slack is the placement estimate, and hold at the fast corner is
 fn-id-range ran sign-off's function checks on the RTL of release 2.2, which
 reports a decoded symbol ID at or above SYMBOLS in IRQ_STATUS bit 3, with
 the id_range case and run (runs/bench.rst, section 5).
+
+fn-id-review ran the same checks after the review of that function, with
+the id_range run's held header and back-to-back pages and a closing read of
+ID_RANGE in every other run (runs/bench.rst, section 5.6).
