@@ -225,7 +225,7 @@ spares.
                  cannot hold it.
    R2   major    A group needs about 94% of a window of three rows  Rows widen to 48 um (about 80% of the window),   detailed placement and global route of run
                  of 36 um, and the placed logic must give way to    and every cell must stand within 150 um of its   signoff-11: displacement, overflow against
-                 it. Groups in the middle crossing add pins where   centre register (make check-spares). The        release 2.0, and the spare check
+                 it. Groups in the middle crossing add pins where   centre register (make check-spares). The         release 2.0, and the spare check
                  the route already overflowed.                      detailed placement moves logic off the FIRM
                                                                     groups.
    R3   major    "Metal and via layers alone" was not defined, and  Section 13 names the base layers and the layers  release 2.2: sign-off's frozen check with
@@ -236,7 +236,7 @@ spares.
                  clocks without a lockup latch. jtag_tck was not    is off the chains. A spare clock gate takes an
                  named, and a gate could take a gated leaf.         ungated core_clk leaf (section 13.4).
    R5   minor    The sg13g2_dfrbpq_1 spares are off the chains,     Section 13.4 says so and keeps them for other    spare check: unused flip-flops on their clock,
-                 against the plan's text, and where a synchronizer  clocks and synchronizer first stages, which     chain and enable
+                 against the plan's text, and where a synchronizer  clocks and synchronizer first stages, which      chain and enable
                  may be built was not said.                         must then be named in the crossing list.
    R6   minor    Clock power of the 66 spare flip-flops (at least   Section 13.5 takes the area from the LEF         sign-off power of run signoff-11, spares as a
                  0.2 mW by the Liberty) was left out, and the area  outline of the placed cells and gives the power  group (runs/power.rst); no clock gate is put in
@@ -245,7 +245,7 @@ spares.
                  inputs do to test coverage were not said.          section 13.5 the tied faults and the new         run signoff-11 (make netlist-sims)
                                                                     patterns that each ECO needs.
    R8   minor    No buffer, delay cell, three-input gate, diode or  Each group gains a buf_4, a dlygate4sd3_1, a     the group table of make check-spares, run
-                 set flip-flop.                                     nand3_1 and two diodes, and section 13.1 gives  signoff-11
+                 set flip-flop.                                     nand3_1 and two diodes, and section 13.1 gives   signoff-11
                                                                     the register that resets to 1.
    R9   minor    The register side of the fix may lack a free bit   IRQ_STATUS bit 3 reads as 0 in release 2.1, and  the metal-only ECO of release 2.2, proved by
                  and a free input on the irq term.                  the fix ORs its term into the D inputs of irq    sign-off's equiv and rtl checks
