@@ -31,6 +31,7 @@ UNITS = [
     ("Queues and ports",    "#c2a5cf", r"^u_core\.u_(in_queue|out_queue|port_rx|port_tx)\."),
     ("SPI",                 "#ffe11a", r"^u_core\.u_spi\."),
     ("Registers, resets",   "#00a9b5", r"^u_core\.u_(regs|resets)\."),
+    ("Spare cells",         "#000000", r"^spare_"),
     ("TAP, BIST, collars",  "#7b3294", r"^u_core\.u_(tap|mbist)\."),
 ]
 

@@ -66,6 +66,9 @@ TABLE_PLACES = {
     "TAP, BIST, collars": ["Channel A east", "Channel C east"],
 }
 
+# Units spread over every region by design, which the strip table leaves out
+SPREAD_UNITS = {"Spare cells"}
+
 # A strip whose SRAMs stand further apart than this has a middle crossing
 SPLIT_GAP = 100.0
 
@@ -469,6 +472,8 @@ def main():
     main_rows = []
     differ = []
     for unit, (label, _, _) in enumerate(picture.UNITS):
+        if label in SPREAD_UNITS:
+            continue
         if label not in TABLE_PLACES:
             fail(f"the strip table gives no place for {label}")
         total = sum(counts[region][unit] for region in order)
