@@ -15,16 +15,16 @@ jb2_chip,bench_exact_start_ns,129288
 jb2_chip,bench_peak_end_ns,186709
 jb2_chip,bench_peak_start_ns,182786
 jb2_chip,bench_refine_cycles,3178
-jb2_chip,cell_area_um2,922729
+jb2_chip,cell_area_um2,933460
 jb2_chip,core_area_um2,4.36965e+06
 jb2_chip,die_area_um2,7.62312e+06
-jb2_chip,excepted_endpoints,7770
+jb2_chip,excepted_endpoints,7772
 jb2_chip,exceptions,21
-jb2_chip,hold_slack_ns,0.026827
+jb2_chip,hold_slack_ns,0.024183
 jb2_chip,max_delays_ns,8
 jb2_chip,period_ns,8.474
-jb2_chip,power_mw,99.5759
-jb2_chip,setup_slack_ns,0.908838
+jb2_chip,power_mw,101.487
+jb2_chip,setup_slack_ns,0.383801
 jb2_chip,synth_cells,32088
-jb2_chip,timed_endpoints,79086
-jb2_chip,wire_length_um,3.39408e+06
+jb2_chip,timed_endpoints,79282
+jb2_chip,wire_length_um,3.43169e+06
