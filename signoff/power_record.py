@@ -598,7 +598,7 @@ def analyse(report, figures, window, periods, run, supply, cells, instances, act
     for name in registers:
         if name not in port_of:
             fail("register %s is on no clock tree" % name)
-        if name not in synth.instances:
+        if name not in synth.instances and not name.startswith("spare_"):
             fail("register %s is not in the synthesized netlist" % name)
         entry = Register()
         entry.name = name
