@@ -6,6 +6,10 @@ SHELL    := /bin/bash
 BUILD    ?= build
 THREADS  ?= 8
 TOP      := jb2_chip
+
+# Release 2.2 is a metal-only change on the layout of release 2.1, which is
+# rebuilt from this commit (tools/layout.mk)
+ECO_BASE ?= 19171aa16d3efd9a51bb20eb943c7c78fdabd87e
 SIGNOFF  := signoff run signoff/$(TOP).toml
 
 .PHONY: all model cases bench early signoff signoff-record pinout ci ci-model ci-bench ci-names ci-mutant-bank5 ci-place ci-eq ci-early ci-report clean
