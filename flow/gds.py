@@ -57,6 +57,7 @@ def arguments():
     parser.add_argument("--map", required=True)
     parser.add_argument("--seal", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--base-fill", help="GDS of a base release whose front-end fill this one keeps")
     return parser.parse_args()
 
 
@@ -140,6 +141,30 @@ def add_fill(layout, top, boxes, inside):
                if instance.cell.cell_index() == tile.cell_index())
 
 
+def copy_fill(layout, top, file):
+    """The front-end fill tiles of a base release, in its places.
+
+    A metal-only change keeps every base layer, fill among them, while the
+    tiles that add_fill places also keep clear of the via cells of the
+    routes, which the change moves.
+    """
+    base = db.Layout()
+    base.read(file)
+    base_top = base.top_cell()
+    tile = fill_cell(layout)
+    count = 0
+    for instance in base_top.each_inst():
+        if instance.cell.name != tile.name:
+            continue
+        array = instance.cell_inst.dup()
+        array.cell_index = tile.cell_index()
+        top.insert(array)
+        count += array.size()
+    if count == 0:
+        sys.exit(f"gds: {file} holds no {tile.name} to keep")
+    return count
+
+
 def metal_tile(layout, name, layer, side):
     um = 1.0 / layout.dbu
     cell = layout.create_cell(f"jb2_fill_{name}_{side:g}")
@@ -194,7 +219,10 @@ def main():
     seal = add_seal_ring(layout, top, args.seal)
     inside = seal_inside(layout, seal)
     boxes = placed_boxes(top, seal)
-    tiles = add_fill(layout, top, boxes, inside)
+    if args.base_fill:
+        tiles = copy_fill(layout, top, args.base_fill)
+    else:
+        tiles = add_fill(layout, top, boxes, inside)
     metal = add_metal_fill(layout, top, boxes, inside)
     layout.write(args.out)
     print(f"gds: {top.name} written to {args.out}, seal ring {seal.name}, {tiles} front-end fill tiles")
