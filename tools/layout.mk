@@ -163,10 +163,13 @@ $(FLOW_DIR)/sealring.gds: $(FLOW_DIR)/jb2_chip.final.odb
 	   -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd width=$$side -rd height=$$side -rd output=$@ \
 	   > $(FLOW_DIR)/logs/sealring.log 2>&1 || { tail -25 $(FLOW_DIR)/logs/sealring.log; exit 1; }
 
+# A metal-only release keeps the front-end fill of its base
+GDS_BASE_FILL := $(if $(ECO_BASE),--base-fill $(BUILD)/base/build/flow/jb2_chip.gds)
+
 STAMP_FILES_gds := flow/gds.py
 $(FLOW_DIR)/jb2_chip.gds: $(FLOW_DIR)/jb2_chip.final.odb $(FLOW_DIR)/sealring.gds $(STAMP_DIR)/gds.md5
 	@echo "layout: gds"
-	@$(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/jb2_chip.final.def --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
+	@$(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/jb2_chip.final.def --lef $(GDS_LEFS) --gds $(GDS_CELLS) $(GDS_BASE_FILL) \
 	   --map $(PLATFORM_DIR)/sg13g2.map --seal $(FLOW_DIR)/sealring.gds --out $@ \
 	   > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -25 $(FLOW_DIR)/logs/gds.log; exit 1; }
 	@cat $(FLOW_DIR)/logs/gds.log
