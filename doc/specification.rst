@@ -1368,7 +1368,10 @@ of a decoded symbol ID at or above SYMBOLS, planned as the first metal fix,
 is of the first two shapes: a compare of 16 gates and a register beside the
 coder, and 15 gates and two registers beside the registers unit. Its
 compare takes seven XOR-type gates and seven multiplexers, which four of
-the coder's six groups hold. One group holds one fix of the register shape
+the coder's six groups hold. Release 2.2 built it with 17 gates beside the
+coder, the last a multiplexer that holds the new register while the
+coder's clock gate is closed, and 16 beside the registers unit, with three
+spare diodes on its longest net (runs/eco.rst). One group holds one fix of the register shape
 with 22 gates and two flip-flops, and every other group a clock gate.
 
 The 33 groups hold 726 gates, 66 flip-flops and 17 clock gates, 809 cells

@@ -1,0 +1,124 @@
+==========================================
+Run record: metal-only ECO of release 2.2
+==========================================
+
+1 Change
+========
+
+Release 2.2 reports a decoded symbol ID at or above SYMBOLS in IRQ_STATUS
+bit 3 (doc/interface.rst, section 3). The RTL change is a registered pulse
+in rtl/jb2_coder.sv and bit 3 of IRQ_STATUS and IRQ_ENABLE in
+rtl/jb2_regs.sv, with the port between them. It was built on the routed
+layout of release 2.1 (commit 19171aa, run signoff-11) in metal and vias
+alone, with the spare cells of that layout, and no cell was added, removed,
+moved or resized.
+
+The build rebuilds release 2.1 from its commit (ECO_BASE in the Makefile,
+tools/layout.mk) and synthesizes the changed RTL. flow/eco_registers.py
+compares the registers of the two syntheses and stops unless the patch
+builds exactly the registers that the change adds: id_range,
+irq_status[3] and irq_enable[3] of the 8,809 in the new netlist against
+8,806. The metal ECO stage (flow/metal_eco.tcl) then maps the patch of
+flow/eco_patch.tcl onto the nearest free spares of release 2.1's routed
+database, routes the changed nets again and saves the routed layout, which
+the finish stage and the GDS merge take as for any release.
+
+2 Patch
+=======
+
+The patch is the RTL change written for the spare mix, with nets named by
+the release 2.1 registers whose outputs, D inputs, resets or clock gate
+enables they are. The table below lists what it took from the spares.
+
+.. table:: Spares that the release 2.2 change uses
+
+   ================= ===== ======================= ==================================
+   Part              Cells Kinds                   Groups
+   ================= ===== ======================= ==================================
+   compare and pulse 18    1 sg13g2_nand2b_1,      spare_coder_4, spare_coder_2,
+   beside the coder        4 sg13g2_xor2_1,        spare_coder_3, spare_parser_1
+                           3 sg13g2_xnor2_1,
+                           8 sg13g2_mux2_1,
+                           1 sg13g2_and2_1,
+                           1 sg13g2_sdfrbpq_2
+   registers side    18    2 sg13g2_nor2_1,        spare_regs_0, spare_regs_1,
+                           3 sg13g2_nor2b_1,       spare_regs_2
+                           6 sg13g2_and2_1,
+                           1 sg13g2_or2_1,
+                           2 sg13g2_mux2_1,
+                           2 sg13g2_a21o_1,
+                           1 sg13g2_sdfrbpq_1,
+                           1 sg13g2_sdfrbpq_2
+   antenna           3     3 sg13g2_antennanp      spare_coder_4, spare_parser_1,
+                                                   spare_regs_1
+   ================= ===== ======================= ==================================
+
+The compare takes 15 gates: bit 0 gives a | ~b, and each higher bit takes
+its own ID bit where ID and count differ, else the result below. The pulse
+ANDs it with push_head, which is the enable of the clock gates of the
+instance word that holds the ID. The registers side decodes addresses
+0x04 and 0x05, forms both write strobes, clears and sets the status bit,
+loads the enable bit through a multiplexer, and ORs its read-back term and
+its interrupt term into the D inputs of rd_data[3] and irq with an a21o
+each. The new registers' outputs keep the nets of their places in the scan
+chains and take the RTL registers' names.
+
+The first trial of the patch failed sign-off's equiv check on id_range
+alone: the RTL register stands behind the coder's own clock gate, and the
+spare flip-flop is on the ungated core_clk tree, so in states where that
+gate was closed the two next states differed. One more multiplexer, which
+holds the register while the gate's enable (that of renorm_valid's gate) is
+low, made the two equal. The spare mix had room for it, and no spare was
+missing.
+
+3 Routing and masks
+===================
+
+94 nets were routed again: the new nets of the patch, the D nets of
+rd_data[3] and irq, and the tie nets that the rewired pins left. The new
+net of id_range, which runs from the coder to the registers unit, went over
+the antenna ratio at three gates, and three spare diodes beside them
+cleared it in one round. No tie cell was left without a load. The stage
+found every one of release 2.1's 44,399 cells with its master, place and
+orientation.
+
+The GDS merge of a metal-only release takes the front-end fill of its base.
+Its own fill keeps clear of every top-cell instance, via cells among them,
+so in the first build 15 Activ and GatPoly fill tiles moved where the new
+routes placed vias, which make check-masks caught as a change of two base
+layers. make check-masks compares the two GDS files by child cell, by the
+instances of the top cell and by the XOR of the top cell's own shapes on
+each layer. On the final build it lists these masks, all of them metal or
+via:
+
+.. code-block:: text
+
+   masks changed: Metal1, Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3, Via4
+   PASS mask changes: 9 masks changed, all of them metal or via
+
+Metal1 changes through the pads of Via1 cells only, and TopMetal1,
+TopMetal2, TopVia1 and TopVia2 keep every shape. The check's bad case adds
+one Activ box to the new GDS and fails as it must. Sign-off's frozen check
+compared the final DEF with release 2.1's and passed its base_layers, pins
+and outline items.
+
+4 Scan and test
+===============
+
+The three new registers are spare scan flip-flops that release 2.1 stitched
+into its core_clk chains, so the 14 chains keep their count and lengths
+(701 or 702 flip-flops in each core_clk chain). Their D
+cones, the 33 gates of the patch, are observed at capture through them and
+through rd_data[3] and irq, which were in the chains already. Their tied
+faults of release 2.1 become ordinary faults of the new logic. The scan
+shift and BIST runs of make netlist-sims pass on the final netlist (run
+signoff-12). No fault simulation was run, so the coverage is not given as
+a figure.
+
+5 Not checked
+=============
+
+The patch was written by hand from the RTL change and is judged by
+sign-off's equiv and rtl checks and by the bench on the final netlist
+(gatesim), not by a tool that derives patches. The spare clock gates and
+the sg13g2_dfrbpq_1 spares were not used.
