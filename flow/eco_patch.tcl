@@ -26,7 +26,7 @@ set eco_parts {
 
 # New registers: name, net name of the RTL register, part, D, reset
 set eco_registers {
-  id_range u_core.u_coding.u_coder.id_range coder eco:event       reset:u_core.u_coding.u_coder.decoded_id[0]
+  id_range u_core.u_coding.u_coder.id_range coder eco:id_next     reset:u_core.u_coding.u_coder.decoded_id[0]
   status3  u_core.u_regs.irq_status[3]      regs  eco:status_next reset:u_core.u_regs.irq_status[0]
   enable3  u_core.u_regs.irq_enable[3]      regs  eco:enable_next reset:u_core.u_regs.irq_enable[0]
 }
@@ -37,7 +37,9 @@ set eco_registers {
 # decoded_id >= symbol_count, from bit 0 up: bit 0 gives a | ~b, and each
 # higher bit takes its own a where a and b differ, else the result below.
 # push_head is the enable of the clock gates of the instance word that
-# holds the ID.
+# holds the ID. The RTL register stands behind the coder's own clock gate
+# (the one in front of renorm_valid), and the spare is on the ungated tree,
+# so its D holds while that gate's enable is low.
 set id u_core.u_coding.u_coder.decoded_id
 set sc u_core.u_search.u_parser.symbol_count
 set eco_gates [list \
@@ -57,6 +59,7 @@ set eco_gates [list \
   x7    sg13g2_xor2_1   coder [list A q:$id\[7\] B q:$sc\[7\]] X {} \
   ge7   sg13g2_mux2_1   coder [list A0 eco:ge6 A1 q:$id\[7\] S eco:x7] X {} \
   event sg13g2_and2_1   coder [list A gate:u_core.u_coding.u_coder.item_words\[48\] B eco:ge7] X {} \
+  id_next sg13g2_mux2_1  coder [list A0 new:id_range A1 eco:event S gate:u_core.u_coding.u_coder.renorm_valid] X {} \
 ]
 unset id sc
 
