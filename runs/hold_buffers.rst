@@ -765,3 +765,47 @@ What stays open:
 * The scripts that timed the steps and joined the tables were kept in the
   build folder, not in the repository, so make does not rebuild the first
   table or the counts of the 80 and of the 387 endpoints.
+
+11 Release 2.1
+==============
+
+The routed layout of release 2.1 (run signoff-11-record, the same layout as
+signoff-11) was built with the fix of section 10.5 and the spare cells, and
+holds 696 hold buffers. ``make hold-buffers`` read its routed DEF with the
+record run's fast and slow SPEF. The table below counts the buffers by the
+modes that need them at the fast corner.
+
+.. table:: Hold buffers of signoff-11 by mode
+
+   ======================== ========== ==========
+   Modes that need it       signoff-10 signoff-11
+   ======================== ========== ==========
+   func, shift, mbist       502        504
+   func, shift              103        84
+   shift                    62         62
+   margin only              23         38
+   none                     44         8
+   total                    734        696
+   ======================== ========== ==========
+
+The next table gives the causes of the buffers that no mode needs.
+
+.. table:: Causes of the buffers of signoff-11 that no mode needs
+
+   ============================== ============== ============ ========
+   Cause                          Stage          Fast         Buffers
+   ============================== ============== ============ ========
+   estimate met                   after the tree margin only  3
+   estimate met                   after the tree none         5
+   estimate missed, routes meet   after the tree margin only  9
+   estimate missed, routes meet   after the tree none         3
+   margin of the ECO              ECO            margin only  26
+   ============================== ============== ============ ========
+
+The group of section 10.2 whose estimate met before the repair falls from
+38 buffers to 8, and the buffers that no mode needs from 67 to 46. The ends
+that the repair after the tree no longer pads are taken by the ECO's first
+round on the extracted routes, where 26 buffers keep the 0.03 ns margin
+and no mode needs them at the fast corner. The eight that remain after the
+tree were not traced further. No buffer is needed at the slow corner
+alone.
