@@ -60,6 +60,8 @@ without the SRAMs and pads.
    hold-cause-1      548b376 after tree +0.908    0         +0.152    n/a      n/a   920,070      hold_buffers.rst
    hold-cause-fix    cbc9227 after tree +0.806    0         +0.032    n/a      n/a   919,190      hold_buffers.rst
    fn-inq-fault      4aeaa7e bench      n/a       n/a       n/a       n/a      n/a   n/a          mutants.rst
+   signoff-11-record 3d7af5f signoff    +0.384    0         +0.024    179      0     933,460      signoff-11.rst
+   signoff-11        19171aa signoff    +0.384    0         +0.024    179      0     933,460      signoff-11.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
@@ -144,6 +146,11 @@ global route's estimate, except try 4, which was routed and timed by
 sign-off's slack check. fn-6-lanes ran sign-off's function checks on the
 six-lane testbench and cases, and views-resets the timing models with the
 reset arcs on a six-lane layout of its own, whose slack is sign-off's.
+
+signoff-11-record is the whole sign-off of release 2.1's layout with the
+spare cells, with make signoff-record, which renewed runs/signoff.csv.
+signoff-11 is release 2.1, built from a clean checkout of commit 19171aa;
+its DEF and synthesized netlist equal those of the record run.
 
 signoff-10-record is the whole sign-off of the six-lane layout with make
 signoff-record, which renewed runs/signoff.csv. signoff-10 is release 2.0,
