@@ -6,7 +6,8 @@
 # SIM_NETLIST=$(BUILD)/flow/jb2_chip.place.v
 SIM_DIR     := $(BUILD)/netlist_sims
 SIM_NETLIST ?= $(BUILD)/views/jb2_chip.v
-SIM_CHAINS  ?= $(BUILD)/flow/reports/scan_chains.txt
+# A metal-only release keeps its base's scan chains
+SIM_CHAINS  ?= $(if $(ECO_BASE),$(BUILD)/base/build/flow/reports/scan_chains.txt,$(BUILD)/flow/reports/scan_chains.txt)
 SIM_SEED    ?= 1
 SIM_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIM_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
