@@ -43,7 +43,8 @@ endef
 # ----------------------------------------------------------------------------
 
 UTILIZATION_CASES := $(wildcard tests/cases/utilization_*.sed)
-CHECK_NETLIST     := $(BUILD)/synth/jb2_chip.v
+# The layout of a metal-only release starts from its base's netlist
+CHECK_NETLIST     := $(if $(ECO_BASE),$(BUILD)/base/build/synth/jb2_chip.v,$(BUILD)/synth/jb2_chip.v)
 UTILIZATION_ENV   := $(CHECK_ENV) FLOW_NETLIST=$(CHECK_NETLIST)
 
 STAMP_FILES_check_utilization := signoff/checks/utilization.tcl $(CHECK_SCRIPTS) $(UTILIZATION_CASES)
