@@ -5,7 +5,8 @@
 CHECK_DIR      := $(BUILD)/checks
 CHECK_FLOW     := $(BUILD)/flow
 CHECK_DEF      ?= $(CHECK_FLOW)/jb2_chip.route.def
-CHECK_PLACED   ?= $(CHECK_FLOW)/jb2_chip.place.def
+# A metal-only release was placed as its base
+CHECK_PLACED   ?= $(if $(ECO_BASE),$(BUILD)/base/build/flow/jb2_chip.place.def,$(CHECK_FLOW)/jb2_chip.place.def)
 CHECK_IR       ?= $(BUILD)/signoff-ir/ir
 CHECK_CORNERS  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 CHECK_OPENROAD := openroad -exit -no_splash -threads 4
