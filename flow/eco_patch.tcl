@@ -18,6 +18,9 @@
 # ratio
 set eco_antenna_rounds 3
 
+# The kit's fan-out limit, which a net that the change taps must keep
+set eco_max_fanout 8
+
 # Each part takes the spares nearest to one register of its unit
 set eco_parts {
   coder u_core.u_coding.u_coder.decoded_id[0]
@@ -63,11 +66,14 @@ set eco_gates [list \
 ]
 unset id sc
 
-# Register side: address 0x04 or 0x05 (access_addr 000010x), the write
+# Register side: access_addr[0] drives the fan-out limit already and takes
+# a spare buffer for its three new loads. Address 0x04 or 0x05
+# (access_addr 000010x), the write
 # strobes of each, the status bit's clear and set, the enable's load, the
 # read-back term and the interrupt term
 set ra u_core.u_regs
 lappend eco_gates \
+  addr0  sg13g2_buf_4    regs [list A q:$ra.access_addr\[0\]] X {} \
   high2  sg13g2_nor2_1   regs [list A q:$ra.access_addr\[6\] B q:$ra.access_addr\[5\]] Y {} \
   high1  sg13g2_nor2_1   regs [list A q:$ra.access_addr\[4\] B q:$ra.access_addr\[3\]] Y {} \
   low    sg13g2_nor2b_1  regs [list A q:$ra.access_addr\[1\] B_N q:$ra.access_addr\[2\]] Y {} \
@@ -75,13 +81,13 @@ lappend eco_gates \
   irqreg sg13g2_and2_1   regs [list A eco:high B eco:low] X {} \
   write  sg13g2_and2_1   regs [list A q:$ra.access B q:$ra.access_write] X {} \
   wirq   sg13g2_and2_1   regs [list A eco:write B eco:irqreg] X {} \
-  wen    sg13g2_and2_1   regs [list A eco:wirq B q:$ra.access_addr\[0\]] X {} \
-  one    sg13g2_nor2b_1  regs [list A q:$ra.access_addr\[0\] B_N q:$ra.access_wdata\[3\]] Y {} \
+  wen    sg13g2_and2_1   regs [list A eco:wirq B eco:addr0] X {} \
+  one    sg13g2_nor2b_1  regs [list A eco:addr0 B_N q:$ra.access_wdata\[3\]] Y {} \
   clear  sg13g2_and2_1   regs [list A eco:wirq B eco:one] X {} \
   kept   sg13g2_nor2b_1  regs [list A eco:clear B_N new:status3] Y {} \
   status_next sg13g2_or2_1 regs [list A eco:kept B new:id_range] X {} \
   enable_next sg13g2_mux2_1 regs [list A0 new:enable3 A1 q:$ra.access_wdata\[3\] S eco:wen] X {} \
-  readsel sg13g2_mux2_1  regs [list A0 new:status3 A1 new:enable3 S q:$ra.access_addr\[0\]] X {} \
+  readsel sg13g2_mux2_1  regs [list A0 new:status3 A1 new:enable3 S eco:addr0] X {} \
   read3  sg13g2_a21o_1   regs [list A1 eco:irqreg A2 eco:readsel B1 d:$ra.rd_data\[3\]] X $ra.rd_data\[3\] \
   irqnew sg13g2_a21o_1   regs [list A1 new:status3 A2 new:enable3 B1 d:$ra.irq] X $ra.irq
 unset ra

@@ -218,9 +218,51 @@ proc rewire {inst pin net} {
   set rewired([$net getName]) 1
 }
 
+# A net of release 2.1 that already drives the kit's fan-out limit lends
+# a net of its own buffer tree, which carries the same signal, with room
+proc loads_of {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc roomy {net} {
+  global eco_max_fanout
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set candidate [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[loads_of $candidate] < $eco_max_fanout} {
+      return $candidate
+    }
+    foreach iterm [$candidate getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  fail "metal eco: no net of [$net getName]'s buffer tree has room for another load"
+}
+
+proc base_net {reference} {
+  global nets
+  if {[regexp {^(q|d|reset|gate):} $reference]} {
+    return [roomy $nets($reference)]
+  }
+  return $nets($reference)
+}
+
 foreach {name master part pins output target} $eco_gates {
   foreach {pin reference} $pins {
-    rewire $spare_of(eco:$name) $pin $nets($reference)
+    rewire $spare_of(eco:$name) $pin [base_net $reference]
   }
   if {$target ne ""} {
     rewire $old_d($target) D $nets(eco:$name)
@@ -228,7 +270,7 @@ foreach {name master part pins output target} $eco_gates {
 }
 foreach {name net_name part d reset} $eco_registers {
   rewire $spare_of(new:$name) D $nets($d)
-  rewire $spare_of(new:$name) RESET_B $nets($reset)
+  rewire $spare_of(new:$name) RESET_B [base_net $reset]
 }
 
 foreach inst $touched {
