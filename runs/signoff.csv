@@ -18,13 +18,13 @@ jb2_chip,bench_refine_cycles,3178
 jb2_chip,cell_area_um2,933460
 jb2_chip,core_area_um2,4.36965e+06
 jb2_chip,die_area_um2,7.62312e+06
-jb2_chip,excepted_endpoints,7772
+jb2_chip,excepted_endpoints,7778
 jb2_chip,exceptions,21
 jb2_chip,hold_slack_ns,0.024183
 jb2_chip,max_delays_ns,8
 jb2_chip,period_ns,8.474
-jb2_chip,power_mw,101.487
+jb2_chip,power_mw,101.494
 jb2_chip,setup_slack_ns,0.383801
-jb2_chip,synth_cells,32088
-jb2_chip,timed_endpoints,79282
-jb2_chip,wire_length_um,3.43169e+06
+jb2_chip,synth_cells,32096
+jb2_chip,timed_endpoints,79300
+jb2_chip,wire_length_um,3.44177e+06
