@@ -1370,7 +1370,8 @@ coder, and 15 gates and two registers beside the registers unit. Its
 compare takes seven XOR-type gates and seven multiplexers, which four of
 the coder's six groups hold. Release 2.2 built it with 17 gates beside the
 coder, the last a multiplexer that holds the new register while the
-coder's clock gate is closed, and 16 beside the registers unit, with three
+coder's clock gate is closed, and 17 beside the registers unit, one of
+them a buffer that keeps a tapped net within the fan-out limit, with three
 spare diodes on its longest net (runs/eco.rst). One group holds one fix of the register shape
 with 22 gates and two flip-flops, and every other group a clock gate.
 

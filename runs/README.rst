@@ -64,6 +64,9 @@ without the SRAMs and pads.
    signoff-11        19171aa signoff    +0.384    0         +0.024    179      0     933,460      signoff-11.rst
    fn-id-range       db4c196 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
    fn-id-review      e6e1383 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   eco-trial         ccd9d43 metal ECO  +0.690    0         +0.029    n/a      0     933,460      eco.rst
+   signoff-12-record 01eba89 signoff    +0.384    0         +0.024    n/a      0     933,460      signoff-12.rst
+   signoff-12        fbc6403 signoff    +0.384    0         +0.024    n/a      0     933,460      signoff-12.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
@@ -148,6 +151,13 @@ global route's estimate, except try 4, which was routed and timed by
 sign-off's slack check. fn-6-lanes ran sign-off's function checks on the
 six-lane testbench and cases, and views-resets the timing models with the
 reset arcs on a six-lane layout of its own, whose slack is sign-off's.
+
+eco-trial is the first build of the metal ECO on release 2.1's layout,
+whose slack is the layout's own estimate on its extraction; sign-off's
+equiv check failed on it (runs/eco.rst, section 2). signoff-12-record is
+the whole sign-off of release 2.2 with make signoff-record, which renewed
+runs/signoff.csv, and signoff-12 is release 2.2 from a clean checkout. A
+metal ECO has no global route of its own, so their overflow is n/a.
 
 signoff-11-record is the whole sign-off of release 2.1's layout with the
 spare cells, with make signoff-record, which renewed runs/signoff.csv.

@@ -41,8 +41,9 @@ enables they are. The table below lists what it took from the spares.
                            8 sg13g2_mux2_1,
                            1 sg13g2_and2_1,
                            1 sg13g2_sdfrbpq_2
-   registers side    18    2 sg13g2_nor2_1,        spare_regs_0, spare_regs_1,
-                           3 sg13g2_nor2b_1,       spare_regs_2
+   registers side    19    1 sg13g2_buf_4,         spare_regs_0, spare_regs_1,
+                           2 sg13g2_nor2_1,        spare_regs_2
+                           3 sg13g2_nor2b_1,
                            6 sg13g2_and2_1,
                            1 sg13g2_or2_1,
                            2 sg13g2_mux2_1,
@@ -71,10 +72,17 @@ holds the register while the gate's enable (that of renorm_valid's gate) is
 low, made the two equal. The spare mix had room for it, and no spare was
 missing.
 
+The first record run of the patch then failed sign-off's electrical check:
+three nets that it tapped, access_addr[0], a repair buffer's output and a
+reset net, drove nine pins against the kit's fan-out limit of 8. The stage
+now lends such a reference a net of the same signal's buffer tree that has
+room, and access_addr[0], whose tree had none, takes a spare sg13g2_buf_4
+for its three new loads. The change then holds 34 gates.
+
 3 Routing and masks
 ===================
 
-94 nets were routed again: the new nets of the patch, the D nets of
+96 nets were routed again: the new nets of the patch, the D nets of
 rd_data[3] and irq, and the tie nets that the rewired pins left. The new
 net of id_range, which runs from the coder to the registers unit, went over
 the antenna ratio at three gates, and three spare diodes beside them
@@ -108,7 +116,7 @@ and outline items.
 The three new registers are spare scan flip-flops that release 2.1 stitched
 into its core_clk chains, so the 14 chains keep their count and lengths
 (701 or 702 flip-flops in each core_clk chain). Their D
-cones, the 33 gates of the patch, are observed at capture through them and
+cones, the 34 gates of the patch, are observed at capture through them and
 through rd_data[3] and irq, which were in the chains already. Their tied
 faults of release 2.1 become ordinary faults of the new logic. The scan
 shift and BIST runs of make netlist-sims pass on the final netlist (run
