@@ -34,7 +34,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.474, "target_ns": 8.474},
+    {"port": "core_clk", "period_ns": 8.0, "target_ns": 8.0},
     {"port": "comp_clk", "period_ns": 10.0, "target_ns": 10.0},
     {"port": "spi_sclk", "period_ns": 50.0, "target_ns": 50.0},
     {"port": "jtag_tck", "period_ns": 100.0, "target_ns": 100.0}

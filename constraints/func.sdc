@@ -8,7 +8,7 @@ set here [file dirname [info script]]
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name core_clk -period 8.474 [get_ports core_clk]
+create_clock -name core_clk -period 8.0   [get_ports core_clk]
 create_clock -name comp_clk -period 10.0  [get_ports comp_clk]
 create_clock -name spi_sclk -period 50.0  [get_ports spi_sclk]
 create_clock -name jtag_tck -period 100.0 [get_ports jtag_tck]

@@ -44,3 +44,43 @@ worst-paths: signoff/worst_paths.py tools/route_overflow.sh $(PATHS_CASES)
 	  fi; \
 	done
 	@$(PATHS_READ) $(PATHS_SIGNOFF) $(PATHS_ROUTE) $(PATHS_REPORT)
+
+# ----------------------------------------------------------------------------
+# Worst setup path of each class of the timing plan (specification §14)
+# ----------------------------------------------------------------------------
+
+# The routed DEF of CLASSES_BUILD with the slow parasitics of its sign-off
+# folder, timed with the project's constraints as they stand: release 2.2's
+# layout was timed so at 8.0 ns (run classes-2.2-at-8.0). Each bad case is
+# applied to the func output, and the reader must refuse it.
+CLASSES_BUILD   ?= $(BUILD)
+CLASSES_SIGNOFF ?= $(CLASSES_BUILD)/signoff/$(TOP)
+CLASSES_RUN     ?= $(notdir $(abspath $(CLASSES_BUILD)))
+CLASSES_DIR     := $(BUILD)/classes
+CLASSES_REPORT  := $(BUILD)/reports/path_classes.rst
+CLASSES_MODES   := func mbist
+CLASSES_CASES   := $(wildcard tests/cases/classes_*.sed)
+
+.PHONY: path-classes
+
+path-classes: flow/path_classes.tcl signoff/path_classes.py $(CLASSES_CASES)
+	@mkdir -p $(CLASSES_DIR) $(dir $(CLASSES_REPORT))
+	@for mode in $(CLASSES_MODES); do \
+	  FLOW_BUILD=$(CLASSES_BUILD)/flow CLASSES_MODE=$$mode CLASSES_OUT=$(CLASSES_DIR)/$$mode.txt \
+	    CLASSES_DEF=$(CLASSES_BUILD)/flow/$(TOP).final.def \
+	    CLASSES_SPEF=$(CLASSES_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	    openroad -exit -no_splash -threads 4 flow/path_classes.tcl > $(CLASSES_DIR)/$$mode.log 2>&1 \
+	    || { tail -5 $(CLASSES_DIR)/$$mode.log; exit 1; }; \
+	done
+	@for case in $(CLASSES_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  sed -f $$case $(CLASSES_DIR)/func.txt > $(CLASSES_DIR)/$$name.txt || exit 1; \
+	  if python3 signoff/path_classes.py --run $(CLASSES_RUN) $(CLASSES_DIR)/$$name.rst $(CLASSES_DIR)/$$name.txt \
+	       > $(CLASSES_DIR)/$$name.log 2>&1; then \
+	    echo "$$name passed path_classes, which must refuse it"; exit 1; \
+	  else \
+	    echo "$$name is refused by path_classes as it must be"; cat $(CLASSES_DIR)/$$name.log; \
+	  fi; \
+	done
+	@python3 signoff/path_classes.py --run $(CLASSES_RUN) $(CLASSES_REPORT) \
+	  $(foreach mode,$(CLASSES_MODES),$(CLASSES_DIR)/$(mode).txt)

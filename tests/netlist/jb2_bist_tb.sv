@@ -13,7 +13,7 @@ module jb2_bist_tb;
   localparam logic [3:0]  IR_MBIST_STATUS = 4'b1001;
   localparam logic [31:0] IDCODE          = 32'h0A32B001;
 
-  localparam real CORE_PERIOD_NS = 8.474;
+  localparam real CORE_PERIOD_NS = 8.0;
   localparam real COMP_PERIOD_NS = 10.0;
   localparam real RESET_NS       = 100.0;
   localparam real GROUP_LIMIT_NS = 400000.0;

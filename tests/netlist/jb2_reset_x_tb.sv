@@ -8,7 +8,7 @@ module jb2_reset_x_tb;
 
   localparam logic [3:0]  IR_IDCODE      = 4'b0001;
   localparam logic [31:0] IDCODE         = 32'h0A32B001;
-  localparam real         CORE_PERIOD_NS = 8.474;
+  localparam real         CORE_PERIOD_NS = 8.0;
   localparam real         COMP_PERIOD_NS = 10.0;
   localparam real         RESET_NS       = 100.0;
   localparam real         IDLE_NS        = 3000.0;

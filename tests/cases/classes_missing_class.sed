@@ -1,0 +1,1 @@
+s/^class lanes .*/class lanes missing/
