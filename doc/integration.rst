@@ -8,12 +8,12 @@ kingaroy-jb2 integration notes
 The kingaroy-jb2 is a JBIG2 text-region codec delivered as one flat die,
 ``jb2_chip``, in IHP SG13G2. It holds the pad ring, six match lanes with a
 192-symbol dictionary, eleven SRAMs and about 32,000 logic cells, and runs
-its core at 118 MHz. The scanner's image processor sends components on the
-north edge and takes the coded output on the east edge, both on its own
-port clock. The host reaches the registers through SPI and the test logic
-through JTAG, both on the south edge. The records, registers and resets are
-given in the specification, and what is seen at the ports in the interface
-document.
+its core at 125 MHz (core_clk 8.0 ns). The scanner's image processor sends
+components on the north edge and takes the coded output on the east edge,
+both on its own port clock. The host reaches the registers through SPI and
+the test logic through JTAG, both on the south edge. The records, registers
+and resets are given in the specification, and what is seen at the ports in
+the interface document.
 
 Release 2.0 is the six-lane derivative of release 1.1. It adds a sixth
 lane with its dictionary bank, keeps the pinout, clocks and throughput, and
@@ -23,6 +23,12 @@ gave SIGNOFF PASS on the six-lane layout with all 29 of its checks
 passing. Every figure of these notes that comes from a run names it in the
 title of its table, and every such table is that of run signoff-10.
 Section 13 lists what is still open.
+
+Release 3.0 is the 125 MHz speed grade of release 2.2. The function, RTL,
+pinout and port budgets are those of release 2.2, and only the core_clk
+period changes, from 8.474 ns to 8.0 ns, on a new mask set (section 6.1).
+The tables of run signoff-10 were made at 8.474 ns and stand until the
+release run of 3.0 gives its own.
 
 .. table:: Die, run signoff-10
 
@@ -256,7 +262,7 @@ or to the pad. Scan gives the chain of each scan input and output.
    east  21 of 23 code_data[14]     sg13g2_IOPadOut16mA out    code_clk out 5.0 ns         out 25.0 ns
    east  22 of 23 code_data[15]     sg13g2_IOPadOut16mA out    code_clk out 5.0 ns         out 25.0 ns
    east  23 of 23 code_clk          sg13g2_IOPadOut16mA out    code_clk comp_clk forwarded comp_clk forwarded
-   south 1 of 20  core_clk          sg13g2_IOPadIn      in     core_clk period 8.474 ns    period 40 ns
+   south 1 of 20  core_clk          sg13g2_IOPadIn      in     core_clk period 8 ns        period 40 ns
    south 2 of 20  rst_n             sg13g2_IOPadIn      in     none     async, max 8.0 ns  async, max 8.0 ns
    south 3 of 20  test_mode         sg13g2_IOPadIn      in     none     held at 0          held at 1                test mode
    south 4 of 20  scan_en           sg13g2_IOPadIn      in     none     held at 0          core_clk, in 20.0 ns     enable
@@ -418,7 +424,8 @@ each mode, and their sources by the specification (section 7).
    ========= ============ ============= ======================== ==================================
    Clock     Functional   Shift         Pad                      Source
    ========= ============ ============= ======================== ==================================
-   core_clk  8.474 ns     40 ns         south, slot 1            board oscillator
+   core_clk  8.0 to       40 ns         south, slot 1            board oscillator
+             8.474 ns
    comp_clk  10.0 ns      40 ns         north, slot 23           image processor, with comp_data
    code_clk  as comp_clk  as comp_clk   east, slot 23, output    comp_clk forwarded with code_data
    spi_sclk  50 ns or     40 ns, high   south, slot 9            host, during frames only
@@ -473,6 +480,58 @@ The insertion and skew figures are those of the project's clock check
 on the routed layout with extracted parasitics. The latency is that of
 sign-off's clocks check.
 
+6.1 Core clock period
+---------------------
+
+Release 3.0 is signed off at a core_clk period of 8.0 ns (125 MHz) in
+functional and BIST modes. Setup and recovery on core_clk paths that close
+at 8.0 ns also close at any longer period, and hold does not depend on the
+period. The ports are timed on comp_clk, code_clk, spi_sclk and jtag_tck,
+and in shift mode on the 40 ns shift clocks, none of which change, so no
+port budget depends on the core_clk period. The part may therefore be run
+at any core_clk period from 8.0 ns to 8.474 ns. At 8.474 ns (118 MHz), the
+longest period of the specification's limits, it runs as the release 2.2
+part does, with every port budget unchanged.
+
+Within that range every cycle count of the specification and the interface
+holds as it stands, and every time that the core counts in core_clk cycles
+grows in proportion to the period. A host sees the same records, registers
+and order of events at a longer period, and waits longer for them. The main
+such times are listed below at both ends of the range. Section 8 gives the
+start-up and section 9.3 the BIST times.
+
+.. table:: Times counted in core_clk cycles
+
+   ======================================== ======== ========= =========
+   Figure                                   Cycles   8.0 ns    8.474 ns
+   ======================================== ======== ========= =========
+   32x32 component, refinement, at most     3,400    27.2 us   28.8 us
+   32x32 component, exact match, at most    700      5.6 us    5.9 us
+   datapath reset, both sides held at least 32       256 ns    271 ns
+   SPI and TAP handshakes, settling after   4        32 ns     34 ns
+   their reset
+   ======================================== ======== ========= =========
+
+No rule of the RTL depends on the ratio of core_clk to comp_clk. The queues
+pass Gray-coded pointers through two-stage synchronizers and hold each side
+by valid and ready. The datapath reset holds both sides until the core has
+seen the port side in reset and ends only when both sides are out of it,
+and the BIST step on comp_clk is started and ended by toggles
+(specification, sections 7 and 8.2). The longest record, a refined
+INSTANCE of 68 words, takes 680 ns at its port, well inside the 5.6 us of
+the shorter cycle limit, so the port rate bounds no stream in the range.
+The SPI side sets no bound either. A read frame leaves eight spi_sclk
+cycles (400 ns) between its request and the load of its read data, and the
+register side takes about five core_clk cycles (40 ns at 8.0 ns) of them.
+
+The one bound on the core period comes from the crossing constraints.
+Every path between two clocks is held to 8.0 ns (constraints/crossings.sdc),
+the longest bound that the specification's limits allow, so that the bits
+of a Gray-coded pointer (specification, section 7) reach their synchronizer
+within one period of the clock that launches them. At a core_clk period of
+8.0 ns the bound equals that period, and a shorter period would need a
+tighter bound. This sets the short end of the range.
+
 7 Resets
 ========
 
@@ -490,6 +549,15 @@ are those of the specification (section 7), listed below.
                   handshake
    spi_cs_n high  the SPI frame logic                    100 ns high
    ============== ====================================== =======================================
+
+The lengths in ns are host rules and do not change with the core_clk
+period. Every register that a reset clears is cleared asynchronously, so a
+reset needs no clock edge while it is asserted, only the time for the
+assertion to pass the pads, which the constraints bound at 8 ns (section
+11.1), and the reset nets behind them. At 8.0 ns the 100 ns of rst_n span
+12 core_clk cycles (11 at 8.474 ns) and 10 comp_clk cycles, none of which
+it needs. The datapath reset counts its own length in core_clk cycles
+(section 6.1).
 
 rst_n must be held low from power-up until both supplies are within range
 and core_clk and comp_clk run, and then for at least its minimum length.
@@ -518,7 +586,7 @@ addresses and fields are those of the specification, section 5.
    raise it.
 3. Read ID over SPI and check its value. A frame may start at any time
    after rst_n rises. The register side takes requests within about ten
-   core_clk cycles (85 ns) of the rise, and a frame raises its request no
+   core_clk cycles (80 ns) of the rise, and a frame raises its request no
    earlier than 375 ns after spi_cs_n falls.
 4. Write THRESHOLD if its reset value does not suit, and IRQ_ENABLE, for
    example with END_DONE alone.
@@ -610,12 +678,38 @@ specification (section 8.2). The host or tester follows these steps:
 
 BIST entry sets STATUS.BIST_LOCK, which holds comp_ready and code_valid low
 until the datapath reset of step 4. The SRAMs must be tested in groups that
-draw less than the peak load. The groups below are those of the BIST
-simulation, which passed on the hand-off netlist with a fault planted in each
-of the 16 ports. The time runs from the start to the first status read with
-done set. The power is that of sign-off's power check over each group's
-window, beside the exact-match stream and the peak window, from make
-power-runs on the layout of run signoff-10.
+draw less than the peak load.
+
+March C- makes ten accesses a word. A step on core_clk takes 5,120 cycles
+over the 512 addresses of its controller, on the queues' 256-word ports as
+well, and five more to enter and leave. The step on comp_clk takes 2,565
+comp_clk cycles over 256 words. With the handshakes, each group sets done
+after the cycles below, counted from the Update-DR that starts it. The
+times at 8.0 ns follow from these counts and the RTL, and no netlist has
+been simulated at that period yet.
+
+.. table:: BIST groups, cycles to done
+
+   ================= =========== =========== ========================= ========
+   Group             MBIST_CTRL  Ports       Cycles                    8.0 ns
+   ================= =========== =========== ========================= ========
+   u_bank0 to 2      0x007       0 to 2      about 5,135 core_clk      41.1 us
+   u_bank3 to 5      0x038       3 to 5      about 5,135 core_clk      41.1 us
+   context memories  0x1C0       6 to 11     about 10,260 core_clk     82.1 us
+   queues            0x600       12 to 15    about 5,140 core_clk and  66.8 us
+                                             2,570 comp_clk
+   ================= =========== =========== ========================= ========
+
+The done bit passes a two-stage synchronizer on jtag_tck and is captured
+at the start of a 23-cycle scan of MBIST_STATUS, so a tester that scans
+back to back has it 22 to 45 jtag_tck cycles after it is set. The groups of
+the table below are those of the BIST simulation, which passed on the
+hand-off netlist of run signoff-10, at a core_clk period of 8.474 ns, with
+a fault planted in each of the 16 ports. Its time runs from the start to
+the end of the first status scan with done set. The power is that of
+sign-off's power check over each group's window, beside the exact-match
+stream and the peak window, from make power-runs on the layout of run
+signoff-10.
 
 .. table:: BIST groups and power, run signoff-10
 

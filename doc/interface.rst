@@ -22,7 +22,7 @@ sg13g2_buf_4 equivalent and every output carries 5 pF.
    code_data[15:0] out    east   code_clk   output delay 5.0 ns
    code_valid      out    east   code_clk   output delay 5.0 ns
    code_ready      in     east   code_clk   input delay 4.5 ns
-   core_clk        in     south  core_clk   8.474 ns, westmost pad
+   core_clk        in     south  core_clk   8.0 ns to 8.474 ns, westmost pad
    rst_n           in     south  none       asynchronous, low active
    spi_sclk        in     south  spi_sclk   50 ns or slower, runs in frames only
    spi_cs_n        in     south  spi_sclk   input delay 20 ns, also an asynchronous clear
@@ -331,10 +331,10 @@ against exactly the slot content of section 3.1.
 3.6 Host procedure
 ------------------
 
-A release 2.2 part is found by writing 0x0008 to IRQ_ENABLE and reading it
-back. Bit 3 reads 1 on release 2.2 and 0 on earlier releases, whose ID
-register holds the same 0x4A32. The driver must then restore IRQ_ENABLE.
-For every decode page the host takes the following steps:
+A part of release 2.2 or later is found by writing 0x0008 to IRQ_ENABLE
+and reading it back. Bit 3 reads 1 from release 2.2 on and 0 on earlier
+releases, whose ID register holds the same 0x4A32. The driver must then
+restore IRQ_ENABLE. For every decode page the host takes the following steps:
 
 1. End the coded data with a marker (section 3.5). A driver that cannot
    must run a time-out and start a datapath reset when it expires.
