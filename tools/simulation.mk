@@ -172,3 +172,49 @@ mutant-bank5:
 	   fi; \
 	 done; \
 	 test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# The testbench at other core periods
+# ----------------------------------------------------------------------------
+
+# Every run of design.json's bench on the RTL at each core period, with
+# +period_ns last as sign-off gives it. A run passes with exit status 0, a
+# BENCH PASS line and no BENCH FAIL line. The SRAM models are those of
+# sign-off's configuration.
+PERIOD_DIR   := $(BUILD)/bench_periods
+PERIODS      ?= 8.0 8.474
+PERIOD_RUNS  := $(shell python3 -c 'import json; print("\n".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+PERIOD_BAD   := tests/cases/mutant_bank5_read.sed
+PERIOD_MODELS := $(filter-out %RM_IHPSG13_2P_256x16_c2_bm_bist.v,$(SIM_MODELS)) tb/jb2_tb_queue_sram.sv
+
+.PHONY: bench-periods
+
+bench-periods:
+	@rm -rf $(PERIOD_DIR) && mkdir -p $(PERIOD_DIR)
+	@failed=0; \
+	 for period in $(PERIODS); do \
+	   for run in $(PERIOD_RUNS); do \
+	     args=$$(echo $$run | tr ',' ' '); name=$$(echo $$run | sed 's/+test=//; s/,.*//'); \
+	     log=$(PERIOD_DIR)/$$name.$$period.log; \
+	     $(MUTANT_POPPY) $(PERIOD_MODELS) $(SIM_RTL) $(MUTANT_BENCH) --top jb2_tb $$args +period_ns=$$period \
+	       > $$log 2>&1; status=$$?; \
+	     if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	       echo "PASS $$name at $$period ns"; \
+	     else \
+	       echo "FAIL $$name at $$period ns, see $$log"; failed=$$((failed + 1)); \
+	     fi; \
+	   done; \
+	 done; \
+	 test $$failed -eq 0
+	@copy=$(PERIOD_DIR)/bad_input; mkdir -p $$copy/rtl; \
+	 for file in $(SIM_RTL); do sed -f $(PERIOD_BAD) $$file > $$copy/$$file || exit 1; done; \
+	 caught=""; \
+	 for run in $(PERIOD_RUNS); do \
+	   args=$$(echo $$run | tr ',' ' '); name=$$(echo $$run | sed 's/+test=//; s/,.*//'); \
+	   log=$$copy/$$name.log; \
+	   $(MUTANT_POPPY) $(PERIOD_MODELS) $$(for file in $(SIM_RTL); do echo $$copy/$$file; done) $(MUTANT_BENCH) \
+	     --top jb2_tb $$args +period_ns=$(firstword $(PERIODS)) > $$log 2>&1; status=$$?; \
+	   if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $$log || grep -q "BENCH FAIL" $$log; then caught="$$caught $$name"; fi; \
+	 done; \
+	 if [ -z "$$caught" ]; then echo "FAIL bad input $(PERIOD_BAD) passes every run"; exit 1; fi; \
+	 echo "bad input $(PERIOD_BAD) fails as it must, in$$caught"
