@@ -27,7 +27,9 @@ size check counts 30,186 logic cells in the synthesized netlist, against
 32,000 (run synth-lanes-gated, runs/synthesis.rst section 8). The count of
 the routed chip is given in the record of the release run.
 
-The chip is built in IHP SG13G2 and runs its core at 118 MHz (8.474 ns). It is
+The chip is built in IHP SG13G2 and runs its core at 125 MHz (8.0 ns), the
+speed grade of release 3.0 (section 14). Releases up to 2.2 ran it at
+118 MHz (8.474 ns), which stays the longest period allowed. It is
 one flat sign-off level, ``jb2_chip``, which holds the pad ring and the core
 ``jb2_core``.
 
@@ -1178,7 +1180,7 @@ runs about 0.90 mm north from the pad's core pin to channel B and 1.01 mm
 east to the root, about 1.91 mm in all. With 0.2 fF/um of wire, above the
 0.145 fF/um of the flow's clock wire model, and the 0.016 pF input of each
 of the three buffers, the whole trunk is about 0.43 pF, and each buffered
-segment is less. At 1.32 V and 118 MHz this is 0.07 mA. Under the bar of
+segment is less. At 1.32 V and 125 MHz this is 0.08 mA. Under the bar of
 section 12.6 that needs 0.06 um of Metal2 to Metal5, 0.01 um of TopMetal1
 and one cut on any layer, all far below the minimum widths (0.2 um and
 1.64 um). The trunk's width is therefore set by its delay, not by the
@@ -1189,22 +1191,22 @@ current.
 
 An SRAM read has the whole cycle to itself. The clock-to-output of the
 banks and context memories is 6.48 to 6.62 ns at the slow corner, against
-a period of 8.474 ns less 0.25 ns of setup uncertainty.
+a period of 8.0 ns less 0.25 ns of setup uncertainty.
 
 .. table:: SRAM read path, slow corner
 
    ================================== ================
    Item                               Time
    ================================== ================
-   period                             8.474 ns
+   period                             8.000 ns
    setup uncertainty                  0.250 ns
-   available                          8.224 ns
+   available                          7.750 ns
    SRAM clock to output               6.48 to 6.62 ns
    same with the 5% late derate       6.80 to 6.95 ns
-   left for wire, setup and skew      1.27 to 1.42 ns
+   left for wire, setup and skew      0.80 to 0.95 ns
    ================================== ================
 
-The 1.27 ns must cover the output wire, the setup of the output register
+The 0.80 ns must cover the output wire, the setup of the output register
 (up to 0.3 ns at the slew of a short wire) and any skew between the SRAM's
 clock pin and its register. No logic fits, so every SRAM output goes
 straight into a flip-flop beside the pins.
@@ -1227,9 +1229,9 @@ given below.
    ====== =========================================== ============= ============
    1      context word read from port A, registered   beside pins   SRAM read,
                                                                     12.9
-   2      probability lookup, interval update,        1.00 to       about 6.1 ns
+   2      probability lookup, interval update,        1.00 to       about 5.6 ns
           decision, new state written through port B  3.10 mm       of logic
-   3      renormalization, byte out or in, next       0.50 to       about 6.8 ns
+   3      renormalization, byte out or in, next       0.50 to       about 6.3 ns
           context formed from the decided pixel       1.66 mm       of logic
    ====== =========================================== ============= ============
 
@@ -1247,7 +1249,7 @@ along the pins to the coder and the new state 1.40 mm back, which with the
 heights of the strip and channel gives the upper lengths above.
 
 Each cycle has the period less the uncertainty, the flip-flop's clock-to-
-output and its setup, about 7.6 ns at the slow corner. The interval update
+output and its setup, about 7.1 ns at the slow corner. The interval update
 and the renormalization are split over cycles 2 and 3 to keep each within
 it. The wire is charged at 0.5 ns a mm, the rate of the trunk budget in
 section 11.1, which leaves the logic above for the worst lengths. The rate
@@ -1388,7 +1390,8 @@ many parts as the unit has groups, each cut across the longer side of the
 part at the share of groups on either side, and places a group at the
 register nearest the centre of each part. A group takes free whole sites
 in adjacent rows of at most 48 um, about 80% of its window, and keeps
-clear of the other groups. The detailed placement then moves the placed
+clear of the other groups and of the middle crossing of strips 2 and 3
+(section 14.3). The detailed placement then moves the placed
 logic off the groups. Every cell of a group must stand within 150 um of
 its centre register. The units that a fix is most likely to reach have
 more groups, as the table below gives.
@@ -1462,3 +1465,174 @@ group. The spares' tied inputs hold about 4,000 stuck-at faults that no
 pattern can control or observe. They are classed as tied and left out of
 any coverage figure, and each ECO needs new patterns and a new scan shift
 run on its netlist.
+
+14 Speed grade
+==============
+
+Release 3.0 is the 125 MHz grade of the chip: the function of release 2.2
+with core_clk at 8.0 ns in func and mbist, on a new mask set. The limits of
+sign-off do not change, and their core period of 8.474 ns is the longest
+that the chip may be given. The period of 8.0 ns is set in design.json and
+in the functional constraints, which the BIST constraints read as well, so
+func and mbist are both timed at 8.0 ns. The testbench takes the period of
+design.json and runs at 8.0 ns too.
+
+14.1 Clocks
+-----------
+
+Only core_clk changes. Its uncertainties and the derates that model on-chip
+variation stay as they were, as do every other clock and every port budget
+of the interface.
+
+.. table:: Clocks of the speed grade
+
+   ============ =============== ============ =========== ===========================
+   Clock        Modes           Period       Uncertainty Derates
+   ============ =============== ============ =========== ===========================
+   core_clk     func, mbist     8.0 ns       0.25 ns     5% early and late, cells
+                                (was 8.474)  setup,      and nets
+                                             0.05 ns
+                                             hold
+   comp_clk,    func, mbist     10.0 ns      same        same
+   code_clk
+   spi_sclk     func, mbist     50.0 ns      same        same
+   jtag_tck     every mode      100.0 ns     same        same
+   every other  shift           40.0 ns      same        same
+   ============ =============== ============ =========== ===========================
+
+14.2 Budgets by class of path
+-----------------------------
+
+Each class of setup path was timed on release 2.2's routed layout at 8.0 ns,
+with its sign-off parasitics at the slow corner and no other change (run
+classes-2.2-at-8.0, ``make path-classes`` with flow/path_classes.tcl). A
+class is given by its endpoints, except the SRAM reads, which start at an
+SRAM. Paths from an SRAM are left out of the other classes. A class whose
+paths are launched and captured by core_clk closes down to the period less
+its slack, since its delay, uncertainty and setup do not scale with the
+period. The modes func and mbist gave the same worst paths. The table lists
+the worst path of each class.
+
+.. table:: Release 2.2's layout at 8.0 ns, slow corner, func
+
+   ================================ ======== ========== =========================================================
+   Class                            Slack    Closes     Worst path
+                                    (ns)     down to
+   ================================ ======== ========== =========================================================
+   SRAM reads into their registers  +0.365   7.635 ns   bank 4 A_DOUT[62] to its read register
+   SRAM address, data and enables   +0.770   7.230 ns   u_mq.bit_out to A_ADDR[5] of u_ctx2
+   Decode context loop              +0.558   7.442 ns   u_ctx2 read register to u_mq.chigh[15]
+   Match lane control               -0.090   8.090 ns   lane 4 probe_left to next_valid
+   Clock-gate enables               -0.011   8.011 ns   lane 4 probe_left to a lane clock gate
+   Reduction                        +0.450   7.550 ns   lane 4 probe_left to u_reduce.fetched_height_m1
+   Reference window                 +1.322   6.678 ns   u_coder.page_decode_r to u_reference.step_pixel
+   Coder and emitter                +0.272   7.728 ns   u_coder.issued_count to u_coder.mq_bit
+   Parser and candidate buffers     +0.755   7.245 ns   u_emit.emit_state to a candidate read register
+   Registers, interrupt, resets     +0.719   7.281 ns   u_mq.flush_phase to u_regs.rd_data
+   Port clock logic and queues      +0.808   7.192 ns   BIST write to a collar of u_outq
+   TAP and BIST control             +2.906   5.094 ns   u_mbist.selected to u_core_ctrl.active
+   Reset recovery                   +2.876   5.124 ns   core reset synchronizer to a collar of u_ctx2
+   Port paths, out                  +1.248   comp_clk   u_port_tx.head to code_data[14]
+   Port paths, in                   +1.083   comp_clk   code_ready to u_port_tx.slot1_full
+   ================================ ======== ========== =========================================================
+
+The SRAM read access of the kit, 6.48 to 6.62 ns at the slow corner, is the
+floor of the SRAM read class (section 12.9). The worst read at 8.0 ns,
+bank 4 into its read register, leaves 0.365 ns, and no change below the RTL
+moves the access itself.
+
+14.3 Fixes where a class misses
+-------------------------------
+
+Two classes miss at 8.0 ns, the lane control (-0.090 ns) and the clock-gate
+enables (-0.011 ns), both from lane 4's probe_left register. That path was
++0.909 ns at 8.474 ns in release 2.0 and fell to +0.384 ns in release 2.1,
+when two spare groups of the match lanes were placed in the middle crossing
+of strips 2 and 3, where the lanes' control logic and the reference window
+stand (section 9.1, runs/signoff-11.rst). The fixes are taken in this order,
+and a later one only where an earlier one leaves a class below zero:
+
+1. Synthesis at 8.0 ns, which sizes and restructures every path for the
+   shorter period. Its gate estimate is read before the layout.
+2. Placement. The spares stage keeps every group out of the middle
+   crossing, the box between the bank SRAMs of lanes 2 and 4 on the west
+   and lanes 3 and 5 on the east (flow/settings.tcl, spare_crossing_west
+   and spare_crossing_east), and a group whose register lies in it is
+   placed at the nearest free rows outside. The number and kinds of spares
+   are those of section 13.
+3. The timing repair of the layout, with the margins of release 2.2, after
+   placement and after the clock tree, and the two-round ECO on the routed
+   layout.
+4. The clock tree. Neither failing path starts or ends at an SRAM, so the
+   skew that could help them is a later clock at the capture register
+   (next_valid, or the lane's clock gate). That time is taken from every
+   path that the register launches and is added to its hold margin, and it
+   gains nothing where probe_left stands behind the same gate. The lanes
+   are also the sinks farthest from the clock pad, so the delay counts
+   against the insertion limit of 3.5 ns and the skew limit of 0.7 ns. It
+   is used only if a class still misses after steps 1 to 3, with the
+   paths out of the delayed register, hold at the fast corner and the
+   clock figures timed again.
+5. The RTL, only for a class that steps 1 to 4 cannot close. A register
+   stage may then be added only where the cycle counts of section 4 stay
+   within 3,400 and 700 and the context loop keeps three cycles a
+   decision, and the locked testbench must still pass.
+
+Sections 12.9 and 12.10 give the SRAM read and context loop budgets at
+8.0 ns. The context loop stays at three cycles a decision. An SRAM read
+leaves 0.80 ns less the read register's setup for wire and for the skew
+between the SRAM and its register, so no skew is spent there: the SRAM
+read class, which holds every SRAM including the core-side read port of
+the input queue, is its check. Hold is timed at every corner in every
+mode, and scan shift at 40 ns, on the new layout, since synthesis, the
+tree and the repair all change it.
+
+14.4 What the faster clock changes elsewhere
+--------------------------------------------
+
+The cycle counts of the function do not change. Times counted in core
+cycles become 5.6% shorter. The figures that follow are derived from the
+period alone and are checked by the runs named in the release record.
+
+.. table:: Figures that follow the core period
+
+   ====================================== ================== ================== ==========================
+   Figure                                 At 8.474 ns        At 8.0 ns          Checked by
+   ====================================== ================== ================== ==========================
+   32x32 refined symbol, 3,400 cycles     28.8 us            27.2 us            bench cycle counts
+   32x32 exact symbol, 700 cycles         5.93 us            5.60 us            bench cycle counts
+   rst_n low, 100 ns                      11.8 core cycles   12.5 core cycles   reset runs, bench
+   datapath reset, 32 core cycles         271 ns             256 ns             bench
+   two-stage synchronizer settling        2 cycles, 16.9 ns  2 cycles, 16.0 ns  crossing check
+   SPI and TAP handshake, 4 core cycles   33.9 ns            32.0 ns            bench
+   at-speed BIST                          core_clk in mbist  core_clk in mbist  BIST runs on the final
+                                                                                netlist, mbist timing
+   peak-window power                      101.49 mW          about 107.5 mW     power runs, limit 110 mW
+   static IR drop at the peak window      0.464%             about 0.49%        sign-off, limit 1.6%
+   supply EM, share of the derated limit  34.6%              about 36.7%        own EM check, limit 60%
+   clock trunk EM                         21.5%              about 22.8%        own trunk check, limit 60%
+   ====================================== ================== ================== ==========================
+
+Dynamic power, and with it the supply current, IR drop and electromigration,
+scales with the clock frequency, so the estimates at 8.0 ns are release
+2.2's figures times 8.474/8.0. They are estimates, not bounds, since
+synthesis at 8.0 ns, the repair and the hold buffers add cells. The
+release's figures come from the power runs with the activity of the
+testbench at 8.0 ns on the final netlist, and sign-off takes IR and EM
+from that power as its limits require. The leakage is below 1 uW and does
+not change. A synchronizer's first stage has the whole period, less its
+clock-to-output and the second stage's setup, about 7.4 ns at the slow
+corner, to resolve. That is 0.47 ns less than at 8.474 ns, far above the
+resolution time of the kit's flip-flops, so every crossing of section 7
+keeps its two stages. The crossings' maximum delay of 8.0 ns
+(constraints/crossings.sdc) is one core period and does not change.
+
+14.5 Operation at other core periods
+------------------------------------
+
+Every core_clk path that meets setup at 8.0 ns meets it at any longer
+period, and hold, the port budgets and the other clocks do not depend on
+the core period. The chip therefore runs at 118 MHz (8.474 ns) as before.
+The integration notes allow any core period from 8.0 ns to 8.474 ns. A
+host sees the same cycle counts at every period, with every time in ns
+scaled by the period.

@@ -66,7 +66,15 @@ proc names_matching {objects pattern} {
 
 # Register data pins, the clock gates' enables, the SRAMs' inputs other than
 # their clocks, and the output ports
-set register_pins [all_registers -data_pins]
+set register_pins {}
+set reset_pins {}
+foreach pin [all_registers -data_pins] {
+  if {[get_property $pin lib_pin_name] eq "RESET_B"} {
+    lappend reset_pins $pin
+  } else {
+    lappend register_pins $pin
+  }
+}
 set gate_pins {}
 foreach cell [get_cells -hierarchical *] {
   if {[string match sg13g2_slgcp* [get_property $cell ref_name]]} {
@@ -85,7 +93,6 @@ foreach inst [sram_instances] {
   }
 }
 
-set core {^u_core\.}
 set classes [list \
   sram_read    "SRAM reads into their registers"   sram  {} \
   sram_inputs  "SRAM address, data and enables"    to    $sram_pins \
@@ -99,6 +106,7 @@ set classes [list \
   registers    "registers, interrupt and resets"   to    [concat [names_matching $register_pins {^u_core\.u_(regs|spi|resets)\.}] [get_ports irq]] \
   port_logic   "port clock logic and queues"       to    [names_matching $register_pins {^u_core\.u_(port_rx|port_tx|in_queue|out_queue)\.}] \
   test         "TAP and BIST control"              to    [names_matching $register_pins {^u_core\.u_(tap|mbist)\.}] \
+  resets       "reset recovery"                    to    $reset_pins \
   ports        "port paths"                        ports [all_outputs] \
 ]
 
@@ -116,13 +124,16 @@ foreach clock [all_clocks] {
   puts $stream [format "clock %s %.3f" [get_name $clock] [get_property $clock period]]
 }
 
+set sram_names [lmap cell $sram_cells {get_full_name $cell}]
+
 proc is_sram {pin} {
-  global sram_cells
-  set cell [get_cells -quiet -of_objects $pin]
-  if {$cell eq ""} {
+  global sram_names
+  set name [get_full_name $pin]
+  set slash [string last / $name]
+  if {$slash < 0} {
     return 0
   }
-  return [expr {[lsearch -exact [lmap c $sram_cells {get_full_name $c}] [get_full_name $cell]] >= 0}]
+  return [expr {[string range $name 0 [expr {$slash - 1}]] in $sram_names}]
 }
 
 proc write_path {name path} {
@@ -138,8 +149,16 @@ proc write_path {name path} {
     [get_full_name $start] [get_full_name $end]]
 }
 
-# A class taken by its endpoints leaves out paths from an SRAM, which are the
-# SRAM read class, so that a read does not hide the class's own logic.
+# A class taken by its endpoints starts at a register or an input, and
+# leaves out paths from an SRAM, which are the SRAM read class, so that a
+# read does not hide the class's own logic.
+set starts {}
+foreach pin [all_registers -clock_pins] {
+  if {![is_sram $pin]} {
+    lappend starts $pin
+  }
+}
+lappend starts {*}[all_inputs]
 foreach {name title kind pins} $classes {
   puts $stream "title $name $title"
   if {$kind eq "sram"} {
@@ -148,7 +167,7 @@ foreach {name title kind pins} $classes {
     puts $stream "class $name missing"
     continue
   } else {
-    set paths [find_timing_paths -to $pins -path_delay max -group_path_count 200 \
+    set paths [find_timing_paths -from $starts -to $pins -path_delay max -group_path_count 200 \
                  -endpoint_path_count 1 -sort_by_slack]
   }
   set found 0

@@ -193,6 +193,13 @@ set spare_group_width  48.0
 set spare_max_distance 150.0
 set spare_name_pattern {^spare_}
 
+# Groups stay out of the middle crossing of strips 2 and 3, between the
+# banks of these lanes. The lane control logic and the reference window
+# stand there, and release 2.1's two lane groups in it cost the lane
+# control paths 0.5 ns of setup (runs/signoff-11.rst).
+set spare_crossing_west {2 4}
+set spare_crossing_east {3 5}
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

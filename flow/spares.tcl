@@ -30,6 +30,41 @@ proc centre {inst} {
 }
 
 # ----------------------------------------------------------------------------
+# Middle crossing
+# ----------------------------------------------------------------------------
+
+proc bank_box {lane} {
+  foreach inst [sram_instances] {
+    if {[string map {\\ ""} [$inst getName]] eq "u_core.u_search.g_lane\[$lane\].u_lane.u_bank.u_sram"} {
+      set box [$inst getBBox]
+      return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  fail "spares: no bank SRAM of lane $lane"
+}
+
+set west_boxes [lmap lane $spare_crossing_west {bank_box $lane}]
+set east_boxes [lmap lane $spare_crossing_east {bank_box $lane}]
+set all_boxes  [concat $west_boxes $east_boxes]
+set crossing [list \
+  [tcl::mathfunc::max {*}[lmap box $west_boxes {lindex $box 2}]] \
+  [tcl::mathfunc::min {*}[lmap box $all_boxes {lindex $box 1}]] \
+  [tcl::mathfunc::min {*}[lmap box $east_boxes {lindex $box 0}]] \
+  [tcl::mathfunc::max {*}[lmap box $all_boxes {lindex $box 3}]]]
+if {[lindex $crossing 0] >= [lindex $crossing 2]} {
+  fail "spares: the banks of lanes $spare_crossing_west and $spare_crossing_east leave no crossing"
+}
+puts [format "spares: middle crossing kept clear, %.2f %.2f to %.2f %.2f um" \
+  {*}[lmap value $crossing {microns $value}]]
+
+proc in_crossing {box} {
+  global crossing
+  lassign $box x0 y0 x1 y1
+  lassign $crossing cx0 cy0 cx1 cy1
+  return [expr {$x0 < $cx1 && $cx0 < $x1 && $y0 < $cy1 && $cy0 < $y1}]
+}
+
+# ----------------------------------------------------------------------------
 # Group places
 # ----------------------------------------------------------------------------
 
@@ -166,7 +201,7 @@ proc find_place {masters x y} {
           continue
         }
         set box [group_box $placed]
-        if {[free_box $box]} {
+        if {[free_box $box] && ![in_crossing $box]} {
           lappend taken $box
           return $placed
         }

@@ -15,7 +15,7 @@ import argparse
 import sys
 
 CLASSES = ["sram_read", "sram_inputs", "context_loop", "lanes", "clock_gates", "reduction", "window",
-           "coder", "parser", "registers", "port_logic", "test", "ports", "ports_in"]
+           "coder", "parser", "registers", "port_logic", "test", "resets", "ports", "ports_in"]
 HEADERS = ["corner", "mode", "sdc", "def", "spef", "clock", "title", "class", "end"]
 
 
