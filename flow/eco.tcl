@@ -23,6 +23,8 @@ set trunk [trunk_nets]
 # the round before it.
 set changed_total  0
 set rerouted_total 0
+set route_seconds  0
+set converged      0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # Extracted wires
@@ -108,11 +110,24 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   incr rerouted_total [array size rerouted]
   global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
 
+  # The routes of a round's changes are judged only by the next round's
+  # extraction, so the rounds end with one that changes nothing. A buffer
+  # added in the last of two rounds of the 8.0 ns layout was routed round
+  # strip 2 and left a bank write pin at 0.608 ns of slew against 0.595 ns.
+  if {$changed_cells == 0 && [array size rerouted] == 0} {
+    set converged 1
+    break
+  }
+
   # Route
   set route_seconds [route_signals]
   array unset cells_before
   array unset pins_before
   array unset rerouted
+}
+
+if {!$converged} {
+  fail "eco: round $eco_rounds still changed cells, so its routes were never extracted"
 }
 
 check_supplies eco

@@ -347,8 +347,9 @@ set eco_cap_margin     20
 # 0.01 ns of sign-off's, above and below (runs/hold_buffers.rst).
 set eco_hold_margin    0.03
 
-# Rounds of repair and routing on the extracted routes
-set eco_rounds         2
+# Most rounds of repair and routing on the extracted routes; the last one
+# must find nothing to change
+set eco_rounds         4
 
 # ----------------------------------------------------------------------------
 # Finish
