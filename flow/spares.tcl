@@ -70,8 +70,9 @@ proc in_crossing {box} {
 
 # A unit's registers are split into as many parts as it has groups, each
 # cut across its longer side at the share of the groups on either side, and
-# a group goes to the register nearest the middle of its part. Only the
-# registers keep their unit's name after synthesis, so they mark the unit.
+# a group goes to the register nearest the middle of its part that stands
+# outside the middle crossing. Only the registers keep their unit's name
+# after synthesis, so they mark the unit.
 proc split_points {points parts} {
   if {$parts <= 1 || [llength $points] <= 1} {
     return [list $points]
@@ -101,6 +102,10 @@ proc part_centre {points} {
   set best {}
   set best_distance -1
   foreach point $points {
+    lassign $point point_x point_y
+    if {[in_crossing [list $point_x $point_y $point_x $point_y]]} {
+      continue
+    }
     set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
     if {$best_distance < 0 || $distance < $best_distance} {
       set best $point
@@ -312,6 +317,9 @@ foreach {unit pattern count} $spare_units {
   set part 0
   foreach points_of_part [split_points $points $count] {
     lassign [part_centre $points_of_part] x y target
+    if {$target eq ""} {
+      fail "spares: every register of part $part of unit $unit stands in the middle crossing"
+    }
     set group spare_${unit}_$part
     set masters [group_masters $group_index]
 
