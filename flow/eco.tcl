@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl    slew, load and hold repair on the extracted routes
+# eco.tcl    slew, load, setup and hold repair on the extracted routes
 # ----------------------------------------------------------------------------
 
 source flow/corners.tcl
@@ -53,6 +53,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Repair
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin {*}[hold_options]
 
   # Cells that repair left alone are locked while the new and resized ones

@@ -341,6 +341,13 @@ set antenna_rounds     3
 set eco_slew_margin    20
 set eco_cap_margin     20
 
+# Setup slack that repair on the extracted routes keeps in hand. Repair
+# before routing sizes on estimates, and at 8.0 ns a reduction path of
+# small gates driving long routes fell from +0.36 ns at global route to
+# +0.02 ns once extracted; sign-off's slow extraction has come out up to
+# 0.02 ns below this one.
+set eco_setup_margin   0.1
+
 # Hold slack that repair on the extracted routes keeps in hand. The ECO
 # extraction takes the nominal rules at every corner, where sign-off's fast
 # corner takes 0.88 times them. Its worst hold slack has come out within
