@@ -364,3 +364,74 @@ the end of a region whose data is cut short or decoded out of step (F2),
 refined sizes that wrap (F6) and a datapath reset in the cycles around a
 report (F7). A host that needs a region to end without a marker in its
 data would need an RTL change, which this release does not make.
+
+7 Speed grade
+=============
+
+The clocking and timing plan of release 3.0 (specification, sections 7,
+12.9, 12.10 and 14) was reviewed against the requirements and the plan
+alone. The table below keeps each finding, the change that the plan took or
+the reason for none, and the run that covers it. Run signoff-13 is the
+sign-off record of release 3.0 (runs/signoff-13.rst), classes-3.0 the path
+classes of its layout and bench-periods-1 the testbench at both core
+periods.
+
+.. list-table:: Speed grade
+   :header-rows: 1
+   :widths: 5 8 30 30 30
+
+   * - No.
+     - Severity
+     - Finding
+     - Change
+     - Test or run
+   * - G1
+     - major
+     - Only setup at the slow corner in func was budgeted although synthesis, the tree and the repair all change hold, and no scan shift run was named.
+     - Section 14.3 states that hold is timed at every corner in every mode, and scan shift at 40 ns, on the new layout.
+     - sign-off timing of signoff-13: hold +0.021 ns at the fast corner, shift setup +1.365 ns; scan shift through all 14 chains on the final netlist (make netlist-sims)
+   * - G2
+     - major
+     - The skew fix priced an earlier SRAM clock, which helps neither failing path. A later clock at the capture register costs the paths that it launches, hold, and the insertion and skew limits.
+     - Step 4 of section 14.3 now prices a later clock at the capture register with those costs. It was not used, since synthesis at 8.0 ns and the     c placement closed both classes.
+     - classes-3.0: lane control +0.295 ns and clock gates +0.363 ns with no skew used; own clock heck of signoff-13 for insertion and skew
+   * - G3
+     - major
+     - An SRAM read leaves about 0.5 ns for wire and skew after setup, against a skew limit of 0.7 ns, and the queue's core-side read port was left out.
+     - Section 14.3: no skew is spent at the SRAM reads, and the SRAM read class, which holds all eleven SRAMs with the input queue's core-side port, is their check.
+     - classes-3.0: SRAM reads +0.392 ns, the worst class, at the slow corner in func and mbist
+   * - G4
+     - major
+     - The context loop's upper lengths left out a coder cell in channel B: 3.80 mm and about 5.2 ns of logic in cycle 2, 1.90 mm in cycle 3, and the derate, skew and port B setup.
+     - Section 12.10 gives 3.80 mm and about 5.2 ns of logic for cycle 2 and 1.90 mm and about 6.1 ns for cycle 3, with derate, skew and the setup of port B out of the logic time.
+     - make review-runs on signoff-13: the loop's parts by name; classes-3.0: context loop +0.605 ns. The gap between u_ctx0 and u_ctx1 is not given a congestion figure of its own
+   * - G5
+     - major
+     - Power, IR and EM were release 2.2 scaled by the frequency, not bounds, 2.3% under the 110 mW limit, and the factor of 1.25 of IR and EM was not said.
+     - Section 14.4 calls them estimates and takes the release's figures from the power runs with the testbench's activity at 8.0 ns on the final netlist; sign-off applies its own factor.
+     - power runs of signoff-13 at 8.0 ns: peak 108.21 mW; sign-off IR 0.492%; own EM checks 31.6% supply and 24.0% trunk
+   * - G6
+     - major
+     - Nothing showed that mbist is timed at 8.0 ns.
+     - Section 14: the BIST constraints read the functional ones, so both take 8.0 ns.
+     - sign-off timing of signoff-13, whose reports give core_clk at 8.000 ns in func and mbist
+   * - G7
+     - minor
+     - Reset recovery and removal were not a class.
+     - The path classes gain reset recovery.
+     - classes-3.0: reset recovery +1.473 ns; removal in sign-off's hold timing of signoff-13
+   * - G8
+     - minor
+     - SRAM minimum period and pulse width, the clock's duty cycle and a write and read of one context word one period apart were not checked.
+     - None to the plan. The constraints give core_clk the default waveform, high for half the period. The context loop writes in cycle 2 and reads the next word in cycle 3 (section 12.10).
+     - sign-off's minimum period and pulse width checks of signoff-13. No directed run writes and reads one context word; the bench's coding runs at 8.0 ns use the kit's SRAM models
+   * - G9
+     - minor
+     - Growth of the netlist at 8.0 ns had no limit, while the outline and lengths stay fixed.
+     - Section 14.3 step 1: the netlist must fit the frozen outline at the utilization target.
+     - synthesis at 8.0 ns: 30,242 logic cells against 30,227 of release 2.2; make check-utilization of signoff-13
+   * - G10
+     - minor
+     - The range of periods was simulated at one period, the clock ratio changes, and no MTBF figure was given.
+     - make bench-periods runs every testbench run at 8.0 and 8.474 ns. The testbench's comp_clk phase is its own and is not randomized. The kit's Liberty gives no resolution constant, so no MTBF figure is given.
+     - bench-periods-1: 12 runs pass at 8.0 ns and at 8.474 ns, and a mutant fails. The comp_clk phase is not swept, and no MTBF is computed

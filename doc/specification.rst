@@ -1229,10 +1229,10 @@ given below.
    ====== =========================================== ============= ============
    1      context word read from port A, registered   beside pins   SRAM read,
                                                                     12.9
-   2      probability lookup, interval update,        1.00 to       about 5.6 ns
-          decision, new state written through port B  3.10 mm       of logic
-   3      renormalization, byte out or in, next       0.50 to       about 6.3 ns
-          context formed from the decided pixel       1.66 mm       of logic
+   2      probability lookup, interval update,        1.00 to       about 5.2 ns
+          decision, new state written through port B  3.80 mm       of logic
+   3      renormalization, byte out or in, next       0.50 to       about 6.1 ns
+          context formed from the decided pixel       1.90 mm       of logic
    ====== =========================================== ============= ============
 
 Strip 4 is 236 um high with its keep-outs and channel C 264 um. In cycle 2
@@ -1245,8 +1245,10 @@ Strip 4 can be crossed only in the 20 um gap between u_ctx0 and u_ctx1
 (1,021.0 to 1,041.1 um) or east of 1,737 um. Most of the coder stands in
 the east part of channel C and strip 4, east of 1,737 um, so a state read
 from the west end of u_ctx0 or u_ctx2, at about 336 um, runs 1.40 mm
-along the pins to the coder and the new state 1.40 mm back, which with the
-heights of the strip and channel gives the upper lengths above.
+along the pins to the coder and the new state 1.40 mm back. With a coder
+cell in channel B both also cross the strip and channel (1.00 mm in all),
+which gives the upper lengths above. The 5% late derate, the skew and the
+setup of port B, the end of cycle 2, come out of the logic time as well.
 
 Each cycle has the period less the uncertainty, the flip-flop's clock-to-
 output and its setup, about 7.1 ns at the slow corner. The interval update
@@ -1553,7 +1555,12 @@ stand (section 9.1, runs/signoff-11.rst). The fixes are taken in this order,
 and a later one only where an earlier one leaves a class below zero:
 
 1. Synthesis at 8.0 ns, which sizes and restructures every path for the
-   shorter period. Its gate estimate is read before the layout.
+   shorter period. Its gate estimate is read before the layout. The
+   outline, the SRAM places and the strips stay those of release 2.2, so
+   the netlist must fit the frozen outline at the utilization target
+   (section 12.1), which the floorplan checks. Growth beyond that would
+   move every length of sections 12.10 and 12.11 and is not accepted
+   without a new floorplan.
 2. Placement. The spares stage keeps every group out of the middle
    crossing, the box between the bank SRAMs of lanes 2 and 4 on the west
    and lanes 3 and 5 on the east (flow/settings.tcl, spare_crossing_west
@@ -1636,3 +1643,49 @@ the core period. The chip therefore runs at 118 MHz (8.474 ns) as before.
 The integration notes allow any core period from 8.0 ns to 8.474 ns. A
 host sees the same cycle counts at every period, with every time in ns
 scaled by the period.
+
+14.6 The next grade
+-------------------
+
+Release 3.0's sign-off timing gives the worst path of each class at 8.0 ns
+(run classes-3.0, runs/path_classes.rst, with the parasitics of run
+signoff-13-record). The table gives each class's slack, the period at
+which it would stop closing with no change to its paths, and what a 7.5 ns
+grade would need. No layout was made for it.
+
+.. table:: Classes at 8.0 ns and at a 7.5 ns grade, slow corner
+
+   ================================ ======== ========== ==========================================
+   Class                            Slack    Closes     At 7.5 ns
+                                    (ns)     down to
+   ================================ ======== ========== ==========================================
+   Match lane control               +0.295   7.705 ns   misses by 0.21 ns, lane 5 probe_left to
+                                                        next_valid: sizing and placement
+   Parser and candidate buffers     +0.342   7.658 ns   misses by 0.16 ns: sizing and placement
+   Clock-gate enables               +0.363   7.637 ns   misses by 0.14 ns: the lanes' enables
+   SRAM reads into their registers  +0.392   7.608 ns   misses by 0.11 ns, u_ctx1 port B: the floor
+   Reduction                        +0.494   7.506 ns   misses by 0.01 ns
+   Decode context loop              +0.605   7.395 ns   closes with 0.10 ns
+   Reference window                 +0.654   7.346 ns   closes
+   SRAM address, data and enables   +0.894   7.106 ns   closes, less any skew spent on reads
+   Coder and emitter                +0.904   7.096 ns   closes
+   Reset recovery                   +1.473   6.527 ns   closes
+   Registers, interrupt, resets     +2.081   5.919 ns   closes
+   TAP and BIST control             +2.101   5.899 ns   closes
+   Port paths                       +0.847   comp_clk   unchanged, not on core_clk
+   ================================ ======== ========== ==========================================
+
+The SRAM read is the floor. Its access of up to 6.62 ns at the slow corner
+(6.95 ns with the late derate), the setup uncertainty of 0.25 ns and a
+read register's setup of about 0.3 ns add up to about 7.5 ns before any
+wire, so no sizing, placement or skew can close a read at 7.5 ns. The
+clock tree could clock the read registers later than their SRAM, but the
+read class already holds every SRAM and the address class's 0.89 ns is
+all that an earlier SRAM clock could take. A 7.5 ns grade therefore needs
+an RTL change at the SRAM reads, such as a second cycle for each read,
+which changes the lanes' one word a cycle and the context loop's three
+cycles a decision and so the cycle counts of section 4. The lane control,
+parser and clock-gate classes would need sizing and placement work of
+0.1 to 0.2 ns each. At 7.75 ns every class would close on these paths as
+they stand, the lane control with 0.045 ns, which is less than the spread
+of 0.3 ns that small placement changes gave during release 3.0's closure.

@@ -130,3 +130,31 @@ The patch was written by hand from the RTL change and is judged by
 sign-off's equiv and rtl checks and by the bench on the final netlist
 (gatesim), not by a tool that derives patches. The spare clock gates and
 the sg13g2_dfrbpq_1 spares were not used.
+
+6 Base of the next metal-only change
+====================================
+
+Release 3.0 is a full mask set at the 8.0 ns core period, built from the
+RTL of release 2.2, which already holds the ID_RANGE logic. The metal ECO
+stage is left out of its build (ECO_BASE is empty in the Makefile) and its
+sign-off configuration has no frozen table.
+
+A metal-only change on release 3.0 sets ECO_BASE to release 3.0's commit
+(in the Makefile, or as ``make ECO_BASE=<commit>``). The build then
+rebuilds release 3.0's layout from that commit in build/base, maps the
+change onto its spares with flow/metal_eco.tcl, keeps its front-end fill
+in the GDS, compares the masks with make check-masks, and takes the base's
+netlist, placed DEF and scan chains in the own checks and simulations. The
+configuration gains a frozen table again, with start =
+"build/base/build/flow/jb2_chip.final.def" and keep = ["base_layers",
+"pins", "outline"].
+
+flow/metal_eco.tcl, flow/eco_registers.py, flow/mask_changes.py and the
+reference syntax of flow/eco_patch.tcl (q:, d:, reset:, gate:, new: and
+eco: nets, parts by register, antenna rounds and the fan-out limit of 8)
+serve any change. The rest of flow/eco_patch.tcl is release 2.2's change
+and must be written again for the next one: its two parts (the coder's
+decoded_id[0] and the registers' irq_status[0]), the three new registers,
+the 34 gates and the nets of release 2.1's netlist that they tap. On
+release 3.0 those registers already exist, so the register comparison of
+flow/eco_registers.py would refuse the old patch.
