@@ -67,6 +67,13 @@ without the SRAMs and pads.
    eco-trial         ccd9d43 metal ECO  +0.690    0         +0.029    n/a      0     933,460      eco.rst
    signoff-12-record 01eba89 signoff    +0.384    0         +0.024    n/a      0     933,460      signoff-12.rst
    signoff-12        fbc6403 signoff    +0.384    0         +0.024    n/a      0     933,460      signoff-12.rst
+   classes-2.2-at-8. fbc6403 signoff    -0.090    n/a       n/a       n/a      n/a   933,460      path_classes.rst
+   r30-no-keep-out   b4e8513 ECO        +0.287    0         +0.030    n/a      n/a   n/a          signoff-13.rst
+   r30-keep-out      310d2c1 ECO        +0.340    0         +0.031    n/a      n/a   n/a          signoff-13.rst
+   bench-periods-1   a4c73ad bench      n/a       n/a       n/a       n/a      n/a   n/a          design_review
+   signoff-13-record 53cb7b0 signoff    +0.295    0         +0.021    n/a      0     938,504      signoff-13.rst
+   classes-3.0       53cb7b0 signoff    +0.295    n/a       n/a       n/a      n/a   938,504      path_classes.rst
+   signoff-13        8401dc2 signoff    +0.295    0         +0.021    n/a      0     938,504      signoff-13.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
@@ -151,6 +158,17 @@ global route's estimate, except try 4, which was routed and timed by
 sign-off's slack check. fn-6-lanes ran sign-off's function checks on the
 six-lane testbench and cases, and views-resets the timing models with the
 reset arcs on a six-lane layout of its own, whose slack is sign-off's.
+
+classes-2.2-at-8.0 (shortened in the table) times release 2.2's layout
+at 8.0 ns with no other change, and classes-3.0 release 3.0's layout, each
+with make path-classes (runs/path_classes.rst). r30-no-keep-out and
+r30-keep-out are the first layouts at 8.0 ns, without and with the spare
+groups kept out of the middle crossing; their slack is the ECO stage's own
+on its extraction. bench-periods-1 is make bench-periods, every testbench
+run at 8.0 and 8.474 ns (doc/design_review.rst, G10). signoff-13-record is
+the whole sign-off of release 3.0 with make signoff-record, which renewed
+runs/signoff.csv, and signoff-13 is release 3.0 from a clean checkout,
+with the same final DEF. Their overflow is given in the run record.
 
 eco-trial is the first build of the metal ECO on release 2.1's layout,
 whose slack is the layout's own estimate on its extraction; sign-off's
