@@ -109,7 +109,8 @@ else
 # ----------------------------------------------------------------------------
 
 # The routed layout is that of the base release, ECO_BASE, rebuilt from its
-# commit in a folder of its own, with the change of the RTL mapped onto its
+# commit in a folder of its own (with ECO_BASE cleared there, since a value
+# given on the command line reaches every sub-make), with the change of the RTL mapped onto its
 # spare cells by the router in metal and vias alone
 ECO_BASE_DIR  := $(BUILD)/base
 ECO_BASE_FLOW := $(ECO_BASE_DIR)/build/flow
@@ -122,7 +123,7 @@ $(ECO_BASE_FLOW)/jb2_chip.gds: $(ECO_BASE_DIR)/commit
 	@echo "layout: base release $(ECO_BASE)"
 	@rm -rf $(ECO_BASE_DIR)/source $(ECO_BASE_DIR)/build && mkdir -p $(ECO_BASE_DIR)/source
 	@git archive $(ECO_BASE) | tar -x -C $(ECO_BASE_DIR)/source
-	@$(MAKE) --no-print-directory -C $(ECO_BASE_DIR)/source gds BUILD=$(abspath $(ECO_BASE_DIR))/build THREADS=$(THREADS) \
+	@$(MAKE) --no-print-directory -C $(ECO_BASE_DIR)/source gds BUILD=$(abspath $(ECO_BASE_DIR))/build THREADS=$(THREADS) ECO_BASE= \
 	  > $(ECO_BASE_DIR)/build.log 2>&1 || { tail -30 $(ECO_BASE_DIR)/build.log; exit 1; }
 
 $(FLOW_DIR)/eco_base.odb: $(ECO_BASE_FLOW)/jb2_chip.gds
