@@ -372,9 +372,11 @@ class MQDecoder:
         self.ct -= 7
         self.a = 0x8000
 
+    # From release 3.1 the END record ends the coded data: past its last
+    # byte the decoder reads 1 bits, as past a marker (T.88 annex E)
     def _byte(self, position):
         if position >= len(self.data):
-            raise StreamError("code bytes ran out before the region was decoded")
+            return 0xFF
         return self.data[position]
 
     def _byte_in(self):

@@ -70,6 +70,8 @@ module jb2_coder
   output logic [15:0]            unmatched,
   // A decoded ID at or above SYMBOLS is reported as IRQ bit 3
   output logic                   id_range,
+  // Release 3.1: an END record waits in the job slot
+  output logic                   end_waiting,
   output logic                   idle
 );
 
@@ -1418,6 +1420,11 @@ module jb2_coder
   end
 
   assign page_decode = page_decode_r;
+
+  // Release 3.1: the parser passes an END record on only once every CODE
+  // byte before it has gone to the decoder, so an END record in the slot
+  // while the decoder still runs means that the coded data has ended
+  assign end_waiting = slot_valid & slot_job.kind == JOB_END;
 
   assign idle = control == CONTROL_IDLE & ~slot_valid & loop_idle & ~item_valid & ~job_loaded
               & ~cand_rd_en & ~fetch_pending & ~release_now & ~result_valid & ~value_valid

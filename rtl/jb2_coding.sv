@@ -79,6 +79,9 @@ module jb2_coding
   logic       mq_bit_out;
   logic       mq_ready;
   logic       mq_busy;
+  logic       end_waiting;
+  logic       byte_empty;
+  logic       data_end;
   logic [7:0] mq_byte;
   logic       mq_byte_valid;
   logic       mq_byte_ready;
@@ -195,8 +198,31 @@ module jb2_coding
     .unmatched         (unmatched),
     // A decoded ID at or above SYMBOLS is reported as IRQ bit 3
     .id_range          (id_range),
+    .end_waiting       (end_waiting),
     .idle              (coder_side_idle)
   );
+
+  // --------------------------------------------------------------------------
+  // End of the coded data (release 3.1)
+  // --------------------------------------------------------------------------
+  // Coded data that runs out without a marker left the decoder waiting for
+  // CODE records that never come, with the END record waiting behind it
+  // (finding F2). data_end is set when an END record waits in the coder's
+  // slot while the decoder runs with no code byte held: no more code bytes
+  // can come, so the decoder reads 1 bits from then on, as it does past a
+  // marker (T.88 annex E), the region completes with its SBNUMINSTANCES
+  // instances, and the END record is then taken as before. The register is
+  // on the ungated clock and is cleared when the decoding stops and by the
+  // datapath reset and rst_n.
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      data_end <= 1'b0;
+    end else if (mq_decode_stop) begin
+      data_end <= 1'b0;
+    end else if (end_waiting & byte_empty) begin
+      data_end <= 1'b1;
+    end
+  end
 
   jb2_mq u_mq (
     .clk             (gclk),
@@ -219,7 +245,9 @@ module jb2_coding
     .out_ready       (mq_byte_ready),
     .code_byte       (code_byte),
     .code_byte_valid (code_byte_valid),
-    .code_byte_ready (code_byte_ready)
+    .code_byte_ready (code_byte_ready),
+    .byte_empty      (byte_empty),
+    .data_end        (data_end)
   );
 
   jb2_context u_context (

@@ -23,7 +23,12 @@ module jb2_mq (
   input  logic       out_ready,
   input  logic [7:0] code_byte,
   input  logic       code_byte_valid,
-  output logic       code_byte_ready
+  output logic       code_byte_ready,
+  // Release 3.1: coded data that ends without a marker. byte_empty is high
+  // while the decoder runs with no code byte held; data_end, from a register
+  // of the coding unit, makes the decoder read 1 bits as past a marker.
+  output logic       byte_empty,
+  input  logic       data_end
 );
 
   // --------------------------------------------------------------------------
@@ -271,6 +276,7 @@ module jb2_mq (
   logic [4:0]  fill;
   logic        previous_ff;
   logic        marker;
+  logic        ones;
   logic        held_valid;
   logic [7:0]  held_byte;
   logic        refill;
@@ -290,11 +296,15 @@ module jb2_mq (
 
   // A byte after 0xFF carries 7 bits and a carry at the top; a following byte
   // above 0x8F is a marker, which is not taken and reads as 1 bits.
-  assign stuffed = previous_ff & ~marker & (held_byte <= 8'h8F);
+  // Release 3.1: once the coded data has ended without a marker (data_end),
+  // the decoder reads 1 bits in the same way, as T.88 annex E gives, so
+  // ones stands for marker in each of the three terms below.
+  assign ones    = marker | data_end;
+  assign stuffed = previous_ff & ~ones & (held_byte <= 8'h8F);
   assign refill  = (decoder_phase == DECODER_FILL | decoder_phase == DECODER_RUN)
                    & ~decide & ~shift_cycle & (fill <= 5'd16)
-                   & (marker | held_valid);
-  assign take_byte = refill & ~marker & ~(previous_ff & ~stuffed);
+                   & (ones | held_valid);
+  assign take_byte = refill & ~ones & ~(previous_ff & ~stuffed);
   assign fill_byte = take_byte ? held_byte : 8'hFF;
   // The bits of a byte land below the valid bits, where the register holds
   // zeros, so they are ORed in. Only the top bit of a byte after 0xFF falls
@@ -310,6 +320,10 @@ module jb2_mq (
 
   // Code bytes wait in a register of their own, taken only while decoding
   assign code_byte_ready = decoder_phase != DECODER_OFF & (~held_valid | take_byte);
+
+  // Release 3.1: every byte that reached the decoder has been taken into the
+  // code register (the parser's own bytes are gone before it passes END on)
+  assign byte_empty = decoder_phase != DECODER_OFF & ~held_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -47,8 +47,14 @@ module jb2_regs
   localparam logic [6:0] ADDR_SYMBOLS    = 7'h06;
   localparam logic [6:0] ADDR_INSTANCES  = 7'h07;
   localparam logic [6:0] ADDR_UNMATCHED  = 7'h08;
+  // Release 3.1: read-only revision, 0 on every earlier release (an address
+  // that read 0) and 1 from release 3.1, in which an END record ends coded
+  // data that has no marker. The value is made from tie cells, so that a
+  // metal change can set it.
+  localparam logic [6:0] ADDR_REVISION   = 7'h09;
 
   localparam logic [15:0]           CHIP_ID         = 16'h4A32;
+  localparam logic [15:0]           REVISION        = 16'h0001;
   localparam logic [SCORE_BITS-1:0] THRESHOLD_RESET = SCORE_BITS'(64);
 
   localparam int IRQ_END_DONE   = 0;
@@ -243,6 +249,7 @@ module jb2_regs
       ADDR_SYMBOLS:    read_value = 16'(symbol_count);
       ADDR_INSTANCES:  read_value = instances;
       ADDR_UNMATCHED:  read_value = unmatched;
+      ADDR_REVISION:   read_value = REVISION;
       default:         read_value = '0;
     endcase
   end
