@@ -316,10 +316,20 @@ reads 1 bits without taking more bytes, as T.88 annex E gives. Coded data
 that ends with a marker, as the chip's own encoder writes (0xFF 0xAC),
 therefore always completes the region, and the chip writes its
 SBNUMINSTANCES INSTANCE records and its END record whatever the data
-decodes to. Coded data without a marker that runs out before the region is
-decoded leaves the decoder waiting for more CODE records. The END record
-waits behind it, so no END record is written and END_DONE is not set until
-a datapath reset or rst_n.
+decodes to.
+
+From release 3.1 (REVISION reads 1) the END record ends the coded data as
+a marker does. Coded data without a marker that runs out before the region
+is decoded leaves the decoder waiting until the END record reaches the
+coder. The decoder then takes the bytes that it holds and reads 1 bits from
+there, the region completes with its SBNUMINSTANCES INSTANCE records, the
+END record is written and END_DONE is set. Every field decoded from bits
+past the last byte is unspecified within the bounds above, and the number
+of INSTANCE records is exactly SBNUMINSTANCES. END after a region that has
+ended, END in encode, END before any CODE record and an empty CODE record
+are handled as before (specification, section 15.1). On release 3.0 and
+earlier the END record waits behind the decoder, so no END record is
+written and END_DONE is not set until a datapath reset or rst_n.
 
 After a refined instance whose reference differs from the one that the
 encoder used, the decoder's arithmetic state no longer follows the
@@ -331,13 +341,17 @@ against exactly the slot content of section 3.1.
 3.6 Host procedure
 ------------------
 
-A part of release 2.2 or later is found by writing 0x0008 to IRQ_ENABLE
-and reading it back. Bit 3 reads 1 from release 2.2 on and 0 on earlier
-releases, whose ID register holds the same 0x4A32. The driver must then
-restore IRQ_ENABLE. For every decode page the host takes the following steps:
+The driver reads REVISION (0x09) once after rst_n. It reads 1 from release
+3.1 on and 0 on every earlier release. A part of release 2.2 or later is
+found by writing 0x0008 to IRQ_ENABLE and reading it back. Bit 3 reads 1
+from release 2.2 on and 0 on earlier releases, whose ID register holds the
+same 0x4A32. The driver must then restore IRQ_ENABLE. For every decode
+page the host takes the following steps:
 
-1. End the coded data with a marker (section 3.5). A driver that cannot
-   must run a time-out and start a datapath reset when it expires.
+1. End the coded data with a marker, or with the END record where REVISION
+   reads 1 or more (section 3.5). A driver for a part whose REVISION reads
+   0 that cannot end the data with a marker must run a time-out and start
+   a datapath reset when it expires.
 2. Keep the count of SYMBOL records that it sent for the page, up to 192.
 3. On END_DONE, read IRQ_STATUS. Because every report of a page precedes
    its END_DONE, a clear ID_RANGE bit means that the page had no ID at or

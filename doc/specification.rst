@@ -279,9 +279,12 @@ After the last instance the decoder decodes one more IADS decision, which
 closes the strip, and the region ends whether or not that decision gives
 OOB. The rest of the CODE records up to END are dropped, and the emitter
 writes the END record. If the CODE records run out before the region is
-decoded, the decoder waits for more, and the END record waits behind it.
-Past a marker in the coded data the decoder reads 1 bits, so data that ends
-with a marker always completes the region (interface, section 3.5). A
+decoded, the decoder waits for more. Past a marker in the coded data the
+decoder reads 1 bits, so data that ends with a marker always completes the
+region. From release 3.1 the END record ends the coded data in the same
+way: once it reaches the coder while the region is still decoded, the
+decoder reads 1 bits past the last byte (section 15, interface section
+3.5). On earlier releases the END record waits behind the decoder. A
 symbol ID at or above SYMBOLS is decoded as the interface (section 3)
 gives and sets IRQ_STATUS.ID_RANGE.
 
@@ -350,7 +353,7 @@ columns away can take up to 3,408 cycles.
 5 Registers
 ===========
 
-The host reaches nine 16-bit registers through the SPI port.
+The host reaches ten 16-bit registers through the SPI port.
 
 .. table:: Register map
 
@@ -367,6 +370,7 @@ The host reaches nine 16-bit registers through the SPI port.
    0x06    SYMBOLS         R      bits [7:0], loaded-symbol count, 0 to 192
    0x07    INSTANCES       R      instances coded or decoded in the open region
    0x08    UNMATCHED       R      components returned in the open region
+   0x09    REVISION        R      0x0001 from release 3.1, 0x0000 before
    ======= =============== ====== ================================================
 
 Other addresses read as zero and ignore writes, and register bits outside
@@ -1689,3 +1693,107 @@ parser and clock-gate classes would need sizing and placement work of
 0.1 to 0.2 ns each. At 7.75 ns every class would close on these paths as
 they stand, the lane control with 0.045 ns, which is less than the spread
 of 0.3 ns that small placement changes gave during release 3.0's closure.
+
+15 End of coded data
+====================
+
+Release 3.1 lets an END record end a decoding region whose coded data has
+no marker. On release 3.0 and earlier such data leaves the decoder waiting
+for CODE records that never come, the END record waits behind it and only
+a datapath reset or rst_n frees the chip (finding F2). A scanner's transfer
+cut short or a driver that drops trailing bytes then hangs the page. The
+change is made in metal on the spare cells of release 3.0 (section 15.4),
+and a REVISION register lets the driver tell the releases apart.
+
+15.1 Function
+-------------
+
+The parser passes an END record to the coder only once every code byte
+before it has gone to the decoder. An END record that waits in the coder's
+job slot while the decoder still runs therefore marks the end of the coded
+data. Once the decoder also holds no byte that it has not taken, it reads 1
+bits from then on, exactly as past a marker (T.88 annex E). The region then
+completes as any other: SBNUMINSTANCES INSTANCE records, the closing IADS
+decision, the END record and END_DONE. The bits that the decoder reads
+past the cut were never coded, so every field decoded from them is
+unspecified within the bounds of interface section 3.5, and an ID at or
+above SYMBOLS among them sets ID_RANGE as usual.
+
+Nothing else changes:
+
+* An END record after a region that has ended, on a marker or on its last
+  decision, finds the decoder stopped and is taken at once.
+* In an encode page the decoder never runs, so END is coded and written as
+  before.
+* An END record of a decode page before any CODE record, and an empty CODE
+  record, start no decoding, and both are handled as before.
+* A PAGE record queued behind the END record is held until the coder is
+  idle, which is after the END record has entered the output queue
+  (interface, section 3.4).
+
+15.2 State and resets
+---------------------
+
+The state is one register of the coding unit, data_end, on the ungated
+core_clk. It is cleared by rst_n and by the datapath reset, and in the
+cycle after the decoder stops at the end of a region. It is set in the
+cycle after an END record waits in the slot while the decoder runs and
+holds no code byte, and the decoder reads 1 bits while it is set.
+
+A datapath reset or rst_n in the cycle that the coder takes the END
+record, or while the decoder runs on 1 bits, clears data_end with the
+decoder, the job slot and the parser, as any reset in mid-page does. The
+region and its END record are lost and END_DONE is not set. The page is
+sent again after the reset, and it decodes as on a freshly reset chip,
+since data_end can only be set again while a decoder runs.
+
+15.3 Revision register
+----------------------
+
+REVISION at address 0x09 is read-only and reads 0x0001 on release 3.1.
+The address read as zero on every earlier release, so a driver reads it
+once and knows whether it still needs a time-out for decode pages whose
+data may lack a marker (interface, section 3.6). Writes to it are ignored.
+Bit 0 is set from a tie-high cell through the read multiplexer, and the
+other bits are zero, so a later metal change can raise the value with a
+tie cell and one gate for each bit that it sets.
+
+15.4 Metal change
+-----------------
+
+Release 3.0, commit 8401dc2, is the mask set in hand, so the change is
+made in Metal1 to Metal5 and Via1 to Via4 alone on its spare cells, as
+release 2.2 was on release 2.1. The build rebuilds release 3.0's layout,
+maps the patch of flow/eco_patch.tcl onto the nearest free spares, routes
+the changed nets again and keeps release 3.0's front-end fill. Sign-off's
+frozen check holds the base layers, the pins and the outline to release
+3.0's.
+
+.. table:: Parts of the patch
+
+   ================ ========================================================
+   Part             Cells
+   ================ ========================================================
+   data_end         a spare scan flip-flop on a core_clk chain, its set and
+                    clear gates, beside the coder
+   1 bits           an OR of marker and data_end, which takes over the
+                    functional loads of marker's output (not its scan path)
+   REVISION         the decode of address 0x09 and an AND-OR into the D
+                    input of rd_data[0], with a tie-high input, beside the
+                    registers unit
+   ================ ========================================================
+
+The new register takes an sg13g2_sdfrbpq spare (section 13.4), so it is
+scanned and its D cone is observed at capture. The OR gate is observed
+through the decoder's registers that marker fed, and the REVISION gates
+through rd_data[0]. The tie-high input of the AND-OR cannot be controlled,
+so its stuck-at-1 fault is a tied fault. Every net that the patch taps must
+keep the kit's fan-out limit of 8, and a new net over the antenna ratio
+takes a spare diode. Sign-off's equivalence, RTL and netlist simulation
+checks judge the patched layout against the RTL.
+
+The new paths are short. The slot's registers reach data_end through three
+gates, and data_end or marker reaches the decoder's byte intake through
+one OR gate more than before. The byte intake is part of the coder class,
+which had +0.904 ns of slack at 8.0 ns in release 3.0 (section 14.6).
+
