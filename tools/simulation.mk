@@ -218,3 +218,53 @@ bench-periods:
 	 done; \
 	 if [ -z "$$caught" ]; then echo "FAIL bad input $(PERIOD_BAD) passes every run"; exit 1; fi; \
 	 echo "bad input $(PERIOD_BAD) fails as it must, in$$caught"
+
+# ----------------------------------------------------------------------------
+# The testbench at other comp_clk phases
+# ----------------------------------------------------------------------------
+
+# Short runs that cross both stream ports, at each core period and each start
+# of comp_clk's waveform. The eight starts are 1.25 ns apart over one comp_clk
+# period, from the testbench's own 3.3 ns. A run passes as in bench-periods.
+PHASE_DIR  := $(BUILD)/bench_phases
+PHASE_RUNS := decode_exact mixed
+PHASES     ?= 3.3 4.55 5.8 7.05 8.3 9.55 10.8 12.05
+PHASE_BAD  := tests/cases/phases_queue_never_full.sed
+
+.PHONY: bench-phases
+
+bench-phases:
+	@rm -rf $(PHASE_DIR) && mkdir -p $(PHASE_DIR)
+	@failed=0; \
+	 for period in $(PERIODS); do \
+	   for phase in $(PHASES); do \
+	     for run in $(PHASE_RUNS); do \
+	       log=$(PHASE_DIR)/$$run.$$period.$$phase.log; \
+	       $(MUTANT_POPPY) $(PERIOD_MODELS) $(SIM_RTL) $(MUTANT_BENCH) --top jb2_tb +test=$$run \
+	         +comp_phase_ns=$$phase +period_ns=$$period > $$log 2>&1; status=$$?; \
+	       if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	         echo "PASS $$run at $$period ns, comp_clk from $$phase ns"; \
+	       else \
+	         echo "FAIL $$run at $$period ns, comp_clk from $$phase ns, see $$log"; failed=$$((failed + 1)); \
+	       fi; \
+	     done; \
+	   done; \
+	 done; \
+	 test $$failed -eq 0
+	@copy=$(PHASE_DIR)/bad_input; mkdir -p $$copy/rtl; changed=0; \
+	 for file in $(SIM_RTL); do \
+	   sed -f $(PHASE_BAD) $$file > $$copy/$$file || exit 1; \
+	   cmp -s $$file $$copy/$$file || changed=$$((changed + 1)); \
+	 done; \
+	 test $$changed -eq 1 || { echo "FAIL bad input $(PHASE_BAD) changes $$changed RTL files, not one"; exit 1; }; \
+	 caught=0; total=0; \
+	 for phase in $(PHASES); do \
+	   for run in $(PHASE_RUNS); do \
+	     log=$$copy/$$run.$$phase.log; total=$$((total + 1)); \
+	     $(MUTANT_POPPY) $(PERIOD_MODELS) $$(for file in $(SIM_RTL); do echo $$copy/$$file; done) $(MUTANT_BENCH) \
+	       --top jb2_tb +test=$$run +comp_phase_ns=$$phase +period_ns=$(firstword $(PERIODS)) > $$log 2>&1; status=$$?; \
+	     if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $$log || grep -q "BENCH FAIL" $$log; then caught=$$((caught + 1)); fi; \
+	   done; \
+	 done; \
+	 if [ $$caught -eq 0 ]; then echo "FAIL bad input $(PHASE_BAD) passes every run"; exit 1; fi; \
+	 echo "bad input $(PHASE_BAD) fails as it must, in $$caught of $$total runs"
