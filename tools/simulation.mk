@@ -268,3 +268,37 @@ bench-phases:
 	 done; \
 	 if [ $$caught -eq 0 ]; then echo "FAIL bad input $(PHASE_BAD) passes every run"; exit 1; fi; \
 	 echo "bad input $(PHASE_BAD) fails as it must, in $$caught of $$total runs"
+
+# ----------------------------------------------------------------------------
+# TAP state after jtag_trst_n
+# ----------------------------------------------------------------------------
+
+# The bist run with the testbench's JTAG host, which must pass, and with a
+# host that releases jtag_trst_n with TMS low, which must fail at the DR scan
+# from Test-Logic-Reset. Both at the first core period of PERIODS.
+TRST_DIR   := $(BUILD)/bench_trst
+TRST_BAD   := tests/cases/jtag_release_tms_low.sed
+TRST_CHECK := DR scan from Test-Logic-Reset
+
+.PHONY: bench-trst
+
+bench-trst:
+	@rm -rf $(TRST_DIR) && mkdir -p $(TRST_DIR)/tb
+	@log=$(TRST_DIR)/bist.log; \
+	 $(MUTANT_POPPY) $(PERIOD_MODELS) $(SIM_RTL) $(MUTANT_BENCH) --top jb2_tb +test=bist \
+	   +period_ns=$(firstword $(PERIODS)) > $$log 2>&1; status=$$?; \
+	 if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	   echo "PASS bist with jtag_trst_n released under TMS high"; \
+	 else \
+	   echo "FAIL bist with jtag_trst_n released under TMS high, see $$log"; exit 1; \
+	 fi
+	@sed -f $(TRST_BAD) $(SIM_HOST) > $(TRST_DIR)/$(SIM_HOST)
+	@cmp -s $(SIM_HOST) $(TRST_DIR)/$(SIM_HOST) && { echo "FAIL $(TRST_BAD) changed nothing"; exit 1; } || true
+	@log=$(TRST_DIR)/bad_input.log; \
+	 $(MUTANT_POPPY) $(PERIOD_MODELS) $(SIM_RTL) $(subst $(SIM_HOST),$(TRST_DIR)/$(SIM_HOST),$(MUTANT_BENCH)) \
+	   --top jb2_tb +test=bist +period_ns=$(firstword $(PERIODS)) > $$log 2>&1; \
+	 if ! grep -q "^BENCH PASS" $$log && grep -q "^BENCH FAIL bist: $(TRST_CHECK)" $$log; then \
+	   echo "bad input $(TRST_BAD) fails as it must: $$(grep -m1 '^BENCH FAIL bist: $(TRST_CHECK)' $$log)"; \
+	 else \
+	   echo "FAIL bad input $(TRST_BAD) was not refused at the $(TRST_CHECK), see $$log"; exit 1; \
+	 fi
