@@ -302,3 +302,22 @@ bench-trst:
 	 else \
 	   echo "FAIL bad input $(TRST_BAD) was not refused at the $(TRST_CHECK), see $$log"; exit 1; \
 	 fi
+
+# ----------------------------------------------------------------------------
+# Context word written and read one core period apart
+# ----------------------------------------------------------------------------
+
+# The context memories on the RTL with the kit's SRAM and cell models, at
+# 8.0 ns, and with a write-back one cycle late, which must fail
+CONTEXT_LATE  := tests/cases/context_write_late.sed
+CONTEXT_UNITS := rtl/jb2_pkg.sv rtl/jb2_clock_gate.sv rtl/jb2_bist_collar.sv rtl/jb2_sram_2p512x32.sv
+CONTEXT_BENCH := tests/netlist/jb2_context_tb.sv --top jb2_context_tb +period_ns=8.0
+
+.PHONY: context-sim
+
+context-sim:
+	$(call sim_pass,context,$(SIM_MODELS) $(CONTEXT_UNITS) rtl/jb2_context.sv $(CONTEXT_BENCH))
+	@mkdir -p $(SIM_DIR)/context_write_late
+	@sed -f $(CONTEXT_LATE) rtl/jb2_context.sv > $(SIM_DIR)/context_write_late/jb2_context.sv
+	@cmp -s rtl/jb2_context.sv $(SIM_DIR)/context_write_late/jb2_context.sv && { echo "FAIL context_write_late: the case changed nothing"; exit 1; } || true
+	$(call sim_fail,context_write_late,$(SIM_MODELS) $(CONTEXT_UNITS) $(SIM_DIR)/context_write_late/jb2_context.sv $(CONTEXT_BENCH))
