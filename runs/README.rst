@@ -74,6 +74,10 @@ without the SRAMs and pads.
    signoff-13-record 53cb7b0 signoff    +0.295    0         +0.021    n/a      0     938,504      signoff-13.rst
    classes-3.0       53cb7b0 signoff    +0.295    n/a       n/a       n/a      n/a   938,504      path_classes.rst
    signoff-13        8401dc2 signoff    +0.295    0         +0.021    n/a      0     938,504      signoff-13.rst
+   bench-phases-1    910c101 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   bench-trst-1      910c101 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   context-sim-1     910c101 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   bench-3.1-timing  910c101 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
@@ -165,7 +169,11 @@ with make path-classes (runs/path_classes.rst). r30-no-keep-out and
 r30-keep-out are the first layouts at 8.0 ns, without and with the spare
 groups kept out of the middle crossing; their slack is the ECO stage's own
 on its extraction. bench-periods-1 is make bench-periods, every testbench
-run at 8.0 and 8.474 ns (doc/design_review.rst, G10). signoff-13-record is
+run at 8.0 and 8.474 ns (doc/design_review.rst, G10). bench-phases-1,
+bench-trst-1 and context-sim-1 are make bench-phases, bench-trst and
+context-sim on release 3.1's RTL, and bench-3.1-timing is sign-off's bench
+check on the same commit, in which only the spi run failed, on the
+REVISION register (runs/bench.rst, section 6). signoff-13-record is
 the whole sign-off of release 3.0 with make signoff-record, which renewed
 runs/signoff.csv, and signoff-13 is release 3.0 from a clean checkout,
 with the same final DEF. Their overflow is given in the run record.

@@ -305,3 +305,140 @@ reset in the cycles around a report, a clear while a reporting header
 waits in the coder behind a full output queue, and encode pages of 0 and 1
 symbols. Their outcomes are read from the RTL (interface, sections 3.3 to
 3.5). The gate-level runs of the bench were not run for this record.
+
+6 Release 3.1 timing runs
+=========================
+
+6.1 Runs
+--------
+
+Release 3.0's speed grade review left three timing relations without a
+simulation: the JTAG host's release of jtag_trst_n, the comp_clk phase
+against core_clk (design review, G10) and a context word written and read
+one core period apart (G8). The testbench and three make targets now cover
+them (tb/README.rst, section 7). The targets were run on commit 910c101
+with the RTL of release 3.1 (commit d511f7e) as runs bench-phases-1,
+bench-trst-1 and context-sim-1. Every run passed, and every bad input
+failed as it must:
+
+.. code-block:: text
+
+   PASS decode_exact at 8.0 ns, comp_clk from 3.3 ns
+   ...
+   PASS mixed at 8.474 ns, comp_clk from 12.05 ns
+   bad input tests/cases/phases_queue_never_full.sed fails as it must, in 8 of 16 runs
+   PASS bist with jtag_trst_n released under TMS high
+   bad input tests/cases/jtag_release_tms_low.sed fails as it must: BENCH FAIL bist: DR scan from Test-Logic-Reset after jtag_trst_n reads 0x00000000, at 984067 ns
+   PASS context-sim: 20060 decisions at 8.000 ns, 11373 reads of the lane and 4174 of another lane of the word written one period before
+   bad input context_write_late fails as it must: FAIL context-sim: 11323 failed checks
+
+The results are summed up below.
+
+.. table:: Timing runs of release 3.1
+
+   ============== ================================= ====== =============================
+   Run            Runs                              Result Bad input
+   ============== ================================= ====== =============================
+   bench-phases-1 decode_exact and mixed, 8 starts, 32 of  fails mixed at all 8 starts at
+                  2 periods                         32     8.0 ns, decode_exact at none
+   bench-trst-1   bist at 8.0 ns                    pass   fails at the DR scan
+   context-sim-1  20,060 decisions at 8.0 ns        pass   11,323 failed checks
+   ============== ================================= ====== =============================
+
+6.2 JTAG host
+-------------
+
+The JTAG host released jtag_trst_n with TMS where its last scan had left
+it, low in Run-Test/Idle. The interface requires TMS high while jtag_trst_n
+rises (section 1), since the TAP leaves reset without a synchronizer. The
+host now raises TMS as it asserts jtag_trst_n and holds it until its next
+step. The TAP states that the old host gave were legal, because Run-Test/
+Idle follows Test-Logic-Reset on TMS low, so no run had failed on it.
+
+The bist run ends with the check. jtag_trst_n is released 10 ns after a
+falling edge of jtag_tck with the TAP in Run-Test/Idle and MBIST_STATUS
+selected, TMS stays high for two rising edges, and a DR scan follows with
+no IR scan. With the old host the first edge after the release takes the
+TAP to Run-Test/Idle, and by the TAP's state table the same TMS sequence
+then reaches Pause-IR where it should reach Shift-DR. jtag_tdo stays low
+outside the shift states, so the scan reads 0x00000000 in place of IDCODE. The check comes after the BIST
+windows, which stay where they were (bist_group0_start_ns 18,317 ns).
+
+6.3 comp_clk phase
+------------------
+
+``+comp_phase_ns`` sets the start of comp_clk's waveform, 3.3 ns when
+absent, so every earlier run keeps its edges. At 8.0 ns the eight starts
+place comp_clk's rising edges at offsets 0.25 ns apart after core_clk's
+(tb/README.rst, section 7). decode_exact_cycles moves with the
+start, as shown below, and stays far within the specification's limit of
+700.
+
+.. table:: decode_exact_cycles by start of comp_clk
+
+   ============ ===== ===== ===== ===== ===== ===== ===== =====
+   Period (ns)  3.3   4.55  5.8   7.05  8.3   9.55  10.8  12.05
+   ============ ===== ===== ===== ===== ===== ===== ===== =====
+   8.0          91    90    91    91    91    91    92    91
+   8.474        91    92    91    92    91    91    91    91
+   ============ ===== ===== ===== ===== ===== ===== ===== =====
+
+As a probe outside the target, all twelve runs were also run at the eight
+starts at 8.0 ns. 88 of the 96 runs passed, and the spi run failed at every
+start on its check that the unused address 0x09 reads 0, which the REVISION
+register of release 3.1 now answers with 1. No other check failed.
+bench_refine_cycles stayed 3,178 and bench_exact_cycles 530 at every start,
+and bench_decode_refine_cycles ranged from 3,227 to 3,229.
+
+6.4 Context word one period apart
+---------------------------------
+
+jb2_context reads the next decision's word at the edge after the write
+through port B, and takes the state from the SRAM's output register with
+no bypass (specification, section 12.10). jb2_context_tb drives the unit
+with the RTL's own SRAM wrapper, clock gates and BIST collars, and the
+kit's functional models of the 512x32 two-port SRAM and the cells. Every
+state read one period after a write of its word matched the write, in the
+lane written and in the others. With the write-back through a register,
+the write lands at the edge of the next read, and the read returns the
+old state.
+
+6.5 Sign-off's bench check
+--------------------------
+
+Sign-off's bench check was run on commit 910c101 as run bench-3.1-timing,
+``signoff run signoff/jb2_chip.toml --only lock,design,bench --out
+build/signoff-bench``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   FAIL  bench        17 of 18 items passed, 33 s
+           fail run/test=spi: BENCH FAIL spi: unused address 0x09: register 0x09 reads 0x0001, expected 0x0000 under mask 0xffff
+
+The spi run's failure is the REVISION register of release 3.1, which the
+spi run does not yet expect. The cycle counts are those of release 3.0
+(3,178, 530, 3,227 and 91). make bench-periods gave 22 of 24 runs passed,
+with spi failing at both periods on the same check, so its bad input was
+not reached.
+
+6.6 Not checked
+---------------
+
+The following stay unchecked:
+
+* Metastability. The runs are zero-delay, so a phase changes only the order
+  of the two clocks' edges, and a synchronizer never resolves late. The kit's
+  Liberty gives no resolution constant, so no MTBF figure is given.
+* Edges of comp_clk and core_clk at the same instant. The eight starts
+  leave at least 0.1 ns between them at 8.0 ns.
+* The SRAM's own timing between a write through port B and a read of the
+  same word through port A. The kit's functional model writes at once, and
+  its Liberty gives no constraint between A_CLK and B_CLK, only a minimum
+  pulse width of 0.4 ns on each. Setup, hold and pulse width are sign-off's
+  timing checks.
+* jtag_trst_n released at a rising edge of jtag_tck, which the run does
+  not align. With TMS high the TAP stays in Test-Logic-Reset at any such
+  edge.
+* The phase sweep on the netlist, and the other ten runs in the target.
