@@ -218,3 +218,106 @@ bench-periods:
 	 done; \
 	 if [ -z "$$caught" ]; then echo "FAIL bad input $(PERIOD_BAD) passes every run"; exit 1; fi; \
 	 echo "bad input $(PERIOD_BAD) fails as it must, in$$caught"
+
+# ----------------------------------------------------------------------------
+# The testbench at other comp_clk phases
+# ----------------------------------------------------------------------------
+
+# Short runs that cross both stream ports, at each core period and each start
+# of comp_clk's waveform. The eight starts are 1.25 ns apart over one comp_clk
+# period, from the testbench's own 3.3 ns. A run passes as in bench-periods.
+PHASE_DIR  := $(BUILD)/bench_phases
+PHASE_RUNS := decode_exact mixed
+PHASES     ?= 3.3 4.55 5.8 7.05 8.3 9.55 10.8 12.05
+PHASE_BAD  := tests/cases/phases_queue_never_full.sed
+
+.PHONY: bench-phases
+
+bench-phases:
+	@rm -rf $(PHASE_DIR) && mkdir -p $(PHASE_DIR)
+	@failed=0; \
+	 for period in $(PERIODS); do \
+	   for phase in $(PHASES); do \
+	     for run in $(PHASE_RUNS); do \
+	       log=$(PHASE_DIR)/$$run.$$period.$$phase.log; \
+	       $(MUTANT_POPPY) $(PERIOD_MODELS) $(SIM_RTL) $(MUTANT_BENCH) --top jb2_tb +test=$$run \
+	         +comp_phase_ns=$$phase +period_ns=$$period > $$log 2>&1; status=$$?; \
+	       if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	         echo "PASS $$run at $$period ns, comp_clk from $$phase ns"; \
+	       else \
+	         echo "FAIL $$run at $$period ns, comp_clk from $$phase ns, see $$log"; failed=$$((failed + 1)); \
+	       fi; \
+	     done; \
+	   done; \
+	 done; \
+	 test $$failed -eq 0
+	@copy=$(PHASE_DIR)/bad_input; mkdir -p $$copy/rtl; changed=0; \
+	 for file in $(SIM_RTL); do \
+	   sed -f $(PHASE_BAD) $$file > $$copy/$$file || exit 1; \
+	   cmp -s $$file $$copy/$$file || changed=$$((changed + 1)); \
+	 done; \
+	 test $$changed -eq 1 || { echo "FAIL bad input $(PHASE_BAD) changes $$changed RTL files, not one"; exit 1; }; \
+	 caught=0; total=0; \
+	 for phase in $(PHASES); do \
+	   for run in $(PHASE_RUNS); do \
+	     log=$$copy/$$run.$$phase.log; total=$$((total + 1)); \
+	     $(MUTANT_POPPY) $(PERIOD_MODELS) $$(for file in $(SIM_RTL); do echo $$copy/$$file; done) $(MUTANT_BENCH) \
+	       --top jb2_tb +test=$$run +comp_phase_ns=$$phase +period_ns=$(firstword $(PERIODS)) > $$log 2>&1; status=$$?; \
+	     if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $$log || grep -q "BENCH FAIL" $$log; then caught=$$((caught + 1)); fi; \
+	   done; \
+	 done; \
+	 if [ $$caught -eq 0 ]; then echo "FAIL bad input $(PHASE_BAD) passes every run"; exit 1; fi; \
+	 echo "bad input $(PHASE_BAD) fails as it must, in $$caught of $$total runs"
+
+# ----------------------------------------------------------------------------
+# TAP state after jtag_trst_n
+# ----------------------------------------------------------------------------
+
+# The bist run with the testbench's JTAG host, which must pass, and with a
+# host that releases jtag_trst_n with TMS low, which must fail at the DR scan
+# from Test-Logic-Reset. Both at the first core period of PERIODS.
+TRST_DIR   := $(BUILD)/bench_trst
+TRST_BAD   := tests/cases/jtag_release_tms_low.sed
+TRST_CHECK := DR scan from Test-Logic-Reset
+
+.PHONY: bench-trst
+
+bench-trst:
+	@rm -rf $(TRST_DIR) && mkdir -p $(TRST_DIR)/tb
+	@log=$(TRST_DIR)/bist.log; \
+	 $(MUTANT_POPPY) $(PERIOD_MODELS) $(SIM_RTL) $(MUTANT_BENCH) --top jb2_tb +test=bist \
+	   +period_ns=$(firstword $(PERIODS)) > $$log 2>&1; status=$$?; \
+	 if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	   echo "PASS bist with jtag_trst_n released under TMS high"; \
+	 else \
+	   echo "FAIL bist with jtag_trst_n released under TMS high, see $$log"; exit 1; \
+	 fi
+	@sed -f $(TRST_BAD) $(SIM_HOST) > $(TRST_DIR)/$(SIM_HOST)
+	@cmp -s $(SIM_HOST) $(TRST_DIR)/$(SIM_HOST) && { echo "FAIL $(TRST_BAD) changed nothing"; exit 1; } || true
+	@log=$(TRST_DIR)/bad_input.log; \
+	 $(MUTANT_POPPY) $(PERIOD_MODELS) $(SIM_RTL) $(subst $(SIM_HOST),$(TRST_DIR)/$(SIM_HOST),$(MUTANT_BENCH)) \
+	   --top jb2_tb +test=bist +period_ns=$(firstword $(PERIODS)) > $$log 2>&1; \
+	 if ! grep -q "^BENCH PASS" $$log && grep -q "^BENCH FAIL bist: $(TRST_CHECK)" $$log; then \
+	   echo "bad input $(TRST_BAD) fails as it must: $$(grep -m1 '^BENCH FAIL bist: $(TRST_CHECK)' $$log)"; \
+	 else \
+	   echo "FAIL bad input $(TRST_BAD) was not refused at the $(TRST_CHECK), see $$log"; exit 1; \
+	 fi
+
+# ----------------------------------------------------------------------------
+# Context word written and read one core period apart
+# ----------------------------------------------------------------------------
+
+# The context memories on the RTL with the kit's SRAM and cell models, at
+# 8.0 ns, and with a write-back one cycle late, which must fail
+CONTEXT_LATE  := tests/cases/context_write_late.sed
+CONTEXT_UNITS := rtl/jb2_pkg.sv rtl/jb2_clock_gate.sv rtl/jb2_bist_collar.sv rtl/jb2_sram_2p512x32.sv
+CONTEXT_BENCH := tests/netlist/jb2_context_tb.sv --top jb2_context_tb +period_ns=8.0
+
+.PHONY: context-sim
+
+context-sim:
+	$(call sim_pass,context,$(SIM_MODELS) $(CONTEXT_UNITS) rtl/jb2_context.sv $(CONTEXT_BENCH))
+	@mkdir -p $(SIM_DIR)/context_write_late
+	@sed -f $(CONTEXT_LATE) rtl/jb2_context.sv > $(SIM_DIR)/context_write_late/jb2_context.sv
+	@cmp -s rtl/jb2_context.sv $(SIM_DIR)/context_write_late/jb2_context.sv && { echo "FAIL context_write_late: the case changed nothing"; exit 1; } || true
+	$(call sim_fail,context_write_late,$(SIM_MODELS) $(CONTEXT_UNITS) $(SIM_DIR)/context_write_late/jb2_context.sv $(CONTEXT_BENCH))
