@@ -188,7 +188,7 @@ review-runs.
                  111 or 112 integer decisions, 3,405 to 3,408       costs.
                  cycles, over the 3,400 limit.
    S6   medium   u_outq stood flush with the core's east edge, so   u_outq stands 40 um inside the east edge, in     global route and detailed route of the release
-                 the 55 um east crossing of strips 2 and 3 narrowed line with banks 3 and 5, and the placement    la yout (runs/floorplan.rst, section 9); the
+                 the 55 um east crossing of strips 2 and 3 narrowed line with banks 3 and 5, and the placement       layout (runs/floorplan.rst, section 9); the
                  to the 15 um margin beside it, and most of the 285 check holds it there.                            floorplan check
                  tracks of overflow stood there.
    S7   low      At the plan's 0.5 ns a mm the 1.91 mm trunk takes  The budget of section 11.1 is split again with   own clock check on the routed layout
@@ -393,8 +393,8 @@ periods.
    * - G2
      - major
      - The skew fix priced an earlier SRAM clock, which helps neither failing path. A later clock at the capture register costs the paths that it launches, hold, and the insertion and skew limits.
-     - Step 4 of section 14.3 now prices a later clock at the capture register with those costs. It was not used, since synthesis at 8.0 ns and the     c placement closed both classes.
-     - classes-3.0: lane control +0.295 ns and clock gates +0.363 ns with no skew used; own clock heck of signoff-13 for insertion and skew
+     - Step 4 of section 14.3 now prices a later clock at the capture register with those costs. It was not used, since synthesis at 8.0 ns and the placement closed both classes.
+     - classes-3.0: lane control +0.295 ns and clock gates +0.363 ns with no skew used; own clock check of signoff-13 for insertion and skew
    * - G3
      - major
      - An SRAM read leaves about 0.5 ns for wire and skew after setup, against a skew limit of 0.7 ns, and the queue's core-side read port was left out.
