@@ -10,7 +10,8 @@ in the last column gives its paths, causes and fixes. Slack is at the slow
 corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty, in
 the functional mode. Placed slack uses ideal clocks and placement
 parasitics, so hold is not yet judged there. Area is the standard-cell area
-without the SRAMs and pads.
+without the SRAMs and pads. The releases, each with its commit, sign-off
+run and figures, are kept in runs/releases.rst.
 
 .. table:: Runs
 

@@ -57,7 +57,8 @@ two queues (bist3). The target printed this summary::
 
 The peak run gave the same 111.13 mW as the power check of the whole
 sign-off run, so the configuration's defaults still give the sign-off
-window. The README's figures agree with these files to the last digit.
+window. The figures of release 1.0 in runs/releases.rst agree with these
+files to the last digit.
 
 The table below sets these figures beside those of the earlier power runs
 on the routed design of commit b535403 (run signoff-1). The windows are
