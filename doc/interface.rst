@@ -111,6 +111,17 @@ address or resource.
                                           stream stops until a datapath reset or rst_n. The host must
                                           send no SYMBOL record between a decode page's first CODE
                                           record and its END record
+   END record and the region's last       From release 3.1. The END record waits in the coder's slot. If
+   code byte (decode page)                the decoder still holds the byte, it takes it first and then
+                                          reads 1 bits. The parser passes END on only once both bytes of
+                                          the last code word have gone, so no byte can follow it
+   END record and the region's last       From release 3.1. The region ends on its last decision as
+   decision (decode page)                 usual, and the END record is taken once the coder is idle.
+                                          The decoder's stop clears data_end and wins over its set in
+                                          the same cycle, so the next region starts with data_end clear
+   Any reset in the cycle that the coder  From release 3.1. data_end is cleared with the decoder, the
+   takes END or that data_end is set      slot and the parser. The region and its END record are lost,
+                                          END_DONE is not set and the page must be sent again
    SYMBOL record with 192 symbols loaded  The record is held as the rows above give for its place in the
                                           page, then its words are read and dropped and
                                           IRQ_STATUS.OVERFLOW is set (specification, section 3.1)
@@ -327,7 +338,10 @@ END record is written and END_DONE is set. Every field decoded from bits
 past the last byte is unspecified within the bounds above, and the number
 of INSTANCE records is exactly SBNUMINSTANCES. END after a region that has
 ended, END in encode, END before any CODE record and an empty CODE record
-are handled as before (specification, section 15.1). On release 3.0 and
+are handled as before (specification, section 15.1). Data that lacks only
+its marker decodes exactly, provided that a pad byte of odd-length data is
+0xFF. END ends the data only at a record boundary and only when no SYMBOL
+record stands between the last CODE record and END. On release 3.0 and
 earlier the END record waits behind the decoder, so no END record is
 written and END_DONE is not set until a datapath reset or rst_n.
 
@@ -349,9 +363,11 @@ same 0x4A32. The driver must then restore IRQ_ENABLE. For every decode
 page the host takes the following steps:
 
 1. End the coded data with a marker, or with the END record where REVISION
-   reads 1 or more (section 3.5). A driver for a part whose REVISION reads
-   0 that cannot end the data with a marker must run a time-out and start
-   a datapath reset when it expires.
+   reads 1 or more (section 3.5). A driver that holds data without a
+   marker can add one on every release: it fills an open CODE record with
+   0xFFFF words and sends a CODE record of the one word 0xFFAC before END.
+   Only a driver that cannot do this must run a time-out and start a
+   datapath reset when it expires.
 2. Keep the count of SYMBOL records that it sent for the page, up to 192.
 3. On END_DONE, read IRQ_STATUS. Because every report of a page precedes
    its END_DONE, a clear ID_RANGE bit means that the page had no ID at or

@@ -1708,16 +1708,33 @@ and a REVISION register lets the driver tell the releases apart.
 15.1 Function
 -------------
 
-The parser passes an END record to the coder only once every code byte
-before it has gone to the decoder. An END record that waits in the coder's
-job slot while the decoder still runs therefore marks the end of the coded
-data. Once the decoder also holds no byte that it has not taken, it reads 1
-bits from then on, exactly as past a marker (T.88 annex E). The region then
-completes as any other: SBNUMINSTANCES INSTANCE records, the closing IADS
-decision, the END record and END_DONE. The bits that the decoder reads
-past the cut were never coded, so every field decoded from them is
-unspecified within the bounds of interface section 3.5, and an ID at or
-above SYMBOLS among them sets ID_RANGE as usual.
+The parser passes an END record to the coder only once both bytes of its
+last code word have gone to the decoder's byte register. An END record
+that waits in the coder's job slot while the decoder still runs therefore
+marks the end of the coded data. Once the decoder's byte register is also
+empty, every byte has been taken into the code register, and the decoder
+reads 1 bits from then on, exactly as past a marker (T.88 annex E). A last
+byte of 0xFF has been taken by then, and its successor is read as a marker,
+so data that ends in 0xFF completes too. The region then completes as any
+other: SBNUMINSTANCES INSTANCE records, the closing IADS decision, the END
+record and END_DONE.
+
+Data that holds the encoder's whole flushed output, with only the marker
+missing, decodes exactly as with the marker, since the marker too is read
+as 1 bits. A CODE record carries whole words, so data of an odd length
+ends in a pad byte, which the decoder takes as data. It must be 0xFF for
+the decode to stay exact. In data cut earlier, every field decoded from
+bits past the cut is unspecified within the bounds of interface section
+3.5, and an ID at or above SYMBOLS among them sets ID_RANGE as usual. The
+chip gives no sign that the data was cut, so a host that must know ends
+its data with a marker and checks it itself.
+
+The END record ends the data only at a record boundary. A transfer cut
+inside a CODE record, whose header counts more words than follow, leaves
+the parser taking the next headers as code words, so the page still
+stalls. A SYMBOL record between the last CODE record and END waits for the
+coder to go idle (interface, section 3.4), and the coder waits for END
+behind it, so the page stalls too. Such data must be ended with a marker.
 
 Nothing else changes:
 
@@ -1725,8 +1742,12 @@ Nothing else changes:
   decision, finds the decoder stopped and is taken at once.
 * In an encode page the decoder never runs, so END is coded and written as
   before.
-* An END record of a decode page before any CODE record, and an empty CODE
-  record, start no decoding, and both are handled as before.
+* An END record of a decode page before any CODE record starts no
+  decoding. The END record is written with an instance count of 0 and
+  END_DONE is set, as before.
+* A CODE record with a word count of 0 starts no decoding and is dropped.
+* A CODE record after END and before the next PAGE record finds no region
+  open, and its words are dropped.
 * A PAGE record queued behind the END record is held until the coder is
   idle, which is after the END record has entered the output queue
   (interface, section 3.4).
@@ -1738,7 +1759,12 @@ The state is one register of the coding unit, data_end, on the ungated
 core_clk. It is cleared by rst_n and by the datapath reset, and in the
 cycle after the decoder stops at the end of a region. It is set in the
 cycle after an END record waits in the slot while the decoder runs and
-holds no code byte, and the decoder reads 1 bits while it is set.
+holds no code byte, and the decoder reads 1 bits while it is set. The
+clear wins over the set. The decoder's phase returns to off at the same
+edge as the clear, and data_end can be set only while the decoder runs,
+so an END record that reaches the slot in the cycle of the region's
+last decision leaves data_end clear for the next region. The decoder's
+phase is off in encode pages, so data_end stays clear there.
 
 A datapath reset or rst_n in the cycle that the coder takes the END
 record, or while the decoder runs on 1 bits, clears data_end with the
@@ -1756,18 +1782,25 @@ once and knows whether it still needs a time-out for decode pages whose
 data may lack a marker (interface, section 3.6). Writes to it are ignored.
 Bit 0 is set from a tie-high cell through the read multiplexer, and the
 other bits are zero, so a later metal change can raise the value with a
-tie cell and one gate for each bit that it sets.
+tie cell and one gate for each bit that it sets. The read data register
+loads only on a read request through its clock gate, and its address is a
+core_clk register taken under the synchronized request, so the new term
+adds no crossing.
 
 15.4 Metal change
 -----------------
 
 Release 3.0, commit 8401dc2, is the mask set in hand, so the change is
 made in Metal1 to Metal5 and Via1 to Via4 alone on its spare cells, as
-release 2.2 was on release 2.1. The build rebuilds release 3.0's layout,
-maps the patch of flow/eco_patch.tcl onto the nearest free spares, routes
-the changed nets again and keeps release 3.0's front-end fill. Sign-off's
-frozen check holds the base layers, the pins and the outline to release
-3.0's.
+release 2.2 was on release 2.1. The RTL of release 3.0 with the change is
+the reference. The build rebuilds release 3.0's layout from its commit,
+synthesizes the changed RTL, maps the patch of flow/eco_patch.tcl onto the
+nearest free spares, routes the changed nets again and keeps release 3.0's
+front-end fill. The sign-off configuration keeps release 3.0's limits and
+gains a frozen table, which holds the base layers, the pins and the
+outline to release 3.0's. The scan shift through every chain, the BIST of
+the eleven SRAMs and the reset runs are simulated again on the final
+netlist.
 
 .. table:: Parts of the patch
 
@@ -1792,8 +1825,12 @@ keep the kit's fan-out limit of 8, and a new net over the antenna ratio
 takes a spare diode. Sign-off's equivalence, RTL and netlist simulation
 checks judge the patched layout against the RTL.
 
-The new paths are short. The slot's registers reach data_end through three
+The new paths are short. The slot's registers reach data_end through four
 gates, and data_end or marker reaches the decoder's byte intake through
-one OR gate more than before. The byte intake is part of the coder class,
-which had +0.904 ns of slack at 8.0 ns in release 3.0 (section 14.6).
+one OR gate more than before, which drives the loads that marker drove.
+The byte intake is part of the third cycle of the context loop, whose
+class had +0.605 ns of slack at 8.0 ns in release 3.0 (section 14.6), so
+the OR gate is taken from the spares nearest marker's register, and the
+release run reports the paths through it and into data_end at the slow and
+fast corners.
 
