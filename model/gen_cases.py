@@ -808,6 +808,181 @@ def check_id_range(case, expected):
 
 
 # ----------------------------------------------------------------------------
+# Coded data cut short before END
+# ----------------------------------------------------------------------------
+# Decode pages whose coded data stops before the region is decoded, each
+# behind the same page with its whole data. From release 3.1 the END record
+# ends the data and the decoder reads 1 bits from there on, so the region
+# still gives SBNUMINSTANCES instances. Past the cut the decoded fields are
+# unspecified, and the model's words are those of its 1 bits. A cut keeps a
+# whole number of CODE words, so it falls on an even byte.
+
+END_LOG_STRIPS = 1
+END_SPLIT = (5, 3)
+END_SEEDS = 400
+END_PLACES = ("in_integer", "in_refinement", "before_marker", "no_marker")
+
+
+class ByteReads(model.MQDecoder):
+    """Notes the decision count at which each code byte is first read."""
+
+    def __init__(self, contexts, data):
+        self.reads = {}
+        super().__init__(contexts, data)
+
+    def _byte_in(self):
+        super()._byte_in()
+        self.reads.setdefault(self.position, self.decisions)
+
+
+def end_source(seed, lanes):
+    """A small encode page of five components, three exact and two refined
+    over two strips, and its chip output."""
+    rng = random.Random(seed)
+    symbols = sorted_by_height([new_symbol(rng, rng.randint(10, 20), rng.randint(10, 20))
+                                for _ in range(7)])
+    words = model.page_words(0, END_LOG_STRIPS) + dictionary_words(symbols)
+    x = 10
+    for number in range(5):
+        symbol = symbols[rng.randrange(len(symbols))]
+        rows = symbol["rows"]
+        if number % 2:
+            rows = flip_pixels(rng, rows, symbol["width"], symbol["height"], 6)
+        y = 20 + 30 * (number // 3) + rng.randrange(2)
+        words += model.component_words(x, y, symbol["width"], symbol["height"], rows)
+        x += symbol["width"] + 3
+    words += model.end_words()
+    output, chip = model.run_stream(words, model.THRESHOLD_RESET, lanes)
+    return words, output, chip
+
+
+def decision_places(trace):
+    """The element that each decision belongs to: (element number, procedure,
+    instance, bit within the element). Every integer starts in context 1,
+    and the GR decisions of one bitmap follow each other."""
+    places = []
+    element = -1
+    instance = 0
+    bit = 0
+    previous = None
+    for procedure, context, _, _ in trace:
+        starts = (procedure == "GR" and previous != "GR") or (procedure != "GR" and context == 1)
+        if starts:
+            element += 1
+            bit = 0
+            if procedure == "IARI":
+                instance += 1
+        owner = instance - 1 if procedure in ("IARI", "IARDW", "IARDH", "IARDX", "IARDY", "GR") else instance
+        places.append((element, procedure, owner, bit))
+        bit += 1
+        previous = procedure
+    return places
+
+
+def element_length(places, element):
+    return sum(1 for place in places if place[0] == element)
+
+
+def cut_candidates(place, data, places, reads):
+    """Even byte counts to keep whose first missing byte is read at the
+    place named, with a description of where it falls."""
+    found = []
+    length = len(data)
+    for keep in range(2, length - 1, 2):
+        if data[keep - 1] == 0xFF or keep not in reads:
+            continue
+        decisions = reads[keep]
+        if decisions == 0 or decisions >= len(places):
+            continue
+        before = places[decisions - 1]
+        after = places[decisions]
+        inside = before[0] == after[0]
+        size = element_length(places, after[0])
+        where = (f"byte {keep} of {length} is first read after decision {decisions} of "
+                 f"{len(places)}, in {after[1]} of instance {after[2]}, "
+                 f"bit {after[3]} of {size}")
+        if place == "before_instance":
+            good = inside and after[0] == 0
+        elif place == "in_integer":
+            good = inside and after[1] != "GR" and after[1] != "IAID" and 2 <= after[3] <= size - 2
+        elif place == "in_refinement":
+            good = inside and after[1] == "GR" and 16 <= after[3] <= size - 16
+        elif place == "before_marker":
+            good = keep == length - 3 and data[-2:] == [0xFF, 0xAC]
+        else:
+            good = keep == length - 2 and data[-2:] == [0xFF, 0xAC]
+        if good:
+            found.append((keep, where))
+    return found
+
+
+def end_cut_pages(lanes):
+    """For each place, the first source page and cut whose decode the model
+    completes. Returns the pages' words, notes, and the cuts passed over
+    because the model raised StreamError on a value decoded past them."""
+    chosen = {}
+    skipped = []
+    for seed in range(END_SEEDS):
+        if len(chosen) == len(END_PLACES):
+            break
+        words, output, chip = end_source(seed, lanes)
+        whole = model.decode_stream_for(words, output, END_LOG_STRIPS, lanes, END_SPLIT)
+        decoded, decoded_chip = model.run_stream(whole, model.THRESHOLD_RESET, lanes)
+        page = decoded_chip.pages[0]
+        check_round_trip(chip.pages[0], page, f"end source {seed}")
+        data = region_data(output)
+        trace = []
+        model.decode_region(model.ContextMemory(), data, END_LOG_STRIPS,
+                            page.sbnuminstances, decoded_chip.dictionary, trace)
+        places = decision_places(trace)
+        reader = ByteReads(model.ContextMemory(), data)
+        for procedure, context, _, _ in trace:
+            reader.decode(procedure, context)
+        head = len(whole) - len(model.code_input_words(data, END_SPLIT)) - 1
+        for place in END_PLACES:
+            if place in chosen:
+                continue
+            for keep, where in cut_candidates(place, data, places, reader.reads):
+                cut = (whole[:head] + model.code_input_words(data[:keep], END_SPLIT)
+                       + model.end_words())
+                try:
+                    model.run_stream(cut, model.THRESHOLD_RESET, lanes)
+                except model.StreamError as error:
+                    skipped.append((place, f"source {seed}, {where}: {error}"))
+                    continue
+                chosen[place] = (whole, cut, f"{place}: source {seed}, {where}", seed, head)
+                break
+    missing = [place for place in END_PLACES if place not in chosen]
+    expect(not missing, f"end_cut: no cut that the model completes for {' '.join(missing)}")
+    return chosen, skipped
+
+
+def end_cut_stream(lanes):
+    """Each model-judged cut behind its whole page, and the first whole page
+    again at the end. The testbench forms the cut before the first instance
+    itself from page 0, keeping its first CODE word, because the model
+    raises StreamError on every such cut."""
+    chosen, skipped = end_cut_pages(lanes)
+    words = []
+    for place in END_PLACES:
+        whole, cut, _, _, _ = chosen[place]
+        words += whole + cut
+    words += chosen[END_PLACES[0]][0]
+    notes = [chosen[place][2] for place in END_PLACES]
+
+    # The first page's data cut to its first word
+    whole, _, _, seed, head = chosen[END_PLACES[0]]
+    cut = whole[:head] + [(model.REC_CODE << 12) | 1, whole[head + 1]] + model.end_words()
+    try:
+        model.run_stream(cut, model.THRESHOLD_RESET, lanes)
+        raise CaseError("end_cut: the model completes the cut before the first instance")
+    except model.StreamError as error:
+        notes.append(f"before_instance: source {seed}, byte 2 is first read in the initial "
+                     f"STRIPT, before instance 0, and the model raises: {error}")
+    return words, notes, [text for _, text in skipped]
+
+
+# ----------------------------------------------------------------------------
 # Generation
 # ----------------------------------------------------------------------------
 
@@ -890,8 +1065,14 @@ def build(lanes, seed):
     id_range = Case("id_range", model.THRESHOLD_RESET, words, 0, True, lanes)
     check_id_range(id_range, expected)
 
+    # Coded data cut short and ended by END
+    words, notes, skipped = end_cut_stream(lanes)
+    end_cut = Case("end_cut", model.THRESHOLD_RESET, words, 0, True, lanes)
+    end_cut.note = "cuts: " + "\n    ".join(notes) + (
+        f"\n  {len(skipped)} cuts passed over, the model raising StreamError past them")
+
     return [workload, exact, decode_refine, decode_exact, mixed, small, dictionary, carry,
-            id_range]
+            id_range, end_cut]
 
 
 def write(cases, folder):
