@@ -57,8 +57,7 @@
     "plusargs": [
       "+test=workload",
       "+test=exact",
-      "+test=decode_refine",
-      "+test=decode_exact",
+      "+test=decode",
       "+test=mixed",
       "+test=resets",
       "+test=spi",
@@ -66,7 +65,8 @@
       "+test=bist_fault +fault_sram=u_in_queue.u_sram.u_sram +fault_port=B +fault_bit=6 +fault_value=1",
       "+test=dictionary",
       "+test=carry",
-      "+test=id_range"
+      "+test=id_range",
+      "+test=end"
     ]
   },
   "spec": "doc/specification.rst",

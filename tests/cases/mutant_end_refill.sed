@@ -1,0 +1,1 @@
+s/\& (ones | held_valid);/\& (marker | held_valid);/

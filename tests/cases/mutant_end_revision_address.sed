@@ -1,0 +1,1 @@
+s/ADDR_REVISION   = 7'h09;/ADDR_REVISION   = 7'h0A;/

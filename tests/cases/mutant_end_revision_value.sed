@@ -1,0 +1,1 @@
+s/REVISION        = 16'h0001;/REVISION        = 16'h0000;/

@@ -1,0 +1,1 @@
+s/assign stuffed = previous_ff \& ~ones \&/assign stuffed = previous_ff \& ~marker \&/

@@ -1,0 +1,1 @@
+s/assign take_byte = refill \& ~ones \&/assign take_byte = refill \& ~marker \&/
