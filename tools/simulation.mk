@@ -174,6 +174,51 @@ mutant-bank5:
 	 test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
+# Own mutants of the END handling of release 3.1
+# ----------------------------------------------------------------------------
+
+# One case for each new term: the setting and clearing of data_end, the three
+# uses of ones, the two terms of byte_empty, the kind compare of end_waiting,
+# and the value and address of REVISION. Every run passes on an unpatched
+# copy, and each patch must fail at least one run.
+MUTANT_END_DIR   := $(BUILD)/mutants_end
+MUTANT_END_CASES := $(wildcard tests/cases/mutant_end_*.sed)
+MUTANT_END_RUNS  := end spi decode mixed
+
+.PHONY: mutant-end
+
+mutant-end:
+	@rm -rf $(MUTANT_END_DIR)
+	@test -n "$(MUTANT_END_CASES)" || { echo "FAIL mutant-end: no mutant_end_*.sed in tests/cases"; exit 1; }
+	@failed=0; \
+	 for case in unpatched $(MUTANT_END_CASES); do \
+	   name=$$(basename $$case .sed); copy=$(MUTANT_END_DIR)/$$name; changed=0; \
+	   mkdir -p $$copy/rtl; \
+	   for file in $(SIM_RTL); do \
+	     if [ $$case = unpatched ]; then cp $$file $$copy/$$file; else sed -f $$case $$file > $$copy/$$file || exit 1; fi; \
+	     cmp -s $$file $$copy/$$file || changed=$$((changed + 1)); \
+	   done; \
+	   passed=""; caught=""; \
+	   for run in $(MUTANT_END_RUNS); do \
+	     $(MUTANT_POPPY) $(PERIOD_MODELS) $$(for file in $(SIM_RTL); do echo $$copy/$$file; done) $(MUTANT_BENCH) \
+	       --top jb2_tb +test=$$run +period_ns=8.0 > $$copy/$$run.log 2>&1; status=$$?; \
+	     if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$copy/$$run.log && ! grep -q "BENCH FAIL" $$copy/$$run.log; \
+	       then passed="$$passed $$run"; else caught="$$caught $$run"; fi; \
+	   done; \
+	   if [ $$case = unpatched ]; then \
+	     if [ -z "$$caught" ]; then echo "PASS unpatched: every run passes:$$passed"; \
+	     else echo "FAIL unpatched: runs that fail:$$caught"; failed=$$((failed + 1)); fi; \
+	   elif [ $$changed -ne 1 ]; then \
+	     echo "FAIL $$name: the case changes $$changed RTL files, not one"; failed=$$((failed + 1)); \
+	   elif [ -z "$$caught" ]; then \
+	     echo "FAIL $$name: survives every run:$$passed"; failed=$$((failed + 1)); \
+	   else \
+	     echo "PASS $$name: caught by$$caught"; \
+	   fi; \
+	 done; \
+	 test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
 # The testbench at other core periods
 # ----------------------------------------------------------------------------
 
