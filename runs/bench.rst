@@ -305,3 +305,80 @@ reset in the cycles around a report, a clear while a reporting header
 waits in the coder behind a full output queue, and encode pages of 0 and 1
 symbols. Their outcomes are read from the RTL (interface, sections 3.3 to
 3.5). The gate-level runs of the bench were not run for this record.
+
+6 Release 3.1
+=============
+
+Release 3.1 ends coded data that has no marker at its END record and adds
+REVISION at 0x09 (RTL commit d511f7e). The bench gains the end run and the
+end_cut case, the spi run reads REVISION, and design.json runs decode_refine
+and decode_exact as one run, decode, since sign-off takes at most twelve
+runs (tb/README.rst, sections 2 and 7). Sign-off's function checks were run
+as run fn-end, ``signoff run signoff/jb2_chip.toml --only
+lock,design,bench,coverage,mutants --out build/signoff-ci``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        18 of 18 items passed, 39 s
+   PASS  coverage     3 of 3 items passed, 46 s
+   PASS  mutants      2 of 2 items passed, 190 s
+   SIGNOFF PARTIAL jb2_chip (not signed off): 5 passed; not run: gatesim, ...
+
+The figures are given below against run fn-id-review of section 5.6.
+
+.. table:: Function figures of release 3.1
+
+   ============================== =============== ===============
+   Figure                         fn-id-review    fn-end
+   ============================== =============== ===============
+   Lines                          97.759%         98.117%
+   Branches                       94.283%         94.407%
+   Mutants caught, whole draw     27 of 30        27 of 30
+   Mutants caught, control logic  18 of 20        18 of 20
+   bench_refine_cycles            3,178           3,178
+   bench_exact_cycles             531             530
+   bench_decode_refine_cycles     3,229           3,227
+   bench_decode_exact_cycles      91              91
+   RTL simulation, all runs       21.2 s          26.3 s
+   ============================== =============== ===============
+
+The new runs are listed below with their outcome in run fn-end, except
+end_sweep, which was run alone in the simulator that sign-off uses.
+
+.. table:: Runs of release 3.1
+
+   ========================= ============================================ =========
+   Run or part               Check                                        Outcome
+   ========================= ============================================ =========
+   end, pages 0 to 8         four cuts and their whole pages, word for    pass
+                             word, END_DONE after each
+   end, first CODE word      5 INSTANCE records and END count 5           pass
+   end, lone END after       page 7 word for word after rst_n, the        pass
+   each reset                datapath reset and both
+   spi                       REVISION reads 1, also after a write         pass
+   end_sweep                 207 trials, 20 before the END word moved,    fail
+                             187 between, 0 after the END record left
+   ========================= ============================================ =========
+
+The end_sweep run failed because its last trial came too early. The
+datapath reset starts sooner after the CTRL write than the 150 ns that the
+bench assumes, so the window was widened from 4 to 30 cycles past the END
+record and was not run again. It takes about 25 s of simulation, so it
+stays out of design.json.
+
+make mutant-end ran every case on the end, spi, decode and mixed runs. The
+unpatched copy passed and nine cases were caught, eight by end and the
+REVISION cases by spi. mutant_end_stuffed survives every run, so the target
+fails. It changes ``~ones`` to ``~marker`` in the stuffed term, and data_end
+is set only with no code byte held, so previous_ff can then be set only by
+an 0xFF byte that is still in held_byte, and the term is 0 either way. No
+input seems to tell the two apart, but this was not proved.
+
+The lone END after a reset closes no page and the model raises StreamError
+on it. The RTL writes a CODE record of 0xFF 0x7F 0xFF 0xAC and an encode END
+record with count 0, which the bench prints and does not judge. The model
+also raises StreamError on every cut before the first instance, so that cut
+is judged only by its record counts. The gate-level runs of the bench were
+not run.
