@@ -68,6 +68,38 @@ proc gate_enable {inst} {
   fail "metal eco: no clock gate in front of [$inst getName]"
 }
 
+array set anchor {}
+foreach {part register} $eco_parts {
+  set anchor($part) [[register_of $register] getLocation]
+}
+
+# The output of the spare tie-high cell nearest to a part
+proc tie_high {part} {
+  global anchor
+  lassign $anchor($part) x y
+  set best NULL
+  set best_distance -1
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]] || ![string match sg13g2_tiehi* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm L_HI] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    fail "metal eco: no spare tie-high cell with a net"
+  }
+  return $best
+}
+
 proc resolve {reference} {
   lassign [split $reference :] kind name
   switch $kind {
@@ -75,15 +107,69 @@ proc resolve {reference} {
     d       { return [pin_net [register_of $name] D] }
     reset   { return [pin_net [register_of $name] RESET_B] }
     gate    { return [gate_enable [register_of $name]] }
+    tiehi   { return [tie_high $name] }
     default { fail "metal eco: cannot resolve $reference now" }
   }
 }
 
-# References to release 2.1 are all taken before anything is rewired
+# The functional loads of a register's output: every input pin on it but
+# the next flip-flop's scan input, and a buffer's input where every load
+# behind the buffer is functional. A buffer that feeds both is refused.
+proc scan_only {net} {
+  set scan 0
+  set other 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      incr scan
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      set behind [scan_only [pin_net $inst X]]
+      if {$behind eq "mixed"} {
+        return mixed
+      }
+      if {$behind} { incr scan } else { incr other }
+    } else {
+      incr other
+    }
+  }
+  if {$scan > 0 && $other > 0} {
+    return mixed
+  }
+  return [expr {$scan > 0}]
+}
+
+proc functional_loads {register} {
+  set loads {}
+  foreach iterm [[pin_net [register_of $register] Q] getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      set behind [scan_only [pin_net $inst X]]
+      if {$behind eq "mixed"} {
+        fail "metal eco: buffer [$inst getName] after $register feeds both the scan path and logic"
+      }
+      if {$behind} {
+        continue
+      }
+    }
+    lappend loads [list $inst [[$iterm getMTerm] getName]]
+  }
+  if {[llength $loads] == 0} {
+    fail "metal eco: $register has no functional load"
+  }
+  return $loads
+}
+
+# References to the base release are all taken before anything is rewired
 array set nets {}
 foreach {name master part pins output target} $eco_gates {
   foreach {pin reference} $pins {
-    if {[regexp {^(q|d|reset|gate):} $reference]} {
+    if {[regexp {^(q|d|reset|gate|tiehi):} $reference]} {
       set nets($reference) [resolve $reference]
     }
   }
@@ -92,8 +178,11 @@ foreach {name net_name part d reset} $eco_registers {
   set nets($reset) [resolve $reset]
 }
 array set old_d {}
+array set old_loads {}
 foreach {name master part pins output target} $eco_gates {
-  if {$target ne ""} {
+  if {[string match loads:* $target]} {
+    set old_loads($target) [functional_loads [string range $target 6 end]]
+  } elseif {$target ne ""} {
     set old_d($target) [register_of $target]
   }
 }
@@ -159,11 +248,6 @@ proc nearest_spare {masters x y} {
   return $best
 }
 
-array set anchor {}
-foreach {part register} $eco_parts {
-  set anchor($part) [[register_of $register] getLocation]
-}
-
 set flop_masters {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
 array set spare_of {}
 foreach {name net_name part d reset} $eco_registers {
@@ -218,7 +302,7 @@ proc rewire {inst pin net} {
   set rewired([$net getName]) 1
 }
 
-# A net of release 2.1 that already drives the kit's fan-out limit lends
+# A net of the base release that already drives the kit's fan-out limit lends
 # a net of its own buffer tree, which carries the same signal, with room
 proc loads_of {net} {
   set count 0
@@ -254,7 +338,7 @@ proc roomy {net} {
 
 proc base_net {reference} {
   global nets
-  if {[regexp {^(q|d|reset|gate):} $reference]} {
+  if {[regexp {^(q|d|reset|gate|tiehi):} $reference]} {
     return [roomy $nets($reference)]
   }
   return $nets($reference)
@@ -264,7 +348,11 @@ foreach {name master part pins output target} $eco_gates {
   foreach {pin reference} $pins {
     rewire $spare_of(eco:$name) $pin [base_net $reference]
   }
-  if {$target ne ""} {
+  if {[string match loads:* $target]} {
+    foreach load $old_loads($target) {
+      rewire {*}$load $nets(eco:$name)
+    }
+  } elseif {$target ne ""} {
     rewire $old_d($target) D $nets(eco:$name)
   }
 }
@@ -404,9 +492,9 @@ foreach inst [$block getInsts] {
   }
 }
 if {$moved > 0 || $count != [array size base_cells]} {
-  fail "metal eco: $moved cells changed, $count cells against [array size base_cells] in release 2.1"
+  fail "metal eco: $moved cells changed, $count cells against [array size base_cells] in the base release"
 }
-puts "metal eco: $count cells as in release 2.1"
+puts "metal eco: $count cells as in the base release"
 
 estimate_settings
 extract_routes metal_eco

@@ -12,12 +12,12 @@ synth = "build/synth/jb2_chip.v"
 def   = "$layout_def"
 gds   = "build/flow/jb2_chip.gds"
 
-# Release 3.0 is a full mask set: its layout is built again from the RTL at
-# the 8.0 ns core period, so no base layout is kept and there is no [frozen]
-# table; the frozen check of release 2.2 against release 2.1 does not apply.
-# A later metal-only change on release 3.0 adds one again, with start =
-# "build/base/build/flow/jb2_chip.final.def" and keep = ["base_layers",
-# "pins", "outline"], beside ECO_BASE in the Makefile.
+# Release 3.1 is a metal-only change on the layout of release 3.0, which the
+# build rebuilds from its commit in build/base (ECO_BASE in the Makefile)
+[frozen]
+start  = "build/base/build/flow/jb2_chip.final.def"
+keep   = ["base_layers", "pins", "outline"]
+reason = "release 3.1 maps its change onto release 3.0's spare cells in metal and vias alone"
 
 # ----------------------------------------------------------------------------
 # Corners: the pads' views beside the kit's cells
