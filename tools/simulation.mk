@@ -349,6 +349,66 @@ bench-trst:
 	 fi
 
 # ----------------------------------------------------------------------------
+# Resets around the END record of a cut page
+# ----------------------------------------------------------------------------
+
+# The end_sweep run at 8.0 ns with the datapath reset and with rst_n, and two
+# bad inputs with the datapath reset: data_end kept through the reset, which
+# a page after a reset must catch, and a sweep that stops short of END_DONE,
+# which the run's own window check must refuse. The four runs go side by
+# side with one thread each. A run passes as in bench-periods.
+END_RESETS_DIR   := $(BUILD)/bench_end_resets
+END_RESETS_KEPT  := tests/cases/end_resets_data_end_kept.sed
+END_RESETS_SHORT := tests/cases/end_resets_window_short.sed
+END_RESETS_CHECK := BENCH FAIL end_sweep: END sweep: the window of
+END_RESETS_RUN   := --top jb2_tb +test=end_sweep +period_ns=8.0
+
+.PHONY: bench-end-resets
+
+bench-end-resets:
+	@rm -rf $(END_RESETS_DIR) && mkdir -p $(END_RESETS_DIR)/kept/rtl $(END_RESETS_DIR)/short/tb
+	@changed=0; \
+	 for file in $(SIM_RTL); do \
+	   sed -f $(END_RESETS_KEPT) $$file > $(END_RESETS_DIR)/kept/$$file || exit 1; \
+	   cmp -s $$file $(END_RESETS_DIR)/kept/$$file || changed=$$((changed + 1)); \
+	 done; \
+	 test $$changed -eq 1 || { echo "FAIL bad input $(END_RESETS_KEPT) changes $$changed RTL files, not one"; exit 1; }
+	@sed -f $(END_RESETS_SHORT) tb/jb2_tb.sv > $(END_RESETS_DIR)/short/tb/jb2_tb.sv
+	@cmp -s tb/jb2_tb.sv $(END_RESETS_DIR)/short/tb/jb2_tb.sv && { echo "FAIL bad input $(END_RESETS_SHORT) changed nothing"; exit 1; } || true
+	@dir=$(END_RESETS_DIR); \
+	 { $(MUTANT_POPPY) $(PERIOD_MODELS) $(SIM_RTL) $(MUTANT_BENCH) $(END_RESETS_RUN) +reset=datapath \
+	     > $$dir/datapath.log 2>&1; echo $$? > $$dir/datapath.status; } & \
+	 { $(MUTANT_POPPY) $(PERIOD_MODELS) $(SIM_RTL) $(MUTANT_BENCH) $(END_RESETS_RUN) +reset=rst_n \
+	     > $$dir/rst_n.log 2>&1; echo $$? > $$dir/rst_n.status; } & \
+	 { $(MUTANT_POPPY) $(PERIOD_MODELS) $(addprefix $$dir/kept/,$(SIM_RTL)) $(MUTANT_BENCH) $(END_RESETS_RUN) +reset=datapath \
+	     > $$dir/kept.log 2>&1; echo $$? > $$dir/kept.status; } & \
+	 { $(MUTANT_POPPY) $(PERIOD_MODELS) $(SIM_RTL) $(subst tb/jb2_tb.sv,$$dir/short/tb/jb2_tb.sv,$(MUTANT_BENCH)) $(END_RESETS_RUN) +reset=datapath \
+	     > $$dir/short.log 2>&1; echo $$? > $$dir/short.status; } & \
+	 wait
+	@dir=$(END_RESETS_DIR); failed=0; \
+	 for kind in datapath rst_n; do \
+	   log=$$dir/$$kind.log; \
+	   if [ "$$(cat $$dir/$$kind.status)" = 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	     echo "PASS end_sweep with $$kind: $$(grep -m1 '^END sweep: .* trials with' $$log | sed 's/^END sweep: //')"; \
+	   else \
+	     echo "FAIL end_sweep with $$kind, see $$log"; failed=$$((failed + 1)); \
+	   fi; \
+	 done; \
+	 log=$$dir/kept.log; \
+	 if [ "$$(cat $$dir/kept.status)" != 0 ] || ! grep -q "^BENCH PASS" $$log || grep -q "BENCH FAIL" $$log; then \
+	   echo "bad input $(END_RESETS_KEPT) fails as it must: $$(grep -m1 'BENCH FAIL' $$log)"; \
+	 else \
+	   echo "FAIL bad input $(END_RESETS_KEPT) passes, see $$log"; failed=$$((failed + 1)); \
+	 fi; \
+	 log=$$dir/short.log; \
+	 if ! grep -q "^BENCH PASS" $$log && grep -q "^$(END_RESETS_CHECK)" $$log; then \
+	   echo "bad input $(END_RESETS_SHORT) fails as it must: $$(grep -m1 '^$(END_RESETS_CHECK)' $$log)"; \
+	 else \
+	   echo "FAIL bad input $(END_RESETS_SHORT) was not refused by the window check, see $$log"; failed=$$((failed + 1)); \
+	 fi; \
+	 test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
 # Context word written and read one core period apart
 # ----------------------------------------------------------------------------
 
