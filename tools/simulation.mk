@@ -179,11 +179,14 @@ mutant-bank5:
 
 # One case for each new term: the setting and clearing of data_end, the three
 # uses of ones, the two terms of byte_empty, the kind compare of end_waiting,
-# and the value and address of REVISION. Every run passes on an unpatched
+# and the value and address of REVISION. Each copy runs the testbench and
+# jb2_mq_tb on its own jb2_mq.sv, which checks the decoder's data_end input
+# in states that the chip never reaches. Every run passes on an unpatched
 # copy, and each patch must fail at least one run.
 MUTANT_END_DIR   := $(BUILD)/mutants_end
 MUTANT_END_CASES := $(wildcard tests/cases/mutant_end_*.sed)
 MUTANT_END_RUNS  := end spi decode mixed
+MUTANT_END_UNIT  := tests/netlist/jb2_mq_tb.sv --top jb2_mq_tb +period_ns=8.0
 
 .PHONY: mutant-end
 
@@ -205,6 +208,9 @@ mutant-end:
 	     if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$copy/$$run.log && ! grep -q "BENCH FAIL" $$copy/$$run.log; \
 	       then passed="$$passed $$run"; else caught="$$caught $$run"; fi; \
 	   done; \
+	   $(MUTANT_POPPY) $$copy/rtl/jb2_mq.sv $(MUTANT_END_UNIT) > $$copy/mq_unit.log 2>&1; status=$$?; \
+	   if [ $$status -eq 0 ] && grep -q "^PASS mq-unit" $$copy/mq_unit.log && ! grep -q "^FAIL" $$copy/mq_unit.log; \
+	     then passed="$$passed mq_unit"; else caught="$$caught mq_unit"; fi; \
 	   if [ $$case = unpatched ]; then \
 	     if [ -z "$$caught" ]; then echo "PASS unpatched: every run passes:$$passed"; \
 	     else echo "FAIL unpatched: runs that fail:$$caught"; failed=$$((failed + 1)); fi; \
