@@ -79,6 +79,8 @@ run and figures, are kept in runs/releases.rst.
    bench-trst-1      910c101 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
    context-sim-1     910c101 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
    bench-3.1-timing  910c101 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   end-resets-1      4b7f34b bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   mutant-end-2      4b7f34b bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
@@ -174,7 +176,9 @@ run at 8.0 and 8.474 ns (doc/design_review.rst, G10). bench-phases-1,
 bench-trst-1 and context-sim-1 are make bench-phases, bench-trst and
 context-sim on release 3.1's RTL, and bench-3.1-timing is sign-off's bench
 check on the same commit, in which only the spi run failed, on the
-REVISION register (runs/bench.rst, section 6). signoff-13-record is
+REVISION register (runs/bench.rst, section 6). end-resets-1 and
+mutant-end-2 are make bench-end-resets and make mutant-end with jb2_mq_tb
+(runs/bench.rst, sections 7.1 and 7.2). signoff-13-record is
 the whole sign-off of release 3.0 with make signoff-record, which renewed
 runs/signoff.csv, and signoff-13 is release 3.0 from a clean checkout,
 with the same final DEF. Their overflow is given in the run record.

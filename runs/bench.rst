@@ -495,23 +495,17 @@ end_sweep, which was run alone in the simulator that sign-off uses.
    end, lone END after       page 7 word for word after rst_n, the        pass
    each reset                datapath reset and both
    spi                       REVISION reads 1, also after a write         pass
-   end_sweep                 207 trials, 20 before the END word moved,    fail
+   end_sweep, first try      207 trials, 20 before the END word moved,    fail
                              187 between, 0 after the END record left
+   end_sweep, datapath reset 198 trials, 4 before, 190 between, 4 after   pass
+                             END_DONE (section 7.1)
+   end_sweep, rst_n          198 trials, 4 before, 191 between, 3 after   pass
+                             END_DONE (section 7.1)
    ========================= ============================================ =========
 
-The end_sweep run failed because its last trial came too early. The
-datapath reset starts sooner after the CTRL write than the 150 ns that the
-bench assumes, so the window was widened from 4 to 30 cycles past the END
-record and was not run again. It takes about 25 s of simulation, so it
-stays out of design.json.
-
-make mutant-end ran every case on the end, spi, decode and mixed runs. The
-unpatched copy passed and nine cases were caught, eight by end and the
-REVISION cases by spi. mutant_end_stuffed survives every run, so the target
-fails. It changes ``~ones`` to ``~marker`` in the stuffed term, and data_end
-is set only with no code byte held, so previous_ff can then be set only by
-an 0xFF byte that is still in held_byte, and the term is 0 either way. No
-input seems to tell the two apart, but this was not proved.
+The first end_sweep run failed because its last trial came too early, and
+make mutant-end failed because mutant_end_stuffed survived every run. Both
+were then reworked as sections 7.1 and 7.2 give.
 
 The lone END after a reset closes no page and the model raises StreamError
 on it. The RTL writes a CODE record of 0xFF 0x7F 0xFF 0xAC and an encode END
@@ -519,3 +513,105 @@ record with count 0, which the bench prints and does not judge. The model
 also raises StreamError on every cut before the first instance, so that cut
 is judged only by its record counts. The gate-level runs of the bench were
 not run.
+
+7.1 Reset sweep around END
+--------------------------
+
+The first end_sweep run aimed the datapath reset at a cycle by starting the
+CTRL write 150 ns plus the frame's length before it. The reset starts
+sooner after the write than that, so every trial reset 13 cycles earlier
+than aimed, and none came after the END record left. The run now takes the
+reset's cycle from the pins (comp_ready falling) and the END word's move
+and END_DONE from the source's accept and irq, places the window from a
+trial without a reset and one with, and fails unless the trials' reset
+cycles are one apart and reach past both events (tb/README.rst, section 8).
+It also sweeps rst_n. The run stays out of design.json and is run by make
+bench-end-resets, which gave, at 8.0 ns in about 20 s:
+
+.. code-block:: text
+
+   PASS end_sweep with datapath: 198 trials with the datapath reset in cycles -1 to 196, 4 before the END word moved, 190 between, 4 after END_DONE, 0 steps not one cycle apart
+   PASS end_sweep with rst_n: 198 trials with rst_n in cycles -1 to 196, 4 before the END word moved, 191 between, 3 after END_DONE, 0 steps not one cycle apart
+   bad input tests/cases/end_resets_data_end_kept.sed fails as it must: BENCH FAIL output: word 556 is 0x67cf, expected 0x61cb
+   bad input tests/cases/end_resets_window_short.sed fails as it must: BENCH FAIL end_sweep: END sweep: the window of the datapath reset, cycles -1 to 190, does not reach past the END word's move in cycle 2 and END_DONE in cycle 193 (4 before, 188 between, 0 after, 0 gaps), at 8575768 ns
+
+In the trial without a reset the END word moves 2 cycles and END_DONE is
+seen 193 cycles after the release, and the datapath reset aimed at cycle 2
+starts in cycle -11. The two sweeps compare with the first try as follows.
+
+.. table:: Reset sweeps around END
+
+   ============================ ============== ============== ==============
+   Figure                       First try      Datapath reset rst_n
+   ============================ ============== ============== ==============
+   Trials                       207            198            198
+   Reset cycles, from release   not measured   -1 to 196      -1 to 196
+   Before the END word moved    20             4              4
+   Between                      187            190            191
+   After the END record left    0              4              3
+   or END_DONE
+   Outcome                      fail           pass           pass
+   ============================ ============== ============== ==============
+
+Every trial was followed by page 7 word for word with END_DONE set. The
+bad input that keeps data_end through the datapath reset fails in a page
+after a reset, which shows that some trials reset while data_end was set.
+The sweep was run on the RTL only, at 8.0 ns only, and with one phase of
+comp_clk and the SPI frame against core_clk. rst_n and the datapath reset
+were not swept together, and jtag_trst_n was not swept.
+
+7.2 END mutants
+---------------
+
+mutant_end_stuffed changes ``~ones`` to ``~marker`` in the stuffed term of
+jb2_mq. It can differ only with data_end high, 0xFF as the last byte taken
+and a byte of 0x8F or less held. The coding unit sets data_end only with no
+byte held and no byte follows END, so the chip never has that state and no
+testbench run can catch the case. jb2_mq_tb (tb/README.rst, section 8)
+checks the decoder's data_end input on the unit alone, with that state
+among its trials, and make mutant-end now runs it on each copy beside the
+end, spi, decode and mixed runs. On the RTL it printed:
+
+.. code-block:: text
+
+   mq-unit: 180 trials, 49751 decisions, 27000 of them after data_end
+   mq-unit: data_end rose with no byte held in 55 trials, with a byte held in 125, 63 of them a stuffed byte after 0xFF and 9 a marker
+   PASS mq-unit: 49751 decisions match the reference, 27000 after data_end, and no byte was taken after data_end
+
+On mutant_end_stuffed its first failures were these lines, and it ended
+with ``FAIL mq-unit: 3673 failed checks``.
+
+.. code-block:: text
+
+   ERROR: tests/netlist/jb2_mq_tb.sv:112: trial 1: decision 197: new state 0x57, expected 0x54
+   ERROR: tests/netlist/jb2_mq_tb.sv:112: trial 1: decision 197: bit 1, expected 0 after data_end
+
+make mutant-end then caught every case, in 1 min 35 s. The first try had
+caught nine cases and failed on mutant_end_stuffed. The runs that fail on
+each case are listed below.
+
+.. table:: Verdicts of make mutant-end
+
+   ============================ ========================= =========
+   Case                         Testbench runs that fail  jb2_mq_tb
+   ============================ ========================= =========
+   unpatched                    none                      pass
+   mutant_end_clear             end                       pass
+   mutant_end_empty_held        end                       fail
+   mutant_end_empty_phase       end, spi, mixed           fail
+   mutant_end_kind              end                       pass
+   mutant_end_refill            end                       fail
+   mutant_end_revision_address  spi                       pass
+   mutant_end_revision_value    spi                       pass
+   mutant_end_set               end                       pass
+   mutant_end_stuffed           none                      fail
+   mutant_end_take              end                       fail
+   ============================ ========================= =========
+
+The cases outside jb2_mq (clear, kind, set and the REVISION cases) leave
+the unit's file as it is, so jb2_mq_tb passes on them by construction.
+jb2_mq_tb runs on the RTL alone, not on a netlist, and its reference
+decoder is the testbench's own, not the model's. Sign-off's bench check,
+``signoff run signoff/jb2_chip.toml --only lock,design,bench``, passed on
+commit 4b7f34b with 18 of 18 items in 38 s, and its cycle counts are
+unchanged (3,178, 530, 3,227 and 91).
