@@ -179,11 +179,14 @@ mutant-bank5:
 
 # One case for each new term: the setting and clearing of data_end, the three
 # uses of ones, the two terms of byte_empty, the kind compare of end_waiting,
-# and the value and address of REVISION. Every run passes on an unpatched
+# and the value and address of REVISION. Each copy runs the testbench and
+# jb2_mq_tb on its own jb2_mq.sv, which checks the decoder's data_end input
+# in states that the chip never reaches. Every run passes on an unpatched
 # copy, and each patch must fail at least one run.
 MUTANT_END_DIR   := $(BUILD)/mutants_end
 MUTANT_END_CASES := $(wildcard tests/cases/mutant_end_*.sed)
 MUTANT_END_RUNS  := end spi decode mixed
+MUTANT_END_UNIT  := tests/netlist/jb2_mq_tb.sv --top jb2_mq_tb +period_ns=8.0
 
 .PHONY: mutant-end
 
@@ -205,6 +208,9 @@ mutant-end:
 	     if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$copy/$$run.log && ! grep -q "BENCH FAIL" $$copy/$$run.log; \
 	       then passed="$$passed $$run"; else caught="$$caught $$run"; fi; \
 	   done; \
+	   $(MUTANT_POPPY) $$copy/rtl/jb2_mq.sv $(MUTANT_END_UNIT) > $$copy/mq_unit.log 2>&1; status=$$?; \
+	   if [ $$status -eq 0 ] && grep -q "^PASS mq-unit" $$copy/mq_unit.log && ! grep -q "^FAIL" $$copy/mq_unit.log; \
+	     then passed="$$passed mq_unit"; else caught="$$caught mq_unit"; fi; \
 	   if [ $$case = unpatched ]; then \
 	     if [ -z "$$caught" ]; then echo "PASS unpatched: every run passes:$$passed"; \
 	     else echo "FAIL unpatched: runs that fail:$$caught"; failed=$$((failed + 1)); fi; \
@@ -347,6 +353,66 @@ bench-trst:
 	 else \
 	   echo "FAIL bad input $(TRST_BAD) was not refused at the $(TRST_CHECK), see $$log"; exit 1; \
 	 fi
+
+# ----------------------------------------------------------------------------
+# Resets around the END record of a cut page
+# ----------------------------------------------------------------------------
+
+# The end_sweep run at 8.0 ns with the datapath reset and with rst_n, and two
+# bad inputs with the datapath reset: data_end kept through the reset, which
+# a page after a reset must catch, and a sweep that stops short of END_DONE,
+# which the run's own window check must refuse. The four runs go side by
+# side with one thread each. A run passes as in bench-periods.
+END_RESETS_DIR   := $(BUILD)/bench_end_resets
+END_RESETS_KEPT  := tests/cases/end_resets_data_end_kept.sed
+END_RESETS_SHORT := tests/cases/end_resets_window_short.sed
+END_RESETS_CHECK := BENCH FAIL end_sweep: END sweep: the window of
+END_RESETS_RUN   := --top jb2_tb +test=end_sweep +period_ns=8.0
+
+.PHONY: bench-end-resets
+
+bench-end-resets:
+	@rm -rf $(END_RESETS_DIR) && mkdir -p $(END_RESETS_DIR)/kept/rtl $(END_RESETS_DIR)/short/tb
+	@changed=0; \
+	 for file in $(SIM_RTL); do \
+	   sed -f $(END_RESETS_KEPT) $$file > $(END_RESETS_DIR)/kept/$$file || exit 1; \
+	   cmp -s $$file $(END_RESETS_DIR)/kept/$$file || changed=$$((changed + 1)); \
+	 done; \
+	 test $$changed -eq 1 || { echo "FAIL bad input $(END_RESETS_KEPT) changes $$changed RTL files, not one"; exit 1; }
+	@sed -f $(END_RESETS_SHORT) tb/jb2_tb.sv > $(END_RESETS_DIR)/short/tb/jb2_tb.sv
+	@cmp -s tb/jb2_tb.sv $(END_RESETS_DIR)/short/tb/jb2_tb.sv && { echo "FAIL bad input $(END_RESETS_SHORT) changed nothing"; exit 1; } || true
+	@dir=$(END_RESETS_DIR); \
+	 { $(MUTANT_POPPY) $(PERIOD_MODELS) $(SIM_RTL) $(MUTANT_BENCH) $(END_RESETS_RUN) +reset=datapath \
+	     > $$dir/datapath.log 2>&1; echo $$? > $$dir/datapath.status; } & \
+	 { $(MUTANT_POPPY) $(PERIOD_MODELS) $(SIM_RTL) $(MUTANT_BENCH) $(END_RESETS_RUN) +reset=rst_n \
+	     > $$dir/rst_n.log 2>&1; echo $$? > $$dir/rst_n.status; } & \
+	 { $(MUTANT_POPPY) $(PERIOD_MODELS) $(addprefix $$dir/kept/,$(SIM_RTL)) $(MUTANT_BENCH) $(END_RESETS_RUN) +reset=datapath \
+	     > $$dir/kept.log 2>&1; echo $$? > $$dir/kept.status; } & \
+	 { $(MUTANT_POPPY) $(PERIOD_MODELS) $(SIM_RTL) $(subst tb/jb2_tb.sv,$$dir/short/tb/jb2_tb.sv,$(MUTANT_BENCH)) $(END_RESETS_RUN) +reset=datapath \
+	     > $$dir/short.log 2>&1; echo $$? > $$dir/short.status; } & \
+	 wait
+	@dir=$(END_RESETS_DIR); failed=0; \
+	 for kind in datapath rst_n; do \
+	   log=$$dir/$$kind.log; \
+	   if [ "$$(cat $$dir/$$kind.status)" = 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	     echo "PASS end_sweep with $$kind: $$(grep -m1 '^END sweep: .* trials with' $$log | sed 's/^END sweep: //')"; \
+	   else \
+	     echo "FAIL end_sweep with $$kind, see $$log"; failed=$$((failed + 1)); \
+	   fi; \
+	 done; \
+	 log=$$dir/kept.log; \
+	 if [ "$$(cat $$dir/kept.status)" != 0 ] || ! grep -q "^BENCH PASS" $$log || grep -q "BENCH FAIL" $$log; then \
+	   echo "bad input $(END_RESETS_KEPT) fails as it must: $$(grep -m1 'BENCH FAIL' $$log)"; \
+	 else \
+	   echo "FAIL bad input $(END_RESETS_KEPT) passes, see $$log"; failed=$$((failed + 1)); \
+	 fi; \
+	 log=$$dir/short.log; \
+	 if ! grep -q "^BENCH PASS" $$log && grep -q "^$(END_RESETS_CHECK)" $$log; then \
+	   echo "bad input $(END_RESETS_SHORT) fails as it must: $$(grep -m1 '^$(END_RESETS_CHECK)' $$log)"; \
+	 else \
+	   echo "FAIL bad input $(END_RESETS_SHORT) was not refused by the window check, see $$log"; failed=$$((failed + 1)); \
+	 fi; \
+	 test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
 # Context word written and read one core period apart
