@@ -58,11 +58,13 @@ include tools/layout.mk
 include tools/views.mk
 include tools/simulation.mk
 include tools/names.mk
+include tools/settle.mk
 include signoff/checks.mk
 include signoff/power.mk
 include signoff/paths.mk
 include signoff/review.mk
 include handoff/handoff.mk
+include char/char.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off runs
