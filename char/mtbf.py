@@ -110,7 +110,7 @@ def main():
 
     figures = flop_figures(args.flops)
     stages = read_table(args.settle, ["first_stage", "clock", "master", "period", "tcq", "wire",
-                                      "launch", "capture", "setup", "uncert", "crpr", "slack"])
+                                      "launch", "capture", "setup", "uncert", "crpr", "slack", "distance"])
 
     lines = []
     log_rates = []
@@ -133,7 +133,7 @@ def main():
         tau, window = window_of(figures, master, kind)
         # Skew as the check sees it, with the common clock path's derate
         # given back
-        skew = float(worst["launch"]) - float(worst["capture"]) - float(worst["crpr"])
+        skew = round(float(worst["launch"]) - float(worst["capture"]) - float(worst["crpr"]), 3) + 0.0
 
         if settle <= 0:
             fail(f"{instance}: no settling time left, slack {worst['slack']} ns")
@@ -146,7 +146,7 @@ def main():
         # target, with the window held
         tau_limit = settle / math.log(window / period * data_rate * TARGET_YEARS * SECONDS_PER_YEAR)
         lines.append(f"{instance:<38} {worst['clock']:<9} {master:<16} {len(rows):>4} "
-                     f"{float(worst['tcq']):>6.3f} {float(worst['wire']):>6.3f} "
+                     f"{float(worst['tcq']):>6.3f} {float(worst['wire']):>6.3f} {float(worst['distance']):>7.1f} "
                      f"{skew:>6.3f} {float(worst['setup']):>6.3f} {float(worst['uncert']):>6.3f} "
                      f"{float(worst['slack']):>7.3f} "
                      f"{tau * 1e12:>6.2f} {window:>9.2e} {data_rate / 1e6:>8.3f} {exponent:>7.1f} "
@@ -158,7 +158,7 @@ def main():
 
     with open(args.out, "w") as stream:
         stream.write(f"{'synchronizer':<38} {'clock':<9} {'master':<16} {'bits':>4} {'tcq':>6} "
-                     f"{'wire':>6} {'skew':>6} {'setup':>6} {'uncert':>6} {'settle':>7} {'tau_ps':>6} "
+                     f"{'wire':>6} {'dist_um':>7} {'skew':>6} {'setup':>6} {'uncert':>6} {'settle':>7} {'tau_ps':>6} "
                      f"{'window_s':>9} {'rate_MHz':>8} {'t/tau':>7} {'log10_yr':>10} {'tau_1ky':>7}  basis\n")
         stream.write("\n".join(lines) + "\n")
         # Failure rates add, in years to the minus one

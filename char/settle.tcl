@@ -51,8 +51,9 @@ if {[llength $first_stages] == 0} {
 }
 
 set stream [open $output_file w]
-puts $stream [format "%-52s %-9s %-16s %8s %8s %8s %8s %8s %8s %8s %8s %8s" \
-  first_stage clock master period launch tcq wire capture setup uncert crpr slack]
+puts $stream [format "%-52s %-9s %-16s %8s %8s %8s %8s %8s %8s %8s %8s %8s %9s" \
+  first_stage clock master period launch tcq wire capture setup uncert crpr slack distance]
+set block [ord::get_db_block]
 
 foreach first [lsort -dictionary $first_stages] {
   set second [string map {.stage1 .stage2} $first]
@@ -89,12 +90,17 @@ foreach first [lsort -dictionary $first_stages] {
 
   # Required time = capture edge - uncertainty + CRPR - setup
   set uncert  [expr {[$path_end target_clk_arrival] + $crpr - $setup - [$path_end data_required_time]}]
-  puts $stream [format "%-52s %-9s %-16s %8.4f %8.4f %8.4f %8.4f %8.4f %8.4f %8.4f %8.4f %8.4f" \
+  # Distance between the two stages' origins, in um
+  lassign [[$block findInst $first] getLocation] first_x first_y
+  lassign [[$block findInst $second] getLocation] second_x second_y
+  set distance [microns [expr {abs($first_x - $second_x) + abs($first_y - $second_y)}]]
+
+  puts $stream [format "%-52s %-9s %-16s %8.4f %8.4f %8.4f %8.4f %8.4f %8.4f %8.4f %8.4f %8.4f %9.1f" \
     $first $clock $master \
     [sta::time_sta_ui $period] [sta::time_sta_ui $launch] \
     [sta::time_sta_ui [expr {$q_arrival - $launch}]] [sta::time_sta_ui [expr {$d_arrival - $q_arrival}]] \
     [sta::time_sta_ui $capture] [sta::time_sta_ui $setup] [sta::time_sta_ui $uncert] \
-    [sta::time_sta_ui $crpr] [sta::time_sta_ui $slack]]
+    [sta::time_sta_ui $crpr] [sta::time_sta_ui $slack] $distance]
 }
 close $stream
 puts "settle: [llength $first_stages] first stages written to $output_file"
