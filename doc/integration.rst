@@ -532,6 +532,72 @@ within one period of the clock that launches them. At a core_clk period of
 8.0 ns the bound equals that period, and a shorter period would need a
 tighter bound. This sets the short end of the range.
 
+6.2 Synchronizer MTBF
+---------------------
+
+The die has 17 two-stage synchronizers with 51 bits. They carry the queue
+pointers, the handshake toggles and level controls between clocks, and the
+release of each reset in core_clk and comp_clk. Every stage is an
+sg13g2_sdfrbpq_1, except in the TAP's status synchronizer, which uses
+sg13g2_dfrbpq_1. The MTBF of each synchronizer is
+
+   MTBF = exp(t_settle / tau) / (T0 x f_clock x f_data)
+
+The resolution constant tau and the window T0 of the two masters were
+characterized with ngspice on the kit's cell netlists at the slow corner
+(slow models, 1.08 V, 125 C), as follows (run mtbf-3.0).
+
+.. table:: Flip-flop figures at the slow corner, run mtbf-3.0
+
+   ================ ========= ============= =================
+   Master           tau       T0, data bit  T0, reset release
+   ================ ========= ============= =================
+   sg13g2_sdfrbpq_1 105.3 ps  58.3 ps       45.7 ps
+   sg13g2_dfrbpq_1  111.7 ps  54.9 ps       not used
+   ================ ========= ============= =================
+
+tau is the larger of the edges' figures. T0 counts both sides of the
+metastable point, the side that keeps the old value being taken as equal
+to the capturing side that was measured.
+
+t_settle is the setup slack from the first stage to the second on the
+routed layout, at the slow corner with the sign-off parasitics, derates
+and uncertainty. f_data is an upper bound on the toggles of the input,
+taken from the specification's clocks, frames and reset lengths. The
+results on the release 3.0 layout, which release 3.1 keeps cell for cell,
+are given below. runs/mtbf.rst gives every figure and the rates' reasons.
+
+.. table:: Synchronizer MTBF, release 3.0 and 3.1 layout, run mtbf-3.0
+
+   ================================ ======== ==== ========== ========= ============
+   Synchronizer                     Clock    Bits t_settle   f_data    log10 MTBF
+                                                                       (years)
+   ================================ ======== ==== ========== ========= ============
+   u_in_queue.u_sync_wr_gray        core_clk 9    7.023 ns   100 MHz   15.6
+   u_in_queue.u_sync_rd_gray        comp_clk 9    8.987 ns   125 MHz   23.7
+   u_out_queue.u_sync_wr_gray       comp_clk 9    9.001 ns   125 MHz   23.8
+   u_out_queue.u_sync_rd_gray       core_clk 9    7.009 ns   100 MHz   15.6
+   u_regs.u_sync_toggle             core_clk 1    7.014 ns   0.833 MHz 17.7
+   u_port_rx.u_sync_controls        comp_clk 2    8.984 ns   1.667 MHz 25.6
+   u_port_tx.u_sync_lock            comp_clk 1    8.496 ns   0.833 MHz 23.9
+   u_mbist.u_request_sync           core_clk 1    7.040 ns   2.0 MHz   17.4
+   u_mbist.u_comp_request_sync      comp_clk 1    8.940 ns   27.8 MHz  24.2
+   u_mbist.u_done_sync              core_clk 1    6.952 ns   27.8 MHz  15.9
+   u_tap.u_status_sync              jtag_tck 2    99.263 ns  4.0 MHz   375.0
+   u_resets.u_sync_comp_seen        core_clk 1    7.030 ns   7.8 MHz   16.8
+   u_resets.u_sync_core             core_clk 1    7.040 ns   10 MHz    16.8
+   u_resets.u_sync_comp             comp_clk 1    9.065 ns   10 MHz    25.3
+   u_resets.u_sync_core_jtag        core_clk 1    6.997 ns   10 MHz    16.7
+   u_resets.u_sync_core_dp          core_clk 1    6.051 ns   3.9 MHz   13.2
+   u_resets.u_sync_comp_dp          comp_clk 1    9.051 ns   3.9 MHz   25.7
+   ================================ ======== ==== ========== ========= ============
+
+The die's MTBF, with every failure rate added, is 10^13.2 years. It is set
+by u_resets.u_sync_core_dp, whose two stages stand 470 um apart in the
+placement, so that its first stage drives 130 fF. tau would have to reach
+177 ps before any synchronizer fell to 1,000 years. The decks hold no
+layout parasitics of the cells, and only the slow corner was run.
+
 7 Resets
 ========
 

@@ -74,6 +74,7 @@ without the SRAMs and pads.
    signoff-13-record 53cb7b0 signoff    +0.295    0         +0.021    n/a      0     938,504      signoff-13.rst
    classes-3.0       53cb7b0 signoff    +0.295    n/a       n/a       n/a      n/a   938,504      path_classes.rst
    signoff-13        8401dc2 signoff    +0.295    0         +0.021    n/a      0     938,504      signoff-13.rst
+   mtbf-3.0          7a17f0c routed     n/a       n/a       n/a       n/a      n/a   938,504      mtbf.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
@@ -169,6 +170,10 @@ run at 8.0 and 8.474 ns (doc/design_review.rst, G10). signoff-13-record is
 the whole sign-off of release 3.0 with make signoff-record, which renewed
 runs/signoff.csv, and signoff-13 is release 3.0 from a clean checkout,
 with the same final DEF. Their overflow is given in the run record.
+mtbf-3.0 is make mtbf on the layout of signoff-13, which release 3.1
+keeps cell for cell. It characterizes the synchronizer flip-flops at the
+slow corner with ngspice and gives each synchronizer's MTBF from the
+layout's settling time (runs/mtbf.rst). Its area is the layout's.
 
 eco-trial is the first build of the metal ECO on release 2.1's layout,
 whose slack is the layout's own estimate on its extraction; sign-off's
