@@ -33,7 +33,16 @@ char-cases: char/metastability.py tests/cases/char_no_metastability.sp tests/cas
 	$(call char_case,char_three_points,--fit tests/cases/char_three_points.csv,needed for a fit)
 
 # MTBF of every synchronizer from the flop figures and the settling times of
-# the routed layout (tools/settle.mk)
-mtbf: char-cases $(CHAR_TABLE) $(SETTLE_TABLE) char/mtbf.py
-	@mkdir -p $(dir $(MTBF_TABLE))
+# the routed layout (tools/settle.mk). The bad case is applied to the
+# settling table, and the script must refuse the copy first.
+mtbf: char-cases $(CHAR_TABLE) $(SETTLE_TABLE) char/mtbf.py tests/cases/mtbf_unknown_stage.sed
+	@mkdir -p $(dir $(MTBF_TABLE)) $(CHAR_DIR)/cases
+	@sed -f tests/cases/mtbf_unknown_stage.sed $(SETTLE_TABLE) > $(CHAR_DIR)/cases/mtbf_unknown_stage.txt
+	@cmp -s $(SETTLE_TABLE) $(CHAR_DIR)/cases/mtbf_unknown_stage.txt && { echo "mtbf_unknown_stage changed nothing"; exit 1; } || true
+	@if python3 char/mtbf.py --flops $(CHAR_TABLE) --settle $(CHAR_DIR)/cases/mtbf_unknown_stage.txt \
+	     --out $(CHAR_DIR)/cases/mtbf_unknown_stage.out > $(CHAR_DIR)/cases/mtbf_unknown_stage.log 2>&1; then \
+	  echo "mtbf_unknown_stage passed mtbf.py, which must refuse it"; exit 1; \
+	else \
+	  echo "mtbf_unknown_stage is refused as it must be"; cat $(CHAR_DIR)/cases/mtbf_unknown_stage.log; \
+	fi
 	python3 char/mtbf.py --flops $(CHAR_TABLE) --settle $(SETTLE_TABLE) --out $(MTBF_TABLE)

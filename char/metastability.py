@@ -179,7 +179,7 @@ def simulate(args, cell, pins, edge, offset, tag):
         match = re.search(rf"^{key}\s*=\s*([-+\d.eE]+)", result.stdout, re.MULTILINE)
         if match:
             measures[key] = float(match.group(1))
-    if "qend" not in measures:
+    if result.returncode != 0 or "qend" not in measures:
         raise Failure(f"{deck}: ngspice gave no final Q (exit {result.returncode})")
     _, _, vdd, _ = args.corner
     final_high = measures["qend"] > vdd / 2
@@ -228,8 +228,10 @@ def characterize(args, cell, edge):
     for index, distance in enumerate(SWEEP):
         captured, delay = timed(cell, edge, simulate(args, cell, pins, edge, point + distance,
                                                      f"sweep{index:02d}"))
-        if captured:
-            points.append((distance, delay))
+        if not captured:
+            raise Failure(f"{cell} {edge}: {distance:.2e} s past the metastable point the new "
+                          f"value is not taken by {STOP * 1e9:.1f} ns")
+        points.append((distance, delay))
     return {"cell": cell, "edge": edge, "point": point, "reference": reference, "points": points}
 
 
