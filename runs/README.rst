@@ -74,7 +74,7 @@ without the SRAMs and pads.
    signoff-13-record 53cb7b0 signoff    +0.295    0         +0.021    n/a      0     938,504      signoff-13.rst
    classes-3.0       53cb7b0 signoff    +0.295    n/a       n/a       n/a      n/a   938,504      path_classes.rst
    signoff-13        8401dc2 signoff    +0.295    0         +0.021    n/a      0     938,504      signoff-13.rst
-   mtbf-3.0          7a17f0c routed     n/a       n/a       n/a       n/a      n/a   938,504      mtbf.rst
+   mtbf-3.0          14f9778 routed     n/a       n/a       n/a       n/a      n/a   938,504      mtbf.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The

@@ -8,7 +8,7 @@ Run record: synchronizer MTBF
 Run mtbf-3.0 gives the mean time between failures of every synchronizer of
 the die on the routed layout of release 3.0. Release 3.1 is a metal-only
 change that keeps every cell of release 3.0 in place, so the figures hold
-for it too. The run was made at commit 7a17f0c with::
+for it too. The run was made at commit 14f9778 with::
 
    make mtbf SETTLE_BUILD=/var/cache/jb2/rel30-build
 
@@ -18,18 +18,20 @@ d2adf0543dd2beaa5e426103ba744b56) are those of the release 3.0 layout, and
 its sign-off folder holds the slow corner SPEF that was read. The make
 target runs three steps:
 
-1. make char-cases, in which each bad input of section 5 must be refused.
+1. make char-cases, in which the two bad inputs of the characterization
+   (section 5) must be refused.
 2. char/metastability.py, which writes the ngspice decks of each flip-flop
    master, runs them and fits the resolution constant and window
    (build/char/metastability.txt).
 3. char/settle.tcl in the router's timer (tools/settle.mk), which times
    the path from the first stage to the second of every synchronizer bit
    (build/settle/settle.txt), and char/mtbf.py, which combines the two
-   tables (build/reports/mtbf.txt).
+   tables (build/reports/mtbf.txt) after refusing the bad settling table
+   of section 5.
 
-The whole target took 3 min 37 s on 4 threads. An earlier run from an
-empty build folder, at commit 6e552ff, gave the same flop table and MTBF
-figures to the last digit.
+The whole target took 3 min 29 s on 4 threads. Earlier runs from an
+empty build folder, at commits 6e552ff and 7a17f0c, gave the same flop
+table and MTBF figures to the last digit.
 
 2 Synchronizers and their masters
 =================================
@@ -39,7 +41,7 @@ toggles and rtl/jb2_reset_sync.sv for reset releases. Their 17 instances
 hold 51 bits, and each bit is the pair stage1 and stage2 in the final
 netlist. Every first stage is found by name in the timer, and char/mtbf.py
 fails on a first stage that its list of synchronizers does not hold.
-These are every crossing that the sign-off configuration names as a
+They cover every crossing that the sign-off configuration names with the
 synchronizer or reset scheme. The other crossings of that configuration
 are qualified or held stable, and pass no synchronizer.
 
@@ -62,9 +64,9 @@ value, and the input moves near a second edge at 1.4 ns. The three edges
 are D rising, D falling and RESET_B released with D high, the last for the
 reset synchronizers, whose first stage has D tied high.
 
-A PWL clock with corners stopped the solver at the clock's corner with a
-time step of 2.5e-24 s in the first reset deck, so every source was made
-smooth. The solver runs Gear integration with reltol 1e-6, chgtol 1e-18
+PWL sources stopped the solver at one of their corners with a time step of
+2.5e-24 s, first at a data edge in a trial deck and then at the clock in a
+reset deck, so every source was made smooth. The solver runs Gear integration with reltol 1e-6, chgtol 1e-18
 and a 2 ps step limit.
 
 For each edge a bisection on the offset between the input's 50% point and
@@ -103,8 +105,8 @@ the reference, and those points are left out. The fitted figures follow.
 .. table:: Flop figures at the slow corner, run mtbf-3.0
 
    ================ ======== ============== ========== ========= ======== ==========
-   Master           Edge     Meta. point    Reference  tau       T0       Points,
-                             (ps)           tcq (ps)   (ps)      (ps)     residual
+   Master           Edge     Metastable     Reference  tau       T0       Points,
+                             point (ps)     tcq (ps)   (ps)      (ps)     residual
    ================ ======== ============== ========== ========= ======== ==========
    sg13g2_sdfrbpq_1 D rise   285.340        315.1      105.08    22.73    9, 0.46 ps
    sg13g2_sdfrbpq_1 D fall   302.721        318.5      105.27    35.54    10, 1.33 ps
@@ -115,12 +117,13 @@ the reference, and those points are left out. The fitted figures follow.
 
 tau differs by edge by up to 6%. The cause was not examined. The final
 value of D, which sits on the far side of the master's transfer gate once
-that gate is off, is a likely one, since the reset release and D rising, which end
-with the same inputs, give the same tau. char/mtbf.py takes the larger tau of the edges. It takes a data bit's
-window as the sum of its two capturing-side windows (58.3 ps for
-sg13g2_sdfrbpq_1, 54.9 ps for sg13g2_dfrbpq_1) and a reset bit's as twice
-the capturing side of the release (45.7 ps), which counts the side of the
-metastable point that keeps the old value as equal to the capturing side.
+that gate is off, is a likely one, since the reset release and D rising,
+which end with the same inputs, give the same tau. char/mtbf.py takes the
+larger tau of the edges. It takes a data bit's window as the sum of its two
+capturing-side windows (58.3 ps for sg13g2_sdfrbpq_1, 54.9 ps for
+sg13g2_dfrbpq_1) and a reset bit's as twice the capturing side of the
+release (45.7 ps), which counts the side of the metastable point that keeps
+the old value as equal to the capturing side.
 
 4 Settling time and MTBF
 ========================
@@ -179,16 +182,19 @@ sees at most one release in that time. rst_n and jtag_trst_n are released
 at most once in their 100 ns minimum length.
 
 With the failure rates added, the die's MTBF is 10^13.2 years, set by
-u_resets.u_sync_core_dp alone. The lowest tau at which any synchronizer
+u_resets.u_sync_core_dp almost wholly. The lowest tau at which any synchronizer
 would fall to 1,000 years is 177 ps, 1.68 times the characterized 105 ps.
 
 5 Bad inputs
 ============
 
-make char-cases runs the two cases below before the characterization,
-and each must fail for its own reason. Both were refused in this run.
+make char-cases runs the first two cases below before the
+characterization, and each must fail for its own reason. make mtbf applies
+the third to the settling table of the run, and char/mtbf.py must refuse
+the copy before it reads the real table. All three were refused in this
+run.
 
-.. table:: Bad inputs of the characterization
+.. table:: Bad inputs
 
    ========================= ================================ =============================================
    Case (tests/cases)        Input                            Refusal
@@ -197,6 +203,8 @@ and each must fail for its own reason. Both were refused in this run.
                              two inverters                    search or at neither, so the deck never
                                                               enters metastability
    char_three_points.csv     a sweep of three points          3 captured points, 6 are needed for a fit
+   mtbf_unknown_stage.sed    u_regs.u_sync_toggle renamed in  no stage pair of u_core.u_regs.u_sync_toggle
+                             the settling table
    ========================= ================================ =============================================
 
 The first version of the first case failed only because the netlist path
@@ -206,17 +214,17 @@ rule now also checks the reason in the log.
 6 Findings
 ==========
 
-Two synchronizers have their stages far apart in the release 3.0
-placement. The first stage of u_resets.u_sync_core_dp stands 470 um from
-its second stage, and that of u_port_tx.u_sync_lock 403 um, against at
-most 134 um for the others. Read with the timer's report_net on the same
-layout and parasitics, their first-stage outputs carry 130 fF and 77 fF,
-of which 124 fF and 71 fF are wire. Each net also feeds the scan input of
-a register beside the first stage and an antenna diode on the route. This costs 0.54 ns and
-0.30 ns of clock-to-Q against the other bits, so u_resets.u_sync_core_dp
-has the shortest settling time of the die and sets its MTBF. A metal-only
-release cannot move the cells. A later mask set can keep each pair
-together in placement.
+Two synchronizers have their stages far apart in the release 3.0 placement.
+The first stage of u_resets.u_sync_core_dp stands 470 um from its second
+stage, and that of u_port_tx.u_sync_lock 403 um, against at most 134 um for
+the others. Read by hand with the timer's report_net on the same layout and
+parasitics, their first-stage outputs carry 130 fF and 77 fF, of which 124
+fF and 71 fF are wire. Each net also feeds the scan input of a register
+beside the first stage and an antenna diode on the route. This costs 0.54
+ns and 0.30 ns of clock-to-Q against the other bits, so
+u_resets.u_sync_core_dp has the shortest settling time of the die and sets
+its MTBF. A metal-only release cannot move the cells. A later mask set can
+keep each pair together in placement.
 
 7 Not checked
 =============
@@ -230,7 +238,7 @@ together in placement.
   side of the metastable point that keeps the old value is taken as equal
   to that of the capturing side and was not measured.
 * The reference clock-to-Q of the decks is at a 5 fF load and a 100 ps
-  input edge. The settling time subtracts the timer's clock-to-Q (0.34 to
+  input edge. The settling time subtracts the timer's clock-to-Q (0.30 to
   0.92 ns, at the real load, slew and late derate), which is larger in
   every case, so the settling time used is the shorter.
 * The rates are upper bounds from the specification, not measured toggle
