@@ -5,7 +5,7 @@
 set -euo pipefail
 
 # The team's tools, the sign-off command and the open tools beside them
-required=(signoff gatesyn laypnr eqcheck poppy verilator openroad tclsh python3 make)
+required=(signoff gatesyn laypnr eqcheck poppy verilator openroad ngspice tclsh python3 make)
 
 missing=0
 for tool in "${required[@]}"; do
