@@ -125,6 +125,14 @@ sg13g2_dfrbpq_1) and a reset bit's as twice the capturing side of the
 release (45.7 ps), which counts the side of the metastable point that keeps
 the old value as equal to the capturing side.
 
+The same script at the typical corner, as a cross-check of the method
+(run mtbf-typ-probe, at commit 180b3fa, with ``--liberty`` naming
+sg13g2_stdcell_typ_1p20V_25C and ``--cell sg13g2_sdfrbpq_1:rise,fall``),
+gave tau 56.63 and 56.74 ps and capturing-side windows of 12.35 and
+19.77 ps on the mos_tt models at 1.2 V and 25 C. The slow corner's tau is
+1.86 times that, the direction and rough size expected from the lower
+drive. The typical figures are not used for the MTBF.
+
 4 Settling time and MTBF
 ========================
 
@@ -232,8 +240,9 @@ keep each pair together in placement.
 * The decks use the schematic netlists with no layout parasitics inside
   the cells, which would add capacitance to the master latch and raise
   tau. The margin to 177 ps covers a rise of 68%, which is not measured.
-* Only the slow corner was characterized. The typical and fast corners,
-  and other supply and temperature points, were not run.
+* Only the slow corner was characterized for the MTBF. The typical corner
+  ran as a cross-check on the data edges of sg13g2_sdfrbpq_1 alone. The
+  fast corner and other supply and temperature points were not run.
 * Device mismatch, noise and supply droop are left out. The window of the
   side of the metastable point that keeps the old value is taken as equal
   to that of the capturing side and was not measured.
