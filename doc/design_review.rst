@@ -434,4 +434,4 @@ periods.
      - minor
      - The range of periods was simulated at one period, the clock ratio changes, and no MTBF figure was given.
      - make bench-periods runs every testbench run at 8.0 and 8.474 ns. The testbench's comp_clk phase is its own and is not randomized. The kit's Liberty gives no resolution constant, so make mtbf characterizes the synchronizer flip-flops with ngspice on the kit's cell netlists at the slow corner and gives each synchronizer's MTBF on the routed layout (integration notes, section 6.2).
-     - bench-periods-1: 12 runs pass at 8.0 ns and at 8.474 ns, and a mutant fails. The comp_clk phase is not swept. mtbf-3.0: tau 105.3 ps, the die's MTBF 10^13.2 years on the release 3.0 layout, which release 3.1 keeps; the cells' layout parasitics are left out of the decks (runs/mtbf.rst)
+     - bench-periods-1: 12 runs pass at 8.0 ns and at 8.474 ns, and a mutant fails. The comp_clk phase is not swept. mtbf-3.0: tau 105.3 ps, the die's MTBF 10^13.2 years on the release 3.0 layout, which release 3.1 keeps. The cells' layout parasitics are left out of the decks (runs/mtbf.rst)
