@@ -81,6 +81,7 @@ run and figures, are kept in runs/releases.rst.
    bench-3.1-timing  910c101 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
    end-resets-1      4b7f34b bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
    mutant-end-2      4b7f34b bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   mtbf-3.0          14f9778 routed     n/a       n/a       n/a       n/a      n/a   938,504      mtbf.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
@@ -182,6 +183,10 @@ mutant-end-2 are make bench-end-resets and make mutant-end with jb2_mq_tb
 the whole sign-off of release 3.0 with make signoff-record, which renewed
 runs/signoff.csv, and signoff-13 is release 3.0 from a clean checkout,
 with the same final DEF. Their overflow is given in the run record.
+mtbf-3.0 is make mtbf on the layout of signoff-13, which release 3.1
+keeps cell for cell. It characterizes the synchronizer flip-flops at the
+slow corner with ngspice and gives each synchronizer's MTBF from the
+layout's settling time (runs/mtbf.rst). Its area is the layout's.
 
 eco-trial is the first build of the metal ECO on release 2.1's layout,
 whose slack is the layout's own estimate on its extraction; sign-off's
