@@ -45,17 +45,18 @@ set eco_registers {
 # bits 91:90 of the job word) and the decoder runs (phase not 0) with no
 # code byte held, cleared by mq_decode_stop. It is on the ungated clock, as
 # in the RTL. ones = marker | data_end takes marker's place in the byte
-# intake.
+# intake, which is in the third cycle of the context loop, so it takes the
+# spare OR gate nearest marker before the other gates are placed.
 set coder u_core.u_coding.u_coder
 set mq    u_core.u_coding.u_mq
 set eco_gates [list \
+  ones      sg13g2_or2_1   mq [list A q:$mq.marker B new:data_end] X loads:$mq.marker \
   end_kind  sg13g2_and2_1  mq [list A q:$coder.slot_job\[91\] B q:$coder.slot_job\[90\]] X {} \
   running   sg13g2_or2_1   mq [list A q:$mq.decoder_phase\[0\] B q:$mq.decoder_phase\[1\]] X {} \
   empty     sg13g2_nor2b_1 mq [list A q:$mq.held_valid B_N eco:running] Y {} \
   end_empty sg13g2_and2_1  mq [list A eco:end_kind B eco:empty] X {} \
   end_held  sg13g2_a21o_1  mq [list A1 q:$coder.slot_valid A2 eco:end_empty B1 new:data_end] X {} \
   end_next  sg13g2_nor2b_1 mq [list A q:$coder.mq_decode_stop B_N eco:end_held] Y {} \
-  ones      sg13g2_or2_1   mq [list A q:$mq.marker B new:data_end] X loads:$mq.marker \
 ]
 unset coder mq
 

@@ -501,6 +501,26 @@ extract_routes metal_eco
 report_timing_summary $report_dir/metal_eco.txt
 puts [exec head -20 $report_dir/metal_eco.txt]
 
+# Worst paths through each new cell at each corner
+set report_pins {}
+foreach {name net_name part d reset} $eco_registers {
+  lappend report_pins "[$spare_of(new:$name) getName]/D"
+}
+foreach {name master part pins output target} $eco_gates {
+  lappend report_pins "[$spare_of(eco:$name) getName]/$output"
+}
+sta::redirect_string_begin
+foreach corner [corner_names] {
+  foreach pin $report_pins {
+    puts "corner $corner, through $pin"
+    report_corner_checks $corner -path_delay max -through [get_pins $pin] -format end
+    report_corner_checks $corner -path_delay min -through [get_pins $pin] -format end
+  }
+}
+set stream [open $report_dir/metal_eco.paths.txt w]
+puts -nonewline $stream [sta::redirect_string_end]
+close $stream
+
 check_supplies metal_eco
 write_verilog -remove_cells [list $bond_pad $pad_corner {*}$pad_fillers] $build_dir/$design.route.v
 save_stage $design.route
