@@ -109,12 +109,12 @@ def component_words(x, y, width, height, rows, extra=0):
     return [header, x & 0xFFFF, y & 0xFFFF] + words_from_rows(rows, height)
 
 
-def code_input_words(data, split=(CODE_WORDS_MAX,)):
-    # Input CODE records carry two bytes a word, so an odd count gets a zero
-    # pad byte. split lists the words of each record, the last one repeating.
+def code_input_words(data, split=(CODE_WORDS_MAX,), pad=0):
+    # Input CODE records carry two bytes a word, so an odd count gets a pad
+    # byte. split lists the words of each record, the last one repeating.
     data = list(data)
     if len(data) % 2:
-        data.append(0)
+        data.append(pad)
     payload = [(data[i] << 8) | data[i + 1] for i in range(0, len(data), 2)]
     words = []
     position = 0
@@ -721,74 +721,77 @@ class RegionEncoder:
         self.encoder.flush()
 
 
+def integer_or_zero(value):
+    # OOB where the procedure expects a number decodes as -0, that is 0
+    return 0 if value is OOB else value
+
+
+def register_value(value, bits=18):
+    # The decoder keeps an integer's low 18 bits, as a signed number
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def reference_offset(delta, adjust):
+    """GRREFERENCEDX (or DY) as the decoder forms it: floor(delta / 2) plus
+    RDX (or RDY) in 18 bits, held between -128 and 127."""
+    offset = register_value((register_value(delta) >> 1) + register_value(adjust))
+    return max(-128, min(127, offset))
+
+
 def decode_region(contexts, data, log_strips, count, dictionary, trace=None):
     """T.88 section 6.4.5 with the chip's fixed parameters. Returns one dict
-    an instance and the number of code bytes the decoder advanced over."""
+    an instance and the decoder. Values that a well-formed region never
+    holds are decoded as the chip decodes them: OOB as 0 where a number is
+    due, CURT in 3 bits, any RI but 0 and OOB as refined, refined sizes
+    modulo 32 in their minus-one form. The region ends after the IADS
+    decision that follows instance count, OOB or not."""
     decoder = MQDecoder(contexts, data, trace)
     strips = 1 << log_strips
     code_length = symbol_code_length(dictionary.count)
     instances = []
 
-    value = decode_integer(decoder, "IADT")
-    if value is OOB:
-        raise StreamError("OOB as the initial STRIPT")
-    strip_t = -value * strips
+    strip_t = -integer_or_zero(decode_integer(decoder, "IADT")) * strips
     first_s = 0
 
     while len(instances) < count:
-        value = decode_integer(decoder, "IADT")
-        if value is OOB:
-            raise StreamError("OOB as a strip's delta T")
-        strip_t += value * strips
-        first = True
-        while True:
-            if first:
-                value = decode_integer(decoder, "IAFS")
-                if value is OOB:
-                    raise StreamError("OOB as a strip's first S")
-                first_s += value
-                current_s = first_s
-                first = False
-            else:
-                value = decode_integer(decoder, "IADS")
-                if value is OOB:
-                    break
-                current_s += value
-            if len(instances) == count:
-                raise StreamError("more instances in the strip than SBNUMINSTANCES")
+        strip_t += integer_or_zero(decode_integer(decoder, "IADT")) * strips
+        first_s += integer_or_zero(decode_integer(decoder, "IAFS"))
+        current_s = first_s
 
-            current_t = decode_integer(decoder, "IAIT") if strips > 1 else 0
-            if current_t is OOB:
-                raise StreamError("OOB as CURT")
+        while True:
+            current_t = 0
+            if strips > 1:
+                current_t = integer_or_zero(decode_integer(decoder, "IAIT")) & 7
             symbol_index = decode_symbol_id(decoder, code_length)
             (symbol_width, symbol_height, symbol_rows,
              reference_width, reference_height) = dictionary.decoded(symbol_index)
-            refined = decode_integer(decoder, "IARI")
-            if refined not in (0, 1):
-                raise StreamError(f"RI of {refined}")
+            refined = int(decode_integer(decoder, "IARI") not in (0, OOB))
 
             rows = None
             width, height = symbol_width, symbol_height
             if refined:
-                deltas = [decode_integer(decoder, name)
-                          for name in ("IARDW", "IARDH", "IARDX", "IARDY")]
-                if OOB in deltas:
-                    raise StreamError("OOB in a refinement delta")
-                delta_width, delta_height, delta_x, delta_y = deltas
-                width = symbol_width + delta_width
-                height = symbol_height + delta_height
-                if not (1 <= width <= 32 and 1 <= height <= 32):
-                    raise StreamError(f"refined size {width}x{height}")
+                delta_width, delta_height, delta_x, delta_y = (
+                    integer_or_zero(decode_integer(decoder, name))
+                    for name in ("IARDW", "IARDH", "IARDX", "IARDY"))
+                width = (symbol_width - 1 + delta_width) % 32 + 1
+                height = (symbol_height - 1 + delta_height) % 32 + 1
                 rows = decode_refinement(decoder, width, height, symbol_rows,
                                          reference_width, reference_height,
-                                         delta_width // 2 + delta_x,
-                                         delta_height // 2 + delta_y)
+                                         reference_offset(delta_width, delta_x),
+                                         reference_offset(delta_height, delta_y))
 
             instances.append({"s": current_s, "t": strip_t + current_t,
                               "symbol": symbol_index, "refined": refined,
                               "width": width, "height": height, "rows": rows,
                               "id_range": symbol_index >= dictionary.count})
             current_s += width - 1
+
+            # The IADS decision after the last instance ends the region
+            value = decode_integer(decoder, "IADS")
+            if len(instances) == count or value is OOB:
+                break
+            current_s += value
 
     return instances, decoder
 
@@ -830,6 +833,7 @@ class Chip:
         self.pending = []
         self.decode_data = []
         self.decode_started = False
+        self.closed = False
         self.bad_record = False
         self.overflow = False
         self.id_range = False
@@ -848,7 +852,8 @@ class Chip:
             for k in range(0, len(chunk), 2):
                 self.output.append((chunk[k] << 8) | chunk[k + 1])
 
-    def run(self, words):
+    def run(self, words, resets=()):
+        """resets lists the input words before which the chip is reset."""
         position = 0
         total = len(words)
 
@@ -861,6 +866,8 @@ class Chip:
             return chunk
 
         while position < total:
+            if position in resets:
+                self.reset()
             header = words[position]
             kind = header >> 12
             if kind == REC_PAGE:
@@ -944,18 +951,24 @@ class Chip:
         self._emit_code(self.region.encoder.take(), partial=False)
 
     def _code(self, payload):
-        page = self._open_page()
-        if not page.decode:
-            raise StreamError("CODE in an encode page")
+        # The words of a CODE record that opens no decoding are dropped: one
+        # outside a page, in an encode page, or with a word count of 0
+        page = self.page
+        if page is None or not page.decode or not payload:
+            return
         self.decode_started = True
         for word in payload:
             self.decode_data.extend((word >> 8, word & 0xFF))
 
     def _end(self):
-        page = self._open_page()
-        if page.decode:
-            if not self.decode_started:
-                raise StreamError("END of a decode page without CODE records")
+        if self.page is None:
+            self._end_without_page()
+            return
+        page = self.page
+        if page.decode and not self.decode_started:
+            # No decoding was started, so END is written with a count of 0
+            count = 0
+        elif page.decode:
             instances, decoder = decode_region(self.contexts, self.decode_data,
                                                page.log_strips,
                                                page.sbnuminstances,
@@ -981,11 +994,38 @@ class Chip:
         self.output.extend(((REC_END << 12) | (page.decode << 11), count & 0xFFFF))
         self.page = None
         self.region = None
+        self.closed = True
+
+    def _end_without_page(self):
+        # After a reset the coder holds an encode region with no instance, so
+        # a lone END flushes an empty region: CODE 0xFF 0x7F 0xFF 0xAC and an
+        # encode END record with a count of 0. After a closed page the coder
+        # keeps that page's state, which the specification leaves open.
+        if self.closed:
+            raise StreamError("END after a closed page and before the next PAGE")
+        encoder = MQEncoder(self.contexts, self.trace)
+        encoder.flush()
+        data = encoder.take()
+        self.output.append((REC_CODE << 12) | len(data))
+        for k in range(0, len(data), 2):
+            self.output.append((data[k] << 8) | data[k + 1])
+        self.output.extend((REC_END << 12, 0))
+
+    def reset(self):
+        """rst_n or the datapath reset between records: the open page and
+        its region are lost, and the dictionary slots keep their contents."""
+        self.page = None
+        self.region = None
+        self.pending = []
+        self.decode_data = []
+        self.decode_started = False
+        self.closed = False
+        self.dictionary.clear()
 
 
-def run_stream(words, threshold=THRESHOLD_RESET, lanes=N_LANES):
+def run_stream(words, threshold=THRESHOLD_RESET, lanes=N_LANES, resets=()):
     chip = Chip(lanes, threshold)
-    output = chip.run(words)
+    output = chip.run(words, resets)
     return output, chip
 
 
@@ -1210,6 +1250,38 @@ def check_id_range():
     return problems
 
 
+def check_end_records():
+    """Records around END that open no region, and a region whose data is
+    cut to its first word"""
+    problems = []
+    output, _ = run_stream(end_words())
+    if output != [0x4004, 0xFF7F, 0xFFAC, 0x5000, 0x0000]:
+        problems.append("lone END after a reset: " + " ".join(f"{w:04x}" for w in output))
+    symbol = symbol_words(4, 4, [0xF0000000] * 4)
+    output, _ = run_stream(page_words(1, 0, 3) + symbol + [REC_CODE << 12] + end_words())
+    if output != [(REC_END << 12) | 0x800, 0]:
+        problems.append("END before any CODE word did not give an END record of count 0")
+    output, _ = run_stream(page_words(1, 0, 0) + end_words() + code_input_words([1, 2, 3, 4]))
+    if output != [(REC_END << 12) | 0x800, 0]:
+        problems.append("CODE record after END was not dropped")
+
+    rng = random.Random(5)
+    words, log_strips = random_stream(rng, 12, N_LANES)
+    encoded, _ = run_stream(words)
+    whole = decode_stream_for(words, encoded, log_strips)
+    head = 2
+    while whole[head] >> 12 == REC_SYMBOL:
+        head += 1 + 2 * ((whole[head] & 31) + 1)
+    cut = whole[:head] + [(REC_CODE << 12) | 1, whole[head + 1]] + end_words()
+    count = whole[1]
+    output, chip = run_stream(cut)
+    records = parse_output(output)
+    instances = sum(record["type"] == "INSTANCE" for record in records)
+    if instances != count or records[-1] != {"type": "END", "decode": 1, "instances": count}:
+        problems.append(f"cut region gave {instances} instances, expected {count}")
+    return problems
+
+
 def random_stream(rng, components, lanes):
     """One encode page of random symbols and components, most of them
     copies or noisy copies of symbols."""
@@ -1298,6 +1370,7 @@ def selftest():
         ("integer and symbol ID procedures", lambda: check_integers(rng)),
         ("matching rules", check_matching),
         ("symbol IDs at or above the count", check_id_range),
+        ("records around END", check_end_records),
     ]
     failed = 0
     for name, check in checks:
