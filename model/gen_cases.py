@@ -76,14 +76,14 @@ def dictionary_words(symbols):
 # ----------------------------------------------------------------------------
 
 class Case:
-    def __init__(self, name, threshold, words, throughput, decode, lanes):
+    def __init__(self, name, threshold, words, throughput, decode, lanes, resets=()):
         self.name = name
         self.threshold = threshold
         self.words = words
         self.throughput = throughput
         self.decode = decode
         self.note = ""
-        self.output, self.chip = model.run_stream(words, threshold, lanes)
+        self.output, self.chip = model.run_stream(words, threshold, lanes, resets)
         expect(len(words) < INPUT_WORDS_MAX, f"{name}: {len(words)} input words")
 
     def files(self):
@@ -808,19 +808,29 @@ def check_id_range(case, expected):
 
 
 # ----------------------------------------------------------------------------
-# Coded data cut short before END
+# Coded data ended by END
 # ----------------------------------------------------------------------------
 # Decode pages whose coded data stops before the region is decoded, each
 # behind the same page with its whole data. From release 3.1 the END record
 # ends the data and the decoder reads 1 bits from there on, so the region
 # still gives SBNUMINSTANCES instances. Past the cut the decoded fields are
-# unspecified, and the model's words are those of its 1 bits. A cut keeps a
-# whole number of CODE words, so it falls on an even byte.
+# unspecified, and the model's words are those that the chip decodes from
+# its 1 bits. A cut keeps a whole number of CODE words, so it falls on an
+# even byte. Pages that end the data in other ways follow, each of which
+# must decode exactly as its whole page.
 
 END_LOG_STRIPS = 1
 END_SPLIT = (5, 3)
 END_SEEDS = 400
-END_PLACES = ("in_integer", "in_refinement", "before_marker", "no_marker")
+END_CUTS = ("in_integer", "in_refinement", "before_marker", "no_marker")
+END_PLACES = END_CUTS + ("before_instance",)
+END_MARKER_WORD = 0xFFAC
+
+# Words of 0xFF 0x7F read as 1 bits, as a marker does, but every byte of
+# them is taken. With two such words the decoder takes its last byte a few
+# decisions before the region's last one and never waits for more, so END
+# can meet the region's end (tb/README.rst, section 8).
+END_TAIL_WORDS = 2
 
 
 class ByteReads(model.MQDecoder):
@@ -854,6 +864,32 @@ def end_source(seed, lanes):
     words += model.end_words()
     output, chip = model.run_stream(words, model.THRESHOLD_RESET, lanes)
     return words, output, chip
+
+
+class EndSource:
+    """A source page's decode page and what the cuts need of it"""
+
+    def __init__(self, seed, lanes):
+        self.seed = seed
+        self.lanes = lanes
+        words, output, chip = end_source(seed, lanes)
+        self.whole = model.decode_stream_for(words, output, END_LOG_STRIPS, lanes, END_SPLIT)
+        decoded, decoded_chip = model.run_stream(self.whole, model.THRESHOLD_RESET, lanes)
+        self.page = decoded_chip.pages[0]
+        check_round_trip(chip.pages[0], self.page, f"end source {seed}")
+        self.data = region_data(output)
+        self.head = len(self.whole) - len(model.code_input_words(self.data, END_SPLIT)) - 1
+        self.dictionary = decoded_chip.dictionary
+
+    def page_with(self, code_words):
+        return self.whole[:self.head] + code_words + model.end_words()
+
+    def decode(self, words):
+        _, chip = model.run_stream(words, model.THRESHOLD_RESET, self.lanes)
+        return chip.pages[0]
+
+    def exact(self, words):
+        return not model.same_instances(self.page.decoded, self.decode(words).decoded)
 
 
 def decision_places(trace):
@@ -904,7 +940,8 @@ def cut_candidates(place, data, places, reads):
         if place == "before_instance":
             good = inside and after[0] == 0
         elif place == "in_integer":
-            good = inside and after[1] != "GR" and after[1] != "IAID" and 2 <= after[3] <= size - 2
+            good = (inside and after[0] != 0 and after[1] != "GR" and after[1] != "IAID"
+                    and 2 <= after[3] <= size - 2)
         elif place == "in_refinement":
             good = inside and after[1] == "GR" and 16 <= after[3] <= size - 16
         elif place == "before_marker":
@@ -917,69 +954,121 @@ def cut_candidates(place, data, places, reads):
 
 
 def end_cut_pages(lanes):
-    """For each place, the first source page and cut whose decode the model
-    completes. Returns the pages' words, notes, and the cuts passed over
-    because the model raised StreamError on a value decoded past them."""
+    """For each place, the first source page and cut whose decoded symbol
+    IDs are all below SYMBOLS. Such a page reads no slot that an earlier
+    page left, so the testbench can send it in any order. Returns the
+    chosen cuts and the number passed over."""
     chosen = {}
-    skipped = []
+    passed_over = 0
     for seed in range(END_SEEDS):
         if len(chosen) == len(END_PLACES):
             break
-        words, output, chip = end_source(seed, lanes)
-        whole = model.decode_stream_for(words, output, END_LOG_STRIPS, lanes, END_SPLIT)
-        decoded, decoded_chip = model.run_stream(whole, model.THRESHOLD_RESET, lanes)
-        page = decoded_chip.pages[0]
-        check_round_trip(chip.pages[0], page, f"end source {seed}")
-        data = region_data(output)
+        source = EndSource(seed, lanes)
         trace = []
-        model.decode_region(model.ContextMemory(), data, END_LOG_STRIPS,
-                            page.sbnuminstances, decoded_chip.dictionary, trace)
+        model.decode_region(model.ContextMemory(), source.data, END_LOG_STRIPS,
+                            source.page.sbnuminstances, source.dictionary, trace)
         places = decision_places(trace)
-        reader = ByteReads(model.ContextMemory(), data)
+        reader = ByteReads(model.ContextMemory(), source.data)
         for procedure, context, _, _ in trace:
             reader.decode(procedure, context)
-        head = len(whole) - len(model.code_input_words(data, END_SPLIT)) - 1
         for place in END_PLACES:
             if place in chosen:
                 continue
-            for keep, where in cut_candidates(place, data, places, reader.reads):
-                cut = (whole[:head] + model.code_input_words(data[:keep], END_SPLIT)
-                       + model.end_words())
-                try:
-                    model.run_stream(cut, model.THRESHOLD_RESET, lanes)
-                except model.StreamError as error:
-                    skipped.append((place, f"source {seed}, {where}: {error}"))
+            for keep, where in cut_candidates(place, source.data, places, reader.reads):
+                cut = source.page_with(model.code_input_words(source.data[:keep], END_SPLIT))
+                page = source.decode(cut)
+                expect(len(page.decoded) == page.sbnuminstances,
+                       f"end_cut: source {seed} cut at byte {keep} gives {len(page.decoded)} instances")
+                if page.id_range:
+                    passed_over += 1
                     continue
-                chosen[place] = (whole, cut, f"{place}: source {seed}, {where}", seed, head)
+                refined = sum(item["refined"] for item in page.decoded)
+                chosen[place] = (source, cut, f"{place}: source {seed}, {where}, "
+                                              f"{refined} of {len(page.decoded)} refined")
                 break
     missing = [place for place in END_PLACES if place not in chosen]
-    expect(not missing, f"end_cut: no cut that the model completes for {' '.join(missing)}")
-    return chosen, skipped
+    expect(not missing, f"end_cut: no cut without an ID at or above SYMBOLS for {' '.join(missing)}")
+    return chosen, passed_over
+
+
+def exact_ending(name, lanes, length_odd, form):
+    """The first source whose data of the parity given, formed into CODE
+    words by form, decodes exactly as the whole page"""
+    for seed in range(END_SEEDS):
+        source = EndSource(seed, lanes)
+        if (len(source.data) % 2 == 1) != length_odd:
+            continue
+        words = source.page_with(form(source.data))
+        if source.exact(words):
+            return source, words, f"{name}: source {seed}, {len(source.data)} bytes with the marker"
+    raise CaseError(f"end_cut: no source for {name}")
 
 
 def end_cut_stream(lanes):
-    """Each model-judged cut behind its whole page, and the first whole page
-    again at the end. The testbench forms the cut before the first instance
-    itself from page 0, keeping its first CODE word, because the model
-    raises StreamError on every such cut."""
-    chosen, skipped = end_cut_pages(lanes)
+    """Returns the words, the reset positions, the page notes and the
+    number of cuts passed over."""
+    chosen, passed_over = end_cut_pages(lanes)
+    first = chosen[END_CUTS[0]][0]
     words = []
-    for place in END_PLACES:
-        whole, cut, _, _, _ = chosen[place]
-        words += whole + cut
-    words += chosen[END_PLACES[0]][0]
-    notes = [chosen[place][2] for place in END_PLACES]
+    notes = []
 
-    # The first page's data cut to its first word
-    whole, _, _, seed, head = chosen[END_PLACES[0]]
-    cut = whole[:head] + [(model.REC_CODE << 12) | 1, whole[head + 1]] + model.end_words()
-    try:
-        model.run_stream(cut, model.THRESHOLD_RESET, lanes)
-        raise CaseError("end_cut: the model completes the cut before the first instance")
-    except model.StreamError as error:
-        notes.append(f"before_instance: source {seed}, byte 2 is first read in the initial "
-                     f"STRIPT, before instance 0, and the model raises: {error}")
-    return words, notes, [text for _, text in skipped]
+    # Cuts behind their whole pages, page 0 again, then the cut before the
+    # first instance behind its whole page
+    for place in END_CUTS:
+        source, cut, note = chosen[place]
+        words += source.whole + cut
+        notes.append(note)
+    words += first.whole
+    source, cut, note = chosen["before_instance"]
+    words += source.whole + cut
+    notes.append(note)
+    no_marker = chosen["no_marker"]
+    expect(no_marker[0].exact(no_marker[1]), "end_cut: data without its marker is not exact")
+
+    # Data that lacks the marker or part of it, which must decode exactly
+    def code(data, pad=0xFF):
+        return model.code_input_words(data, END_SPLIT, pad)
+
+    endings = (
+        ("ff_low", False, lambda data: code(data[:-1])),
+        ("ff_high", True, lambda data: code(data[:-1])),
+        ("no_marker_odd", True, lambda data: code(data[:-2])),
+        ("driver_marker_even", False,
+         lambda data: code(data[:-2]) + [(model.REC_CODE << 12) | 1, END_MARKER_WORD]),
+        ("driver_marker_odd", True,
+         lambda data: code(data[:-2]) + [(model.REC_CODE << 12) | 1, END_MARKER_WORD]),
+    )
+    for name, odd, form in endings:
+        source, page, note = exact_ending(name, lanes, odd, form)
+        words += page
+        notes.append(note)
+
+    # Records that open no decoding
+    empty = (model.REC_CODE << 12) | 0
+    words += first.page_with([])
+    words += first.page_with([empty])
+    code_words = model.code_input_words(first.data, END_SPLIT)
+    middle = 1 + (code_words[0] & 0xFFF)
+    late = [(model.REC_CODE << 12) | 2] + code_words[1:3]
+    words += first.page_with([empty] + code_words[:middle] + [empty] + code_words[middle:] + [empty])
+    words += late
+    second = chosen[END_CUTS[1]][0]
+    words += second.whole
+    notes.append("empty: END before any CODE record, END after a CODE record of 0 words, "
+                 "CODE records of 0 words around the data and 2 CODE words after END")
+
+    # Timing page: the data without its marker and words that read as 1 bits
+    def tail(count):
+        return lambda data: code(data[:-2]) + [(model.REC_CODE << 12) | count] + [0xFF7F] * count
+
+    source, page, note = exact_ending("timing", lanes, False, tail(END_TAIL_WORDS))
+    words += page
+    notes.append(note + f", its marker replaced by {END_TAIL_WORDS} words of 0xFF7F")
+
+    # A lone END after a reset
+    resets = [len(words)]
+    words += model.end_words()
+    return words, resets, notes, passed_over
 
 
 # ----------------------------------------------------------------------------
@@ -1066,10 +1155,10 @@ def build(lanes, seed):
     check_id_range(id_range, expected)
 
     # Coded data cut short and ended by END
-    words, notes, skipped = end_cut_stream(lanes)
-    end_cut = Case("end_cut", model.THRESHOLD_RESET, words, 0, True, lanes)
-    end_cut.note = "cuts: " + "\n    ".join(notes) + (
-        f"\n  {len(skipped)} cuts passed over, the model raising StreamError past them")
+    words, resets, notes, passed_over = end_cut_stream(lanes)
+    end_cut = Case("end_cut", model.THRESHOLD_RESET, words, 0, True, lanes, resets)
+    end_cut.note = "pages: " + "\n    ".join(notes) + (
+        f"\n  {passed_over} cuts passed over for an ID at or above SYMBOLS")
 
     return [workload, exact, decode_refine, decode_exact, mixed, small, dictionary, carry,
             id_range, end_cut]
