@@ -1029,10 +1029,12 @@ def end_cut_stream(lanes):
     def code(data, pad=0xFF):
         return model.code_input_words(data, END_SPLIT, pad)
 
+    # The flag is the parity of the data with its marker. Data of an odd
+    # length without its marker, padded with 0xFF, is the ff_low page word
+    # for word, and data of an even length is page 7.
     endings = (
-        ("ff_low", False, lambda data: code(data[:-1])),
-        ("ff_high", True, lambda data: code(data[:-1])),
-        ("no_marker_odd", True, lambda data: code(data[:-2])),
+        ("ff_low", True, lambda data: code(data[:-1])),
+        ("ff_high", False, lambda data: code(data[:-1])),
         ("driver_marker_even", False,
          lambda data: code(data[:-2]) + [(model.REC_CODE << 12) | 1, END_MARKER_WORD]),
         ("driver_marker_odd", True,
