@@ -519,3 +519,89 @@ record with count 0, which the bench prints and does not judge. The model
 also raises StreamError on every cut before the first instance, so that cut
 is judged only by its record counts. The gate-level runs of the bench were
 not run.
+
+7.1 Decoded values past a cut and the END cases
+-----------------------------------------------
+
+In run fn-end the model raised StreamError on values that the decoder forms
+from the 1 bits past a cut (an RI of 8, a refined size outside 1 to 32, OOB
+in a refinement delta, an IADS after SBNUMINSTANCES instances), so 178 cuts
+were passed over and the cut before the first instance was judged by its
+record counts alone. The model also raised StreamError on a lone END after
+a reset, whose words were printed and not judged.
+
+The model now decodes these values as the coder does (model/README.rst,
+section 1), and a lone END after a reset gives the coder's CODE record of
+0xFF 0x7F 0xFF 0xAC and an encode END record of count 0. The end_cut case
+was written again by model/gen_cases.py with 20 pages and the lone END, and
+the end run judges every page word for word, the five cuts among them, and
+the timing trials of tb/README.rst, section 8. The other cases came out of
+the generator unchanged. Sign-off's function checks were run as run
+fn-end-model, ``signoff run signoff/jb2_chip.toml --only
+lock,design,bench,coverage,mutants --out build/signoff-ci``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        18 of 18 items passed, 40 s
+   PASS  coverage     3 of 3 items passed, 50 s
+   PASS  mutants      2 of 2 items passed, 182 s
+   SIGNOFF PARTIAL jb2_chip (not signed off): 5 passed; not run: gatesim, ...
+
+The figures are given below against run fn-end.
+
+.. table:: Function figures before and after the model change
+
+   ============================== =============== ===============
+   Figure                         fn-end          fn-end-model
+   ============================== =============== ===============
+   Lines                          98.117%         98.205%
+   Branches                       94.407%         94.503%
+   Mutants caught, whole draw     27 of 30        27 of 30
+   Mutants caught, control logic  18 of 20        18 of 20
+   RTL simulation, all runs       26.3 s          25.3 s
+   end run, wall time             not recorded    3.5 s
+   Cuts judged word for word      4 of 5          5 of 5
+   ============================== =============== ===============
+
+The cycle counts stay 3,178, 530, 3,227 and 91. The run that gave these
+figures printed the offsets of the timing trials from -1 to 0 because of how
+sign-off's simulator orders negative keys. The testbench was then changed to
+keep the lowest and highest offsets as it runs, and ``signoff run
+signoff/jb2_chip.toml --only lock,design,bench --out build/signoff-bench``
+passed with it (bench 18 of 18, 26.1 s of simulation), printing the lines
+below.
+
+.. code-block:: text
+
+   END timing: region ends 1753 core cycles after the last data word, END record 22 cycles after a late END word
+   END timing: 14 trials with END before the region's end, 10 at or after it, offsets -5 to 2 core cycles, 8 of them met
+   lone END after rst_n: 5 output words checked
+
+The internal cycles of the timing trials were read once by a probe, a
+module outside the repository that printed mq_decode_stop, end_waiting,
+byte_empty and data_end, with the end run in the simulator of
+tools/README.rst at 8.0 and 8.474 ns and a fixed span of gaps. At 8.0 ns the
+set of data_end met its clear in three of four starts, at pin offsets of -2
+and -1, and data_end was set 1 cycle before the stop at the fourth. With one
+word of 0xFF7F the decoder waited for bytes in every trial, so END decided
+the region's end, and with three or four it still held a byte when it
+stopped, so data_end could not be set. Two words were therefore taken. A
+bad input that narrows the sweep to its centre gap failed the run with
+``END timing: no trial with the END word -2 core cycles from the region's
+end``.
+
+make mutant-end caught nine of its ten cases with the new end run, each by
+the end run or, for REVISION, by spi. mutant_end_stuffed still survives
+every run, so the target fails as before (section 7).
+
+Two points stay open. The decoder keeps RDW, RDH, RDX and RDY in 18 bits
+and forms GRREFERENCEDX and DY from them in 18 bits, so a stream with a
+value of magnitude 2^17 or more, which T.88 allows, can read a reference
+window that the specification's "any RDX and RDY" does not give. The model
+follows the decoder, and no case holds such a value. The model raises
+StreamError on an END after a closed page and before the next PAGE, where
+the coder writes an END record from the last page's state, and no run sends
+one. The gate-level runs of the bench were not run.
+
