@@ -541,8 +541,7 @@ starts in cycle -11. The two sweeps compare with the first try as follows.
 
 .. table:: Reset sweeps around END
 
-   ============================ ============== ============== =======
-
+   ============================ ============== ============== ==============
    Figure                       First try      Datapath reset rst_n
    ============================ ============== ============== ==============
    Trials                       207            198            198
@@ -616,7 +615,7 @@ decoder is the testbench's own, not the model's. Sign-off's bench check,
 ``signoff run signoff/jb2_chip.toml --only lock,design,bench``, passed on
 commit 4b7f34b with 18 of 18 items in 38 s, and its cycle counts are
 unchanged (3,178, 530, 3,227 and 91).
-=======
+
 7.3 Decoded values past a cut and the END cases
 -----------------------------------------------
 
