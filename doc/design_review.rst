@@ -424,7 +424,7 @@ periods.
      - minor
      - SRAM minimum period and pulse width, the clock's duty cycle and a write and read of one context word one period apart were not checked.
      - None to the plan. The constraints give core_clk the default waveform, high for half the period. The context loop writes in cycle 2 and reads the next word in cycle 3 (section 12.10).
-     - sign-off's minimum period and pulse width checks of signoff-13. No directed run writes and reads one context word; the bench's coding runs at 8.0 ns use the kit's SRAM models
+     - sign-off's minimum period and pulse width checks of signoff-13. From release 3.1, context-sim-1: jb2_context with the kit's SRAM models at 8.0 ns, 20,060 decisions, each word written at one edge and read at the next, and a write-back made one cycle late fails. The SRAM's own write-to-read timing across its ports is not checked, since the kit's Liberty gives no such arc
    * - G9
      - minor
      - Growth of the netlist at 8.0 ns had no limit, while the outline and lengths stay fixed.
@@ -434,4 +434,81 @@ periods.
      - minor
      - The range of periods was simulated at one period, the clock ratio changes, and no MTBF figure was given.
      - make bench-periods runs every testbench run at 8.0 and 8.474 ns. The testbench's comp_clk phase is its own and is not randomized. The kit's Liberty gives no resolution constant, so make mtbf characterizes the synchronizer flip-flops with ngspice on the kit's cell netlists at the slow corner and gives each synchronizer's MTBF on the routed layout (integration notes, section 6.2).
-     - bench-periods-1: 12 runs pass at 8.0 ns and at 8.474 ns, and a mutant fails. The comp_clk phase is not swept. mtbf-3.0: tau 105.3 ps, the die's MTBF 10^13.2 years on the release 3.0 layout, which release 3.1 keeps. The cells' layout parasitics are left out of the decks (runs/mtbf.rst)
+     - bench-periods-1: 12 runs pass at 8.0 ns and at 8.474 ns, and a mutant fails. From release 3.1, bench-phases-1: the decode_exact and mixed runs at 8 comp_clk phases one period apart at both core periods, 32 runs pass and a bad input fails. The runs are zero-delay, so they order edges and do not model metastability. mtbf-3.0: tau 105.3 ps, the die's MTBF 10^13.2 years on the release 3.0 layout, which release 3.1 keeps. The cells' layout parasitics are left out of the decks (runs/mtbf.rst)
+
+8 End of coded data
+===================
+
+The release 3.1 change (specification, sections 3.4, 5 and 15, and
+interface, sections 2, 3.5 and 3.6) was reviewed against the requirements
+and the plan alone. The table below keeps each finding, the change that the
+plan took or the reason for none, and the run that covers it. No finding
+changed the RTL, which the metal ECO implements. Run fn-end-model is the
+bench record of runs/bench.rst, section 7.3, end-resets-1 and mutant-end-2
+are those of sections 7.1 and 7.2, and signoff-14 is the sign-off record of
+release 3.1 (runs/signoff-14.rst).
+
+.. list-table:: End of coded data
+   :header-rows: 1
+   :widths: 5 8 30 30 30
+
+   * - No.
+     - Severity
+     - Finding
+     - Change
+     - Test or run
+   * - E1
+     - major
+     - An END record that reaches the slot in the cycle of the region's last decision could leave data_end set for the next region, which would then decode from 1 bits.
+     - Section 15.2: the clear wins over the set, the decoder's phase returns to off at the same edge, and data_end is set only while the decoder runs, which it never does in an encode page.
+     - fn-end-model: the end run lets END go at every offset from 3 core cycles before to 2 after the region's last decision, each trial followed by a decode page checked word for word. mutant-end-2: a mutant without the clear is caught
+   * - E2
+     - major
+     - Data whose last byte is 0xFF might never count as taken, since the decoder waits for the byte after it, so the page would still hang.
+     - Section 15.1 defines the state by the decoder's byte register. A last 0xFF is taken into the code register, and its successor is read as a marker once data_end is set.
+     - fn-end-model: the chip's data with only 0xAC removed, with the 0xFF in the low byte and in the high byte of the last word, both judged word for word
+   * - E3
+     - major
+     - A SYMBOL record between the last CODE record and END waits for the coder to go idle, which now happens only after END, so the stream stops.
+     - Section 15.1 and interface section 3.5: END ends the data only when no SYMBOL record stands before it. Interface section 2 already forbids a SYMBOL record between a decode page's first CODE record and END. No RTL change.
+     - none. No run sends a SYMBOL record between the last CODE record and END
+   * - E4
+     - major
+     - A cut region ends like a whole one, so the host cannot tell it from a complete page.
+     - None to the design. Section 15.1 states that the chip gives no sign of a cut, and a host that must know ends its data with a marker and checks it itself. A status bit would need more spare logic and a register change that this release does not make.
+     - none
+   * - E5
+     - minor
+     - Data that holds the whole flushed output without its marker decodes exactly, but an odd length's pad byte is decoded as data.
+     - Section 15.1 and interface section 3.5: such data decodes exactly when ended by END, provided that the pad byte is 0xFF. Only data cut earlier is unspecified.
+     - fn-end-model: the marker removed at an even length, and a driver-added marker at an even and at an odd, 0xFF-padded length, each equal to the data with its marker word for word
+   * - E6
+     - minor
+     - END ends data only at a record boundary, and a driver can add a marker on every release instead of running a time-out.
+     - Section 15.1 states the record boundary. Interface section 3.6 step 1 gives the driver's marker: the open CODE record filled with 0xFFFF words and a CODE record of the one word 0xFFAC.
+     - fn-end-model: a CODE record of 0xFFAC after data without a marker decodes as the data with its marker. No run cuts a transfer inside a CODE record
+   * - E7
+     - minor
+     - END before any CODE record, an empty CODE record and a CODE record after END were said to be handled as before without saying how.
+     - Section 15.1 lists them: END before CODE writes an END record of count 0 and sets END_DONE, and an empty CODE record and CODE words after END are dropped.
+     - fn-end-model: each case judged word for word against the model, which follows the coder for them
+   * - E8
+     - minor
+     - The meetings of END with the last code byte and the last decision, and a reset in the cycle that data_end is set, had no contention rows or tests.
+     - Interface section 2 gains the three rows. The coder's clock gate stays enabled while the decoder runs, since the coder is not idle.
+     - end-resets-1: the datapath reset and rst_n each in every core cycle from before the END word moved to after END_DONE, 198 trials each, every one followed by a page checked word for word. fn-end-model: a lone END in the first cycle after rst_n, the datapath reset and both. Both resets together were not swept
+   * - E9
+     - minor
+     - The REVISION term could load rd_data[0] without the read request and cross from the SPI side.
+     - Section 15.3: rd_data loads only on a read request through its clock gate, and the address is a core_clk register taken under the synchronized request, so the term adds no crossing.
+     - spi run: REVISION reads 1 and a write to it has no effect. signoff-14: sign-off's equivalence and crossing checks on the patched layout
+   * - E10
+     - minor
+     - The byte intake is in the context loop, not the coder class, and the detour to a spare and the OR gate's new load were not timed.
+     - Section 15.4: the context loop class, the OR gate taken first from the spare OR gate nearest marker, and a report of the paths through every new cell at each corner.
+     - metal_eco.paths.txt of signoff-14: through the OR gate +0.96 ns setup at the slow corner and +0.40 ns hold at the fast one, into data_end +4.28 ns and +0.14 ns
+   * - E11
+     - minor
+     - The metal change left out the reference RTL, its own configuration and the runs on the patched netlist.
+     - Section 15.4: the RTL with the change is the reference, the configuration keeps the limits and adds a frozen table, and scan shift, BIST and the reset runs are simulated on the final netlist.
+     - signoff-14: frozen check against release 3.0, equiv and gatesim, and make netlist-sims on the final netlist
