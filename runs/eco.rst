@@ -158,3 +158,118 @@ decoded_id[0] and the registers' irq_status[0]), the three new registers,
 the 34 gates and the nets of release 2.1's netlist that they tap. On
 release 3.0 those registers already exist, so the register comparison of
 flow/eco_registers.py would refuse the old patch.
+
+7 Release 3.1
+=============
+
+Release 3.1 lets an END record end coded data that has no marker and adds
+the REVISION register at 0x09 (specification, section 15). The RTL change
+is the register data_end of rtl/jb2_coding.sv with end_waiting from the
+coder and byte_empty from the MQ decoder, the term ones = marker |
+data_end in the decoder's byte intake, and REVISION in rtl/jb2_regs.sv. It
+is built on the routed layout of release 3.0 (commit 8401dc2, run
+signoff-13), which ECO_BASE in the Makefile names and the build rebuilds
+in build/base. The frozen table of the sign-off configuration holds the
+base layers, pins and outline to that layout.
+
+flow/eco_registers.py found the one register that the change adds, of
+8,810 in the new netlist against 8,809:
+
+.. code-block:: text
+
+   eco registers: 8809 in the base netlist, 8810 in the new one
+     added   u_core.u_coding.data_end
+   PASS eco registers: the patch builds the 1 registers that the new RTL adds
+
+7.1 Patch
+---------
+
+The patch of flow/eco_patch.tcl takes 15 spares. The metal ECO stage
+gained two references for it: the functional loads of a register's output,
+which the OR gate takes over from marker while marker's scan path to the
+next flip-flop stays, and the spare tie-high cell nearest a part, which
+gives REVISION its value.
+
+.. table:: Spares that the release 3.1 change uses
+
+   ============== ================ =========================== ======================================
+   Part           Cell             Spare                       Function
+   ============== ================ =========================== ======================================
+   data_end       sg13g2_sdfrbpq_1 spare_coder_3_sdfrbpq_1_22  the new register, on a core_clk chain
+   ones           sg13g2_or2_1     spare_coder_3_or2_1_8       marker or data_end, marker's loads
+   end_kind       sg13g2_and2_1    spare_coder_3_and2_1_6      END job in the slot (bits 91 and 90)
+   running        sg13g2_or2_1     spare_coder_0_or2_1_8       decoder phase not off
+   empty          sg13g2_nor2b_1   spare_coder_0_nor2b_1_12    running and no byte held
+   end_empty      sg13g2_and2_1    spare_coder_3_and2_1_7      both of the above
+   end_held       sg13g2_a21o_1    spare_coder_0_a21o_1_16     set with slot_valid, or hold
+   end_next       sg13g2_nor2b_1   spare_coder_3_nor2b_1_12    cleared by mq_decode_stop
+   high           sg13g2_nor2_1    spare_regs_0_nor2_1_4       access_addr[6:5] zero
+   middle         sg13g2_nor2_1    spare_regs_0_nor2_1_5       access_addr[4] and [2] zero
+   low            sg13g2_nor2b_1   spare_regs_0_nor2b_1_12     access_addr[1] zero, [0] one
+   upper          sg13g2_and2_1    spare_regs_0_and2_1_6       high and middle
+   lower          sg13g2_and2_1    spare_regs_0_and2_1_7       low and access_addr[3]
+   revision       sg13g2_and2_1    spare_regs_1_and2_1_6       address 0x09
+   read0          sg13g2_a21o_1    spare_regs_0_a21o_1_16      into rd_data[0]'s D, value from
+                                                               spare_regs_0_tiehi0
+   ============== ================ =========================== ======================================
+
+By kind the change takes one sg13g2_sdfrbpq_1, five sg13g2_and2_1, three
+sg13g2_nor2b_1, two each of sg13g2_or2_1, sg13g2_nor2_1 and sg13g2_a21o_1,
+from groups spare_coder_3, spare_coder_0, spare_regs_0 and spare_regs_1.
+No diode, buffer, clock gate or sg13g2_dfrbpq_1 spare was used. The
+register's clock is the ungated core_clk leaf of its group, as in the RTL,
+where data_end stands on the coding unit's ungated clock.
+
+In the first build the OR gate came after the six gates of data_end in
+the list, and the nearest free OR gate was then in spare_coder_0, 270 um
+from marker. It now comes first and takes the OR gate of spare_coder_3,
+beside data_end.
+
+7.2 Routing and masks
+---------------------
+
+45 nets were routed again, and the antenna check found no violation, so
+no diode was needed. Every one of release 3.0's 44,709 cells kept its
+master, place and orientation. make check-masks compares the GDS with
+release 3.0's and gives:
+
+.. code-block:: text
+
+   masks changed: Metal1, Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3, Via4
+   PASS mask changes: 9 masks changed, all of them metal or via
+
+make check-spares finds the 1,139 spares of the 33 groups in place, 15 of
+them used.
+
+7.3 Timing of the new cells
+---------------------------
+
+The stage's own timing on its extraction gives setup +0.355 ns and hold
++0.031 ns over all modes and corners, the same worst paths as release 3.0.
+metal_eco.paths.txt gives the worst path through each new cell.
+
+.. table:: Worst slack through the new cells (ns), stage extraction
+
+   ============================ ============== ============== ============== ==============
+   Through                      Setup, slow    Hold, slow     Setup, fast    Hold, fast
+   ============================ ============== ============== ============== ==============
+   ones (marker's loads)        +0.96          +1.04          +4.87          +0.40
+   data_end's D                 +4.28          +0.56          +6.38          +0.14
+   other data_end gates         +4.28          +1.30          +6.38          +0.42
+   REVISION gates               +1.95          +0.91          +5.39          +0.29
+   ============================ ============== ============== ============== ==============
+
+7.4 Scan
+--------
+
+data_end takes a spare scan flip-flop that release 3.0 stitched into a
+core_clk chain, so the 14 chains keep their lengths. Its D cone, the six
+gates end_kind to end_next, is observed at capture through data_end. The
+OR gate is observed through the decoder's registers that marker's loads
+feed, the code register and its fill count among them, and the REVISION
+gates through rd_data[0], which is on a chain. data_end's output reaches
+the OR gate and its own D cone only, so it is observed through them and
+through its place in the chain. The tie-high input of read0 cannot be
+controlled, so its stuck-at-1 fault is a tied fault, as are the faults of
+the spares that stay unused. No fault simulation was run, so no coverage
+figure is given.
