@@ -141,13 +141,46 @@ proc scan_only {net} {
   return [expr {$scan > 0}]
 }
 
+# The registers that a cell's output reaches through logic, up to a depth
+proc registers_reached {inst depth} {
+  set found {}
+  if {$depth == 0} {
+    return [list ?]
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set cell [$load getInst]
+      if {[$cell findITerm CLK] ne "NULL"} {
+        lappend found [$cell getName]
+      } else {
+        lappend found {*}[registers_reached $cell [expr {$depth - 1}]]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 proc functional_loads {register} {
   set loads {}
-  foreach iterm [[pin_net [register_of $register] Q] getITerms] {
+  set self [register_of $register]
+  foreach iterm [[pin_net $self Q] getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
       continue
     }
     set inst [$iterm getInst]
+
+    # The register's own hold term reaches no register but itself and
+    # stays on the register's output
+    if {[registers_reached $inst 6] eq [list [$self getName]]} {
+      puts "metal eco: [$inst getName] holds $register and keeps its output"
+      continue
+    }
     if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
       set behind [scan_only [pin_net $inst X]]
       if {$behind eq "mixed"} {
