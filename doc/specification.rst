@@ -1810,7 +1810,8 @@ netlist.
    data_end         a spare scan flip-flop on a core_clk chain, its set and
                     clear gates, beside the coder
    1 bits           an OR of marker and data_end, which takes over the
-                    functional loads of marker's output (not its scan path)
+                    functional loads of marker's output (not its scan path
+                    and not marker's own hold term)
    REVISION         the decode of address 0x09 and an AND-OR into the D
                     input of rd_data[0], with a tie-high input, beside the
                     registers unit

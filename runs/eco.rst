@@ -225,6 +225,21 @@ the list, and the nearest free OR gate was then in spare_coder_0, 270 um
 from marker. It now comes first and takes the OR gate of spare_coder_3,
 beside data_end.
 
+That build also failed sign-off's equiv and rtl checks on marker alone.
+marker's output had four functional loads, three of them the stuffed,
+refill and take-byte terms and the fourth the hold term of marker's own D
+input, a NAND gate whose output reaches no other register. The OR gate had
+taken all four, so marker was set whenever data_end was, which the RTL
+never does. The stage now leaves on the register's output any load whose
+logic reaches no register but that one, and printed for this patch:
+
+.. code-block:: text
+
+   metal eco: _35955_ holds u_core.u_coding.u_mq.marker and keeps its output
+
+make eq then proved the patched netlist equal to the RTL, where the first
+build had ended unproved with one differing point.
+
 7.2 Routing and masks
 ---------------------
 
