@@ -47,6 +47,9 @@ PAD_COLOUR = "#a8a8a8"
 SRAM_LABEL = "SRAM"
 WIRE_LABEL = "Signal wires"
 WIRE_COLOUR = "#b4b4b4"
+MARK_LABEL = "Spares taken by the ECO"
+MARK_COLOUR = "#ff00ff"
+MARK_MICRONS = 30.0
 INK = "#000000"
 PAPER = "#ffffff"
 
@@ -90,6 +93,7 @@ def arguments():
     parser.add_argument("--routed-scale", type=float, default=2.0)
     parser.add_argument("--colours", type=int, default=16)
     parser.add_argument("--work", default=None, help="folder for the raw renders")
+    parser.add_argument("--marks", default=None, help="spares report of a metal ECO, whose cells are ringed")
     return parser.parse_args()
 
 
@@ -346,7 +350,23 @@ def colour_value(colour):
     return int(colour.lstrip("#"), 16)
 
 
-def build_layout(units, components, masters, kinds, labels, wires):
+def read_marks(file, components):
+    """Spares that a metal ECO took, from the third column of its report."""
+    names = []
+    with open(file) as stream:
+        for line in stream:
+            words = line.split()
+            if len(words) == 5 and words[2].startswith("spare_"):
+                names.append(words[2])
+    if not names:
+        fail(f"no spare in {file}")
+    missing = [name for name in names if name not in components]
+    if missing:
+        fail(f"{file} names spares that the DEF lacks: {', '.join(missing)}")
+    return names
+
+
+def build_layout(units, components, masters, kinds, labels, wires, marks=()):
     layout = db.Layout()
     layout.dbu = 1.0 / units
     top = layout.create_cell("jb2_chip")
@@ -376,6 +396,16 @@ def build_layout(units, components, masters, kinds, labels, wires):
 
     for x0, y0, x1, y1 in wires:
         top.shapes(layer("wire")).insert(db.Box(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+
+    # A ring around each spare that an ECO took, since the cells themselves
+    # are a pixel wide
+    margin = int(round(MARK_MICRONS * units))
+    for name in marks:
+        master, x, y, orient = components[name]
+        box = placed_box(masters, master, x, y, orient, units).enlarged(margin, margin)
+        inner = box.enlarged(-margin // 4, -margin // 4)
+        ring = db.Region(box) - db.Region(inner)
+        top.shapes(layer("mark")).insert(ring)
     return layout, top, layers, srams
 
 
@@ -409,6 +439,10 @@ def render(view, layout, layers, keys, die, pixels, file):
         elif key == "pad":
             node.fill_color = colour_value(PAD_COLOUR)
             node.frame_color = colour_value(INK)
+            node.dither_pattern = 0
+        elif key == "mark":
+            node.fill_color = colour_value(MARK_COLOUR)
+            node.frame_color = colour_value(MARK_COLOUR)
             node.dither_pattern = 0
         elif key == "wire":
             node.fill_color = colour_value(WIRE_COLOUR)
@@ -531,10 +565,14 @@ def main():
     if args.cells is None and args.routed is None:
         return
 
-    layout, top, layers, srams = build_layout(units, components, masters, kinds, labels, wires)
-    cells = ["other"] + list(range(len(UNITS))) + ["pad", "sram"]
+    marks = read_marks(args.marks, components) if args.marks else []
+    layout, top, layers, srams = build_layout(units, components, masters, kinds, labels, wires, marks)
+    cells = ["other"] + list(range(len(UNITS))) + ["pad", "sram", "mark"]
     entries = [(label, colour) for label, colour, _ in UNITS]
     entries += [(OTHER_LABEL, OTHER_COLOUR), (PAD_LABEL, PAD_COLOUR), (SRAM_LABEL, "sram")]
+    if marks:
+        entries.append((MARK_LABEL, MARK_COLOUR))
+        print(f"picture: {len(marks)} spares ringed")
     view = open_view(layout, top)
     work = args.work or tempfile.mkdtemp(prefix="picture")
     os.makedirs(work, exist_ok=True)
@@ -542,7 +580,7 @@ def main():
     if args.cells:
         raw = os.path.join(work, "cells_raw.png")
         render(view, layout, layers, cells, die, DIE_PIXELS, raw)
-        annotate(raw, srams, die, 1.0, entries, args.colours, args.cells)
+        annotate(raw, srams, die, 1.0, entries, args.colours + (8 if marks else 0), args.cells)
         print(f"picture: {args.cells}")
 
     if args.routed:
