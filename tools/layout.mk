@@ -236,6 +236,9 @@ $(FLOW_DIR)/check_outline.done: $(FLOW_DIR)/1_floorplan.odb $(STAMP_DIR)/check_o
 # case in tests/cases must make it fail so.
 PICTURE_CASES := $(wildcard tests/cases/picture_*.sed)
 
+# A metal-only release rings the spares that its change took
+PICTURE_MARKS := $(if $(ECO_BASE),--marks $(FLOW_DIR)/reports/metal_eco.spares.txt)
+
 layout-picture: $(FLOW_DIR)/jb2_chip.final.odb flow/picture.py $(PICTURE_CASES)
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/picture
 	@for case in $(PICTURE_CASES); do \
@@ -253,6 +256,6 @@ layout-picture: $(FLOW_DIR)/jb2_chip.final.odb flow/picture.py $(PICTURE_CASES)
 	  fi; \
 	done
 	@$(PYTHON_EXE) flow/picture.py --def $(FLOW_DIR)/jb2_chip.final.def --lef $(GDS_LEFS) \
-	   --cells doc/layout.png --routed doc/layout_routed.png --work $(FLOW_DIR)/picture \
+	   --cells doc/layout.png --routed doc/layout_routed.png --work $(FLOW_DIR)/picture $(PICTURE_MARKS) \
 	   > $(FLOW_DIR)/logs/picture.log 2>&1 || { tail -25 $(FLOW_DIR)/logs/picture.log; exit 1; }
 	@cat $(FLOW_DIR)/logs/picture.log
