@@ -82,6 +82,10 @@ run and figures, are kept in runs/releases.rst.
    end-resets-1      4b7f34b bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
    mutant-end-2      4b7f34b bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
    mtbf-3.0          14f9778 routed     n/a       n/a       n/a       n/a      n/a   938,504      mtbf.rst
+   eco31-trial       e010101 ECO        +0.355    0         +0.031    n/a      n/a   n/a          eco.rst
+   benches-3.1       97b0dcb bench      n/a       n/a       n/a       n/a      n/a   n/a          signoff-14.rst
+   signoff-14-record 5d33aaf signoff    +0.295    0         +0.021    n/a      0     938,504      signoff-14.rst
+   signoff-14        1af7823 signoff    +0.295    0         +0.021    n/a      0     938,504      signoff-14.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
@@ -187,6 +191,14 @@ mtbf-3.0 is make mtbf on the layout of signoff-13, which release 3.1
 keeps cell for cell. It characterizes the synchronizer flip-flops at the
 slow corner with ngspice and gives each synchronizer's MTBF from the
 layout's settling time (runs/mtbf.rst). Its area is the layout's.
+eco31-trial is the first build of release 3.1's metal change on release
+3.0's layout, whose slack is the stage's own on its extraction. Sign-off's
+equiv and rtl checks failed on it at marker's hold term (runs/eco.rst,
+section 7.1). benches-3.1 is make bench-periods, bench-phases, bench-trst,
+context-sim and bench-end-resets on release 3.1's RTL and testbench.
+signoff-14-record is the whole sign-off of release 3.1 with make
+signoff-record, which renewed runs/signoff.csv, and signoff-14 is release
+3.1 from a clean checkout, with the same final DEF.
 
 eco-trial is the first build of the metal ECO on release 2.1's layout,
 whose slack is the layout's own estimate on its extraction; sign-off's

@@ -16,6 +16,9 @@ the other runs.
    ======= ======= ============ =========== ================================================
    Release Commit  Sign-off run core_clk    Change
    ======= ======= ============ =========== ================================================
+   3.1     1af7823 signoff-14   8.0 ns      an END record ends coded data without a marker,
+                                            and REVISION at 0x09, made in metal and vias on
+                                            release 3.0's spare cells
    3.0     8401dc2 signoff-13   8.0 ns      the 125 MHz speed grade, release 2.2's function
                                             on a new mask set
    2.2     fbc6403 signoff-12   8.474 ns    IRQ_STATUS bit 3 (ID_RANGE), made in metal and
@@ -34,7 +37,29 @@ clean checkout and ``make signoff`` build and sign it off as before. The
 sections below give each release's changes against the one before and the
 figures that moved.
 
-2 Release 3.0
+2 Release 3.1
+=============
+
+Release 3.1 is commit 1af7823, a metal-only change on release 3.0: an END
+record ends coded data that has no marker, and the read-only REVISION
+register at 0x09 reads 1 (specification, section 15). The change takes 15
+of release 3.0's spare cells and changes Metal1 to Metal5 and Via1 to Via4
+alone (runs/eco.rst, section 7). From a clean checkout with an empty build
+folder, make signoff ended in SIGNOFF PASS (31 passed) with its own steps
+passing 4 of 4, and the release run on the same build gave SIGNOFF PASS
+with 31 passed, its frozen check against release 3.0 among them. make
+views had nothing to do and make handoff passed (run signoff-14,
+runs/signoff-14.rst). Its build rebuilds release 3.0's layout from 8401dc2
+in build/base, as ECO_BASE in the Makefile gives.
+
+Every figure of the table below is that of release 3.0 but for these: the
+peak-window power is 108.22 mW against 108.21 mW, the synthesized logic
+cells 30,227 against 30,242 (the layout keeps release 3.0's cells), and
+15 spares are used, leaving 1,124. The bench gained the end run, and
+decode_refine and decode_exact run as one run, decode, since sign-off
+takes at most twelve runs (runs/bench.rst, section 7).
+
+3 Release 3.0
 =============
 
 Release 3.0 is commit 8401dc2, the 125 MHz speed grade: release 2.2's
@@ -98,7 +123,7 @@ cycles at 8.474 ns and 3,227 at 8.0 ns) times the period, and the energy
 per core cycle the peak-window power times the period. Power by group is in
 runs/signoff-13.rst, section 4.
 
-3 Release 2.2
+4 Release 2.2
 =============
 
 Release 2.2 is commit fbc6403, release 2.1 with one function added in metal
@@ -172,7 +197,7 @@ The figures of releases 2.0, 2.1 and 2.2 are given below.
    Hold buffers                 734            696            696
    ============================ ============== ============== ==============
 
-4 Release 2.1
+5 Release 2.1
 =============
 
 Release 2.1 is commit 19171aa, release 2.0 with spare cells in its base
@@ -236,7 +261,7 @@ where two spare groups of the lanes stand (runs/signoff-11.rst, section 5).
 Power rose by the spare flip-flops' clock pins (0.36 mW) and a clock tree
 built again with them (1.53 mW in all).
 
-5 Release 2.0
+6 Release 2.0
 =============
 
 Release 2.0 is commit f0ff0d0. It has six match lanes, six dictionary
@@ -301,7 +326,7 @@ The figures that moved are given below against release 1.1.
    Hold buffers                 799                734
    ============================ ================== ==================
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 is commit ac16fb6, signed off in run signoff-9
@@ -357,7 +382,7 @@ figures and power tables of runs/signoff-9.rst, sections 2 and 3.
    Hold buffers                 1,123              799
    ============================ ================== ==================
 
-7 Releases 1.0.1 and 1.0
+8 Releases 1.0.1 and 1.0
 ========================
 
 Release 1.0 is commit e69bda6, signed off in run signoff-7
