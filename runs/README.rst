@@ -82,6 +82,7 @@ run and figures, are kept in runs/releases.rst.
    end-resets-1      4b7f34b bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
    mutant-end-2      4b7f34b bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
    mtbf-3.0          14f9778 routed     n/a       n/a       n/a       n/a      n/a   938,504      mtbf.rst
+   mtbf-3.1          1af7823 routed     n/a       n/a       n/a       n/a      n/a   938,504      mtbf.rst
    eco31-trial       e010101 ECO        +0.355    0         +0.031    n/a      n/a   n/a          eco.rst
    benches-3.1       97b0dcb bench      n/a       n/a       n/a       n/a      n/a   n/a          signoff-14.rst
    signoff-14-record 5d33aaf signoff    +0.295    0         +0.021    n/a      0     938,504      signoff-14.rst

@@ -193,6 +193,15 @@ With the failure rates added, the die's MTBF is 10^13.2 years, set by
 u_resets.u_sync_core_dp almost wholly. The lowest tau at which any synchronizer
 would fall to 1,000 years is 177 ps, 1.68 times the characterized 105 ps.
 
+4.1 Release 3.1 layout
+----------------------
+
+Run mtbf-3.1 is the same make target on the clean build of run signoff-14
+(release 3.1, commit 1af7823), ``make mtbf SETTLE_BUILD=<that build>``.
+The metal change moved no cell and touched no synchronizer net, and the
+settling times agree with mtbf-3.0 within 1 ps (u_resets.u_sync_core_dp
+6.050 ns against 6.051 ns). The die's MTBF stays 10^13.2 years.
+
 5 Bad inputs
 ============
 
