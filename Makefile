@@ -7,10 +7,11 @@ BUILD    ?= build
 THREADS  ?= 8
 TOP      := jb2_chip
 
-# Release 3.1 is a metal-only change on the layout of release 3.0, which is
-# rebuilt from this commit in build/base (tools/layout.mk, runs/eco.rst).
-# Release 3.0 is built from its own commit, 8401dc2, where ECO_BASE is empty.
-ECO_BASE ?= 8401dc21e159dfa44de605ca82db6458ba082913
+# Release 3.2 is a full mask set, so ECO_BASE is empty and every layer is
+# built here. A metal-only change on release 3.2 sets it to release 3.2's
+# commit (runs/eco.rst). Release 3.1 is rebuilt from its own commit,
+# 1af7823, which sets it to release 3.0's commit.
+ECO_BASE ?=
 SIGNOFF  := signoff run signoff/$(TOP).toml
 
 .PHONY: all model cases bench early signoff signoff-record pinout ci ci-model ci-bench ci-names ci-mutant-bank5 ci-mutant-end ci-place ci-eq ci-early ci-report clean

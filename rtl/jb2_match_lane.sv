@@ -77,11 +77,21 @@ module jb2_match_lane
   logic                    next_valid;
   logic [SLOT_BITS-1:0]    next_slot_found;
   logic                    next_differs;
+  logic [4:0]              next_height_m1;
   logic                    pick_valid;
   logic [SLOT_BITS-1:0]    pick_slot;
   logic                    pick_differs;
+  logic [4:0]              pick_height_m1;
   logic [SLOT_BITS-1:0]    slot;
   logic                    slot_differs;
+  logic [3:0]              last_word;
+  logic                    word_used;
+  logic [1:0]              skip_mark;
+  logic                    read_parity;
+  logic [2:0]              parity_mark;
+  logic                    sum_parity;
+  logic                    sum_over;
+  logic                    symbol_lost;
   logic [63:0]             difference;
   logic [5:0]              count_even;
   logic [5:0]              count_odd;
@@ -132,8 +142,14 @@ module jb2_match_lane
 
   // Reference reads come straight from the coding side so that their data
   // returns three cycles later. The search is stalled in that cycle.
-  assign ref_select = ref_rd_en & (ref_rd_bank == LANE_BITS'(LANE));
-  assign bank_en    = ref_select | bank_wr_en | (scan_read & active);
+  // Row pairs below both the symbol and the component are zero on both
+  // sides, and a symbol whose partial score is already above the lane's
+  // best can no longer win. The bank is not read for those pairs and their
+  // count is forced to 0, which leaves every best score as it was.
+  assign ref_select  = ref_rd_en & (ref_rd_bank == LANE_BITS'(LANE));
+  assign symbol_lost = sum_over & (sum_parity == read_parity);
+  assign word_used   = (scan_word <= last_word) & ~symbol_lost;
+  assign bank_en    = ref_select | bank_wr_en | (scan_read & active & word_used);
 
   always_comb begin
     if (bank_wr_en) begin
@@ -208,13 +224,15 @@ module jb2_match_lane
 
   always_comb begin
     if (next_valid) begin
-      pick_valid   = 1'b1;
-      pick_slot    = next_slot_found;
-      pick_differs = next_differs;
+      pick_valid     = 1'b1;
+      pick_slot      = next_slot_found;
+      pick_differs   = next_differs;
+      pick_height_m1 = next_height_m1;
     end else begin
-      pick_valid   = probe_hit;
-      pick_slot    = probe[SLOT_BITS-1:0];
-      pick_differs = probe_differs;
+      pick_valid     = probe_hit;
+      pick_slot      = probe[SLOT_BITS-1:0];
+      pick_differs   = probe_differs;
+      pick_height_m1 = probe_height_m1;
     end
   end
 
@@ -226,9 +244,11 @@ module jb2_match_lane
       next_valid      <= 1'b0;
       next_slot_found <= '0;
       next_differs    <= 1'b0;
+      next_height_m1  <= '0;
       active          <= 1'b0;
       slot            <= '0;
       slot_differs    <= 1'b0;
+      last_word       <= '0;
     end else if (scan_window) begin
       probe      <= '0;
       probe_end  <= lane_loaded;
@@ -244,10 +264,12 @@ module jb2_match_lane
         active       <= pick_valid;
         slot         <= pick_slot;
         slot_differs <= pick_differs;
+        last_word    <= (pick_height_m1 > comp_height_m1) ? pick_height_m1[4:1] : comp_height_m1[4:1];
       end else if (probe_hit) begin
         next_valid      <= 1'b1;
         next_slot_found <= probe[SLOT_BITS-1:0];
         next_differs    <= probe_differs;
+        next_height_m1  <= probe_height_m1;
       end
     end
   end
@@ -264,8 +286,8 @@ module jb2_match_lane
   assign difference = rdata ^ broadcast;
 
   always_ff @(posedge lane_clk) begin
-    count_even <= popcount32(difference[63:32]);
-    count_odd  <= popcount32(difference[31:0]);
+    count_even <= skip_mark[1] ? '0 : popcount32(difference[63:32]);
+    count_odd  <= skip_mark[1] ? '0 : popcount32(difference[31:0]);
   end
 
   // Each lane keeps its own copy of the step marks, so that the candidate
@@ -275,10 +297,18 @@ module jb2_match_lane
       accumulate_valid <= 1'b0;
       accumulate_first <= 1'b0;
       accumulate_last  <= 1'b0;
+      skip_mark        <= '0;
+      read_parity      <= 1'b0;
+      parity_mark      <= '0;
     end else begin
       accumulate_valid <= count_valid;
       accumulate_first <= count_first;
       accumulate_last  <= count_last;
+      skip_mark        <= {skip_mark[0], scan_read & active & ~word_used};
+      parity_mark      <= {parity_mark[1:0], read_parity};
+      if (scan_pick) begin
+        read_parity <= ~read_parity;
+      end
     end
   end
 
@@ -289,6 +319,8 @@ module jb2_match_lane
   always_ff @(posedge lane_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       accumulated    <= '0;
+      sum_parity     <= 1'b0;
+      sum_over       <= 1'b0;
       symbol_active  <= 1'b0;
       symbol_slot    <= '0;
       symbol_differs <= 1'b0;
@@ -297,6 +329,12 @@ module jb2_match_lane
     end else begin
       if (accumulate_valid) begin
         accumulated <= accumulated_next;
+      end
+      if (scan_window) begin
+        sum_over <= 1'b0;
+      end else if (accumulate_valid) begin
+        sum_parity <= parity_mark[2];
+        sum_over   <= best_valid & (accumulated_next > best_score);
       end
       if (accumulate_valid & accumulate_first) begin
         symbol_active  <= active;

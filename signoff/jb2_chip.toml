@@ -12,12 +12,9 @@ synth = "build/synth/jb2_chip.v"
 def   = "$layout_def"
 gds   = "build/flow/jb2_chip.gds"
 
-# Release 3.1 is a metal-only change on the layout of release 3.0, which the
-# build rebuilds from its commit in build/base (ECO_BASE in the Makefile)
-[frozen]
-start  = "build/base/build/flow/jb2_chip.final.def"
-keep   = ["base_layers", "pins", "outline"]
-reason = "release 3.1 maps its change onto release 3.0's spare cells in metal and vias alone"
+# Release 3.2 is a full mask set, so no layer is frozen. Release 3.1's
+# frozen check against release 3.0's layout stays in its own commit, and a
+# metal-only change on release 3.2 adds one against release 3.2's final DEF.
 
 # ----------------------------------------------------------------------------
 # Corners: the pads' views beside the kit's cells
