@@ -77,21 +77,14 @@ module jb2_match_lane
   logic                    next_valid;
   logic [SLOT_BITS-1:0]    next_slot_found;
   logic                    next_differs;
-  logic [4:0]              next_height_m1;
   logic                    pick_valid;
   logic [SLOT_BITS-1:0]    pick_slot;
   logic                    pick_differs;
-  logic [4:0]              pick_height_m1;
   logic [SLOT_BITS-1:0]    slot;
   logic                    slot_differs;
-  logic [3:0]              last_word;
   logic                    word_used;
   logic [1:0]              skip_mark;
-  logic                    read_parity;
-  logic [2:0]              parity_mark;
-  logic                    sum_parity;
   logic                    sum_over;
-  logic                    symbol_lost;
   logic [63:0]             difference;
   logic [5:0]              count_even;
   logic [5:0]              count_odd;
@@ -142,13 +135,12 @@ module jb2_match_lane
 
   // Reference reads come straight from the coding side so that their data
   // returns three cycles later. The search is stalled in that cycle.
-  // Row pairs below both the symbol and the component are zero on both
-  // sides, and a symbol whose partial score is already above the lane's
-  // best can no longer win. The bank is not read for those pairs and their
-  // count is forced to 0, which leaves every best score as it was.
-  assign ref_select  = ref_rd_en & (ref_rd_bank == LANE_BITS'(LANE));
-  assign symbol_lost = sum_over & (sum_parity == read_parity);
-  assign word_used   = (scan_word <= last_word) & ~symbol_lost;
+  // From the fifth row pair on, the accumulator holds the symbol's own
+  // partial score. Once that is above the lane's best the symbol can no
+  // longer win, so the bank is not read for its other pairs and their
+  // counts are forced to 0, which leaves every best score as it was.
+  assign ref_select = ref_rd_en & (ref_rd_bank == LANE_BITS'(LANE));
+  assign word_used  = ~(sum_over & (scan_word[3:2] != 2'd0));
   assign bank_en    = ref_select | bank_wr_en | (scan_read & active & word_used);
 
   always_comb begin
@@ -224,15 +216,13 @@ module jb2_match_lane
 
   always_comb begin
     if (next_valid) begin
-      pick_valid     = 1'b1;
-      pick_slot      = next_slot_found;
-      pick_differs   = next_differs;
-      pick_height_m1 = next_height_m1;
+      pick_valid   = 1'b1;
+      pick_slot    = next_slot_found;
+      pick_differs = next_differs;
     end else begin
-      pick_valid     = probe_hit;
-      pick_slot      = probe[SLOT_BITS-1:0];
-      pick_differs   = probe_differs;
-      pick_height_m1 = probe_height_m1;
+      pick_valid   = probe_hit;
+      pick_slot    = probe[SLOT_BITS-1:0];
+      pick_differs = probe_differs;
     end
   end
 
@@ -244,11 +234,9 @@ module jb2_match_lane
       next_valid      <= 1'b0;
       next_slot_found <= '0;
       next_differs    <= 1'b0;
-      next_height_m1  <= '0;
       active          <= 1'b0;
       slot            <= '0;
       slot_differs    <= 1'b0;
-      last_word       <= '0;
     end else if (scan_window) begin
       probe      <= '0;
       probe_end  <= lane_loaded;
@@ -264,12 +252,10 @@ module jb2_match_lane
         active       <= pick_valid;
         slot         <= pick_slot;
         slot_differs <= pick_differs;
-        last_word    <= (pick_height_m1 > comp_height_m1) ? pick_height_m1[4:1] : comp_height_m1[4:1];
       end else if (probe_hit) begin
         next_valid      <= 1'b1;
         next_slot_found <= probe[SLOT_BITS-1:0];
         next_differs    <= probe_differs;
-        next_height_m1  <= probe_height_m1;
       end
     end
   end
@@ -298,17 +284,11 @@ module jb2_match_lane
       accumulate_first <= 1'b0;
       accumulate_last  <= 1'b0;
       skip_mark        <= '0;
-      read_parity      <= 1'b0;
-      parity_mark      <= '0;
     end else begin
       accumulate_valid <= count_valid;
       accumulate_first <= count_first;
       accumulate_last  <= count_last;
       skip_mark        <= {skip_mark[0], scan_read & active & ~word_used};
-      parity_mark      <= {parity_mark[1:0], read_parity};
-      if (scan_pick) begin
-        read_parity <= ~read_parity;
-      end
     end
   end
 
@@ -319,7 +299,6 @@ module jb2_match_lane
   always_ff @(posedge lane_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       accumulated    <= '0;
-      sum_parity     <= 1'b0;
       sum_over       <= 1'b0;
       symbol_active  <= 1'b0;
       symbol_slot    <= '0;
@@ -329,12 +308,7 @@ module jb2_match_lane
     end else begin
       if (accumulate_valid) begin
         accumulated <= accumulated_next;
-      end
-      if (scan_window) begin
-        sum_over <= 1'b0;
-      end else if (accumulate_valid) begin
-        sum_parity <= parity_mark[2];
-        sum_over   <= best_valid & (accumulated_next > best_score);
+        sum_over    <= best_valid & (accumulated_next > best_score);
       end
       if (accumulate_valid & accumulate_first) begin
         symbol_active  <= active;
