@@ -35,6 +35,8 @@ module jb2_match_lane
   input  logic                   count_first,
   input  logic                   count_last,
   input  logic [63:0]            broadcast,
+  input  logic                   bound_valid,
+  input  logic [SCORE_BITS-1:0]  bound_score,
   output logic                   more,
   output logic                   best_valid,
   output logic [SCORE_BITS-1:0]  best_score,
@@ -136,9 +138,9 @@ module jb2_match_lane
   // Reference reads come straight from the coding side so that their data
   // returns three cycles later. The search is stalled in that cycle.
   // From the fifth row pair on, the accumulator holds the symbol's own
-  // partial score. Once that is above the lane's best the symbol can no
-  // longer win, so the bank is not read for its other pairs and their
-  // counts are forced to 0, which leaves every best score as it was.
+  // partial score. Once that is above the lowest best of all lanes the
+  // symbol can no longer win, so the bank is not read for its other pairs
+  // and their counts are forced to 0. The search's result is unchanged.
   assign ref_select = ref_rd_en & (ref_rd_bank == LANE_BITS'(LANE));
   assign word_used  = ~(sum_over & (scan_word[3:2] != 2'd0));
   assign bank_en    = ref_select | bank_wr_en | (scan_read & active & word_used);
@@ -308,7 +310,7 @@ module jb2_match_lane
     end else begin
       if (accumulate_valid) begin
         accumulated <= accumulated_next;
-        sum_over    <= best_valid & (accumulated_next > best_score);
+        sum_over    <= bound_valid & (accumulated_next > bound_score);
       end
       if (accumulate_valid & accumulate_first) begin
         symbol_active  <= active;

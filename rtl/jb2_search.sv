@@ -108,6 +108,10 @@ module jb2_search
   logic [N_LANES-1:0][4:0]            lane_lookup_width_m1;
   logic [N_LANES-1:0][4:0]            lane_lookup_height_m1;
 
+  logic                               bound_valid;
+  logic [SCORE_BITS-1:0]              bound_score;
+  logic [LANE_BITS-1:0]               bound_lane;
+
   assign any_active = |lane_more;
   assign busy       = parser_busy | reduce_busy;
 
@@ -179,6 +183,27 @@ module jb2_search
     .cand_rd_data   (cand_rd_data)
   );
 
+  // Bound on the search's best score
+  // A symbol whose partial score is above it can no longer win the search,
+  // so its lane stops reading it. The bound takes one lane's best a cycle
+  // in turn, and best scores only fall during a search, so it is never below
+  // the lowest of them.
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      bound_lane  <= '0;
+      bound_valid <= 1'b0;
+      bound_score <= '0;
+    end else begin
+      bound_lane <= (bound_lane == LANE_BITS'(N_LANES - 1)) ? '0 : bound_lane + 1'b1;
+      if (scan_window) begin
+        bound_valid <= 1'b0;
+      end else if (lane_best_valid[bound_lane] & (~bound_valid | (lane_best_score[bound_lane] < bound_score))) begin
+        bound_valid <= 1'b1;
+        bound_score <= lane_best_score[bound_lane];
+      end
+    end
+  end
+
   for (genvar lane = 0; lane < N_LANES; lane++) begin : g_lane
     jb2_match_lane #(
       .LANE (lane)
@@ -209,6 +234,8 @@ module jb2_search
       .count_first       (count_first),
       .count_last        (count_last),
       .broadcast         (broadcast),
+      .bound_valid       (bound_valid),
+      .bound_score       (bound_score),
       .more              (lane_more[lane]),
       .best_valid        (lane_best_valid[lane]),
       .best_score        (lane_best_score[lane]),
