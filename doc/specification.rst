@@ -1835,3 +1835,115 @@ the OR gate is taken from the spares nearest marker's register, and the
 release run reports the paths through it and into data_end at the slow and
 fast corners.
 
+
+16 Power recovery
+=================
+
+Release 3.2 is a new mask set with the function of release 3.1, built from
+its RTL. Release 3.1 draws 108.22 mW in the peak window of the workload run
+at 8.0 ns, against the limit of 110 mW (run signoff-14), a margin of 1.6%.
+A faster grade needs that room first, so release 3.2 aims at 100 mW or
+less in the same window, with the same workload, activity and corner, and
+recovers area where the layout carries cells that no mode needs.
+
+16.1 Where the power goes
+-------------------------
+
+The power record of run signoff-14 (make power-record) splits the peak
+window by group as below. The window runs 463 core_clk cycles, so the
+energy per core cycle is the power times 8.0 ns.
+
+.. table:: Peak window of release 3.1 by group (run signoff-14)
+
+   ============= ========= ====== =====
+   Group         Instances mW     Share
+   ============= ========= ====== =====
+   SRAMs         11        51.11  47.2%
+   registers     8,875     23.06  21.3%
+   clock network 4,052     21.24  19.6%
+   pads          144       8.68   8.0%
+   other logic   180,506   4.13   3.8%
+   total         193,588   108.22 100%
+   ============= ========= ====== =====
+
+The six lane banks take 50.5 mW of the SRAM group, 8.39 mW each. Their
+A_MEN is high in 99.1% of the window's cycles (sign-off's activity file),
+and a read costs 68.9 pJ at the typical corner, so the lanes read one
+row pair in almost every cycle. The scorer reads all 16 pairs of every
+symbol that it scores, although the search's result is only the lowest
+best score of the lanes. In the simulator over the peak window, a lane
+reads 459 to 463 pairs, and a count of the pairs that follow a point at
+which the symbol's partial score already exceeds the lowest best of the
+lanes puts 38.6% of them past that point.
+
+16.2 Levers
+-----------
+
+Each lever below was weighed before any layout, from the report line that
+it names. The expected saving is for the peak window at the typical
+corner.
+
+.. table:: Levers against the peak window
+
+   ======================= ============================== ========== ============================== =========
+   Lever                   Report line                    Expected   Cost                           Taken
+                                                          saving, mW
+   ======================= ============================== ========== ============================== =========
+   Lane banks stop reading power record section 1, SRAMs  19.5       4,430 um2 of logic, 33         yes
+   a symbol that can no    51.11 mW; lane banks 8.39 mW              registers; no cycle, no output
+   longer win              each, A_MEN duty 99.1%                    change; two short terms on the
+                                                                     bank enable and the count
+   Lane banks skip row     simulator count: every pair of 0.0        6,500 um2 with the lever       no
+   pairs below both        the window is used                        above, beyond the frozen core
+   heights
+   Clock gates on enable   power record section 5.1, net  0.6        RTL or synthesis change, 0.95  no
+   registers, any width    0.57 mW at widths 1 and 8                 mW of gates, new tree branches
+   Repeaters at 400 um of  power record section 5.2,      2.5        insertion and skew; repeaters  no
+   routed length           134 of 194 left out, 2.50 mW              every 600 um spread the routed
+                                                                     arrivals (runs/clock_power.rst
+                                                                     section 4)
+   Branch buffers sized    power record section 2, levels up to 3.6  0.3 ns of insertion at no      no
+   for their load          1 to 9 hold 817 sg13g2_buf_16             saving in the release 1.0
+                                                                     trial (runs/clock_power.rst
+                                                                     section 3, trial 9); 3.122 of
+                                                                     3.5 ns is used
+   Leaves of 60 fF or less power record section 5.2, 70   0.08       none                           no
+   as sg13g2_buf_4         leaves
+   Hold buffers that no    hold buffer report of run      below 0.05 none; area recovered           yes
+   mode needs              signoff-14, 67 buffers
+   Sizing of the data      power record section 1, other  below 1    setup slack on the paths that  no
+   logic that switches     logic 4.13 mW                             bound
+   most
+   ======================= ============================== ========== ============================== =========
+
+The lane-bank lever alone is expected to bring the window to about 88.7 mW
+(0.71 nJ per core cycle against 0.87 nJ), so the clock tree of release 3.1
+is kept as it is. Its levers cost insertion delay, of which 3.122 of the
+3.5 ns allowed is used at the slow corner, and they stay open for a later
+grade.
+
+16.3 Lane bank reads
+--------------------
+
+From the fifth row pair of a symbol on, the lane's accumulator holds the
+symbol's own partial score. Once that is above the search's bound, the
+symbol can no longer win, so the lane leaves its bank unread for the
+symbol's remaining pairs and forces their counts to 0. The bound is a
+register of the search unit that takes one lane's best score a cycle in
+turn and keeps the lowest, and it is cleared at each search window. Best
+scores only fall during a search, so the bound is never below the lowest
+best of the lanes, and the search's result, every output word and every
+cycle count stay as in release 3.1. The scan still steps through all 16
+pairs of each symbol, so the throughput of section 4 is unchanged.
+
+A lane's own best score can differ from release 3.1's, since a symbol that
+would have improved that lane's best but not the search's is left unread.
+Only the lowest best of the lanes leaves the search unit.
+
+16.4 Target
+-----------
+
+The peak window must draw 100 mW or less at 8.0 ns (0.80 nJ per core
+cycle), with the exact stream and each BIST group below it. Every limit of
+release 3.1 stands, and so do the outline, the SRAM places, the pad ring
+and the power grid.
