@@ -1940,6 +1940,29 @@ A lane's own best score can differ from release 3.1's, since a symbol that
 would have improved that lane's best but not the search's is left unread.
 Only the lowest best of the lanes leaves the search unit.
 
+The rule holds under these conditions, each of which the RTL meets:
+
+* The bound has a valid bit, which the datapath reset, rst_n and each
+  search window clear, and it takes only a lane best whose valid bit is
+  set. The lanes clear their own bests at the same window edge, so a best
+  of an earlier search never reaches the bound.
+* The compare is strict. A symbol whose partial score equals the bound
+  is read to its end, since a tie is broken by the differs bit and the
+  slot.
+* Every lane takes the scan's pair counter, read strobe and window from
+  the candidate unit, so the lanes run in step. A reference read stalls
+  the read strobe of every lane, and the count pipeline then carries no
+  count, so the accumulator holds the symbol's own partial score from
+  the fifth pair on, stalls or not.
+* The skip acts on the scan term of the bank enable alone. Dictionary
+  writes, reference reads and BIST reach the bank as before, and the
+  port's clock gate still takes the test enable in scan mode.
+
+The saving depends on the data. A stream in which every symbol stays at
+or below the bound to its last pair reads as many pairs as in release 3.1
+and draws release 3.1's power, which stays within the limit of 110 mW and
+the grid's design load of section 10.3.
+
 16.4 Target
 -----------
 
