@@ -19,7 +19,7 @@ CHECK_ENV      := FLOW_BUILD=$(CHECK_FLOW) THREADS=4
 CHECK_SCRIPTS := flow/common.tcl flow/settings.tcl
 CHECK_VERDICT  = @grep -h "^PASS\|^FAIL" $(1)
 
-checks: check-utilization check-clock check-em check-trunk check-sources check-spares $(if $(ECO_BASE),check-masks)
+checks: check-utilization check-clock check-em check-trunk check-sources check-spares check-sram-power $(if $(ECO_BASE),check-masks)
 
 # One check on one input: its log, and its PASS or FAIL line
 define run_check

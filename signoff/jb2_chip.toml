@@ -204,6 +204,13 @@ to_ns    = "$power_to"
 sources.VDD = [["TopMetal2", 1381.00, 2472.00], ["TopMetal2", 797.00, 289.00], ["TopMetal2", 1858.00, 289.00], ["TopMetal2", 2480.00, 1452.99], ["TopMetal2", 281.00, 549.50], ["TopMetal2", 281.00, 425.00], ["TopMetal2", 281.00, 1963.49], ["TopMetal2", 281.00, 1851.99]]
 sources.VSS = [["TopMetal1", 1485.52, 2452.00], ["TopMetal1", 1435.52, 2452.00], ["TopMetal1", 935.52, 309.00], ["TopMetal1", 885.52, 309.00], ["TopMetal1", 1985.52, 309.00], ["TopMetal1", 1935.52, 309.00], ["TopMetal2", 2460.00, 1479.65], ["TopMetal2", 301.00, 919.15], ["TopMetal2", 301.00, 799.59], ["TopMetal2", 301.00, 766.15], ["TopMetal2", 301.00, 856.65], ["TopMetal2", 301.00, 2333.16], ["TopMetal2", 301.00, 2213.59], ["TopMetal2", 301.00, 2180.16], ["TopMetal2", 301.00, 2270.66]]
 
+# Clock energy of each SRAM that the timer's independent MEN, WEN and REN
+# probabilities leave out, at least the largest gap of its copies on the
+# peak window (signoff/sram_power.py, make check-sram-power)
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 3.35
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 2.55
+macro_mw.RM_IHPSG13_2P_256x16_c2_bm_bist = 0.20
+
 # ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------

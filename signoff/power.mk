@@ -84,3 +84,33 @@ power-record:
 	  fi; \
 	done
 	@$(POWER_RECORD) --out $(POWER_RECORD_DIR)/power_record.rst
+
+# ----------------------------------------------------------------------------
+# SRAM clock energy
+# ----------------------------------------------------------------------------
+
+# Sign-off's timer weights an SRAM's clock energy by the product of its MEN,
+# WEN and REN probabilities, although the wrappers clock a port only while
+# MEN is high. power.macro_mw in the configuration adds the rest, and must
+# cover each SRAM's gap on the sign-off run. A configuration that gives less
+# must fail.
+SRAM_POWER_RUN   ?= $(BUILD)/signoff/$(TOP)
+SRAM_POWER_CASES := $(wildcard tests/cases/sram_power_*.sed)
+SRAM_POWER        = python3 signoff/sram_power.py --signoff $(SRAM_POWER_RUN)
+
+.PHONY: check-sram-power
+
+check-sram-power:
+	@mkdir -p $(BUILD)/checks
+	@for case in $(SRAM_POWER_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  sed -f $$case signoff/$(TOP).toml > $(BUILD)/checks/$$name.toml || exit 1; \
+	  cmp -s $(BUILD)/checks/$$name.toml signoff/$(TOP).toml && { echo "$$name changed nothing"; exit 1; }; \
+	  if $(SRAM_POWER) --config $(BUILD)/checks/$$name.toml > $(BUILD)/checks/$$name.log 2>&1; then \
+	    echo "$$name passed the SRAM energy check, which must fail it"; exit 1; \
+	  else \
+	    echo "$$name fails the SRAM energy check as it must"; grep -h "^FAIL" $(BUILD)/checks/$$name.log; \
+	  fi; \
+	done
+	@$(SRAM_POWER) --config signoff/$(TOP).toml > $(BUILD)/checks/sram_power.log 2>&1; status=$$?; \
+	 grep -h "^total\|^PASS\|^FAIL" $(BUILD)/checks/sram_power.log; exit $$status
