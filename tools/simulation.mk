@@ -225,6 +225,111 @@ mutant-end:
 	 test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
+# Own mutants of the lane-bank read rule of release 3.2
+# ----------------------------------------------------------------------------
+
+# One case for each term of the rule: the pair from which a lane skips, the
+# compare and its valid term, the bound's clear, lane counter and update,
+# the depth of the skip mark, the zeroed count and the bank enable. Most of
+# them leave every output word right, so each run also binds
+# jb2_lane_check.sv, which checks every skipped symbol against its unpruned
+# score and, in the workload run, the reads of the peak window. The window
+# is taken from a first workload run on the unpatched RTL. Every run passes
+# on an unpatched copy, and each patch must fail at least one run.
+MUTANT_LANES_DIR   := $(BUILD)/mutants_lanes
+MUTANT_LANES_CASES := $(wildcard tests/cases/mutant_lanes_*.sed)
+MUTANT_LANES_NAMES := unpatched $(notdir $(MUTANT_LANES_CASES:.sed=))
+MUTANT_LANES_RUNS  := workload exact decode mixed dictionary carry
+MUTANT_LANES_CHECK := tests/netlist/jb2_lane_check.sv
+MUTANT_LANES_JOBS  ?= 2
+MUTANT_LANES_LOGS  := $(foreach name,$(MUTANT_LANES_NAMES),$(foreach run,$(MUTANT_LANES_RUNS),$(MUTANT_LANES_DIR)/$(name)/$(run).log))
+LANE_PERIOD        ?= 8.0
+
+.PHONY: mutant-lanes mutant-lanes-runs bank-reads
+
+mutant-lanes:
+	@rm -rf $(MUTANT_LANES_DIR)
+	@test -n "$(MUTANT_LANES_CASES)" || { echo "FAIL mutant-lanes: no mutant_lanes_*.sed in tests/cases"; exit 1; }
+	@$(MAKE) --no-print-directory -k -j $(MUTANT_LANES_JOBS) mutant-lanes-runs
+	@failed=0; \
+	 for name in $(MUTANT_LANES_NAMES); do \
+	   dir=$(MUTANT_LANES_DIR)/$$name; passed=""; caught=""; \
+	   for run in $(MUTANT_LANES_RUNS); do \
+	     if [ "$$(cat $$dir/$$run.result 2>/dev/null)" = pass ]; then passed="$$passed $$run"; else caught="$$caught $$run"; fi; \
+	   done; \
+	   changed=$$(cat $$dir/changed 2>/dev/null || echo none); \
+	   if [ $$name = unpatched ]; then \
+	     if [ -z "$$caught" ]; then echo "PASS unpatched: every run passes:$$passed"; \
+	     else echo "FAIL unpatched: runs that fail:$$caught"; failed=$$((failed + 1)); fi; \
+	   elif [ "$$changed" != 1 ]; then \
+	     echo "FAIL $$name: the case changes $$changed RTL files, not one"; failed=$$((failed + 1)); \
+	   elif [ -z "$$caught" ]; then \
+	     echo "FAIL $$name: survives every run:$$passed"; failed=$$((failed + 1)); \
+	   else \
+	     echo "PASS $$name: caught by$$(for run in $$caught; do echo -n " $$run ($$(cat $$dir/$$run.result 2>/dev/null || echo 'no result'))"; done)"; \
+	   fi; \
+	 done; \
+	 test $$failed -eq 0
+
+mutant-lanes-runs: $(MUTANT_LANES_LOGS)
+
+# The peak window of the unpatched RTL, as the testbench prints it
+$(MUTANT_LANES_DIR)/window.txt:
+	@mkdir -p $(@D)
+	@$(MUTANT_POPPY) $(PERIOD_MODELS) $(SIM_RTL) $(MUTANT_LANES_CHECK) $(MUTANT_BENCH) --top jb2_tb +test=workload \
+	   +period_ns=$(LANE_PERIOD) > $(@D)/window.log 2>&1 || { echo "FAIL peak window: workload run failed, see $(@D)/window.log"; exit 1; }
+	@start=$$(awk '/^FIGURE peak_start_ns/ {print $$3}' $(@D)/window.log); \
+	 end=$$(awk '/^FIGURE peak_end_ns/ {print $$3}' $(@D)/window.log); \
+	 test -n "$$start" -a -n "$$end" || { echo "FAIL peak window: no FIGURE lines in $(@D)/window.log"; exit 1; }; \
+	 echo "+peak_start_ns=$$start +peak_end_ns=$$end" > $@
+
+# A copy of the RTL with one case applied
+$(MUTANT_LANES_DIR)/%/rtl.list:
+	@mkdir -p $(@D)/rtl
+	@changed=0; \
+	 for file in $(SIM_RTL); do \
+	   if [ $* = unpatched ]; then cp $$file $(@D)/$$file; else sed -f tests/cases/$*.sed $$file > $(@D)/$$file || exit 1; fi; \
+	   cmp -s $$file $(@D)/$$file || changed=$$((changed + 1)); \
+	 done; \
+	 echo $$changed > $(@D)/changed; \
+	 for file in $(SIM_RTL); do echo $(@D)/$$file; done > $@
+
+$(foreach name,$(MUTANT_LANES_NAMES),$(foreach run,$(MUTANT_LANES_RUNS),$(eval $(MUTANT_LANES_DIR)/$(name)/$(run).log: $(MUTANT_LANES_DIR)/$(name)/rtl.list)))
+
+# A run passes with exit status 0, BENCH PASS and LANECHECK PASS and no
+# failure line of either, and the workload run must find the same window
+$(MUTANT_LANES_DIR)/%.log: $(MUTANT_LANES_DIR)/window.txt
+	@window=$$(cat $(MUTANT_LANES_DIR)/window.txt); \
+	 args=$$(if [ $(*F) = workload ]; then echo $$window; fi); \
+	 $(MUTANT_POPPY) $(PERIOD_MODELS) $$(cat $(@D)/rtl.list) $(MUTANT_LANES_CHECK) $(MUTANT_BENCH) \
+	   --top jb2_tb +test=$(*F) $$args +period_ns=$(LANE_PERIOD) > $@ 2>&1; status=$$?; \
+	 found="+peak_start_ns=$$(awk '/^FIGURE peak_start_ns/ {print $$3}' $@) +peak_end_ns=$$(awk '/^FIGURE peak_end_ns/ {print $$3}' $@)"; \
+	 if grep -q "BENCH FAIL" $@ || ! grep -q "^BENCH PASS" $@; then result="bench"; \
+	 elif grep -q "^LANECHECK FAIL" $@ || ! grep -q "^LANECHECK PASS" $@; then result="checker"; \
+	 elif [ $(*F) = workload ] && [ "$$found" != "$$window" ]; then result="window moved"; \
+	 elif [ $$status -ne 0 ]; then result="exit $$status"; \
+	 else result=pass; fi; \
+	 echo "$$result" > $(@:.log=.result)
+
+# ----------------------------------------------------------------------------
+# Lane bank reads in the peak window
+# ----------------------------------------------------------------------------
+
+# The workload run on the RTL with jb2_lane_check.sv bound in, over the
+# window that the same run prints, at LANE_PERIOD
+BANK_READS_DIR := $(BUILD)/bank_reads
+
+bank-reads:
+	@rm -rf $(BANK_READS_DIR)
+	@$(MAKE) --no-print-directory MUTANT_LANES_DIR=$(BANK_READS_DIR) $(BANK_READS_DIR)/window.txt
+	@echo "core period $(LANE_PERIOD) ns, window $$(cat $(BANK_READS_DIR)/window.txt)"
+	@$(MUTANT_POPPY) $(PERIOD_MODELS) $(SIM_RTL) $(MUTANT_LANES_CHECK) $(MUTANT_BENCH) --top jb2_tb +test=workload \
+	   $$(cat $(BANK_READS_DIR)/window.txt) +period_ns=$(LANE_PERIOD) > $(BANK_READS_DIR)/workload.log 2>&1; status=$$?; \
+	 grep "^LANECHECK" $(BANK_READS_DIR)/workload.log; \
+	 test $$status -eq 0 && grep -q "^BENCH PASS" $(BANK_READS_DIR)/workload.log && grep -q "^LANECHECK PASS" $(BANK_READS_DIR)/workload.log \
+	   || { echo "FAIL bank-reads, see $(BANK_READS_DIR)/workload.log"; exit 1; }
+
+# ----------------------------------------------------------------------------
 # The testbench at other core periods
 # ----------------------------------------------------------------------------
 
