@@ -701,3 +701,182 @@ StreamError on an END after a closed page and before the next PAGE, where
 the coder writes an END record from the last page's state, and no run sends
 one. The gate-level runs of the bench were not run.
 
+
+8 Release 3.2 lane-bank reads
+=============================
+
+8.1 Run
+-------
+
+In release 3.2 a lane leaves its bank unread for the rest of a symbol whose
+partial score is above the search's bound (specification, section 16.3, RTL
+commits aa29553, 39d4b8f and 05335b4). Sign-off's function checks were run
+on commit 6912e0d as run fn-lanes, ``signoff run signoff/jb2_chip.toml
+--only lock,design,bench,coverage,mutants --out build/signoff-ci -j 3``:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  coverage     3 of 3 items passed, 140 s
+   PASS  bench        18 of 18 items passed, 144 s
+   FAIL  mutants      1 of 2 items passed, 590 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   SIGNOFF FAIL jb2_chip (not signed off): 4 passed; failed: mutants; not run: gatesim, ...
+
+The figures are given below against run fn-end-model of release 3.1.
+
+.. table:: Function figures of release 3.1 and release 3.2
+
+   ============================== ======================= =======================
+   Figure                         fn-end-model            fn-lanes
+   ============================== ======================= =======================
+   Lines                          98.205%                 98.217%, 2,259 of 2,300
+   Branches                       94.503%                 94.561%, 991 of 1,048
+   Mutants caught, whole draw     27 of 30                25 of 30
+   Mutants caught, control logic  18 of 20                18 of 20
+   Cycle counts                   3,178, 530, 3,227, 91   3,178, 530, 3,227, 91
+   ============================== ======================= =======================
+
+Every run passes and the cycle counts are unchanged. No line or branch of
+the new terms in jb2_match_lane and jb2_search is among the uncovered
+points. The whole draw misses its bar of 26 because of two survivors on the
+new lines (section 8.2), and the miss stands in signoff/pending. Run
+fn-lanes-pending, the same command with that row in place (``--out
+build/signoff-pending``), drew the same mutants with the same verdicts and
+ended ``SIGNOFF PARTIAL`` with the mutants check open.
+
+8.2 Survivors on the new lines
+------------------------------
+
+Survivors 0, 7 and 22 of the whole draw and 95 and 101 of the control draw
+are those of release 3.1 (runs/mutants.rst, section 7.3). The two new ones
+are listed below.
+
+.. table:: New survivors of run fn-lanes
+
+   ====== ================================ ===============================================================
+   Number Change                           Reason
+   ====== ================================ ===============================================================
+   24     jb2_search.sv:197, bit 1 of the  The bound takes the bests of lanes 0 and 1 only. It is still
+          bound's lane increment stuck     never below the lowest best, so the result and every output
+          at 0                             stay right and fewer pairs are skipped. The lane check fails
+                                           it (mutant_lanes_bound_turn, section 8.3).
+   30     jb2_match_lane.sv:293, scan_read Equivalent. The mark differs only in a cycle without a scan
+          stuck at 1 in lane 1's skip mark read, and the count that it zeroes is then never accumulated,
+                                           because accumulate_valid follows the same scan_read. The
+                                           same change in every lane passes the lane check, with the
+                                           read counts of section 8.4.
+   ====== ================================ ===============================================================
+
+No testbench run can see either, since both change only which pairs are
+read. The lane check cannot join sign-off's bench, because that bench must
+not reach inside the design. With jb2_lane_check.sv added to the bench's
+files in a scratch copy of design.json, the design check failed with "3
+places where the bench reaches inside the design".
+
+8.3 Lane check and own mutants
+------------------------------
+
+tests/netlist/jb2_lane_check.sv is bound into every lane, the search and
+the reduction. It keeps a copy of each bank from the parser's writes and
+the unpruned score of every scored symbol, and fails on any of these:
+
+* a word read from a bank that differs from the copy
+* a skipped pair whose count is not 0, or a read pair whose count is not
+  its XOR population count
+* a skipped symbol whose unpruned score is not above the lowest unpruned
+  score of its search
+* a search result that differs from that lowest score, or that is a
+  skipped symbol
+* a bound below the lowest best of the lanes, or above a best that a lane
+  held N_LANES cycles before
+* in the workload run, given the peak window, a lane that reads more than
+  300 pairs in it or skips none
+
+The twelve runs of design.json passed with the check on the RTL of commit
+6912e0d at 8.0 ns. On release 3.1's RTL the workload run failed the window
+check in every lane, with 459 to 463 reads and no pair skipped.
+
+make mutant-lanes runs workload, exact, decode, mixed, dictionary and carry
+with the check, on a copy of the RTL for each case of
+tests/cases/mutant_lanes_*.sed. In run mutant-lanes-1 on commit e4e3124
+every run passed unpatched and every case was caught, in 2 min 28 s at two
+jobs. The runs that failed each case are listed below with the first
+failure that the check printed.
+
+.. table:: Verdicts of make mutant-lanes (run mutant-lanes-1)
+
+   ===================== ============================ =============================== ================================================
+   Case                  Term changed                 Runs that fail                  First failure
+   ===================== ============================ =============================== ================================================
+   unpatched             none                         none
+   word_early            skip from pair 1             workload, exact, dictionary,    result 29, lowest unpruned score 32
+                                                      mixed (bench)
+   word_late             skip from pair 8             workload                        lane 0 reads 331 pairs in the peak window
+   compare               >= in place of >             dictionary                      lane 2 slot 1 was skipped with score 0,
+                                                                                      lowest 0
+   sum_valid             bound_valid term dropped     mixed, carry (bench)            result 109, lowest unpruned score 367
+   bound_clear           bound kept across windows    all but decode, mixed (bench)   bound 32 is below the lowest best
+   bound_lane            counter wraps at lane 4      all but decode                  bound 392 is above lane 5's best (32)
+   bound_turn            increment bit 1 stuck at 0   all but decode                  bound 417 is above lane 2's best (412)
+   bound_update          keeps the highest best       all but decode                  bound 443 is above lane 0's best (417)
+   skip_depth            skip mark one cycle early    all but decode                  read pair counts 0+0, true 14+11
+   force_zero            odd row count not zeroed     all but decode                  skipped pair counts 0+13, not 0
+   word_used             bank read for every pair     all but decode                  read pair counts 0+0, true 16+10
+   ===================== ============================ =============================== ================================================
+
+Runs marked (bench) also fail the testbench on an output word. The other
+eight cases leave every output word right and only the check finds them.
+The decode run searches nothing and catches no case. make mutant-lanes runs
+in CI as ci-mutant-lanes.
+
+8.4 Bank reads in the peak window
+---------------------------------
+
+make bank-reads runs workload with the check over the peak window that the
+same run prints. The reads below are the cycles with the bank enabled, so
+reference reads and writes count too.
+
+.. table:: Lane bank reads in the workload's peak window
+
+   ====== ================= ================= ================= =================
+   Lane   3.1, 8.0 ns       3.2, 8.0 ns       3.1, default      3.2, default
+   ====== ================= ================= ================= =================
+   0      459               276               459               280
+   1      459               280               459               284
+   2      459               279               459               283
+   3      459               278               459               282
+   4      459               277               459               281
+   5      463               281               463               285
+   ====== ================= ================= ================= =================
+
+At 8.0 ns, sign-off's period, the window is 179,528 to 183,232 ns. The
+default columns are runs without +period_ns, where the testbench takes
+8.474 ns and prints 182,816 to 186,739 ns. These give the 280 to 285 of
+commit 05335b4. Every lane wants 459 pairs in both windows, and lane 5
+also serves four reference reads. With +period_ns=8.474 given, the
+testbench prints a window 30 ns earlier (182,786 to 186,709 ns), in which
+the lanes read 275 to 280 pairs.
+
+8.5 Weakness and what was not checked
+-------------------------------------
+
+The fifth pair is the first at which the skip is safe. Its read sees a sum
+that holds only the symbol's first pair, so a register added on the path
+from the bank to the sum would make it see the previous symbol's sum. A
+scratch copy that skips from the fourth pair (``scan_word >= 4'd3``) failed
+the check in workload, exact, dictionary and mixed, and the testbench only
+in mixed. In workload that copy gave a best score of 30 against an
+unpruned 32 and still passed the testbench, because the chosen symbol and
+decision stayed the same.
+
+The following were not checked:
+
+* The lane check in sign-off's simulator or on a netlist. It ran only on
+  the RTL in the simulator of tools/README.rst.
+* The power of the change. The limit of 300 reads is the check's own, and
+  the peak-window power is left to the power run of the new layout.
+* The resets, spi, bist, bist_fault, id_range and end runs with the
+  mutants. They passed once with the check on the unpatched RTL and are
+  not part of make mutant-lanes.
