@@ -131,6 +131,10 @@ each has a bad input or mutants that some run must catch.
    mutant-bank5       the testbench against four mutants of lane 5's read path
    mutant-end         the testbench and the MQ unit testbench against ten END
                       and REVISION mutants
+   mutant-lanes       the testbench and the lane check against eleven mutants
+                      of the lane-bank read rule
+   bank-reads         each lane's bank reads in the workload's peak window
+                      (LANE_PERIOD sets the core period, 8.0 ns by default)
    ================== ==========================================================
 
 2.5 Netlist simulations
@@ -265,6 +269,7 @@ result to build/ci.
    ci-names           make check-names
    ci-mutant-bank5    make mutant-bank5
    ci-mutant-end      make mutant-end
+   ci-mutant-lanes    make mutant-lanes
    ci-place           make ci-flow
    ci-eq              equivalence of the placed netlist to the RTL
    ci-early           sign-off's early checks on the placed DEF
