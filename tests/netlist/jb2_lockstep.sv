@@ -46,6 +46,7 @@ module jb2_lockstep (
   int       spi_cycles;
   int       jtag_cycles;
   int       differences;
+  int       skipped_reads [jb2_pkg::N_LANES];
 
   // ==========================================================================
   // Release 3.1 chip on the same pins
@@ -154,17 +155,36 @@ module jb2_lockstep (
   end
 
   // ==========================================================================
+  // Bank reads that the lanes under test skip
+  // ==========================================================================
+
+  // A run in which no lane skips a read never exercised the change that this
+  // check is for, so the count is printed with the verdict
+  for (genvar lane = 0; lane < jb2_pkg::N_LANES; lane++) begin : g_lane
+    initial skipped_reads[lane] = 0;
+
+    always @(posedge u_core.u_search.g_lane[lane].u_lane.lane_clk)
+      skipped_reads[lane] += u_core.u_search.g_lane[lane].u_lane.skip_mark[0];
+  end
+
+  // ==========================================================================
   // Verdict
   // ==========================================================================
 
   // A run without a core_clk cycle compared nothing and fails
   final begin
+    int skipped;
+
+    skipped = 0;
+    foreach (skipped_reads[lane])
+      skipped += skipped_reads[lane];
+
     if (differences == 0 && core_cycles > 0)
-      $display("LOCKSTEP PASS: %0d core_clk, %0d comp_clk, %0d spi_sclk and %0d jtag_tck cycles, no difference",
-               core_cycles, comp_cycles, spi_cycles, jtag_cycles);
+      $display("LOCKSTEP PASS: %0d core_clk, %0d comp_clk, %0d spi_sclk and %0d jtag_tck cycles, no difference, %0d bank reads skipped",
+               core_cycles, comp_cycles, spi_cycles, jtag_cycles, skipped);
     else
-      $display("LOCKSTEP FAIL: %0d core_clk, %0d comp_clk, %0d spi_sclk and %0d jtag_tck cycles, %0d port samples differ",
-               core_cycles, comp_cycles, spi_cycles, jtag_cycles, differences);
+      $display("LOCKSTEP FAIL: %0d core_clk, %0d comp_clk, %0d spi_sclk and %0d jtag_tck cycles, %0d port samples differ, %0d bank reads skipped",
+               core_cycles, comp_cycles, spi_cycles, jtag_cycles, differences, skipped);
   end
 
 endmodule
