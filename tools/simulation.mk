@@ -432,3 +432,81 @@ context-sim:
 	@sed -f $(CONTEXT_LATE) rtl/jb2_context.sv > $(SIM_DIR)/context_write_late/jb2_context.sv
 	@cmp -s rtl/jb2_context.sv $(SIM_DIR)/context_write_late/jb2_context.sv && { echo "FAIL context_write_late: the case changed nothing"; exit 1; } || true
 	$(call sim_fail,context_write_late,$(SIM_MODELS) $(CONTEXT_UNITS) $(SIM_DIR)/context_write_late/jb2_context.sv $(CONTEXT_BENCH))
+
+# ----------------------------------------------------------------------------
+# Release 3.1 in lockstep with the RTL
+# ----------------------------------------------------------------------------
+
+# Release 3.1's RTL is taken from git with its own modules renamed r31_*,
+# and tests/netlist/jb2_lockstep.sv binds it into jb2_chip on the same input
+# pins. Every run of design.json's bench must pass with no output pin that
+# differs at any clock edge. Each tests/cases/lockstep_*.sed changes one file
+# of the RTL under test, and the check itself must fail in some run.
+LOCKSTEP_DIR     := $(BUILD)/lockstep
+LOCKSTEP_RELEASE := 1af7823
+LOCKSTEP_COPY    := $(LOCKSTEP_DIR)/release31
+LOCKSTEP_CHECK   := tests/netlist/jb2_lockstep.sv
+LOCKSTEP_CASES   := $(wildcard tests/cases/lockstep_*.sed)
+LOCKSTEP_PERIOD  := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+LOCKSTEP_FAILED  := LOCKSTEP FAIL at
+
+# One run: the RTL list, then the run's plusargs with commas for spaces, then
+# the log
+lockstep_run = $(MUTANT_POPPY) $(PERIOD_MODELS) $(1) $$(cat $(LOCKSTEP_COPY)/files.txt) $(LOCKSTEP_CHECK) \
+  $(MUTANT_BENCH) --top jb2_tb $$(echo $(2) | tr ',' ' ') +period_ns=$(LOCKSTEP_PERIOD) > $(3) 2>&1
+
+.PHONY: lockstep
+
+lockstep:
+	@rm -rf $(LOCKSTEP_DIR) && mkdir -p $(LOCKSTEP_COPY)
+	@test -n "$(LOCKSTEP_CASES)" || { echo "FAIL lockstep: no lockstep_*.sed in tests/cases"; exit 1; }
+	@set -o pipefail; \
+	 files=$$(git show $(LOCKSTEP_RELEASE):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))') \
+	   || { echo "FAIL lockstep: no design.json at $(LOCKSTEP_RELEASE)"; exit 1; }; \
+	 modules=$$(for file in $$files; do basename $$file .sv; done | paste -sd '|'); \
+	 copies=""; \
+	 for file in $$files; do \
+	   copy=$(LOCKSTEP_COPY)/$$file; mkdir -p $$(dirname $$copy); \
+	   git show $(LOCKSTEP_RELEASE):$$file | sed -E "s/\b($$modules)\b/r31_\1/g" > $$copy \
+	     || { echo "FAIL lockstep: $$file not read at $(LOCKSTEP_RELEASE)"; exit 1; }; \
+	   grep -qE "^(module|package) r31_$$(basename $$file .sv)\b" $$copy \
+	     || { echo "FAIL lockstep: $$file at $(LOCKSTEP_RELEASE) declares no $$(basename $$file .sv)"; exit 1; }; \
+	   copies="$$copies $$copy"; \
+	 done; \
+	 if grep -nwE "$$modules" $$copies; then echo "FAIL lockstep: the lines above keep a name of the RTL under test"; exit 1; fi; \
+	 echo $$copies > $(LOCKSTEP_COPY)/files.txt; \
+	 echo "release 3.1 at $(LOCKSTEP_RELEASE): $$(echo $$files | wc -w) files, modules renamed r31_*"
+	@failed=0; \
+	 for run in $(PERIOD_RUNS); do \
+	   name=$$(echo $$run | sed 's/+test=//; s/,.*//'); log=$(LOCKSTEP_DIR)/$$name.log; \
+	   $(call lockstep_run,$(SIM_RTL),$$run,$$log); status=$$?; \
+	   if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log && grep -q "^LOCKSTEP PASS" $$log; then \
+	     echo "PASS $$name: $$(grep -m1 '^LOCKSTEP PASS' $$log | sed 's/^LOCKSTEP PASS: //')"; \
+	   else \
+	     echo "FAIL $$name, see $$log"; grep -h -m3 "$(LOCKSTEP_FAILED)\|^LOCKSTEP FAIL\|BENCH FAIL" $$log; failed=$$((failed + 1)); \
+	   fi; \
+	 done; \
+	 test $$failed -eq 0
+	@failed=0; \
+	 for case in $(LOCKSTEP_CASES); do \
+	   name=$$(basename $$case .sed); copy=$(LOCKSTEP_DIR)/$$name; changed=0; \
+	   mkdir -p $$copy/rtl; \
+	   for file in $(SIM_RTL); do \
+	     sed -f $$case $$file > $$copy/$$file || exit 1; \
+	     cmp -s $$file $$copy/$$file || changed=$$((changed + 1)); \
+	   done; \
+	   if [ $$changed -ne 1 ]; then echo "FAIL $$name: the case changes $$changed RTL files, not one"; failed=$$((failed + 1)); continue; fi; \
+	   caught=""; \
+	   for run in $(PERIOD_RUNS); do \
+	     run_name=$$(echo $$run | sed 's/+test=//; s/,.*//'); log=$$copy/$$run_name.log; \
+	     $(call lockstep_run,$(addprefix $$copy/,$(SIM_RTL)),$$run,$$log); \
+	     grep -q "$(LOCKSTEP_FAILED)" $$log && caught="$$caught $$run_name"; \
+	   done; \
+	   if [ -z "$$caught" ]; then \
+	     echo "FAIL bad input $$case passes the lockstep check in every run"; failed=$$((failed + 1)); \
+	   else \
+	     echo "bad input $$case fails as it must, in$$caught"; \
+	     for run_name in $$caught; do echo "  $$run_name: $$(grep -m1 '$(LOCKSTEP_FAILED)' $$copy/$$run_name.log | sed 's/.*$(LOCKSTEP_FAILED)/at/')"; done; \
+	   fi; \
+	 done; \
+	 test $$failed -eq 0
