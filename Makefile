@@ -14,7 +14,7 @@ TOP      := jb2_chip
 ECO_BASE ?=
 SIGNOFF  := signoff run signoff/$(TOP).toml
 
-.PHONY: all model cases bench early signoff signoff-record pinout ci ci-model ci-bench ci-names ci-mutant-bank5 ci-mutant-end ci-place ci-eq ci-early ci-report clean
+.PHONY: all model cases bench early signoff signoff-record pinout ci ci-model ci-bench ci-names ci-mutant-bank5 ci-mutant-end ci-lockstep ci-place ci-eq ci-early ci-report clean
 
 all: place
 
@@ -101,6 +101,9 @@ ci-mutant-bank5:
 ci-mutant-end:
 	@$(call CI_STEP,$(MAKE) --no-print-directory mutant-end)
 
+ci-lockstep:
+	@$(call CI_STEP,$(MAKE) --no-print-directory lockstep)
+
 ci-place:
 	@$(call CI_STEP,$(MAKE) --no-print-directory ci-flow)
 
@@ -118,7 +121,7 @@ ci-report:
 
 ci:
 	@rm -rf $(CI_DIR)
-	@$(MAKE) --no-print-directory ci-model ci-bench ci-names ci-mutant-bank5 ci-mutant-end ci-place ci-eq ci-early
+	@$(MAKE) --no-print-directory ci-model ci-bench ci-names ci-mutant-bank5 ci-mutant-end ci-lockstep ci-place ci-eq ci-early
 	@$(MAKE) --no-print-directory ci-report
 
 # ----------------------------------------------------------------------------

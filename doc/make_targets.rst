@@ -131,6 +131,8 @@ each has a bad input or mutants that some run must catch.
    mutant-bank5       the testbench against four mutants of lane 5's read path
    mutant-end         the testbench and the MQ unit testbench against ten END
                       and REVISION mutants
+   lockstep           every testbench run with release 3.1's RTL beside the RTL,
+                      every output pin compared at each clock edge
    ================== ==========================================================
 
 2.5 Netlist simulations
@@ -265,6 +267,7 @@ result to build/ci.
    ci-names           make check-names
    ci-mutant-bank5    make mutant-bank5
    ci-mutant-end      make mutant-end
+   ci-lockstep        make lockstep
    ci-place           make ci-flow
    ci-eq              equivalence of the placed netlist to the RTL
    ci-early           sign-off's early checks on the placed DEF
