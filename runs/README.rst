@@ -87,6 +87,8 @@ run and figures, are kept in runs/releases.rst.
    benches-3.1       97b0dcb bench      n/a       n/a       n/a       n/a      n/a   n/a          signoff-14.rst
    signoff-14-record 5d33aaf signoff    +0.295    0         +0.021    n/a      0     938,504      signoff-14.rst
    signoff-14        1af7823 signoff    +0.295    0         +0.021    n/a      0     938,504      signoff-14.rst
+   lockstep-1        d1e0737 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   bench-3.2-rtl     d1e0737 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
@@ -199,7 +201,10 @@ section 7.1). benches-3.1 is make bench-periods, bench-phases, bench-trst,
 context-sim and bench-end-resets on release 3.1's RTL and testbench.
 signoff-14-record is the whole sign-off of release 3.1 with make
 signoff-record, which renewed runs/signoff.csv, and signoff-14 is release
-3.1 from a clean checkout, with the same final DEF.
+3.1 from a clean checkout, with the same final DEF. lockstep-1 is make
+lockstep on release 3.2's RTL, with release 3.1's RTL beside it and every
+output pin compared at each clock edge, and bench-3.2-rtl is sign-off's
+bench check on the same commit (runs/bench.rst, section 8).
 
 eco-trial is the first build of the metal ECO on release 2.1's layout,
 whose slack is the layout's own estimate on its extraction; sign-off's

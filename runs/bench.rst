@@ -701,3 +701,131 @@ StreamError on an END after a closed page and before the next PAGE, where
 the coder writes an END record from the last page's state, and no run sends
 one. The gate-level runs of the bench were not run.
 
+
+8 Release 3.2 lockstep with release 3.1
+=======================================
+
+8.1 Check
+---------
+
+Release 3.2 changes the RTL only where the lanes read their banks
+(specification, section 16.3), and every output pin must stay as in release
+3.1 in every cycle. The testbench compares output words and cycle counts
+with the model's, so ``make lockstep`` also compares the two RTLs pin by
+pin. It takes release 3.1's RTL from git at commit 1af7823, each file of
+that commit's design.json, and renames the project's modules and package
+with the prefix ``r31_``. The kit's cells and SRAM models keep their
+names, so both chips use the same models. A renamed copy that still names a
+module of the RTL under test stops the target, since release 3.1's chip
+would then take that module from release 3.2. That guard was seen to fail once, by
+hand, on a copy in which jb2_core named jb2_search again.
+
+tests/netlist/jb2_lockstep.sv is bound into jb2_chip. It drives
+r31_jb2_chip from the chip's input pins and compares the output ports of
+both chips (comp_ready, code_clk, code_data, code_valid, spi_miso, irq and
+jtag_tdo) at both edges of core_clk, comp_clk, spi_sclk and jtag_tck. Both
+chips are sampled in the step before each edge. The first difference is
+reported by ``$error`` with the time, the edge, the port and both values.
+The queue SRAM model of the testbench plants the bist_fault run's fault in
+both chips, because it matches only the end of the instance path. The
+checker also counts the bank reads that the lanes under test leave out, so
+each run shows whether it exercised the change.
+
+Every run of design.json's bench is run at 8.0 ns in the simulator of
+tools/README.rst. A run passes with exit status 0, a BENCH PASS line, no
+BENCH FAIL line and a LOCKSTEP PASS line. The bad input
+tests/cases/lockstep_skip_first_pair.sed stops lane 5 from reading any pair
+once the search has a bound, so its later symbols score as exact matches.
+The checker must report a difference on it in at least one run.
+
+8.2 Results
+-----------
+
+The check was run on commit d1e0737 as run lockstep-1 (``make ci-lockstep``),
+which took 125 s for the twelve runs and the bad input together. Every run
+passed with no difference. The first lines of its output were these:
+
+.. code-block:: text
+
+   release 3.1 at 1af7823: 30 files, modules renamed r31_*
+   PASS workload: 54831 core_clk, 43864 comp_clk, 80 spi_sclk and 4386 jtag_tck cycles, no difference, 13016 bank reads skipped
+
+The cycles compared in each run are given below. Each cycle is compared at
+its rising and its falling edge.
+
+.. table:: Runs of lockstep-1
+
+   ============ ======== ======== ======== ======== ========== ==========
+   Run          core_clk comp_clk spi_sclk jtag_tck Bank reads Verdict
+                cycles   cycles   cycles   cycles   skipped
+   ============ ======== ======== ======== ======== ========== ==========
+   workload     54,831   43,864   80       4,386    13,016     pass
+   exact        22,511   18,008   80       1,801    3,492      pass
+   decode       70,636   56,508   128      5,651    0          pass
+   mixed        287,135  229,707  80       22,971   8,020      pass
+   resets       244,636  195,708  7,020    19,571   0          pass
+   spi          26,950   21,559   3,075    2,156    0          pass
+   bist         123,458  98,766   328      9,876    0          pass
+   bist_fault   9,658    7,726    32       772      0          pass
+   dictionary   72,533   58,026   80       5,803    35,414     pass
+   carry        136,117  108,893  80       10,889   262        pass
+   id_range     142,615  114,092  2,600    11,409   0          pass
+   end          201,378  161,102  4,632    16,110   0          pass
+   ============ ======== ======== ======== ======== ========== ==========
+
+The bad input was caught in five runs, and the testbench failed in the same
+five. The first difference of each is given below.
+
+.. table:: First differences on lockstep_skip_first_pair.sed
+
+   ============ ============== ======== ========== ================ ===========
+   Run          Time (ns)      Edge     Port       Under test       Release 3.1
+   ============ ============== ======== ========== ================ ===========
+   workload     128,988.7      core_clk comp_ready 1                0
+   exact        176,320.7      core_clk code_data  0x4011           0x0000
+   mixed        807,328.7      core_clk code_data  0x0000           0x337B
+   dictionary   262,600.7      core_clk comp_ready 1                0
+   carry        21,600.7       core_clk code_data  0x4020           0x0000
+   ============ ============== ======== ========== ================ ===========
+
+Sign-off's bench check was run on the same commit as run bench-3.2-rtl,
+``signoff run signoff/jb2_chip.toml --only lock,design,bench --out
+build/signoff-bench``, and kept the cycle counts of release 3.1 (3,178,
+530, 3,227 and 91):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        18 of 18 items passed, 61 s
+
+8.3 Skip start
+--------------
+
+A lane's own partial score reaches its sum_over flag four cycles after the
+pair is read, so at the fifth pair the flag holds the current symbol's
+first pair, and before it the flag can still hold the symbol before. Three
+probes outside the target moved the first pair that can be skipped, on
+copies of the RTL with the same runs. A skip from the first, third or
+fourth pair each gave a difference in mixed alone, first at 909,028.7 ns on
+code_data (0x2153 against 0x4011), and the testbench failed mixed on each
+of them too. The other eleven runs passed with no difference. The fifth pair of release 3.2 is therefore the earliest that
+gives release 3.1's output on these runs, with no cycle to spare, and only
+mixed holds a case that shows a skip one pair too early.
+
+8.4 Not checked
+---------------
+
+The following stay unchecked:
+
+* Stimuli outside the twelve runs. The lockstep is a simulation of the
+  testbench's cases at 8.0 ns with comp_clk from 3.3 ns, not a proof, and
+  the end_sweep run, the other core period and the other comp_clk phases
+  were not run with the checker.
+* A pulse on an output that starts and ends between two sampled edges. With
+  core_clk running, successive edges are at most 4 ns apart.
+* Unknown levels. An X in the same bit of both chips compares as equal.
+* The netlist. The checker runs on the RTL only, and not in sign-off's
+  simulator.
+* Internal state. A lane's own best score can differ from release 3.1's by
+  design (specification, section 16.3), and only the pins are compared.
