@@ -135,6 +135,8 @@ each has a bad input or mutants that some run must catch.
                       of the lane-bank read rule
    bank-reads         each lane's bank reads in the workload's peak window
                       (LANE_PERIOD sets the core period, 8.0 ns by default)
+   lockstep           every testbench run with release 3.1's RTL beside the RTL,
+                      every output pin compared at each clock edge
    ================== ==========================================================
 
 2.5 Netlist simulations
@@ -270,6 +272,7 @@ result to build/ci.
    ci-mutant-bank5    make mutant-bank5
    ci-mutant-end      make mutant-end
    ci-mutant-lanes    make mutant-lanes
+   ci-lockstep        make lockstep
    ci-place           make ci-flow
    ci-eq              equivalence of the placed netlist to the RTL
    ci-early           sign-off's early checks on the placed DEF
