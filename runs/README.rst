@@ -204,7 +204,7 @@ signoff-record, which renewed runs/signoff.csv, and signoff-14 is release
 3.1 from a clean checkout, with the same final DEF. lockstep-1 is make
 lockstep on release 3.2's RTL, with release 3.1's RTL beside it and every
 output pin compared at each clock edge, and bench-3.2-rtl is sign-off's
-bench check on the same commit (runs/bench.rst, section 8).
+bench check on the same commit (runs/bench.rst, section 9).
 
 eco-trial is the first build of the metal ECO on release 2.1's layout,
 whose slack is the layout's own estimate on its extraction; sign-off's
