@@ -27,6 +27,28 @@ set target_edges {
 }
 set target_supply_pairs {north 1 east 1 south 2 west 2}
 
+# Synchronizers of the integration notes (section 6.2), with their bits
+set target_sync_distance 20.0
+set target_synchronizers {
+  u_core.u_in_queue.u_sync_wr_gray     9
+  u_core.u_in_queue.u_sync_rd_gray     9
+  u_core.u_out_queue.u_sync_wr_gray    9
+  u_core.u_out_queue.u_sync_rd_gray    9
+  u_core.u_regs.u_sync_toggle          1
+  u_core.u_port_rx.u_sync_controls     2
+  u_core.u_port_tx.u_sync_lock         1
+  u_core.u_mbist.u_request_sync        1
+  u_core.u_mbist.u_comp_request_sync   1
+  u_core.u_mbist.u_done_sync           1
+  u_core.u_tap.u_status_sync           2
+  u_core.u_resets.u_sync_comp_seen     1
+  u_core.u_resets.u_sync_core          1
+  u_core.u_resets.u_sync_comp          1
+  u_core.u_resets.u_sync_core_jtag     1
+  u_core.u_resets.u_sync_core_dp       1
+  u_core.u_resets.u_sync_comp_dp       1
+}
+
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
@@ -503,6 +525,50 @@ if {$enables != $all_enables} {
 }
 if {$wide > 0} {
   problem "$wide nets of the scan enable tree drive more than $target_fanout pins"
+}
+
+# ----------------------------------------------------------------------------
+# Synchronizer stages
+# ----------------------------------------------------------------------------
+
+if {$sync_distance > $target_sync_distance} {
+  problem "synchronizer setting sync_distance $sync_distance um is over $target_sync_distance um"
+}
+
+# Each stage's Q pin must drive the next stage's D pin directly and lie
+# within sync_distance of it
+array set sync_bits {}
+array set sync_worst {}
+foreach pair [synchronizer_pairs] {
+  lassign $pair sync bit earlier later
+  set distance [stage_distance $earlier $later]
+  if {[[$earlier findITerm Q] getNet] ne [[$later findITerm D] getNet]} {
+    problem "[$later getName] does not take its D from the Q of [$earlier getName]"
+  }
+  if {$distance > $sync_distance} {
+    problem [format "%s%s has %.1f um from Q to D, over %.1f um" $sync $bit $distance $sync_distance]
+  }
+  lappend sync_bits($sync) $bit
+  set sync_worst($sync) [expr {[info exists sync_worst($sync)] ? max($sync_worst($sync), $distance) : $distance}]
+}
+if {[array size sync_bits] == 0} {
+  problem "no synchronizer stage matches sync_pattern"
+}
+foreach {sync bits} $target_synchronizers {
+  if {![info exists sync_bits($sync)]} {
+    problem "synchronizer $sync is not found"
+    continue
+  }
+  set found [llength [lsort -unique $sync_bits($sync)]]
+  if {$found != $bits} {
+    problem "synchronizer $sync has $found bits, $bits expected"
+  }
+  puts [format "  synchronizer %-36s bits %d, Q to D at most %5.1f um" $sync $found $sync_worst($sync)]
+}
+foreach sync [lsort [array names sync_bits]] {
+  if {[lsearch -exact $target_synchronizers $sync] < 0} {
+    problem "synchronizer $sync is not in the list"
+  }
 }
 
 # ----------------------------------------------------------------------------

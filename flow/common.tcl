@@ -466,6 +466,59 @@ proc clock_of {flop} {
   return {}
 }
 
+# Consecutive stages of every synchronizer bit, as a list of synchronizer,
+# bit, earlier stage and later stage
+proc synchronizer_pairs {} {
+  global sync_pattern
+  array set stages {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master findMTerm CLK] eq "NULL" || [$master findMTerm D] eq "NULL" || [$master findMTerm Q] eq "NULL"} {
+      continue
+    }
+    if {[regexp $sync_pattern [string map {\\ ""} [$inst getName]] -> sync module stage bit]} {
+      lappend stages($sync) [list $bit $stage $inst]
+    }
+  }
+  set pairs {}
+  foreach sync [lsort -dictionary [array names stages]] {
+    foreach entry [lsort -dictionary -index 0 $stages($sync)] {
+      lassign $entry bit stage inst
+      set by_stage($bit,$stage) $inst
+      set last($bit) [expr {[info exists last($bit)] ? max($last($bit), $stage) : $stage}]
+    }
+    foreach bit [lsort -dictionary [array names last]] {
+      if {$last($bit) < 2} {
+        fail "synchronizer $sync$bit has one stage"
+      }
+      for {set stage 1} {$stage < $last($bit)} {incr stage} {
+        foreach index [list $stage [expr {$stage + 1}]] {
+          if {![info exists by_stage($bit,$index)]} {
+            fail "synchronizer $sync$bit has no stage $index"
+          }
+        }
+        lappend pairs [list $sync $bit $by_stage($bit,$stage) $by_stage($bit,[expr {$stage + 1}])]
+      }
+    }
+    array unset by_stage
+    array unset last
+  }
+  return $pairs
+}
+
+proc pin_centre {inst pin} {
+  set box [[$inst findITerm $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Manhattan distance in um from the Q pin of one stage to the D pin of the
+# next
+proc stage_distance {earlier later} {
+  lassign [pin_centre $earlier Q] x0 y0
+  lassign [pin_centre $later D] x1 y1
+  return [microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+}
+
 # ----------------------------------------------------------------------------
 # Stage results
 # ----------------------------------------------------------------------------

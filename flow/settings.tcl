@@ -138,6 +138,13 @@ set unit_guides {
 set guided_units       [setting_from_env PLACE_GUIDES {}]
 set dont_use_cells     {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1}
 
+# Synchronizer stages are told by name: registers stage1, stage2 and so on
+# of a module named u_sync* or *_sync. Each bit's stages are placed side by
+# side and held FIRM from global placement on, at most sync_distance from
+# one stage's Q pin to the next stage's D pin.
+set sync_pattern       {^(.*\.(u_sync\w*|\w+_sync))\.stage(\d+)(\[\d+\])?\$}
+set sync_distance      20.0
+
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------

@@ -121,8 +121,15 @@ proc part_centre {points} {
 
 # A group takes whole sites in adjacent rows, each row up to the group
 # width, and keeps clear of other groups. The placer's cells below it are
-# moved by the detailed placement, which leaves FIRM cells alone.
+# moved by the detailed placement, which leaves FIRM cells alone. Cells held
+# before, the synchronizer stages, are taken already.
 set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && [[$inst getMaster] isCore]} {
+    set box [$inst getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 
 proc row_at {x0 y x1} {
   global rows
