@@ -460,7 +460,8 @@ interface (section 1).
 
 The clocks are asynchronous to each other. The core crosses to comp_clk only
 through the two queues, whose Gray-coded pointers pass two-stage
-synchronizers.
+synchronizers. Section 9.3 lists every synchronizer and the placement of
+its stages.
 
 .. table:: Resets
 
@@ -747,6 +748,56 @@ cell.
 Signals are routed on Metal2 to Metal5, with Metal1 inside the cells.
 TopMetal1 carries the supply grid and the core_clk trunk only, and
 TopMetal2 the supply grid only.
+
+9.3 Synchronizer stages
+-----------------------
+
+The core (u_core) has 17 two-stage synchronizers with 51 bits, listed below
+with the clock that samples them. Every stage is an sg13g2_sdfrbpq_1, except
+in u_tap.u_status_sync, which uses sg13g2_dfrbpq_1.
+
+.. table:: Synchronizers
+
+   ================================ ======== ==== ==========================================
+   Synchronizer                     Clock    Bits Carries
+   ================================ ======== ==== ==========================================
+   u_in_queue.u_sync_wr_gray        core_clk 9    input queue write pointer, Gray code
+   u_in_queue.u_sync_rd_gray        comp_clk 9    input queue read pointer, Gray code
+   u_out_queue.u_sync_wr_gray       comp_clk 9    output queue write pointer, Gray code
+   u_out_queue.u_sync_rd_gray       core_clk 9    output queue read pointer, Gray code
+   u_regs.u_sync_toggle             core_clk 1    SPI request toggle
+   u_port_rx.u_sync_controls        comp_clk 2    port_en and bist_lock
+   u_port_tx.u_sync_lock            comp_clk 1    bist_lock
+   u_mbist.u_request_sync           core_clk 1    TAP request toggle
+   u_mbist.u_comp_request_sync      comp_clk 1    port BIST request toggle
+   u_mbist.u_done_sync              core_clk 1    port BIST done toggle
+   u_tap.u_status_sync              jtag_tck 2    MBIST busy and done
+   u_resets.u_sync_comp_seen        core_clk 1    datapath reset of the comp_clk side
+   u_resets.u_sync_core             core_clk 1    release of rst_n
+   u_resets.u_sync_comp             comp_clk 1    release of rst_n
+   u_resets.u_sync_core_jtag        core_clk 1    release of jtag_trst_n
+   u_resets.u_sync_core_dp          core_clk 1    release of the datapath reset
+   u_resets.u_sync_comp_dp          comp_clk 1    release of the datapath reset
+   ================================ ======== ==== ==========================================
+
+The stages of each bit are placed together, with at most 20 um from one
+stage's Q pin to the next stage's D pin, and the Q pin drives the D pin
+with no cell between them. A first stage then drives a short wire, which
+leaves it the most settling time before the next stage samples it. The
+kit's scan flip-flop is 16.8 um wide, with D near its west edge and Q near
+its east edge, so two stages meet the rule side by side with the later
+stage to the east, or one above the other, but not with the later stage to
+the west.
+
+The flow sets the stages after global placement. Each synchronizer becomes
+one block on free rows, a bit to a row with its stages from west to east,
+centred on the last stages, which keep the places that their loads gave
+them. Buffers that timing-driven placement put between two stages are
+removed. The stages are then FIRM, so the detailed placement of every later
+step moves other cells around them and never moves them. The spare groups
+and the scan chains are placed after them. make check-floorplan fails when
+a synchronizer of the table is missing, has another number of bits, or has
+a stage that is over 20 um from the next or does not drive it directly.
 
 10 Power grid and supply
 ========================
