@@ -753,8 +753,7 @@ TopMetal2 the supply grid only.
 -----------------------
 
 The core (u_core) has 17 two-stage synchronizers with 51 bits, listed below
-with the clock that samples them. Every stage is an sg13g2_sdfrbpq_1, except
-in u_tap.u_status_sync, which uses sg13g2_dfrbpq_1.
+with the clock that samples them.
 
 .. table:: Synchronizers
 
@@ -784,10 +783,10 @@ The stages of each bit are placed together, with at most 20 um from one
 stage's Q pin to the next stage's D pin, and the Q pin drives the D pin
 with no cell between them. A first stage then drives a short wire, which
 leaves it the most settling time before the next stage samples it. The
-kit's scan flip-flop is 16.8 um wide, with D near its west edge and Q near
-its east edge, so two stages meet the rule side by side with the later
-stage to the east, or one above the other, but not with the later stage to
-the west.
+kit's scan flip-flops are 16.8 um wide or more, with D near the west edge
+and Q near the east edge, so two stages meet the rule side by side with the
+later stage to the east, or one above the other, but not with the later
+stage to the west.
 
 The flow sets the stages after global placement. Each synchronizer becomes
 one block on free rows, a bit to a row with its stages from west to east,

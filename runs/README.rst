@@ -87,6 +87,8 @@ run and figures, are kept in runs/releases.rst.
    benches-3.1       97b0dcb bench      n/a       n/a       n/a       n/a      n/a   n/a          signoff-14.rst
    signoff-14-record 5d33aaf signoff    +0.295    0         +0.021    n/a      0     938,504      signoff-14.rst
    signoff-14        1af7823 signoff    +0.295    0         +0.021    n/a      0     938,504      signoff-14.rst
+   sync-stages-base  cc8d56a ECO        +0.217    0         +0.032    n/a      n/a   n/a          sync_stages.rst
+   sync-stages       3d85298 ECO        +0.253    0         +0.032    n/a      n/a   n/a          sync_stages.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
@@ -231,3 +233,9 @@ the id_range case and run (runs/bench.rst, section 5).
 fn-id-review ran the same checks after the review of that function, with
 the id_range run's held header and back-to-back pages and a closing read of
 ID_RANGE in every other run (runs/bench.rst, section 5.6).
+
+sync-stages builds release 3.1's RTL as a new layout, with the stages of
+every synchronizer placed side by side and held FIRM, through the ECO on
+the routed database. sync-stages-base is the same build with the flow of
+the commit before. Their slack is the ECO stage's own on its extraction,
+and neither was finished or signed off (runs/sync_stages.rst).
