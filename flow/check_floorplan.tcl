@@ -27,7 +27,7 @@ set target_edges {
 }
 set target_supply_pairs {north 1 east 1 south 2 west 2}
 
-# Synchronizers of the integration notes (section 6.2), with their bits
+# Synchronizers of the specification (section 9.3), with their bits
 set target_sync_distance 20.0
 set target_synchronizers {
   u_core.u_in_queue.u_sync_wr_gray     9

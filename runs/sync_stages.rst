@@ -40,6 +40,12 @@ second stage of u_resets.u_sync_core by 100 um, and the check fails on it::
    FAIL  u_core.u_resets.u_sync_core has 103.0 um from Q to D, over 20.0 um
    CHECK FAIL: 1 problems
 
+The bad case floorplan_sync_missing renames u_resets.u_sync_core_dp, so
+that one synchronizer of the table is not found::
+
+   FAIL  synchronizer u_core.u_resets.u_sync_core_dp is not found
+   CHECK FAIL: 1 problems
+
 The first check of sync-stages, before the buffers were removed, failed on
 u_tap.u_status_sync as it should::
 
