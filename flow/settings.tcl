@@ -358,6 +358,12 @@ set eco_hold_margin    0.03
 # must find nothing to change
 set eco_rounds         4
 
+# Passes that take out the hold buffers that no mode needs, each followed by
+# the rounds above, and the most hold paths searched through one buffer in
+# one scene. A buffer with more endpoints than that is kept.
+set hold_trim_passes   2
+set hold_path_limit    20000
+
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
