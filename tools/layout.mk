@@ -98,7 +98,7 @@ $(FLOW_DIR)/9_detail_route.odb: $(FLOW_DIR)/8_global_route.odb $(STAMP_DIR)/deta
 
 ifeq ($(ECO_BASE),)
 
-STAMP_FILES_eco := flow/eco.tcl
+STAMP_FILES_eco := flow/eco.tcl flow/hold_trim.tcl
 $(FLOW_DIR)/jb2_chip.route.odb: $(FLOW_DIR)/9_detail_route.odb $(STAMP_DIR)/eco.md5
 	$(call run_stage,eco,$(LAYPNR))
 
