@@ -1301,6 +1301,47 @@ edges. Of the nets of the global route, 219 have pins both north and south
 of the two strips, and the middle crossing alone has room for all of them
 on its adjusted tracks in every row.
 
+12.12 Hold buffers
+------------------
+
+Hold is repaired three times, and every repair times the func, shift and
+mbist modes at the slow, typical and fast corners. After the clock tree and
+at global route, repair mends only the ends whose estimated hold slack is
+below 0 ns (hold_margin). The ECO rounds on the extracted routes mend the
+ends below 0.03 ns (eco_hold_margin). That margin covers the difference
+between the ECO's nominal extraction and sign-off's fast extraction, whose
+worst hold slack has come within 0.01 ns of it.
+
+The first two repairs work on estimated wires, so some of their buffers
+serve no mode once the design is routed. The ECO stage therefore removes
+them after its rounds have converged. A hold buffer is a cell that hold
+repair has named holdN. It is kept only if its removal would leave some
+path under the ECO's margin in some mode at some corner, or would leave a
+net past a slew or load limit. The stage applies this rule as follows.
+
+1. On the last round's extraction, the worst hold path through each buffer
+   to each of its endpoints is found in each of the nine scenes.
+2. The buffers are tried in order of their hold slack without them, the
+   highest first. A buffer is removed when every path through it, less its
+   own delay and that of every buffer already chosen on the path, keeps at
+   least 0.03 ns in every scene. A buffer with no timed path, or with more
+   than 20,000 endpoints in one scene, is kept.
+3. The nets of the removed buffers are routed again and extracted. A
+   removed buffer that was driving, or driven from, a net that now
+   violates a slew or load limit is put back at its place with its own
+   nets, and is kept from then on.
+4. The ECO rounds run again. Their repair would put a hold buffer back at
+   any end that is now under the margin, and their last round must change
+   nothing.
+5. The selection is made again on the new routes. At most two passes
+   remove buffers, and a third selection that still finds some to remove
+   reports them as left by the pass limit.
+
+A mode without a scene at some corner, or a scene without a timed setup or
+hold path, stops the stage. The stage writes reports/hold_trim.txt with
+every buffer's verdict, the modes and corner that need a kept buffer, and
+the worst setup and hold slack of each scene before and after.
+
 
 13 Spare cells
 ==============

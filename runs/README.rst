@@ -87,6 +87,7 @@ run and figures, are kept in runs/releases.rst.
    benches-3.1       97b0dcb bench      n/a       n/a       n/a       n/a      n/a   n/a          signoff-14.rst
    signoff-14-record 5d33aaf signoff    +0.295    0         +0.021    n/a      0     938,504      signoff-14.rst
    signoff-14        1af7823 signoff    +0.295    0         +0.021    n/a      0     938,504      signoff-14.rst
+   hold-trim-2       ae60e89 ECO        +0.355    0         +0.031    n/a      0     n/a          hold_buffers.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
