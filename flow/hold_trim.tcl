@@ -553,7 +553,7 @@ proc write_hold_trim_selection {file pass buffers margin path_count} {
   foreach key [lsort [array names by_group]] {
     lappend rows [list {*}$key $by_group($key)]
   }
-  rst_table $stream {8 20 28 8} {%-8s %-20s %-28s %8s} {Buffers "Modes that need it" Cause Count} $rows
+  rst_table $stream {8 20 36 8} {%-8s %-20s %-36s %8s} {Buffers "Modes that need it" Cause Count} $rows
 
   set rows {}
   foreach key [lsort [array names by_kind]] {
