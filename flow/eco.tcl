@@ -143,9 +143,8 @@ repair_rounds
 # Repair before routing buffers ends on estimated wires that the routes do
 # not follow, so some of its buffers serve no mode once routed. Each pass
 # takes those out on the last round's extraction, routes their nets again
-# and repeats the rounds. A removal that leaves an end under the margin, or
-# a net past a slew or load limit, is then mended by the rounds' repair,
-# and the next pass must find nothing more to take out.
+# and repeats the rounds, whose hold repair mends any end that a removal
+# left under the margin.
 set trim_report  $report_dir/hold_trim.txt
 set trim_started [clock seconds]
 set trim_scenes  [hold_scenes]
