@@ -91,6 +91,7 @@ run and figures, are kept in runs/releases.rst.
    bench-3.2-rtl     d1e0737 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
    sync-stages-base  cc8d56a ECO        +0.217    0         +0.032    n/a      n/a   n/a          sync_stages.rst
    sync-stages       3d85298 ECO        +0.253    0         +0.032    n/a      n/a   n/a          sync_stages.rst
+   hold-trim-2       ae60e89 ECO        +0.355    0         +0.031    n/a      0     n/a          hold_buffers.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
