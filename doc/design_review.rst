@@ -512,3 +512,76 @@ release 3.1 (runs/signoff-14.rst).
      - The metal change left out the reference RTL, its own configuration and the runs on the patched netlist.
      - Section 15.4: the RTL with the change is the reference, the configuration keeps the limits and adds a frozen table, and scan shift, BIST and the reset runs are simulated on the final netlist.
      - signoff-14: frozen check against release 3.0, equiv and gatesim, and make netlist-sims on the final netlist
+
+9 Power recovery
+================
+
+The release 3.2 plan (specification, sections 7, 9.3, 10, 11, 12.12 and 16)
+was reviewed against the requirements and the plan alone, after the lane
+bank rule was written and before the first layout. The table below keeps
+each finding, the change that the plan took or the reason for none, and
+the run that covers it. Run fn-lanes and mutant-lanes-1 are the function
+and mutant records of runs/bench.rst, section 8, lockstep-1 is that of
+section 9, sync-stages is runs/sync_stages.rst, hold-trim-2 is
+runs/hold_buffers.rst, section 12, and signoff-15 is the sign-off record
+of release 3.2 (runs/signoff-15.rst).
+
+.. list-table:: Power recovery
+   :header-rows: 1
+   :widths: 5 8 30 30 30
+
+   * - No.
+     - Severity
+     - Finding
+     - Change
+     - Test or run
+   * - P1
+     - major
+     - The bound's clear value was not given. A bound cleared to 0, or one that takes a lane's stale or invalid best, would skip symbols that can still win.
+     - Section 16.3: the bound has a valid bit, which the datapath reset, rst_n and each search window clear, and it takes only a lane best whose valid bit is set. No RTL change, since the RTL was already so.
+     - lockstep-1: every output pin of the twelve runs equals release 3.1's at each clock edge. mutant-lanes-1: mutants that drop the bound's clear at the search window or the valid bit from the lanes' compare are caught by the lane check
+   * - P2
+     - major
+     - A low best of one search could stay in the bound into the next search if the lanes were out of step.
+     - Section 16.3: every lane takes the scan's pair counter, read strobe and window from the candidate unit, so the lanes run in step, and the lanes' bests and the bound are cleared at the same window edge.
+     - mutant-lanes-1: the lane check holds the bound at or above the lowest valid lane best of the current search in every cycle of six runs
+   * - P3
+     - major
+     - The skip could gate dictionary writes, reference reads or BIST if it reached the whole bank enable or the port's clock gate.
+     - Section 16.3: the skip acts on the scan term of the bank enable alone, and the port's clock gate keeps its BIST enable and test enable.
+     - lockstep-1 (dictionary, decode, bist and bist_fault runs). signoff-15: BIST of all eleven SRAMs and the scan shift on the final netlist
+   * - P4
+     - major
+     - Exactness rests on a strict compare and on the accumulator holding the symbol's own partial score, and nothing compared release 3.2 with release 3.1.
+     - Section 16.3 states the strict compare and why the fifth pair is the first that may be skipped. make lockstep compares the two RTLs pin by pin.
+     - lockstep-1; runs/bench.rst, section 9.3: a skip from the first, third or fourth pair changes an output of the mixed run. mutant-lanes-1: the compare changed to at-or-above is caught
+   * - P5
+     - major
+     - The expected saving was an upper bound, and the SRAM energy figures of the power record did not reconcile with the read energy.
+     - The skipped pairs were counted with the RTL itself in the peak window. The mismatch is the timer's product of independent pin probabilities, which leaves out SRAM clock energy. The configuration now adds each SRAM kind's gap by power.macro_mw, held by make check-sram-power.
+     - make bank-reads (276 to 281 reads a lane against 459 to 463); check-sram-power in signoff-15
+   * - P6
+     - major
+     - The saving depends on the data, so the grid and the faster grade must not count on it.
+     - Section 16.3 states the data dependence. The grid, pads and straps of release 3.1 stand, and a stream with no skip draws release 3.1's power.
+     - none for a stream with no skip. signoff-15 judges IR and EM at the peak window's power with the SRAM energy added
+   * - P7
+     - minor
+     - The path from the bound to each lane's compare and on to the bank enable had no timing budget, and the reused tree's insertion delay must be measured again.
+     - None to the plan. The bound, the compare flag and the skip mark are core_clk registers, so each path is a one-cycle path that sign-off times.
+     - signoff-15: setup and hold at every corner, insertion delay and skew at every corner (runs/signoff-15.rst)
+   * - P8
+     - major
+     - Hold buffers judged one at a time can fail together, and removal to zero slack on parasitics from before the route is unsafe.
+     - Section 12.12: buffers are chosen with the ones already chosen taken out, against the ECO's 0.03 ns margin in all nine mode and corner scenes, the nets are routed and extracted again, a removal that breaks a slew or load limit is put back, and the ECO's rounds run again.
+     - hold-trim-2; signoff-15: hold at the slow and fast corners in every mode
+   * - P9
+     - major
+     - The wire between stages is a small term. Clock skew between the stages and a cell on the stage net matter more.
+     - The settling time is the timer's slack on the synchronizer's own path, which takes both stages' clock arrivals. The floorplan check fails where Q does not drive the next D directly.
+     - sync-stages; make mtbf on signoff-15's parasitics (runs/mtbf.rst)
+   * - P10
+     - minor
+     - The synchronizer rule was missing from the plan, and a check at placement alone does not hold through the later stages.
+     - Section 9.3 gives the 17 synchronizers, the 20 um rule from Q to the next D and the FIRM placement that the later stages keep.
+     - sync-stages: distances at placement, after the tree and after the ECO. make mtbf reads the distances on the final layout
