@@ -288,3 +288,32 @@ through its place in the chain. The tie-high input of read0 cannot be
 controlled, so its stuck-at-1 fault is a tied fault, as are the faults of
 the spares that stay unused. No fault simulation was run, so no coverage
 figure is given.
+
+8 Base of the next metal-only change, release 3.2
+=================================================
+
+Release 3.2 is a full mask set, built from release 3.1's RTL with the
+lane-bank read rule (specification, section 16). Its build leaves the
+metal ECO stage out (ECO_BASE is empty in the Makefile), and its sign-off
+configuration has no frozen table, since every layer is new. Release 3.1
+stays buildable from its own commit, 1af7823, whose Makefile sets ECO_BASE
+to release 3.0's commit and whose configuration keeps release 3.1's frozen
+table.
+
+A metal-only change on release 3.2 sets ECO_BASE to release 3.2's commit
+(``make ECO_BASE=<commit>`` or in the Makefile) and adds the frozen table
+again, with start = "build/base/build/flow/jb2_chip.final.def" and keep =
+["base_layers", "pins", "outline"]. The build then rebuilds release 3.2's
+layout in build/base, including its synchronizer placement and its hold
+buffer removal, and maps the change onto release 3.2's spares, which the
+spares stage places again as in release 3.1, as many and of the same kinds.
+
+flow/metal_eco.tcl, flow/eco_registers.py, flow/mask_changes.py and the
+reference syntax of flow/eco_patch.tcl (q:, d:, reset:, gate:, loads:,
+tiehi:, new: and eco: nets, parts by register, antenna rounds and the
+fan-out limit of 8) serve any change. The rest of flow/eco_patch.tcl is
+release 3.1's change alone: the data_end register, its set and clear
+gates, the OR gate of marker and data_end and the REVISION gates, with the
+nets of release 3.0's netlist that they tap. Release 3.2's netlist already
+holds that logic, so the register comparison of flow/eco_registers.py
+would refuse the old patch, and the next change writes the patch anew.
