@@ -2061,3 +2061,34 @@ The peak window must draw 100 mW or less at 8.0 ns (0.80 nJ per core
 cycle), with the exact stream and each BIST group below it. Every limit of
 release 3.1 stands, and so do the outline, the SRAM places, the pad ring
 and the power grid.
+
+16.5 SRAM clock energy
+----------------------
+
+Sign-off's timer weights the energy of an SRAM clock edge by the product of
+the static probabilities of MEN, WEN and REN, as though the three were
+independent. Every SRAM wrapper clocks a port through a gate whose enable
+is the one that drives MEN, and a port reads or writes alone, so at a
+rising edge MEN is high and the read or write energy is due in full. The
+timer's figure is therefore low wherever a port is enabled in only part of
+the cycles. On run signoff-14 the gap was 3.94 mW, 2.48 mW of it in
+u_ctx0, and the peak window was 112.16 mW rather than the 108.22 mW that
+sign-off reported. With the lane-bank rule the banks' MEN duty falls to
+about 0.6 and the gap grows to about 3.3 mW a bank.
+
+signoff/sram_power.py computes each SRAM's gap from a sign-off run's
+activity, SRAM views and instance table. The sign-off configuration adds
+at least the largest gap of each SRAM kind to every copy of it through
+power.macro_mw, so sign-off's power, IR drop and electromigration carry the
+energy, and make check-sram-power fails where a kind's figure falls below
+the gap on the run. The figure is added to every power run, so the exact
+stream and the BIST groups carry it as well.
+
+16.6 Synchronizers and hold buffers
+-----------------------------------
+
+Every synchronizer's stages are placed side by side, at most 20 um from one
+stage's Q pin to the next stage's D pin (section 9.3), so the MTBF no
+longer rests on long stage nets. The ECO stage removes every hold buffer
+that no mode needs, by the rule of section 12.12. Both changes leave the
+function as it is.
