@@ -41,6 +41,12 @@ SECOND_EDGE = 1.4e-9
 STOP        = 3.2e-9
 MAX_STEP    = 2e-12
 
+# A deck with a layout wire on Q stops at least RESOLVE_SPAN after its
+# reference clock-to-Q. With 130 fF on Q and the stop at 3.2 ns, Q had not
+# crossed by the stop in the deepest points, so the bisection moved the
+# metastable point by 3 fs and those points fell 47 ps off the line.
+RESOLVE_SPAN = 1.45e-9
+
 SEARCH_LOW        = -0.4e-9
 SEARCH_HIGH       = 0.6e-9
 SEARCH_RESOLUTION = 2e-18
@@ -120,8 +126,9 @@ def clock_source(vdd):
     return f"v={vdd} * (" + " ".join(terms) + ")"
 
 
-def write_deck(path, args, cell, pins, edge, offset):
+def write_deck(path, args, job, pins, offset, stop):
     name, model_corner, vdd, temperature = args.corner
+    cell, edge = job["cell"], job["edge"]
     pin, direction, _ = EDGES[edge]
     middle = SECOND_EDGE - offset
     nets = {"CLK": "clk", "D": "d", "Q": "q", "RESET_B": "reset_n",
@@ -141,8 +148,13 @@ def write_deck(path, args, cell, pins, edge, offset):
         data = smooth_edge(low, high, middle)
         reset = smooth_edge(0, vdd, 0.15e-9)
 
+    if job["wire"]:
+        load = [f".include {job['wire']}", f"xwire q {job['subckt']}"]
+    else:
+        load = [f"cload q 0 {args.load * 1e-15:.3e}"]
+
     lines = [
-        f"{cell} {edge} offset {offset:.6e} s at {name}",
+        f"{cell} {edge} offset {offset:.6e} s at {name}, load {job['load']}",
         f".lib {MODELS} {model_corner}",
         f".include {args.netlist}",
         f".temp {temperature}",
@@ -155,10 +167,10 @@ def write_deck(path, args, cell, pins, edge, offset):
         f"breset reset_n 0 {reset}",
         "",
         f"xdut {' '.join(nets[each] for each in pins)} {cell}",
-        f"cload q 0 {args.load * 1e-15:.3e}",
+        *load,
         "",
-        f".tran 1p {STOP:.3e} 0 {MAX_STEP:.3e}",
-        f".meas tran qend find v(q) at={STOP - 1e-12:.6e}",
+        f".tran 1p {stop:.3e} 0 {MAX_STEP:.3e}",
+        f".meas tran qend find v(q) at={stop - 1e-12:.6e}",
         f".meas tran cross when v(q)={vdd / 2} {EDGES[edge][2]}=last",
         ".end",
         "",
@@ -167,9 +179,10 @@ def write_deck(path, args, cell, pins, edge, offset):
         stream.write("\n".join(lines))
 
 
-def simulate(args, cell, pins, edge, offset, tag):
-    deck = os.path.abspath(os.path.join(args.out, "decks", f"{cell}.{edge}.{tag}.sp"))
-    write_deck(deck, args, cell, pins, edge, offset)
+def simulate(args, job, pins, offset, tag, stop=STOP):
+    edge = job["edge"]
+    deck = os.path.abspath(os.path.join(args.out, "decks", f"{job['stem']}.{tag}.sp"))
+    write_deck(deck, args, job, pins, offset, stop)
     result = subprocess.run(["ngspice", "-b", deck], cwd=args.out, capture_output=True, text=True,
                             timeout=600)
     with open(deck[:-3] + ".log", "w") as stream:
@@ -200,13 +213,17 @@ def timed(cell, edge, result):
 # Metastable point and sweep
 # ----------------------------------------------------------------------------
 
-def characterize(args, cell, edge):
+def characterize(args, job):
+    cell, edge = job["cell"], job["edge"]
     pins = subckt_pins(args.netlist, cell)
     if EDGES[edge][0] not in pins:
         raise Failure(f"{cell}: no pin {EDGES[edge][0]} for the {edge} edge")
 
-    low_captured, _ = simulate(args, cell, pins, edge, SEARCH_LOW, "low")
-    high_captured, _ = simulate(args, cell, pins, edge, SEARCH_HIGH, "high")
+    _, reference = timed(cell, edge, simulate(args, job, pins, REFERENCE_OFFSET, "reference"))
+    stop = max(STOP, SECOND_EDGE + reference + RESOLVE_SPAN) if job["wire"] else STOP
+
+    low_captured, _ = simulate(args, job, pins, SEARCH_LOW, "low", stop)
+    high_captured, _ = simulate(args, job, pins, SEARCH_HIGH, "high", stop)
     if low_captured or not high_captured:
         raise Failure(f"{cell} {edge}: the new value is taken at both ends of the search or at "
                       f"neither, so the deck never enters metastability")
@@ -215,7 +232,7 @@ def characterize(args, cell, edge):
     step = 0
     while high - low > SEARCH_RESOLUTION:
         middle = (low + high) / 2
-        captured, _ = simulate(args, cell, pins, edge, middle, f"search{step:02d}")
+        captured, _ = simulate(args, job, pins, middle, f"search{step:02d}", stop)
         if captured:
             high = middle
         else:
@@ -223,16 +240,15 @@ def characterize(args, cell, edge):
         step += 1
     point = high
 
-    _, reference = timed(cell, edge, simulate(args, cell, pins, edge, REFERENCE_OFFSET, "reference"))
     points = []
     for index, distance in enumerate(SWEEP):
-        captured, delay = timed(cell, edge, simulate(args, cell, pins, edge, point + distance,
-                                                     f"sweep{index:02d}"))
+        captured, delay = timed(cell, edge, simulate(args, job, pins, point + distance,
+                                                     f"sweep{index:02d}", stop))
         if not captured:
             raise Failure(f"{cell} {edge}: {distance:.2e} s past the metastable point the new "
-                          f"value is not taken by {STOP * 1e9:.1f} ns")
+                          f"value is not taken by {stop * 1e9:.2f} ns")
         points.append((distance, delay))
-    return {"cell": cell, "edge": edge, "point": point, "reference": reference, "points": points}
+    return dict(job, point=point, reference=reference, points=points, stop=stop)
 
 
 # ----------------------------------------------------------------------------
@@ -314,6 +330,36 @@ def read_points(path):
     return reference, points
 
 
+def read_jobs(path):
+    if not os.path.isfile(path):
+        raise Failure(f"no jobs file {path}")
+    loads = []
+    with open(path) as stream:
+        lines = [line for line in stream if line.strip() and not line.startswith("#")]
+    if not lines or lines[0].split() != ["load", "cell", "edges", "deck"]:
+        raise Failure(f"{path}: no header 'load cell edges deck'")
+    for line in lines[1:]:
+        fields = line.split()
+        if len(fields) != 4:
+            raise Failure(f"{path}: unparsed line '{line.rstrip()}'")
+        load, cell, edges, deck = fields
+        if not os.path.isfile(deck):
+            raise Failure(f"{path}: no wire deck {deck}")
+        loads.append((load, f"{cell}:{edges}", os.path.abspath(deck)))
+    if not loads:
+        raise Failure(f"{path}: no jobs")
+    return loads
+
+
+def wire_subckt(path):
+    with open(path) as stream:
+        for line in stream:
+            fields = line.split()
+            if len(fields) == 3 and fields[0].lower() == ".subckt":
+                return fields[1]
+    raise Failure(f"{path}: no one-pin subcircuit")
+
+
 def write_points(path, result):
     with open(path, "w") as stream:
         stream.write(f"# {result['cell']} {result['edge']}, metastable point "
@@ -335,6 +381,7 @@ def main():
     parser.add_argument("--netlist", default=CELLS)
     parser.add_argument("--liberty", default=LIBERTY)
     parser.add_argument("--load", type=float, default=5.0, help="Q load in fF")
+    parser.add_argument("--jobs", help="table of wire.py: load, cell, edges and wire deck")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--fit", help="fit a points file alone")
     args = parser.parse_args()
@@ -347,8 +394,8 @@ def main():
                   f"{result['used']} points")
             return 0
 
-        if not args.cell:
-            raise Failure("no --cell given")
+        if not args.cell and not args.jobs:
+            raise Failure("no --cell or --jobs given")
         args.corner = corner_of(args.liberty)
         args.netlist = os.path.abspath(args.netlist)
         for path in (args.netlist, MODELS):
@@ -362,16 +409,23 @@ def main():
                 stream.write(f"osdi {os.path.join(OSDI, model + '.osdi')}\n")
             stream.write("set num_threads=1\n")
 
+        # Lumped capacitor or layout wire on Q
+        loads = [(f"{args.load:g}fF", entry, None) for entry in args.cell]
+        if args.jobs:
+            loads += read_jobs(args.jobs)
+
         jobs = []
-        for entry in args.cell:
+        for load, entry, wire in loads:
             cell, _, edges = entry.partition(":")
             for edge in (edges or "rise,fall").split(","):
                 if edge not in EDGES:
                     raise Failure(f"unknown edge '{edge}' for {cell}")
-                jobs.append((cell, edge))
+                stem = f"{cell}.{edge}" if wire is None else re.sub(r"[^\w.]", "_", f"{load}.{cell}.{edge}")
+                jobs.append({"load": load, "cell": cell, "edge": edge, "stem": stem,
+                             "wire": wire, "subckt": wire and wire_subckt(wire)})
 
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
-            futures = [pool.submit(characterize, args, cell, edge) for cell, edge in jobs]
+            futures = [pool.submit(characterize, args, job) for job in jobs]
             results = [future.result() for future in futures]
     except Failure as failure:
         print(f"metastability: {failure}", file=sys.stderr)
@@ -382,11 +436,11 @@ def main():
     failed = 0
     with open(table, "w") as stream:
         stream.write(f"# {name}: models {model_corner}, {vdd} V, {temperature} C, "
-                     f"Q load {args.load} fF, input ramps {RAMP * 1e12:.0f} ps\n")
-        stream.write(f"{'cell':<18} {'edge':<6} {'point_ps':>10} {'tcq_ps':>8} {'tau_ps':>8} "
-                     f"{'window_s':>10} {'points':>6} {'resid_ps':>8}\n")
+                     f"Q load {args.load} fF or the wire named, input ramps {RAMP * 1e12:.0f} ps\n")
+        stream.write(f"{'cell':<18} {'edge':<6} {'load':<40} {'point_ps':>10} {'tcq_ps':>8} {'tau_ps':>8} "
+                     f"{'window_s':>10} {'points':>6} {'resid_ps':>8} {'stop_ns':>7}\n")
         for result in results:
-            points_file = os.path.join(args.out, f"{result['cell']}.{result['edge']}.csv")
+            points_file = os.path.join(args.out, f"{result['stem']}.csv")
             write_points(points_file, result)
             try:
                 figures = fit(result["cell"], result["edge"], result["reference"], result["points"])
@@ -394,10 +448,11 @@ def main():
                 print(f"metastability: {failure}", file=sys.stderr)
                 failed += 1
                 continue
-            stream.write(f"{result['cell']:<18} {result['edge']:<6} {result['point'] * 1e12:>10.3f} "
+            stream.write(f"{result['cell']:<18} {result['edge']:<6} {result['load']:<40} "
+                         f"{result['point'] * 1e12:>10.3f} "
                          f"{result['reference'] * 1e12:>8.1f} {figures['tau'] * 1e12:>8.2f} "
                          f"{figures['window']:>10.3e} {figures['used']:>6} "
-                         f"{figures['residual'] * 1e12:>8.2f}\n")
+                         f"{figures['residual'] * 1e12:>8.2f} {result['stop'] * 1e9:>7.3f}\n")
     print(open(table).read(), end="")
     return 1 if failed else 0
 

@@ -51,8 +51,8 @@ if {[llength $first_stages] == 0} {
 }
 
 set stream [open $output_file w]
-puts $stream [format "%-52s %-9s %-16s %8s %8s %8s %8s %8s %8s %8s %8s %8s %9s" \
-  first_stage clock master period launch tcq wire capture setup uncert crpr slack distance]
+puts $stream [format "%-52s %-9s %-16s %8s %8s %8s %8s %8s %8s %8s %8s %8s %9s %8s %9s" \
+  first_stage clock master period launch tcq wire capture setup uncert crpr slack distance load_ff elmore_ps]
 set block [ord::get_db_block]
 
 foreach first [lsort -dictionary $first_stages] {
@@ -67,6 +67,16 @@ foreach first [lsort -dictionary $first_stages] {
     fail "settle: no constrained path from $first to $second"
   }
   set path_end [lindex $ends 0]
+
+  # The net between the stages must carry the SPEF's wire. Without it the
+  # timer falls back to pin capacitance alone and the settling time grows.
+  set net [get_nets -of_objects [get_pins "$first/Q"]]
+  set wire_cap [get_property $net wire_capacitance]
+  set elmore [sta::find_elmore [get_pins "$first/Q"] $to_pin rise max]
+  if {!($wire_cap > 0) || !($elmore > 0)} {
+    fail "settle: no parasitics for net [get_full_name $net] from $first to $second in $spef_file"
+  }
+  set load [expr {[get_property $net capacitance] * 1e3}]
 
   # The path holds the first stage's Q and the second stage's D, and the
   # clock's arrival at the first stage is read from its pin
@@ -95,12 +105,12 @@ foreach first [lsort -dictionary $first_stages] {
   lassign [[$block findInst $second] getLocation] second_x second_y
   set distance [microns [expr {abs($first_x - $second_x) + abs($first_y - $second_y)}]]
 
-  puts $stream [format "%-52s %-9s %-16s %8.4f %8.4f %8.4f %8.4f %8.4f %8.4f %8.4f %8.4f %8.4f %9.1f" \
+  puts $stream [format "%-52s %-9s %-16s %8.4f %8.4f %8.4f %8.4f %8.4f %8.4f %8.4f %8.4f %8.4f %9.1f %8.3f %9.3f" \
     $first $clock $master \
     [sta::time_sta_ui $period] [sta::time_sta_ui $launch] \
     [sta::time_sta_ui [expr {$q_arrival - $launch}]] [sta::time_sta_ui [expr {$d_arrival - $q_arrival}]] \
     [sta::time_sta_ui $capture] [sta::time_sta_ui $setup] [sta::time_sta_ui $uncert] \
-    [sta::time_sta_ui $crpr] [sta::time_sta_ui $slack] $distance]
+    [sta::time_sta_ui $crpr] [sta::time_sta_ui $slack] $distance $load [expr {$elmore * 1e12}]]
 }
 close $stream
 puts "settle: [llength $first_stages] first stages written to $output_file"
