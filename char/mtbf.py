@@ -102,6 +102,11 @@ def window_of(figures, cell, kind, load):
     return tau, window
 
 
+def complete(figures, cell, kind, load):
+    edges = ["rise", "fall"] if kind == "data" else ["reset"]
+    return all((cell, edge, load) in figures for edge in edges)
+
+
 def synchronizer_rows(instance, stages):
     pattern = re.compile(re.escape(instance) + r"\.stage1(\[\d+\])?\$")
     return [row for row in stages if pattern.match(row["first_stage"])]
@@ -157,6 +162,7 @@ def main():
     lines = []
     log_rates = []
     lumped_rates = []
+    incomplete = []
     seen = set()
     for instance, kind, data_rate, basis in SYNCHRONIZERS:
         rows = synchronizer_rows(instance, stages)
@@ -176,14 +182,21 @@ def main():
         period = float(worst["period"]) * 1e-9
         settle = float(worst["slack"]) * 1e-9
         lumped_tau, lumped_window = window_of(figures, master, kind, lumped)
+        # A synchronizer whose wire fit failed for an edge is given with the
+        # lumped figures, marked, and the script fails at the end
         characterized = {load for (_, _, load) in wire_figures}
         loads = [wires[row["first_stage"]]["load"] for row in rows
                  if wires[row["first_stage"]]["load"] in characterized]
-        if wires[worst["first_stage"]]["load"] not in loads:
-            fail(f"{instance}: no flop figures with the wire of {worst['first_stage']}")
-        loaded = [window_of(wire_figures, master, kind, load) for load in loads]
-        tau = max(each[0] for each in loaded)
-        window = max(each[1] for each in loaded)
+        if wires[worst["first_stage"]]["load"] in loads \
+                and all(complete(wire_figures, master, kind, load) for load in loads):
+            loaded = [window_of(wire_figures, master, kind, load) for load in loads]
+            tau = max(each[0] for each in loaded)
+            window = max(each[1] for each in loaded)
+            mark = ""
+        else:
+            incomplete.append(instance)
+            tau, window = lumped_tau, lumped_window
+            mark = "*"
         # Skew as the check sees it, with the common clock path's derate
         # given back
         skew = round(float(worst["launch"]) - float(worst["capture"]) - float(worst["crpr"]), 3) + 0.0
@@ -204,7 +217,7 @@ def main():
                      f"{float(heaviest['load_ff']):>7.1f} "
                      f"{skew:>6.3f} {float(worst['setup']):>6.3f} {float(worst['uncert']):>6.3f} "
                      f"{float(worst['slack']):>7.3f} "
-                     f"{lumped_tau * 1e12:>7.2f} {tau * 1e12:>6.2f} {window:>9.2e} "
+                     f"{lumped_tau * 1e12:>7.2f} {mark + format(tau * 1e12, '.2f'):>6} {window:>9.2e} "
                      f"{data_rate / 1e6:>8.3f} {exponent:>7.1f} "
                      f"{lumped_years:>9.1f} {years:>10.1f} {tau_limit * 1e12:>7.0f}  {basis}")
 
@@ -221,11 +234,17 @@ def main():
         stream.write("\n".join(lines) + "\n")
         stream.write(f"chip: log10 of MTBF in years {chip_total(log_rates):.1f} with the stage wires, "
                      f"{chip_total(lumped_rates):.1f} with {lumped} on Q\n")
+        if incomplete:
+            stream.write(f"*: no wire fit for every edge, {lumped} figures used for "
+                         f"{len(incomplete)} synchronizers, so the chip figure with the wires "
+                         f"is incomplete\n")
         stream.write(f"load_ff: heaviest first-stage load of the synchronizer; tau_ps, window_s: "
                      f"flop figures with the stage wires\n")
         stream.write(f"tau_1ky: resolution constant in ps at which a synchronizer's MTBF "
                      f"falls to {TARGET_YEARS:,.0f} years\n")
     print(open(args.out).read(), end="")
+    if incomplete:
+        fail(f"no flop figures with the wire for every edge of {' '.join(incomplete)}")
     return 0
 
 
