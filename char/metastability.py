@@ -47,6 +47,11 @@ MAX_STEP    = 2e-12
 # metastable point by 3 fs and those points fell 47 ps off the line.
 RESOLVE_SPAN = 1.45e-9
 
+# Wire decks take a finer step. At 2 ps, five of 31 wire fits had a point
+# 2.1 to 4.9 ps off the line, light loads among them, and at 0.5 ps the
+# worst of them fitted within 1.0 ps.
+WIRE_MAX_STEP = 0.5e-12
+
 SEARCH_LOW        = -0.4e-9
 SEARCH_HIGH       = 0.6e-9
 SEARCH_RESOLUTION = 2e-18
@@ -150,8 +155,10 @@ def write_deck(path, args, job, pins, offset, stop):
 
     if job["wire"]:
         load = [f".include {job['wire']}", f"xwire q {job['subckt']}"]
+        step = WIRE_MAX_STEP
     else:
         load = [f"cload q 0 {args.load * 1e-15:.3e}"]
+        step = MAX_STEP
 
     lines = [
         f"{cell} {edge} offset {offset:.6e} s at {name}, load {job['load']}",
@@ -169,7 +176,7 @@ def write_deck(path, args, job, pins, offset, stop):
         f"xdut {' '.join(nets[each] for each in pins)} {cell}",
         *load,
         "",
-        f".tran 1p {stop:.3e} 0 {MAX_STEP:.3e}",
+        f".tran 1p {stop:.3e} 0 {step:.3e}",
         f".meas tran qend find v(q) at={stop - 1e-12:.6e}",
         f".meas tran cross when v(q)={vdd / 2} {EDGES[edge][2]}=last",
         ".end",
