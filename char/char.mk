@@ -77,7 +77,7 @@ wire-cases: char/wire.py $(SETTLE_TABLE) tests/cases/mtbf_wire_removed.awk
 # wire, and the settling times of the routed layout (tools/settle.mk). The
 # bad case is applied to the settling table, and the script must refuse the
 # copy first.
-mtbf: char-cases wire-cases $(CHAR_TABLE) $(WIRE_CHAR_TABLE) $(SETTLE_TABLE) char/mtbf.py tests/cases/mtbf_unknown_stage.sed
+mtbf: char-cases wire-cases settle-cases $(CHAR_TABLE) $(WIRE_CHAR_TABLE) $(SETTLE_TABLE) char/mtbf.py tests/cases/mtbf_unknown_stage.sed
 	@mkdir -p $(dir $(MTBF_TABLE)) $(CHAR_DIR)/cases
 	@sed -f tests/cases/mtbf_unknown_stage.sed $(SETTLE_TABLE) > $(CHAR_DIR)/cases/mtbf_unknown_stage.txt
 	@cmp -s $(SETTLE_TABLE) $(CHAR_DIR)/cases/mtbf_unknown_stage.txt && { echo "mtbf_unknown_stage changed nothing"; exit 1; } || true
