@@ -560,43 +560,62 @@ tau is the larger of the edges' figures. T0 counts both sides of the
 metastable point, the side that keeps the old value being taken as equal
 to the capturing side that was measured.
 
+Each first stage was characterized again driving its own stage wire,
+the RC network of the net from its Q to the second stage's D as the slow
+SPEF of the sign-off run gives it, with coupling capacitance grounded and
+every load pin at its Liberty capacitance (run mtbf-wire-3.1, on release
+3.1's layout). The wire adds up to 0.52 ns to the decks' clock-to-Q, on
+the 130 fF net of u_resets.u_sync_core_dp, but moves tau by at most
+0.54 ps on any edge, and by at most 0.17 ps in the figure that each
+synchronizer takes. One wire fit, u_port_tx.u_sync_lock with D falling,
+failed on its residual limit, so that synchronizer is marked below and
+keeps its 5 fF figures.
+
 t_settle is the setup slack from the first stage to the second on the
 routed layout, at the slow corner with the sign-off parasitics, derates
-and uncertainty. f_data is an upper bound on the toggles of the input,
-taken from the specification's clocks, frames and reset lengths. The
-results on the release 3.0 layout, which release 3.1 keeps cell for cell,
-are given below. runs/mtbf.rst gives every figure and the rates' reasons.
+and uncertainty. It holds the wire as the timer's clock-to-Q at the routed
+load and the wire delay to D, and make mtbf fails when a stage net has no
+parasitics in the SPEF. f_data is an upper bound on the toggles of the
+input, taken from the specification's clocks, frames and reset lengths.
+The results on the release 3.1 layout are given below, with the flop
+figures at 5 fF and with the stage wires. runs/mtbf.rst gives every figure
+and the rates' reasons.
 
-.. table:: Synchronizer MTBF, release 3.0 and 3.1 layout, run mtbf-3.0
+.. table:: Synchronizer MTBF, release 3.1 layout, run mtbf-wire-3.1
 
-   ================================ ======== ==== ========== ========= ============
-   Synchronizer                     Clock    Bits t_settle   f_data    log10 MTBF
-                                                                       (years)
-   ================================ ======== ==== ========== ========= ============
-   u_in_queue.u_sync_wr_gray        core_clk 9    7.023 ns   100 MHz   15.6
-   u_in_queue.u_sync_rd_gray        comp_clk 9    8.987 ns   125 MHz   23.7
-   u_out_queue.u_sync_wr_gray       comp_clk 9    9.001 ns   125 MHz   23.8
-   u_out_queue.u_sync_rd_gray       core_clk 9    7.009 ns   100 MHz   15.6
-   u_regs.u_sync_toggle             core_clk 1    7.014 ns   0.833 MHz 17.7
-   u_port_rx.u_sync_controls        comp_clk 2    8.984 ns   1.667 MHz 25.6
-   u_port_tx.u_sync_lock            comp_clk 1    8.496 ns   0.833 MHz 23.9
-   u_mbist.u_request_sync           core_clk 1    7.040 ns   2.0 MHz   17.4
-   u_mbist.u_comp_request_sync      comp_clk 1    8.940 ns   27.8 MHz  24.2
-   u_mbist.u_done_sync              core_clk 1    6.952 ns   27.8 MHz  15.9
-   u_tap.u_status_sync              jtag_tck 2    99.263 ns  4.0 MHz   375.0
-   u_resets.u_sync_comp_seen        core_clk 1    7.030 ns   7.8 MHz   16.8
-   u_resets.u_sync_core             core_clk 1    7.040 ns   10 MHz    16.8
-   u_resets.u_sync_comp             comp_clk 1    9.065 ns   10 MHz    25.3
-   u_resets.u_sync_core_jtag        core_clk 1    6.997 ns   10 MHz    16.7
-   u_resets.u_sync_core_dp          core_clk 1    6.051 ns   3.9 MHz   13.2
-   u_resets.u_sync_comp_dp          comp_clk 1    9.051 ns   3.9 MHz   25.7
-   ================================ ======== ==== ========== ========= ============
+   ================================ ======== ==== ========== ========= ======== ========
+   Synchronizer                     Clock    Bits t_settle   f_data    log10    log10
+                                                                       MTBF,    MTBF,
+                                                                       5 fF     wire
+                                                                       (years)  (years)
+   ================================ ======== ==== ========== ========= ======== ========
+   u_in_queue.u_sync_wr_gray        core_clk 9    7.023 ns   100 MHz   15.6     15.6
+   u_in_queue.u_sync_rd_gray        comp_clk 9    8.987 ns   125 MHz   23.7     23.8
+   u_out_queue.u_sync_wr_gray       comp_clk 9    9.001 ns   125 MHz   23.8     23.8
+   u_out_queue.u_sync_rd_gray       core_clk 9    7.009 ns   100 MHz   15.6     15.6
+   u_regs.u_sync_toggle             core_clk 1    7.014 ns   0.833 MHz 17.7     17.7
+   u_port_rx.u_sync_controls        comp_clk 2    8.984 ns   1.667 MHz 25.6     25.6
+   u_port_tx.u_sync_lock            comp_clk 1    8.496 ns   0.833 MHz 23.9     23.9\*
+   u_mbist.u_request_sync           core_clk 1    7.040 ns   2 MHz     17.4     17.4
+   u_mbist.u_comp_request_sync      comp_clk 1    8.940 ns   27.8 MHz  24.2     24.2
+   u_mbist.u_done_sync              core_clk 1    6.952 ns   27.8 MHz  15.9     15.9
+   u_tap.u_status_sync              jtag_tck 2    99.263 ns  4 MHz     375.0    374.9
+   u_resets.u_sync_comp_seen        core_clk 1    7.030 ns   7.8 MHz   16.8     16.8
+   u_resets.u_sync_core             core_clk 1    7.040 ns   10 MHz    16.8     16.8
+   u_resets.u_sync_comp             comp_clk 1    9.065 ns   10 MHz    25.3     25.3
+   u_resets.u_sync_core_jtag        core_clk 1    6.997 ns   10 MHz    16.7     16.7
+   u_resets.u_sync_core_dp          core_clk 1    6.050 ns   3.9 MHz   13.2     13.2
+   u_resets.u_sync_comp_dp          comp_clk 1    9.051 ns   3.9 MHz   25.7     25.7
+   ================================ ======== ==== ========== ========= ======== ========
 
-The die's MTBF, with every failure rate added, is 10^13.2 years. It is set
-by u_resets.u_sync_core_dp, whose two stages stand 470 um apart in the
+The die's MTBF, with every failure rate added, is 10^13.2 years with the
+stage wires in the decks, against 10^13.2 years with 5 fF on Q, and is
+incomplete for the marked synchronizer. It is set by
+u_resets.u_sync_core_dp, whose two stages stand 470 um apart in the
 placement, so that its first stage drives 130 fF. tau would have to reach
 177 ps before any synchronizer fell to 1,000 years. The decks hold no
-layout parasitics of the cells, and only the slow corner was run.
+layout parasitics of the cells, take the load pins as capacitors, and
+model no crosstalk, and only the slow corner was run.
 
 7 Resets
 ========

@@ -87,6 +87,10 @@ run and figures, are kept in runs/releases.rst.
    benches-3.1       97b0dcb bench      n/a       n/a       n/a       n/a      n/a   n/a          signoff-14.rst
    signoff-14-record 5d33aaf signoff    +0.295    0         +0.021    n/a      0     938,504      signoff-14.rst
    signoff-14        1af7823 signoff    +0.295    0         +0.021    n/a      0     938,504      signoff-14.rst
+   mtbf-load-probe   cc8d56a char       n/a       n/a       n/a       n/a      n/a   n/a          mtbf.rst
+   mtbf-wire-3.1a    45e449d routed     n/a       n/a       n/a       n/a      n/a   938,504      mtbf.rst
+   mtbf-step-probe   45e449d char       n/a       n/a       n/a       n/a      n/a   n/a          mtbf.rst
+   mtbf-wire-3.1     517bc80 routed     n/a       n/a       n/a       n/a      n/a   938,504      mtbf.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
@@ -200,6 +204,11 @@ context-sim and bench-end-resets on release 3.1's RTL and testbench.
 signoff-14-record is the whole sign-off of release 3.1 with make
 signoff-record, which renewed runs/signoff.csv, and signoff-14 is release
 3.1 from a clean checkout, with the same final DEF.
+mtbf-wire-3.1 is make mtbf on the layout and slow SPEF of signoff-14, with
+each synchronizer's stage wire from that SPEF in the flip-flop decks
+(runs/mtbf.rst, section 8). mtbf-wire-3.1a is its first run, in which five
+wire fits failed, and mtbf-load-probe and mtbf-step-probe are single-edge
+deck runs that set the stop and step of the wire decks.
 
 eco-trial is the first build of the metal ECO on release 2.1's layout,
 whose slack is the layout's own estimate on its extraction; sign-off's

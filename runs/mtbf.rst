@@ -265,3 +265,268 @@ keep each pair together in placement.
   BIST controllers held active, and were not timed separately. In shift
   the tester drives the clocks in phase, so no path crosses between
   asynchronous clocks.
+
+8 Stage wires from the sign-off parasitics
+==========================================
+
+Run mtbf-wire-3.1 is make mtbf at commit 517bc80 on the sign-off run of
+release 3.1 (signoff-14, commit 1af7823), with::
+
+   make mtbf SETTLE_BUILD=/var/cache/jb2/rel31-build -o build/char/metastability.txt
+
+The final DEF (MD5 d79dd55fb56c9100a768225b5818b3d4) and the slow corner
+SPEF (slow_1p08V_125C.spef, MD5 cbd4aa5968ac7d877133c085ce1de885) are
+those of that run. The settle step copies the SPEF into the build, and the
+timer and char/wire.py read the same copy. The 5 fF table
+(build/char/metastability.txt) was made in the same build at commit
+71e1c01, and ``-o`` keeps it, because commit 517bc80 changes only the wire
+decks. It matches the flop table of mtbf-3.0 in every figure.
+
+8.1 Method
+----------
+
+The settling time already held the wire. char/settle.tcl reads the slow
+SPEF, so the timer's clock-to-Q is taken at the routed load and its wire
+column is the interconnect delay to the second stage's D. What no earlier
+run checked is that each stage net is annotated. The timer leaves 52 nets
+of this layout without parasitics (spare cells and pad pins), and on such a
+net it would take the pin capacitance alone, which shortens clock-to-Q and
+lengthens the settling time. settle.tcl now fails when the net from a first
+stage's Q has no wire capacitance or no Elmore delay to the second stage's
+D, and writes both the load and the Elmore delay into the settling table.
+
+The decks now carry the wire too. char/wire.py finds in the SPEF the net
+driven by each first stage's Q and writes it as a subcircuit with every
+resistor of the net, the ground capacitance of each node, the coupling
+capacitance grounded at the net's own node, and each load pin at its
+capacitance in the slow Liberty. The SPEF's C_UNIT (1.12 pF at the slow
+corner, against 1 pF at typical and 0.88 pF at fast) and R_UNIT are
+applied. The script fails on a missing SPEF, a first stage whose net is not
+in it, a net that does not reach the second stage's D, a node with no
+resistive path to the driver, an unparsed line and a net whose CAP lines do
+not add up to its D_NET total. char/metastability.py then puts the
+subcircuit on Q in place of the 5 fF capacitor.
+
+Each synchronizer is characterized with the wire of its bit with the least
+slack, which sets its settling time, and with that of its heaviest bit
+where that is another bit (only in u_out_queue.u_sync_rd_gray, bits 7 and
+4). char/mtbf.py takes the larger tau and the larger window of the two. A
+data synchronizer has its rise and fall edges run, a reset synchronizer its
+release, which gives 18 wires and 31 edges.
+
+Two changes to the decks came from the runs of section 8.4. A wire deck
+stops 1.45 ns after its reference clock-to-Q or at 3.2 ns, whichever is
+later, so that Q has crossed by the stop in every swept point. A wire deck
+steps at most 0.5 ps, against 2 ps for the 5 fF decks.
+
+Two cross-checks run on every bit. char/mtbf.py fails when the timer's
+load on a first stage's Q and the SPEF reader's differ by more than 2%
+(the largest difference in this run was 0.9%, from the edge-dependent pin
+capacitance that the timer takes at its larger value). The Elmore delay to
+the second stage's D agrees between the two to 0.01 ps on
+u_resets.u_sync_core_dp (61.634 ps in the timer, 61.631 ps in
+char/wire.py).
+
+8.2 Wires
+---------
+
+The wires characterized are listed below, as char/wire.py wrote them to
+build/char/wire/wires.txt. Load is the wire and pin capacitance on Q, and
+timer tcq is the timer's late clock-to-Q of the bit at that load, taken
+from the settling table.
+
+.. table:: Stage wires characterized, slow corner, run mtbf-wire-3.1
+
+   ==================================== ======= ========= ======= ========= ======= =========
+   First stage                          Nodes   R (ohm)   Wire    Load      Elmore  Timer tcq
+                                                          (fF)    (fF)      (ps)    (ns)
+   ==================================== ======= ========= ======= ========= ======= =========
+   u_in_queue.u_sync_wr_gray.stage1[8]  5       116.7     4.6     9.9       0.47    0.398
+   u_in_queue.u_sync_rd_gray.stage1[6]  4       77.1      5.4     10.7      0.37    0.388
+   u_out_queue.u_sync_wr_gray.stage1[2] 6       187.4     8.8     14.1      0.71    0.401
+   u_out_queue.u_sync_rd_gray.stage1[7] 4       132.3     4.0     9.3       0.49    0.387
+   u_out_queue.u_sync_rd_gray.stage1[4] 6       152.8     4.4     9.7       0.39    0.387
+   u_regs.u_sync_toggle.stage1          6       158.3     6.0     11.3      0.72    0.405
+   u_port_rx.u_sync_controls.stage1[1]  5       131.5     8.9     14.2      0.44    0.387
+   u_port_tx.u_sync_lock.stage1         11      433.2     70.9    77.3      17.99   0.677
+   u_mbist.u_request_sync.stage1        5       108.0     2.0     7.3       0.50    0.387
+   u_mbist.u_comp_request_sync.stage1   7       216.2     19.1    24.4      1.38    0.438
+   u_mbist.u_done_sync.stage1           7       224.8     19.8    25.1      3.02    0.441
+   u_tap.u_status_sync.stage1[0]        3       86.7      2.2     3.5       0.17    0.298
+   u_resets.u_sync_comp_seen.stage1     4       134.0     4.1     9.4       0.50    0.383
+   u_resets.u_sync_core.stage1          5       105.2     2.5     7.8       0.50    0.377
+   u_resets.u_sync_comp.stage1          4       62.4      0.6     5.9       0.18    0.338
+   u_resets.u_sync_core_jtag.stage1     6       193.4     8.6     13.9      0.68    0.420
+   u_resets.u_sync_core_dp.stage1       26      1029.9    124.0   130.5     61.63   0.915
+   u_resets.u_sync_comp_dp.stage1       4       128.2     3.5     8.2       0.50    0.347
+   ==================================== ======= ========= ======= ========= ======= =========
+
+Every wire in the table but three has two loads, the second stage's D and
+the scan input of a register beside the first stage. u_tap.u_status_sync
+has no scan input on its net, and the two long nets of section 6 also
+feed an antenna diode.
+
+8.3 Results
+-----------
+
+Make stopped at the wire table, because one of the 31 wire edges failed
+its fit (u_port_tx.u_sync_lock, D falling, a point 2.2 ps off the line).
+The other 30 fitted with residuals of 0.25 to 1.33 ps. The MTBF step was
+then run by hand with the same command as the make rule::
+
+   python3 char/mtbf.py --flops build/char/metastability.txt \
+     --wire-flops build/char/wire/metastability.txt --wires build/char/wire/wires.txt \
+     --settle build/settle/settle.txt --out build/reports/mtbf.txt
+
+It wrote the table below and exited 1, as it must with a missing fit::
+
+   mtbf: no flop figures with the wire for every edge of u_core.u_port_tx.u_sync_lock
+
+With the wire, tau of sg13g2_sdfrbpq_1 lies between 104.88 and 105.22 ps
+on every edge that fitted, against 105.05 to 105.27 ps at 5 fF, and that
+of sg13g2_dfrbpq_1 is 111.76 ps (D rising) against 111.74 ps. The
+capturing-side windows moved by at most 2.1%. The wire lengthens the
+decks' clock-to-Q, from 315 ps at 5 fF to 837.5 ps on the 130 fF net of
+u_resets.u_sync_core_dp. Q is driven by the output inverter of the
+slave side and not by the master latch, which resolves, and that is the
+likely reason why tau stays where it was. The timer had
+already taken that longer clock-to-Q out of the settling time.
+
+The table below is build/reports/mtbf.txt, with tau and the window of the
+wire decks and t_settle in ns. The entry marked * has no wire fit for
+D falling and carries its 5 fF figures.
+
+.. table:: Synchronizer MTBF with and without the stage wires, run mtbf-wire-3.1
+
+   ================================ ======= ======= ======== ======= ======= ======== ========
+   Synchronizer                     Load    tau,    tau,     T0,     Settle  log10    log10
+                                    (fF)    5 fF    wire     wire            yr,      yr,
+                                            (ps)    (ps)     (ps)            5 fF     wire
+   ================================ ======= ======= ======== ======= ======= ======== ========
+   u_in_queue.u_sync_wr_gray        10.0    105.27  105.16   58.7    7.023   15.6     15.6
+   u_in_queue.u_sync_rd_gray        10.7    105.27  105.15   58.8    8.987   23.7     23.8
+   u_out_queue.u_sync_wr_gray       14.2    105.27  105.11   58.8    9.001   23.8     23.8
+   u_out_queue.u_sync_rd_gray       9.8     105.27  105.18   58.7    7.009   15.6     15.6
+   u_regs.u_sync_toggle             11.4    105.27  105.11   58.9    7.014   17.7     17.7
+   u_port_rx.u_sync_controls        14.3    105.27  105.11   59.0    8.984   25.6     25.6
+   u_port_tx.u_sync_lock            77.3    105.27  105.27\*  58.3    8.496   23.9     23.9
+   u_mbist.u_request_sync           7.4     105.27  105.22   58.5    7.040   17.4     17.4
+   u_mbist.u_comp_request_sync      24.4    105.27  105.11   59.0    8.940   24.2     24.2
+   u_mbist.u_done_sync              25.2    105.27  105.12   59.0    6.952   15.9     15.9
+   u_tap.u_status_sync              3.5     111.74  111.76   55.6    99.263  375.0    374.9
+   u_resets.u_sync_comp_seen        9.4     105.27  105.18   58.7    7.030   16.8     16.8
+   u_resets.u_sync_core             7.8     105.05  105.06   45.8    7.040   16.8     16.8
+   u_resets.u_sync_comp             5.9     105.05  105.07   45.7    9.065   25.3     25.3
+   u_resets.u_sync_core_jtag        13.9    105.05  104.98   46.0    6.997   16.7     16.7
+   u_resets.u_sync_core_dp          130.5   105.05  104.88   46.3    6.050   13.2     13.2
+   u_resets.u_sync_comp_dp          8.2     105.05  105.04   45.8    9.051   25.7     25.7
+   ================================ ======= ======= ======== ======= ======= ======== ========
+
+With the failure rates added, the die's MTBF is 10^13.2 years with the
+stage wires, the same as the 10^13.2 years with 5 fF on Q, and
+u_resets.u_sync_core_dp still sets it. No synchronizer's figure moved by
+more than 0.1 in log10. Because one fit is missing, the figure with the
+wires is incomplete for u_port_tx.u_sync_lock, whose MTBF is 10^23.9 years
+on the 5 fF figures and whose rising edge gave tau 104.89 ps with the wire.
+
+8.4 Earlier runs
+----------------
+
+Two runs before mtbf-wire-3.1 set the deck changes of section 8.1.
+
+Run mtbf-load-probe ran char/metastability.py at commit cc8d56a with a
+lumped 130 fF on Q of sg13g2_sdfrbpq_1 and D rising (``--load 130``), the
+load of u_resets.u_sync_core_dp, with the stop at 3.2 ns. The fit failed with the line below. The metastable point
+came out 3 fs later than at 5 fF (285.3427 ps against 285.3397 ps),
+because in the deepest points Q had not crossed half supply by the stop,
+and the bisection took those decks for a miss. The four deepest points
+then rose by only 18 to 42 ps a quarter decade, against about 60 ps.
+Wire decks now stop 1.45 ns after their reference clock-to-Q, which leaves
+the 5 fF decks at 3.2 ns and gave u_resets.u_sync_core_dp a stop of
+3.688 ns::
+
+   metastability: sg13g2_sdfrbpq_1 rise: a point lies 46.9 ps off the fitted line, more than 2 ps
+
+Run mtbf-wire-3.1a, at commit 45e449d, ran the 31 wire edges with the
+extended stop and the 2 ps step of the 5 fF decks. 26 fitted with tau from
+104.4 to 105.3 ps, and five failed on the 2 ps residual limit:
+
+   ======================================= ======== ===============
+   Wire                                    Edge     Worst point off
+                                                    the line (ps)
+   ======================================= ======== ===============
+   u_in_queue.u_sync_rd_gray.stage1[6]     rise     2.1
+   u_port_tx.u_sync_lock.stage1            fall     2.3
+   u_mbist.u_comp_request_sync.stage1      fall     3.7
+   u_mbist.u_done_sync.stage1              fall     4.9
+   u_tap.u_status_sync.stage1[0]           rise     3.9
+   ======================================= ======== ===============
+
+The failures include two light loads (3.5 and 10.7 fF), and the points
+scatter in both directions in the deepest decade (the fall of
+u_mbist.u_done_sync rose by 54.1 and then 63.1 ps in two quarter decades),
+so the cause is the solver's step near the metastable point rather than
+the load. Run mtbf-step-probe repeated that worst edge with a copy of
+char/metastability.py of commit 45e449d whose step limit was set to
+0.5 ps, and fitted it with tau 105.12 ps and a residual of 1.00 ps. The limit was
+kept, and every wire deck now steps at most 0.5 ps. The 5 fF decks keep
+2 ps, so that their figures stay those of mtbf-3.0. In mtbf-wire-3.1 the
+fall of u_port_tx.u_sync_lock still missed, with a point 2.2 ps off the
+line (2.3 ps at the 2 ps step), so the finer step does not clear every
+edge, and that fit stays a listed miss. The comparison
+between the two tables therefore also holds the change of step, which on
+that edge moved tau by 0.15 ps.
+
+8.5 Bad inputs
+--------------
+
+make mtbf now also runs the cases below before the wire step, and each must
+fail for its own reason. The first two were refused in mtbf-wire-3.1. The
+third, make settle-cases, was added at commit c999a37 and refused by the
+timer script on the same layout, in a separate call.
+
+.. table:: Bad inputs of the stage wires
+
+   ========================= ================================ =============================================
+   Case                      Input                            Refusal
+   ========================= ================================ =============================================
+   mtbf_no_spef              a SPEF path that does not exist  no SPEF file
+   mtbf_wire_removed.awk     the SPEF without the D_NET of    no net driven by
+   (tests/cases)             u_resets.u_sync_core_dp.stage1   u_core.u_resets.u_sync_core_dp.stage1$_DFF_PN0_/Q
+   settle-cases              the same SPEF, in settle.tcl     no parasitics for net
+                                                              u_core.u_resets.u_sync_core_dp.stage1
+   ========================= ================================ =============================================
+
+Because the reference deck now runs first, char_no_metastability.sp is
+refused by its reference deck, with "Q takes its new value before the
+clock edge, so the deck never enters metastability". The make rule checks
+for "never enters metastability", which both messages hold.
+
+8.6 What the figure holds
+-------------------------
+
+The MTBF of mtbf-wire-3.1 includes the following from the layout:
+
+* the settling time of section 4, with clock-to-Q at the routed load, the
+  wire delay to the second stage's D, the clock skew, derates and
+  uncertainty, on a stage net that is now checked to be annotated,
+* tau and the window with the first stage driving its own RC network from
+  the slow SPEF, with every load pin of the net at its Liberty
+  capacitance.
+
+It still leaves out the following:
+
+* layout parasitics inside the cells, as in section 7,
+* coupling as a live aggressor. Coupling capacitance is grounded, which is
+  how the timer takes it without crosstalk analysis, and noise injected
+  into a resolving node is not modelled,
+* the load pins as transistors. The second stage's input, the scan
+  register's SCD and the antenna diode are linear capacitors, so the
+  second stage's own response to a slow, resolving input at D is not
+  simulated,
+* the routed waveforms at the first stage's clock and D. The decks keep
+  their 100 ps tanh edges,
+* any corner but the slow one. The typical and fast SPEFs are not read,
+* the bits of a bus synchronizer other than its worst-slack and heaviest
+  bits. Their loads lie between 5.9 and 14.2 fF (wires.txt), inside the
+  range characterized.
