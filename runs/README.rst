@@ -92,6 +92,10 @@ run and figures, are kept in runs/releases.rst.
    sync-stages-base  cc8d56a ECO        +0.217    0         +0.032    n/a      n/a   n/a          sync_stages.rst
    sync-stages       3d85298 ECO        +0.253    0         +0.032    n/a      n/a   n/a          sync_stages.rst
    hold-trim-2       ae60e89 ECO        +0.355    0         +0.031    n/a      0     n/a          hold_buffers.rst
+   mtbf-load-probe   cc8d56a char       n/a       n/a       n/a       n/a      n/a   n/a          mtbf.rst
+   mtbf-wire-3.1a    45e449d routed     n/a       n/a       n/a       n/a      n/a   938,504      mtbf.rst
+   mtbf-step-probe   45e449d char       n/a       n/a       n/a       n/a      n/a   n/a          mtbf.rst
+   mtbf-wire-3.1     517bc80 routed     n/a       n/a       n/a       n/a      n/a   938,504      mtbf.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
@@ -208,6 +212,12 @@ signoff-record, which renewed runs/signoff.csv, and signoff-14 is release
 lockstep on release 3.2's RTL, with release 3.1's RTL beside it and every
 output pin compared at each clock edge, and bench-3.2-rtl is sign-off's
 bench check on the same commit (runs/bench.rst, section 9).
+3.1 from a clean checkout, with the same final DEF.
+mtbf-wire-3.1 is make mtbf on the layout and slow SPEF of signoff-14, with
+each synchronizer's stage wire from that SPEF in the flip-flop decks
+(runs/mtbf.rst, section 8). mtbf-wire-3.1a is its first run, in which five
+wire fits failed, and mtbf-load-probe and mtbf-step-probe are single-edge
+deck runs that set the stop and step of the wire decks.
 
 eco-trial is the first build of the metal ECO on release 2.1's layout,
 whose slack is the layout's own estimate on its extraction; sign-off's
