@@ -212,7 +212,6 @@ signoff-record, which renewed runs/signoff.csv, and signoff-14 is release
 lockstep on release 3.2's RTL, with release 3.1's RTL beside it and every
 output pin compared at each clock edge, and bench-3.2-rtl is sign-off's
 bench check on the same commit (runs/bench.rst, section 9).
-3.1 from a clean checkout, with the same final DEF.
 mtbf-wire-3.1 is make mtbf on the layout and slow SPEF of signoff-14, with
 each synchronizer's stage wire from that SPEF in the flip-flop decks
 (runs/mtbf.rst, section 8). mtbf-wire-3.1a is its first run, in which five
