@@ -15,16 +15,16 @@ jb2_chip,bench_exact_start_ns,129028
 jb2_chip,bench_peak_end_ns,183232
 jb2_chip,bench_peak_start_ns,179528
 jb2_chip,bench_refine_cycles,3178
-jb2_chip,cell_area_um2,938504
+jb2_chip,cell_area_um2,936183
 jb2_chip,core_area_um2,4.36965e+06
 jb2_chip,die_area_um2,7.62312e+06
-jb2_chip,excepted_endpoints,7788
+jb2_chip,excepted_endpoints,7840
 jb2_chip,exceptions,21
-jb2_chip,hold_slack_ns,0.020642
+jb2_chip,hold_slack_ns,0.016297
 jb2_chip,max_delays_ns,8
 jb2_chip,period_ns,8
-jb2_chip,power_mw,108.216
-jb2_chip,setup_slack_ns,0.294811
-jb2_chip,synth_cells,32147
-jb2_chip,timed_endpoints,79330
-jb2_chip,wire_length_um,3.54119e+06
+jb2_chip,power_mw,91.6756
+jb2_chip,setup_slack_ns,0.242032
+jb2_chip,synth_cells,32564
+jb2_chip,timed_endpoints,79663
+jb2_chip,wire_length_um,3.52913e+06
