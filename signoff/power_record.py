@@ -9,6 +9,7 @@ import os
 import re
 import statistics
 import sys
+import tomllib
 from collections import Counter, defaultdict
 
 
@@ -387,6 +388,8 @@ UNITS = [
     (r"u_core\.u_search\.u_candidate\.", "jb2_candidate"),
     (r"u_core\.u_search\.g_lane\[\d+\]\.", "jb2_match_lane (6)"),
     (r"u_core\.u_search\.u_reduce\.", "jb2_reduce"),
+    (r"u_core\.u_search\.[^.]+$", "jb2_search"),
+    (r"u_core\.u_coding\.[^.]+$", "jb2_coding"),
     (r"u_core\.u_(in|out)_queue\.", "jb2_queue (2)"),
     (r"u_core\.u_port_rx\.", "jb2_port_rx"),
     (r"u_core\.u_port_tx\.", "jb2_port_tx"),
@@ -537,6 +540,9 @@ def analyse(report, figures, window, periods, run, supply, cells, instances, act
     rows.append(["total", sum(sums[group][3] for group in groups), mw(sum(sums[g][0] for g in groups)),
                  mw(sum(sums[g][1] for g in groups)), "%.3f" % sum(sums[g][2] for g in groups), mw(total), "100%"])
     report.text("Power by group in mW. Each group agrees with sign-off's figure within 0.01 mW.")
+    if macro_added:
+        report.text("The SRAMs' internal power holds the clock energy that the configuration adds to each copy "
+                    "(power.macro_mw: %s)." % ", ".join("%s %.2f mW" % (cell, value) for cell, value in sorted(macro_added.items())))
     report.table("Power by group", ["Group", "Instances", "Internal", "Switching", "Leakage", "Total", "Share"], rows)
 
     # The spare cells lie across the groups: their flip-flops among the
@@ -1108,10 +1114,14 @@ parser.add_argument("--instances")
 parser.add_argument("--synth", default="build/synth/jb2_chip.v")
 parser.add_argument("--out", default="build/reports/power_record.rst")
 parser.add_argument("--label")
+parser.add_argument("--config", default="signoff/jb2_chip.toml")
 arguments = parser.parse_args()
 
 power_dir = os.path.join(arguments.signoff, "power")
 def_file = os.path.join(arguments.signoff, "layout", "final.def")
+
+
+macro_added = {}
 
 
 def main():
@@ -1138,6 +1148,19 @@ def main():
     supply = float(match.group(1) + "." + match.group(2))
 
     instances = read_instances(arguments.instances or os.path.join(power_dir, "instances.tsv"))
+
+    # Sign-off adds power.macro_mw of the configuration to each copy of a
+    # macro after the instance table is written
+    with open_text(arguments.config) as stream:
+        try:
+            added = tomllib.loads(stream.read()).get("power", {}).get("macro_mw", {})
+        except tomllib.TOMLDecodeError as error:
+            fail("%s cannot be read (%s)" % (arguments.config, error))
+    for name, (cell, internal, switching, leakage) in list(instances.items()):
+        if cell in added:
+            instances[name] = (cell, internal + float(added[cell]), switching, leakage)
+    global macro_added
+    macro_added = added
     activity = read_activity(os.path.join(arguments.signoff, "activity", "activity.tcl"))
     netlist = read_netlist(os.path.join(arguments.signoff, "layout", "final.v"), cells)
     synth = read_netlist(arguments.synth, cells)
