@@ -537,9 +537,10 @@ tighter bound. This sets the short end of the range.
 
 The die has 17 two-stage synchronizers with 51 bits. They carry the queue
 pointers, the handshake toggles and level controls between clocks, and the
-release of each reset in core_clk and comp_clk. Every stage is an
+release of each reset in core_clk and comp_clk. Every first stage is an
 sg13g2_sdfrbpq_1, except in the TAP's status synchronizer, which uses
-sg13g2_dfrbpq_1. The MTBF of each synchronizer is
+sg13g2_dfrbpq_1, and so is every second stage but u_port_tx.u_sync_lock's,
+which synthesis of release 3.2 gives drive 2 (sg13g2_sdfrbpq_2). The MTBF of each synchronizer is
 
    MTBF = exp(t_settle / tau) / (T0 x f_clock x f_data)
 
@@ -568,8 +569,8 @@ every load pin at its Liberty capacitance (run mtbf-wire-3.1, on release
 the 130 fF net of u_resets.u_sync_core_dp, but moves tau by at most
 0.54 ps on any edge, and by at most 0.17 ps in the figure that each
 synchronizer takes. One wire fit, u_port_tx.u_sync_lock with D falling,
-failed on its residual limit, so that synchronizer is marked below and
-keeps its 5 fF figures.
+failed on its residual limit, so that synchronizer kept its 5 fF figures
+there. On release 3.2's layout every wire fit passed (run mtbf-3.2).
 
 t_settle is the setup slack from the first stage to the second on the
 routed layout, at the slow corner with the sign-off parasitics, derates
@@ -577,11 +578,11 @@ and uncertainty. It holds the wire as the timer's clock-to-Q at the routed
 load and the wire delay to D, and make mtbf fails when a stage net has no
 parasitics in the SPEF. f_data is an upper bound on the toggles of the
 input, taken from the specification's clocks, frames and reset lengths.
-The results on the release 3.1 layout are given below, with the flop
+The results on the release 3.2 layout are given below, with the flop
 figures at 5 fF and with the stage wires. runs/mtbf.rst gives every figure
 and the rates' reasons.
 
-.. table:: Synchronizer MTBF, release 3.1 layout, run mtbf-wire-3.1
+.. table:: Synchronizer MTBF, release 3.2 layout, run mtbf-3.2
 
    ================================ ======== ==== ========== ========= ======== ========
    Synchronizer                     Clock    Bits t_settle   f_data    log10    log10
@@ -589,33 +590,34 @@ and the rates' reasons.
                                                                        5 fF     wire
                                                                        (years)  (years)
    ================================ ======== ==== ========== ========= ======== ========
-   u_in_queue.u_sync_wr_gray        core_clk 9    7.023 ns   100 MHz   15.6     15.6
-   u_in_queue.u_sync_rd_gray        comp_clk 9    8.987 ns   125 MHz   23.7     23.8
-   u_out_queue.u_sync_wr_gray       comp_clk 9    9.001 ns   125 MHz   23.8     23.8
-   u_out_queue.u_sync_rd_gray       core_clk 9    7.009 ns   100 MHz   15.6     15.6
-   u_regs.u_sync_toggle             core_clk 1    7.014 ns   0.833 MHz 17.7     17.7
-   u_port_rx.u_sync_controls        comp_clk 2    8.984 ns   1.667 MHz 25.6     25.6
-   u_port_tx.u_sync_lock            comp_clk 1    8.496 ns   0.833 MHz 23.9     23.9\*
-   u_mbist.u_request_sync           core_clk 1    7.040 ns   2 MHz     17.4     17.4
-   u_mbist.u_comp_request_sync      comp_clk 1    8.940 ns   27.8 MHz  24.2     24.2
-   u_mbist.u_done_sync              core_clk 1    6.952 ns   27.8 MHz  15.9     15.9
-   u_tap.u_status_sync              jtag_tck 2    99.263 ns  4 MHz     375.0    374.9
-   u_resets.u_sync_comp_seen        core_clk 1    7.030 ns   7.8 MHz   16.8     16.8
-   u_resets.u_sync_core             core_clk 1    7.040 ns   10 MHz    16.8     16.8
-   u_resets.u_sync_comp             comp_clk 1    9.065 ns   10 MHz    25.3     25.3
-   u_resets.u_sync_core_jtag        core_clk 1    6.997 ns   10 MHz    16.7     16.7
-   u_resets.u_sync_core_dp          core_clk 1    6.050 ns   3.9 MHz   13.2     13.2
-   u_resets.u_sync_comp_dp          comp_clk 1    9.051 ns   3.9 MHz   25.7     25.7
+   u_in_queue.u_sync_wr_gray        core_clk 9    7.004 ns   100 MHz   15.5     15.6
+   u_in_queue.u_sync_rd_gray        comp_clk 9    8.950 ns   125 MHz   23.6     23.6
+   u_out_queue.u_sync_wr_gray       comp_clk 9    9.007 ns   125 MHz   23.8     23.8
+   u_out_queue.u_sync_rd_gray       core_clk 9    6.984 ns   100 MHz   15.5     15.5
+   u_regs.u_sync_toggle             core_clk 1    6.957 ns   0.833 MHz 17.4     17.4
+   u_port_rx.u_sync_controls        comp_clk 2    8.975 ns   1.667 MHz 25.5     25.6
+   u_port_tx.u_sync_lock            comp_clk 1    9.051 ns   0.833 MHz 26.2     26.1
+   u_mbist.u_request_sync           core_clk 1    7.004 ns   2 MHz     17.2     17.3
+   u_mbist.u_comp_request_sync      comp_clk 1    9.008 ns   27.8 MHz  24.5     24.5
+   u_mbist.u_done_sync              core_clk 1    7.006 ns   27.8 MHz  16.1     16.1
+   u_tap.u_status_sync              jtag_tck 2    99.280 ns  4 MHz     375.0    375.4
+   u_resets.u_sync_comp_seen        core_clk 1    7.040 ns   7.8 MHz   16.8     16.8
+   u_resets.u_sync_core             core_clk 1    7.038 ns   10 MHz    16.8     16.8
+   u_resets.u_sync_comp             comp_clk 1    9.015 ns   10 MHz    25.1     25.1
+   u_resets.u_sync_core_jtag        core_clk 1    7.037 ns   10 MHz    16.8     16.8
+   u_resets.u_sync_core_dp          core_clk 1    7.037 ns   3.9 MHz   17.2     17.2
+   u_resets.u_sync_comp_dp          comp_clk 1    9.015 ns   3.9 MHz   25.5     25.5
    ================================ ======== ==== ========== ========= ======== ========
 
-The die's MTBF, with every failure rate added, is 10^13.2 years with the
-stage wires in the decks, against 10^13.2 years with 5 fF on Q, and is
-incomplete for the marked synchronizer. It is set by
-u_resets.u_sync_core_dp, whose two stages stand 470 um apart in the
-placement, so that its first stage drives 130 fF. tau would have to reach
-177 ps before any synchronizer fell to 1,000 years. The decks hold no
-layout parasitics of the cells, take the load pins as capacitors, and
-model no crosstalk, and only the slow corner was run.
+The die's MTBF, with every failure rate added, is 10^15.1 years with the
+stage wires in the decks, as with 5 fF on Q. Release 3.1's layout gave
+10^13.2 years (run mtbf-wire-3.1, runs/mtbf.rst, section 8), set by
+u_resets.u_sync_core_dp, whose stages stood 470 um apart and which had
+6.05 ns of settling time, against 7.04 ns now. On release 3.2 every
+synchronizer's stages stand side by side (specification, section 9.3),
+and the worst is u_out_queue.u_sync_rd_gray. The decks hold no layout
+parasitics of the cells, take the load pins as capacitors, and model no
+crosstalk, and only the slow corner was run.
 
 7 Resets
 ========

@@ -530,3 +530,30 @@ It still leaves out the following:
 * the bits of a bus synchronizer other than its worst-slack and heaviest
   bits. Their loads lie between 5.9 and 14.2 fF (wires.txt), inside the
   range characterized.
+
+9 Release 3.2
+=============
+
+Run mtbf-3.2 is make mtbf on the final DEF and slow SPEF of
+signoff-15-record, release 3.2 at df0b5e9, whose synchronizer stages stand
+side by side (specification, section 9.3). The 5 fF table was taken from
+the build of mtbf-wire-3.1, since the code of those decks is unchanged, and
+the wire decks, the settling times and the bad inputs ran anew. Every wire
+fit passed, so make mtbf ended with exit status 0.
+
+The die's MTBF is 10^15.1 years with the stage wires and 10^15.1 with 5 fF
+on Q, against 10^13.2 in release 3.1. The stage nets now carry 1.7 to 17.2
+fF, and the settling times of the core_clk synchronizers are 6.96 to
+7.04 ns. u_resets.u_sync_core_dp, which set release 3.1's figure with
+6.05 ns, has 7.04 ns. The worst synchronizer is u_out_queue.u_sync_rd_gray.
+
+.. table:: Worst synchronizers of release 3.2 (run mtbf-3.2)
+
+   ================================= ============ ========== ===========
+   Synchronizer                      Settling, ns log10 years Release 3.1
+   ================================= ============ ========== ===========
+   u_out_queue.u_sync_rd_gray        6.984        15.5       see 8.3
+   u_in_queue.u_sync_wr_gray         7.004        15.6       see 8.3
+   u_mbist.u_done_sync               7.006        16.1       see 8.3
+   u_resets.u_sync_core_dp           7.037        17.2       6.05 ns
+   ================================= ============ ========== ===========
