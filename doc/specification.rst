@@ -2062,6 +2062,10 @@ cycle), with the exact stream and each BIST group below it. Every limit of
 release 3.1 stands, and so do the outline, the SRAM places, the pad ring
 and the power grid.
 
+Release 3.2 meets the target in the peak window, at 91.68 mW by sign-off
+and 86.53 mW with each SRAM copy's own clock energy, but its exact stream
+draws more than the peak window (runs/signoff-15.rst, section 4).
+
 16.5 SRAM clock energy
 ----------------------
 

@@ -96,6 +96,13 @@ run and figures, are kept in runs/releases.rst.
    mtbf-wire-3.1a    45e449d routed     n/a       n/a       n/a       n/a      n/a   938,504      mtbf.rst
    mtbf-step-probe   45e449d char       n/a       n/a       n/a       n/a      n/a   n/a          mtbf.rst
    mtbf-wire-3.1     517bc80 routed     n/a       n/a       n/a       n/a      n/a   938,504      mtbf.rst
+   fn-lanes          6912e0d bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   mutant-lanes-1    e4e3124 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   layout-3.2a       05335b4 signoff    +0.407    0         +0.026    n/a      0     940,068      signoff-15.rst
+   signoff-15-record df0b5e9 signoff    +0.242    0         +0.016    n/a      0     936,183      signoff-15.rst
+   signoff-15        8e4257c signoff    +0.242    0         +0.016    n/a      0     936,183      signoff-15.rst
+   signoff-15-exact  8e4257c power, IR  n/a       n/a       n/a       n/a      n/a   936,183      signoff-15.rst
+   mtbf-3.2          055088b routed     n/a       n/a       n/a       n/a      n/a   936,183      mtbf.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
@@ -217,6 +224,18 @@ each synchronizer's stage wire from that SPEF in the flip-flop decks
 (runs/mtbf.rst, section 8). mtbf-wire-3.1a is its first run, in which five
 wire fits failed, and mtbf-load-probe and mtbf-step-probe are single-edge
 deck runs that set the stop and step of the wire decks.
+
+fn-lanes is sign-off's function checks with coverage and mutants on release
+3.2's RTL, and mutant-lanes-1 is make mutant-lanes with the lane check
+(runs/bench.rst, section 8). layout-3.2a is the first layout of that RTL,
+before the synchronizer placement and the hold buffer removal, whose
+sign-off run was stopped after its sign-off command. signoff-15-record is
+the whole sign-off of release 3.2 with make signoff-record on a clean clone
+of df0b5e9, and signoff-15 is make signoff and the release run on the same
+build at the release commit 8e4257c. signoff-15-exact is sign-off's power
+and IR checks of the same build over the exact stream's window.
+mtbf-3.2 is make mtbf on the layout
+and slow SPEF of signoff-15-record (runs/mtbf.rst).
 
 eco-trial is the first build of the metal ECO on release 2.1's layout,
 whose slack is the layout's own estimate on its extraction; sign-off's

@@ -549,11 +549,11 @@ fF, and the settling times of the core_clk synchronizers are 6.96 to
 
 .. table:: Worst synchronizers of release 3.2 (run mtbf-3.2)
 
-   ================================= ============ ========== ===========
+   ================================= ============ =========== ===========
    Synchronizer                      Settling, ns log10 years Release 3.1
-   ================================= ============ ========== ===========
-   u_out_queue.u_sync_rd_gray        6.984        15.5       see 8.3
-   u_in_queue.u_sync_wr_gray         7.004        15.6       see 8.3
-   u_mbist.u_done_sync               7.006        16.1       see 8.3
-   u_resets.u_sync_core_dp           7.037        17.2       6.05 ns
-   ================================= ============ ========== ===========
+   ================================= ============ =========== ===========
+   u_out_queue.u_sync_rd_gray        6.984        15.5        see 8.3
+   u_in_queue.u_sync_wr_gray         7.004        15.6        see 8.3
+   u_mbist.u_done_sync               7.006        16.1        see 8.3
+   u_resets.u_sync_core_dp           7.037        17.2        6.05 ns
+   ================================= ============ =========== ===========

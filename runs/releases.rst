@@ -16,6 +16,10 @@ the other runs.
    ======= ======= ============ =========== ================================================
    Release Commit  Sign-off run core_clk    Change
    ======= ======= ============ =========== ================================================
+   3.2     8e4257c signoff-15   8.0 ns      release 3.1's function on a new mask set, with
+                                            lane banks that skip symbols that can no longer
+                                            win, synchronizer stages side by side and no
+                                            hold buffer that no mode needs
    3.1     1af7823 signoff-14   8.0 ns      an END record ends coded data without a marker,
                                             and REVISION at 0x09, made in metal and vias on
                                             release 3.0's spare cells
@@ -37,7 +41,30 @@ clean checkout and ``make signoff`` build and sign it off as before. The
 sections below give each release's changes against the one before and the
 figures that moved.
 
-2 Release 3.1
+2 Release 3.2
+=============
+
+Release 3.2 is commit 8e4257c, a new mask set with the function of release
+3.1, built from its RTL. A match lane leaves its bank unread for the rest
+of a symbol whose partial score is above the lowest best score of the
+lanes, every synchronizer's stages stand side by side, and the ECO stage
+removes the hold buffers that no mode needs (specification, section 16).
+From a clean checkout with an empty build folder, make signoff ended in
+SIGNOFF OPEN (29 passed) with its own steps passing 3 of 4, and make
+handoff passed (run signoff-15, runs/signoff-15.rst). The mutants check is
+open on a 'tool:' row of signoff/pending, so the release run did not pass,
+and the power runs failed because the exact stream now draws more than the
+peak window.
+
+The peak window draws 91.68 mW by sign-off (108.22 mW in release 3.1), and
+86.53 mW with each SRAM copy's own clock energy (112.16 mW). Setup is
++0.242 ns against +0.295 ns, hold +0.016 ns against +0.021 ns, the IR drop
+0.391% against 0.492%, and the cell area 936,183 um2 against 938,504 um2.
+The synthesized logic has 30,643 cells against 30,227. Hold buffers fell
+from 740 to 540, and the synchronizer stages from up to 466 um apart to
+3.0 um at most. The bench cycle counts are unchanged.
+
+3 Release 3.1
 =============
 
 Release 3.1 is commit 1af7823, a metal-only change on release 3.0: an END
@@ -59,7 +86,7 @@ cells 30,227 against 30,242 (the layout keeps release 3.0's cells), and
 decode_refine and decode_exact run as one run, decode, since sign-off
 takes at most twelve runs (runs/bench.rst, section 7).
 
-3 Release 3.0
+4 Release 3.0
 =============
 
 Release 3.0 is commit 8401dc2, the 125 MHz speed grade: release 2.2's
@@ -123,7 +150,7 @@ cycles at 8.474 ns and 3,227 at 8.0 ns) times the period, and the energy
 per core cycle the peak-window power times the period. Power by group is in
 runs/signoff-13.rst, section 4.
 
-4 Release 2.2
+5 Release 2.2
 =============
 
 Release 2.2 is commit fbc6403, release 2.1 with one function added in metal
@@ -197,7 +224,7 @@ The figures of releases 2.0, 2.1 and 2.2 are given below.
    Hold buffers                 734            696            696
    ============================ ============== ============== ==============
 
-5 Release 2.1
+6 Release 2.1
 =============
 
 Release 2.1 is commit 19171aa, release 2.0 with spare cells in its base
@@ -261,7 +288,7 @@ where two spare groups of the lanes stand (runs/signoff-11.rst, section 5).
 Power rose by the spare flip-flops' clock pins (0.36 mW) and a clock tree
 built again with them (1.53 mW in all).
 
-6 Release 2.0
+7 Release 2.0
 =============
 
 Release 2.0 is commit f0ff0d0. It has six match lanes, six dictionary
@@ -326,7 +353,7 @@ The figures that moved are given below against release 1.1.
    Hold buffers                 799                734
    ============================ ================== ==================
 
-7 Release 1.1
+8 Release 1.1
 =============
 
 Release 1.1 is commit ac16fb6, signed off in run signoff-9
@@ -382,7 +409,7 @@ figures and power tables of runs/signoff-9.rst, sections 2 and 3.
    Hold buffers                 1,123              799
    ============================ ================== ==================
 
-8 Releases 1.0.1 and 1.0
+9 Releases 1.0.1 and 1.0
 ========================
 
 Release 1.0 is commit e69bda6, signed off in run signoff-7
