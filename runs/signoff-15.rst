@@ -152,6 +152,13 @@ compare and from the skip mark to the bank enable among them, has more
 slack than these. make worst-paths lists the five worst paths of each
 mode.
 
+The first layout of the new RTL (run layout-3.2a, commit 05335b4), built
+before the synchronizer placement and the hold buffer removal, gave
++0.407 ns of setup and +0.026 ns of hold in sign-off, with the same worst
+setup class. The synchronizer placement and the removal cost 0.165 ns of
+setup on u_ctx1's read path. The cause was not traced further, since the
+path keeps +0.242 ns.
+
 .. code-block:: text
 
    u_core.u_coding.u_context.u_ctx1.u_sram -> u_ctx1.rdata_b[0]/D   func  slow  +0.242
