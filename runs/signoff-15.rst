@@ -154,10 +154,11 @@ mode.
 
 The first layout of the new RTL (run layout-3.2a, commit 05335b4), built
 before the synchronizer placement and the hold buffer removal, gave
-+0.407 ns of setup and +0.026 ns of hold in sign-off, with the same worst
-setup class. The synchronizer placement and the removal cost 0.165 ns of
-setup on u_ctx1's read path. The cause was not traced further, since the
-path keeps +0.242 ns.
++0.407 ns of setup and +0.026 ns of hold in sign-off. Its worst setup path
+ran from u_resets.u_sync_core_dp's second stage to the parser's half
+register. With the synchronizer placement and the removal, the worst
+setup slack fell by 0.165 ns to u_ctx1's read path. The cause was not
+traced further, since the path keeps +0.242 ns.
 
 .. code-block:: text
 
