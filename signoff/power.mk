@@ -1,17 +1,21 @@
 # ----------------------------------------------------------------------------
-# power.mk    power runs of the exact stream and BIST groups
+# power.mk    power runs of every workload against the peak load
 # ----------------------------------------------------------------------------
 
 POWER_RUN   := $(SIGNOFF) --only power -j 4
-POWER_OTHER := exact bist0 bist1 bist2 bist3
+POWER_OTHER := typical exact decode bist0 bist1 bist2 bist3
 
-# Run and window of each power run
-POWER_peak  := test=workload  peak_start_ns         peak_end_ns
-POWER_exact := test=exact     exact_start_ns        exact_end_ns
-POWER_bist0 := test=bist      bist_group0_start_ns  bist_group0_end_ns
-POWER_bist1 := test=bist      bist_group1_start_ns  bist_group1_end_ns
-POWER_bist2 := test=bist      bist_group2_start_ns  bist_group2_end_ns
-POWER_bist3 := test=bist      bist_group3_start_ns  bist_group3_end_ns
+# Run and window of each power run. The peak load is the full-read stream,
+# which the configuration names, and the typical window is release 3.2's
+# peak window of the workload stream.
+POWER_peak    := test=workload  full_read_start_ns    full_read_end_ns
+POWER_typical := test=workload  peak_start_ns         peak_end_ns
+POWER_exact   := test=exact     exact_start_ns        exact_end_ns
+POWER_decode  := test=decode    decode_start_ns       decode_end_ns
+POWER_bist0   := test=bist      bist_group0_start_ns  bist_group0_end_ns
+POWER_bist1   := test=bist      bist_group1_start_ns  bist_group1_end_ns
+POWER_bist2   := test=bist      bist_group2_start_ns  bist_group2_end_ns
+POWER_bist3   := test=bist      bist_group3_start_ns  bist_group3_end_ns
 
 .PHONY: power-runs power-run-peak $(addprefix power-run-,$(POWER_OTHER))
 
@@ -39,19 +43,21 @@ $(addprefix power-run-,$(POWER_OTHER)): power-run-%:
 	  -D power_to=$(word 3,$(POWER_$*)) --out $(BUILD)/power-$*
 	@$(call POWER_FIGURE,$*)
 
-# Every other run must draw less than the peak window. Two runs side by side
-# (make -j 2) fit the machine, each on four cores.
+# Every other run must draw less than the peak load, each with its SRAM
+# copies' own clock energy in place of power.macro_mw. Two runs side by side
+# (make -j 2) fit the machine, each on four cores. The typical window taken
+# as the peak must fail first.
+POWER_COMPARE = python3 signoff/power_runs.py --config signoff/$(TOP).toml
+POWER_ENTRY   = $(1):$(word 1,$(POWER_$(1))):$(BUILD)/power-$(1)
+
 power-runs: power-run-peak $(addprefix power-run-,$(POWER_OTHER))
-	@peak=$$(cat $(BUILD)/power-peak/power_mw); failed=0; \
-	 echo "peak  $$peak mW, the sign-off power"; \
-	 for name in $(POWER_OTHER); do \
-	   power=$$(cat $(BUILD)/power-$$name/power_mw); \
-	   if awk -v power=$$power -v peak=$$peak 'BEGIN { exit !(power < peak) }'; then \
-	     echo "PASS $$name $$power mW, below the peak window"; \
-	   else \
-	     echo "FAIL $$name $$power mW, not below the peak window's $$peak mW"; failed=1; \
-	   fi; \
-	 done; exit $$failed
+	@if $(POWER_COMPARE) --peak $(call POWER_ENTRY,typical) --run $(call POWER_ENTRY,peak) \
+	     > $(BUILD)/power-swapped.log 2>&1; then \
+	   echo "the typical window as the peak passed, which must fail"; exit 1; \
+	 else \
+	   echo "the typical window as the peak fails as it must"; grep -h "^FAIL" $(BUILD)/power-swapped.log; \
+	 fi
+	@$(POWER_COMPARE) --peak $(call POWER_ENTRY,peak) $(foreach name,$(POWER_OTHER),--run $(call POWER_ENTRY,$(name)))
 
 # ----------------------------------------------------------------------------
 # Power record

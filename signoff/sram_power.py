@@ -94,7 +94,7 @@ def literals(when):
 # probabilities. The wrappers gate each port's clock with the enable that
 # drives its MEN, and a port never reads and writes at once, so at a rising
 # edge MEN is high and WEN and REN hold their share of MEN's duty.
-def port_energy(states, port, rises, duty):
+def port_energy(states, port, rises, duty, bist=0.0):
     independent = 0.0
     for when, energy in states:
         share = 1.0
@@ -104,6 +104,11 @@ def port_energy(states, port, rises, duty):
     men, wen, ren = duty[port + "_MEN"], duty[port + "_WEN"], duty[port + "_REN"]
     correlated = 0.0
     if rises > 0.0:
+        # In a BIST run the collar clocks the port with MEN low and the
+        # macro takes the BIST pins, whose own clock tables the timer weights
+        # in full, so the functional port has no gap
+        if men <= 0.0 and bist > 0.0:
+            return rises * independent * 1e-9, rises * independent * 1e-9
         if men <= 0.0:
             fail("%s_CLK rises with %s_MEN never high" % (port, port))
         energy = dict(states)
@@ -133,7 +138,8 @@ def analyse(run):
                 fail("no activity for %s.%s" % (instance, missing[0]))
             rises = activity[instance + "." + clock][0] / 2.0
             duty = {name: activity[instance + "." + name][1] for name in names[1:]}
-            part_timer, part_actual = port_energy(states, port, rises, duty)
+            bist = activity.get(instance + "." + port + "_BIST_EN", (0.0, 0.0))[1]
+            part_timer, part_actual = port_energy(states, port, rises, duty, bist)
             timer += part_timer
             actual += part_actual
         rows.append((instance, cell, timer, actual))
