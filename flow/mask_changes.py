@@ -27,6 +27,7 @@ def arguments():
     parser.add_argument("--layers", required=True, help="the kit's KLayout layer properties (.lyp)")
     parser.add_argument("--add", help="bad input: add a box, 'LAYER/DATATYPE X0 Y0 X1 Y1' in um, to the new top cell")
     parser.add_argument("--table", help="write the table of changed layers to this file")
+    parser.add_argument("--same", action="store_true", help="every layer must be unchanged, metal too")
     return parser.parse_args()
 
 
@@ -159,6 +160,16 @@ def main():
     if args.table:
         with open(args.table, "w") as stream:
             stream.write(text)
+    if args.same:
+        if rows or base_changes:
+            for name, source, _, reason in rows[:10]:
+                print(f"FAIL same masks: layer {name} ({source}): {reason[:160]}")
+            for change in [change for change in base_changes if change.startswith("cell")][:10]:
+                print(f"FAIL same masks: {change}")
+            print(f"FAIL same masks: {len(masks)} masks differ")
+            sys.exit(1)
+        print(f"PASS same masks: no layer differs in {len(keys)} layers")
+        return
     if base_changes:
         for change in base_changes[:10]:
             print(f"FAIL mask changes: {change}")

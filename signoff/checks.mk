@@ -214,6 +214,32 @@ $(CHECK_DIR)/spares.done: $(SPARES_DEF) $(SPARES_LIST) $(STAMP_DIR)/check_spares
 	@date -u > $@
 
 # ----------------------------------------------------------------------------
+# Same masks as an earlier release
+# ----------------------------------------------------------------------------
+
+# A release that changes no mask compares its GDS with the earlier
+# release's, layer by layer and cell by cell, metal included. A box on
+# Metal1 must fail first. Byte equality of the two streams is reported too.
+SAME_MASKS_GDS  ?=
+SAME_MASKS_CASE := tests/cases/same_masks_metal1_box.txt
+SAME_MASKS       = $(PYTHON_EXE) flow/mask_changes.py --same --base $(SAME_MASKS_GDS) \
+                     --new $(CHECK_FLOW)/jb2_chip.gds --layers $(KLAYOUT_TECH)/tech/sg13g2.lyp
+
+.PHONY: same-masks
+
+same-masks: $(CHECK_FLOW)/jb2_chip.gds
+	@test -f "$(SAME_MASKS_GDS)" || { echo "FAIL same masks: SAME_MASKS_GDS names no GDS"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@if $(SAME_MASKS) --add "$$(cat $(SAME_MASKS_CASE))" > $(CHECK_DIR)/same_masks_bad.log 2>&1; then \
+	   echo "$(SAME_MASKS_CASE) passed the same-masks compare, which must fail it"; exit 1; \
+	 else \
+	   echo "$(SAME_MASKS_CASE) fails the same-masks compare as it must"; grep -h "^FAIL" $(CHECK_DIR)/same_masks_bad.log | tail -1; \
+	 fi
+	@if cmp -s $(SAME_MASKS_GDS) $(CHECK_FLOW)/jb2_chip.gds; then echo "the two GDS streams are byte for byte equal"; \
+	 else echo "the two GDS streams differ in bytes"; fi
+	@$(SAME_MASKS) > $(CHECK_DIR)/same_masks.log 2>&1; status=$$?; grep -h "^PASS\|^FAIL" $(CHECK_DIR)/same_masks.log; exit $$status
+
+# ----------------------------------------------------------------------------
 # Masks of a metal-only change
 # ----------------------------------------------------------------------------
 
