@@ -1074,6 +1074,84 @@ def end_cut_stream(lanes):
 
 
 # ----------------------------------------------------------------------------
+# Full-read stream
+# ----------------------------------------------------------------------------
+# The peak load that the lane-bank read rule allows. Every symbol is a
+# candidate for a 32-row component, and all of them share their top 26 rows
+# with every component, so each one's partial score stays at 0 through pair
+# 12. A lane's skip decision for a pair sees the partial score of the pairs
+# four before it, and the bound is never below the search's result, so no
+# pair can be skipped. The symbols differ from each other and from the
+# components in rows 26 to 31 alone, which makes every match a refinement.
+
+FULL_READ_COMPONENTS = 12
+FULL_READ_SHARED_ROWS = 26
+FULL_READ_SEEN_PAIRS = model.SLOT_WORDS - 4
+
+
+def full_read_dictionary(rng, capacity):
+    shared = model.random_rows(rng, 32, FULL_READ_SHARED_ROWS, 0.4)
+    symbols = []
+    for index in range(capacity):
+        height = 30 + (3 * index) // capacity
+        rows = model.random_rows(rng, 32, height, 0.45)
+        rows[:FULL_READ_SHARED_ROWS] = shared[:FULL_READ_SHARED_ROWS]
+        symbols.append(new_symbol(rng, 32, height, rows=rows))
+    return symbols
+
+
+def full_read_stream(rng, symbols, lanes):
+    targets = []
+    components = []
+    words = model.page_words(0, 0) + dictionary_words(symbols)
+    for number in range(FULL_READ_COMPONENTS):
+        bank = number % lanes
+        index = rng.choice([index for index in range(len(symbols))
+                            if index % lanes == bank and index not in targets])
+        targets.append(index)
+        rows = flip_pixels(rng, symbols[index]["rows"], 32, 32, rng.randint(6, 40),
+                           top=FULL_READ_SHARED_ROWS)
+        components.append(rows)
+        x, y = line_position(number)
+        words += model.component_words(x, y, 32, 32, rows)
+    words += model.end_words()
+    return words, targets, components
+
+
+def pair_scores(rows_a, rows_b):
+    return [model.score(rows_a[2 * pair:2 * pair + 2], rows_b[2 * pair:2 * pair + 2])
+            for pair in range(model.SLOT_WORDS)]
+
+
+def check_full_read(case, components):
+    """Replays each component's search by the read rule. Every loaded
+    symbol must be a candidate, the banks must hold the same number, and
+    no candidate's partial score over the pairs that a skip decision can
+    see may exceed the search's result."""
+    dictionary = case.chip.dictionary
+    lanes = dictionary.lanes
+    expect(dictionary.count == dictionary.capacity,
+           f"{case.name}: {dictionary.count} symbols loaded")
+    pairs = 0
+    for number, rows in enumerate(components):
+        candidates = dictionary.candidates(32, 32, rows)
+        expect(len(candidates) == dictionary.count,
+               f"{case.name}: component {number} has {len(candidates)} candidates")
+        best = min(candidates)[0]
+        for _, _, index in candidates:
+            seen = sum(pair_scores(rows, dictionary.symbol(index)[2])[:FULL_READ_SEEN_PAIRS])
+            expect(seen <= best,
+                   f"{case.name}: component {number}, symbol {index} scores {seen} "
+                   f"over its first {FULL_READ_SEEN_PAIRS} pairs, above the result {best}")
+            pairs += model.SLOT_WORDS
+    per_bank = [sum(1 for index in range(dictionary.count) if index % lanes == bank)
+                for bank in range(lanes)]
+    expect(len(set(per_bank)) == 1, f"{case.name}: candidates by bank {per_bank}")
+    case.note = (f"{case.note}, {per_bank[0]} candidates in each bank, "
+                 f"{pairs} pairs read and none skipped")
+
+
+# ----------------------------------------------------------------------------
 # Generation
 # ----------------------------------------------------------------------------
 
@@ -1162,8 +1240,17 @@ def build(lanes, seed):
     end_cut.note = "pages: " + "\n    ".join(notes) + (
         f"\n  {passed_over} cuts passed over for an ID at or above SYMBOLS")
 
+    # Full read: the workload's peak with no symbol skipped
+    rng = random.Random(seed + 4)
+    symbols = full_read_dictionary(rng, capacity)
+    words, targets, components = full_read_stream(rng, symbols, lanes)
+    full_read = Case("full_read", model.THRESHOLD_RESET, words, FULL_READ_COMPONENTS,
+                     False, lanes)
+    check_targets(full_read, targets, model.MATCH_REFINE)
+    check_full_read(full_read, components)
+
     return [workload, exact, decode_refine, decode_exact, mixed, small, dictionary, carry,
-            id_range, end_cut]
+            id_range, end_cut, full_read]
 
 
 def write(cases, folder):
