@@ -48,6 +48,7 @@
       "tb/jb2_tb_jtag.sv",
       "tb/jb2_tb_source.sv",
       "tb/jb2_tb_sink.sv",
+      "tb/jb2_tb_reads.sv",
       "tb/jb2_tb.sv"
     ],
     "inc": [],
