@@ -1148,7 +1148,7 @@ def check_full_read(case, components):
                 for bank in range(lanes)]
     expect(len(set(per_bank)) == 1, f"{case.name}: candidates by bank {per_bank}")
     case.note = (f"{case.note}, {per_bank[0]} candidates in each bank, "
-                 f"{pairs} pairs read and none skipped")
+                 f"{pairs} pairs read and none can be skipped")
 
 
 # ----------------------------------------------------------------------------

@@ -103,6 +103,8 @@ run and figures, are kept in runs/releases.rst.
    signoff-15        8e4257c signoff    +0.242    0         +0.016    n/a      0     936,183      signoff-15.rst
    signoff-15-exact  8e4257c power, IR  n/a       n/a       n/a       n/a      n/a   936,183      signoff-15.rst
    mtbf-3.2          055088b routed     n/a       n/a       n/a       n/a      n/a   936,183      mtbf.rst
+   full-read-1       06fbc76 bench      n/a       n/a       n/a       n/a      n/a   n/a          full_read.rst
+   full-read-power   06fbc76 power      n/a       n/a       n/a       n/a      n/a   936,183      full_read.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
