@@ -15,15 +15,15 @@ three layouts, and nothing was built again. The layouts are listed below.
    Layout       Commit  Files read
    ============ ======= ===================================================
    signoff-14   1af7823 final DEF (MD5 d79dd55f...) and sign-off's slow
-                        SPEF (MD5 cbd4aa59...), both kept by run
-                        mtbf-wire-3.1 in /var/cache/jb2/mtbf32-build/settle
+                        SPEF (MD5 cbd4aa59...), both kept in the
+                        build of run mtbf-wire-3.1
    layout-3.2a  05335b4 final DEF, ECO reports and sign-off run in
-                        /var/cache/jb2/b32
-   signoff-15   8e4257c stage DEFs, reports and own checks of the build in
-                        /var/cache/jb2/rel32-build, and its sign-off run
+                        its own build
+   signoff-15   8e4257c stage DEFs, reports and own checks of the
+                        release build, and its sign-off run
    ============ ======= ===================================================
 
-The files in /var/cache/jb2/b32 are not all of one layout. Its sign-off run
+The files of layout-3.2a's build are not all of one layout. Its sign-off run
 read a final DEF whose SHA-256 (fa30df9f...) it records, and it gives
 +0.407 ns of setup, +0.026 ns of hold and 940,068 um2 of cells, the figures
 of layout-3.2a in runs/README.rst. That DEF has the RTL of 05335b4, the ECO
