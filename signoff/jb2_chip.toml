@@ -185,17 +185,18 @@ reason = "select bits that the core-side controller never sets"
 # Power and IR drop
 # ----------------------------------------------------------------------------
 
-# Sign-off power is taken over the workload's peak window: every lane
-# searching, refinement pixels coding and both ports streaming. The power
-# runs of the exact stream and the BIST groups set another run and window
+# Sign-off power is taken over the peak load: the search burst of the
+# workload run's full-read phase, in which every lane reads every pair of
+# every candidate while the coder codes refinement pixels and both ports
+# stream. The power runs of the other workloads set another run and window
 # with -D (signoff/power.mk). The feed points are copied from the power grid
 # stage's report of every supply pad's feeds (flow/power_grid.tcl), and
 # make check-sources holds the two equal.
 [vars]
 layout_def = "build/flow/jb2_chip.final.def"
 power_run  = "test=workload"
-power_from = "peak_start_ns"
-power_to   = "peak_end_ns"
+power_from = "full_read_peak_start_ns"
+power_to   = "full_read_peak_end_ns"
 
 [power]
 workload = "$power_run"
@@ -207,8 +208,8 @@ sources.VSS = [["TopMetal1", 1485.52, 2452.00], ["TopMetal1", 1435.52, 2452.00],
 # Clock energy of each SRAM that the timer's independent MEN, WEN and REN
 # probabilities leave out, at least the largest gap of its copies on the
 # peak window (signoff/sram_power.py, make check-sram-power)
-macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 3.35
-macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 2.55
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.12
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 2.50
 macro_mw.RM_IHPSG13_2P_256x16_c2_bm_bist = 0.20
 
 # ----------------------------------------------------------------------------

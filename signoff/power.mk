@@ -5,10 +5,10 @@
 POWER_RUN   := $(SIGNOFF) --only power -j 4
 POWER_OTHER := typical exact decode bist0 bist1 bist2 bist3
 
-# Run and window of each power run. The peak load is the full-read stream,
-# which the configuration names, and the typical window is release 3.2's
-# peak window of the workload stream.
-POWER_peak    := test=workload  full_read_start_ns    full_read_end_ns
+# Run and window of each power run. The peak load is the search burst of
+# the full-read phase, which the configuration names, and the typical
+# window is release 3.2's peak window of the workload stream.
+POWER_peak    := test=workload  full_read_peak_start_ns  full_read_peak_end_ns
 POWER_typical := test=workload  peak_start_ns         peak_end_ns
 POWER_exact   := test=exact     exact_start_ns        exact_end_ns
 POWER_decode  := test=decode    decode_start_ns       decode_end_ns
