@@ -587,7 +587,7 @@ an SRAM are never tested at once. A test that selects a queue ends only if
 comp_clk runs. BIST entry sets STATUS.BIST_LOCK (section 5).
 
 The host must test the SRAMs in the groups below, one after the other, or
-in parts of them, so that the power of a test stays below the peak window
+in parts of them, so that the power of a test stays below the peak load
 of section 10.3. Together the groups cover every SRAM.
 
 .. table:: BIST groups
@@ -886,16 +886,35 @@ electromigration figures of the six-lane layout replace these estimates
 
 In a sustained refinement stream the lanes search for only about 530 of
 every 3,200 cycles, so the average of the whole run is far below the peak.
-The workload run of the testbench therefore marks a peak window in which all
-six lanes search a dictionary whose every bank holds candidates, the coder
-codes refinement pixels and both ports stream. The window is printed as the
-FIGURE lines peak_start_ns and peak_end_ns, and the sign-off power is taken
-over it alone. The exact-match stream and each BIST group of section 8.2
-must draw less power than the window, which a power run of each must show.
+The testbench therefore marks windows of about 460 core cycles in which
+all six lanes search, the coder codes refinement pixels of the previous
+component and both ports stream, the input port held by the full queue
+after it has taken the next component. Since release 3.2 a lane leaves
+its bank unread for the rest of a symbol that can no longer win (section
+16.3), so the load of such a window depends on the data.
+
+The peak load is therefore the window in which no symbol is skipped. The
+workload run ends with a full-read phase (case full_read), whose 192
+symbols are all within two rows of each component's height and share
+their top 26 rows with every component. No partial score can pass the
+bound before the last pairs, so every lane reads all 16 pairs of every
+candidate, and every match is a refinement. The phase's search burst is
+printed as the FIGURE lines full_read_peak_start_ns and
+full_read_peak_end_ns, in which every bank is read in 99.4 to 100% of the
+cycles, and sign-off's power, IR drop and electromigration are taken over
+it alone. The testbench's bank-read check shows that no pair of the phase
+is skipped (section 16.3).
+
+Release 3.2's peak window of the workload stream (peak_start_ns to
+peak_end_ns), in which the lanes read about 60% of the cycles, stays as the
+typical window. The typical window, the exact stream, the decode stream
+and each BIST group of section 8.2 must draw less power than the peak
+load, each with its own SRAM clock energy (section 16.5), which make
+power-runs shows.
 
 Static IR drop must stay within 1.6% of 1.2 V on each of VDD and VSS at the
-power of the peak window. Electromigration is judged at 1.25 times the
-current of the peak window against the bar of section 12.6. Section 12
+power of the peak load. Electromigration is judged at 1.25 times the
+current of the peak load against the bar of section 12.6. Section 12
 derives both figures.
 
 11 Clock structure
@@ -1131,7 +1150,7 @@ power. Static drop scales with current, so the limit at the peak-load power
 itself is 24 / 1.25 = 19.2 mV, or 1.6%. The chip is one sign-off level, so
 the whole budget belongs to it. The sign-off IR check feeds each net at the
 supply pins of its pads, leaves out the pads' own current and takes the
-power of the peak window of section 10.3.
+power of the peak load of section 10.3.
 
 Two estimates stand until the sign-off figure replaces them. A resistor
 model of the ring and mesh of section 10.1 alone, with TopVia2 arrays of
@@ -2050,9 +2069,9 @@ The rule holds under these conditions, each of which the RTL meets:
   port's clock gate still takes the test enable in scan mode.
 
 The saving depends on the data. A stream in which every symbol stays at
-or below the bound to its last pair reads as many pairs as in release 3.1
-and draws release 3.1's power, which stays within the limit of 110 mW and
-the grid's design load of section 10.3.
+or below the bound to its last pair reads as many pairs as in release 3.1.
+Section 10.3 takes such a stream as the peak load, and sign-off's power,
+IR drop and electromigration are judged at it.
 
 16.4 Target
 -----------
@@ -2062,9 +2081,16 @@ cycle), with the exact stream and each BIST group below it. Every limit of
 release 3.1 stands, and so do the outline, the SRAM places, the pad ring
 and the power grid.
 
-Release 3.2 meets the target in the peak window, at 91.68 mW by sign-off
+Release 3.2 meets the target in its peak window, at 91.68 mW by sign-off
 and 86.53 mW with each SRAM copy's own clock energy, but its exact stream
-draws more than the peak window (runs/signoff-15.rst, section 4).
+draws more than that window (runs/signoff-15.rst, section 4). Release
+3.2.1 takes the full-read burst of section 10.3 as the peak load, on the
+same masks. That load draws 105.49 mW with each SRAM copy's own clock
+energy, so the target of 100 mW is missed and the limit of 110 mW is met.
+Sign-off's figure is 110.50 mW, 0.50 mW above the limit, because it adds
+the largest context SRAM gap to all three context SRAMs (section 16.5).
+Release 3.2's window of 91.68 mW stays as the typical figure
+(runs/signoff-16.rst, section 4).
 
 16.5 SRAM clock energy
 ----------------------
@@ -2085,8 +2111,12 @@ activity, SRAM views and instance table. The sign-off configuration adds
 at least the largest gap of each SRAM kind to every copy of it through
 power.macro_mw, so sign-off's power, IR drop and electromigration carry the
 energy, and make check-sram-power fails where a kind's figure falls below
-the gap on the run. The figure is added to every power run, so the exact
-stream and the BIST groups carry it as well.
+the gap on the run. Over the full-read burst of section 10.3 the banks read
+in nearly every cycle, so the gap is 0.11 mW a bank, and u_ctx0's 2.49 mW
+sets the context SRAMs' figure. The figure is added to every power run, so
+make power-runs compares the runs with each copy's own gap in its place
+(signoff/power_runs.py). A port that only BIST clocks has no gap, since
+the timer weights the BIST pins' own clock tables in full.
 
 16.6 Synchronizers and hold buffers
 -----------------------------------
