@@ -44,6 +44,7 @@
   "bench": {
     "top": "jb2_tb",
     "files": [
+      "tb/jb2_tb_reads_pkg.sv",
       "tb/jb2_tb_spi.sv",
       "tb/jb2_tb_jtag.sv",
       "tb/jb2_tb_source.sv",

@@ -209,6 +209,62 @@ def check_targets(case, targets, decision):
 
 
 # ----------------------------------------------------------------------------
+# Lane bank reads
+# ----------------------------------------------------------------------------
+# Each search's exact match is the first symbol of lane 2, 3, 4 or 5, so the
+# bound settles at 0 early in the search. Lanes 0 and 1 hold symbols far
+# from every component. Every other symbol differs from each component in
+# its first row pair, except a near copy of each component, equal to it down
+# to row 20, which the bound must not cut off.
+
+BOUND_LANES = (2, 3, 4, 5)
+BOUND_SLOTS = 8
+
+
+def bound_lanes_stream(rng, lanes):
+    capacity = lanes * BOUND_SLOTS
+    targets = [lane % lanes for lane in BOUND_LANES]
+    components = {index: model.random_rows(rng, 32, 32, 0.4) for index in targets}
+    symbols = [None] * capacity
+    for index in targets:
+        symbols[index] = new_symbol(rng, 32, 32, rows=components[index])
+    for index in range(capacity):
+        if symbols[index] is not None:
+            continue
+        if index % lanes in (0, 1):
+            base = components[targets[(index // lanes + index) % len(targets)]]
+            rows = flip_pixels(rng, [row ^ 0xFFFFFFFF for row in base], 32, 32, 40)
+        else:
+            rows = list(components[targets[(index // lanes) % len(targets)]])
+            rows[0] ^= 0xFFFFFFFF
+            rows[1] ^= 0xFFFFFFFF
+            rows = flip_pixels(rng, rows, 32, 32, 40, top=2)
+        symbols[index] = new_symbol(rng, 32, 32, rows=rows)
+
+    # Near copies in the later slots of the lanes after each target
+    near = {}
+    for number, index in enumerate(targets):
+        place = targets[(number + 1) % len(targets)] + lanes * (3 + number)
+        near[place] = index
+        symbols[place] = new_symbol(rng, 32, 32, rows=flip_pixels(
+            rng, components[index], 32, 32, 6, top=20))
+
+    words = model.page_words(0, 0) + dictionary_words(symbols)
+    for number, index in enumerate(targets):
+        x, y = line_position(number)
+        words += model.component_words(x, y, 32, 32, components[index])
+    words += model.end_words()
+    return words, targets
+
+
+def write_searches(case, targets, folder):
+    lanes = case.chip.dictionary.lanes
+    words = [((index % lanes) << 8) | (index // lanes) for index in targets]
+    with open(os.path.join(folder, f"{case.name}.search.hex"), "w") as handle:
+        handle.write(BANNER + "\n" + "".join(f"{word:04x}\n" for word in words))
+
+
+# ----------------------------------------------------------------------------
 # Mixed stream
 # ----------------------------------------------------------------------------
 
@@ -1092,6 +1148,7 @@ def build(lanes, seed):
                "workload symbol outside the window")
 
     words, targets = exact_stream(rng, symbols, lanes)
+    targets_exact = targets
     exact = Case("exact", model.THRESHOLD_RESET, words, 12, False, lanes)
     check_targets(exact, targets, model.MATCH_EXACT)
     check_last_bank(exact, 0, 3)
@@ -1162,8 +1219,16 @@ def build(lanes, seed):
     end_cut.note = "pages: " + "\n    ".join(notes) + (
         f"\n  {passed_over} cuts passed over for an ID at or above SYMBOLS")
 
+    # Lane bank reads with a settled bound
+    rng = random.Random(seed + 5)
+    words, bound_targets = bound_lanes_stream(rng, lanes)
+    bound_lanes = Case("bound_lanes", model.THRESHOLD_RESET, words, 0, False, lanes)
+    check_targets(bound_lanes, bound_targets, model.MATCH_EXACT)
+    bound_lanes.searches = bound_targets
+    exact.searches = targets_exact
+
     return [workload, exact, decode_refine, decode_exact, mixed, small, dictionary, carry,
-            id_range, end_cut]
+            id_range, end_cut, bound_lanes]
 
 
 def write(cases, folder):
@@ -1174,6 +1239,9 @@ def write(cases, folder):
             total += len(text)
             with open(os.path.join(folder, name), "w") as handle:
                 handle.write(text)
+    for case in cases:
+        if getattr(case, "searches", None):
+            write_searches(case, case.searches, folder)
     expect(total < TOTAL_BYTES_MAX, f"cases take {total} bytes")
     return total
 
