@@ -64,6 +64,7 @@ include signoff/paths.mk
 include signoff/review.mk
 include handoff/handoff.mk
 include char/char.mk
+include tb/reads.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off runs
