@@ -341,7 +341,8 @@ PERIOD_DIR   := $(BUILD)/bench_periods
 PERIODS      ?= 8.0 8.474
 PERIOD_RUNS  := $(shell python3 -c 'import json; print("\n".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 PERIOD_BAD   := tests/cases/mutant_bank5_read.sed
-PERIOD_MODELS := $(filter-out %RM_IHPSG13_2P_256x16_c2_bm_bist.v,$(SIM_MODELS)) tb/jb2_tb_queue_sram.sv
+PERIOD_MODELS := $(filter-out %RM_IHPSG13_2P_256x16_c2_bm_bist.v %RM_IHPSG13_1P_512x64_c2_bm_bist.v,$(SIM_MODELS)) \
+                 tb/jb2_tb_queue_sram.sv tb/jb2_tb_bank_sram.sv
 
 .PHONY: bench-periods
 
