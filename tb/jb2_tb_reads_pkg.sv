@@ -16,10 +16,13 @@ package jb2_tb_reads_pkg;
   localparam int BOUND_SURE  = 7;
   localparam int BOUND_EARLY = 2;
 
-  // Reads of one cycle
+  // Reads of one cycle. A reference fetch of a whole symbol is 16 single
+  // reads of one bank, which also read as one lane's scan, so a reading may
+  // assume up to 16 more reference reads than the best one before it is
+  // dropped.
   localparam int GAP_CYCLES_MAX = 80;
   localparam int TRACKS_MAX     = 12;
-  localparam int REFS_SPREAD    = 2;
+  localparam int REFS_SPREAD    = 16;
 
   // ==========================================================================
   // One reading of the scan
