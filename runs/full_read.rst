@@ -113,10 +113,11 @@ signoff/sram_power.py fails that window. It passes the other two.
 4 Not checked
 =============
 
-The testbench's bank-read check is a stand-in (tb/jb2_tb_reads.sv) that
-counts no read, so the bench itself does not show that no pair was
-skipped. Only the probe above and the generator's replay of the rule show
-it. The cycle limit and the window were seen to fail on bad inputs in
+At this run the testbench's bank-read check was a stand-in that counted
+no read, so only the probe above and the generator's replay of the rule
+showed that no pair was skipped. Release 3.2.1's check (tb/README.rst,
+section 9) now fails the phase on any skipped pair and prints 6,144 pairs
+read and none skipped in each lane (runs/signoff-16.rst). The cycle limit and the window were seen to fail on bad inputs in
 scratch runs: a limit of 3,100 cycles failed with "full_read_cycles is
 3178 cycles, above the specification's 3100", and a full_read case of three
 components failed with "the input queue never filled" and "only 0
