@@ -137,6 +137,8 @@ each has a bad input or mutants that some run must catch.
                       (LANE_PERIOD sets the core period, 8.0 ns by default)
    lockstep           every testbench run with release 3.1's RTL beside the RTL,
                       every output pin compared at each clock edge
+   bench-reads        the testbench on the RTL, then the exact run on the RTL
+                      with each patch of the read rule, which must fail it
    ================== ==========================================================
 
 2.5 Netlist simulations
@@ -195,22 +197,28 @@ measure. make checks runs them all, and make signoff runs make checks.
    check-sources      the sign-off supply feeds against the power grid's
    check-spares       every spare cell kept in master and place, by kind
    check-masks        the masks that differ from the base release's GDS
+   same-masks         the GDS against SAME_MASKS_GDS, with no layer or cell
+                      allowed to differ, and byte equality reported
    ================== ==========================================================
 
 2.8 Power
 ---------
 
 Each power run is a sign-off power check over one window of the testbench.
-The exact stream and every BIST group must draw less than the peak window.
+Every other run must draw less than the peak load, the full-read burst,
+each with its SRAM copies' own clock energy (signoff/power_runs.py).
 
 .. table:: Power targets
 
    ================== ==========================================================
    Target             Result
    ================== ==========================================================
-   power-runs         every run below, each against the peak window
-   power-run-peak     the peak window, which gives the sign-off power
+   power-runs         every run below against the peak load, after the typical
+                      window taken as the peak has failed
+   power-run-peak     the peak load, which gives the sign-off power
+   power-run-typical  release 3.2's peak window of the workload stream
    power-run-exact    the exact stream's window
+   power-run-decode   the refinement decode stream's window
    power-run-bist0    the window of BIST group 0
    power-run-bist1    the window of BIST group 1
    power-run-bist2    the window of BIST group 2
