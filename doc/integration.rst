@@ -539,8 +539,10 @@ The die has 17 two-stage synchronizers with 51 bits. They carry the queue
 pointers, the handshake toggles and level controls between clocks, and the
 release of each reset in core_clk and comp_clk. Every first stage is an
 sg13g2_sdfrbpq_1, except in the TAP's status synchronizer, which uses
-sg13g2_dfrbpq_1, and so is every second stage but u_port_tx.u_sync_lock's,
-which synthesis of release 3.2 gives drive 2 (sg13g2_sdfrbpq_2). The MTBF of each synchronizer is
+sg13g2_dfrbpq_1, and so is every second stage. In release 3.2
+u_port_tx.u_sync_lock's second stage is an sg13g2_sdfrbpq_1 too, from
+synthesis through the final DEF (runs/traces-3.2.rst, section 5). The MTBF
+of each synchronizer is
 
    MTBF = exp(t_settle / tau) / (T0 x f_clock x f_data)
 

@@ -155,10 +155,13 @@ mode.
 The first layout of the new RTL (run layout-3.2a, commit 05335b4), built
 before the synchronizer placement and the hold buffer removal, gave
 +0.407 ns of setup and +0.026 ns of hold in sign-off. Its worst setup path
-ran from u_resets.u_sync_core_dp's second stage to the parser's half
-register. With the synchronizer placement and the removal, the worst
-setup slack fell by 0.165 ns to u_ctx1's read path. The cause was not
-traced further, since the path keeps +0.242 ns.
+was u_ctx2's read into rdata_b[28], with u_ctx1's read at +0.417 ns. An
+earlier version of this record named the path from
+u_resets.u_sync_core_dp's second stage to the parser's half register,
+which is a recovery check at +2.479 ns that setup.rpt lists first. With the
+synchronizer placement and the removal, the worst setup slack fell by
+0.165 ns to u_ctx1's read path. runs/traces-3.2.rst, section 3, traces the
+fall to the clock tree built again on the new placement.
 
 .. code-block:: text
 

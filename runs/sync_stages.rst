@@ -124,7 +124,10 @@ sign-off SPEF.
 - Synthesis now maps u_port_tx.u_sync_lock.stage2 to a flip-flop of drive
   strength 2 (sg13g2_sdfrbpq_2 after the scan swap) in both runs, where
   release 3.1 has sg13g2_sdfrbpq_1. Every first stage is still an
-  sg13g2_sdfrbpq_1 or, in the TAP, an sg13g2_dfrbpq_1.
+  sg13g2_sdfrbpq_1 or, in the TAP, an sg13g2_dfrbpq_1. The release 3.2
+  layout (signoff-15) has sg13g2_sdfrbpq_1 there, from synthesis on, so
+  drive 2 belongs to these two builds alone (runs/traces-3.2.rst,
+  section 5).
 - Nothing keeps the repair steps from resizing a stage. A larger stage
   would overlap its neighbour, which check_placement refuses at that step
   or, for the ECO, in the finish step. No stage was resized in sync-stages.
