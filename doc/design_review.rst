@@ -563,8 +563,8 @@ of release 3.2 (runs/signoff-15.rst).
    * - P6
      - major
      - The saving depends on the data, so the grid and the faster grade must not count on it.
-     - Section 16.3 states the data dependence. The grid, pads and straps of release 3.1 stand, and a stream with no skip draws release 3.1's power.
-     - none for a stream with no skip. signoff-15 judges IR and EM at the peak window's power with the SRAM energy added
+     - Section 16.3 states the data dependence. The grid, pads and straps of release 3.1 stand. From release 3.2.1 the peak load of section 10.3 is a stream in which no symbol is skipped.
+     - signoff-16: the full-read phase reads every pair of every candidate (6,144 pairs a lane, none skipped), and sign-off's power, IR drop and EM are judged over its search burst (110.50 mW by sign-off, 105.49 mW with each copy's own SRAM energy). signoff-15 judged them at the skipping window
    * - P7
      - minor
      - The path from the bound to each lane's compare and on to the bank enable had no timing budget, and the reused tree's insertion delay must be measured again.
