@@ -91,6 +91,11 @@ package jb2_tb_reads_pkg;
   bit           cycle_write;
   longint       cycle_index;
 
+  // Reads before the bench's first reset, from the random start state of a
+  // netlist, and reads while rst_n is low are not judged
+  bit           in_reset = 1'b1;
+  bit           reset_seen;
+
   // Exact phases
   int           expected_bank [$];
   int           expected_slot [$];
@@ -204,6 +209,43 @@ package jb2_tb_reads_pkg;
   endfunction
 
   // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // rst_n falls: the cycle being gathered is dropped and reads are no longer
+  // judged
+  function automatic void reset_begin();
+    reset_seen = 1'b1;
+    in_reset   = 1'b1;
+    cycle_open = 1'b0;
+  endfunction
+
+  // rst_n rises after a fall: every lane starts again at pair 0 of its first
+  // slot, with the counts of the best reading kept
+  function automatic void reset_end();
+    track_t  fresh;
+    if (!reset_seen)
+      return;
+    in_reset   = 1'b0;
+    cycle_open = 1'b0;
+    last_time  = 0;
+    if (!phase_open)
+      return;
+    fresh = new();
+    fresh.word = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      fresh.next[lane] = 0;
+      if (tracks.size() > 0) begin
+        fresh.read_pairs[lane]    = tracks[0].read_pairs[lane];
+        fresh.skipped_pairs[lane] = tracks[0].skipped_pairs[lane];
+      end
+    end
+    tracks.delete();
+    tracks.push_back(fresh);
+    tracking = 1'b1;
+  endfunction
+
+  // ==========================================================================
   // Accesses from the bank models
   // ==========================================================================
 
@@ -217,7 +259,7 @@ package jb2_tb_reads_pkg;
       if (!$isunknown(address))
         shadow[lane][address] = data;
     end
-    if (!phase_open)
+    if (!phase_open || in_reset)
       return;
     if (!cycle_open || $realtime != cycle_time) begin
       close_cycle();
