@@ -198,7 +198,8 @@ measure. make checks runs them all, and make signoff runs make checks.
    check-spares       every spare cell kept in master and place, by kind
    check-masks        the masks that differ from the base release's GDS
    same-masks         the GDS against SAME_MASKS_GDS, with no layer or cell
-                      allowed to differ, and byte equality reported
+                      allowed to differ, and record by record with only the
+                      date words of BGNLIB and BGNSTR set aside
    ================== ==========================================================
 
 2.8 Power

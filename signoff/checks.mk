@@ -218,10 +218,13 @@ $(CHECK_DIR)/spares.done: $(SPARES_DEF) $(SPARES_LIST) $(STAMP_DIR)/check_spares
 # ----------------------------------------------------------------------------
 
 # A release that changes no mask compares its GDS with the earlier
-# release's, layer by layer and cell by cell, metal included. A box on
-# Metal1 must fail first. Byte equality of the two streams is reported too.
+# release's, layer by layer and cell by cell, metal included, and record by
+# record with only the writer's date words set aside. A box on Metal1 must
+# fail the first and an inverted byte the second.
 SAME_MASKS_GDS  ?=
 SAME_MASKS_CASE := tests/cases/same_masks_metal1_box.txt
+SAME_BYTES_CASE := tests/cases/same_masks_flip.txt
+SAME_BYTES       = python3 flow/gds_records.py --base $(SAME_MASKS_GDS) --new $(CHECK_FLOW)/jb2_chip.gds
 SAME_MASKS       = $(PYTHON_EXE) flow/mask_changes.py --same --base $(SAME_MASKS_GDS) \
                      --new $(CHECK_FLOW)/jb2_chip.gds --layers $(KLAYOUT_TECH)/tech/sg13g2.lyp
 
@@ -235,9 +238,13 @@ same-masks: $(CHECK_FLOW)/jb2_chip.gds
 	 else \
 	   echo "$(SAME_MASKS_CASE) fails the same-masks compare as it must"; grep -h "^FAIL" $(CHECK_DIR)/same_masks_bad.log | tail -1; \
 	 fi
-	@if cmp -s $(SAME_MASKS_GDS) $(CHECK_FLOW)/jb2_chip.gds; then echo "the two GDS streams are byte for byte equal"; \
-	 else echo "the two GDS streams differ in bytes"; fi
-	@$(SAME_MASKS) > $(CHECK_DIR)/same_masks.log 2>&1; status=$$?; grep -h "^PASS\|^FAIL" $(CHECK_DIR)/same_masks.log; exit $$status
+	@if $(SAME_BYTES) --flip "$$(cat $(SAME_BYTES_CASE))" > $(CHECK_DIR)/same_bytes_bad.log 2>&1; then \
+	   echo "$(SAME_BYTES_CASE) passed the record compare, which must fail it"; exit 1; \
+	 else \
+	   echo "$(SAME_BYTES_CASE) fails the record compare as it must"; grep -h "^FAIL" $(CHECK_DIR)/same_bytes_bad.log | tail -1; \
+	 fi
+	@$(SAME_BYTES) > $(CHECK_DIR)/same_bytes.log 2>&1; status=$$?; cat $(CHECK_DIR)/same_bytes.log; \
+	 $(SAME_MASKS) > $(CHECK_DIR)/same_masks.log 2>&1 || status=1; grep -h "^PASS\|^FAIL" $(CHECK_DIR)/same_masks.log; exit $$status
 
 # ----------------------------------------------------------------------------
 # Masks of a metal-only change
