@@ -141,7 +141,8 @@ MUTANT_POPPY := poppy sim --threads 1 +define+FUNCTIONAL -nospecify --seed $(SIM
 
 .PHONY: mutant-bank5
 
-# A run passes with exit status 0, a BENCH PASS line and no BENCH FAIL line
+# A run passes with exit status 0, a BENCH PASS line and no BENCH FAIL line.
+# The SRAM models are those of sign-off's configuration, as in bench-periods.
 mutant-bank5:
 	@rm -rf $(MUTANT_DIR)
 	@test -n "$(MUTANT_CASES)" || { echo "FAIL mutant-bank5: no mutant_bank5_*.sed in tests/cases"; exit 1; }
@@ -155,7 +156,7 @@ mutant-bank5:
 	   done; \
 	   passed=""; caught=""; \
 	   for run in $(MUTANT_RUNS); do \
-	     $(MUTANT_POPPY) $(SIM_MODELS) $$(for file in $(SIM_RTL); do echo $$copy/$$file; done) $(MUTANT_BENCH) \
+	     $(MUTANT_POPPY) $(PERIOD_MODELS) $$(for file in $(SIM_RTL); do echo $$copy/$$file; done) $(MUTANT_BENCH) \
 	       --top jb2_tb +test=$$run > $$copy/$$run.log 2>&1; status=$$?; \
 	     if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$copy/$$run.log && ! grep -q "BENCH FAIL" $$copy/$$run.log; \
 	       then passed="$$passed $$run"; else caught="$$caught $$run"; fi; \
