@@ -96,6 +96,10 @@ package jb2_tb_reads_pkg;
   bit           in_reset = 1'b1;
   bit           reset_seen;
 
+  // Scopes whose banks are not the chip under test's, such as a second chip
+  // that a harness binds beside it
+  string        ignored [$];
+
   // Exact phases
   int           expected_bank [$];
   int           expected_slot [$];
@@ -249,11 +253,24 @@ package jb2_tb_reads_pkg;
   // Accesses from the bank models
   // ==========================================================================
 
+  // A harness that adds a chip of its own names the scope that holds it, and
+  // the banks below that scope are not followed
+  function automatic void ignore_scope(input string scope);
+    ignored.push_back({scope, "."});
+  endfunction
+
+  function automatic bit is_ignored(input string path);
+    foreach (ignored[index])
+      if (path.len() >= ignored[index].len() && path.substr(0, ignored[index].len() - 1) == ignored[index])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic void access(input string path, input bit write, input logic [8:0] address,
                                  input logic [63:0] data);
     int lane;
     lane = lane_of(path);
-    if (lane < 0)
+    if (lane < 0 || is_ignored(path))
       return;
     if (write) begin
       if (!$isunknown(address))

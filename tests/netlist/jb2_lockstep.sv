@@ -79,6 +79,10 @@ module jb2_lockstep (
 
   assign under_test = '{comp_ready, code_clk, code_data, code_valid, spi_miso, irq, jtag_tdo};
 
+  // Release 3.1's banks read every pair, so the bench's read check follows
+  // the banks of the chip under test alone
+  initial jb2_tb_reads_pkg::ignore_scope($sformatf("%m.u_release31"));
+
   // ==========================================================================
   // Comparison at both edges of every clock
   // ==========================================================================
