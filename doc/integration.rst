@@ -211,7 +211,7 @@ or to the pad. Scan gives the chain of each scan input and output.
 
 .. generated pinout begin
 
-.. table:: Pads of the final layout, run signoff-10
+.. table:: Pads of the final layout, run signoff-16
 
    ===== ======== ================= =================== ====== ======== ================== ======================== =========
    Edge  Slot     Pad               Cell                Dir.   Clock    Functional         Shift                    Scan
@@ -367,7 +367,7 @@ pads of each net along the ring. The sign-off IR run feeds each net at the
 feed points of signoff/jb2_chip.toml ``[power]``, which the power grid
 stage writes at the pads' straps (8 for VDD and 15 for VSS).
 
-The currents below are those of the IR run of the peak window, read by
+The currents below are those of the IR run of the peak load, read by
 doc/pinout.py from sign-off's ir/VDD.current.csv and ir/VSS.current.csv.
 Every current that reaches the core crosses the inner edge of the pad rows,
 and each crossing is counted to the nearest pad of its net on that edge.
@@ -381,27 +381,27 @@ electromigration target is judged.
 
 .. generated supply begin
 
-.. table:: Core supply pad currents over the peak window, run signoff-10
+.. table:: Core supply pad currents over the peak window, run signoff-16
 
    ===================== ===== ======== ===== ========= ===========
    Pad                   Edge  Slot     Feeds Peak (mA) x 1.25 (mA)
    ===================== ===== ======== ===== ========= ===========
-   u_pad_vdd_north       north 12 of 23 1     19.1      23.9
-   u_pad_vdd_east        east  12 of 23 1     25.5      31.8
-   u_pad_vdd_south0      south 5 of 20  1     9.5       11.8
-   u_pad_vdd_south1      south 15 of 20 1     9.9       12.3
-   u_pad_vdd_west0       west  1 of 6   2     8.9       11.1
-   u_pad_vdd_west1       west  5 of 6   2     3.1       3.9
-   VDD total                            8     75.9      94.9
-   VDD round the corners                      1.7
-   u_pad_vss_north       north 13 of 23 2     18.7      23.4
-   u_pad_vss_east        east  13 of 23 1     19.4      24.3
-   u_pad_vss_south0      south 6 of 20  2     6.3       7.9
-   u_pad_vss_south1      south 16 of 20 2     6.2       7.7
-   u_pad_vss_west0       west  2 of 6   4     14.8      18.5
-   u_pad_vss_west1       west  6 of 6   4     10.4      13.0
-   VSS total                            15    75.8      94.8
-   VSS round the corners                      1.3
+   u_pad_vdd_north       north 12 of 23 1     20.8      26.0
+   u_pad_vdd_east        east  12 of 23 1     28.2      35.2
+   u_pad_vdd_south0      south 5 of 20  1     11.7      14.6
+   u_pad_vdd_south1      south 15 of 20 1     11.4      14.3
+   u_pad_vdd_west0       west  1 of 6   2     10.7      13.4
+   u_pad_vdd_west1       west  5 of 6   2     3.4       4.3
+   VDD total                            8     86.2      107.7
+   VDD round the corners                      2.0
+   u_pad_vss_north       north 13 of 23 2     20.2      25.2
+   u_pad_vss_east        east  13 of 23 1     21.3      26.6
+   u_pad_vss_south0      south 6 of 20  2     8.3       10.4
+   u_pad_vss_south1      south 16 of 20 2     7.2       9.0
+   u_pad_vss_west0       west  2 of 6   4     17.9      22.4
+   u_pad_vss_west1       west  6 of 6   4     11.3      14.1
+   VSS total                            15    86.1      107.6
+   VSS round the corners                      1.6
    ===================== ===== ======== ===== ========= ===========
 
 .. generated supply end
@@ -796,64 +796,74 @@ the table below are those of the BIST simulation, which passed on the
 hand-off netlist of run signoff-10, at a core_clk period of 8.474 ns, with
 a fault planted in each of the 16 ports. Its time runs from the start to
 the end of the first status scan with done set. The power is that of
-sign-off's power check over each group's window, beside the exact-match
-stream and the peak window, from make power-runs on the layout of run
-signoff-10.
+sign-off's power check over each group's window at 8.0 ns, from make
+power-runs on the layout of run signoff-16, with each SRAM copy's own
+clock energy (runs/signoff-16.rst, section 4.2), beside the other
+workloads.
 
-.. table:: BIST groups and power, run signoff-10
+.. table:: BIST groups and power, times of run signoff-10, power of run signoff-16
 
    ================= =========== =========== ========= ==========
    Group or window   MBIST_CTRL  Ports       Time      Power
    ================= =========== =========== ========= ==========
-   u_bank0 to 2      0x007       0 to 2      47.0 us   48.00 mW
-   u_bank3 to 5      0x038       3 to 5      47.0 us   47.97 mW
-   context memories  0x1C0       6 to 11     90.7 us   27.42 mW
-   queues            0x600       12 to 15    72.3 us   23.59 mW
-   exact stream                                        88.96 mW
-   peak window                                         99.58 mW
+   u_bank0 to 2      0x007       0 to 2      47.0 us   50.82 mW
+   u_bank3 to 5      0x038       3 to 5      47.0 us   50.76 mW
+   context memories  0x1C0       6 to 11     90.7 us   29.01 mW
+   queues            0x600       12 to 15    72.3 us   24.90 mW
+   exact stream                                        89.85 mW
+   typical window                                      86.53 mW
+   peak load                                           105.49 mW
    ================= =========== =========== ========= ==========
 
-Every group and the exact stream draw less than the peak window, as make
-power-runs requires. The exact stream comes closest, 10.62 mW below it.
+Every group and every other workload draws less than the peak load, as
+make power-runs requires. The exact stream comes closest, 15.64 mW below
+it.
 
 10 Power, IR drop and electromigration
 ======================================
 
-Sign-off takes power over the testbench's peak window, in which every lane
-searches, refinement pixels are coded and both ports stream. Static IR drop
-is judged at that power, and electromigration at 1.25 times its current
-against 60% of the technology LEF's DC limits. The figures of run signoff-10
-are listed below.
+Sign-off takes power over the peak load, the search burst of the workload
+run's full-read phase, in which every lane reads every pair of every
+candidate with no symbol skipped, refinement pixels are coded and both
+ports stream (specification, section 10.3). Static IR drop is judged at
+that power, and electromigration at 1.25 times its current against 60% of
+the technology LEF's DC limits. The figures of run signoff-16 are listed
+below.
 
-.. table:: Power and supply figures, run signoff-10
+.. table:: Power and supply figures, run signoff-16
 
    =============================== ============================== ==============
    Figure                          Value                          Limit
    =============================== ============================== ==============
-   power over the peak window      99.58 mW                       none
-   of which clock tree             17.42 mW
-   of which registers              21.46 mW
-   of which SRAMs                  48.26 mW
-   of which pads                   8.59 mW
-   static IR drop, worst           0.456% (5.47 mV, VDD)          1.6%
-   static IR drop, VSS             0.285% (3.42 mV)               1.6%
-   electromigration, worst         35.2% of the bar, Metal1 rail  100% of the
-                                   of VDD, 0.093 mA over 0.44 um  bar
-   clock trunk current, worst      22.6% of the bar, 0.0217 mA    100% of the
-                                   on Metal1 of the root's input  bar
+   power at the peak load          110.50 mW by sign-off,         110 mW
+                                   105.49 mW with each SRAM
+                                   copy's own clock energy
+   of which clock network          17.69 mW
+   of which registers              22.43 mW
+   of which SRAMs                  59.99 mW by sign-off, 54.98 mW
+                                   with each copy's own energy
+   of which pads                   7.18 mW
+   typical window                  86.53 mW, own energy
+   static IR drop, worst           0.501% (6.01 mV, VDD)          1.6%
+   static IR drop, VSS             0.308% (3.70 mV)               1.6%
+   electromigration, worst         38.5% of the bar, Metal1 rail  100% of the
+                                   of VDD, 0.102 mA over 0.44 um  bar
+   clock trunk current, worst      32.1% of the bar, 0.0308 mA    100% of the
+                                   on clknet_0__00661_ Metal1     bar
    =============================== ============================== ==============
 
-The six-lane chip has no power target beyond the limits of the
-specification's section 10.3, which estimates its peak at about 100 mW. The
-split by group is that of make power-record from sign-off's instance table,
-which gives each group within 0.01 mW of sign-off's own figures. The IR
-drop figures are sign-off's own, and the electromigration and trunk
-figures those of the project's checks on the same IR run (runs/checks.rst).
-The electromigration check judged 1,091,978 segments and vias of VDD and
-VSS, and the trunk check the 4 segments from the core_clk pad to its 2
-branching buffers. Each check failed first on its bad input, as it must.
-The drop is that of the die alone, from the pads inward. The drop in the
-package and board comes on top of it (section 5).
+The peak load misses the specification's target of 100 mW, and sign-off's
+figure is 0.50 mW over the limit because its SRAM clock energy gives all
+three context SRAMs u_ctx0's figure (signoff/pending, runs/signoff-16.rst,
+section 4). A board supply sized for the peak load should take 110.50 mW.
+The typical window is the workload's refinement stream with symbols
+skipped, release 3.2's window. The split by group is that of make
+power-record from sign-off's instance table. The IR drop figures are
+sign-off's own, and the electromigration and trunk figures those of the
+project's checks on the same IR run (runs/checks.rst). Each check failed
+first on its bad input, as it must. The drop is that of the die alone, from
+the pads inward. The drop in the package and board comes on top of it
+(section 5).
 
 11 Parasitics and timing models by corner
 =========================================
@@ -1085,12 +1095,19 @@ simulation netlist that the views hold.
 13 Pending items and known limits
 =================================
 
-Nothing is pending at sign-off. Run signoff-10, made from a clean checkout
-of commit f0ff0d0, gave SIGNOFF PASS with all 30 of its checks passing in
-make signoff and in the release run, its final DEF and every figure equal
-those of the record run from which these tables were read, signoff/pending is empty, and on its build the project's
-clock, electromigration and trunk checks, the netlist simulations, make
-views-compare and make handoff passed. The open items of release 2.0 are:
+Release 3.2.1 (run signoff-16, from a clean checkout of commit fa34862)
+gave SIGNOFF PASS with 30 passed in make signoff and in the release run,
+and on its build the project's clock, EM and trunk checks, the netlist
+simulations, the power runs and make handoff passed. Two rows of the project's own stand in signoff/pending,
+neither of which the sign-off command judges:
+
+* The peak load draws 105.49 mW with each SRAM copy's own clock energy,
+  above the target of 100 mW (specification, section 16.4).
+* Sign-off's power of the peak load is 110.50 mW, 0.50 mW above the limit
+  of 110 mW, because the configuration adds u_ctx0's SRAM clock gap to all
+  three context SRAMs. IR drop and EM are judged at that figure.
+
+The open items are:
 
 * The removal figures of the reset arcs are checked only against the
   project's own timing run, since sign-off cuts hold checks from the
@@ -1118,6 +1135,6 @@ The known limits are:
   the region ends. A datapath reset recovers from a truncated region.
 * After memory BIST the stream path stays blocked until a datapath reset.
 * Output timing rests on the pad tables beyond their 2.1 pF (section 4).
-* The power runs use a zero-delay simulation, so glitch power is left out,
-  and the decode streams were not measured (runs/power.rst).
+* The power runs use a zero-delay simulation, so glitch power is left out
+  (runs/power.rst).
 * No view has been used in a design above the die yet.

@@ -105,6 +105,12 @@ run and figures, are kept in runs/releases.rst.
    mtbf-3.2          055088b routed     n/a       n/a       n/a       n/a      n/a   936,183      mtbf.rst
    full-read-1       06fbc76 bench      n/a       n/a       n/a       n/a      n/a   n/a          full_read.rst
    full-read-power   06fbc76 power      n/a       n/a       n/a       n/a      n/a   936,183      full_read.rst
+   fn-reads          c35124b bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   bench-reads-1     c35124b bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   reads-ml          c35124b bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   rel32-rebuild     8e4257c gds        n/a       n/a       n/a       n/a      n/a   936,183      signoff-16.rst
+   signoff-16-record c35124b signoff    +0.242    0         +0.016    n/a      0     936,183      signoff-16.rst
+   signoff-16        fa34862 signoff    +0.242    0         +0.016    n/a      0     936,183      signoff-16.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
@@ -238,6 +244,17 @@ build at the release commit 8e4257c. signoff-15-exact is sign-off's power
 and IR checks of the same build over the exact stream's window.
 mtbf-3.2 is make mtbf on the layout
 and slow SPEF of signoff-15-record (runs/mtbf.rst).
+
+fn-reads is sign-off's function checks with coverage and mutants on the
+bench with the read check, bench-reads-1 is make bench-reads on the same
+commit, and reads-ml is the exact run with the read check on copies of the
+RTL patched with make mutant-lanes' cases (runs/bench.rst, section 10).
+rel32-rebuild is release 3.2 built again from a clean clone of 8e4257c
+with make gds, whose GDS was compared with release 3.2.1's.
+signoff-16-record is the whole sign-off of release 3.2.1 with make
+signoff-record on a clean clone of c35124b, and signoff-16 is make signoff,
+make handoff and the release run on a clean clone of the release commit
+fa34862 with an empty build folder (runs/signoff-16.rst).
 
 eco-trial is the first build of the metal ECO on release 2.1's layout,
 whose slack is the layout's own estimate on its extraction; sign-off's

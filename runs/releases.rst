@@ -16,6 +16,9 @@ the other runs.
    ======= ======= ============ =========== ================================================
    Release Commit  Sign-off run core_clk    Change
    ======= ======= ============ =========== ================================================
+   3.2.1   fa34862 signoff-16   8.0 ns      release 3.2's masks, with the read rule checked
+                                            by sign-off's bench and power, IR drop and EM
+                                            judged at a peak load with no symbol skipped
    3.2     8e4257c signoff-15   8.0 ns      release 3.1's function on a new mask set, with
                                             lane banks that skip symbols that can no longer
                                             win, synchronizer stages side by side and no
@@ -41,7 +44,31 @@ clean checkout and ``make signoff`` build and sign it off as before. The
 sections below give each release's changes against the one before and the
 figures that moved.
 
-2 Release 3.2
+2 Release 3.2.1
+===============
+
+Release 3.2.1 is commit fa34862, on release 3.2's masks. It changes no RTL,
+constraint or flow step. The bench gains a check of each lane's bank reads
+against the read rule in every run and a full-read phase at the end of the
+workload run, in which every lane reads every pair of every candidate, and
+the sign-off configuration takes that phase's search burst as the peak load
+(specification, section 10.3). From a clean checkout with an empty build
+folder its GDS equals release 3.2's in all 57 layers and in every record
+but the writer's dates. make signoff ended in SIGNOFF PASS (30 passed, own steps 4 of 4), make handoff
+passed, and the release run gave SIGNOFF PASS (run signoff-16,
+runs/signoff-16.rst).
+
+Sign-off's mutants check catches 26 of 30 over the whole draw, against 25,
+and 18 of 20 in control logic, with the 'tool:' row gone. Sign-off's power
+is 110.50 mW at the peak load against 91.68 mW at release 3.2's window,
+now the typical window, and 105.49 mW against 86.53 mW with each SRAM
+copy's own clock energy. The static IR drop is 0.501% against 0.391%,
+supply EM 38.5% against 26.8% of the bar and the trunk 32.1%, as
+before. Setup, hold, clock, area and the bench cycle counts are release
+3.2's. The peak load misses the target of 100 mW, and sign-off's figure is
+0.50 mW above the limit of 110 mW, both listed in signoff/pending.
+
+3 Release 3.2
 =============
 
 Release 3.2 is commit 8e4257c, a new mask set with the function of release
@@ -64,7 +91,7 @@ The synthesized logic has 30,643 cells against 30,227. Hold buffers fell
 from 740 to 540, and the synchronizer stages from up to 466 um apart to
 3.0 um at most. The bench cycle counts are unchanged.
 
-3 Release 3.1
+4 Release 3.1
 =============
 
 Release 3.1 is commit 1af7823, a metal-only change on release 3.0: an END
@@ -86,7 +113,7 @@ cells 30,227 against 30,242 (the layout keeps release 3.0's cells), and
 decode_refine and decode_exact run as one run, decode, since sign-off
 takes at most twelve runs (runs/bench.rst, section 7).
 
-4 Release 3.0
+5 Release 3.0
 =============
 
 Release 3.0 is commit 8401dc2, the 125 MHz speed grade: release 2.2's
@@ -150,7 +177,7 @@ cycles at 8.474 ns and 3,227 at 8.0 ns) times the period, and the energy
 per core cycle the peak-window power times the period. Power by group is in
 runs/signoff-13.rst, section 4.
 
-5 Release 2.2
+6 Release 2.2
 =============
 
 Release 2.2 is commit fbc6403, release 2.1 with one function added in metal
@@ -224,7 +251,7 @@ The figures of releases 2.0, 2.1 and 2.2 are given below.
    Hold buffers                 734            696            696
    ============================ ============== ============== ==============
 
-6 Release 2.1
+7 Release 2.1
 =============
 
 Release 2.1 is commit 19171aa, release 2.0 with spare cells in its base
@@ -288,7 +315,7 @@ where two spare groups of the lanes stand (runs/signoff-11.rst, section 5).
 Power rose by the spare flip-flops' clock pins (0.36 mW) and a clock tree
 built again with them (1.53 mW in all).
 
-7 Release 2.0
+8 Release 2.0
 =============
 
 Release 2.0 is commit f0ff0d0. It has six match lanes, six dictionary
@@ -353,7 +380,7 @@ The figures that moved are given below against release 1.1.
    Hold buffers                 799                734
    ============================ ================== ==================
 
-8 Release 1.1
+9 Release 1.1
 =============
 
 Release 1.1 is commit ac16fb6, signed off in run signoff-9
@@ -409,8 +436,8 @@ figures and power tables of runs/signoff-9.rst, sections 2 and 3.
    Hold buffers                 1,123              799
    ============================ ================== ==================
 
-9 Releases 1.0.1 and 1.0
-========================
+10 Releases 1.0.1 and 1.0
+=========================
 
 Release 1.0 is commit e69bda6, signed off in run signoff-7
 (runs/signoff-7.rst), with five match lanes, 160 symbols and ten SRAMs.
