@@ -111,6 +111,7 @@ run and figures, are kept in runs/releases.rst.
    rel32-rebuild     8e4257c gds        n/a       n/a       n/a       n/a      n/a   936,183      signoff-16.rst
    signoff-16-record c35124b signoff    +0.242    0         +0.016    n/a      0     936,183      signoff-16.rst
    signoff-16        fa34862 signoff    +0.242    0         +0.016    n/a      0     936,183      signoff-16.rst
+   cycles-37         9318656 bench      n/a       n/a       n/a       n/a      n/a   n/a          cycles-37.rst
    ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
