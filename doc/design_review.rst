@@ -182,11 +182,14 @@ review-runs.
                  1.40 mm from it, so cycle 2 needs 2.8 to 3.1 mm    region is placed for the coder, since guides
                  (1.4 to 1.53 ns), not 1.19 ns, and no measured     gave longer wires (run placement-guides).
                  loop slack supported the budget.
-   S5   medium   An instance whose strip delta or first-S delta is  Section 4 states that the limits hold while      no bench run codes such a jump; the limit
-                 4,436 or more codes 38 decisions for it, so a      every integer value of an instance stays below   stands as a stated condition
-                 refined 32x32 instance in a new strip can take     4,436 in magnitude, and what a larger value
-                 111 or 112 integer decisions, 3,405 to 3,408       costs.
-                 cycles, over the 3,400 limit.
+   S5   medium   An integer of 4,436 or more in magnitude codes 38  Section 4 gives the bounds on the values of an   run cycles-37 (runs/cycles-37.rst), one case
+                 decisions. A refined 32x32 instance in a new strip instance within which the limit holds and lists  for each row of section 4's table of refined
+                 4,436 or more strips and columns away codes 121    each case beyond them as a miss with its         instances
+                 integer and ID decisions, 3,436 cycles, in         figure. No fix: the requirement fixes decode at
+                 encode. In decode every integer of an instance     three cycles a decision.
+                 can take 38 (4,034 cycles), and RDX and RDY of
+                 340 to 4,435 already give 3,430, over the 3,400
+                 limit.
    S6   medium   u_outq stood flush with the core's east edge, so   u_outq stands 40 um inside the east edge, in     global route and detailed route of the release
                  the 55 um east crossing of strips 2 and 3 narrowed line with banks 3 and 5, and the placement       layout (runs/floorplan.rst, section 9); the
                  to the 15 um margin beside it, and most of the 285 check holds it there.                            floorplan check

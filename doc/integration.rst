@@ -505,12 +505,18 @@ start-up and section 9.3 the BIST times.
    ======================================== ======== ========= =========
    Figure                                   Cycles   8.0 ns    8.474 ns
    ======================================== ======== ========= =========
-   32x32 component, refinement, at most     3,400    27.2 us   28.8 us
+   32x32 refinement within bounds, at most  3,400    27.2 us   28.8 us
+   32x32 refinement, encode, at most        3,436    27.5 us   29.1 us
+   32x32 refinement, decode, at most        4,034    32.3 us   34.2 us
    32x32 component, exact match, at most    700      5.6 us    5.9 us
    datapath reset, both sides held at least 32       256 ns    271 ns
    SPI and TAP handshakes, settling after   4        32 ns     34 ns
    their reset
    ======================================== ======== ========= =========
+
+The first refinement row holds while the values of each instance stay
+within the bounds of the specification (section 4), and the next two give
+the worst cases beyond them.
 
 No rule of the RTL depends on the ratio of core_clk to comp_clk. The queues
 pass Gray-coded pointers through two-stage synchronizers and hold each side
@@ -1116,11 +1122,13 @@ The open items are:
   model with an input delay on a reset against one clock times the arcs of
   the other clocks as crossings, which the integrator must cut (section
   11.1).
-* The cycle limits of 3,400 and 700 cycles hold only while every integer
-  value that an instance codes stays below 4,436 in magnitude
-  (specification, section 4). A refined 32x32 instance that starts a strip
-  4,436 or more strips or columns away can take up to 3,408 cycles, and no
-  bench run codes such a jump (design review, finding S5).
+* The refinement limit of 3,400 cycles holds only within the bounds on the
+  values of an instance that the specification (section 4) gives, and is
+  missed beyond them. A refined 32x32 instance takes up to 3,436 cycles in
+  encode, where one instance moves 4,436 or more strips and columns, and up
+  to 4,034 in decode, where every integer takes 38 decisions (run
+  cycles-37, design review, finding S5). The limit of 700 cycles holds for
+  every stream.
 
 The known limits are:
 

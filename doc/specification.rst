@@ -121,8 +121,8 @@ STATUS.BAD_RECORD.
    6      INSTANCE   header, S, T, symbol, then 2 x height row words if refined
    ====== ========== ==========================================================
 
-An unmatched component is returned exactly as its input record, with the
-pixels outside its size cleared.
+An unmatched component is returned as its input record, with the header
+bits that are not named and the pixels outside its size cleared.
 
 CODE header: bits [5:0] are the number of bytes (1 to 32). The bytes follow
 two a word, high byte first. With an odd count the last word's low byte is
@@ -134,8 +134,9 @@ symbol instances coded (encode) or decoded (decode) in the region.
 INSTANCE header (decode only): bit 10 is set for a refined instance, bits
 [9:5] are its width minus one and bits [4:0] its height minus one. The symbol
 word holds the decoded symbol ID in bits [7:0], with bits [15:8] zero. S and
-T are the instance's top-left corner (SI and TI of T.88 section 6.4.5). The
-rows follow only for a refined instance, and are its refined bitmap.
+T are the low 16 bits of the instance's top-left corner (SI and TI of T.88
+section 6.4.5), in two's complement below 0. The rows follow only for a
+refined instance, and are its refined bitmap.
 
 2.3 Code byte emission
 ----------------------
@@ -343,12 +344,35 @@ how the lanes yield it.
    decode_exact_cycles      decode, no instance refined               700
    ======================== ========================================= =======
 
-The limits hold while every integer value that an instance codes (the strip
-and first-S deltas, the position step and the refinement sizes and offsets)
-stays below 4,436 in magnitude. A value of 4,436 or more takes the longest
-prefix of the integer procedure, 38 decisions in place of at most 18, so a
-refined 32x32 instance that starts a strip more than 4,435 strips or
-columns away can take up to 3,408 cycles.
+The refinement limit holds only while the values that each instance codes
+stay within the bounds below. An integer procedure takes 4 decisions for a
+magnitude below 4 or OOB, up to 18 below 4,436 and 38 from 4,436 on, and
+in decode every integer of an instance (IADT, IAFS, IADS, IAIT, IARI and
+IARDW to IARDY) can take 38. Beyond the bounds the limit is missed, as
+listed below. The requirement fixes decode at three cycles a decision, so
+no change of the RTL can meet the limit in decode beyond the bounds. The
+figures are measured (run cycles-37, runs/cycles-37.rst).
+
+.. table:: Refined 32x32 instances by the values coded, core_clk cycles
+
+   ====== ================================================ ====== ======
+   Stream Values of each instance                          Cycles Limit
+   ====== ================================================ ====== ======
+   encode strip delta or first-S delta 4,436 or more in    3,375  met
+          magnitude, not both
+   encode both 4,436 or more in one instance               3,436  missed
+   decode strip and first-S deltas below 4,436, RDX and    3,400  met
+          RDY below 340, a well-formed region
+   decode the same with RDX and RDY up to 4,435            3,430  missed
+   decode any well-formed region                           3,670  missed
+   decode any coded data, every integer 4,436 or more      4,034  missed
+   ====== ================================================ ====== ======
+
+A well-formed region has CURT below SBSTRIPS, RI of 0 or 1 and refined
+sizes of 1 to 32. Within the decode bounds no cycle is left to spare. The
+limit of 700 cycles holds whatever the values. An unrefined instance codes
+at most 130 decisions, 392 cycles in decode, and in encode the search sets
+the figure at 531 cycles.
 
 5 Registers
 ===========
@@ -368,13 +392,18 @@ The host reaches ten 16-bit registers through the SPI port.
                                   bit 3 ID_RANGE
    0x05    IRQ_ENABLE      RW     same bits as IRQ_STATUS, reset 0
    0x06    SYMBOLS         R      bits [7:0], loaded-symbol count, 0 to 192
-   0x07    INSTANCES       R      instances coded or decoded in the open region
-   0x08    UNMATCHED       R      components returned in the open region
+   0x07    INSTANCES       R      instances coded or decoded in the region that
+                                  the last PAGE record opened
+   0x08    UNMATCHED       R      components returned in the region that the
+                                  last PAGE record opened
    0x09    REVISION        R      0x0001 from release 3.1, 0x0000 before
    ======= =============== ====== ================================================
 
 Other addresses read as zero and ignore writes, and register bits outside
-the fields above read as zero. The STATUS bits are listed below.
+the fields above read as zero. INSTANCES and UNMATCHED keep their counts
+after the region's END record, and a PAGE record, a datapath reset and
+rst_n clear them. THRESHOLD and IRQ_ENABLE are reset by rst_n alone, and a
+datapath reset leaves them. The STATUS bits are listed below.
 
 .. table:: STATUS bits
 
@@ -382,7 +411,8 @@ the fields above read as zero. The STATUS bits are listed below.
    Bit   Name         Reads 1 while
    ===== ============ ========================================================
    0     BUSY         a record is in the parser, the search or the coder
-   1     DECODE       the last page that the coder took is a decode page
+   1     DECODE       the last page that the coder took is a decode page and
+                      no datapath reset or rst_n has followed
    2     PAGE_OPEN    a page is open in the coder
    3     DP_RESET     a datapath reset runs
    4     BIST_LOCK    BIST has been entered and no datapath reset or rst_n
@@ -416,7 +446,8 @@ reset). The interface (section 1.1) gives how PORT_EN and BIST_LOCK hold
 comp_ready and code_valid low.
 
 Writing 1 to CTRL.DP_RESET starts a datapath reset. The bit reads as 1 until
-the reset has finished on both sides of both queues.
+the reset has finished on both sides of both queues. A write with both bits
+set starts a datapath reset and leaves PORT_EN clear.
 
 6 Host interface
 ================
@@ -524,7 +555,7 @@ take the hold delay it needs.
 8.2 TAP and memory BIST
 -----------------------
 
-The TAP has a 4-bit instruction register.
+The TAP has a 4-bit instruction register, and Capture-IR loads 0b0001.
 
 .. table:: TAP instructions
 
