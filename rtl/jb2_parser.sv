@@ -102,6 +102,8 @@ module jb2_parser
   logic               fill_buffer;
   logic               release_buffer;
   logic               dictionary_full;
+  logic               length_fixed;
+  logic               length_full;
   logic [N_LANES-1:0] lane_select;
 
   // ==========================================================================
@@ -144,6 +146,13 @@ module jb2_parser
   // its contexts, since nothing of the page reads the banks yet.
   assign symbol_free = dictionary_phase | pipeline_empty;
   assign dictionary_full = symbol_count == SYMBOL_BITS'(MAX_SYMBOLS);
+
+  // Once an encode page has taken a component, its IDs are coded in the
+  // length of the count at that time. A symbol that would lengthen them is
+  // dropped like one beyond the last slot, so the region keeps one
+  // SBSYMCODELEN.
+  assign length_full = length_fixed & ~page_decode & (symbol_count != '0)
+                     & ((symbol_count & (symbol_count - 1'b1)) == '0);
 
   // Quiet time after a job moves
   always_ff @(posedge clk or negedge rst_n) begin
@@ -194,6 +203,7 @@ module jb2_parser
       page_decode           <= 1'b0;
       region_open           <= 1'b0;
       dictionary_phase      <= 1'b0;
+      length_fixed          <= 1'b0;
       decode_started        <= 1'b0;
       buffer_busy           <= '0;
       fill_buffer           <= 1'b0;
@@ -265,6 +275,7 @@ module jb2_parser
               end
               REC_COMPONENT: begin
                 dictionary_phase <= 1'b0;
+                length_fixed     <= 1'b1;
                 record_width_m1  <= iq_data[9:5];
                 record_height_m1 <= iq_data[4:0];
                 row_mask         <= ~(32'h7fff_ffff >> iq_data[9:5]);
@@ -308,6 +319,7 @@ module jb2_parser
             page_decode      <= record_job_decode;
             region_open      <= 1'b1;
             dictionary_phase <= 1'b1;
+            length_fixed     <= 1'b0;
             decode_started   <= 1'b0;
             state            <= HEADER;
           end
@@ -316,7 +328,7 @@ module jb2_parser
         // Symbol
         SYMBOL_WAIT: begin
           if (symbol_free) begin
-            if (dictionary_full) begin
+            if (dictionary_full | length_full) begin
               overflow <= 1'b1;
               state    <= SYMBOL_DROP;
             end else begin
