@@ -307,7 +307,7 @@ module jb2_coder
   logic [8:0]  issued_prev;
   logic        issued_sign;
   logic [2:0]  issued_range;
-  logic [17:0] issued_bits;
+  logic [31:0] issued_bits;
   logic [4:0]  issued_x;
   logic [4:0]  issued_y;
 
@@ -355,13 +355,14 @@ module jb2_coder
   logic [15:0]          decoded_strip_t;
   logic [15:0]          decoded_first_s;
   logic [15:0]          decoded_cur_s;
-  logic [2:0]           decoded_cur_t;
+  logic [15:0]          decoded_cur_t;
   logic [7:0]           decoded_id;
   logic                 decoded_refined;
-  logic [17:0]          decoded_rdw;
-  logic [17:0]          decoded_rdh;
-  logic [17:0]          decoded_rdx;
-  logic [17:0]          decoded_rdy;
+  logic [4:0]           decoded_rdw;
+  logic [4:0]           decoded_rdh;
+  logic                 decoded_rdx_set;
+  logic signed [33:0]   reference_x;
+  logic signed [33:0]   reference_y;
   logic [4:0]           symbol_width_m1;
   logic [4:0]           symbol_height_m1;
   logic [LANE_BITS-1:0] symbol_bank;
@@ -397,8 +398,8 @@ module jb2_coder
       refined_width_m1  <= 5'd0;
       refined_height_m1 <= 5'd0;
     end else begin
-      refined_width_m1  <= symbol_width_m1 + decoded_rdw[4:0];
-      refined_height_m1 <= symbol_height_m1 + decoded_rdh[4:0];
+      refined_width_m1  <= symbol_width_m1 + decoded_rdw;
+      refined_height_m1 <= symbol_height_m1 + decoded_rdh;
     end
   end
 
@@ -413,7 +414,7 @@ module jb2_coder
   // --------------------------------------------------------------------------
 
   logic        last_bit;
-  logic [17:0] bits_final;
+  logic [31:0] bits_final;
   logic [8:0]  prev_update;
   logic        oob;
   logic        refined;
@@ -433,7 +434,7 @@ module jb2_coder
   logic [8:0]  next_prev;
   logic        next_sign;
   logic [2:0]  next_range;
-  logic [17:0] next_bits;
+  logic [31:0] next_bits;
   logic [4:0]  next_x;
   logic [4:0]  next_y;
   logic        next_first_pixel;
@@ -451,16 +452,16 @@ module jb2_coder
   logic        row_bit_1;
   logic [31:0] row_done;
 
-  assign bits_final  = {issued_bits[16:0], decided};
+  assign bits_final  = {issued_bits[30:0], decided};
   assign prev_update = issued_prev[8] ? {1'b1, issued_prev[6:0], decided} : {issued_prev[7:0], decided};
 
   // Last step of an integer procedure or of the symbol ID
   assign last_bit = (issued_kind == KIND_INT & issued_phase == PHASE_VALUE & issued_count == 6'd1)
                   | (issued_kind == KIND_ID & issued_count == 6'd1);
 
-  assign oob            = issued_sign & issued_range == 3'd0 & bits_final == 18'd0;
-  assign refined        = issued_range != 3'd0 | bits_final != 18'd0;
-  assign rdy_zero       = ~issued_sign & issued_range == 3'd0 & bits_final == 18'd0;
+  assign oob            = issued_sign & issued_range == 3'd0 & bits_final == '0;
+  assign refined        = issued_range != 3'd0 | bits_final != '0;
+  assign rdy_zero       = ~issued_sign & issued_range == 3'd0 & bits_final == '0;
   assign instances_done = instances == decode_count;
 
   // After the S position come CURT, the symbol ID and RI, where present
@@ -600,7 +601,7 @@ module jb2_coder
       next_prev    = 9'd1;
       next_sign    = 1'b0;
       next_range   = 3'd0;
-      next_bits    = 18'd0;
+      next_bits    = '0;
       next_x       = 5'd0;
       next_y       = 5'd0;
       if (procedure_next == SEQ_PIX) begin
@@ -653,7 +654,7 @@ module jb2_coder
   logic window_miss;
 
   assign window_miss = page_decode_r & renorm_valid & issued_seq == SEQ_RDY & last_bit
-                   & (decoded_rdx != 18'd0 | ~rdy_zero);
+                   & (decoded_rdx_set | ~rdy_zero);
 
   always_comb begin
     next_ready = mq_ready;
@@ -708,7 +709,7 @@ module jb2_coder
       issued_prev  <= 9'd1;
       issued_sign  <= 1'b0;
       issued_range <= 3'd0;
-      issued_bits  <= 18'd0;
+      issued_bits  <= '0;
       issued_x     <= 5'd0;
       issued_y     <= 5'd0;
       mq_bit       <= 1'b0;
@@ -960,11 +961,12 @@ module jb2_coder
   logic [3:0]  result_seq;
   logic        result_sign;
   logic [2:0]  result_range;
-  logic [17:0] result_bits;
+  logic [31:0] result_bits;
   logic        value_valid;
   logic [3:0]  value_seq;
-  logic [17:0] value_decoded;
-  logic [17:0] magnitude;
+  logic [32:0]        magnitude;
+  logic signed [33:0] value_base;
+  logic signed [33:0] value_decoded;
   logic        instance_end;
   logic        ref_spec_start;
   logic        ref_restart;
@@ -972,8 +974,23 @@ module jb2_coder
   logic        ref_restart_next;
   logic [15:0] strip_step;
 
-  assign magnitude  = result_bits + {1'b0, range_offset(result_range)};
-  assign strip_step = value_decoded[15:0] << log_strips;
+  // The result registers hold until the next integer's last decision, so the
+  // value is formed from them in the cycle that applies it. RDX and RDY are
+  // added to floor(RDW / 2) and floor(RDH / 2) by the same adder, exactly
+  // for any values.
+  assign magnitude = {1'b0, result_bits} + 33'(range_offset(result_range));
+
+  always_comb begin
+    case (value_seq)
+      SEQ_RDX: value_base = reference_x;
+      SEQ_RDY: value_base = reference_y;
+      default: value_base = '0;
+    endcase
+  end
+
+  assign value_decoded = result_sign ? value_base - $signed({1'b0, magnitude})
+                                     : value_base + $signed({1'b0, magnitude});
+  assign strip_step    = value_decoded[15:0] << log_strips;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -981,21 +998,21 @@ module jb2_coder
       result_seq       <= SEQ_NONE;
       result_sign      <= 1'b0;
       result_range     <= 3'd0;
-      result_bits      <= 18'd0;
+      result_bits      <= '0;
       value_valid      <= 1'b0;
       value_seq        <= SEQ_NONE;
-      value_decoded    <= 18'd0;
       instance_end     <= 1'b0;
       decoded_strip_t  <= 16'd0;
       decoded_first_s  <= 16'd0;
       decoded_cur_s    <= 16'd0;
-      decoded_cur_t    <= 3'd0;
+      decoded_cur_t    <= 16'd0;
       decoded_id       <= 8'd0;
       decoded_refined  <= 1'b0;
-      decoded_rdw      <= 18'd0;
-      decoded_rdh      <= 18'd0;
-      decoded_rdx      <= 18'd0;
-      decoded_rdy      <= 18'd0;
+      decoded_rdw      <= 5'd0;
+      decoded_rdh      <= 5'd0;
+      decoded_rdx_set  <= 1'b0;
+      reference_x      <= '0;
+      reference_y      <= '0;
       ref_spec_start   <= 1'b0;
       ref_restart      <= 1'b0;
       ref_spec_next    <= 1'b0;
@@ -1008,7 +1025,7 @@ module jb2_coder
       decoded_strip_t  <= 16'd0;
       decoded_first_s  <= 16'd0;
       decoded_cur_s    <= 16'd0;
-      decoded_cur_t    <= 3'd0;
+      decoded_cur_t    <= 16'd0;
       decoded_id       <= 8'd0;
       decoded_refined  <= 1'b0;
       ref_spec_start   <= 1'b0;
@@ -1037,8 +1054,7 @@ module jb2_coder
       end
       if (renorm_valid & page_decode_r & last_bit & issued_seq == SEQ_RI) begin
         decoded_refined <= refined;
-        decoded_rdx     <= 18'd0;
-        decoded_rdy     <= 18'd0;
+        decoded_rdx_set <= 1'b0;
         if (!refined) begin
           instance_end <= 1'b1;
         end
@@ -1054,7 +1070,6 @@ module jb2_coder
       // Value
       value_valid   <= result_valid;
       value_seq     <= result_seq;
-      value_decoded <= result_sign ? -magnitude : magnitude;
 
       // Apply
       if (value_valid) begin
@@ -1066,15 +1081,22 @@ module jb2_coder
             decoded_cur_s   <= decoded_first_s + value_decoded[15:0];
           end
           SEQ_DS:      decoded_cur_s <= decoded_cur_s + value_decoded[15:0];
-          SEQ_IT:      decoded_cur_t <= value_decoded[2:0];
-          SEQ_RDW:     decoded_rdw <= value_decoded;
+          SEQ_IT:      decoded_cur_t <= value_decoded[15:0];
+          SEQ_RDW: begin
+            decoded_rdw <= value_decoded[4:0];
+            reference_x <= value_decoded >>> 1;
+          end
           SEQ_RDH: begin
-            decoded_rdh   <= value_decoded;
+            decoded_rdh   <= value_decoded[4:0];
+            reference_y   <= value_decoded >>> 1;
             ref_spec_next <= 1'b1;
           end
-          SEQ_RDX:     decoded_rdx <= value_decoded;
+          SEQ_RDX: begin
+            decoded_rdx_set <= magnitude != '0;
+            reference_x     <= value_decoded;
+          end
           SEQ_RDY: begin
-            decoded_rdy      <= value_decoded;
+            reference_y      <= value_decoded;
             ref_restart_next <= ref_wait;
           end
           default: begin
@@ -1094,17 +1116,19 @@ module jb2_coder
   // Reference window
   // --------------------------------------------------------------------------
 
-  function automatic logic signed [7:0] saturate(input logic signed [17:0] offset);
-    if (offset > 18'sd127) begin
+  function automatic logic signed [7:0] saturate(input logic signed [33:0] offset);
+    if (offset > 34'sd127) begin
       return 8'sd127;
-    end else if (offset < -18'sd128) begin
+    end else if (offset < -34'sd128) begin
       return -8'sd128;
     end else begin
       return offset[7:0];
     end
   endfunction
 
-  // GRREFERENCEDX and DY, with RDX and RDY only once a refetch is waiting
+  // GRREFERENCEDX and DY. The reference unit takes them at its start, which
+  // comes after RDH for the first fetch, before RDX is added, and after RDY
+  // for a refetch.
   logic signed [7:0] window_dx;
   logic signed [7:0] window_dy;
 
@@ -1113,8 +1137,8 @@ module jb2_coder
       window_dx <= 8'sd0;
       window_dy <= 8'sd0;
     end else begin
-      window_dx <= saturate(($signed(decoded_rdw) >>> 1) + (ref_wait ? $signed(decoded_rdx) : 18'sd0));
-      window_dy <= saturate(($signed(decoded_rdh) >>> 1) + (ref_wait ? $signed(decoded_rdy) : 18'sd0));
+      window_dx <= saturate(reference_x);
+      window_dy <= saturate(reference_y);
     end
   end
 
@@ -1180,7 +1204,7 @@ module jb2_coder
         item_kind     <= ITEM_HEAD;
         item_words[0] <= head_word;
         item_words[1] <= decoded_cur_s;
-        item_words[2] <= decoded_strip_t + {13'd0, decoded_cur_t};
+        item_words[2] <= decoded_strip_t + decoded_cur_t;
         item_words[3] <= {8'd0, decoded_id};
       end else if (push_row) begin
         item_valid    <= 1'b1;
