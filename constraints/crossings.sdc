@@ -15,17 +15,26 @@ set jtag_flops [get_cells -filter "is_memory == 0" [all_registers -clock jtag_tc
 # check is cut because the edges have no fixed relation. Paths from ports
 # keep their budgets.
 
+# In shift mode the tester pulses core_clk, comp_clk and spi_sclk together
+# (clocks_in_phase, set by the file that sources this one), so a capture
+# pulse launches and captures on all three at once. Hold between them is
+# then timed and repaired, and only the jtag_tck crossings keep their cut.
+
 # Core and port clocks: queue pointers, forwarded resets, port BIST
 set_max_delay 8.0 -ignore_clock_latency -from $core_flops -to [get_clocks comp_clk]
-set_false_path -hold                    -from $core_flops -to [get_clocks comp_clk]
 set_max_delay 8.0 -ignore_clock_latency -from $comp_flops -to [get_clocks core_clk]
-set_false_path -hold                    -from $comp_flops -to [get_clocks core_clk]
+if {!$clocks_in_phase} {
+  set_false_path -hold -from $core_flops -to [get_clocks comp_clk]
+  set_false_path -hold -from $comp_flops -to [get_clocks core_clk]
+}
 
 # Core and SPI clocks: request toggle with its held address and data, read data
 set_max_delay 8.0 -ignore_clock_latency -from $spi_flops -to [get_clocks core_clk]
-set_false_path -hold                    -from $spi_flops -to [get_clocks core_clk]
 set_max_delay 8.0 -ignore_clock_latency -from $core_flops -to [get_clocks spi_sclk]
-set_false_path -hold                    -from $core_flops -to [get_clocks spi_sclk]
+if {!$clocks_in_phase} {
+  set_false_path -hold -from $spi_flops -to [get_clocks core_clk]
+  set_false_path -hold -from $core_flops -to [get_clocks spi_sclk]
+}
 
 # Core and TAP clocks: BIST request toggle with its held select, status
 set_max_delay 8.0 -ignore_clock_latency -from $jtag_flops -to [get_clocks core_clk]

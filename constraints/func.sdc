@@ -69,4 +69,6 @@ set_input_delay -clock jtag_tck -min 0.0  [get_ports {jtag_tms jtag_tdi}]
 set_output_delay -clock jtag_tck -max 25.0 [get_ports jtag_tdo]
 set_output_delay -clock jtag_tck -min 0.0  [get_ports jtag_tdo]
 
+# The four clocks run apart, so every crossing keeps its hold cut
+set clocks_in_phase 0
 source [file join $here crossings.sdc]

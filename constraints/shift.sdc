@@ -95,4 +95,7 @@ set_input_delay -clock jtag_tck -min 0.0  [get_ports {jtag_tms jtag_tdi}]
 set_output_delay -clock jtag_tck -max 25.0 [get_ports jtag_tdo]
 set_output_delay -clock jtag_tck -min 0.0  [get_ports jtag_tdo]
 
+# The crossings between the three in-phase clocks keep their bounds and lose
+# their hold cut
+set clocks_in_phase 1
 source [file join $here crossings.sdc]
