@@ -169,13 +169,15 @@ scheme = "qualified"
 from   = ["u_core.u_spi.req_write*", "u_core.u_spi.req_addr*", "u_core.u_spi.write_data*", "u_core.u_tap.select*", "u_core.u_mbist.selected*"]
 reason = "request data held stable while its toggle is synchronized, and taken only when it arrives"
 
-# The host reads a register a frame after requesting it, and the fail bits
-# only once done has passed the TAP's synchronizer, so both are stable when
-# they are taken.
+# A read frame requests its register at rising edge 7 of spi_sclk and loads
+# the read data at edge 15 of the same frame. The eight dummy bits between
+# them (400 ns at 20 MHz) cover the register side's five core_clk cycles or
+# so, so rd_data has settled when it is loaded. The TAP takes the fail bits
+# only once done has passed its synchronizer.
 [[crossing]]
 scheme = "other"
 from   = ["u_core.u_regs.rd_data*", "u_core.*u_collar*.fail"]
-reason = "read data and sticky BIST fail bits, stable for many cycles before they are sampled"
+reason = "read data settled within the read frame's eight dummy bits (400 ns) before edge 15 loads it, and sticky BIST fail bits taken after done is synchronized"
 
 # Bits 12 and 15 of the core-side BIST select stand for port-clock ports,
 # which only the port-clock controller selects, so they stay 0 from reset.
