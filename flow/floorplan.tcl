@@ -26,7 +26,10 @@ lassign [netlist_outline $block] cell_area scan_area macro_area - - netlist_rows
 
 puts [format "floorplan: netlist gives %d rows by %d sites, die %.0f um; frozen %d rows by %d sites, die %.0f um" \
   $netlist_rows $netlist_sites $netlist_die $core_rows $core_sites $die_side]
-if {$netlist_rows > $core_rows + 1 || $netlist_sites > $core_sites + 1} {
+# The sites of a square core follow its rows, so one row more brings about
+# eight sites more with it
+set site_limit [expr {int(ceil(($core_rows + 1) * $row_height / $site_width))}]
+if {$netlist_rows > $core_rows + 1 || $netlist_sites > $site_limit} {
   fail [format "floorplan: the netlist needs a core of %d rows by %d sites, not the frozen %d by %d or less" \
     $netlist_rows $netlist_sites $core_rows $core_sites]
 }
