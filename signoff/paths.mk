@@ -84,3 +84,34 @@ path-classes: flow/path_classes.tcl signoff/path_classes.py $(CLASSES_CASES)
 	done
 	@python3 signoff/path_classes.py --run $(CLASSES_RUN) $(CLASSES_REPORT) \
 	  $(foreach mode,$(CLASSES_MODES),$(CLASSES_DIR)/$(mode).txt)
+
+# ----------------------------------------------------------------------------
+# Hold on the shift-mode crossings between the in-phase clocks
+# ----------------------------------------------------------------------------
+
+# The routed DEF of CROSSING_BUILD with the parasitics of its sign-off folder,
+# one corner a session. The functional constraints cut these holds, so the
+# script must fail on them before it reads the shift constraints.
+CROSSING_BUILD   ?= $(BUILD)
+CROSSING_SIGNOFF ?= $(CROSSING_BUILD)/signoff/$(TOP)
+CROSSING_DIR     := $(BUILD)/crossing_hold
+CROSSING_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+CROSSING_RUN      = FLOW_BUILD=$(CROSSING_BUILD)/flow CROSSING_CORNER=$(1) CROSSING_SDC=$(2) \
+                    CROSSING_OUT=$(CROSSING_DIR)/$(3).txt CROSSING_DEF=$(CROSSING_BUILD)/flow/$(TOP).final.def \
+                    CROSSING_SPEF=$(CROSSING_SIGNOFF)/parasitics/$(1).spef \
+                    openroad -exit -no_splash -threads 4 flow/crossing_hold.tcl > $(CROSSING_DIR)/$(3).log 2>&1
+
+.PHONY: crossing-hold
+
+crossing-hold: flow/crossing_hold.tcl
+	@mkdir -p $(CROSSING_DIR)
+	@if $(call CROSSING_RUN,fast_1p32V_m40C,constraints/func.sdc,func_cut); then \
+	  echo "crossing-hold: the functional constraints passed, which must fail"; exit 1; \
+	else \
+	  echo "crossing-hold: the functional constraints fail as they must"; grep -h "FAIL\|missing" $(CROSSING_DIR)/func_cut.log $(CROSSING_DIR)/func_cut.txt | head -5; \
+	fi
+	@for corner in $(CROSSING_CORNERS); do \
+	  $(call CROSSING_RUN,$$corner,constraints/shift.sdc,$$corner) \
+	    || { tail -5 $(CROSSING_DIR)/$$corner.log; exit 1; }; \
+	  cat $(CROSSING_DIR)/$$corner.txt; \
+	done
