@@ -104,7 +104,10 @@ address or resource.
                                           goes to bank i mod 6, slot i div 6. While the record waits,
                                           STATUS.BUSY reads 1, SYMBOLS keeps its value and comp_ready
                                           falls once the input queue is full. SYMBOLS rises by one when
-                                          the symbol is stored
+                                          the symbol is stored. A record that finds SYMBOLS at a power
+                                          of two (1 to 128) would lengthen SBSYMCODELEN, so it is
+                                          dropped and sets IRQ_STATUS.OVERFLOW (specification, section
+                                          3.1), and every ID of the region keeps one length
    SYMBOL record after the first CODE     The record waits until the coder is idle, which in decode is
    record of a decode page                only once the region has been decoded. If the decoder still
                                           needs code words behind the record, neither can go on and the

@@ -53,7 +53,10 @@ region segment header itself and must use the same values.
    SBSTRIPS       1, 2, 4 or 8, from the page record
    SBSYMCODELEN   bit length of (SYMBOLS - 1): 0 for one symbol, 8 for
                   129 to 192 symbols. SYMBOLS does not change between a
-                  decode page's first CODE record and its END record
+                  decode page's first CODE record and its END record, and
+                  keeps its bit length from an encode page's first
+                  COMPONENT record on (section 3.1), so SYMBOLS read
+                  after END_DONE gives SBNUMSYMS
    ============== ========================================================
 
 2 Records
@@ -200,6 +203,15 @@ of the page is dropped in the same way. The COMPONENT, CODE and END records
 that follow are handled as usual against symbols 0 to 191, and the next
 PAGE record starts the dictionary again at symbol 0.
 
+Every symbol ID of an encode region is coded in one length. Once an encode
+page has taken its first COMPONENT record, a SYMBOL record that arrives
+while SYMBOLS is a power of two (1 to 128) would lengthen SBSYMCODELEN, so
+it is dropped in the same way and sets IRQ_STATUS.OVERFLOW. Records that
+leave the length as it is are stored as usual. The rule holds until the
+next PAGE record, a datapath reset or rst_n, and does not apply to decode
+pages. A host that loads more symbols in mid-page can read SYMBOLS to tell
+this case from a full dictionary.
+
 3.2 Search and match decision
 -----------------------------
 
@@ -273,8 +285,12 @@ its minus-one form, and CURS advances by that width minus one.
 
 The reference of a refined instance is the whole 32 x 32 slot of its
 symbol, as the SYMBOL record wrote it, so it reads as zero outside the
-symbol. The decoder handles any RDX and RDY, and reference pixels outside
-the slot read as zero.
+symbol. The decoder keeps every decoded integer whole, up to annex A.2's
+4,435 + 2^32 - 1 in magnitude. T is the low 16 bits of STRIPT + CURT for
+any CURT, and GRREFERENCEDX = floor(RDW / 2) + RDX and
+GRREFERENCEDY = floor(RDH / 2) + RDY are formed exactly, so the decoder
+handles any RDW, RDH, RDX and RDY. Reference pixels outside the slot read
+as zero.
 
 After the last instance the decoder decodes one more IADS decision, which
 closes the strip, and the region ends whether or not that decision gives
@@ -1106,8 +1122,8 @@ rounded up to whole rows (3.78 um) and sites (0.48 um). The six-lane netlist
 frozen at commit fce17c3 fixes it: its areas stand in flow/settings.tcl,
 and the floorplan and the utilization check derive the frozen core from
 them. A later netlist may be smaller, and the floorplan stops when it would
-need more than one row or site beyond the frozen core. The core follows as
-below.
+need more than one row beyond the frozen core, with the sites that a square
+core of that height has. The core follows as below.
 
 .. table:: Core side at 52% utilization, six lanes
 
