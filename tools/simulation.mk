@@ -549,11 +549,17 @@ context-sim:
 # pins. Every run of design.json's bench must pass with no output pin that
 # differs at any clock edge. Each tests/cases/lockstep_*.sed changes one file
 # of the RTL under test, and the check itself must fail in some run.
+# The parser and the coder carry release 3.3's mends of the SYMBOL rule and
+# the decoded widths, which change outputs on purpose, and neither file
+# changed from release 3.1 to 3.2.1. Both are taken from the RTL under test,
+# so that the two chips differ in the lanes alone.
 LOCKSTEP_DIR     := $(BUILD)/lockstep
 LOCKSTEP_RELEASE := 1af7823
 LOCKSTEP_COPY    := $(LOCKSTEP_DIR)/release31
 LOCKSTEP_CHECK   := tests/netlist/jb2_lockstep.sv
 LOCKSTEP_CASES   := $(wildcard tests/cases/lockstep_*.sed)
+LOCKSTEP_MENDED  := rtl/jb2_parser.sv rtl/jb2_coder.sv
+LOCKSTEP_LAST    := fa34862
 LOCKSTEP_PERIOD  := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 LOCKSTEP_FAILED  := LOCKSTEP FAIL at
 
@@ -574,15 +580,21 @@ lockstep:
 	 copies=""; \
 	 for file in $$files; do \
 	   copy=$(LOCKSTEP_COPY)/$$file; mkdir -p $$(dirname $$copy); \
-	   git show $(LOCKSTEP_RELEASE):$$file | sed -E "s/\b($$modules)\b/r31_\1/g" > $$copy \
+	   case " $(LOCKSTEP_MENDED) " in \
+	     *" $$file "*) read_file="cat $$file" ;; \
+	     *) read_file="git show $(LOCKSTEP_RELEASE):$$file" ;; \
+	   esac; \
+	   $$read_file | sed -E "s/\b($$modules)\b/r31_\1/g" > $$copy \
 	     || { echo "FAIL lockstep: $$file not read at $(LOCKSTEP_RELEASE)"; exit 1; }; \
 	   grep -qE "^(module|package) r31_$$(basename $$file .sv)\b" $$copy \
 	     || { echo "FAIL lockstep: $$file at $(LOCKSTEP_RELEASE) declares no $$(basename $$file .sv)"; exit 1; }; \
 	   copies="$$copies $$copy"; \
 	 done; \
 	 if grep -nwE "$$modules" $$copies; then echo "FAIL lockstep: the lines above keep a name of the RTL under test"; exit 1; fi; \
+	 git diff --quiet $(LOCKSTEP_RELEASE) $(LOCKSTEP_LAST) -- $(LOCKSTEP_MENDED) \
+	   || { echo "FAIL lockstep: $(LOCKSTEP_MENDED) changed between $(LOCKSTEP_RELEASE) and $(LOCKSTEP_LAST)"; exit 1; }; \
 	 echo $$copies > $(LOCKSTEP_COPY)/files.txt; \
-	 echo "release 3.1 at $(LOCKSTEP_RELEASE): $$(echo $$files | wc -w) files, modules renamed r31_*"
+	 echo "release 3.1 at $(LOCKSTEP_RELEASE): $$(echo $$files | wc -w) files, $(LOCKSTEP_MENDED) from the RTL under test, modules renamed r31_*"
 	@failed=0; \
 	 for run in $(PERIOD_RUNS); do \
 	   name=$$(echo $$run | sed 's/+test=//; s/,.*//'); log=$(LOCKSTEP_DIR)/$$name.log; \
