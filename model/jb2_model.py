@@ -671,13 +671,18 @@ class RegionEncoder:
         self.current_s = 0
 
     def code_instance(self, x, y, width, height, rows, symbol_index,
-                      symbol_count, reference=None, extent=None):
+                      symbol_count, reference=None, extent=None, strip=None,
+                      deltas=None):
         """reference is None for an exact match, else the symbol's
         (width, height, rows). extent is the width and height over which
-        the reference pixels are read, the symbol's size unless given."""
+        the reference pixels are read, the symbol's size unless given.
+        strip and deltas code values that the chip's encoder never codes:
+        strip is the instance's STRIPT, so that CURT is y - strip, and
+        deltas is (RDW, RDH, RDX, RDY) of a refinement."""
         encoder = self.encoder
-        strip = y & ~(self.strips - 1)
-        current_t = y & (self.strips - 1)
+        if strip is None:
+            strip = y & ~(self.strips - 1)
+        current_t = y - strip
 
         # Strip and S position
         if self.instances == 0:
@@ -702,15 +707,21 @@ class RegionEncoder:
         if reference is not None:
             reference_width, reference_height, reference_rows = reference
             extent_width, extent_height = extent or (reference_width, reference_height)
-            delta_width = width - reference_width
-            delta_height = height - reference_height
+            if deltas is None:
+                deltas = (width - reference_width, height - reference_height, 0, 0)
+            delta_width, delta_height, delta_x, delta_y = deltas
+            if (refined_size(reference_width, delta_width) != width
+                    or refined_size(reference_height, delta_height) != height):
+                raise StreamError(f"RDW {delta_width} and RDH {delta_height} do not give "
+                                  f"{width}x{height} from {reference_width}x{reference_height}")
             encode_integer(encoder, "IARDW", delta_width)
             encode_integer(encoder, "IARDH", delta_height)
-            encode_integer(encoder, "IARDX", 0)
-            encode_integer(encoder, "IARDY", 0)
+            encode_integer(encoder, "IARDX", delta_x)
+            encode_integer(encoder, "IARDY", delta_y)
             encode_refinement(encoder, rows, width, height, reference_rows,
                               extent_width, extent_height,
-                              delta_width // 2, delta_height // 2)
+                              reference_offset(delta_width, delta_x),
+                              reference_offset(delta_height, delta_y))
 
         self.current_s += width - 1
         self.instances += 1
@@ -726,26 +737,26 @@ def integer_or_zero(value):
     return 0 if value is OOB else value
 
 
-def register_value(value, bits=18):
-    # The decoder keeps an integer's low 18 bits, as a signed number
-    value &= (1 << bits) - 1
-    return value - (1 << bits) if value >> (bits - 1) else value
+def refined_size(size, delta):
+    # Refined width or height, held in five bits as size - 1
+    return (size - 1 + delta) % 32 + 1
 
 
 def reference_offset(delta, adjust):
-    """GRREFERENCEDX (or DY) as the decoder forms it: floor(delta / 2) plus
-    RDX (or RDY) in 18 bits, held between -128 and 127."""
-    offset = register_value((register_value(delta) >> 1) + register_value(adjust))
-    return max(-128, min(127, offset))
+    """GRREFERENCEDX (or DY): floor(delta / 2) plus RDX (or RDY), formed
+    exactly and then held between -128 and 127. A reference at least 127
+    pixels away reads as zero over a 32x32 bitmap, as at its exact offset."""
+    return max(-128, min(127, (delta >> 1) + adjust))
 
 
 def decode_region(contexts, data, log_strips, count, dictionary, trace=None):
     """T.88 section 6.4.5 with the chip's fixed parameters. Returns one dict
-    an instance and the decoder. Values that a well-formed region never
-    holds are decoded as the chip decodes them: OOB as 0 where a number is
-    due, CURT in 3 bits, any RI but 0 and OOB as refined, refined sizes
-    modulo 32 in their minus-one form. The region ends after the IADS
-    decision that follows instance count, OOB or not."""
+    an instance and the decoder. Every decoded integer is kept whole. Values
+    that a well-formed region never holds are decoded as the chip decodes
+    them: OOB as 0 where a number is due, any RI but 0 and OOB as refined,
+    refined sizes modulo 32 in their minus-one form, S and T modulo 2^16 in
+    the output words. The region ends after the IADS decision that follows
+    instance count, OOB or not."""
     decoder = MQDecoder(contexts, data, trace)
     strips = 1 << log_strips
     code_length = symbol_code_length(dictionary.count)
@@ -762,7 +773,7 @@ def decode_region(contexts, data, log_strips, count, dictionary, trace=None):
         while True:
             current_t = 0
             if strips > 1:
-                current_t = integer_or_zero(decode_integer(decoder, "IAIT")) & 7
+                current_t = integer_or_zero(decode_integer(decoder, "IAIT"))
             symbol_index = decode_symbol_id(decoder, code_length)
             (symbol_width, symbol_height, symbol_rows,
              reference_width, reference_height) = dictionary.decoded(symbol_index)
@@ -774,8 +785,8 @@ def decode_region(contexts, data, log_strips, count, dictionary, trace=None):
                 delta_width, delta_height, delta_x, delta_y = (
                     integer_or_zero(decode_integer(decoder, name))
                     for name in ("IARDW", "IARDH", "IARDX", "IARDY"))
-                width = (symbol_width - 1 + delta_width) % 32 + 1
-                height = (symbol_height - 1 + delta_height) % 32 + 1
+                width = refined_size(symbol_width, delta_width)
+                height = refined_size(symbol_height, delta_height)
                 rows = decode_refinement(decoder, width, height, symbol_rows,
                                          reference_width, reference_height,
                                          reference_offset(delta_width, delta_x),
@@ -916,8 +927,16 @@ class Chip:
             self.region = RegionEncoder(self.contexts, log_strips, self.trace)
 
     def _symbol(self, width, height, rows):
+        # Once an encode page has taken a COMPONENT record, a symbol that
+        # would lengthen SBSYMCODELEN is dropped and sets OVERFLOW, as one
+        # beyond capacity does
         page = self._open_page()
-        if self.dictionary.load(width, height, rows):
+        count = self.dictionary.count
+        length_fixed = not page.decode and page.components > 0
+        if length_fixed and symbol_code_length(count + 1) > symbol_code_length(count):
+            page.dropped_symbols += 1
+            self.overflow = True
+        elif self.dictionary.load(width, height, rows):
             page.symbols += 1
         else:
             page.dropped_symbols += 1
@@ -1250,6 +1269,126 @@ def check_id_range():
     return problems
 
 
+def check_symbol_length():
+    """SYMBOL records after an encode page's first COMPONENT record"""
+    problems = []
+    rng = random.Random(13)
+    symbols = [random_rows(rng, 10, 12) for _ in range(6)]
+    words = page_words(0, 0)
+    for rows in symbols[:3]:
+        words += symbol_words(10, 12, rows)
+    words += component_words(5, 20, 10, 12, symbols[2])
+    refused = random_rows(rng, 20, 30)
+    words += symbol_words(10, 12, symbols[3])
+    words += symbol_words(20, 30, refused)
+    words += component_words(20, 20, 10, 12, symbols[3])
+    words += component_words(35, 21, 20, 30, refused)
+    words += end_words()
+    output, chip = run_stream(words)
+    page = chip.pages[0]
+    if (page.symbols, page.dropped_symbols, chip.overflow) != (4, 1, True):
+        problems.append(f"3 to 5 symbols: {page.symbols} loaded, {page.dropped_symbols} "
+                        f"dropped, overflow {chip.overflow}")
+    if [item["symbol"] for item in page.coded] != [2, 3]:
+        problems.append(f"3 to 5 symbols: coded IDs {[item['symbol'] for item in page.coded]}")
+    decode_words = page_words(1, 0, len(page.coded))
+    for rows in symbols[:4]:
+        decode_words += symbol_words(10, 12, rows)
+    decode_words += code_input_words(region_code_bytes(parse_output(output))[0])
+    decode_words += end_words()
+    _, decoder_chip = run_stream(decode_words)
+    problems += same_instances(page.coded, decoder_chip.pages[0].decoded)
+
+    # From 0 to 1 stored, from 1 to 2 refused
+    words = page_words(0, 1) + component_words(5, 20, 10, 12, symbols[0])
+    words += symbol_words(10, 12, symbols[0]) + symbol_words(10, 12, symbols[1])
+    words += component_words(20, 21, 10, 12, symbols[0]) + end_words()
+    _, chip = run_stream(words)
+    page = chip.pages[0]
+    if (page.symbols, page.dropped_symbols, chip.overflow) != (1, 1, True):
+        problems.append(f"0 to 2 symbols: {page.symbols} loaded, {page.dropped_symbols} dropped")
+
+    # Before the first COMPONENT record, in a decode page and after a new
+    # PAGE record every symbol is stored
+    words = page_words(0, 0)
+    for rows in symbols:
+        words += symbol_words(10, 12, rows)
+    words += component_words(5, 20, 10, 12, symbols[5]) + end_words()
+    words += page_words(1, 0, 0) + symbol_words(10, 12, symbols[0])
+    words += code_input_words([0, 0]) + symbol_words(10, 12, symbols[1]) + end_words()
+    words += page_words(0, 0) + symbol_words(10, 12, symbols[0])
+    words += symbol_words(10, 12, symbols[1]) + end_words()
+    _, chip = run_stream(words)
+    loaded = [(page.symbols, page.dropped_symbols) for page in chip.pages]
+    if loaded != [(6, 0), (2, 0), (2, 0)] or chip.overflow:
+        problems.append(f"symbols stored by page {loaded}, overflow {chip.overflow}")
+    return problems
+
+
+INTEGER_MAGNITUDE_MAX = 4436 + (1 << 32) - 1
+
+
+def check_wide_values():
+    """CURT and refinement values beyond 18 bits, decoded whole"""
+    problems = []
+    rng = random.Random(17)
+    dictionary = Dictionary(6)
+    for _ in range(8):
+        dictionary.load(12, 14, random_rows(rng, 12, 14))
+
+    # Plan: CURT, then RDW, RDH, RDX, RDY of a refinement or None
+    wide = 1 << 18
+    plan = [(-8, None), (9, None), (40, (0, 0, wide, 0)), (13, (0, 0, 0, -wide - 5)),
+            (0, (wide + 7 + 64, 0, -(wide + 7 + 64) // 2 + 1, 0)),
+            (1, (0, wide + 3, 0, -((wide + 3) >> 1) - 2)),
+            (2, (INTEGER_MAGNITUDE_MAX, -INTEGER_MAGNITUDE_MAX,
+                 -(INTEGER_MAGNITUDE_MAX >> 1), INTEGER_MAGNITUDE_MAX)),
+            (-INTEGER_MAGNITUDE_MAX, (0, 0, -INTEGER_MAGNITUDE_MAX, 0)),
+            (INTEGER_MAGNITUDE_MAX, None)]
+    contexts = ContextMemory()
+    region = RegionEncoder(contexts, 1)
+    coded = []
+    x = 10
+    for number, (current_t, deltas) in enumerate(plan):
+        index = number % dictionary.count
+        width, height, reference_rows = dictionary.symbol(index)
+        reference = None
+        rows = None
+        if deltas is not None:
+            reference = (width, height, reference_rows)
+            width = refined_size(width, deltas[0])
+            height = refined_size(height, deltas[1])
+            rows = random_rows(rng, width, height)
+        y = 80 + current_t
+        region.code_instance(x, y, width, height, rows, index, dictionary.count,
+                             reference, strip=80, deltas=deltas)
+        coded.append({"s": x, "t": y, "symbol": index, "refined": int(deltas is not None),
+                      "width": width, "height": height, "rows": rows})
+        x += width + 2
+    region.finish()
+    data = region.encoder.take()
+    contexts.clear()
+    decoded, _ = decode_region(contexts, data, 1, len(plan), dictionary)
+    problems += same_instances(coded, decoded)
+
+    # A held offset reads the reference as the exact one does
+    reference = random_rows(rng, 32, 32, 0.5)
+    for delta, adjust in ((wide, 0), (0, -wide), (wide + 300, -(wide + 300) // 2 + 126),
+                          (1, -129), (INTEGER_MAGNITUDE_MAX, INTEGER_MAGNITUDE_MAX)):
+        exact = (delta >> 1) + adjust
+        held = reference_offset(delta, adjust)
+        for y in range(32):
+            for x in range(32):
+                if (refinement_context([0] * 32, 32, 32, reference, 32, 32, x, y, exact, exact)
+                        != refinement_context([0] * 32, 32, 32, reference, 32, 32, x, y, held, held)):
+                    problems.append(f"offset {exact} held at {held} reads another reference")
+                    break
+            else:
+                continue
+            break
+    return problems
+
+
 def check_end_records():
     """Records around END that open no region, and a region whose data is
     cut to its first word"""
@@ -1371,6 +1510,8 @@ def selftest():
         ("matching rules", check_matching),
         ("symbol IDs at or above the count", check_id_range),
         ("records around END", check_end_records),
+        ("symbol records after the first component", check_symbol_length),
+        ("CURT and refinement values beyond 18 bits", check_wide_values),
     ]
     failed = 0
     for name, check in checks:
