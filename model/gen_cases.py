@@ -506,18 +506,20 @@ def page_decisions(case, page_number, candidates=None):
         kind = header >> 12
         if kind == model.REC_PAGE:
             page += 1
-            chip.dictionary.clear()
+            chip.page = None
+            chip._page((header >> 11) & 1, (header >> 8) & 3, words[position + 1])
             position += 2
         elif kind == model.REC_SYMBOL:
             height = (header & 31) + 1
             rows = model.rows_from_words(words[position + 1:position + 1 + 2 * height], height)
-            chip.dictionary.load(((header >> 5) & 31) + 1, height,
-                                 model.clip_rows(rows, ((header >> 5) & 31) + 1, height))
+            chip._symbol(((header >> 5) & 31) + 1, height,
+                         model.clip_rows(rows, ((header >> 5) & 31) + 1, height))
             position += 1 + 2 * height
         elif kind == model.REC_COMPONENT:
             width = ((header >> 5) & 31) + 1
             height = (header & 31) + 1
             rows = model.rows_from_words(words[position + 3:position + 3 + 2 * height], height)
+            chip.page.components += 1
             if page == page_number:
                 rows = model.clip_rows(rows, width, height)
                 decision, index, _ = model.match(chip.dictionary, width, height, rows,
@@ -861,6 +863,282 @@ def check_id_range(case, expected):
                f"id_range page {number}: {page.id_range} reports, meant {count}")
         reports.append(str(page.id_range))
     case.note = f"instances at or above SYMBOLS by page: {' '.join(reports)}"
+
+
+# ----------------------------------------------------------------------------
+# SYMBOL records after the first COMPONENT record
+# ----------------------------------------------------------------------------
+# Encode pages that load symbols between their components, each followed by
+# the decode of its region with the symbols that SYMBOLS counts after END.
+# A SYMBOL record that arrives once the page has taken a COMPONENT record,
+# while the count is a power of two, is dropped and sets OVERFLOW, so the
+# count never crosses a power of two and every ID is coded in one length.
+# The dropped symbol is a dense 32x32 bitmap, and its copy is unmatched.
+
+def noisy_copy(rng, symbol, count):
+    return flip_pixels(rng, symbol["rows"], symbol["width"], symbol["height"],
+                       min(count, symbol["width"] * symbol["height"] // 4))
+
+
+def late_symbol_page(rng, early, late, refused, plan_before, plan_after, log_strips):
+    """One encode page: the early symbols, the components of plan_before,
+    the late symbols with the refused one after them, and the components
+    of plan_after. A plan entry is a symbol number and a decision, or
+    "refused" for a copy of the refused symbol. Returns the page's words,
+    the symbols that it keeps and the decisions that the plans mean."""
+    kept = early + late
+    words = model.page_words(0, log_strips) + dictionary_words(early)
+    expected = []
+    x = 4
+    y = 8
+
+    def components(plan):
+        nonlocal x, y
+        found = []
+        for entry in plan:
+            if entry == "refused":
+                symbol = refused
+                rows = refused["rows"]
+                expected.append((model.MATCH_NONE, None))
+            else:
+                index, decision = entry
+                symbol = kept[index]
+                rows = symbol["rows"]
+                if decision == model.MATCH_REFINE:
+                    rows = noisy_copy(rng, symbol, rng.randint(1, 6))
+                expected.append((decision, index))
+            if x > 400:
+                x = 4
+                y += 40
+            found += model.component_words(x, y + rng.randrange(1 << log_strips),
+                                           symbol["width"], symbol["height"], rows)
+            x += symbol["width"] + rng.randint(1, 6)
+        return found
+
+    words += components(plan_before)
+    words += dictionary_words(late + [refused])
+    words += components(plan_after)
+    words += model.end_words()
+    return words, kept, expected
+
+
+def kept_decode_page(encode_words, kept, log_strips, lanes, split):
+    """The decode page of an encode page's region with the symbols kept"""
+    output, chip = model.run_stream(encode_words, model.THRESHOLD_RESET, lanes)
+    records = model.parse_output(output)
+    count = next(record["instances"] for record in records if record["type"] == "END")
+    words = model.page_words(1, log_strips, count) + dictionary_words(kept)
+    words += model.code_input_words(model.region_code_bytes(records)[0], split)
+    words += model.end_words()
+    return words, chip
+
+
+def symbol_length_stream(rng, lanes):
+    pages = []
+
+    # 67 symbols, components, then 62 more of which the last is dropped at
+    # 128, so that IDs stay 7 bits long
+    symbols = sorted_by_height([new_symbol(rng, rng.randint(6, 24), rng.randint(6, 24))
+                                for _ in range(67)])
+    late = sorted_by_height([new_symbol(rng, rng.randint(6, 24), rng.randint(6, 24))
+                             for _ in range(61)])
+    refused = new_symbol(rng, 32, 32, 0.5)
+    exact, refine = model.MATCH_EXACT, model.MATCH_REFINE
+    before = [(44, exact), (3, refine), (66, exact), (44, refine), (0, exact),
+              (20, refine), (51, exact), (44, exact)]
+    after = [(44, exact), (67, exact), (127, exact), (100, refine), "refused",
+             (44, refine), (90, exact), (66, refine), (127, refine), (70, exact)]
+    pages.append(late_symbol_page(rng, symbols, late, refused, before, after, 0)
+                 + (67, 128))
+
+    # 3 symbols, then 2: the first is kept at 3 and the second dropped at 4
+    symbols = sorted_by_height([new_symbol(rng, rng.randint(8, 16), rng.randint(8, 16))
+                                for _ in range(4)])
+    before = [(2, exact), (1, refine), (0, exact)]
+    after = [(2, exact), (3, exact), "refused", (3, refine), (1, exact)]
+    pages.append(late_symbol_page(rng, symbols[:3], symbols[3:], new_symbol(rng, 32, 32, 0.5),
+                                  before, after, 1) + (3, 4))
+
+    # No symbol at the first component: one kept at 0 and one dropped at 1
+    symbols = [new_symbol(rng, 12, 14)]
+    before = ["refused"]
+    after = [(0, exact), "refused", (0, refine), (0, exact)]
+    pages.append(late_symbol_page(rng, [], symbols, new_symbol(rng, 32, 32, 0.5),
+                                  before, after, 2) + (0, 1))
+
+    words = []
+    checks = []
+    for encode_words, kept, expected, first_count, last_count in pages:
+        log_strips = (encode_words[0] >> 8) & 3
+        decode_words, chip = kept_decode_page(encode_words, kept, log_strips, lanes, (7, 40))
+        page = chip.pages[0]
+        expect(page.symbols == last_count and page.dropped_symbols == 1 and chip.overflow,
+               f"symbol_length: {page.symbols} symbols kept and {page.dropped_symbols} "
+               f"dropped, meant {last_count} and 1")
+        expect(model.symbol_code_length(first_count) == model.symbol_code_length(last_count),
+               f"symbol_length: {first_count} and {last_count} symbols differ in ID length")
+        words += encode_words + decode_words
+        checks.append((expected, len(kept), log_strips))
+    return words, checks
+
+
+def check_symbol_length(case, checks):
+    notes = []
+    for number, (expected, kept, log_strips) in enumerate(checks):
+        encode_page = case.chip.pages[2 * number]
+        decode_page = case.chip.pages[2 * number + 1]
+        decisions = page_decisions(case, 2 * number)
+        for component, (want, got) in enumerate(zip(expected, decisions)):
+            expect(got[0] == want[0] and (want[1] is None or got[1] == want[1]),
+                   f"symbol_length page {2 * number} component {component}: "
+                   f"{got}, meant {want}")
+        expect(encode_page.symbols == kept and decode_page.symbols == kept,
+               f"symbol_length page {2 * number}: {encode_page.symbols} symbols")
+        check_round_trip(encode_page, decode_page, f"symbol_length page {2 * number}")
+        expect(not decode_page.id_range, f"symbol_length page {2 * number + 1}: ID_RANGE")
+        notes.append(f"{kept} symbols, {len(encode_page.coded)} instances "
+                     f"in {model.symbol_code_length(kept)} ID bits")
+    case.note = "encode pages: " + ", ".join(notes)
+
+
+# ----------------------------------------------------------------------------
+# CURT and refinement values beyond 18 bits
+# ----------------------------------------------------------------------------
+# Decode pages coded with values that the chip's encoder never gives. CURT
+# is added whole to STRIPT. RDW and RDH give the refined size modulo 32, and
+# GRREFERENCEDX and DY are formed exactly from the whole values and held
+# between -128 and 127, so that a reference 2^18 + k pixels away reads as
+# zero, and one at a small exact sum of two large values is read in place.
+
+WIDE = 1 << 18
+INSIDE = (1 << 17) - 1
+LARGEST = 4436 + (1 << 32) - 1
+VALUES_LOG_STRIPS = 1
+
+
+def values_page(rng, symbols, lanes, plan, split):
+    """One decode page of SBSTRIPS 2. A plan entry is (STRIPT, CURT,
+    deltas), deltas being (RDW, RDH, RDX, RDY) of a refinement or None.
+    Returns the page's words and the instances that its decode must give."""
+    dictionary = model.Dictionary(lanes)
+    for symbol in symbols:
+        dictionary.load(symbol["width"], symbol["height"], symbol["rows"])
+    contexts = model.ContextMemory()
+    region = model.RegionEncoder(contexts, VALUES_LOG_STRIPS)
+    instances = []
+    strip = None
+    x = 0
+    for strip_t, current_t, deltas in plan:
+        if strip_t != strip:
+            strip = strip_t
+            x = rng.randint(2, 40)
+        else:
+            x += instances[-1]["width"] + rng.randint(-3, 6)
+        index = rng.randrange(len(symbols))
+        width, height, reference_rows = dictionary.symbol(index)
+        reference = None
+        rows = None
+        if deltas is not None:
+            reference = (width, height, reference_rows)
+            width = model.refined_size(width, deltas[0])
+            height = model.refined_size(height, deltas[1])
+            offset_x = model.reference_offset(deltas[0], deltas[2])
+            offset_y = model.reference_offset(deltas[1], deltas[3])
+            if abs(offset_x) < 32 and abs(offset_y) < 32:
+                rows = [0] * 32
+                for y in range(height):
+                    for x_pixel in range(width):
+                        if model.pixel(reference_rows, reference[0], reference[1],
+                                       x_pixel - offset_x, y - offset_y):
+                            rows[y] |= 1 << (31 - x_pixel)
+                rows = flip_pixels(rng, rows, width, height, min(4, width * height))
+            else:
+                rows = model.random_rows(rng, width, height, 0.4)
+        region.code_instance(x, strip_t + current_t, width, height, rows, index,
+                             dictionary.count, reference, strip=strip_t, deltas=deltas)
+        instances.append({"s": x, "t": strip_t + current_t, "symbol": index,
+                          "refined": int(deltas is not None), "width": width,
+                          "height": height, "rows": rows})
+    region.finish()
+    words = model.page_words(1, VALUES_LOG_STRIPS, len(instances))
+    words += dictionary_words(symbols)
+    words += model.code_input_words(region.encoder.take(), split)
+    words += model.end_words()
+    return words, instances
+
+
+def values_plans(rng):
+    """The plans of the pages, with the label of each"""
+    plans = []
+
+    # CURT of -8 and 9 to 40 at STRIPT 80, a few refined, then the largest
+    plan = [(80, -8, None), (80, 9, None), (80, 12, (1, 0, 0, 0)), (80, 17, None),
+            (80, 40, None), (80, 23, (0, -1, 0, 0)), (120, 31, None), (120, -8, None),
+            (120, 26, (2, 2, 0, 0))]
+    plans.append(("CURT -8 to 40", plan))
+    plans.append(("CURT of the largest magnitudes",
+                  [(80, LARGEST, None), (80, -LARGEST, None), (82, LARGEST - 1, None),
+                   (82, 1 - LARGEST, (0, 0, 0, 0)), (90, 3, None)]))
+
+    # RDX of 2^18 + k, then RDY of -(2^18 + k), then RDW and RDH of 2^18 + k
+    # + 32m, with RDX and RDY of about minus their half or 0
+    plans.append(("RDX 2^18 + k", [(10 * (k // 7), k % 2, (0, 0, WIDE + k, 0))
+                                    for k in range(21)]))
+    plans.append(("RDY -(2^18 + k)", [(10 * (k // 7), k % 2, (0, 0, 0, -(WIDE + k)))
+                                       for k in range(21)]))
+    plan = []
+    for k in range(21):
+        rdw = WIDE + k + 32 * rng.randint(0, 40)
+        rdh = WIDE + k
+        adjust = rng.choice((0, -(rdw >> 1) + rng.randint(-2, 2)))
+        if k % 3 == 0:
+            plan.append((10 * (k // 7), 0, (rdw, 0, adjust, 0)))
+        elif k % 3 == 1:
+            plan.append((10 * (k // 7), 1, (0, rdh, 0, -(rdh >> 1) + rng.randint(-2, 2))))
+        else:
+            plan.append((10 * (k // 7), 0, (rdw, rdh, adjust, -(rdh >> 1) + (k % 5) - 2)))
+    plans.append(("RDW and RDH 2^18 + k + 32m", plan))
+    plans.append(("largest RDW, RDH, RDX and RDY",
+                  [(0, 0, (0, 0, LARGEST, 0)), (0, 1, (0, 0, -LARGEST, 0)),
+                   (0, 0, (0, 0, 0, LARGEST)), (0, 1, (0, 0, 0, -LARGEST)),
+                   (8, 0, (LARGEST, 0, -(LARGEST >> 1) + 1, 0)),
+                   (8, 1, (0, -LARGEST, 0, -(-LARGEST >> 1) - 1)),
+                   (8, 0, (-LARGEST, LARGEST, LARGEST, -LARGEST)),
+                   (12, 0, (LARGEST - 33, 1 - LARGEST, -(LARGEST >> 1), 0)),
+                   (12, 1, (0, 0, (1 << 32) - 1, 0)), (12, 0, (0, 0, 0, -(1 << 32))),
+                   (20, 0, ((1 << 32) + 2, 0, 0, 0)), (20, 1, (0, 0, 3 - (1 << 32), 2 - (1 << 32)))]))
+
+    # The same regions with values just inside 18 bits
+    plans.append(("values just inside 18 bits",
+                  [(10 * (k // 7), k % 2, (0, 0, INSIDE - k, 0)) for k in range(7)]
+                  + [(30, k % 2, (0, 0, 0, -(INSIDE + 1 - k))) for k in range(7)]
+                  + [(40, 0, (INSIDE - 32 * k, 0, -((INSIDE - 32 * k) >> 1) + k % 3, 0))
+                     for k in range(4)]
+                  + [(50, 1, (0, INSIDE - k, 0, -((INSIDE - k) >> 1) - 1)) for k in range(3)]))
+    return plans
+
+
+def wide_values_stream(rng, lanes):
+    symbols = sorted_by_height([new_symbol(rng, rng.randint(6, 24), rng.randint(6, 24))
+                                for _ in range(24)])
+    words = []
+    pages = []
+    for label, plan in values_plans(rng):
+        page_words, instances = values_page(rng, symbols, lanes, plan, (6, 29))
+        words += page_words
+        pages.append((label, instances))
+    return words, pages
+
+
+def check_wide_values(case, pages):
+    expect(len(case.chip.pages) == len(pages), f"wide_values: {len(case.chip.pages)} pages")
+    labels = []
+    for number, (page, (label, instances)) in enumerate(zip(case.chip.pages, pages)):
+        problems = model.same_instances(instances, page.decoded)
+        expect(not problems, f"wide_values page {number} ({label}): " + "; ".join(problems[:5]))
+        expect(not page.id_range, f"wide_values page {number}: ID_RANGE")
+        labels.append(f"{number} {label}")
+    case.note = "pages: " + ", ".join(labels)
 
 
 # ----------------------------------------------------------------------------
@@ -1314,8 +1592,20 @@ def build(lanes, seed):
     bound_lanes.searches = bound_targets
     exact.searches = targets_exact
 
+    # SYMBOL records after the first COMPONENT record, and their decode
+    rng = random.Random(seed + 6)
+    words, checks = symbol_length_stream(rng, lanes)
+    symbol_length = Case("symbol_length", model.THRESHOLD_RESET, words, 0, False, lanes)
+    check_symbol_length(symbol_length, checks)
+
+    # CURT and refinement values beyond 18 bits
+    rng = random.Random(seed + 7)
+    words, pages = wide_values_stream(rng, lanes)
+    wide_values = Case("wide_values", model.THRESHOLD_RESET, words, 0, True, lanes)
+    check_wide_values(wide_values, pages)
+
     return [workload, exact, decode_refine, decode_exact, mixed, small, dictionary, carry,
-            id_range, end_cut, full_read, bound_lanes]
+            id_range, end_cut, full_read, bound_lanes, symbol_length, wide_values]
 
 
 def write(cases, folder):
