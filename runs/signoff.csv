@@ -22,16 +22,16 @@ jb2_chip,bench_full_read_start_ns,588388
 jb2_chip,bench_peak_end_ns,183232
 jb2_chip,bench_peak_start_ns,179528
 jb2_chip,bench_refine_cycles,3178
-jb2_chip,cell_area_um2,936183
+jb2_chip,cell_area_um2,952879
 jb2_chip,core_area_um2,4.36965e+06
 jb2_chip,die_area_um2,7.62312e+06
-jb2_chip,excepted_endpoints,7840
+jb2_chip,excepted_endpoints,7805
 jb2_chip,exceptions,21
-jb2_chip,hold_slack_ns,0.016297
+jb2_chip,hold_slack_ns,0.026007
 jb2_chip,max_delays_ns,8
 jb2_chip,period_ns,8
-jb2_chip,power_mw,110.502
-jb2_chip,setup_slack_ns,0.242032
-jb2_chip,synth_cells,32564
-jb2_chip,timed_endpoints,79663
-jb2_chip,wire_length_um,3.52913e+06
+jb2_chip,power_mw,111.906
+jb2_chip,setup_slack_ns,0.399426
+jb2_chip,synth_cells,32935
+jb2_chip,timed_endpoints,80007
+jb2_chip,wire_length_um,3.5103e+06
