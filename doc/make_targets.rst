@@ -241,6 +241,8 @@ sign-off folder.
    worst-paths        the worst paths of each mode and the global route overflow
    path-classes       the worst setup path of each class of the timing plan
    port-load          the bond pads' capacitance and the port slack
+   crossing-hold      shift-mode hold of the crossings between core_clk,
+                      comp_clk and spi_sclk, at the slow and fast corners
    hold-buffers       the hold buffers by mode, kind of path and inserting stage
    review-runs        the figures that the floorplan review calls for
    ================== ==========================================================
@@ -325,6 +327,7 @@ sign-off folder of another run, while the report is written into BUILD.
    PATHS_REPORT                     build/reports/worst_paths.rst                worst-paths
    CLASSES_BUILD, CLASSES_SIGNOFF,  BUILD, its sign-off folder, its folder name  path-classes
    CLASSES_RUN
+   CROSSING_BUILD, CROSSING_SIGNOFF BUILD, its sign-off folder                   crossing-hold
    REVIEW_BUILD, REVIEW_SIGNOFF,    BUILD, its sign-off folder, its folder name  review-runs
    REVIEW_RUN
    SETTLE_BUILD, SETTLE_SIGNOFF     BUILD, its sign-off folder                   settle, mtbf
@@ -343,7 +346,8 @@ base's placement and scan chains.
 
 The release targets read what make signoff leaves in the build folder, so
 they are run after it: views-compare, handoff, pinout, power-record,
-hold-buffers, worst-paths, path-classes, port-load, review-runs and mtbf.
+hold-buffers, worst-paths, path-classes, port-load, crossing-hold,
+review-runs and mtbf.
 make handoff runs make views-compare first and stops when it fails. The
 layout picture is drawn from the final DEF and can follow make gds. The
 targets of sections 2.1, 2.3 and 2.4 need no layout beyond the placed chip.
