@@ -211,7 +211,7 @@ or to the pad. Scan gives the chain of each scan input and output.
 
 .. generated pinout begin
 
-.. table:: Pads of the final layout, run signoff-16
+.. table:: Pads of the final layout, run signoff-17
 
    ===== ======== ================= =================== ====== ======== ================== ======================== =========
    Edge  Slot     Pad               Cell                Dir.   Clock    Functional         Shift                    Scan
@@ -381,26 +381,26 @@ electromigration target is judged.
 
 .. generated supply begin
 
-.. table:: Core supply pad currents over the peak window, run signoff-16
+.. table:: Core supply pad currents over the peak window, run signoff-17
 
    ===================== ===== ======== ===== ========= ===========
    Pad                   Edge  Slot     Feeds Peak (mA) x 1.25 (mA)
    ===================== ===== ======== ===== ========= ===========
-   u_pad_vdd_north       north 12 of 23 1     20.8      26.0
-   u_pad_vdd_east        east  12 of 23 1     28.2      35.2
-   u_pad_vdd_south0      south 5 of 20  1     11.7      14.6
-   u_pad_vdd_south1      south 15 of 20 1     11.4      14.3
-   u_pad_vdd_west0       west  1 of 6   2     10.7      13.4
+   u_pad_vdd_north       north 12 of 23 1     21.0      26.3
+   u_pad_vdd_east        east  12 of 23 1     28.7      35.9
+   u_pad_vdd_south0      south 5 of 20  1     11.8      14.7
+   u_pad_vdd_south1      south 15 of 20 1     11.6      14.5
+   u_pad_vdd_west0       west  1 of 6   2     10.8      13.5
    u_pad_vdd_west1       west  5 of 6   2     3.4       4.3
-   VDD total                            8     86.2      107.7
-   VDD round the corners                      2.0
-   u_pad_vss_north       north 13 of 23 2     20.2      25.2
-   u_pad_vss_east        east  13 of 23 1     21.3      26.6
-   u_pad_vss_south0      south 6 of 20  2     8.3       10.4
-   u_pad_vss_south1      south 16 of 20 2     7.2       9.0
-   u_pad_vss_west0       west  2 of 6   4     17.9      22.4
-   u_pad_vss_west1       west  6 of 6   4     11.3      14.1
-   VSS total                            15    86.1      107.6
+   VDD total                            8     87.3      109.2
+   VDD round the corners                      2.1
+   u_pad_vss_north       north 13 of 23 2     20.4      25.5
+   u_pad_vss_east        east  13 of 23 1     21.9      27.4
+   u_pad_vss_south0      south 6 of 20  2     8.4       10.5
+   u_pad_vss_south1      south 16 of 20 2     7.4       9.2
+   u_pad_vss_west0       west  2 of 6   4     18.0      22.5
+   u_pad_vss_west1       west  6 of 6   4     11.2      14.0
+   VSS total                            15    87.3      109.1
    VSS round the corners                      1.6
    ===================== ===== ======== ===== ========= ===========
 
@@ -734,20 +734,38 @@ chain. jtag_tck is not used by the chains. With test_mode high every reset
 net follows rst_n alone (specification, section 7), so rst_n must stay high
 through shift and capture, or the chains clear.
 
+A capture pulse launches and captures on core_clk, comp_clk and spi_sclk
+together, so shift mode times hold on the crossings between them, which
+functional mode cuts (constraints/crossings.sdc), and the layout repairs
+it. Only the crossings with jtag_tck keep their hold cut. The worst hold of
+these crossings is given below for release 3.3's layout, from make
+crossing-hold on the sign-off parasitics of run signoff-17-record.
+
+.. table:: Shift-mode hold of the in-phase crossings, run signoff-17-record (ns)
+
+   ==================== ========= ============ ============
+   Launch to capture    Endpoints Slow corner  Fast corner
+   ==================== ========= ============ ============
+   comp_clk to core_clk 19        +0.543       +0.173
+   core_clk to comp_clk 54        +1.534       +0.646
+   spi_sclk to core_clk 20        +0.466       +0.130
+   core_clk to spi_sclk 16        +2.064       +0.874
+   ==================== ========= ============ ============
+
 The chain lengths below are those of the scan stitch stage's report
-(build/flow/reports/scan_chains.txt) of run signoff-10, 8,745 flip-flops
+(build/flow/reports/scan_chains.txt) of run signoff-17, 8,862 flip-flops
 in all. The scan shift simulation on the hand-off netlist of the same run
-measured each chain at its reported length, with 1,098 bits shifted in each
+measured each chain at its reported length, with 1,108 bits shifted in each
 direction around one capture.
 
-.. table:: Scan chains, run signoff-10
+.. table:: Scan chains, run signoff-17
 
    ========= ========= ======== =============================
    Chains    Clock     Length   Pins
    ========= ========= ======== =============================
-   0 to 8    core_clk  698      comp_data[0:8], code_data[0:8]
-   9 to 11   core_clk  697      comp_data[9:11],
-                                code_data[9:11]
+   0 to 5    core_clk  708      comp_data[0:5], code_data[0:5]
+   6 to 11   core_clk  707      comp_data[6:11],
+                                code_data[6:11]
    12        comp_clk  321      comp_data[12], code_data[12]
    13        spi_sclk  51       comp_data[13], code_data[13]
    ========= ========= ======== =============================
@@ -803,26 +821,26 @@ hand-off netlist of run signoff-10, at a core_clk period of 8.474 ns, with
 a fault planted in each of the 16 ports. Its time runs from the start to
 the end of the first status scan with done set. The power is that of
 sign-off's power check over each group's window at 8.0 ns, from make
-power-runs on the layout of run signoff-16, with each SRAM copy's own
-clock energy (runs/signoff-16.rst, section 4.2), beside the other
+power-runs on the layout of run signoff-17, with each SRAM copy's own
+clock energy (runs/signoff-17.rst, section 5), beside the other
 workloads.
 
-.. table:: BIST groups and power, times of run signoff-10, power of run signoff-16
+.. table:: BIST groups and power, times of run signoff-10, power of run signoff-17
 
    ================= =========== =========== ========= ==========
    Group or window   MBIST_CTRL  Ports       Time      Power
    ================= =========== =========== ========= ==========
-   u_bank0 to 2      0x007       0 to 2      47.0 us   50.82 mW
-   u_bank3 to 5      0x038       3 to 5      47.0 us   50.76 mW
-   context memories  0x1C0       6 to 11     90.7 us   29.01 mW
-   queues            0x600       12 to 15    72.3 us   24.90 mW
-   exact stream                                        89.85 mW
-   typical window                                      86.53 mW
-   peak load                                           105.49 mW
+   u_bank0 to 2      0x007       0 to 2      47.0 us   51.49 mW
+   u_bank3 to 5      0x038       3 to 5      47.0 us   51.42 mW
+   context memories  0x1C0       6 to 11     90.7 us   29.71 mW
+   queues            0x600       12 to 15    72.3 us   25.58 mW
+   exact stream                                        90.47 mW
+   typical window                                      87.99 mW
+   peak load                                           106.89 mW
    ================= =========== =========== ========= ==========
 
 Every group and every other workload draws less than the peak load, as
-make power-runs requires. The exact stream comes closest, 15.64 mW below
+make power-runs requires. The exact stream comes closest, 16.42 mW below
 it.
 
 10 Power, IR drop and electromigration
@@ -833,35 +851,36 @@ run's full-read phase, in which every lane reads every pair of every
 candidate with no symbol skipped, refinement pixels are coded and both
 ports stream (specification, section 10.3). Static IR drop is judged at
 that power, and electromigration at 1.25 times its current against 60% of
-the technology LEF's DC limits. The figures of run signoff-16 are listed
+the technology LEF's DC limits. The figures of run signoff-17 are listed
 below.
 
-.. table:: Power and supply figures, run signoff-16
+.. table:: Power and supply figures, run signoff-17
 
    =============================== ============================== ==============
    Figure                          Value                          Limit
    =============================== ============================== ==============
-   power at the peak load          110.50 mW by sign-off,         110 mW
-                                   105.49 mW with each SRAM
+   power at the peak load          111.91 mW by sign-off,         110 mW
+                                   106.89 mW with each SRAM
                                    copy's own clock energy
-   of which clock network          17.69 mW
-   of which registers              22.43 mW
+   of which clock network          19.33 mW
+   of which registers              22.47 mW
    of which SRAMs                  59.99 mW by sign-off, 54.98 mW
                                    with each copy's own energy
    of which pads                   7.18 mW
-   typical window                  86.53 mW, own energy
-   static IR drop, worst           0.501% (6.01 mV, VDD)          1.6%
-   static IR drop, VSS             0.308% (3.70 mV)               1.6%
-   electromigration, worst         38.5% of the bar, Metal1 rail  100% of the
-                                   of VDD, 0.102 mA over 0.44 um  bar
-   clock trunk current, worst      32.1% of the bar, 0.0308 mA    100% of the
-                                   on clknet_0__00661_ Metal1     bar
+   typical window                  87.99 mW, own energy
+   static IR drop, worst           0.502% (6.02 mV, VDD)          1.6%
+   static IR drop, VSS             0.305% (3.66 mV)               1.6%
+   electromigration, worst         48.8% of the bar, Metal1 rail  100% of the
+                                   of VDD, 0.129 mA over 0.44 um  bar
+   clock trunk current, worst      23.0% of the bar, 0.0221 mA    100% of the
+                                   on clknet_1_0__f__00661_       bar
+                                   Metal1
    =============================== ============================== ==============
 
 The peak load misses the specification's target of 100 mW, and sign-off's
-figure is 0.50 mW over the limit because its SRAM clock energy gives all
-three context SRAMs u_ctx0's figure (signoff/pending, runs/signoff-16.rst,
-section 4). A board supply sized for the peak load should take 110.50 mW.
+figure is 1.91 mW over the limit because its SRAM clock energy gives all
+three context SRAMs u_ctx0's figure (signoff/pending, runs/signoff-17.rst,
+section 5). A board supply sized for the peak load should take 111.91 mW.
 The typical window is the workload's refinement stream with symbols
 skipped, release 3.2's window. The split by group is that of make
 power-record from sign-off's instance table. The IR drop figures are
@@ -1101,17 +1120,17 @@ simulation netlist that the views hold.
 13 Pending items and known limits
 =================================
 
-Release 3.2.1 (run signoff-16, from a clean checkout of commit fa34862)
-gave SIGNOFF PASS with 30 passed in make signoff and in the release run,
-and on its build the project's clock, EM and trunk checks, the netlist
-simulations, the power runs and make handoff passed. Two rows of the project's own stand in signoff/pending,
-neither of which the sign-off command judges:
+Release 3.3 (run signoff-17, from clean checkouts of commit bc1938f)
+gave SIGNOFF PASS with 30 passed in make signoff and in the release run, and on its build the project's clock, EM and trunk checks, the netlist simulations and the power runs passed. make handoff was not run for this release. Three rows of the project's own stand in
+signoff/pending, none of which the sign-off command judges:
 
-* The peak load draws 105.49 mW with each SRAM copy's own clock energy,
+* The peak load draws 106.89 mW with each SRAM copy's own clock energy,
   above the target of 100 mW (specification, section 16.4).
-* Sign-off's power of the peak load is 110.50 mW, 0.50 mW above the limit
+* Sign-off's power of the peak load is 111.91 mW, 1.91 mW above the limit
   of 110 mW, because the configuration adds u_ctx0's SRAM clock gap to all
   three context SRAMs. IR drop and EM are judged at that figure.
+* The refinement cycle limit is missed by instances whose values leave the
+  bounds of specification section 4, as the open items below give.
 
 The open items are:
 

@@ -2137,7 +2137,9 @@ energy, so the target of 100 mW is missed and the limit of 110 mW is met.
 Sign-off's figure is 110.50 mW, 0.50 mW above the limit, because it adds
 the largest context SRAM gap to all three context SRAMs (section 16.5).
 Release 3.2's window of 91.68 mW stays as the typical figure
-(runs/signoff-16.rst, section 4).
+(runs/signoff-16.rst, section 4). Release 3.3's mask set draws 106.89 mW
+at the same load with each copy's own energy and 111.91 mW by sign-off,
+with 1.64 mW more in the clock network (runs/signoff-17.rst, section 5).
 
 16.5 SRAM clock energy
 ----------------------

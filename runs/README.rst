@@ -15,104 +15,111 @@ run and figures, are kept in runs/releases.rst.
 
 .. table:: Runs
 
-   ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
-   Run               Commit  Stage      WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area (um2)   Record
-   ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
-   synth-6-lanes     eea8c5c synthesis  -0.17     n/a       n/a       n/a      n/a   698,177      synthesis.rst
-   synth-5-lanes     eea8c5c synthesis  -0.22     n/a       n/a       n/a      n/a   658,548      synthesis.rst
-   synth-4-lanes     eea8c5c synthesis  -0.23     n/a       n/a       n/a      n/a   616,856      synthesis.rst
-   place-6-lanes     7b367da placement  -0.298    -0.454    -0.599    n/a      n/a   812,044      floorplan.rst
-   place-5-lanes     946ea5f placement  -0.415    -4.879    -0.551    n/a      n/a   779,316      floorplan.rst
-   signoff-1         b535403 signoff    +0.704    0         +0.046    0        37    920,485      signoff-1.rst
-   signoff-2         4598d2c signoff    +0.704    0         +0.046    0        37    920,485      signoff-2.rst
-   signoff-3         f912b86 signoff    +0.151    0         +0.075    0        37    927,594      signoff-3.rst
-   signoff-4         de414ae signoff    +0.055    0         +0.069    0        0     922,340      signoff-4.rst
-   signoff-5         da81f37 signoff    +0.631    0         +0.058    0        1     911,774      signoff-5.rst
-   clock-trials      da81f37 ECO        n/a       n/a       n/a       0        n/a   n/a          clock.rst
-   signoff-6         cf2db5d signoff    +0.500    0         +0.063    0        0     920,686      signoff-6.rst
-   views-by-corner   3d59ffb views      n/a       n/a       n/a       n/a      n/a   n/a          views.rst
-   pre-closure       87d4ed7 signoff    +0.494    0         +0.087    0        0     920,710      pre-closure.rst
-   signoff-7         e69bda6 signoff    +0.493    0         +0.059    0        0     920,686      signoff-7.rst
-   signoff-8         de5cf10 signoff    +0.493    0         +0.059    0        0     920,686      signoff-8.rst
-   clock-gating      3f98636 placement  -0.443    -3.759    -0.584    n/a      n/a   797,329      clock_gating.rst
-   placement-guides  532fc73 placement  -1.274    -65.594   -0.451    failed   n/a   840,613      placement_guides.rst
-   hold-at-routes    532fc73 routed     +0.764    0         +0.038    0        n/a   n/a          hold_buffers.rst
-   cts-power         5b1aff8 global     +0.748    0         +0.100    2,184    n/a   880,590      clock_power.rst
-                             route
-   cts-power-gated   5b1aff8 global     +0.728    0         +0.101    2,637    n/a   871,935      clock_power.rst
-                             route
-   gated-record      ea5f241 signoff    +0.398    0         +0.029    0        0     866,668      signoff-9.rst
-   signoff-9         ac16fb6 signoff    +0.398    0         +0.029    0        0     866,668      signoff-9.rst
-   synth-lanes-gated 9371111 synthesis  n/a       n/a       n/a       n/a      n/a   653,675      synthesis.rst
-   fp-6-lanes-1      fce17c3 global     +0.658    0         +0.037    3,440    n/a   n/a          floorplan.rst
-                             route
-   fp-6-lanes-2      fce17c3 global     +0.700    0         +0.042    2,354    n/a   n/a          floorplan.rst
-                             route
-   fp-6-lanes-3      fce17c3 global     +0.777    0         +0.003    942      n/a   n/a          floorplan.rst
-                             route
-   fp-6-lanes-4      c4265e4 routed     +0.776    0         +0.038    285      0     n/a          floorplan.rst
-   fp-6-lanes-5      1be833a global     +0.868    0         +0.010    52       n/a   n/a          floorplan.rst
-                             route
-   fn-6-lanes        fd72c58 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst,
-                                                                                                  mutants.rst
-   views-resets      878c120 views      +0.725    0         +0.031    n/a      n/a   n/a          views.rst
-   signoff-10-record ea5450a signoff    +0.909    0         +0.027    52       0     922,729      signoff-10.rst
-   signoff-10        f0ff0d0 signoff    +0.909    0         +0.027    52       0     922,729      signoff-10.rst
-   hold-cause-1      548b376 after tree +0.908    0         +0.152    n/a      n/a   920,070      hold_buffers.rst
-   hold-cause-fix    cbc9227 after tree +0.806    0         +0.032    n/a      n/a   919,190      hold_buffers.rst
-   fn-inq-fault      4aeaa7e bench      n/a       n/a       n/a       n/a      n/a   n/a          mutants.rst
-   signoff-11-record 3d7af5f signoff    +0.384    0         +0.024    179      0     933,460      signoff-11.rst
-   signoff-11        19171aa signoff    +0.384    0         +0.024    179      0     933,460      signoff-11.rst
-   fn-id-range       db4c196 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
-   fn-id-review      e6e1383 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
-   eco-trial         ccd9d43 metal ECO  +0.690    0         +0.029    n/a      0     933,460      eco.rst
-   signoff-12-record 01eba89 signoff    +0.384    0         +0.024    n/a      0     933,460      signoff-12.rst
-   signoff-12        fbc6403 signoff    +0.384    0         +0.024    n/a      0     933,460      signoff-12.rst
-   classes-2.2-at-8. fbc6403 signoff    -0.090    n/a       n/a       n/a      n/a   933,460      path_classes.rst
-   r30-no-keep-out   b4e8513 ECO        +0.287    0         +0.030    n/a      n/a   n/a          signoff-13.rst
-   r30-keep-out      310d2c1 ECO        +0.340    0         +0.031    n/a      n/a   n/a          signoff-13.rst
-   bench-periods-1   a4c73ad bench      n/a       n/a       n/a       n/a      n/a   n/a          design_review
-   signoff-13-record 53cb7b0 signoff    +0.295    0         +0.021    n/a      0     938,504      signoff-13.rst
-   classes-3.0       53cb7b0 signoff    +0.295    n/a       n/a       n/a      n/a   938,504      path_classes.rst
-   signoff-13        8401dc2 signoff    +0.295    0         +0.021    n/a      0     938,504      signoff-13.rst
-   bench-phases-1    910c101 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
-   bench-trst-1      910c101 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
-   context-sim-1     910c101 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
-   bench-3.1-timing  910c101 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
-   end-resets-1      4b7f34b bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
-   mutant-end-2      4b7f34b bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
-   mtbf-3.0          14f9778 routed     n/a       n/a       n/a       n/a      n/a   938,504      mtbf.rst
-   mtbf-3.1          1af7823 routed     n/a       n/a       n/a       n/a      n/a   938,504      mtbf.rst
-   eco31-trial       e010101 ECO        +0.355    0         +0.031    n/a      n/a   n/a          eco.rst
-   benches-3.1       97b0dcb bench      n/a       n/a       n/a       n/a      n/a   n/a          signoff-14.rst
-   signoff-14-record 5d33aaf signoff    +0.295    0         +0.021    n/a      0     938,504      signoff-14.rst
-   signoff-14        1af7823 signoff    +0.295    0         +0.021    n/a      0     938,504      signoff-14.rst
-   lockstep-1        d1e0737 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
-   bench-3.2-rtl     d1e0737 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
-   sync-stages-base  cc8d56a ECO        +0.217    0         +0.032    n/a      n/a   n/a          sync_stages.rst
-   sync-stages       3d85298 ECO        +0.253    0         +0.032    n/a      n/a   n/a          sync_stages.rst
-   hold-trim-2       ae60e89 ECO        +0.355    0         +0.031    n/a      0     n/a          hold_buffers.rst
-   mtbf-load-probe   cc8d56a char       n/a       n/a       n/a       n/a      n/a   n/a          mtbf.rst
-   mtbf-wire-3.1a    45e449d routed     n/a       n/a       n/a       n/a      n/a   938,504      mtbf.rst
-   mtbf-step-probe   45e449d char       n/a       n/a       n/a       n/a      n/a   n/a          mtbf.rst
-   mtbf-wire-3.1     517bc80 routed     n/a       n/a       n/a       n/a      n/a   938,504      mtbf.rst
-   fn-lanes          6912e0d bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
-   mutant-lanes-1    e4e3124 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
-   layout-3.2a       05335b4 signoff    +0.407    0         +0.026    n/a      0     940,068      signoff-15.rst
-   signoff-15-record df0b5e9 signoff    +0.242    0         +0.016    n/a      0     936,183      signoff-15.rst
-   signoff-15        8e4257c signoff    +0.242    0         +0.016    n/a      0     936,183      signoff-15.rst
-   signoff-15-exact  8e4257c power, IR  n/a       n/a       n/a       n/a      n/a   936,183      signoff-15.rst
-   mtbf-3.2          055088b routed     n/a       n/a       n/a       n/a      n/a   936,183      mtbf.rst
-   full-read-1       06fbc76 bench      n/a       n/a       n/a       n/a      n/a   n/a          full_read.rst
-   full-read-power   06fbc76 power      n/a       n/a       n/a       n/a      n/a   936,183      full_read.rst
-   fn-reads          c35124b bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
-   bench-reads-1     c35124b bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
-   reads-ml          c35124b bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
-   rel32-rebuild     8e4257c gds        n/a       n/a       n/a       n/a      n/a   936,183      signoff-16.rst
-   signoff-16-record c35124b signoff    +0.242    0         +0.016    n/a      0     936,183      signoff-16.rst
-   signoff-16        fa34862 signoff    +0.242    0         +0.016    n/a      0     936,183      signoff-16.rst
-   cycles-37         9318656 bench      n/a       n/a       n/a       n/a      n/a   n/a          cycles-37.rst
-   ================= ======= ========== ========= ========= ========= ======== ===== ============ ==================
+   =================== ======= ========== ========= ========= ========= ======== ===== ============ ==================
+   Run                 Commit  Stage      WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area (um2)   Record
+   =================== ======= ========== ========= ========= ========= ======== ===== ============ ==================
+   synth-6-lanes       eea8c5c synthesis  -0.17     n/a       n/a       n/a      n/a   698,177      synthesis.rst
+   synth-5-lanes       eea8c5c synthesis  -0.22     n/a       n/a       n/a      n/a   658,548      synthesis.rst
+   synth-4-lanes       eea8c5c synthesis  -0.23     n/a       n/a       n/a      n/a   616,856      synthesis.rst
+   place-6-lanes       7b367da placement  -0.298    -0.454    -0.599    n/a      n/a   812,044      floorplan.rst
+   place-5-lanes       946ea5f placement  -0.415    -4.879    -0.551    n/a      n/a   779,316      floorplan.rst
+   signoff-1           b535403 signoff    +0.704    0         +0.046    0        37    920,485      signoff-1.rst
+   signoff-2           4598d2c signoff    +0.704    0         +0.046    0        37    920,485      signoff-2.rst
+   signoff-3           f912b86 signoff    +0.151    0         +0.075    0        37    927,594      signoff-3.rst
+   signoff-4           de414ae signoff    +0.055    0         +0.069    0        0     922,340      signoff-4.rst
+   signoff-5           da81f37 signoff    +0.631    0         +0.058    0        1     911,774      signoff-5.rst
+   clock-trials        da81f37 ECO        n/a       n/a       n/a       0        n/a   n/a          clock.rst
+   signoff-6           cf2db5d signoff    +0.500    0         +0.063    0        0     920,686      signoff-6.rst
+   views-by-corner     3d59ffb views      n/a       n/a       n/a       n/a      n/a   n/a          views.rst
+   pre-closure         87d4ed7 signoff    +0.494    0         +0.087    0        0     920,710      pre-closure.rst
+   signoff-7           e69bda6 signoff    +0.493    0         +0.059    0        0     920,686      signoff-7.rst
+   signoff-8           de5cf10 signoff    +0.493    0         +0.059    0        0     920,686      signoff-8.rst
+   clock-gating        3f98636 placement  -0.443    -3.759    -0.584    n/a      n/a   797,329      clock_gating.rst
+   placement-guides    532fc73 placement  -1.274    -65.594   -0.451    failed   n/a   840,613      placement_guides.rst
+   hold-at-routes      532fc73 routed     +0.764    0         +0.038    0        n/a   n/a          hold_buffers.rst
+   cts-power           5b1aff8 global     +0.748    0         +0.100    2,184    n/a   880,590      clock_power.rst
+                               route
+   cts-power-gated     5b1aff8 global     +0.728    0         +0.101    2,637    n/a   871,935      clock_power.rst
+                               route
+   gated-record        ea5f241 signoff    +0.398    0         +0.029    0        0     866,668      signoff-9.rst
+   signoff-9           ac16fb6 signoff    +0.398    0         +0.029    0        0     866,668      signoff-9.rst
+   synth-lanes-gated   9371111 synthesis  n/a       n/a       n/a       n/a      n/a   653,675      synthesis.rst
+   fp-6-lanes-1        fce17c3 global     +0.658    0         +0.037    3,440    n/a   n/a          floorplan.rst
+                               route
+   fp-6-lanes-2        fce17c3 global     +0.700    0         +0.042    2,354    n/a   n/a          floorplan.rst
+                               route
+   fp-6-lanes-3        fce17c3 global     +0.777    0         +0.003    942      n/a   n/a          floorplan.rst
+                               route
+   fp-6-lanes-4        c4265e4 routed     +0.776    0         +0.038    285      0     n/a          floorplan.rst
+   fp-6-lanes-5        1be833a global     +0.868    0         +0.010    52       n/a   n/a          floorplan.rst
+                               route
+   fn-6-lanes          fd72c58 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst,
+                                                                                                    mutants.rst
+   views-resets        878c120 views      +0.725    0         +0.031    n/a      n/a   n/a          views.rst
+   signoff-10-record   ea5450a signoff    +0.909    0         +0.027    52       0     922,729      signoff-10.rst
+   signoff-10          f0ff0d0 signoff    +0.909    0         +0.027    52       0     922,729      signoff-10.rst
+   hold-cause-1        548b376 after tree +0.908    0         +0.152    n/a      n/a   920,070      hold_buffers.rst
+   hold-cause-fix      cbc9227 after tree +0.806    0         +0.032    n/a      n/a   919,190      hold_buffers.rst
+   fn-inq-fault        4aeaa7e bench      n/a       n/a       n/a       n/a      n/a   n/a          mutants.rst
+   signoff-11-record   3d7af5f signoff    +0.384    0         +0.024    179      0     933,460      signoff-11.rst
+   signoff-11          19171aa signoff    +0.384    0         +0.024    179      0     933,460      signoff-11.rst
+   fn-id-range         db4c196 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   fn-id-review        e6e1383 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   eco-trial           ccd9d43 metal ECO  +0.690    0         +0.029    n/a      0     933,460      eco.rst
+   signoff-12-record   01eba89 signoff    +0.384    0         +0.024    n/a      0     933,460      signoff-12.rst
+   signoff-12          fbc6403 signoff    +0.384    0         +0.024    n/a      0     933,460      signoff-12.rst
+   classes-2.2-at-8.   fbc6403 signoff    -0.090    n/a       n/a       n/a      n/a   933,460      path_classes.rst
+   r30-no-keep-out     b4e8513 ECO        +0.287    0         +0.030    n/a      n/a   n/a          signoff-13.rst
+   r30-keep-out        310d2c1 ECO        +0.340    0         +0.031    n/a      n/a   n/a          signoff-13.rst
+   bench-periods-1     a4c73ad bench      n/a       n/a       n/a       n/a      n/a   n/a          design_review
+   signoff-13-record   53cb7b0 signoff    +0.295    0         +0.021    n/a      0     938,504      signoff-13.rst
+   classes-3.0         53cb7b0 signoff    +0.295    n/a       n/a       n/a      n/a   938,504      path_classes.rst
+   signoff-13          8401dc2 signoff    +0.295    0         +0.021    n/a      0     938,504      signoff-13.rst
+   bench-phases-1      910c101 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   bench-trst-1        910c101 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   context-sim-1       910c101 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   bench-3.1-timing    910c101 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   end-resets-1        4b7f34b bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   mutant-end-2        4b7f34b bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   mtbf-3.0            14f9778 routed     n/a       n/a       n/a       n/a      n/a   938,504      mtbf.rst
+   mtbf-3.1            1af7823 routed     n/a       n/a       n/a       n/a      n/a   938,504      mtbf.rst
+   eco31-trial         e010101 ECO        +0.355    0         +0.031    n/a      n/a   n/a          eco.rst
+   benches-3.1         97b0dcb bench      n/a       n/a       n/a       n/a      n/a   n/a          signoff-14.rst
+   signoff-14-record   5d33aaf signoff    +0.295    0         +0.021    n/a      0     938,504      signoff-14.rst
+   signoff-14          1af7823 signoff    +0.295    0         +0.021    n/a      0     938,504      signoff-14.rst
+   lockstep-1          d1e0737 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   bench-3.2-rtl       d1e0737 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   sync-stages-base    cc8d56a ECO        +0.217    0         +0.032    n/a      n/a   n/a          sync_stages.rst
+   sync-stages         3d85298 ECO        +0.253    0         +0.032    n/a      n/a   n/a          sync_stages.rst
+   hold-trim-2         ae60e89 ECO        +0.355    0         +0.031    n/a      0     n/a          hold_buffers.rst
+   mtbf-load-probe     cc8d56a char       n/a       n/a       n/a       n/a      n/a   n/a          mtbf.rst
+   mtbf-wire-3.1a      45e449d routed     n/a       n/a       n/a       n/a      n/a   938,504      mtbf.rst
+   mtbf-step-probe     45e449d char       n/a       n/a       n/a       n/a      n/a   n/a          mtbf.rst
+   mtbf-wire-3.1       517bc80 routed     n/a       n/a       n/a       n/a      n/a   938,504      mtbf.rst
+   fn-lanes            6912e0d bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   mutant-lanes-1      e4e3124 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   layout-3.2a         05335b4 signoff    +0.407    0         +0.026    n/a      0     940,068      signoff-15.rst
+   signoff-15-record   df0b5e9 signoff    +0.242    0         +0.016    n/a      0     936,183      signoff-15.rst
+   signoff-15          8e4257c signoff    +0.242    0         +0.016    n/a      0     936,183      signoff-15.rst
+   signoff-15-exact    8e4257c power, IR  n/a       n/a       n/a       n/a      n/a   936,183      signoff-15.rst
+   mtbf-3.2            055088b routed     n/a       n/a       n/a       n/a      n/a   936,183      mtbf.rst
+   full-read-1         06fbc76 bench      n/a       n/a       n/a       n/a      n/a   n/a          full_read.rst
+   full-read-power     06fbc76 power      n/a       n/a       n/a       n/a      n/a   936,183      full_read.rst
+   fn-reads            c35124b bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   bench-reads-1       c35124b bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   reads-ml            c35124b bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   rel32-rebuild       8e4257c gds        n/a       n/a       n/a       n/a      n/a   936,183      signoff-16.rst
+   signoff-16-record   c35124b signoff    +0.242    0         +0.016    n/a      0     936,183      signoff-16.rst
+   signoff-16          fa34862 signoff    +0.242    0         +0.016    n/a      0     936,183      signoff-16.rst
+   cycles-37           9318656 bench      n/a       n/a       n/a       n/a      n/a   n/a          cycles-37.rst
+   rebuild-3.2.1       9318656 eco        +0.218    0         +0.031    783      n/a   n/a          signoff-17.rst
+   crossing-hold-3.2.1 9318656 report     n/a       n/a       -1.001    n/a      n/a   n/a          signoff-17.rst
+   bench-36-before     9318656 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   bench-36-after      2825fd3 bench      n/a       n/a       n/a       n/a      n/a   n/a          bench.rst
+   layout-33           2825fd3 signoff    +0.399    0         +0.026    92       0     952,879      signoff-17.rst
+   signoff-17-record   1f496c7 signoff    +0.399    0         +0.026    92       0     952,879      signoff-17.rst
+   signoff-17          bc1938f signoff    +0.399    0         +0.026    92       0     952,879      signoff-17.rst
+   =================== ======= ========== ========= ========= ========= ======== ===== ============ ==================
 
 Synthesis slack is the synthesis tool's own estimate of the clock miss. The
 placed WNS and TNS count functional endpoints only; the scan data pins of
@@ -245,6 +252,19 @@ build at the release commit 8e4257c. signoff-15-exact is sign-off's power
 and IR checks of the same build over the exact stream's window.
 mtbf-3.2 is make mtbf on the layout
 and slow SPEF of signoff-15-record (runs/mtbf.rst).
+
+rebuild-3.2.1 is release 3.2.1's layout built again from 9318656, whose
+layout inputs are fa34862's, to the ECO stage and the final DEF, with its
+ECO stage's own slack and the global route's overflow. crossing-hold-3.2.1
+times that layout's in-phase crossings with release 3.3's shift
+constraints on the router's nominal extraction; its hold column is the
+worst of them, at the slow corner. bench-36-before and bench-36-after ran
+sign-off's bench with release 3.3's tests on release 3.2.1's RTL and on
+the mended RTL (runs/bench.rst, section 11). layout-33 is the first build
+of release 3.3's layout, with sign-off's physical checks alone, and
+signoff-17-record is make signoff-record on a clean clone of 1f496c7,
+whose final DEF equals layout-33's. signoff-17 is make signoff and the
+release run on clean clones of bc1938f.
 
 fn-reads is sign-off's function checks with coverage and mutants on the
 bench with the read check, bench-reads-1 is make bench-reads on the same

@@ -16,6 +16,10 @@ the other runs.
    ======= ======= ============ =========== ================================================
    Release Commit  Sign-off run core_clk    Change
    ======= ======= ============ =========== ================================================
+   3.3     bc1938f signoff-17   8.0 ns      one symbol ID length for each encode region,
+                                            decoded integers kept whole and shift-mode
+                                            hold timed between the in-phase clocks, on a
+                                            new mask set
    3.2.1   fa34862 signoff-16   8.0 ns      release 3.2's masks, with the read rule checked
                                             by sign-off's bench and power, IR drop and EM
                                             judged at a peak load with no symbol skipped
@@ -44,7 +48,32 @@ clean checkout and ``make signoff`` build and sign it off as before. The
 sections below give each release's changes against the one before and the
 figures that moved.
 
-2 Release 3.2.1
+2 Release 3.3
+=============
+
+Release 3.3 is commit bc1938f, a new mask set. A SYMBOL record that would
+lengthen SBSYMCODELEN after an encode page's first COMPONENT record is
+dropped with OVERFLOW, the decoder keeps CURT and RDW, RDH, RDX and RDY
+whole, and shift mode times and repairs hold between core_clk, comp_clk
+and spi_sclk (runs/signoff-17.rst, section 2). From a clean checkout with an
+empty build folder make signoff ended in SIGNOFF PASS (30 passed, own steps 4 of 4) and the release
+run gave SIGNOFF PASS (30 passed) (run signoff-17).
+
+Setup is +0.399 ns against +0.242 ns, hold +0.026 ns against +0.016 ns, and
+the worst shift-mode hold of the in-phase crossings +0.130 ns, where release
+3.2.1's layout would miss by up to 1.001 ns. The design has 30,983 logic
+cells against 30,643 and a routed utilization of 55.39% against 55.01%. The
+clock insertion delay is 3.399 ns against 2.918 ns and the skew 0.420 ns
+against 0.431 ns. Sign-off's power of the peak load is 111.91 mW against
+110.50 mW, and 106.89 mW against 105.49 mW with each SRAM copy's own
+clock energy. The static IR drop is 0.502% against 0.501%, supply EM 48.8%
+against 38.5% of the bar and the trunk 23.0% against 32.1%. The bench cycle
+counts and the mutants caught are unchanged. The peak load misses the
+target of 100 mW, sign-off's figure is 1.91 mW above the limit of 110 mW,
+and the refinement limit is missed by values beyond specification section
+4's bounds, all listed in signoff/pending.
+
+3 Release 3.2.1
 ===============
 
 Release 3.2.1 is commit fa34862, on release 3.2's masks. It changes no RTL,
@@ -68,7 +97,7 @@ before. Setup, hold, clock, area and the bench cycle counts are release
 3.2's. The peak load misses the target of 100 mW, and sign-off's figure is
 0.50 mW above the limit of 110 mW, both listed in signoff/pending.
 
-3 Release 3.2
+4 Release 3.2
 =============
 
 Release 3.2 is commit 8e4257c, a new mask set with the function of release
@@ -91,7 +120,7 @@ The synthesized logic has 30,643 cells against 30,227. Hold buffers fell
 from 740 to 540, and the synchronizer stages from up to 466 um apart to
 3.0 um at most. The bench cycle counts are unchanged.
 
-4 Release 3.1
+5 Release 3.1
 =============
 
 Release 3.1 is commit 1af7823, a metal-only change on release 3.0: an END
@@ -113,7 +142,7 @@ cells 30,227 against 30,242 (the layout keeps release 3.0's cells), and
 decode_refine and decode_exact run as one run, decode, since sign-off
 takes at most twelve runs (runs/bench.rst, section 7).
 
-5 Release 3.0
+6 Release 3.0
 =============
 
 Release 3.0 is commit 8401dc2, the 125 MHz speed grade: release 2.2's
@@ -177,7 +206,7 @@ cycles at 8.474 ns and 3,227 at 8.0 ns) times the period, and the energy
 per core cycle the peak-window power times the period. Power by group is in
 runs/signoff-13.rst, section 4.
 
-6 Release 2.2
+7 Release 2.2
 =============
 
 Release 2.2 is commit fbc6403, release 2.1 with one function added in metal
@@ -251,7 +280,7 @@ The figures of releases 2.0, 2.1 and 2.2 are given below.
    Hold buffers                 734            696            696
    ============================ ============== ============== ==============
 
-7 Release 2.1
+8 Release 2.1
 =============
 
 Release 2.1 is commit 19171aa, release 2.0 with spare cells in its base
@@ -315,7 +344,7 @@ where two spare groups of the lanes stand (runs/signoff-11.rst, section 5).
 Power rose by the spare flip-flops' clock pins (0.36 mW) and a clock tree
 built again with them (1.53 mW in all).
 
-8 Release 2.0
+9 Release 2.0
 =============
 
 Release 2.0 is commit f0ff0d0. It has six match lanes, six dictionary
@@ -380,8 +409,8 @@ The figures that moved are given below against release 1.1.
    Hold buffers                 799                734
    ============================ ================== ==================
 
-9 Release 1.1
-=============
+10 Release 1.1
+==============
 
 Release 1.1 is commit ac16fb6, signed off in run signoff-9
 (runs/signoff-9.rst). runs/signoff.csv was renewed in run gated-record, a
@@ -436,7 +465,7 @@ figures and power tables of runs/signoff-9.rst, sections 2 and 3.
    Hold buffers                 1,123              799
    ============================ ================== ==================
 
-10 Releases 1.0.1 and 1.0
+11 Releases 1.0.1 and 1.0
 =========================
 
 Release 1.0 is commit e69bda6, signed off in run signoff-7
