@@ -286,7 +286,7 @@ its minus-one form, and CURS advances by that width minus one.
 The reference of a refined instance is the whole 32 x 32 slot of its
 symbol, as the SYMBOL record wrote it, so it reads as zero outside the
 symbol. The decoder keeps every decoded integer whole, up to annex A.2's
-4,435 + 2^32 - 1 in magnitude. T is the low 16 bits of STRIPT + CURT for
+4,436 + 2^32 - 1 in magnitude. T is the low 16 bits of STRIPT + CURT for
 any CURT, and GRREFERENCEDX = floor(RDW / 2) + RDX and
 GRREFERENCEDY = floor(RDH / 2) + RDY are formed exactly, so the decoder
 handles any RDW, RDH, RDX and RDY. Reference pixels outside the slot read
